@@ -1,0 +1,678 @@
+.. ======================================================================
+.. interface.rst    Ports, messages, registers and ordering rules
+.. ======================================================================
+
+====================================
+Probe filter interface specification
+====================================
+
+1 Overview
+==========
+
+The probe filter keeps the last-level cache tags and the coherence
+directory for its share of the die's physical address space.  It has two
+levels.  ``pf_slice`` is placed four times and serves one quarter of the
+filter's lines.  ``pf_top`` holds the four slices, the die-to-die agent,
+the AXI4-Lite register block and the die-to-die PHY.  This document gives
+what is seen at the ports and registers of both levels, in enough detail
+to verify the design from it.
+
+Every interface is valid/ready.  A transfer takes place on a rising edge
+of its clock on which both valid and ready are high.  A valid, once high,
+stays high with its data unchanged until the transfer.  Every output
+channel keeps to this rule, and every input channel expects it.
+
+Unless a field is named, reserved bits are driven as zero and ignored on
+input.  Bit 0 is the least significant bit.
+
+2 Addresses and agents
+======================
+
+2.1 Line address
+----------------
+
+Messages carry the 42-bit line address ``A = addr[47:6]``.
+
+The fields of the line address are shown below.
+
+============  =========  ================================================
+Field         Bits of A  Use
+============  =========  ================================================
+slice         A[4:0]     one of the 32 slices of a die; A[1:0] picks the
+                         slice of this filter, decoded outside the slice
+set           A[13:5]    one of 512 sets
+bank          A[5]       lookup bank, when ``LOOKUP_BANKS`` is 2
+tag           A[41:14]   28-bit tag
+============  =========  ================================================
+
+A slice accepts any line address and does not check A[4:0].
+
+2.2 Agents
+----------
+
+Every requester and every probe target is an agent, numbered 0 to 11.
+Agents 0 to 7 are the local cores, reached over the mesh ports.  Agents 8
+to 11 are the four remote dies, reached over the die-to-die link.  The
+presence vector of a directory entry has one bit for each agent, bit N
+for agent N.
+
+3 Message formats
+=================
+
+3.1 Request (96 bits)
+---------------------
+
+``mesh_req_data`` and ``d2d_req_data`` carry one request.
+
+========  =======  ====================================================
+Bits      Field    Meaning
+========  =======  ====================================================
+41:0      addr     line address A
+44:42     op       0 read shared, 1 read unique, 2 evict clean,
+                   3 evict dirty, 4 to 7 reserved
+48:45     agent    requesting agent (0 to 7 on mesh, 8 to 11 on d2d)
+56:49     txn      requester's transaction number, returned in the
+                   response
+95:57     --       reserved
+========  =======  ====================================================
+
+A request with a reserved opcode, or with an agent number outside the
+range of its port, is accepted and answered with an evict-done response
+carrying the error flag.  It changes no state and sends no other message.
+
+3.2 Probe (96 bits)
+-------------------
+
+``mesh_probe_data`` and ``d2d_probe_data`` carry one probe.
+
+========  =======  ====================================================
+Bits      Field    Meaning
+========  =======  ====================================================
+41:0      addr     line address A
+43:42     kind     0 invalidate, 1 downgrade to shared
+55:44     targets  agents that must answer; a mesh probe has only bits
+                   7:0 of the vector set (field bits 51:44), a d2d
+                   probe only bits 11:8 (field bits 55:52)
+61:56     entry    conflict buffer entry, returned in every answer
+62        bcast    1 for a broadcast probe (section 5.6)
+95:63     --       reserved
+========  =======  ====================================================
+
+One probe message reaches every agent named in its targets.  Every target
+answers once with a probe acknowledgement.
+
+3.3 Response into the slice (64 bits)
+-------------------------------------
+
+``mesh_rsp_in_data`` and ``d2d_rsp_in_data`` carry one acknowledgement.
+
+========  =======  ====================================================
+Bits      Field    Meaning
+========  =======  ====================================================
+1:0       kind     0 probe acknowledgement, 1 completion
+                   acknowledgement, 2 and 3 reserved
+7:2       entry    conflict buffer entry from the probe or the grant
+11:8      agent    answering agent
+53:12     addr     line address A
+63:54     --       reserved
+========  =======  ====================================================
+
+An acknowledgement whose entry is not waiting for that kind of
+acknowledgement from that agent is dropped and counted as stray
+(section 6).
+
+3.4 Response out of the slice (64 bits)
+---------------------------------------
+
+``mesh_rsp_out_data`` and ``d2d_rsp_out_data`` carry one response to a
+requester.
+
+========  =======  ====================================================
+Bits      Field    Meaning
+========  =======  ====================================================
+1:0       kind     0 grant shared, 1 grant unique, 2 evict done,
+                   3 reserved
+7:2       entry    conflict buffer entry; the requester returns it in
+                   its completion acknowledgement (grants only)
+11:8      agent    requesting agent
+19:12     txn      requester's transaction number
+61:20     addr     line address A
+62        error    the directory word of this set was uncorrectable,
+                   or the request was malformed
+63        --       reserved
+========  =======  ====================================================
+
+A response to a mesh request leaves on ``mesh_rsp_out``, and a response
+to a d2d request on ``d2d_rsp_out``.
+
+3.5 Data-bank command (32 bits)
+-------------------------------
+
+``bank_cmd_data`` carries one beat of a command to the slice's data-bank
+partition.  The data bank executes commands in the order of the channel.
+The beats of one command follow each other on the channel with no other
+beat between them.
+
+========  ======================================  ======================
+op[2:0]   Beat                                    Fields
+========  ======================================  ======================
+0         read: a cache hit                       set, way, agent, txn
+1         write: dirty data into a hit way        set, way, agent, txn
+2         fill: a miss, line from memory          set, way, agent, txn,
+                                                  victim
+3         write-allocate: a dirty eviction that   set, way, agent, txn,
+          misses                                  victim
+4         tag: second beat of a fill or           tag
+          write-allocate
+5         victim tag: third beat, present when    tag
+          the victim flag is set
+========  ======================================  ======================
+
+The fields of the first beat of every command are shown below.
+
+========  =======  ====================================================
+Bits      Field    Meaning
+========  =======  ====================================================
+2:0       op       0 to 3, as above
+11:3      set      set index A[13:5]
+15:12     way      cache way, 0 to 13
+19:16     agent    requesting agent
+27:20     txn      requester's transaction number
+28        victim   1 when the chosen way held a valid dirty line, whose
+                   tag follows as a third beat
+31:29     --       reserved
+========  =======  ====================================================
+
+The tag and victim tag beats carry the tag in bits 30:3 and the op in
+bits 2:0.  Bit 31 is reserved.  The data bank writes the victim's data
+back to memory before it fetches or takes the new line, so a later fill
+of the victim's line on the same channel always reads the written-back
+data.
+
+4 Slice ports (``pf_slice``)
+============================
+
+The ports of the slice are listed below.  Each channel has ``_valid``,
+``_ready`` and ``_data`` signals; the table gives the direction of valid
+and data.
+
+=====================  =====  =====  =====================================
+Port                   Dir    Bits   Use
+=====================  =====  =====  =====================================
+clk                    in     1      core clock, 952 ps
+rst_n                  in     1      synchronous reset, active low,
+                                     synchronized in ``pf_top``
+scan_en                in     1      scan shift enable
+scan_in                in     4      scan chain inputs
+scan_out               out    4      scan chain outputs
+mesh_req               in     96     requests from local cores
+mesh_probe             out    96     probes to local cores
+mesh_rsp_in            in     64     acknowledgements from local cores
+mesh_rsp_out           out    64     responses to local cores
+d2d_req                in     96     remote requests, from the agent
+d2d_probe              out    96     probes to remote dies, to the agent
+d2d_rsp_in             in     64     acknowledgements from remote dies
+d2d_rsp_out            out    64     responses to remote requesters
+bank_cmd               out    32     data-bank commands
+config_broadcast       in     1      serve every request by broadcast
+status_ready           out    1      clearing done, ports open
+status_ce              out    1      one-cycle pulse: correctable error
+status_ue              out    1      one-cycle pulse: uncorrectable error
+status_stray           out    1      one-cycle pulse: stray
+                                     acknowledgement dropped
+=====================  =====  =====  =====================================
+
+``config_broadcast`` is static while traffic runs; software changes it
+only while the filter is idle.
+
+5 Slice operation
+=================
+
+5.1 State
+---------
+
+Each of the 512 sets holds 14 cache ways, 24 directory entries and a
+replacement word.
+
+A cache way holds a 28-bit tag and a valid and a dirty bit.
+
+A directory entry holds a 28-bit tag, a 2-bit state and a 12-bit presence
+vector.  The states are shown below.
+
+=====  =========  =====================================================
+Code   State      Presence
+=====  =========  =====================================================
+0      invalid    ignored
+1      shared     every agent that holds a read-only copy
+2      unique     exactly one agent, which may hold the line modified
+3      --         reserved; never written
+=====  =========  =====================================================
+
+The replacement word holds one not-recently-used bit for each cache way
+(14 bits) and for each directory entry (24 bits).
+
+5.2 Lookup
+----------
+
+A lookup of line A reads the set's 14 cache tags and 24 directory
+entries.  It hits a cache way whose tag equals A's tag and whose valid bit
+is 1.  It hits a directory entry whose tag equals A's tag and whose state
+is shared or unique.  At most one way and one entry can hit.
+
+Every lookup then marks the hit way and the hit or newly written
+directory entry as recently used.  When this would leave every bit of
+that group (cache or directory) set, the other bits of the group are
+cleared.
+
+5.3 Outcome of a request
+------------------------
+
+R is the requester's agent number and P the presence vector of the hit
+entry.  The outcomes are shown below.  "Data" says which data-bank
+command the request sends; "probes" which agents it probes.
+
+=====================  ======================  ============  =============  ================
+Request, entry         New entry               Probes        Data command   Response
+=====================  ======================  ============  =============  ================
+read shared, miss      shared, {R}             none          read or fill   grant shared
+read shared, shared    shared, P + {R}         none          read or fill   grant shared
+read shared, unique    shared, P + {R}         downgrade to  none           grant shared
+by O other than R                              O                            after the ack
+read shared, unique    unchanged               none          read or fill   grant unique
+by R
+read unique, miss      unique, {R}             none          read or fill   grant unique
+read unique, shared    unique, {R}             invalidate    read or fill   grant unique
+                                               P - {R}                      after the acks
+read unique, unique    unique, {R}             invalidate O  none           grant unique
+by O other than R                                                           after the ack
+read unique, unique    unchanged               none          read or fill   grant unique
+by R
+evict clean or dirty,  P - {R}; invalid when   none          dirty only:    evict done
+hit with R in P        P - {R} is empty                      write or
+                                                             write-alloc
+evict, miss or R       unchanged               none          dirty only:    evict done
+not in P                                                     write or
+                                                             write-alloc
+=====================  ======================  ============  =============  ================
+
+"Read or fill" is a read of the hit way on a cache hit.  On a cache miss
+the slice chooses a way (section 5.5), writes A's tag into it as valid
+and clean, and sends a fill.  "Write or write-alloc" is a write of the hit
+way, which becomes dirty, or on a miss a write-allocate into a chosen way,
+which becomes valid and dirty.
+
+A directory miss that must allocate (every read) takes an invalid entry
+if one exists, else evicts one (section 5.4).
+
+A mesh probe carries the targets among agents 0 to 7 and a d2d probe
+those among agents 8 to 11.  A request whose probes reach both sides
+sends one probe on each.
+
+The response of a request that sends no probe leaves without waiting.  A
+request that sends probes is answered once all their acknowledgements
+have arrived.
+
+5.4 Directory eviction
+----------------------
+
+When a read misses in the directory and all 24 entries are valid, the
+slice chooses a victim entry among those that are eligible.  An entry is
+eligible when its line address is not held (section 5.7) and its word had
+no uncorrectable error in this lookup.  Among the eligible entries the
+first one, in entry order 0 to 23, whose not-recently-used bit is 0 is
+chosen; if none has a 0 bit, the first eligible entry is chosen.  If no
+entry is eligible, the request waits and is looked up again later.
+
+The new entry replaces the victim in place.  The slice sends an
+invalidate probe for the victim's line to every agent in the victim's
+presence vector, with a conflict buffer entry of its own.  No response is
+sent for the victim.  The victim's line address stays held until all its
+acknowledgements have arrived.
+
+5.5 Cache way choice
+--------------------
+
+On a cache miss that allocates, the slice takes the first invalid way in
+way order 0 to 13.  If every way is valid it takes the first way whose
+not-recently-used bit is 0, and if none is 0, way 0.  When the chosen way
+held a valid dirty line, the command's victim flag is set and a victim
+tag beat follows the tag beat.
+
+5.6 Errors and broadcast
+------------------------
+
+Each directory way of a set is stored as four words of three entries,
+and each word as two SECDED groups of 63 data bits with 8 check bits.
+
+A correctable error (one bit in a group) is corrected.  The request
+proceeds with the corrected entries, exactly as if no error had occurred,
+and the corrected word is written back once, in the request's update.
+``status_ce`` pulses once for each lookup that found one or more
+correctable groups.
+
+An uncorrectable error (two bits in a group) leaves the whole directory
+set unusable for that request.  The request is served by broadcast: a
+read sends a probe of its kind (downgrade for read shared, invalidate for
+read unique) to every agent but the requester, with the bcast bit set, on
+both probe ports; the data command and the cache update are as in
+section 5.3 and 5.5; the response carries the error flag and is sent
+once every acknowledgement has arrived.  An eviction sends no probe and
+is answered with the error flag.  The directory is not updated, and a
+word with an uncorrectable group is never rewritten.  ``status_ue`` pulses
+once for each such lookup.
+
+With ``config_broadcast`` at 1, every read is served by broadcast and
+the directory is not read for the decision, but no error is flagged.
+
+5.7 Conflict buffer and holds
+-----------------------------
+
+The conflict buffer has 64 entries.  Each read and each directory victim
+takes an entry, which holds its line address.  A read's entry is freed
+when all its probe acknowledgements and the requester's completion
+acknowledgement have arrived.  A victim's entry is freed when all its
+probe acknowledgements have arrived.  An address is held while an entry
+holds it.
+
+5.8 Order and waiting
+---------------------
+
+Requests are looked up in the order below.
+
+* A request whose line address is held waits until it is released.
+* A request waits while an older request to the same set waits, so
+  requests to one set are looked up in arrival order.
+* A request waits while an update to its set is pending.
+* A request waits while the conflict buffer has fewer than two free
+  entries.
+* Requests to other sets pass a waiting request.
+* A mesh request and a d2d request that arrive in the same cycle are
+  ordered mesh first.
+
+Acknowledgements never wait behind requests.  ``mesh_rsp_in_ready`` and
+``d2d_rsp_in_ready`` are high whenever ``status_ready`` is high.
+
+5.9 Latency
+-----------
+
+In the cycle of the request's transfer (cycle 0), with no other request
+or update in the slice, the request's data-bank command, first probe or,
+for an eviction, its response is valid at the slice outputs in cycle 7.
+
+5.10 Reset and clearing
+-----------------------
+
+While ``rst_n`` is low, every valid and every ready of the slice is low.
+After ``rst_n`` rises, each lookup bank writes every set as invalid, with
+correct check codes and a cleared replacement word, in 256 cycles.
+``status_ready`` and the readies then rise, and the slice accepts a
+request in the first cycle that they are high.
+
+6 Top ports (``pf_top``)
+========================
+
+The top's ports are listed below.  Each slice's mesh and data-bank ports
+appear with the slice number after the interface name.
+
+=====================  =====  =====  =====================================
+Port                   Dir    Bits   Use
+=====================  =====  =====  =====================================
+clk                    in     1      core clock, 952 ps
+aclken                 in     1      AXI clock phase (section 7.1)
+rst_n                  in     1      core reset, asynchronous, active low
+rst_axi_n              in     1      AXI reset, asynchronous, active low
+scan_en                in     1      scan shift enable
+test_mode              in     1      test mode
+scan_in                in     20     scan chain inputs
+scan_out               out    20     scan chain outputs
+irq_error              out    1      error interrupt, level
+meshN_req              in     96     slice N mesh requests (N = 0 to 3)
+meshN_probe            out    96     slice N mesh probes
+meshN_rsp_in           in     64     slice N acknowledgements
+meshN_rsp_out          out    64     slice N responses
+bankN_cmd              out    32     slice N data-bank commands
+axi_awvalid/ready      in     --     write address handshake
+axi_awaddr             in     12     write address
+axi_wvalid/ready       in     --     write data handshake
+axi_wdata              in     32     write data
+axi_wstrb              in     4      write byte strobes
+axi_bvalid/ready       out    --     write response handshake
+axi_bresp              out    2      write response
+axi_arvalid/ready      in     --     read address handshake
+axi_araddr             in     12     read address
+axi_rvalid/ready       out    --     read data handshake
+axi_rdata              out    32     read data
+axi_rresp              out    2      read response
+=====================  =====  =====  =====================================
+
+Scan chains 0 to 15 run through the slices (slice N has chains 4N to
+4N+3), and chains 16 to 19 through the top's own registers.
+
+7 Clocks and resets
+===================
+
+7.1 AXI clock
+-------------
+
+``axi_clk`` is ``clk`` gated by a clock gate whose enable is ``aclken``
+registered on ``clk``.  The die's clock controller drives ``aclken`` high
+in every second ``clk`` cycle.  The AXI clock of the die rises on the
+``clk`` edge that follows the edge on which ``aclken`` is sampled high.
+The filter's ``axi_clk`` rises on that same edge, so the AXI4-Lite ports
+are in phase with the master.  In test mode the gate passes every edge.
+
+The AXI4-Lite ports are driven and sampled only by registers on
+``axi_clk``.
+
+7.2 Core reset
+--------------
+
+``rst_n`` resets the core domain: the slices, the die-to-die agent, the
+register block and the PHY.  It is asynchronous at the port and is
+synchronized to ``clk``.
+
+A core reset is only asserted together with a reset of every cache that
+the filter tracks: the local cores, the data banks and the lines that the
+remote dies hold from this die.  The filter does not invalidate them.
+
+On the first ``clk`` edge after the synchronized reset asserts, every
+valid and ready of the core ports is low.  The AXI interface stops
+accepting at its next ``axi_clk`` edge, and an AXI transaction it holds
+is answered with SLVERR.  After release the slices clear their arrays
+(section 5.10) and the top's readies rise with the slices'.
+
+A core reset is a link reset.  The PHY is held in reset with the core.
+The transmit credits restart at zero and are granted again by the link
+partner.  Receive credits are returned only after the top leaves reset.
+
+7.3 AXI reset
+-------------
+
+``rst_axi_n`` resets only the AXI4-Lite interface.  The configuration,
+status and counters are in the core domain and keep their values, and
+core traffic continues.  While the AXI reset is active every AXI valid and
+ready is low.  The first AXI transfer can take place on the first
+``axi_clk`` edge after ``axi_*ready`` rises.
+
+8 Registers
+===========
+
+The registers are 32 bits wide at word addresses.  Writes honour
+``axi_wstrb``.  An access to an address not listed is answered with
+SLVERR; a read of such an address returns 0.
+
+The register map is shown below.
+
+========  ===============  ======  =========================================
+Address   Name             Access  Fields
+========  ===============  ======  =========================================
+0x000     ID               RO      0x5046_0001
+0x004     CONTROL          RW      bit 0 broadcast (to every slice's
+                                   ``config_broadcast``), bit 1 interrupt
+                                   enable; reset 0
+0x008     STATUS           RO      bits 3:0 slice ready; bit 4 link up
+                                   (any transmit credit received)
+0x00C     ERROR            W1C     bits 3:0 correctable error seen, slice
+                                   0 to 3; bits 7:4 uncorrectable error
+                                   seen; bit 8 stray acknowledgement at the
+                                   top
+0x010+4N  SLICE_ERRORS_N   RC      slice N: bits 15:0 correctable count,
+                                   bits 31:16 uncorrectable count
+0x020     STRAY            RC      bits 15:0 stray acknowledgements
+                                   dropped by the slices, bits 31:16 by the
+                                   top's tables
+========  ===============  ======  =========================================
+
+W1C bits are cleared by writing 1.  RC registers are cleared by a read.
+Counters saturate at all ones.  An event in the same cycle as a clear
+wins: a W1C bit that is set and cleared together stays set, and a counter
+cleared by a read in the cycle of an event reads its old value and then
+holds 1.
+
+``irq_error`` is high while the interrupt enable is 1 and any bit of
+ERROR is 1.
+
+9 Die-to-die agent and PHY
+==========================
+
+9.1 PHY pins
+------------
+
+The PHY's pins, as seen from the top, are shown below.
+
+=============  =====  =====  ===========================================
+Pin            Dir    Bits   Use
+=============  =====  =====  ===========================================
+tx_data        in     256    flit to send
+tx_valid       in     1      a flit is sent this cycle
+tx_credit      out    2      credit returned by the partner; bit 0 probe
+                             class, bit 1 response class
+rx_data        out    256    received flit
+rx_valid       out    1      a flit is received this cycle
+rx_credit      in     2      credit returned to the partner; bit 0
+                             request class, bit 1 response class
+clk            in     1      core clock
+rst_n          in     1      PHY reset, active low
+=============  =====  =====  ===========================================
+
+A credit pulse lasts one cycle and grants one flit of its class.  A flit
+is sent only against a credit of its class.  In reset the PHY drives
+``rx_valid`` and ``tx_credit`` low.  In test mode ``tx_valid`` is low and
+the PHY is held in reset.
+
+9.2 Flit
+--------
+
+A flit has two 128-bit slots, slot 0 in bits 127:0 and slot 1 in bits
+255:128.  Both slots of one flit carry messages of one class.  The slot
+format is shown below.
+
+========  =======  ====================================================
+Bits      Field    Meaning
+========  =======  ====================================================
+0         valid    the slot holds a message
+2:1       class    0 request, 1 probe, 2 response
+4:3       slice    home slice of the line
+127:5     message  as below
+========  =======  ====================================================
+
+The messages in a slot, starting at slot bit 5, are shown below.
+
+============================  ==============================================
+Message                       Fields, from slot bit 5 upwards
+============================  ==============================================
+remote request, received      addr 42, op 3, die 2, txn 8
+probe, sent                   addr 42, kind 2, die mask 4, probe 8, bcast 1
+grant or evict done, sent     addr 42, kind 2, entry 6, die 2, txn 8,
+                              error 1
+probe ack, received           addr 42, kind 2 (0), die 2, probe 8
+completion ack, received      addr 42, kind 2 (1), die 2, entry 6
+============================  ==============================================
+
+9.3 Agent
+---------
+
+The agent sends each received remote request to slice A[1:0] on its
+``d2d_req`` port, with agent 8 plus the die number, and with the txn field
+replaced by the index of a remote request table entry.  The entry holds
+the die and the original txn, and is freed when the slice's response is
+sent.  A remote request that finds the table full waits, and the agent
+stops returning request credits until it is placed.
+
+The agent arbitrates the four slices' ``d2d_probe`` round-robin.  Each
+probe takes an outstanding probe table entry, which holds the slice, the
+conflict buffer entry and the count of acknowledgements still due.  A
+probe acknowledgement is sent to its slice's ``d2d_rsp_in`` with the
+original entry, and the table entry is freed with its last
+acknowledgement.  A probe acknowledgement that names an entry that is not
+valid is dropped and counted.  A completion acknowledgement goes straight
+to its slice.
+
+Each class has its own transmit queue and credits, so responses never
+wait behind probes.  A response is sent ahead of a probe when both are
+ready.  Each table is two 256x64 SRAMs, so the agent takes at most one
+remote request and one probe every two cycles.
+
+10 Memory layout and error injection
+====================================
+
+10.1 Macros of a lookup bank
+----------------------------
+
+With ``LOOKUP_BANKS`` at 2, set bit 0 (A[5]) selects the bank and set bits
+8:1 the word in every macro of that bank.  The macros of one bank, with
+their instance names inside the bank, are listed below.  The bank is
+instance ``g_bank[B].u_bank`` of ``pf_slice`` and each macro is instance
+``u_ram`` inside the named wrapper.
+
+=====================  ========  ==============================================
+Wrapper instance       Macro     Word contents
+=====================  ========  ==============================================
+u_tag_ram_0 to _2      256x128   cache ways 4k to 4k+3, way 4k+i in bits
+                                 32i+31:32i
+u_tag_ram_3            256x128   ways 12 and 13 in bits 31:0 and 63:32,
+                                 replacement word in bits 127:64
+u_dir_ram_D_K          256x128   directory way D (0 is way 14, 1 is way 15),
+                                 word K (0 to 3): entries 12D+3K+j, j = 0 to
+                                 2, entry j in bits 42j+41:42j; bits 127:126
+                                 are 0
+u_dir_chk_D            256x64    check codes of way D: group G = 2K+H in bits
+                                 8G+7:8G, where H = 0 covers bits 62:0 and
+                                 H = 1 bits 125:63 of word K
+=====================  ========  ==============================================
+
+A cache way's 32 bits hold the tag in bits 27:0, valid in bit 28 and
+dirty in bit 29.  A directory entry holds the tag in bits 27:0, the state
+in bits 29:28 and the presence vector in bits 41:30.  The replacement
+word holds the cache ways' bits in bits 13:0 and the directory entries'
+in bits 37:14.
+
+The SECDED code of a group is a Hamming code over the 63 data bits with
+seven check bits in code bits 6:0 and an overall parity bit in code bit
+7.  Data bit i of the group is code position p(i), the (i+1)-th integer
+from 3 upwards that is not a power of two.  Check bit k is the parity of
+the data bits whose position has bit k set.  Bit 7 is the parity of the
+63 data bits and the seven check bits.  A group of all zeros has a code of
+zero.
+
+10.2 Error injection in simulation
+----------------------------------
+
+The project's models of the two SRAMs replace the shipped ones, which OR
+each write into the old word.  A read returns the word as stored, one
+cycle after the address is taken, and a write stores the whole word.
+A cycle with chip enable low keeps the read data unchanged.
+
+Errors are injected through the package ``pf_sram_fault_pkg``, which the
+bench writes and every model instance reads.  An instance is selected by
+a key: the instance's path, as ``%m`` gives it, with every character but
+letters, digits and underscores removed, must contain the key with the
+same characters removed.  A key such as ``g_bank1u_banku_dir_ram_0_2``
+selects one macro in the RTL and in every netlist that keeps the
+instance names.  The package provides two requests:
+
+* ``flip(key, word, mask)`` inverts the bits of ``mask`` in the stored
+  word once, at the next clock edge.
+* ``stick(key, word, mask, value)`` holds the bits of ``mask`` at
+  ``value`` from the next clock edge on, for writes and reads, until
+  ``unstick(key)``.
