@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------
+// pf_sync.sv    Two-flop synchronizer
+// ----------------------------------------------------------------------
+
+module pf_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule

@@ -1,0 +1,218 @@
+// ----------------------------------------------------------------------
+// pf_probe_table.sv    Probe arbitration and the outstanding probe table
+// ----------------------------------------------------------------------
+
+module pf_probe_table (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  input  logic [3:0]       slice_probe_valid,
+  output logic [3:0]       slice_probe_ready,
+  input  logic [3:0][62:0] slice_probe_data,
+
+  output logic             probe_push,
+  output logic [58:0]      probe_message,
+  input  logic             probe_full,
+
+  input  logic             ack_valid,
+  input  logic [55:0]      ack_message,
+  output logic             ack_pop,
+
+  output logic [3:0]       slice_ack_valid,
+  input  logic [3:0]       slice_ack_ready,
+  output logic [53:0]      slice_ack_data,
+
+  output logic             stray
+);
+
+  localparam logic [1:0] KIND_PROBE_ACK      = 2'd0;
+  localparam logic [1:0] KIND_COMPLETION_ACK = 2'd1;
+
+  logic [255:0]      busy;
+  logic [255:0][2:0] remaining;
+  logic              free_found;
+  logic [7:0]        free_index;
+  logic              allocated_last;
+  logic              arbiter_valid;
+  logic [1:0]        arbiter_index;
+  // A d2d probe carries no mesh targets.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [62:0]       probe;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [3:0]        die_mask;
+  logic [2:0]        die_count;
+  logic              allocate;
+  logic [1:0]        ack_slice;
+  logic [41:0]       ack_address;
+  logic [1:0]        ack_kind;
+  logic [1:0]        ack_die;
+  logic [7:0]        ack_index;
+  logic              is_probe_ack;
+  logic              is_completion;
+  logic              entry_busy;
+  logic [2:0]        entry_remaining;
+  logic              stage_free;
+  logic              forward;
+  logic              acknowledge;
+  logic              stage_valid;
+  logic              stage_fresh;
+  logic [53:0]       stage_data;
+  logic [7:0]        stage_hold;
+  logic [7:0]        stage_context;
+  logic [1:0]        stage_slice;
+  logic [5:0]        stage_entry;
+  logic              stage_leave;
+  logic              stage_clk;
+  logic              sram_access;
+  logic [7:0]        sram_index;
+  logic [1:0][63:0]  sram_rdata;
+
+  // Free entries
+  pf_free_finder u_free_finder (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .busy  (busy),
+    .found (free_found),
+    .index (free_index)
+  );
+
+  // Acknowledgement fields: index, die, kind, address, slice
+  assign ack_slice     = ack_message[1:0];
+  assign ack_address   = ack_message[43:2];
+  assign ack_kind      = ack_message[45:44];
+  assign ack_die       = ack_message[47:46];
+  assign ack_index     = ack_message[55:48];
+  assign is_probe_ack  = (ack_kind == KIND_PROBE_ACK);
+  assign is_completion = (ack_kind == KIND_COMPLETION_ACK);
+
+  assign entry_busy      = busy[ack_index];
+  assign entry_remaining = remaining[ack_index];
+
+  // Acknowledgements, ahead of new probes on the table's port
+  // A new one enters the stage only when the stage is empty or every
+  // slice can take one, which keeps the read data out of the ready path.
+  assign stage_free  = !stage_valid || (slice_ack_ready == 4'b1111);
+  assign ack_pop     = ack_valid && stage_free;
+  assign forward     = ack_pop && (is_completion || (is_probe_ack && entry_busy));
+  assign acknowledge = ack_pop && is_probe_ack && entry_busy;
+  assign stray       = ack_pop && is_probe_ack && !entry_busy;
+
+  // Probe arbitration
+  pf_round_robin u_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (slice_probe_valid),
+    .advance     (allocate),
+    .grant_valid (arbiter_valid),
+    .grant_index (arbiter_index)
+  );
+
+  assign probe     = slice_probe_data[arbiter_index];
+  assign die_mask  = probe[55:52];
+  assign die_count = {2'd0, die_mask[0]} + {2'd0, die_mask[1]} + {2'd0, die_mask[2]} + {2'd0, die_mask[3]};
+  assign allocate  = arbiter_valid && free_found && !allocated_last && !acknowledge && !probe_full;
+
+  assign slice_probe_ready = allocate ? (4'b0001 << arbiter_index) : 4'b0000;
+
+  // Probe message: bcast, table index, die mask, kind, address, slice
+  assign probe_push    = allocate;
+  assign probe_message = {probe[62], free_index, die_mask, probe[43:42], probe[41:0], arbiter_index};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated_last <= 1'b0;
+    end else begin
+      allocated_last <= allocate;
+    end
+  end
+
+  // Entry valid bits and acknowledgements still due
+  for (genvar entry = 0; entry < 256; entry++) begin : g_entry
+    logic taken;
+    logic answered;
+
+    assign taken    = allocate && (free_index == 8'(entry));
+    assign answered = acknowledge && (ack_index == 8'(entry));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy[entry]      <= 1'b0;
+        remaining[entry] <= '0;
+      end else if (taken) begin
+        busy[entry]      <= (die_count != 3'd0);
+        remaining[entry] <= die_count;
+      end else if (answered) begin
+        busy[entry]      <= (entry_remaining != 3'd1);
+        remaining[entry] <= entry_remaining - 3'd1;
+      end
+    end
+  end
+
+  // Table SRAMs, entries 0 to 127 in the first and 128 to 255 in the
+  // second. An entry holds the slice and its conflict buffer entry.
+  assign sram_access = allocate || acknowledge;
+  assign sram_index  = acknowledge ? ack_index : free_index;
+
+  for (genvar half = 0; half < 2; half++) begin : g_sram
+    pf_sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (sram_access && (sram_index[7] == half[0])),
+      .we    (allocate),
+      .addr  ({1'b0, sram_index[6:0]}),
+      .wdata ({56'd0, arbiter_index, probe[61:56]}),
+      .rdata (sram_rdata[half])
+    );
+  end
+
+  // Forwarding stage
+  // Probe acknowledgements take slice and entry from the table read,
+  // completion acknowledgements from the message.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_fresh <= 1'b0;
+    end else begin
+      if (forward) begin
+        stage_valid <= 1'b1;
+      end else if (stage_leave) begin
+        stage_valid <= 1'b0;
+      end
+      stage_fresh <= acknowledge;
+    end
+  end
+
+  pf_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (forward || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
+      stage_data <= '0;
+    end else begin
+      stage_data <= {is_probe_ack, ack_index[7], ack_die, ack_address, ack_slice, ack_index[5:0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_hold <= '0;
+    end else if (stage_fresh) begin
+      stage_hold <= sram_rdata[stage_data[52]][7:0];
+    end
+  end
+
+  assign stage_context = stage_fresh ? sram_rdata[stage_data[52]][7:0] : stage_hold;
+  assign stage_slice   = stage_data[53] ? stage_context[7:6] : stage_data[7:6];
+  assign stage_entry   = stage_data[53] ? stage_context[5:0] : stage_data[5:0];
+  assign stage_leave   = stage_valid && slice_ack_ready[stage_slice];
+
+  // Acknowledgement to the slice: address, agent, entry, kind
+  assign slice_ack_valid = stage_valid ? (4'b0001 << stage_slice) : 4'b0000;
+  assign slice_ack_data  = {stage_data[49:8], 2'b10, stage_data[51:50], stage_entry,
+                            1'b0, !stage_data[53]};
+
+endmodule

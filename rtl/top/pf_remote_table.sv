@@ -1,0 +1,171 @@
+// ----------------------------------------------------------------------
+// pf_remote_table.sv    Remote request table and response return
+// ----------------------------------------------------------------------
+
+module pf_remote_table (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic            request_valid,
+  input  logic [54:0]     request_message,
+  output logic            request_pop,
+
+  output logic [3:0]      slice_req_valid,
+  input  logic [3:0]      slice_req_ready,
+  output logic [56:0]     slice_req_data,
+
+  input  logic [3:0]      slice_rsp_valid,
+  output logic [3:0]      slice_rsp_ready,
+  input  logic [3:0][62:0] slice_rsp_data,
+
+  output logic            response_push,
+  output logic [62:0]     response_message,
+  input  logic            response_full
+);
+
+  logic [255:0] busy;
+  logic         free_found;
+  logic [7:0]   free_index;
+  logic         allocated_last;
+  logic [1:0]   home;
+  logic         allocate;
+  logic         arbiter_valid;
+  logic [1:0]   arbiter_index;
+  // The response's agent field is not needed, the table holds the die.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [62:0]  returned;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic         stage_free;
+  logic         return_issue;
+  logic [7:0]   return_index;
+  logic         stage_valid;
+  logic         stage_fresh;
+  logic [53:0]  stage_data;
+  logic [9:0]   stage_hold;
+  logic [9:0]   stage_context;
+  logic         stage_clk;
+  logic         sram_access;
+  logic         sram_write;
+  logic [7:0]   sram_index;
+  logic [1:0][63:0] sram_rdata;
+
+  // Free entries
+  pf_free_finder u_free_finder (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .busy  (busy),
+    .found (free_found),
+    .index (free_index)
+  );
+
+  // Response return, ahead of new requests on the table's port
+  pf_round_robin u_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (slice_rsp_valid),
+    .advance     (return_issue),
+    .grant_valid (arbiter_valid),
+    .grant_index (arbiter_index)
+  );
+
+  assign returned        = slice_rsp_data[arbiter_index];
+  assign return_index    = returned[19:12];
+  assign stage_free      = !stage_valid || !response_full;
+  assign return_issue    = arbiter_valid && stage_free;
+  assign slice_rsp_ready = return_issue ? (4'b0001 << arbiter_index) : 4'b0000;
+
+  // Request distribution by A[1:0]
+  assign home     = request_message[1:0];
+  assign allocate = request_valid && free_found && !allocated_last && !return_issue && slice_req_ready[home];
+
+  assign request_pop     = allocate;
+  assign slice_req_valid = allocate ? (4'b0001 << home) : 4'b0000;
+  assign slice_req_data  = {free_index, 2'b10, request_message[46:45], request_message[44:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocated_last <= 1'b0;
+    end else begin
+      allocated_last <= allocate;
+    end
+  end
+
+  // Entry valid bits
+  for (genvar entry = 0; entry < 256; entry++) begin : g_busy
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        busy[entry] <= 1'b0;
+      end else if (allocate && (free_index == 8'(entry))) begin
+        busy[entry] <= 1'b1;
+      end else if (return_issue && (return_index == 8'(entry))) begin
+        busy[entry] <= 1'b0;
+      end
+    end
+  end
+
+  // Table SRAMs, entries 0 to 127 in the first and 128 to 255 in the
+  // second. An entry holds the requesting die and its transaction.
+  assign sram_access = allocate || return_issue;
+  assign sram_write  = allocate;
+  assign sram_index  = allocate ? free_index : return_index;
+
+  for (genvar half = 0; half < 2; half++) begin : g_sram
+    pf_sram_256x64 u_sram (
+      .clk   (clk),
+      .ce    (sram_access && (sram_index[7] == half[0])),
+      .we    (sram_write),
+      .addr  ({1'b0, sram_index[6:0]}),
+      .wdata ({54'd0, request_message[46:45], request_message[54:47]}),
+      .rdata (sram_rdata[half])
+    );
+  end
+
+  // Return stage
+  // The read data are used in the cycle after the read and kept in the
+  // hold register while the transmit queue is full.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_fresh <= 1'b0;
+    end else begin
+      if (return_issue) begin
+        stage_valid <= 1'b1;
+      end else if (!response_full) begin
+        stage_valid <= 1'b0;
+      end
+      stage_fresh <= return_issue;
+    end
+  end
+
+  pf_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (return_issue || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    if (!rst_n) begin
+      stage_data <= '0;
+    end else begin
+      stage_data <= {return_index[7], arbiter_index, returned[62], returned[61:20], returned[7:0]};
+    end
+  end
+
+  assign stage_context = stage_fresh ? sram_rdata[stage_data[53]][9:0] : stage_hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_hold <= '0;
+    end else if (stage_fresh) begin
+      stage_hold <= sram_rdata[stage_data[53]][9:0];
+    end
+  end
+
+  // Response message: error, txn, die, entry, kind, address, slice
+  assign response_push    = stage_valid;
+  assign response_message = {stage_data[50], stage_context[7:0], stage_context[9:8],
+                             stage_data[7:2], stage_data[1:0], stage_data[49:8], stage_data[52:51]};
+
+endmodule
