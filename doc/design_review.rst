@@ -1,0 +1,331 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Design review findings, fixes and coverage
+.. ----------------------------------------------------------------------
+
+====================
+Design review record
+====================
+
+1 Review of the plan
+====================
+
+The plan of the probe filter was reviewed before design work, against the
+requirements and the plan alone.  Each finding was shown by a failing case
+worked through the plan, and the plan was changed before the RTL was
+written.  The specification describes the design as changed.
+
+The findings are listed below.  Severity is high where the case loses
+coherence, deadlocks or misses a requirement by a wide margin.  The last
+column says whether the covering test or run is in the repository now
+(now) or comes with the first full pass (full pass).  Testbench runs are
+named as in the specification, section 10.1, and the project's scripts as
+in section 10.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - A full directory set evicts V to insert N.  Requests to V and N fill
+       the request queue, the acknowledgements that would release them are
+       refused behind those requests, and the slice stops.
+     - high
+     - Acknowledgements take their own path into the conflict buffer, which
+       always accepts them.  Responses never wait for requests at the top.
+     - message model with two-entry queues, slice ``backpressure``
+     - full pass
+   * - R2
+     - The AXI clock's phase depended on the ``clk`` edge that released the
+       divider's reset.  With the wrong parity an AXI input missed its
+       capture by 28 ps, and no reset of the divider was safe.
+     - high
+     - ``aclken`` carries the phase from the die's clock controller and
+       enables the ``axi_clk`` gate, which has no state to reset.
+     - top ``resets``, four-state check, sign-off ``sdc`` and ``slack``
+     - full pass
+   * - R3
+     - An ownership request released its address when its update was
+       written.  A read of the same line was then forwarded to a core with
+       no grant yet, and read a stale copy.
+     - high
+     - An address stays held until every acknowledgement and the
+       requester's completion acknowledgement have arrived.  Cores answer
+       every probe at once and report every eviction.
+     - message model, slice ``directed`` (two sharers, an ownership
+       request and a reader)
+     - full pass
+   * - R4
+     - Misses to one set pointed the replacement state at an entry still
+       waiting for a remote acknowledgement.  It was evicted, and its new
+       owner invalidated before the fill.
+     - high
+     - Victim choice skips entries whose address is held, and the request
+       waits while all 24 are held.
+     - pipeline model, slice ``directed`` (hot set with slow remote
+       acknowledgements)
+     - full pass
+   * - R5
+     - A stuck bit gave the same correctable syndrome on every read, and
+       the correction, write-back and replay repeated without end.
+     - high
+     - The request continues from the corrected words held in registers,
+       and the word is written back once.
+     - slice ``errors`` (stuck bit)
+     - full pass
+   * - R6
+     - An update in one group rewrote a word whose other group held a
+       double error with fresh check codes, so the corrupted entry became
+       valid.
+     - medium
+     - A word with an uncorrectable group is never rewritten, and its
+       entries are never victims.  The request is served by broadcast.
+     - slice ``errors`` (double error beside an updated entry)
+     - full pass
+   * - R7
+     - After a core reset alone, receive credits were never returned, and
+       the transmit count restarted full while the partner still held
+       flits, so the link overran.
+     - high
+     - A core reset is a link reset.  Transmit credits restart at zero,
+       receive credits are returned only after reset, and stray
+       acknowledgements are dropped and counted.
+     - top ``link_reset``
+     - full pass
+   * - R8
+     - The upper slices faced each other across 12 um.  Their 666
+       inner-edge nets needed more vertical tracks than the 577 that the
+       channel offered.
+     - high
+     - A vertical spine between the west and east slices, and a PHY band
+       along the south edge.  The 12 um channels separate upper and lower
+       slices.
+     - top global route (overflow), floorplan check
+     - full pass
+   * - R9
+     - The slices' clock pins were 168.5 um and 240.5 um from the root,
+       about 35 ps apart on every path between slice and top.
+     - medium
+     - With the spine, the pins at mid-height of the inner edges are
+       symmetric about the root.
+     - cross-level skew
+     - full pass
+   * - R10
+     - The PHY receive budget assumed a 5% derate.  Sign-off derates a view
+       that is equal at every corner by 10%, which leaves 240 ps, not
+       271 ps.
+     - medium
+     - Views for SS, TT and FF, the receive side budgeted at 240 ps, and
+       the earliest receive change and the transmit hold stated.
+     - flat timing (every PHY path at SS and FF)
+     - full pass
+   * - R11
+     - Read as loaded in cycle 7, the output register made the command
+       visible in cycle 8, with no margin.
+     - medium
+     - The pipeline table names what is registered at the end of each
+       cycle, and the command or first probe is valid in cycle 7.
+     - latency assertion in every slice run
+     - full pass
+   * - R12
+     - The sizing rule compared a synthesized count with an estimate as
+       placed, and would have kept one bank where two fit.
+     - medium
+     - Counts are compared as placed, scaled by the trial placement's
+       growth, within the sign-off capacity of about 110,000 synthesized
+       cells.
+     - trial synthesis and placement
+     - full pass
+   * - R13
+     - ``axi_clk`` was not defined in shift mode, so the AXI constraints
+       matched nothing.  With ``scan_en`` held at 1 the flow passed no edge
+       through the clock gates, and shift hold went unrepaired.
+     - medium
+     - In shift every port is constrained against ``clk``, and the flow
+       times with ``scan_en`` and ``test_mode`` free.
+     - sign-off ``--early`` in both modes, sign-off ``slack`` (shift hold
+       at FF)
+     - full pass
+   * - R14
+     - A port register behind a gate whose enable was low during reset kept
+       its valid at 1 and presented a stale probe after the reset.
+     - medium
+     - The enable of every gate includes the reset of its registers.
+     - four-state check, sign-off ``gatesim``
+     - full pass
+   * - R15
+     - A ready still high before the reset edge accepted a request that
+       the same edge wiped.  AXI readies fell up to two ``clk`` cycles late.
+     - medium
+     - Readies and valids fall first, the AXI interface stops at its next
+       edge, and the logic resets after.  A held AXI transaction is
+       answered with SLVERR.
+     - slice ``reset``, top ``resets`` (request on the reset edge)
+     - full pass
+   * - R16
+     - A write strobe from an ``axi_clk`` register lasted two ``clk``
+       cycles and was acted on twice.  A one-cycle core event was missed
+       half the time.
+     - medium
+     - The core samples the AXI domain only in cycles that end on an
+       ``axi_clk`` edge, and holds signals to it until such an edge.
+     - top ``registers``
+     - full pass
+   * - R17
+     - In shift the flops driving ``tx_valid`` and the PHY's reset carried
+       scan data, so the PHY sent random flits.
+     - medium
+     - ``test_mode`` holds ``tx_valid`` low and the PHY in reset, and the
+       PHY model drives its outputs low in reset.
+     - scan shift simulation, top ``test_mode``
+     - full pass
+   * - R18
+     - A 42-bit line address did not fit the 32-bit data-bank command, so
+       a missed line could not be fetched.
+     - medium
+     - A miss sends a fill whose second beat carries the tag.
+     - slice ``directed`` and ``random``, every command checked against
+       the reference model
+     - full pass
+   * - R19
+     - About 3,900 SRAM inputs per slice needed 55 ps of derated hold, some
+       19,000 delay cells per slice.
+     - medium
+     - The SRAMs are clocked ahead of their input registers by useful
+       skew.
+     - first clock-tree run (hold cells and SRAM input hold slack)
+     - full pass
+   * - R20
+     - The PHY's 150 mA on 140 by 70 um gave 2.6% to 4.6% of drop with one
+       feed point per bump at 50 um.  No voltage was given for converting
+       currents, and no feed for each level.
+     - high
+     - Bump pairs over the PHY at 40 um or finer, modelled as feed points.
+       IR at 0.7 V, the slice fed at its M6 pins and the top at its bumps.
+     - sign-off ``ir``, IR at the PHY
+     - full pass
+   * - R21
+     - With about 300 ps of insertion in the slice and its clock pins level
+       with the top's registers, a lower slice's mesh output needed
+       1,140 ps against 952 ps.
+     - high
+     - The slice's insertion is held to about 250 ps, the top delivers the
+       slices' clock pins early by that latency, and the slice keeps 10 ps
+       of hold margin.
+     - flat timing, cross-level skew
+     - full pass
+   * - R22
+     - A path between an AXI port and a ``clk`` register had about 2 ps,
+       and a ``clk`` flop driving an AXI ready missed by about 127 ps.
+     - medium
+     - Every AXI port connects only to ``axi_clk`` registers.
+     - sign-off ``slack``, top ``resets`` (first cycle after reset)
+     - full pass
+   * - R23
+     - Where only some lookups wrote, a saturated bank gave 500 x (1 + f)
+       operations per 1000 cycles.  An 8-entry conflict buffer with a
+       23-cycle round trip capped the bank near 350.
+     - medium
+     - The replacement word is updated on every lookup, and the conflict
+       buffer is sized from the workload's round trip at 64 entries.
+     - slice and top ``workload``, sign-off ``goals``
+     - full pass
+   * - R24
+     - Three of the four gaps between slices exceeded 12 um and had no
+       stated role.
+     - medium
+     - The channels are the two 12 um gaps.  The spine holds logic and is
+       not a channel.
+     - floorplan check
+     - full pass
+   * - R25
+     - Error counters lost counts when two slices erred together.
+     - low
+     - Saturating counters per slice, and an event wins over a clear.
+     - slice ``errors``, top ``errors``
+     - full pass
+   * - R26
+     - Clearing could write check codes that do not match the cleared
+       words.
+     - low
+     - Clearing writes computed codes.  With the chosen code an all-zero
+       group has a zero code.
+     - slice ``reset`` (access in the first cycle after clearing)
+     - full pass
+   * - R27
+     - A mesh and a remote request to one address in one cycle had no
+       stated order.
+     - low
+     - The mesh request goes first (the interface specification, section
+       5.8).
+     - slice ``directed``
+     - full pass
+   * - R28
+     - Two single-port SRAMs per top table cap remote requests and remote
+       probes at one every two cycles each.
+     - low
+     - None.  No requirement binds the rate, and the specification states
+       it.
+     - top ``remote`` and ``workload``
+     - full pass
+   * - R29
+     - The clock trunk's buffers in a 12 um channel got no taps, because
+       rows that short beside a macro get none by default.
+     - low
+     - Taps are placed in the channels by the floorplan script.
+     - sign-off ``--early`` (tap rule)
+     - full pass
+
+2 Review of the changed plan
+============================
+
+The changes to the message rules and the clocking were reviewed in the
+same way.  The cases are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 35 17 8
+
+   * - No.
+     - Failing case
+     - Outcome
+     - Covered by
+     - Status
+   * - S1
+     - A fill into a way that held a dirty line lost the victim's address,
+       because the two-beat command had room for one tag only.
+     - Fixed.  A third beat carries the victim's tag, and the data bank
+       writes the victim back before it fetches the new line, in the
+       order of the command channel.
+     - slice ``directed`` (dirty victim), reference model's command
+       checks
+     - full pass
+   * - S2
+     - A core reset erased the directory while caches still owned lines.
+     - Settled in the specification.  A core reset is asserted only
+       together with a reset of every tracked cache.  No design change.
+     - the specification, section 11.1, and the integration notes, top
+       ``resets``
+     - now (documents), full pass (run)
+   * - S3
+     - The phase marked by ``aclken`` was not defined, and could be one
+       ``clk`` cycle wrong.
+     - Settled.  The die's AXI clock rises on the ``clk`` edge after the
+       edge that samples ``aclken`` high, which the design's gate
+       produces.
+     - top testbench, whose master clock is generated from the definition
+       independently of the design
+     - full pass
+   * - S4
+     - The reset term that the clock-gate rule requires made ``axi_clk``
+       run at the full ``clk`` rate during the AXI reset.
+     - Fixed.  The ``axi_clk`` gate's enable has no reset term, and the
+       synchronized AXI reset is stretched until an ``axi_clk`` edge
+       samples it.
+     - top ``resets``
+     - full pass

@@ -1,0 +1,890 @@
+.. ----------------------------------------------------------------------
+.. spec.rst    Probe filter structure, floorplan, clocking and budgets
+.. ----------------------------------------------------------------------
+
+==========================
+Probe filter specification
+==========================
+
+1 Design
+========
+
+The probe filter keeps the last-level cache tags and the coherence
+directory for one share of a compute die's physical address space.  Eight
+filters are placed on each die.  A filter has four slices, and each slice
+homes a quarter of the filter's lines, with 64-byte lines in 512 sets of 16
+ways.
+
+Ways 0 to 13 are cache ways.  Their data are held in the neighbouring
+data-bank partitions, and the slice stores only their tags.  Ways 14 and 15
+are stored beside the tags and hold the directory.  Each directory line
+packs twelve 42-bit entries, protected by 64 check bits, and each entry
+records a line's tag, its state and which of the eight local cores and four
+remote dies hold it.  One lookup reads the tags and both directory lines of
+a set together.  The slice then issues a data-bank command, or probes
+directed at the recorded holders in place of a broadcast.
+
+The die-to-die link of the filter carries coherence messages only.  These
+are remote requests for lines homed on this die and their completions, and
+probes to remote holders and their acknowledgements.  Line data between
+dies, and probes from other dies' homes to local cores, use other paths of
+the die.
+
+The design is built in the ASAP7 PDK for a core clock of 1.05 GHz.  Every
+figure below is at the SS corner (0.63 V, 100 C) with 5% OCV unless
+another corner is named, and hold is also met at FF.  Ports, messages and
+registers are defined in the interface specification, and the rules of the
+coherence protocol in the protocol model section.
+
+2 Levels and size
+=================
+
+2.1 Levels
+----------
+
+The design has two levels.  Their module names are also used for the
+sign-off configurations and the build folders.
+
+=========  ==========  ======  ===================  ============
+Level      Module      Placed  Cells as placed      Cell ceiling
+=========  ==========  ======  ===================  ============
+Slice      pf_slice    4       68,000 (estimate)    136,000
+Top        pf_top      1       28,000 of its own    56,000
+                               (estimate)
+=========  ==========  ======  ===================  ============
+
+The filter comes to about 300,000 cells as placed.  The ceilings are twice
+the estimates and stand in the sign-off limits.  The sign-off run fits
+about 110,000 synthesized cells in one level, which bounds the slice more
+tightly than its ceiling.
+
+2.2 Macros
+----------
+
+The macros are listed below.  SRAMs are instantiated only inside wrapper
+modules.
+
+===============  ==============  ========================================  =====
+Macro            Size (um)       Use                                       Count
+===============  ==============  ========================================  =====
+fakeram_256x128  16.72 x 84.0    12 per bank (4 tag, 8 directory), 24      96
+                                 per slice
+fakeram_256x64   16.72 x 42.0    2 per bank (check codes), 4 per slice,    20
+                                 4 at the top
+d2d_phy          140 x 70        die-to-die PHY, a black box whose         1
+                                 views the project writes
+===============  ==============  ========================================  =====
+
+Both SRAMs have all their pins on one edge, on M4.  Their Liberty is a
+typical view only, so sign-off derates them by 10%, and every input needs
+50 ps of hold at every corner (55 ps derated).  The shipped simulation
+model ORs each write into the old word, so the wrappers are simulated with
+the project's own models (the interface specification, section 10.2).
+
+2.3 Sizing parameter
+--------------------
+
+``LOOKUP_BANKS`` of ``pf_slice`` sets the number of lookup banks per slice.
+It is planned at 2 and accepted at 1 or 2.  The value is the parameter's
+default in the RTL, because a hardened block is instantiated with no
+parameter override.  Capacity and macro count do not depend on it.  With
+one bank, set bit 0 (A[5]) selects one macro of each pair, and one decision
+pipeline serves all 512 sets.  One bank takes about a third off the slice's
+cells.
+
+The first synthesis counts cells for both values.  Each synthesized count
+is scaled to a count as placed by the growth seen at the trial placement.
+The value whose count as placed comes nearer 68,000 is kept, provided its
+synthesized count fits the sign-off run.  Note that one bank is the floor
+of the range, so a count above the sign-off capacity at one bank would
+need a change of the plan.
+
+3 Addresses and storage
+=======================
+
+The line address ``A = addr[47:6]`` is divided as the interface
+specification, section 2.1, gives.  A[4:0] selects the slice of the die and
+is decoded outside the slice, A[13:5] is the set and A[41:14] the 28-bit
+tag.  With two banks, A[5] selects the bank and A[13:6] the word in every
+macro of that bank.
+
+A bank reads 14 macros in each lookup.  Four 256x128 macros hold the 14
+cache ways of 32 bits and the 64-bit replacement word.  Each directory way
+occupies four 256x128 macros, each word holding three entries and two
+unused bits, and one 256x64 macro with the check codes of its eight SECDED
+groups.  The bit layouts are given in the interface specification, section
+10.1.  Every entry lies within one macro, so its compare is placed beside
+that macro.  Only the hit bits, the valid bits and two selected entries
+(the hit and the victim) travel on to the decision logic.  The directory
+read of 1,152 bits from ten macros into 24 entry compares is the widest
+path of the bank.
+
+4 Slice
+=======
+
+4.1 Units
+---------
+
+The slice contains the units below.
+
+======================  ====================================================
+Unit                    Function
+======================  ====================================================
+Port registers          a skid buffer on every channel, so that no port path
+                        passes through logic
+Request queue           mesh and remote requests waiting for selection
+Acknowledgement path    probe and completion acknowledgements, always
+                        accepted, straight to the conflict buffer
+Conflict buffer         addresses in flight with their acknowledgement
+                        counts, and victim addresses during evictions
+Lookup bank             14 SRAMs, compares, decision and update, one per
+(``LOOKUP_BANKS``)      bank
+Probe generator         directed probes on ``mesh_probe`` and
+                        ``d2d_probe``, and the broadcast fallback
+Response unit           responses on ``mesh_rsp_out`` and ``d2d_rsp_out``
+======================  ====================================================
+
+4.2 Lookup pipeline
+-------------------
+
+The pipeline of one lookup bank is listed below.  In cycle 0, valid and
+ready are both high at the slice's mesh request port, and each row names
+what is registered at the end of its cycle.
+
+=====  ===============================================  ======================
+Cycle  Registered at the end of the cycle               Placed
+=====  ===============================================  ======================
+0      request in the port register                     north end of the inner
+                                                        edge
+1      queue entry chosen, conflict check passed,       inner edge
+       bank selected
+2      address, chip enable and write enable, taken     macro pins
+       by the 14 macros
+3      read data                                        channels, beside each
+                                                        macro
+4      14 tag and 24 entry compares, ECC syndromes,     channels
+       victim choice
+5      hits, victim, probe targets, command and new     decision logic
+       words
+6      command or first probe in the output port        port edges
+       register
+=====  ===============================================  ======================
+
+The data-bank command or first probe is valid at the slice outputs in
+cycle 7, one cycle inside the requirement of 8 cycles.  A response that
+needs no probe leaves in the same cycle.  A cache miss sends a fill whose
+first beat counts for the latency.  Its tag follows as the second beat,
+and, when the chosen way held a dirty line, the victim's tag as a third
+(the interface specification, section 3.5).
+
+Each output channel has a queue behind its port register.  A request is
+selected in cycle 1 only while every queue that it can write has room for
+it, so the bank pipeline never stalls once a lookup has started.
+
+4.3 Update slot
+---------------
+
+A bank takes one lookup or one update in each cycle.  A lookup reads the
+macros in cycle 2 and reserves the bank's slot four cycles later, in cycle
+6, for its update.  The SRAMs have no write mask, so the update writes
+whole words built in cycle 5 from the held read data, and only macros whose
+words change are enabled.  A lookup whose words are all unchanged releases
+its slot to another lookup.
+
+The replacement word is updated on every lookup, so nearly every lookup
+has its update.  A saturated bank then alternates four lookups and four
+updates and reaches 1000 operations per 1000 cycles.
+
+A request to a set with a pending update waits.  It is selected in cycle 6
+of that update's lookup at the earliest, and reads the macros in cycle 7,
+after the write.  The lookup's own address and its victim's are in the
+conflict buffer by the end of cycle 5, before that wait ends.
+
+4.4 Holds and order
+-------------------
+
+Every request that sends probes or grants a line holds its address in the
+conflict buffer until all its acknowledgements and the requester's
+completion acknowledgement have arrived.  A request whose address is held,
+or whose set has an update pending, waits, and requests to other sets pass
+it.  Requests to one address are looked up in arrival order.  The complete
+order rules, including a mesh and a remote request in the same cycle, are
+given in the interface specification, section 5.8.
+
+Acknowledgements never wait behind requests.  The conflict buffer takes an
+acknowledgement from each of the two response inputs in every cycle.  Cores
+and remote dies answer every probe at once, from their writeback buffers
+too, and report every eviction, clean or dirty.
+
+4.5 Conflict buffer
+-------------------
+
+The conflict buffer has 64 entries.  A read and a directory victim take one
+entry each.  A request is selected only while two entries are free, one for
+itself and one for a possible victim, and an unused reservation is returned
+in cycle 5.
+
+The buffer is sized from the acknowledgement round trip of the workload
+(section 4.8), in which every responder answers 12 cycles after it takes a
+message.  The hold times of an entry are derived below, counted from the
+selection in cycle 1.
+
+==================  =====================================================  =====
+Holder              Events (cycle)                                         Held
+==================  =====================================================  =====
+Read, no probe      response out (7), completion acknowledgement in        20
+                    (19), entry freed (20)
+Read with probes    probes out (7), acknowledgements in (19), response     35
+                    out (22), completion acknowledgement in (34), entry
+                    freed (35)
+Directory victim    invalidations out (7), acknowledgements in (19),       20
+                    entry freed (20)
+==================  =====================================================  =====
+
+The acknowledgement takes one cycle into the port register and one into
+the buffer, and a response after the last acknowledgement takes two.  The
+entries in use are the lookup rate times the hold time.  Two banks at full
+rate give one lookup per cycle per slice.  If every lookup were a read that
+probes and also evicts a victim, 35 + 20 = 55 entries would be in use, and
+57 with the two that selection keeps free.  In the workload, reads make up
+at least 75% of lookups and seldom probe, because the addresses are
+random, but most of them evict a victim once the directory is full.  That
+gives about 0.75 x 20 + 0.75 x 20 = 30 entries.  The 64 entries therefore
+cover two banks at full rate, and leave about half free in the workload.
+Probes to remote dies add the agent's and the PHY's latency (about 10
+cycles, an estimate), but the agent carries at most one probe every two
+cycles for all four slices (section 5).  The entry number in the messages
+is 6 bits wide, so 64 is also the largest buffer that the message formats
+allow.
+
+4.6 Directory eviction
+----------------------
+
+A read that misses in a set whose 24 directory entries are valid evicts one
+entry among those whose address is not held, chosen as the interface
+specification, section 5.4, gives.  The new entry replaces the victim in
+place, and the victim's holders are sent invalidations.  The victim and the
+new address both stay held until every acknowledgement has arrived, and
+requests to either address wait.  If all 24 entries are held, the request
+waits and is looked up again later.
+
+4.7 Errors
+----------
+
+Compares use the read data as read.  A correctable error is corrected in
+the held read data, the request continues from the corrected words, and
+the corrected word is written back once, in the request's own update.  A
+bit stuck at a fixed value therefore costs one extra write per lookup and
+no replay.
+
+An uncorrectable error is counted and raised on ``irq_error``, and the
+request is served by a broadcast probe with no directory update.  A word
+with an uncorrectable group is never rewritten with fresh check codes, and
+its entries are never chosen as victims.  The error counters are kept per
+slice and saturate, and an event wins over a clear in the same cycle.  The
+outcomes at the ports are given in the interface specification, section
+5.6, and the registers in section 8.
+
+4.8 Throughput
+--------------
+
+The throughput goal is 900 lookups and updates per 1000 cycles in each
+lookup bank, against the bank's ceiling of 1000.  Only operations that
+serve requests are counted.  Clearing, looking up a waiting request again
+and correction writes are not.
+
+The workload run of each testbench measures the figure under the
+conditions below.
+
+* Every request source offers a request in every cycle.  In the slice
+  testbench these are ``mesh_req`` and ``d2d_req``.  In the top testbench
+  they are the four mesh ports and the remote dies, which send as fast as
+  the link's credits allow.
+* Line addresses are uniform random over all sets of the slice, with
+  random tags.
+* At least 75% of requests are reads (read shared and read unique), and the
+  rest are evictions.
+* Every responder (core, remote die and data bank) takes each message at
+  once and answers 12 cycles later.
+* The figure is counted over at least 10,000 cycles after clearing ends,
+  for the bank with the fewest operations, and printed as
+  ``FIGURE bank_ops_per_kcycle N``.
+
+The sign-off goal ``bench_bank_ops_per_kcycle`` of at least 900 applies to
+both levels.
+
+5 Top
+=====
+
+The top contains the units below, besides the four slices.
+
+=====================  ==================================================  =====================
+Unit                   Function                                            Placed
+=====================  ==================================================  =====================
+Die-to-die agent       probe arbitration, remote-request distribution,     spine, lower half
+                       256-bit flits, per-class queues and credits
+Agent tables           remote request table and outstanding probe          beside the PHY
+                       table, 256 entries each, two 256x64 SRAMs each      keep-out
+PHY port registers     receive and transmit registers of the PHY           just north of the
+                                                                           keep-out
+Pipeline stages        the ``d2d`` routes of the upper slices              spine
+Register block         AXI4-Lite registers, error counters, interrupt      spine, north end
+Clock and reset unit   reset synchronizers, ``axi_clk`` gate, AXI reset    spine, north end
+                       stretch
+=====================  ==================================================  =====================
+
+The agent packs probes, remote requests and responses into 256-bit flits,
+with a transmit queue and credits for each message class, so that
+responses never wait for probes.  It arbitrates the four slices' probes
+round-robin and sends each received remote request to its home slice by
+A[1:0].  The tables' valid bits are flops.  An acknowledgement that matches
+no valid entry is dropped and counted.  Because each table is two
+single-port SRAMs, the agent takes at most one remote request and one probe
+every two cycles for the whole filter.  No requirement binds that rate.
+
+The register block and its map are given in the interface specification,
+section 8.  Its configuration, status and counters are registers of the
+core domain.
+
+6 Clocks, modes and resets
+==========================
+
+6.1 Clocks
+----------
+
+The clocks below are named in every SDC as shown.
+
+=========  ================================  ===========  ==========  ===================
+Clock      Source                            Period,      Period,     Uncertainty,
+                                             func         shift       setup / hold
+=========  ================================  ===========  ==========  ===================
+clk        port ``clk``                      952 ps       10 ns       30 ps / 8 ps
+axi_clk    clock gate on ``clk`` in          1904 ps      not         30 ps / 8 ps
+           ``pf_top``, edges 1, 2 and 5                   defined
+=========  ================================  ===========  ==========  ===================
+
+The die's clock controller marks the phase of its AXI clock with the input
+``aclken``, which is high in every second ``clk`` cycle.  The AXI clock of
+the die rises on the ``clk`` edge that follows the edge on which
+``aclken`` is sampled high.  In the filter, ``aclken`` is registered on
+``clk``, and the register enables a clock gate on the core tree whose
+output is ``axi_clk``.  The gate passes the next ``clk`` edge, so
+``axi_clk`` rises on the same edge as the die's AXI clock.  Both clocks
+share one tree, and every path between them is timed as synchronous.
+
+The generated clock is defined on the gate's output with edges 1, 2 and 5
+of ``clk``, which gives a period of 1904 ps and a high time of 476 ps.  The
+sign-off limits state the AXI clock at 1.905 ns, which is 525 MHz rounded.
+Sign-off reads that figure as the longest allowed period, and the SDC's
+1904 ps meets it.
+
+Every AXI4-Lite port connects only to ``axi_clk`` registers, because a
+950 ps budget leaves no time for a ``clk`` register on a port path.  Core
+logic samples a signal from the AXI domain only in a cycle that ends on an
+``axi_clk`` edge, and holds a signal to the AXI domain until such an edge.
+
+6.2 Modes
+---------
+
+The two modes are listed below.
+
+=====  ======  =======  =========  ==============================================
+Mode   clk     scan_en  test_mode  axi_clk gate
+=====  ======  =======  =========  ==============================================
+func   952 ps  0        0          enabled by the registered ``aclken``
+shift  10 ns   1        1          passes every ``clk`` edge by its test enable
+=====  ======  =======  =========  ==============================================
+
+In shift mode ``axi_clk`` is not defined, and every port is timed against
+``clk`` at half the period.  The implementation flow times with ``scan_en``
+and ``test_mode`` left free, so that shift paths through the clock gates
+are timed and get hold repair.  While ``test_mode`` is 1, ``tx_valid`` is
+held low and the PHY is held in reset.
+
+6.3 Resets
+----------
+
+The core reset ``rst_n`` and the AXI reset ``rst_axi_n`` are asynchronous
+at the ports.  Each is synchronized on ``clk`` in ``pf_top`` by a two-flop
+synchronizer behind a wrapper.  All flops have synchronous reset, because
+no ASAP7 scan flop has an asynchronous one.
+
+A core reset runs in the order below.
+
+1. From the first ``clk`` edge after the synchronized reset asserts, every
+   valid and ready of the core domain's ports is low.
+2. The AXI interface stops accepting at its next ``axi_clk`` edge.  A
+   transaction that it holds is answered with SLVERR.
+3. The core logic, the PHY and each slice's ``rst_n`` are held in reset.
+4. After release, each lookup bank writes every set as invalid with correct
+   check codes, which takes 256 cycles.
+5. The slices' readies then rise, and the top's with them.
+
+A core reset is also a link reset.  The PHY's ``rst_n`` follows it, the
+transmit credits restart at zero and are granted again by the partner, and
+receive credits are returned only once the top is out of reset.  The link
+partner is expected to drop its credits and outstanding messages with the
+link.  A core reset is asserted only together with a reset of every cache
+that the filter tracks (section 11.1).
+
+An AXI reset alone resets only the AXI4-Lite interface.  The configuration,
+status and counters keep their values, and core traffic goes on.  The
+synchronized AXI reset asserts on any ``clk`` edge but is released only
+after an ``axi_clk`` edge has sampled it, so a short pulse still resets the
+interface and the interface leaves reset in phase.  The port behaviour of
+both resets is given in the interface specification, section 7.
+
+6.4 Clock gating
+----------------
+
+Clock gates are used at both levels, each inside a wrapper.  The enable of
+every gate includes the reset of the registers behind it, so that those
+registers see their reset.  Its test enable is high in shift mode.
+
+The ``axi_clk`` gate is the one exception.  Its enable is the registered
+``aclken`` and its test enable only, with no reset term.  A reset term
+would run ``axi_clk`` at the full ``clk`` rate during the AXI reset.  The
+stretched AXI reset of section 6.3 reaches the ``axi_clk`` registers in its
+place.
+
+6.5 Scan
+--------
+
+Every flop is a scan flop.  The chains are listed below.
+
+===========  ======================================  ====================
+Chains       Registers                               Top ports
+===========  ======================================  ====================
+0 to 15      slices, four chains each (slice N has   ``scan_in[15:0]``,
+             chains 4N to 4N+3)                      ``scan_out[15:0]``
+16 to 19     the top's own registers                 ``scan_in[19:16]``,
+                                                     ``scan_out[19:16]``
+===========  ======================================  ====================
+
+The chains of one level are balanced in length and are stitched by
+placement.  No chain ends on the first stage of a synchronizer.  Shift runs
+at 100 MHz.
+
+7 Floorplan
+===========
+
+7.1 Slice
+---------
+
+The slice is square, at a utilization of 62%, counted as standard-cell and
+macro area over the core area after placement.  Its first outline is
+derived below.
+
+==========================================  ==========
+Item                                        Area (um2)
+==========================================  ==========
+24 x 256x128 macros (16.72 x 84.0 um)       33,708
+4 x 256x64 macros (16.72 x 42.0 um)         2,809
+Standard cells (estimate)                   10,000
+Cells and macros                            46,516
+Core at 62% utilization                     75,027
+==========================================  ==========
+
+A square core of 75,027 um2 is 274 um on a side, so the first outline is
+about 275 um square.  The first synthesis corrects the cell area and with
+it the outline.
+
+The slice is drawn with its inner edge, which faces the spine, on the east.
+Bank 0 takes the northern half and bank 1 the southern half.  Each bank's
+14 macros stand in columns of one row, the two 256x64 macros stacked in one
+column.  Neighbouring columns are mirrored so that their pin edges face a
+shared logic channel, where the read registers and compares are placed.
+The request queue, conflict buffer, probe generator and response unit lie
+along the inner edge, between the mesh pins at its north end and the
+``d2d`` pins in its south half.  With one bank, the macros keep the same
+places and the single decision logic sits between the halves.
+
+The pin sides of the slice, as drawn, are listed below.
+
+=========================  ================================================  ====
+Edge                       Ports                                             Pins
+=========================  ================================================  ====
+North, at the inner end    ``mesh_req``, ``mesh_probe``, ``mesh_rsp_in``,    328
+                           ``mesh_rsp_out``
+West (outer)               ``bank_cmd``                                      34
+East (inner), south half   ``d2d_req``, ``d2d_probe``, ``d2d_rsp_in``,       328
+                           ``d2d_rsp_out``
+East (inner), mid-height   ``clk``                                           1
+East (inner)               ``rst_n``, ``scan_en``, ``scan_in``,              15
+                           ``scan_out``, ``config_broadcast``, ``status_*``
+=========================  ================================================  ====
+
+The slice's signals, grid and supply pins stay on M1 to M6, with its supply
+pins on M6.
+
+7.2 Top
+-------
+
+The top is about 600 um wide and 680 um tall.  A vertical spine about 50 um
+wide runs up the middle, with slices 0 and 2 (R0) to its west and slices 1
+and 3 (MY) to its east, so that the inner edge of every slice borders the
+spine.  Slices 0 and 1 are the upper pair.  The upper and lower slice of
+each side are 12 um apart, and these two gaps are the only channels between
+slices.  The spine holds logic and is not a channel.
+
+The heights of the top are derived below, from south to north.
+
+============================================================  ===========
+Band                                                          Height (um)
+============================================================  ===========
+PHY (70 um), its keep-out (8 um), port registers and flit     about 110
+logic
+Lower slices                                                  275
+Channel                                                       12
+Upper slices                                                  275
+Margin at the north edge                                      about 8
+Total                                                         about 680
+============================================================  ===========
+
+The width is two slices and the spine, 2 x 275 + 50 = 600 um, with a few
+microns of margin at each side.
+
+The PHY is centered on the south edge with an 8 um keep-out around it.  Its
+port registers and the flit logic lie just north of the keep-out, and the
+four top SRAMs stand beside the keep-out, two on each side, with their pin
+edges facing it.  No wire of the top below M8 passes over the PHY.  The
+spine holds the agent and the remote-request distribution in its lower
+half, the register block at its north end, and the pipeline stages that
+the ``d2d`` routes of the upper slices need.  The lower slices' mesh ports
+and the upper slices' probes and remote traffic cross in the spine.  Taps in
+the 12 um channels are placed by the floorplan script, because automatic
+tap placement leaves rows that short beside a macro without them.
+
+The top's ports are on the edges below.
+
+==============================================  =====================================
+Ports                                           Top edge
+==============================================  =====================================
+``mesh*``                                       north
+``bank0``, ``bank2``                            west
+``bank1``, ``bank3``                            east
+``axi_*``, ``clk``, ``aclken``, resets,         north, center
+``scan_*``, ``test_mode``, ``irq_error``
+==============================================  =====================================
+
+7.3 Layers
+----------
+
+The layers of each level are listed below.
+
+=====  ===============  ===================  ===========
+Level  Signals          Fed at               Power only
+=====  ===============  ===================  ===========
+Slice  M1 to M6         supply pins on M6    none
+Top    M1 to M7         bumps, on M9         M8, M9
+=====  ===============  ===================  ===========
+
+The top crosses the slices on M7, and M8 and M9 carry only power.
+
+8 Clock tree
+============
+
+The clock enters at the center of the top's north edge, and a trunk runs
+down the spine to a root midway between the upper and lower slices' clock
+pins, about 391 um above the south edge.  Each slice's clock pin lies at
+mid-height of its inner edge, about 144 um above or below the root and
+25 um to its side, so all four are about 169 um from the root (an
+estimate from the first outline).  The PHY's clock pin and its port
+registers hang from one branch, which keeps the skew between them small.
+
+The slice's own insertion delay is held to about 250 ps at SS.  The top's
+tree delivers the slices' clock pins early by the latency that the slices'
+timing views give, so that the registers of both levels are clocked
+together.  The top's own registers are then clocked about 250 ps later
+than the slice pins, and the 5% OCV on that extra latency costs about
+25 ps of the top's paths to and from the slices (an estimate).
+
+The slice repairs hold to a margin of 10 ps, because flat timing reads hold
+inside a block a few picoseconds worse than the block alone.  The SRAMs are
+clocked ahead of their input registers by useful skew, about 40 ps (an
+estimate, set at the first clock-tree run), so that their 55 ps of derated
+hold is met with few delay cells.  Cycle 2 of the pipeline gives up that
+time and cycle 3 gains it.
+
+9 Budgets
+=========
+
+9.1 Top ports
+-------------
+
+The external budgets of the top are listed below.  The minimum delays are
+0 ps.  The budgets of ``mesh*``, ``bank*`` and ``axi_*`` are those of the
+requirements, and the rest are set here.
+
+===========================  ==========  ===========  ============
+Ports                        Clock       Input delay  Output delay
+===========================  ==========  ===========  ============
+``mesh*``                    clk         430 ps       430 ps
+``bank*``                    clk         380 ps       380 ps
+``axi_*``                    axi_clk     950 ps       950 ps
+``aclken``                   clk         500 ps
+``scan_en``, ``test_mode``   clk         500 ps
+``scan_in``, ``scan_out``    clk         500 ps       500 ps
+``irq_error``                clk                      500 ps
+``rst_n``, ``rst_axi_n``     none        952 ps max
+===========================  ==========  ===========  ============
+
+The resets are asynchronous.  Their delay from the port to the first stage
+of the synchronizer is bounded by a maximum delay of one ``clk`` period,
+with no hold check.
+
+In shift mode every port is timed against ``clk`` at half the 10 ns
+period.
+
+9.2 Slice ports
+---------------
+
+The slice's port budgets are derived from the top's routes to the
+worst-placed copy, and are listed below.  The minimum delays are 0 ps.
+Budgets count from the mean clock arrival at the slice's registers, which
+the clock tree of section 8 aligns with the top's.
+
+==============================  ======  ======  =============================================
+Ports                           Input   Output  Derivation
+==============================  ======  ======  =============================================
+``mesh_*``                      600 ps  600 ps  430 ps outside the top and about 170 ps for
+                                                the top's repeated route of up to 350 um down
+                                                the spine to a lower slice's north-inner
+                                                corner (estimate)
+``bank_*``                      480 ps  480 ps  380 ps outside the top and up to about 100 ps
+                                                from the slice's outer edge to the top's edge
+``d2d_*``                       500 ps  500 ps  from and to a pipeline register in the spine
+``config_broadcast``,           500 ps  500 ps  from and to registers in the spine
+``status_*``, ``rst_n``
+``scan_en``, ``scan_in``,       500 ps  500 ps  from and to the top's scan ports
+``scan_out``
+==============================  ======  ======  =============================================
+
+After the 30 ps of uncertainty, the slice keeps 322 ps for a mesh port
+path, 442 ps for the data-bank port and 422 ps for the others.  A port
+register beside its pin meets each of them.
+
+9.3 PHY paths
+-------------
+
+The project writes the PHY's timing views for the SS, TT and FF corners
+with the figures of the requirements.  Sign-off derates a view that is the
+same at every corner by 10%, as for a typical-only view.  The PHY paths are
+budgeted below.
+
+=============  =================================  ===========  ===================================
+Path           PHY view                           Derated      Left for the top
+=============  =================================  ===========  ===================================
+Receive        data valid 620 ps after the        682 ps       240 ps for wire, capture setup and
+               PHY's clock edge                                skew to the PHY's clock pin
+Transmit       data due 620 ps before the next    620 ps       302 ps for skew, launch flop and
+               edge                                            wire
+Receive hold   earliest change 100 ps after the   90 ps        capture hold and skew at FF
+               edge
+Transmit hold  data held 50 ps after the edge     55 ps        launch flop and wire at FF
+=============  =================================  ===========  ===================================
+
+The figures left for the top are after the 30 ps of uncertainty.  The
+earliest receive change and the transmit hold are assumptions of the
+project, stated in the views.  If sign-off also derates the transmit setup
+check, the transmit side keeps 240 ps like the receive side, and the port
+registers are placed to meet that smaller figure.
+
+9.4 SRAM paths
+--------------
+
+The SRAM read takes 218 ps in the typical view and 240 ps after the 10%
+derate, and is registered beside the macro in cycle 3.  The address and
+enables are registered by the macro itself at the end of cycle 2.
+
+9.5 Power and IR drop
+---------------------
+
+The static IR drop limit of 2% per rail is shared between the levels,
+because their drops add.  It is analyzed at the typical corner (0.7 V).
+
+=====  ======  ===========
+Level  Share   At 0.7 V
+=====  ======  ===========
+Slice  0.5%    3.5 mV
+Top    1.5%    10.5 mV
+=====  ======  ===========
+
+The currents of the requirements are converted to power at 0.7 V, as
+listed below.
+
+=============  ========  ===========  =========  =============
+Instance       Current   Power        Per slice  At the top
+=============  ========  ===========  =========  =============
+256x128 SRAM   3.0 mA    2.1 mW       24         none
+256x64 SRAM    1.8 mA    1.26 mW      4          4
+PHY            150 mA    105 mW       none       1
+Sum                                   55.4 mW    110.0 mW
+=============  ========  ===========  =========  =============
+
+The SRAM figures are added to the Liberty power of each SRAM instance
+rather than replacing it.  The fakeram views carry only a clock energy and
+a leakage, and adding the stated figures to them is the conservative
+choice.  The PHY's views carry no power, so its 105 mW is its whole
+figure.  The logic's power comes from the workload run's activity.
+
+The slice is fed at its M6 supply pins.  The top is fed from bumps,
+modelled as feed points on M9 under each bump, at a pitch of 80 um over
+the die and 40 um over the PHY (an assumption of the project).  The PHY
+draws 150 mA on 140 by 70 um, about 10 W/mm2, so it is supplied from bump
+pairs directly over it.  Two rows of four bumps, VDD and VSS alternating,
+give each VDD bump over the PHY about 37.5 mA (an estimate).  The drop at
+the PHY's M8 supply pins is held to the top's 1.5% at 150 mA.
+
+9.6 Threshold voltage
+---------------------
+
+SLVT cells are at most 28% of the cells of each level.
+
+10 Verification
+===============
+
+10.1 Testbenches
+----------------
+
+The slice has its own testbench, and the top testbench covers the
+integrated filter.  Both check every output against the reference model,
+which predicts each response, probe and command from the interface
+specification, section 5, and checks order where that section fixes it.
+The testbenches are written from the specifications, independently of the
+RTL.
+
+The runs of the slice testbench are listed below.
+
+============  =================================================================
+Run           Content
+============  =================================================================
+directed      every outcome of section 5.3 of the interface specification, a
+              dirty cache victim, two sharers with an ownership request and a
+              reader, a hot set with slow remote acknowledgements, a mesh and
+              a remote request to one address in one cycle
+random        random requests over a few sets and tags, so that requests
+              collide
+backpressure  random readies on every output, and a flood of requests to one
+              held address while its probes are outstanding
+reset         reset in mid-traffic, a request on the reset edge, and an access
+              in the first cycle after clearing
+errors        single-bit, stuck-bit and double-bit errors injected into the
+              SRAM models, and the counters
+workload      the throughput figure of section 4.8
+============  =================================================================
+
+An assertion in every run of the slice testbench checks that the first
+output of each uncontended request is valid in cycle 7.
+
+The runs of the top testbench are listed below.
+
+============  =================================================================
+Run           Content
+============  =================================================================
+registers     every register, one action for each AXI write, and a status bit
+              set by a one-cycle core event
+resets        a core reset alone and an AXI reset alone in mid-traffic, a
+              request on the reset edge, and an access in the first cycle after
+              each reset
+link_reset    a core reset in mid-traffic while the PHY model's partner is not
+              reset
+remote        remote requests to every slice, a full remote request table, and
+              the credits
+probes        probe arbitration, the outstanding probe table and stray
+              acknowledgements
+errors        errors in each slice as seen at the registers and ``irq_error``
+test_mode     ``tx_valid`` and the PHY's reset in test mode, and the
+              ``axi_clk`` gate
+workload      the throughput figure of section 4.8 across the four slices
+============  =================================================================
+
+The top testbench generates its AXI master's clock from ``aclken`` by the
+definition of section 6.1, independently of the design's gate.
+
+10.2 Protocol models
+--------------------
+
+The message model and the pipeline model are described in the protocol
+model section, with what each leaves out.  Each counterexample that they
+found is a case of the directed run.
+
+10.3 The project's own checks
+-----------------------------
+
+The checks that the sign-off command does not make are covered by the
+project's scripts, listed below with their limits.
+
+========================  ====================================================  ==========================
+Script                    Check                                                 Limit
+========================  ====================================================  ==========================
+flat timing               both levels read flat with extracted parasitics, at   no negative setup or hold
+                          SS and FF, every PHY path included                    slack
+scan shift simulation     a pattern shifted through every chain of the          every chain, and
+                          netlist                                               ``tx_valid`` and the PHY's
+                                                                                reset low throughout
+four-state check          a short simulation from unknown state                 no control output unknown
+                                                                                at the end of a 16-cycle
+                                                                                reset, or after it
+SLVT share                SLVT cells of each level                              at most 28%
+floorplan check           slice utilization and outline, top outline and        62% within one point,
+                          channels, pin sides, macro orientation, PHY           square, channels at most
+                          keep-out, chains and routing layers                   12 um, sections 7 and 6.5
+cross-level skew          mean clock arrival at the slices' port registers      30 ps at SS and FF
+                          against the top's registers, and the slice's
+                          insertion delay
+IR at the PHY             static drop at the PHY's supply pins at 150 mA        1.5%
+========================  ====================================================  ==========================
+
+10.4 Sign-off
+-------------
+
+Each level has its own sign-off configuration, ``signoff/pf_slice.toml``
+and ``signoff/pf_top.toml``, with the locked limits.  The slice is signed
+off first, and the top reads the slice's views.  The design is signed off
+when one run gives a pass at both levels and the scripts of section 10.3
+pass.
+
+11 Settled cases
+================
+
+11.1 Core reset and tracked caches
+----------------------------------
+
+A core reset clears the directory.  That is correct only because a core
+reset is asserted together with a reset of every cache that the filter
+tracks, which covers the local cores, the data banks and the lines that
+remote dies hold from this die.  The filter does not invalidate those
+caches itself.
+
+11.2 Dirty cache victim
+-----------------------
+
+When a fill or write-allocate takes a way that holds a dirty line, the
+victim's tag goes out as a third beat of the command.  The data bank writes
+the victim back before it fetches or takes the new line.  The command
+channel is in order, so a later fill of the victim's line reads the
+written-back data.
+
+11.3 Phase of the AXI clock
+---------------------------
+
+The die's AXI clock rises on the ``clk`` edge after the edge that samples
+``aclken`` high, and the filter's ``axi_clk`` gate produces exactly that
+edge (section 6.1).
+
+12 Estimates
+============
+
+The figures below rest on estimates and are replaced by measured ones as
+the flow reaches each stage.
+
+* The cell counts, the standard-cell area and with them the outlines.
+* The route delays behind the slice's mesh and data-bank budgets.
+* The clock tree's insertion delays, the useful skew at the SRAMs and the
+  distances to the root.
+* Every timing figure of the SRAMs, whose Liberty is a typical view only.
+* The IR drop and power, which rest on the SRAM and PHY currents of the
+  requirements and on the assumed bump pitch.
+* The PHY's timing views, which the project writes from the requirements'
+  figures and its own assumptions on hold.
