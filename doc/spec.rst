@@ -274,8 +274,7 @@ waits and is looked up again later.
 Compares use the read data as read.  A correctable error is corrected in
 the held read data, the request continues from the corrected words, and
 the corrected word is written back once, in the request's own update.  A
-bit stuck at a fixed value therefore costs one extra write per lookup and
-no replay.
+bit stuck at a fixed value therefore causes no replay.
 
 An uncorrectable error is counted and raised on ``irq_error``, and the
 request is served by a broadcast probe with no directory update.  A word
