@@ -1,0 +1,83 @@
+# ----------------------------------------------------------------------
+# pf_slice.sdc    Slice constraints for the implementation flow
+# ----------------------------------------------------------------------
+
+# Times in ps, capacitance in fF. scan_en is left free here, so that shift
+# paths through the clock gates are timed and get hold repair in the flow.
+
+# ----------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------
+
+create_clock -name clk -period 952 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ----------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAMs have a typical view only, so their cells carry 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_*]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeram_*]
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 3 [all_outputs]
+
+# Outputs drive the top's wires and port registers, so their edges are
+# held to what a top-level buffer would give.
+set_max_transition 80 [all_outputs]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Mesh ports at the north end of the inner edge
+set mesh_inputs  [get_ports -filter "direction == input"  mesh_*]
+set mesh_outputs [get_ports -filter "direction == output" mesh_*]
+set_input_delay  {*}$outside -max 600 $mesh_inputs
+set_input_delay  {*}$outside -min 0   $mesh_inputs
+set_output_delay {*}$outside -max 600 $mesh_outputs
+set_output_delay {*}$outside -min 0   $mesh_outputs
+
+# Data-bank command on the outer edge
+set bank_inputs  [get_ports -filter "direction == input"  bank_*]
+set bank_outputs [get_ports -filter "direction == output" bank_*]
+set_input_delay  {*}$outside -max 480 $bank_inputs
+set_input_delay  {*}$outside -min 0   $bank_inputs
+set_output_delay {*}$outside -max 480 $bank_outputs
+set_output_delay {*}$outside -min 0   $bank_outputs
+
+# Die-to-die agent in the spine
+set d2d_inputs  [get_ports -filter "direction == input"  d2d_*]
+set d2d_outputs [get_ports -filter "direction == output" d2d_*]
+set_input_delay  {*}$outside -max 500 $d2d_inputs
+set_input_delay  {*}$outside -min 0   $d2d_inputs
+set_output_delay {*}$outside -max 500 $d2d_outputs
+set_output_delay {*}$outside -min 0   $d2d_outputs
+
+# Configuration, status and reset
+set control_inputs  [get_ports {config_broadcast rst_n}]
+set control_outputs [get_ports status_*]
+set_input_delay  {*}$outside -max 500 $control_inputs
+set_input_delay  {*}$outside -min 0   $control_inputs
+set_output_delay {*}$outside -max 500 $control_outputs
+set_output_delay {*}$outside -min 0   $control_outputs
+
+# Scan
+set scan_inputs  [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports scan_out*]
+set_input_delay  {*}$outside -max 500 $scan_inputs
+set_input_delay  {*}$outside -min 0   $scan_inputs
+set_output_delay {*}$outside -max 500 $scan_outputs
+set_output_delay {*}$outside -min 0   $scan_outputs

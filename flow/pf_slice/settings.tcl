@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------
+# settings.tcl    Slice settings by stage of the flow
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------
+
+set site_name        asap7sc7p5t
+set core_side        275.0      ;# um, square
+set core_margin      1.08       ;# um from die to core on every side
+set signal_layers    M2-M6
+set clock_layers     M4-M6
+
+# ----------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------
+
+# Columns of one lookup bank from the outer (west) edge inwards. A column
+# lists the wrappers stacked from the slice's north or south edge.
+set bank_columns {
+    u_tag_ram_0 u_tag_ram_1 u_tag_ram_2 u_tag_ram_3
+    {u_dir_chk_0 u_dir_chk_1}
+    u_dir_ram_0_0 u_dir_ram_0_1 u_dir_ram_0_2 u_dir_ram_0_3
+    u_dir_ram_1_0 u_dir_ram_1_1 u_dir_ram_1_2 u_dir_ram_1_3
+}
+set channel_width    7.02       ;# um between facing pin edges
+set column_gap       0.108      ;# um between columns back to back
+set macro_halo       1.0        ;# um kept free of rows around a macro
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+set tap_cell         TAPCELL_ASAP7_75t_R
+set tap_distance     25.0       ;# um, inside the 30 um of the tap rule
+
+# ----------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------
+
+set pin_layer        M4         ;# east and west edges
+set pin_spacing      0.192      ;# um, four M4 tracks
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains      {0 1 2 3}  ;# bits of scan_in and scan_out
+set scan_enable      scan_en
+set scan_in          scan_in
+set scan_out         scan_out
+set scan_sync_first  {}         ;# synchronizer first stages, as globs
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density    0.60
+set clock_slew_estimate 40      ;# ps at the registers, until the tree is built
