@@ -45,7 +45,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macro grids
 # ----------------------------------------------------------------------
 
-define_pdn_grid -name slices -macro -cells pf_slice -voltage_domains CORE -halo [list $slice_halo_x $slice_halo_y]
+define_pdn_grid -name slices -macro -cells pf_slice -voltage_domains CORE -halo $macro_halo
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
 
 define_pdn_grid -name rams -macro -cells fakeram_256x64 -voltage_domains CORE -halo $ram_halo

@@ -55,7 +55,7 @@ proc ports_matching {pattern} {
 # upper slice to the lower slice's pins across the channel, with no jog.
 foreach number {0 1 2 3} {
     set inst  [slice_of_number $number]
-    set layer [expr {$number < 2 ? "M5" : "M7"}]
+    set layer [expr {$number < 2 ? $upper_mesh_layer : $lower_mesh_layer}]
     foreach port [ports_matching "mesh${number}_*"] {
         regsub "^mesh${number}_" $port "mesh_" pin_name
         lassign [pin_centre $inst $pin_name] x y
@@ -73,7 +73,7 @@ foreach number {0 1 2 3} {
     foreach port [ports_matching "bank${number}_*"] {
         regsub "^bank${number}_" $port "bank_" pin_name
         lassign [pin_centre $inst $pin_name] x y
-        place_pin -pin_name $port -layer $pin_layer_side -location [list $edge_x $y] -force_to_die_boundary
+        place_pin -pin_name $port -layer $bank_pin_layer -location [list $edge_x $y] -force_to_die_boundary
     }
 }
 
@@ -97,16 +97,16 @@ for {set chain 0} {$chain < 20} {incr chain} {
     lappend ${side}_ports scan_in\[$chain\] scan_out\[$chain\]
 }
 
-place_pin -pin_name clk -layer M5 -location [list $centre_x $die_height] -force_to_die_boundary
+place_pin -pin_name clk -layer $centre_pin_layer -location [list $centre_x $die_height] -force_to_die_boundary
 
 set x [expr {$centre_x - $centre_pin_pitch}]
 foreach port $west_ports {
-    place_pin -pin_name $port -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name $port -layer $centre_pin_layer -location [list $x $die_height] -force_to_die_boundary
     set x [expr {$x - $centre_pin_pitch}]
 }
 set x [expr {$centre_x + $centre_pin_pitch}]
 foreach port $east_ports {
-    place_pin -pin_name $port -layer M5 -location [list $x $die_height] -force_to_die_boundary
+    place_pin -pin_name $port -layer $centre_pin_layer -location [list $x $die_height] -force_to_die_boundary
     set x [expr {$x + $centre_pin_pitch}]
 }
 

@@ -14,16 +14,14 @@ set north_margin       8.0
 set core_space         1.08
 
 set phy_keepout        8.0
+set phy_pin_clearance  0.5
 set ram_channel       20.0
 set ram_gap            1.08
 
-set slice_halo_x       1.0
-set slice_halo_y       0.54
+set macro_halo         1.0
 set ram_halo           2.0
 
 set site_name         asap7sc7p5t
-set tap_master        TAPCELL_ASAP7_75t_R
-set tap_distance      25.0
 
 # Slice corners go on a 2.16 um grid, a whole number of rows and M4
 # tracks, so that the slices' pins meet the top's tracks.
@@ -31,13 +29,20 @@ set macro_grid_x       0.432
 set macro_grid_y       2.16
 
 # ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+set tap_cell          TAPCELL_ASAP7_75t_R
+set tap_distance      25.0
+
+# ----------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------
 
-set pin_layer_north   {M5 M7}
-set pin_layer_side    M4
-set pin_pitch_north   0.192
-set pin_pitch_side    0.192
+set upper_mesh_layer  M5
+set lower_mesh_layer  M7
+set centre_pin_layer  M5
+set bank_pin_layer    M4
 set centre_pin_pitch  0.384
 
 # ----------------------------------------------------------------------
@@ -52,8 +57,21 @@ set blocked_layers    {M1 M2 M3 M4 M5 M6 M7}
 # Placement
 # ----------------------------------------------------------------------
 
-set place_density     0.45
-set place_threads     4
+set place_density       0.45
+set clock_slew_estimate 40
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+# The slices' chains 0 to 15 pass through them and are joined in the RTL.
+# The top's own flops form chains 16 to 19.
+set scan_enable       scan_en
+set scan_first_chain  16
+set scan_chains       4
+set scan_in           scan_in
+set scan_out          scan_out
+set scan_sync_first   {*u_core_sync*meta* *u_axi_sync*meta*}
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -64,7 +82,6 @@ array set strap_m6 {width 0.288 spacing 0.096 pitch  5.4 offset 0.513}
 array set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.000}
 array set strap_m8 {width 1.600 spacing 8.400 pitch 20.0 offset 4.000}
 array set strap_m9 {width 1.600 spacing 8.400 pitch 20.0 offset 4.000}
-
 
 set cut_pitch_m6_m7     0.078
 set cut_pitch_m8_m9     0.114

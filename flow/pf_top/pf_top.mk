@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------
+# pf_top.mk    Top-level stages on the slice and PHY views
+# ----------------------------------------------------------------------
+
+RTL_LIST.pf_top := rtl/top.f
+SDC.pf_top      := constraints/pf_top.sdc
+MODES.pf_top    := flow func shift
+
+# ----------------------------------------------------------------------
+# Views of the hardened slice and the PHY
+# ----------------------------------------------------------------------
+
+# The slice's views are written by its own flow from its placed or routed
+# database. Each can be pointed elsewhere on make's command line.
+SLICE_LEF    ?= $(BUILD)/pf_slice/views/pf_slice.lef
+SLICE_LIB_SS ?= $(BUILD)/pf_slice/views/pf_slice_ss.lib
+PHY_LEF      ?= views/d2d_phy.lef
+PHY_LIB_SS   ?= views/d2d_phy_ss.lib
+
+TOP_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(PHY_LEF) $(PHY_LIB_SS)
+
+# Liberty and LEF of the black boxes join the kit's for every top stage.
+$(BUILD)/pf_top/%: LIBERTY_SS += $(SLICE_LIB_SS) $(PHY_LIB_SS)
+$(BUILD)/pf_top/%: MACRO_LEFS += $(SLICE_LEF) $(PHY_LEF)
+
+# A new view redoes synthesis and the floorplan, by content.
+$(BUILD)/pf_top/1_synth.stamp:     $(SLICE_LIB_SS) $(PHY_LIB_SS)
+$(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS)
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+.PHONY: pf_top pf_top.synth pf_top.floorplan pf_top.global_place pf_top.place \
+        pf_top.timing pf_top.image
+
+pf_top.synth:        $(BUILD)/pf_top/1_synth.v
+pf_top.floorplan:    $(BUILD)/pf_top/2_floorplan.odb
+pf_top.global_place: $(BUILD)/pf_top/3_global_place.odb
+pf_top.place:        $(BUILD)/pf_top/4_place.odb
+pf_top.timing:       $(BUILD)/pf_top/4_place.timing.rpt
+pf_top.image:        doc/images/pf_top_placed.png
+pf_top:              pf_top.timing pf_top.image
