@@ -1,0 +1,405 @@
+// ----------------------------------------------------------------------
+// pf_conflict_buffer.sv    Held addresses, acknowledgement counts, victims
+// ----------------------------------------------------------------------
+
+module pf_conflict_buffer
+  import pf_slice_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+
+  // Reservations taken at issue
+  input  logic                     issue,
+  output logic                     two_free,
+
+  // Hold check in the cycle of the SRAM read
+  input  logic                     check_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  request_t                 check_request,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic                     check_read,
+  input  logic                     check_exempt,
+  output logic                     check_kill,
+  output logic [CB_INDEX_BITS-1:0] check_held_entry,
+  output logic [CB_INDEX_BITS-1:0] check_entry,
+  output logic [ENTRIES-1:0]       check_held_mask,
+
+  // Lookup results
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  decision_t                decision,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [CB_INDEX_BITS-1:0] victim_entry,
+
+  // Acknowledgements
+  input  logic                     mesh_ack_valid,
+  input  logic [11:0]              mesh_ack_data,
+  input  logic                     d2d_ack_valid,
+  input  logic [11:0]              d2d_ack_data,
+  output logic [1:0]               stray_count,
+
+  // Grants released by their last probe acknowledgement
+  output logic                     late_valid,
+  output logic [62:0]              late_data,
+  output logic                     late_remote,
+  input  logic                     late_accept,
+
+  output logic [CB_ENTRIES-1:0]    released
+);
+
+  // ----------------------------------------------------------------------
+  // Entry state
+  // ----------------------------------------------------------------------
+  logic [CB_ENTRIES-1:0]    valid;
+  logic [CB_ENTRIES-1:0]    configured;
+  logic [CB_ENTRIES-1:0]    rsp_pending;
+  logic [CB_ENTRIES-1:0]    granted;
+  logic [CB_ENTRIES-1:0]    dir_valid;
+  logic [AGENTS-1:0]        ack_pending [CB_ENTRIES];
+  logic [ADDR_BITS-1:0]     entry_addr [CB_ENTRIES];
+  logic [3:0]               entry_agent [CB_ENTRIES];
+  logic [7:0]               entry_txn [CB_ENTRIES];
+  logic                     entry_remote [CB_ENTRIES];
+  logic                     entry_unique [CB_ENTRIES];
+  logic                     entry_error [CB_ENTRIES];
+  logic [4:0]               entry_dir_index [CB_ENTRIES];
+  logic [6:0]               available;
+
+  // ----------------------------------------------------------------------
+  // Free entries
+  // ----------------------------------------------------------------------
+  // The hold check allocates the lowest free entry and a victim the highest,
+  // so both can allocate in one cycle.
+  logic [CB_ENTRIES-1:0]    lowest_free;
+  logic [CB_ENTRIES-1:0]    highest_free;
+
+  always_comb begin
+    lowest_free = '0;
+    for (int e = CB_ENTRIES - 1; e >= 0; e--) begin
+      if (!valid[e]) begin
+        lowest_free = '0;
+        lowest_free[e] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    highest_free = '0;
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      if (!valid[e]) begin
+        highest_free = '0;
+        highest_free[e] = 1'b1;
+      end
+    end
+  end
+
+  function automatic logic [CB_INDEX_BITS-1:0] encode(logic [CB_ENTRIES-1:0] one_hot);
+    logic [CB_INDEX_BITS-1:0] index;
+    index = '0;
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      index = index | ({CB_INDEX_BITS{one_hot[e]}} & CB_INDEX_BITS'(e));
+    end
+    return index;
+  endfunction
+
+  assign check_entry = encode(lowest_free);
+  assign victim_entry = encode(highest_free);
+
+  // ----------------------------------------------------------------------
+  // Acknowledgements
+  // ----------------------------------------------------------------------
+  logic [1:0]               mesh_kind;
+  logic [CB_INDEX_BITS-1:0] mesh_entry;
+  logic [3:0]               mesh_agent;
+  logic [1:0]               d2d_kind;
+  logic [CB_INDEX_BITS-1:0] d2d_entry;
+  logic [3:0]               d2d_agent;
+  logic                     mesh_hit;
+  logic                     d2d_hit;
+  logic                     d2d_duplicate;
+  logic [AGENTS-1:0]        mesh_agent_bit;
+  logic [AGENTS-1:0]        d2d_agent_bit;
+
+  assign mesh_kind = mesh_ack_data[1:0];
+  assign mesh_entry = mesh_ack_data[7:2];
+  assign mesh_agent = mesh_ack_data[11:8];
+  assign d2d_kind = d2d_ack_data[1:0];
+  assign d2d_entry = d2d_ack_data[7:2];
+  assign d2d_agent = d2d_ack_data[11:8];
+  assign mesh_agent_bit = agent_bit(mesh_agent);
+  assign d2d_agent_bit = agent_bit(d2d_agent);
+
+  function automatic logic ack_expected(
+    logic [1:0]        kind,
+    logic [AGENTS-1:0] agent_vector,
+    logic [3:0]        agent,
+    logic              entry_valid,
+    logic              entry_configured,
+    logic              entry_granted,
+    logic [AGENTS-1:0] entry_pending,
+    logic [3:0]        requester
+  );
+    logic probe_ok;
+    logic completion_ok;
+    probe_ok = (kind == ACK_PROBE) & entry_valid & entry_configured & ((entry_pending & agent_vector) != '0);
+    completion_ok = (kind == ACK_COMPLETION) & entry_valid & entry_granted & (agent == requester);
+    return probe_ok | completion_ok;
+  endfunction
+
+  assign mesh_hit = mesh_ack_valid &
+                    ack_expected(mesh_kind, mesh_agent_bit, mesh_agent, valid[mesh_entry],
+                                 configured[mesh_entry], granted[mesh_entry],
+                                 ack_pending[mesh_entry], entry_agent[mesh_entry]);
+
+  // The same answer on both ports in one cycle counts once
+  assign d2d_duplicate = mesh_hit & (mesh_ack_data == d2d_ack_data);
+  assign d2d_hit = d2d_ack_valid & ~d2d_duplicate &
+                   ack_expected(d2d_kind, d2d_agent_bit, d2d_agent, valid[d2d_entry],
+                                configured[d2d_entry], granted[d2d_entry],
+                                ack_pending[d2d_entry], entry_agent[d2d_entry]);
+
+  assign stray_count = {1'b0, mesh_ack_valid & ~mesh_hit} + {1'b0, d2d_ack_valid & ~d2d_hit};
+
+  // ----------------------------------------------------------------------
+  // Per-entry acknowledgement effects
+  // ----------------------------------------------------------------------
+  logic [CB_ENTRIES-1:0]    acked;
+  logic [CB_ENTRIES-1:0]    finishing;
+  logic [AGENTS-1:0]        ack_next [CB_ENTRIES];
+  logic [CB_ENTRIES-1:0]    granted_next;
+
+  always_comb begin
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      logic mesh_here;
+      logic d2d_here;
+      mesh_here = mesh_hit & (mesh_entry == CB_INDEX_BITS'(e));
+      d2d_here = d2d_hit & (d2d_entry == CB_INDEX_BITS'(e));
+      ack_next[e] = ack_pending[e] &
+                    ~({AGENTS{mesh_here & (mesh_kind == ACK_PROBE)}} & mesh_agent_bit) &
+                    ~({AGENTS{d2d_here & (d2d_kind == ACK_PROBE)}} & d2d_agent_bit);
+      granted_next[e] = granted[e] &
+                        ~(mesh_here & (mesh_kind == ACK_COMPLETION)) &
+                        ~(d2d_here & (d2d_kind == ACK_COMPLETION));
+      acked[e] = mesh_here | d2d_here;
+      finishing[e] = acked[e] & ~rsp_pending[e] & (ack_next[e] == '0) & ~granted_next[e];
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Hold check
+  // ----------------------------------------------------------------------
+  logic [CB_ENTRIES-1:0]    address_match;
+  logic [CB_ENTRIES-1:0]    set_match;
+  logic [CB_ENTRIES-1:0]    read_release;
+  logic                     held;
+  logic                     allocate;
+
+  always_comb begin
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      logic same_set;
+      same_set = (entry_addr[e][13:5] == check_request.addr[13:5]);
+      address_match[e] = valid[e] & ~released[e] & same_set &
+                         (entry_addr[e][ADDR_BITS-1:14] == check_request.addr[ADDR_BITS-1:14]);
+      set_match[e] = valid[e] & ~released[e] & dir_valid[e] & same_set;
+    end
+  end
+
+  always_comb begin
+    check_held_mask = '0;
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        check_held_mask[i] = check_held_mask[i] | (set_match[e] & (entry_dir_index[e] == 5'(i)));
+      end
+    end
+  end
+
+  assign held = (address_match != '0);
+  assign check_kill = check_valid & ~check_exempt & held;
+  assign check_held_entry = encode(address_match);
+  assign allocate = check_valid & check_read & ~check_exempt & ~held;
+
+  // ----------------------------------------------------------------------
+  // Lookup results
+  // ----------------------------------------------------------------------
+  logic                     configure;
+  logic                     free_read;
+  logic                     allocate_victim;
+  logic [ADDR_BITS-1:0]     victim_addr;
+
+  assign configure = decision.valid & decision.completed & decision.read_held;
+  assign free_read = decision.valid & ~decision.completed & decision.read_held;
+  assign allocate_victim = decision.valid & decision.completed & decision.victim_valid;
+  assign victim_addr = {decision.victim_tag, decision.request.addr[13:0]};
+
+  always_comb begin
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      read_release[e] = free_read & (decision.read_entry == CB_INDEX_BITS'(e));
+    end
+  end
+
+  assign released = finishing | read_release;
+
+  // ----------------------------------------------------------------------
+  // Grants after acknowledgements
+  // ----------------------------------------------------------------------
+  logic [CB_ENTRIES-1:0]    answer_ready;
+  logic [CB_ENTRIES-1:0]    answer_pick;
+  logic [CB_INDEX_BITS-1:0] answer_entry;
+
+  always_comb begin
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      answer_ready[e] = valid[e] & configured[e] & rsp_pending[e] & (ack_pending[e] == '0);
+    end
+    answer_pick = '0;
+    for (int e = CB_ENTRIES - 1; e >= 0; e--) begin
+      if (answer_ready[e]) begin
+        answer_pick = '0;
+        answer_pick[e] = 1'b1;
+      end
+    end
+  end
+
+  assign answer_entry = encode(answer_pick);
+  assign late_valid = (answer_ready != '0);
+  assign late_remote = entry_remote[answer_entry];
+  assign late_data = {entry_error[answer_entry],
+                      entry_addr[answer_entry],
+                      entry_txn[answer_entry],
+                      entry_agent[answer_entry],
+                      answer_entry,
+                      entry_unique[answer_entry] ? RSP_GRANT_UNIQUE : RSP_GRANT_SHARED};
+
+  // ----------------------------------------------------------------------
+  // Entry registers
+  // ----------------------------------------------------------------------
+  for (genvar e = 0; e < CB_ENTRIES; e++) begin : g_entry
+    logic take_check;
+    logic take_victim;
+    logic take_config;
+    logic take_answer;
+    logic address_clk;
+    logic config_clk;
+    logic [ADDR_BITS-1:0] stored_addr;
+    logic [3:0] stored_agent;
+    logic [7:0] stored_txn;
+    logic stored_remote;
+    logic stored_unique;
+    logic stored_error;
+    logic [4:0] stored_dir_index;
+
+    assign take_check = allocate & lowest_free[e];
+    assign take_victim = allocate_victim & highest_free[e];
+    assign take_config = configure & (decision.read_entry == CB_INDEX_BITS'(e));
+    assign take_answer = late_accept & answer_pick[e];
+
+    // Address and requester, written at allocation
+    pf_clock_gate u_address_gate (
+      .clk         (clk),
+      .enable      (take_check | take_victim | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      stored_addr <= take_check ? check_request.addr : victim_addr;
+      stored_agent <= check_request.agent;
+      stored_txn <= check_request.txn;
+      stored_remote <= check_request.remote;
+    end
+
+    assign entry_addr[e] = stored_addr;
+    assign entry_agent[e] = stored_agent;
+    assign entry_txn[e] = stored_txn;
+    assign entry_remote[e] = stored_remote;
+
+    // Outcome, written when the lookup decides
+    pf_clock_gate u_config_gate (
+      .clk         (clk),
+      .enable      (take_config | take_victim | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk) begin
+      stored_unique <= (decision.rsp_kind == RSP_GRANT_UNIQUE);
+      stored_error <= decision.rsp_error;
+      stored_dir_index <= decision.dir_index;
+    end
+
+    assign entry_unique[e] = stored_unique;
+    assign entry_error[e] = stored_error;
+    assign entry_dir_index[e] = stored_dir_index;
+
+    // Progress
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid[e] <= 1'b0;
+        configured[e] <= 1'b0;
+        rsp_pending[e] <= 1'b0;
+        granted[e] <= 1'b0;
+        dir_valid[e] <= 1'b0;
+        ack_pending[e] <= '0;
+      end else if (take_check) begin
+        valid[e] <= 1'b1;
+        configured[e] <= 1'b0;
+        rsp_pending[e] <= 1'b0;
+        granted[e] <= 1'b0;
+        dir_valid[e] <= 1'b0;
+        ack_pending[e] <= '0;
+      end else if (take_victim) begin
+        valid[e] <= 1'b1;
+        configured[e] <= 1'b1;
+        rsp_pending[e] <= 1'b0;
+        granted[e] <= 1'b0;
+        dir_valid[e] <= 1'b1;
+        ack_pending[e] <= decision.probe_targets;
+      end else if (take_config) begin
+        configured[e] <= 1'b1;
+        rsp_pending[e] <= decision.rsp_deferred;
+        granted[e] <= decision.rsp_now;
+        dir_valid[e] <= decision.dir_valid;
+        ack_pending[e] <= decision.rsp_deferred ? decision.probe_targets : '0;
+      end else if (released[e]) begin
+        valid[e] <= 1'b0;
+        configured[e] <= 1'b0;
+        granted[e] <= 1'b0;
+        dir_valid[e] <= 1'b0;
+        ack_pending[e] <= '0;
+      end else begin
+        ack_pending[e] <= ack_next[e];
+        granted[e] <= granted_next[e] | take_answer;
+        if (take_answer) begin
+          rsp_pending[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Free entries not yet promised
+  // ----------------------------------------------------------------------
+  logic                     check_returns;
+  logic [1:0]               decision_returns;
+  logic [1:0]               ack_returns;
+
+  assign check_returns = check_valid & ~allocate;
+  assign decision_returns = !(decision.valid && decision.read_held) ? 2'd0 :
+                            !decision.completed                    ? 2'd2 :
+                            decision.victim_valid                  ? 2'd0 :
+                                                                     2'd1;
+  // Two answers to one entry in a cycle free it once
+  assign ack_returns = {1'b0, mesh_hit & finishing[mesh_entry]} +
+                       {1'b0, d2d_hit & finishing[d2d_entry] & ~(mesh_hit & (mesh_entry == d2d_entry))};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available <= 7'(CB_ENTRIES);
+    end else begin
+      available <= available - {5'd0, issue, 1'b0} + {5'd0, check_returns, 1'b0} +
+                   {5'd0, decision_returns} + {5'd0, ack_returns};
+    end
+  end
+
+  assign two_free = (available >= 7'd2);
+
+endmodule

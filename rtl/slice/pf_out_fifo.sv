@@ -1,0 +1,108 @@
+// ----------------------------------------------------------------------
+// pf_out_fifo.sv    Output queue ending in the port register
+// ----------------------------------------------------------------------
+
+module pf_out_fifo #(
+  parameter int WIDTH = 64,
+  parameter int RING  = 8
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  input  logic                      write0_valid,
+  input  logic [WIDTH-1:0]          write0_data,
+  input  logic                      write1_valid,
+  input  logic [WIDTH-1:0]          write1_data,
+
+  output logic                      out_valid,
+  input  logic                      out_ready,
+  output logic [WIDTH-1:0]          out_data,
+
+  output logic [$clog2(RING+2)-1:0] occupancy
+);
+
+  localparam int POINTER_BITS = $clog2(RING);
+  localparam int COUNT_BITS   = $clog2(RING + 2);
+
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [COUNT_BITS-1:0]   ring_count;
+  logic [WIDTH-1:0]        ring_data [RING];
+
+  logic [POINTER_BITS-1:0] second_pointer;
+  logic                    out_free;
+  logic                    ring_empty;
+  logic                    candidate_valid;
+  logic [WIDTH-1:0]        candidate_data;
+  logic                    take;
+  logic [1:0]              writes;
+
+  assign second_pointer = write_pointer + POINTER_BITS'(write0_valid);
+  assign writes = {1'b0, write0_valid} + {1'b0, write1_valid};
+
+  // Ring entries
+  // Both writes always land in the ring; a write that goes straight to the
+  // port register is passed over by the read pointer in the same cycle.
+  for (genvar i = 0; i < RING; i++) begin : g_entry
+    logic take_write0;
+    logic take_write1;
+    logic entry_clk;
+    logic [WIDTH-1:0] entry_data;
+
+    assign take_write0 = write0_valid & (write_pointer == POINTER_BITS'(i));
+    assign take_write1 = write1_valid & (second_pointer == POINTER_BITS'(i));
+
+    pf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (take_write0 | take_write1 | ~rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= take_write0 ? write0_data : write1_data;
+    end
+
+    assign ring_data[i] = entry_data;
+  end
+
+  // Port register
+  assign ring_empty = (ring_count == '0);
+  assign out_free = ~out_valid | out_ready;
+  assign candidate_valid = ~ring_empty | write0_valid | write1_valid;
+  assign candidate_data = ~ring_empty   ? ring_data[read_pointer] :
+                          write0_valid  ? write0_data :
+                                          write1_data;
+  assign take = out_free & candidate_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= candidate_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      out_data <= candidate_data;
+    end
+  end
+
+  // Pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      ring_count <= '0;
+    end else begin
+      read_pointer <= read_pointer + POINTER_BITS'(take);
+      write_pointer <= write_pointer + POINTER_BITS'(writes);
+      ring_count <= ring_count + COUNT_BITS'(writes) - COUNT_BITS'(take);
+    end
+  end
+
+  assign occupancy = ring_count + COUNT_BITS'(out_valid);
+
+endmodule

@@ -1,0 +1,435 @@
+// ----------------------------------------------------------------------
+// pf_slice.sv    Probe filter slice
+// ----------------------------------------------------------------------
+
+module pf_slice
+  import pf_slice_pkg::*;
+#(
+  parameter int LOOKUP_BANKS = 2
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]  scan_out,
+
+  input  logic        mesh_req_valid,
+  output logic        mesh_req_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [95:0] mesh_req_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        mesh_probe_valid,
+  input  logic        mesh_probe_ready,
+  output logic [95:0] mesh_probe_data,
+  input  logic        mesh_rsp_in_valid,
+  output logic        mesh_rsp_in_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] mesh_rsp_in_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        mesh_rsp_out_valid,
+  input  logic        mesh_rsp_out_ready,
+  output logic [63:0] mesh_rsp_out_data,
+
+  input  logic        d2d_req_valid,
+  output logic        d2d_req_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [95:0] d2d_req_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        d2d_probe_valid,
+  input  logic        d2d_probe_ready,
+  output logic [95:0] d2d_probe_data,
+  input  logic        d2d_rsp_in_valid,
+  output logic        d2d_rsp_in_ready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [63:0] d2d_rsp_in_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        d2d_rsp_out_valid,
+  input  logic        d2d_rsp_out_ready,
+  output logic [63:0] d2d_rsp_out_data,
+
+  output logic        bank_cmd_valid,
+  input  logic        bank_cmd_ready,
+  output logic [31:0] bank_cmd_data,
+
+  input  logic        config_broadcast,
+  output logic        status_ready,
+  output logic        status_ce,
+  output logic        status_ue,
+  output logic        status_stray
+);
+
+  localparam int QUEUE_DEPTH = 12;
+  localparam int INDEX_BITS  = $clog2(QUEUE_DEPTH);
+  localparam int OUT_RING    = 8;
+  localparam int COUNT_BITS  = $clog2(OUT_RING + 2);
+  localparam int MACRO_SETS  = (LOOKUP_BANKS == 1) ? 2 : 1;
+
+  // Scan chains are stitched in the layout flow
+  assign scan_out = 4'd0;
+
+  // ----------------------------------------------------------------------
+  // Clearing and configuration
+  // ----------------------------------------------------------------------
+  logic       clearing;
+  logic [7:0] clear_word;
+  logic       open;
+  logic       open_next;
+  logic       broadcast;
+
+  pf_slice_clear u_clear (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .clearing   (clearing),
+    .clear_word (clear_word),
+    .open       (open),
+    .open_next  (open_next)
+  );
+
+  assign status_ready = open;
+
+  always_ff @(posedge clk) begin
+    broadcast <= config_broadcast;
+  end
+
+  // ----------------------------------------------------------------------
+  // Request queue
+  // ----------------------------------------------------------------------
+  logic [LOOKUP_BANKS-1:0]  slot_normal_free;
+  logic [LOOKUP_BANKS-1:0]  slot_fix_free;
+  logic                     resources_free;
+  logic                     issue_valid;
+  logic [LOOKUP_BANKS-1:0]  issue_bank;
+  request_t                 issue_request;
+  logic                     issue_fix;
+  logic                     issue_malformed;
+  logic [INDEX_BITS-1:0]    issue_index;
+  logic                     kill_valid;
+  logic [INDEX_BITS-1:0]    kill_index;
+  logic [CB_INDEX_BITS-1:0] kill_entry;
+  logic                     finish_valid;
+  logic [INDEX_BITS-1:0]    finish_index;
+  logic                     finish_retry;
+  logic                     finish_fix;
+  logic                     finish_full;
+  logic [CB_ENTRIES-1:0]    released;
+
+  pf_req_queue #(
+    .DEPTH        (QUEUE_DEPTH),
+    .LOOKUP_BANKS (LOOKUP_BANKS)
+  ) u_queue (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .open             (open_next),
+    .mesh_req_valid   (mesh_req_valid),
+    .mesh_req_ready   (mesh_req_ready),
+    .mesh_req_data    (mesh_req_data[56:0]),
+    .d2d_req_valid    (d2d_req_valid),
+    .d2d_req_ready    (d2d_req_ready),
+    .d2d_req_data     (d2d_req_data[56:0]),
+    .slot_normal_free (slot_normal_free),
+    .slot_fix_free    (slot_fix_free),
+    .resources_free   (resources_free),
+    .issue_valid      (issue_valid),
+    .issue_bank       (issue_bank),
+    .issue_request    (issue_request),
+    .issue_fix        (issue_fix),
+    .issue_malformed  (issue_malformed),
+    .issue_index      (issue_index),
+    .kill_valid       (kill_valid),
+    .kill_index       (kill_index),
+    .kill_entry       (kill_entry),
+    .finish_valid     (finish_valid),
+    .finish_index     (finish_index),
+    .finish_retry     (finish_retry),
+    .finish_fix       (finish_fix),
+    .finish_full      (finish_full),
+    .released         (released)
+  );
+
+  // ----------------------------------------------------------------------
+  // Lookup banks
+  // ----------------------------------------------------------------------
+  // One request issues per cycle, and a correcting lookup holds the next
+  // issue back, so at most one bank is in each of the hold check and the
+  // decision in any cycle.
+  logic                     bank_check_valid [LOOKUP_BANKS];
+  request_t                 bank_check_request [LOOKUP_BANKS];
+  logic                     bank_check_read [LOOKUP_BANKS];
+  logic                     bank_check_exempt [LOOKUP_BANKS];
+  logic [INDEX_BITS-1:0]    bank_check_index [LOOKUP_BANKS];
+  logic                     bank_finish_valid [LOOKUP_BANKS];
+  logic [INDEX_BITS-1:0]    bank_finish_index [LOOKUP_BANKS];
+  logic                     bank_finish_retry [LOOKUP_BANKS];
+  logic                     bank_finish_fix [LOOKUP_BANKS];
+  logic                     bank_finish_full [LOOKUP_BANKS];
+  decision_t                bank_decision [LOOKUP_BANKS];
+  logic                     bank_status_ce [LOOKUP_BANKS];
+  logic                     bank_status_ue [LOOKUP_BANKS];
+
+  logic                     check_valid;
+  request_t                 check_request;
+  logic                     check_read;
+  logic                     check_exempt;
+  logic [INDEX_BITS-1:0]    check_index;
+  logic                     check_kill;
+  logic [CB_INDEX_BITS-1:0] check_held_entry;
+  logic [CB_INDEX_BITS-1:0] check_entry;
+  logic [ENTRIES-1:0]       check_held_mask;
+  decision_t                decision;
+  logic                     ce_event;
+  logic                     ue_event;
+
+  for (genvar b = 0; b < LOOKUP_BANKS; b++) begin : g_bank
+    pf_lookup_bank #(
+      .MACRO_SETS (MACRO_SETS),
+      .INDEX_BITS (INDEX_BITS)
+    ) u_bank (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .scan_en          (scan_en),
+      .config_broadcast (broadcast),
+      .clearing         (clearing),
+      .clear_word       (clear_word),
+      .issue_valid      (issue_bank[b]),
+      .issue_request    (issue_request),
+      .issue_fix        (issue_fix),
+      .issue_malformed  (issue_malformed),
+      .issue_index      (issue_index),
+      .slot_normal_free (slot_normal_free[b]),
+      .slot_fix_free    (slot_fix_free[b]),
+      .check_valid      (bank_check_valid[b]),
+      .check_request    (bank_check_request[b]),
+      .check_read       (bank_check_read[b]),
+      .check_exempt     (bank_check_exempt[b]),
+      .check_index      (bank_check_index[b]),
+      .check_kill       (check_kill),
+      .check_entry      (check_entry),
+      .check_held_mask  (check_held_mask),
+      .finish_valid     (bank_finish_valid[b]),
+      .finish_index     (bank_finish_index[b]),
+      .finish_retry     (bank_finish_retry[b]),
+      .finish_fix       (bank_finish_fix[b]),
+      .finish_full      (bank_finish_full[b]),
+      .decision         (bank_decision[b]),
+      .status_ce        (bank_status_ce[b]),
+      .status_ue        (bank_status_ue[b])
+    );
+  end
+
+  always_comb begin
+    check_valid = 1'b0;
+    check_request = bank_check_request[0];
+    check_read = bank_check_read[0];
+    check_exempt = bank_check_exempt[0];
+    check_index = bank_check_index[0];
+    finish_valid = 1'b0;
+    finish_index = bank_finish_index[0];
+    finish_retry = bank_finish_retry[0];
+    finish_fix = bank_finish_fix[0];
+    finish_full = bank_finish_full[0];
+    decision = bank_decision[0];
+    ce_event = 1'b0;
+    ue_event = 1'b0;
+    for (int b = 0; b < LOOKUP_BANKS; b++) begin
+      check_valid = check_valid | bank_check_valid[b];
+      if (bank_check_valid[b]) begin
+        check_request = bank_check_request[b];
+        check_read = bank_check_read[b];
+        check_exempt = bank_check_exempt[b];
+        check_index = bank_check_index[b];
+      end
+      finish_valid = finish_valid | bank_finish_valid[b];
+      if (bank_finish_valid[b]) begin
+        finish_index = bank_finish_index[b];
+        finish_retry = bank_finish_retry[b];
+        finish_fix = bank_finish_fix[b];
+        finish_full = bank_finish_full[b];
+      end
+      if (bank_decision[b].valid) begin
+        decision = bank_decision[b];
+      end
+      ce_event = ce_event | bank_status_ce[b];
+      ue_event = ue_event | bank_status_ue[b];
+    end
+  end
+
+  assign kill_valid = check_valid & check_kill;
+  assign kill_index = check_index;
+  assign kill_entry = check_held_entry;
+
+  // ----------------------------------------------------------------------
+  // Conflict buffer and acknowledgements
+  // ----------------------------------------------------------------------
+  logic                     two_free;
+  logic [CB_INDEX_BITS-1:0] victim_entry;
+  logic                     mesh_ack_valid;
+  logic [11:0]              mesh_ack_data;
+  logic                     d2d_ack_valid;
+  logic [11:0]              d2d_ack_data;
+  logic [1:0]               stray_events;
+  logic                     late_valid;
+  logic [62:0]              late_data;
+  logic                     late_remote;
+  logic                     late_accept;
+
+  pf_ack_port u_mesh_ack (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .open_next    (open_next),
+    .rsp_in_valid (mesh_rsp_in_valid),
+    .rsp_in_ready (mesh_rsp_in_ready),
+    .rsp_in_data  (mesh_rsp_in_data[11:0]),
+    .ack_valid    (mesh_ack_valid),
+    .ack_data     (mesh_ack_data)
+  );
+
+  pf_ack_port u_d2d_ack (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .open_next    (open_next),
+    .rsp_in_valid (d2d_rsp_in_valid),
+    .rsp_in_ready (d2d_rsp_in_ready),
+    .rsp_in_data  (d2d_rsp_in_data[11:0]),
+    .ack_valid    (d2d_ack_valid),
+    .ack_data     (d2d_ack_data)
+  );
+
+  pf_conflict_buffer u_conflict (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .issue            (issue_valid),
+    .two_free         (two_free),
+    .check_valid      (check_valid),
+    .check_request    (check_request),
+    .check_read       (check_read),
+    .check_exempt     (check_exempt),
+    .check_kill       (check_kill),
+    .check_held_entry (check_held_entry),
+    .check_entry      (check_entry),
+    .check_held_mask  (check_held_mask),
+    .decision         (decision),
+    .victim_entry     (victim_entry),
+    .mesh_ack_valid   (mesh_ack_valid),
+    .mesh_ack_data    (mesh_ack_data),
+    .d2d_ack_valid    (d2d_ack_valid),
+    .d2d_ack_data     (d2d_ack_data),
+    .stray_count      (stray_events),
+    .late_valid       (late_valid),
+    .late_data        (late_data),
+    .late_remote      (late_remote),
+    .late_accept      (late_accept),
+    .released         (released)
+  );
+
+  // ----------------------------------------------------------------------
+  // Output reservations
+  // ----------------------------------------------------------------------
+  // Every lookup between issue and decision holds one place in each output
+  // queue, since its decision cannot wait.
+  logic [3:0]               in_flight;
+  logic [COUNT_BITS-1:0]    cmd_occupancy;
+  logic [COUNT_BITS-1:0]    mesh_probe_occupancy;
+  logic [COUNT_BITS-1:0]    d2d_probe_occupancy;
+  logic [COUNT_BITS-1:0]    mesh_rsp_occupancy;
+  logic [COUNT_BITS-1:0]    d2d_rsp_occupancy;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= 4'd0;
+    end else begin
+      in_flight <= in_flight + 4'(issue_valid) - 4'(kill_valid) - 4'(decision.valid);
+    end
+  end
+
+  function automatic logic room(logic [COUNT_BITS-1:0] occupancy, logic [3:0] lookups, logic [4:0] spare);
+    return (5'(occupancy) + 5'(lookups) + spare) < 5'(OUT_RING);
+  endfunction
+
+  // Grants released by acknowledgements keep one place of their own
+  assign resources_free = two_free &
+                          room(cmd_occupancy, in_flight, 5'd0) &
+                          room(mesh_probe_occupancy, in_flight, 5'd0) &
+                          room(d2d_probe_occupancy, in_flight, 5'd0) &
+                          room(mesh_rsp_occupancy, in_flight, 5'd1) &
+                          room(d2d_rsp_occupancy, in_flight, 5'd1);
+
+  // ----------------------------------------------------------------------
+  // Output units
+  // ----------------------------------------------------------------------
+  pf_probe_gen #(
+    .RING (OUT_RING)
+  ) u_probe (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .decision         (decision),
+    .victim_entry     (victim_entry),
+    .mesh_probe_valid (mesh_probe_valid),
+    .mesh_probe_ready (mesh_probe_ready),
+    .mesh_probe_data  (mesh_probe_data),
+    .d2d_probe_valid  (d2d_probe_valid),
+    .d2d_probe_ready  (d2d_probe_ready),
+    .d2d_probe_data   (d2d_probe_data),
+    .mesh_occupancy   (mesh_probe_occupancy),
+    .d2d_occupancy    (d2d_probe_occupancy)
+  );
+
+  pf_response_unit #(
+    .RING (OUT_RING)
+  ) u_response (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .decision           (decision),
+    .late_valid         (late_valid),
+    .late_data          (late_data),
+    .late_remote        (late_remote),
+    .late_accept        (late_accept),
+    .in_flight          (in_flight),
+    .mesh_rsp_out_valid (mesh_rsp_out_valid),
+    .mesh_rsp_out_ready (mesh_rsp_out_ready),
+    .mesh_rsp_out_data  (mesh_rsp_out_data),
+    .d2d_rsp_out_valid  (d2d_rsp_out_valid),
+    .d2d_rsp_out_ready  (d2d_rsp_out_ready),
+    .d2d_rsp_out_data   (d2d_rsp_out_data),
+    .mesh_occupancy     (mesh_rsp_occupancy),
+    .d2d_occupancy      (d2d_rsp_occupancy)
+  );
+
+  pf_cmd_unit #(
+    .RING (OUT_RING)
+  ) u_command (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .write_valid      (decision.valid & decision.cmd_valid),
+    .write_op         (decision.cmd_op),
+    .write_set        (decision.request.addr[13:5]),
+    .write_way        (decision.cmd_way),
+    .write_agent      (decision.request.agent),
+    .write_txn        (decision.request.txn),
+    .write_tag        (decision.request.addr[ADDR_BITS-1:14]),
+    .write_victim     (decision.cmd_victim),
+    .write_victim_tag (decision.cmd_victim_tag),
+    .bank_cmd_valid   (bank_cmd_valid),
+    .bank_cmd_ready   (bank_cmd_ready),
+    .bank_cmd_data    (bank_cmd_data),
+    .occupancy        (cmd_occupancy)
+  );
+
+  pf_status_unit u_status (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .ce_event     (ce_event),
+    .ue_event     (ue_event),
+    .stray_events (stray_events),
+    .status_ce    (status_ce),
+    .status_ue    (status_ue),
+    .status_stray (status_stray)
+  );
+
+endmodule
