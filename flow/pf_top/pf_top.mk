@@ -28,6 +28,16 @@ $(BUILD)/pf_top/1_synth.stamp:     $(SLICE_LIB_SS) $(PHY_LIB_SS)
 $(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS)
 
 # ----------------------------------------------------------------------
+# Stages of the top's own
+# ----------------------------------------------------------------------
+
+# The top stitches its own chains from scan_in[16] on, since the slices'
+# chains 0 to 15 are joined in the RTL, so its global placement runs the
+# level's script in place of the common one.
+$(BUILD)/pf_top/3_global_place.odb: $(BUILD)/pf_top/3_global_place.stamp
+	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/global_place.tcl),$(@D)/logs/3_global_place.log)
+
+# ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 

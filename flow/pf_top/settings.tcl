@@ -72,6 +72,7 @@ set scan_chains       4
 set scan_in           scan_in
 set scan_out          scan_out
 set scan_sync_first   {*u_core_sync*meta* *u_axi_sync*meta*}
+set scan_strip        20.0
 
 # ----------------------------------------------------------------------
 # Power grid

@@ -28,9 +28,9 @@ foreach row [$block getRows] {
     set parity [expr {(($y - $core_y0) / [$bbox dy]) % 2}]
     if {$x1 < $x0} continue
 
-    set pitch  [expr {2 * [to_dbu $tap_distance] / $step * $step}]
+    set half   [expr {[to_dbu $tap_distance] / $step * $step}]
     set places [list $x0]
-    for {set x [expr {$x0 + $parity * $pitch / 2}]} {$x < $x1} {incr x $pitch} {
+    for {set x [expr {$x0 + $parity * $half}]} {$x < $x1} {incr x [expr {2 * $half}]} {
         if {$x - [lindex $places end] >= $tap_width} {
             lappend places $x
         }
