@@ -41,6 +41,10 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_* */d2d_phy}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
+# A slew limit under the kit's 320 ps makes repair put repeaters on the
+# long wires between the slices, the spine and the edges.
+set_max_transition 150 [current_design]
+
 # ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
@@ -93,10 +97,11 @@ set_output_delay {*}$core_side -min 0   [get_ports irq_error]
 # ----------------------------------------------------------------------
 
 # Both resets are asynchronous at the ports and enter two-flop
-# synchronizers on clk, so they have no clock to be timed against. The
-# bound of one clk period, counted without clock latency, keeps the wire
-# to the first stage short, and hold is not checked because the second
-# stage absorbs an arrival in any cycle.
+# synchronizers on clk. The input delay of 0 only marks the paths as
+# constrained. The bound of one clk period, counted without clock latency,
+# keeps the wire to the first stage short, and hold is not checked because
+# the second stage absorbs an arrival in any cycle.
 set resets [get_ports {rst_n rst_axi_n}]
+set_input_delay {*}$core_side 0 $resets
 set_max_delay 952 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

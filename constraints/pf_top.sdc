@@ -7,9 +7,8 @@
 # hold both by case analysis.
 source constraints/pf_top.common.sdc
 
-# test_mode forces the PHY's tx_valid low and holds its rst_n through
-# gates after their registers, against the PHY's 620 ps setup. Both
-# sign-off modes hold test_mode constant, so the path is never timed
-# there, and the flow must not spend repair on it.
-set phy [get_cells -hierarchical -filter "ref_name == d2d_phy"]
-set_false_path -from [get_ports test_mode] -to [get_pins -of_objects $phy -filter "direction == input"]
+# scan_en and test_mode change only between tests, under the 10 ns shift
+# clock, and each sign-off mode holds both constant. Their own paths are
+# therefore not timed here, while the edges through the clock gates and
+# the shift paths they enable still are.
+set_false_path -from [get_ports {scan_en test_mode}]
