@@ -41,10 +41,6 @@ set_timing_derate -cell_delay -late  1.10 [get_lib_cells {*/fakeram_* */d2d_phy}
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 3 [all_outputs]
 
-# A slew limit under the kit's 320 ps makes repair put repeaters on the
-# long wires between the slices, the spine and the edges.
-set_max_transition 150 [current_design]
-
 # ----------------------------------------------------------------------
 # Port budgets
 # ----------------------------------------------------------------------
