@@ -23,9 +23,10 @@ TOP_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(PHY_LEF) $(PHY_LIB_SS)
 $(BUILD)/pf_top/%: LIBERTY_SS += $(SLICE_LIB_SS) $(PHY_LIB_SS)
 $(BUILD)/pf_top/%: MACRO_LEFS += $(SLICE_LEF) $(PHY_LEF)
 
-# A new view redoes synthesis and the floorplan, by content.
-$(BUILD)/pf_top/1_synth.stamp:     $(SLICE_LIB_SS) $(PHY_LIB_SS)
-$(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS)
+# A new view, or a change of the constraints that the flow's file
+# sources, redoes synthesis and the floorplan, by content.
+$(BUILD)/pf_top/1_synth.stamp:     $(SLICE_LIB_SS) $(PHY_LIB_SS) constraints/pf_top.common.sdc
+$(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) constraints/pf_top.common.sdc
 
 # ----------------------------------------------------------------------
 # Stages of the top's own
