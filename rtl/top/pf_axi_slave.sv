@@ -88,24 +88,22 @@ module pf_axi_slave (
     end
   end
 
-  // Held request
+  // Held request and read data
+  // These are used only under their handshake flags and are not reset,
+  // which keeps the reset's load small for its one-cycle path from clk.
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
-      write_address <= '0;
-      write_data    <= '0;
-      write_strobe  <= '0;
-      read_address  <= '0;
-    end else begin
-      if (axi_awvalid && axi_awready) begin
-        write_address <= axi_awaddr;
-      end
-      if (axi_wvalid && axi_wready) begin
-        write_data   <= axi_wdata;
-        write_strobe <= axi_wstrb;
-      end
-      if (axi_arvalid && axi_arready) begin
-        read_address <= axi_araddr;
-      end
+    if (axi_awvalid && axi_awready) begin
+      write_address <= axi_awaddr;
+    end
+    if (axi_wvalid && axi_wready) begin
+      write_data   <= axi_wdata;
+      write_strobe <= axi_wstrb;
+    end
+    if (axi_arvalid && axi_arready) begin
+      read_address <= axi_araddr;
+    end
+    if (read_done) begin
+      axi_rdata <= (core_rst_n && read_mapped) ? read_data : '0;
     end
   end
 
@@ -114,14 +112,12 @@ module pf_axi_slave (
     if (axi_reset) begin
       axi_bresp <= RESP_OKAY;
       axi_rresp <= RESP_OKAY;
-      axi_rdata <= '0;
     end else begin
       if (write_done) begin
         axi_bresp <= (core_rst_n && write_mapped) ? RESP_OKAY : RESP_SLVERR;
       end
       if (read_done) begin
         axi_rresp <= (core_rst_n && read_mapped) ? RESP_OKAY : RESP_SLVERR;
-        axi_rdata <= (core_rst_n && read_mapped) ? read_data : '0;
       end
     end
   end

@@ -21,7 +21,7 @@ module pf_probe_table (
 
   output logic [3:0]       slice_ack_valid,
   input  logic [3:0]       slice_ack_ready,
-  output logic [53:0]      slice_ack_data,
+  output logic [50:0]      slice_ack_data,
 
   output logic             stray
 );
@@ -30,6 +30,7 @@ module pf_probe_table (
   localparam logic [1:0] KIND_COMPLETION_ACK = 2'd1;
 
   logic [255:0]      busy;
+  logic [255:0]      taken;
   logic [255:0][2:0] remaining;
   logic              free_found;
   logic [7:0]        free_index;
@@ -129,17 +130,16 @@ module pf_probe_table (
 
   // Entry valid bits and acknowledgements still due
   for (genvar entry = 0; entry < 256; entry++) begin : g_entry
-    logic taken;
     logic answered;
 
-    assign taken    = allocate && (free_index == 8'(entry));
-    assign answered = acknowledge && (ack_index == 8'(entry));
+    assign taken[entry] = allocate && (free_index == 8'(entry));
+    assign answered     = acknowledge && (ack_index == 8'(entry));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy[entry]      <= 1'b0;
         remaining[entry] <= '0;
-      end else if (taken) begin
+      end else if (taken[entry]) begin
         busy[entry]      <= (die_count != 3'd0);
         remaining[entry] <= die_count;
       end else if (answered) begin
@@ -210,9 +210,9 @@ module pf_probe_table (
   assign stage_entry   = stage_data[53] ? stage_context[5:0] : stage_data[5:0];
   assign stage_leave   = stage_valid && slice_ack_ready[stage_slice];
 
-  // Acknowledgement to the slice: address, agent, entry, kind
+  // Acknowledgement to the slice without its constant bits: address,
+  // die, entry, completion
   assign slice_ack_valid = stage_valid ? (4'b0001 << stage_slice) : 4'b0000;
-  assign slice_ack_data  = {stage_data[49:8], 2'b10, stage_data[51:50], stage_entry,
-                            1'b0, !stage_data[53]};
+  assign slice_ack_data  = {stage_data[49:8], stage_data[51:50], stage_entry, !stage_data[53]};
 
 endmodule

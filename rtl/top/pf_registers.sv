@@ -52,6 +52,8 @@ module pf_registers (
   logic [8:0]       error;
   logic [3:0][15:0] ce_count;
   logic [3:0][15:0] ue_count;
+  logic [3:0]       ce_full;
+  logic [3:0]       ue_full;
   logic [15:0]      slice_stray_count;
   logic [15:0]      top_stray_count;
   logic             write_now;
@@ -151,21 +153,29 @@ module pf_registers (
   end
 
   // Error counters, the event wins over a clear
+  // A full flag stops each counter at all ones, so that the compare runs
+  // beside the increment rather than ahead of it.
   for (genvar slice = 0; slice < 4; slice++) begin : g_counters
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ce_count[slice] <= '0;
         ue_count[slice] <= '0;
+        ce_full[slice]  <= 1'b0;
+        ue_full[slice]  <= 1'b0;
       end else begin
         if (slice_counts_read[slice]) begin
           ce_count[slice] <= {15'd0, ce_q[slice]};
           ue_count[slice] <= {15'd0, ue_q[slice]};
+          ce_full[slice]  <= 1'b0;
+          ue_full[slice]  <= 1'b0;
         end else begin
-          if (ce_q[slice] && (ce_count[slice] != 16'hFFFF)) begin
+          if (ce_q[slice] && !ce_full[slice]) begin
             ce_count[slice] <= ce_count[slice] + 16'd1;
+            ce_full[slice]  <= (ce_count[slice] == 16'hFFFE);
           end
-          if (ue_q[slice] && (ue_count[slice] != 16'hFFFF)) begin
+          if (ue_q[slice] && !ue_full[slice]) begin
             ue_count[slice] <= ue_count[slice] + 16'd1;
+            ue_full[slice]  <= (ue_count[slice] == 16'hFFFE);
           end
         end
       end

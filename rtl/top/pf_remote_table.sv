@@ -13,7 +13,7 @@ module pf_remote_table (
 
   output logic [3:0]      slice_req_valid,
   input  logic [3:0]      slice_req_ready,
-  output logic [56:0]     slice_req_data,
+  output logic [54:0]     slice_req_data,
 
   input  logic [3:0]      slice_rsp_valid,
   output logic [3:0]      slice_rsp_ready,
@@ -25,6 +25,7 @@ module pf_remote_table (
 );
 
   logic [255:0] busy;
+  logic [255:0] taken;
   logic         free_found;
   logic [7:0]   free_index;
   logic         allocated_last;
@@ -81,7 +82,9 @@ module pf_remote_table (
 
   assign request_pop     = allocate;
   assign slice_req_valid = allocate ? (4'b0001 << home) : 4'b0000;
-  assign slice_req_data  = {free_index, 2'b10, request_message[46:45], request_message[44:0]};
+  // Request to the slice without the agent's constant high bits:
+  // table index, die, op, address
+  assign slice_req_data  = {free_index, request_message[46:45], request_message[44:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,10 +96,12 @@ module pf_remote_table (
 
   // Entry valid bits
   for (genvar entry = 0; entry < 256; entry++) begin : g_busy
+    assign taken[entry] = allocate && (free_index == 8'(entry));
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         busy[entry] <= 1'b0;
-      end else if (allocate && (free_index == 8'(entry))) begin
+      end else if (taken[entry]) begin
         busy[entry] <= 1'b1;
       end else if (return_issue && (return_index == 8'(entry))) begin
         busy[entry] <= 1'b0;

@@ -41,8 +41,15 @@ module pf_rx_queue #(
   assign head_data     = on_second ? slot_data[read_pointer][1] : slot_data[read_pointer][0];
   assign release_entry = pop && head_valid && (on_second || !slot_valid[read_pointer][1]);
 
-  // A flit with no message frees its buffer at once.
-  assign freed = {1'b0, release_entry} + {1'b0, push_empty};
+  // A flit with no message frees its buffer at once. The count is
+  // registered, so a credit leaves one cycle after its buffer frees.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      freed <= 2'd0;
+    end else begin
+      freed <= {1'b0, release_entry} + {1'b0, push_empty};
+    end
+  end
 
   // Pointers
   always_ff @(posedge clk) begin

@@ -128,13 +128,13 @@ module pf_top (
 
   logic [3:0]       agent_req_valid;
   logic [3:0]       agent_req_ready;
-  logic [56:0]      agent_req_data;
+  logic [54:0]      agent_req_data;
   logic [3:0]       agent_probe_valid;
   logic [3:0]       agent_probe_ready;
   logic [3:0][62:0] agent_probe_data;
   logic [3:0]       agent_ack_valid;
   logic [3:0]       agent_ack_ready;
-  logic [53:0]      agent_ack_data;
+  logic [50:0]      agent_ack_data;
   logic [3:0]       agent_rsp_valid;
   logic [3:0]       agent_rsp_ready;
   logic [3:0][62:0] agent_rsp_data;
@@ -345,11 +345,11 @@ module pf_top (
   // ----------------------------------------------------------------------
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_spine
-    logic [56:0] req_data;
-    logic [53:0] ack_data;
+    logic [54:0] req_data;
+    logic [50:0] ack_data;
 
     pf_skid_buffer #(
-      .WIDTH (57)
+      .WIDTH (55)
     ) u_req_stage (
       .clk       (clk),
       .rst_n     (core_rst_n),
@@ -362,7 +362,8 @@ module pf_top (
       .out_data  (req_data)
     );
 
-    assign d2d_req_data[slice] = {39'd0, req_data};
+    // Agent number 8 plus the die
+    assign d2d_req_data[slice] = {39'd0, req_data[54:47], 2'b10, req_data[46:0]};
 
     pf_skid_buffer #(
       .WIDTH (63)
@@ -379,7 +380,7 @@ module pf_top (
     );
 
     pf_skid_buffer #(
-      .WIDTH (54)
+      .WIDTH (51)
     ) u_ack_stage (
       .clk       (clk),
       .rst_n     (core_rst_n),
@@ -392,7 +393,8 @@ module pf_top (
       .out_data  (ack_data)
     );
 
-    assign d2d_rsp_in_data[slice] = {10'd0, ack_data};
+    // Agent number 8 plus the die, kind 0 or 1
+    assign d2d_rsp_in_data[slice] = {10'd0, ack_data[50:9], 2'b10, ack_data[8:7], ack_data[6:1], 1'b0, ack_data[0]};
 
     pf_skid_buffer #(
       .WIDTH (63)
