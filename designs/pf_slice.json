@@ -1,0 +1,68 @@
+{
+  "top": "pf_slice",
+  "files": [
+    "rtl/slice/pf_slice_pkg.sv",
+    "rtl/common/pf_clock_gate.sv",
+    "rtl/common/pf_sram_256x128.sv",
+    "rtl/common/pf_sram_256x64.sv",
+    "rtl/slice/pf_out_fifo.sv",
+    "rtl/slice/pf_cmd_unit.sv",
+    "rtl/slice/pf_probe_gen.sv",
+    "rtl/slice/pf_response_unit.sv",
+    "rtl/slice/pf_ack_port.sv",
+    "rtl/slice/pf_status_unit.sv",
+    "rtl/slice/pf_slice_clear.sv",
+    "rtl/slice/pf_req_queue.sv",
+    "rtl/slice/pf_conflict_buffer.sv",
+    "rtl/slice/pf_lookup_bank.sv",
+    "rtl/slice/pf_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "pf_slice_tb",
+    "files": [
+      "tb/slice_bench_pkg.sv",
+      "tb/pf_slice_ref.sv",
+      "tb/pf_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=directed"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/pf_slice_ref.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pf_slice/settings.tcl",
+    "sdc": [
+      "constraints/pf_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bank_ops_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------
+# pf_top.toml    Top sign-off configuration
+# ----------------------------------------------------------------------
+
+include  = "signoff/pf_top.limits.toml"
+design   = "designs/pf_top.json"
+patience = 3
+
+[files]
+synth = "build/pf_top/1_synth.v"
+def   = "build/pf_top/final.def"
+gds   = "build/pf_top/final.gds"
+
+# ----------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/pf_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/pf_top.shift.sdc"]
+
+# ----------------------------------------------------------------------
+# Macros and hardened blocks
+# ----------------------------------------------------------------------
+
+[[macro]]
+name = "pf_slice"
+lef  = "build/pf_slice/views/pf_slice.lef"
+gds  = "build/pf_slice/final.gds"
+lib  = { slow = "build/pf_slice/views/pf_slice_ss.lib", typical = "build/pf_slice/views/pf_slice_tt.lib", fast = "build/pf_slice/views/pf_slice_ff.lib" }
+
+[[macro]]
+name  = "d2d_phy"
+lef   = "views/d2d_phy.lef"
+lib   = { slow = "views/d2d_phy_ss.lib", typical = "views/d2d_phy_tt.lib", fast = "views/d2d_phy_ff.lib" }
+model = ["models/d2d_link_pkg.sv", "models/d2d_phy.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/pf_sram_fault_pkg.sv", "models/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+# ----------------------------------------------------------------------
+# Scan and test
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched by the layout flow"
+
+# ----------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "rst_axi_n"]
+modes  = ["func"]
+reason = "asynchronous reset inputs, each synchronized on clk by two flops"
