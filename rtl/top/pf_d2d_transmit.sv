@@ -35,6 +35,10 @@ module pf_d2d_transmit (
   logic [1:0]  credit_q;
   logic [7:0]  probe_credits;
   logic [7:0]  response_credits;
+  logic [7:0]  probe_credits_next;
+  logic [7:0]  response_credits_next;
+  logic        probe_credit_held;
+  logic        response_credit_held;
   logic        send_response;
   logic        send_probe;
   logic        send;
@@ -81,8 +85,8 @@ module pf_d2d_transmit (
   );
 
   // Class choice, responses first
-  assign send_response = response_first_valid && (response_credits != '0);
-  assign send_probe    = !send_response && probe_first_valid && (probe_credits != '0);
+  assign send_response = response_first_valid && response_credit_held;
+  assign send_probe    = !send_response && probe_first_valid && probe_credit_held;
   assign send          = send_response || send_probe;
   assign response_pop  = send_response ? (response_second_valid ? 2'd2 : 2'd1) : 2'd0;
   assign probe_pop     = send_probe ? (probe_second_valid ? 2'd2 : 2'd1) : 2'd0;
@@ -107,14 +111,23 @@ module pf_d2d_transmit (
     credit_q <= phy_tx_credit;
   end
 
+  // A flag per class says that at least one credit is held, so that the
+  // class choice does not wait for a compare of the count.
+  assign probe_credits_next    = probe_credits + {7'd0, credit_q[0]} - {7'd0, send_probe};
+  assign response_credits_next = response_credits + {7'd0, credit_q[1]} - {7'd0, send_response};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      probe_credits    <= '0;
-      response_credits <= '0;
-      link_up          <= 1'b0;
+      probe_credits        <= '0;
+      response_credits     <= '0;
+      probe_credit_held    <= 1'b0;
+      response_credit_held <= 1'b0;
+      link_up              <= 1'b0;
     end else begin
-      probe_credits    <= probe_credits + {7'd0, credit_q[0]} - {7'd0, send_probe};
-      response_credits <= response_credits + {7'd0, credit_q[1]} - {7'd0, send_response};
+      probe_credits        <= probe_credits_next;
+      response_credits     <= response_credits_next;
+      probe_credit_held    <= (probe_credits_next != '0);
+      response_credit_held <= (response_credits_next != '0);
       if (credit_q != 2'b00) begin
         link_up <= 1'b1;
       end

@@ -10,8 +10,12 @@ module pf_free_finder (
   output logic [7:0]   index
 );
 
-  logic [255:0]     candidate;
-  logic [255:0]     taken;
+  logic [15:0]      offer_group;
+  logic [15:0]      offer_entry;
+  logic [15:0]      offered_group;
+  logic [15:0]      offered_entry;
+  logic [15:0]      next_group;
+  logic [15:0]      next_entry;
   logic [15:0]      group_free;
   logic [15:0][3:0] group_first;
   logic [15:0]      group_free_q;
@@ -49,15 +53,17 @@ module pf_free_finder (
   endfunction
 
   // Stage 1: lowest free entry of each group
-  // The entry offered now counts as taken, whether or not the table takes
-  // it, which keeps the slow allocation decision out of this stage.
-  assign candidate = found ? (256'd1 << index) : '0;
-  assign taken     = busy | candidate;
-
+  // The entries offered in this cycle and the one before count as taken,
+  // whether or not the table took them. That covers an entry taken but not
+  // yet marked busy, and keeps the allocation decision out of this stage.
+  // The offers are held one-hot by group and by entry to keep this stage
+  // short.
   always_comb begin
     for (int group = 0; group < 16; group++) begin
-      logic [4:0] first;
-      first              = first_of_sixteen(~taken[16 * group +: 16]);
+      logic [4:0]  first;
+      logic [15:0] excluded;
+      excluded           = (offer_group[group] ? offer_entry : 16'd0) | (offered_group[group] ? offered_entry : 16'd0);
+      first              = first_of_sixteen(~(busy[16 * group +: 16] | excluded));
       group_free[group]  = first[4];
       group_first[group] = first[3:0];
     end
@@ -81,16 +87,27 @@ module pf_free_finder (
     group_index = first[3:0];
   end
 
-  // The result leaves out the entry offered two cycles before, and the
-  // table allocates at most every second cycle, so it never takes an
-  // entry twice.
+  // The result leaves out the entries offered two and three cycles before,
+  // and a table allocates at most every second cycle and marks its entry
+  // busy within two cycles, so it never takes an entry twice.
+  assign next_group = any_free ? (16'd1 << group_index) : 16'd0;
+  assign next_entry = 16'd1 << group_first_q[group_index];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      found <= 1'b0;
-      index <= '0;
+      found         <= 1'b0;
+      index         <= '0;
+      offer_group   <= '0;
+      offer_entry   <= '0;
+      offered_group <= '0;
+      offered_entry <= '0;
     end else begin
-      found <= any_free;
-      index <= {group_index, group_first_q[group_index]};
+      found         <= any_free;
+      index         <= {group_index, group_first_q[group_index]};
+      offer_group   <= next_group;
+      offer_entry   <= next_entry;
+      offered_group <= offer_group;
+      offered_entry <= offer_entry;
     end
   end
 

@@ -56,6 +56,7 @@ module pf_probe_table (
   logic              stage_free;
   logic              forward;
   logic              acknowledge;
+  logic              port_claimed;
   logic              stage_valid;
   logic              stage_fresh;
   logic [53:0]       stage_data;
@@ -99,6 +100,10 @@ module pf_probe_table (
   assign acknowledge = ack_pop && is_probe_ack && entry_busy;
   assign stray       = ack_pop && is_probe_ack && !entry_busy;
 
+  // Every probe acknowledgement claims the table's port, a stray one too,
+  // which keeps the entry lookup out of the probe path.
+  assign port_claimed = ack_pop && is_probe_ack;
+
   // Probe arbitration
   pf_round_robin u_arbiter (
     .clk         (clk),
@@ -112,7 +117,7 @@ module pf_probe_table (
   assign probe     = slice_probe_data[arbiter_index];
   assign die_mask  = probe[55:52];
   assign die_count = {2'd0, die_mask[0]} + {2'd0, die_mask[1]} + {2'd0, die_mask[2]} + {2'd0, die_mask[3]};
-  assign allocate  = arbiter_valid && free_found && !allocated_last && !acknowledge && !probe_full;
+  assign allocate  = arbiter_valid && free_found && !allocated_last && !port_claimed && !probe_full;
 
   assign slice_probe_ready = allocate ? (4'b0001 << arbiter_index) : 4'b0000;
 
@@ -132,8 +137,10 @@ module pf_probe_table (
   for (genvar entry = 0; entry < 256; entry++) begin : g_entry
     logic answered;
 
+    // Each entry checks its own valid bit, so that the lookup of the
+    // acknowledged entry stays out of the update's enable.
     assign taken[entry] = allocate && (free_index == 8'(entry));
-    assign answered     = acknowledge && (ack_index == 8'(entry));
+    assign answered     = port_claimed && (ack_index == 8'(entry)) && busy[entry];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -61,6 +61,7 @@ module pf_registers (
   logic [3:0]       slice_counts_read;
   logic             stray_read;
   logic [2:0]       slice_stray_events;
+  logic [2:0]       slice_stray_events_q;
   logic [16:0]      slice_stray_sum;
   logic [8:0]       error_set;
   logic [8:0]       error_clear;
@@ -183,8 +184,17 @@ module pf_registers (
   end
 
   // Stray counters
+  // The slices' strays of one cycle are summed a cycle ahead of the count.
   assign slice_stray_events = {2'd0, stray_q[0]} + {2'd0, stray_q[1]} + {2'd0, stray_q[2]} + {2'd0, stray_q[3]};
-  assign slice_stray_sum    = {1'b0, slice_stray_count} + {14'd0, slice_stray_events};
+  assign slice_stray_sum    = {1'b0, slice_stray_count} + {14'd0, slice_stray_events_q};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_stray_events_q <= '0;
+    end else begin
+      slice_stray_events_q <= slice_stray_events;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -192,7 +202,7 @@ module pf_registers (
       top_stray_count   <= '0;
     end else begin
       if (stray_read) begin
-        slice_stray_count <= {13'd0, slice_stray_events};
+        slice_stray_count <= {13'd0, slice_stray_events_q};
         top_stray_count   <= {15'd0, top_stray_q};
       end else begin
         slice_stray_count <= slice_stray_sum[16] ? 16'hFFFF : slice_stray_sum[15:0];

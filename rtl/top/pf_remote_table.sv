@@ -28,9 +28,12 @@ module pf_remote_table (
   logic [255:0] taken;
   logic         free_found;
   logic [7:0]   free_index;
-  logic         allocated_last;
   logic [1:0]   home;
-  logic         allocate;
+  logic         decide;
+  logic         executing;
+  logic [7:0]   execute_index;
+  logic [54:0]  execute_message;
+  logic         execute_clk;
   logic         arbiter_valid;
   logic [1:0]   arbiter_index;
   // The response's agent field is not needed, the table holds the die.
@@ -60,7 +63,7 @@ module pf_remote_table (
     .index (free_index)
   );
 
-  // Response return, ahead of new requests on the table's port
+  // Response return, on the table's port when no request is placed
   pf_round_robin u_arbiter (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -73,30 +76,50 @@ module pf_remote_table (
   assign returned        = slice_rsp_data[arbiter_index];
   assign return_index    = returned[19:12];
   assign stage_free      = !stage_valid || !response_full;
-  assign return_issue    = arbiter_valid && stage_free;
+  assign return_issue    = arbiter_valid && stage_free && !executing;
   assign slice_rsp_ready = return_issue ? (4'b0001 << arbiter_index) : 4'b0000;
 
-  // Request distribution by A[1:0]
-  assign home     = request_message[1:0];
-  assign allocate = request_valid && free_found && !allocated_last && !return_issue && slice_req_ready[home];
-
-  assign request_pop     = allocate;
-  assign slice_req_valid = allocate ? (4'b0001 << home) : 4'b0000;
-  // Request to the slice without the agent's constant high bits:
-  // table index, die, op, address
-  assign slice_req_data  = {free_index, request_message[46:45], request_message[44:0]};
+  // Request placement
+  // A request is taken in one cycle and placed in the next: table entry,
+  // table word and the slice's stage. The slice's stage was ready when the
+  // request was taken and nothing else fills it, so it is still ready.
+  assign home        = request_message[1:0];
+  assign decide      = request_valid && free_found && !executing && slice_req_ready[home];
+  assign request_pop = decide;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      allocated_last <= 1'b0;
+      executing <= 1'b0;
     end else begin
-      allocated_last <= allocate;
+      executing <= decide;
     end
   end
 
+  pf_clock_gate u_execute_gate (
+    .clk         (clk),
+    .enable      (decide || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (execute_clk)
+  );
+
+  always_ff @(posedge execute_clk) begin
+    if (!rst_n) begin
+      execute_index   <= '0;
+      execute_message <= '0;
+    end else begin
+      execute_index   <= free_index;
+      execute_message <= request_message;
+    end
+  end
+
+  // Request to the slice without the agent's constant high bits:
+  // table index, die, op, address
+  assign slice_req_valid = executing ? (4'b0001 << execute_message[1:0]) : 4'b0000;
+  assign slice_req_data  = {execute_index, execute_message[46:45], execute_message[44:0]};
+
   // Entry valid bits
   for (genvar entry = 0; entry < 256; entry++) begin : g_busy
-    assign taken[entry] = allocate && (free_index == 8'(entry));
+    assign taken[entry] = executing && (execute_index == 8'(entry));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -111,9 +134,9 @@ module pf_remote_table (
 
   // Table SRAMs, entries 0 to 127 in the first and 128 to 255 in the
   // second. An entry holds the requesting die and its transaction.
-  assign sram_access = allocate || return_issue;
-  assign sram_write  = allocate;
-  assign sram_index  = allocate ? free_index : return_index;
+  assign sram_access = executing || return_issue;
+  assign sram_write  = executing;
+  assign sram_index  = executing ? execute_index : return_index;
 
   for (genvar half = 0; half < 2; half++) begin : g_sram
     pf_sram_256x64 u_sram (
@@ -121,7 +144,7 @@ module pf_remote_table (
       .ce    (sram_access && (sram_index[7] == half[0])),
       .we    (sram_write),
       .addr  ({1'b0, sram_index[6:0]}),
-      .wdata ({54'd0, request_message[46:45], request_message[54:47]}),
+      .wdata ({54'd0, execute_message[46:45], execute_message[54:47]}),
       .rdata (sram_rdata[half])
     );
   end

@@ -30,6 +30,10 @@ module pf_rx_queue #(
   logic [POINTER_BITS-1:0]           read_pointer;
   logic                              first_done;
   logic                              on_second;
+  logic                              queue_valid;
+  logic [WIDTH-1:0]                  queue_data;
+  logic                              take;
+  logic                              head_clk;
   logic                              store;
   logic                              release_entry;
   logic                              push_empty;
@@ -37,9 +41,38 @@ module pf_rx_queue #(
   assign push_empty    = push && (push_slot_valid == 2'b00);
   assign store         = push && !push_empty && !entry_valid[write_pointer];
   assign on_second     = first_done || !slot_valid[read_pointer][0];
-  assign head_valid    = entry_valid[read_pointer];
-  assign head_data     = on_second ? slot_data[read_pointer][1] : slot_data[read_pointer][0];
-  assign release_entry = pop && head_valid && (on_second || !slot_valid[read_pointer][1]);
+  assign queue_valid   = entry_valid[read_pointer];
+  assign queue_data    = on_second ? slot_data[read_pointer][1] : slot_data[read_pointer][0];
+  assign take          = queue_valid && (!head_valid || pop);
+  assign release_entry = take && (on_second || !slot_valid[read_pointer][1]);
+
+  // Head register
+  // The oldest message waits in a register, so that its reader starts
+  // from a flop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (take) begin
+      head_valid <= 1'b1;
+    end else if (pop) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  pf_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else begin
+      head_data <= queue_data;
+    end
+  end
 
   // A flit with no message frees its buffer at once. The count is
   // registered, so a credit leaves one cycle after its buffer frees.
@@ -64,7 +97,7 @@ module pf_rx_queue #(
       if (release_entry) begin
         read_pointer <= read_pointer + 1'b1;
         first_done   <= 1'b0;
-      end else if (pop && head_valid) begin
+      end else if (take) begin
         first_done <= 1'b1;
       end
     end
