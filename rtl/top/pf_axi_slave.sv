@@ -36,9 +36,6 @@ module pf_axi_slave (
   input  logic [31:0] read_data
 );
 
-  localparam logic [1:0] RESP_OKAY   = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
-
   logic address_held;
   logic data_held;
   logic read_held;
@@ -47,6 +44,8 @@ module pf_axi_slave (
   logic address_held_next;
   logic data_held_next;
   logic read_held_next;
+  logic write_error;
+  logic read_error;
   logic bvalid_next;
   logic rvalid_next;
 
@@ -107,19 +106,22 @@ module pf_axi_slave (
     end
   end
 
-  // Responses
+  // Responses, OKAY or SLVERR
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      axi_bresp <= RESP_OKAY;
-      axi_rresp <= RESP_OKAY;
+      write_error <= 1'b0;
+      read_error  <= 1'b0;
     end else begin
       if (write_done) begin
-        axi_bresp <= (core_rst_n && write_mapped) ? RESP_OKAY : RESP_SLVERR;
+        write_error <= !(core_rst_n && write_mapped);
       end
       if (read_done) begin
-        axi_rresp <= (core_rst_n && read_mapped) ? RESP_OKAY : RESP_SLVERR;
+        read_error <= !(core_rst_n && read_mapped);
       end
     end
   end
+
+  assign axi_bresp = {write_error, 1'b0};
+  assign axi_rresp = {read_error, 1'b0};
 
 endmodule

@@ -44,8 +44,9 @@ module pf_d2d_transmit (
   logic        send;
   logic [1:0]  probe_pop;
   logic [1:0]  response_pop;
-  logic [127:0] slot_0;
-  logic [127:0] slot_1;
+  logic [65:0] slot_0;
+  logic [65:0] slot_1;
+  logic [1:0][65:0] tx_slots;
   logic        tx_valid_q;
   logic        data_clk;
 
@@ -93,16 +94,14 @@ module pf_d2d_transmit (
 
   // Slot packing
   // A queue entry holds the message from slot bit 5 up and the slice in
-  // its two low bits.
+  // its two low bits. No message reaches past slot bit 65.
   always_comb begin
-    slot_0 = '0;
-    slot_1 = '0;
     if (send_response) begin
-      slot_0 = {62'd0, response_first[62:2], response_first[1:0], CLASS_RESPONSE, 1'b1};
-      slot_1 = {62'd0, response_second[62:2], response_second[1:0], CLASS_RESPONSE, response_second_valid};
+      slot_0 = {response_first[62:2], response_first[1:0], CLASS_RESPONSE, 1'b1};
+      slot_1 = {response_second[62:2], response_second[1:0], CLASS_RESPONSE, response_second_valid};
     end else begin
-      slot_0 = {66'd0, probe_first[58:2], probe_first[1:0], CLASS_PROBE, 1'b1};
-      slot_1 = {66'd0, probe_second[58:2], probe_second[1:0], CLASS_PROBE, probe_second_valid};
+      slot_0 = {4'd0, probe_first[58:2], probe_first[1:0], CLASS_PROBE, 1'b1};
+      slot_1 = {4'd0, probe_second[58:2], probe_second[1:0], CLASS_PROBE, probe_second_valid};
     end
   end
 
@@ -152,11 +151,14 @@ module pf_d2d_transmit (
 
   always_ff @(posedge data_clk) begin
     if (!rst_n) begin
-      phy_tx_data <= '0;
+      tx_slots <= '0;
     end else begin
-      phy_tx_data <= {slot_1, slot_0};
+      tx_slots <= {slot_1, slot_0};
     end
   end
+
+  // Reserved slot bits are tied to zero rather than registered.
+  assign phy_tx_data = {62'd0, tx_slots[1], 62'd0, tx_slots[0]};
 
   // Scan shifts through the valid register, so test mode forces the pin.
   assign phy_tx_valid = tx_valid_q && !test_mode;
