@@ -57,3 +57,29 @@ define_pdn_grid -name phy -macro -cells d2d_phy -voltage_domains CORE
 add_pdn_connect -grid phy -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 pdngen
+
+foreach net_name {VDD VSS} {
+    check_power_grid -net $net_name -floorplanning -dont_require_terminals
+}
+
+# ----------------------------------------------------------------------
+# Feed points
+# ----------------------------------------------------------------------
+
+# Sign-off feeds each supply at points on its M9 straps under the assumed
+# bumps, which are written out here for its configuration.
+source [file join [file dirname [info script]] bumps.tcl]
+
+set points [bump_feed_points [bump_sites]]
+set file [open $reports/power_sources.toml w]
+puts $file "\[power\]"
+foreach net_name {VDD VSS} {
+    puts $file "sources.$net_name = \["
+    foreach point [dict get $points $net_name] {
+        puts $file [format "  \[\"M9\", %.3f, %.3f\]," {*}$point]
+    }
+    puts $file "\]"
+}
+close $file
+puts "pdn: [llength [dict get $points VDD]] VDD and [llength [dict get $points VSS]] VSS feed points under the bumps"
+

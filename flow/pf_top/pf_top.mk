@@ -38,12 +38,25 @@ $(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) constraints/pf_top.common.sdc
 $(BUILD)/pf_top/3_global_place.odb: $(BUILD)/pf_top/3_global_place.stamp
 	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/global_place.tcl),$(@D)/logs/3_global_place.log)
 
+# First global route, for overflow in the spine, the channels and the
+# north margin
+$(BUILD)/pf_top/5_global_route.stamp: $(BUILD)/pf_top/4_place.odb FORCE
+	$(call stamp,$(@D)/4_place.def $(COMMON_SCRIPTS) $(call level_scripts,pf_top),$(THREADS))
+
+$(BUILD)/pf_top/5_global_route.odb: $(BUILD)/pf_top/5_global_route.stamp
+	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/global_route.tcl),$(@D)/logs/5_global_route.log)
+
+# Static IR drop of the placed top from the assumed bumps
+$(BUILD)/pf_top/4_place.ir.rpt: $(BUILD)/pf_top/4_place.odb flow/pf_top/ir.tcl flow/pf_top/bumps.tcl flow/pf_top/settings.tcl
+	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/ir.tcl),$(@D)/logs/4_place.ir.log)
+	cp $(@D)/reports/ir.summary $@
+
 # ----------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------
 
 .PHONY: pf_top pf_top.synth pf_top.floorplan pf_top.global_place pf_top.place \
-        pf_top.timing pf_top.image
+        pf_top.timing pf_top.image pf_top.global_route pf_top.ir
 
 pf_top.synth:        $(BUILD)/pf_top/1_synth.v
 pf_top.floorplan:    $(BUILD)/pf_top/2_floorplan.odb
@@ -51,4 +64,6 @@ pf_top.global_place: $(BUILD)/pf_top/3_global_place.odb
 pf_top.place:        $(BUILD)/pf_top/4_place.odb
 pf_top.timing:       $(BUILD)/pf_top/4_place.timing.rpt
 pf_top.image:        doc/images/pf_top_placed.png
+pf_top.global_route: $(BUILD)/pf_top/5_global_route.odb
+pf_top.ir:           $(BUILD)/pf_top/4_place.ir.rpt
 pf_top:              pf_top.timing pf_top.image

@@ -51,6 +51,7 @@ set centre_pin_pitch  0.384
 
 set signal_layers     M2-M7
 set clock_layers      M4-M7
+set route_adjustment  0.3
 set blocked_layers    {M1 M2 M3 M4 M5 M6 M7}
 
 # ----------------------------------------------------------------------
@@ -82,8 +83,28 @@ set scan_strip        20.0
 array set strap_m5 {width 0.120 spacing 0.072 pitch  5.4 offset 0.300}
 array set strap_m6 {width 0.288 spacing 0.096 pitch  5.4 offset 0.513}
 array set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.000}
-array set strap_m8 {width 1.600 spacing 8.400 pitch 20.0 offset 4.000}
-array set strap_m9 {width 1.600 spacing 8.400 pitch 20.0 offset 4.000}
+array set strap_m8 {width 1.600 spacing 3.400 pitch 10.0 offset 4.000}
+array set strap_m9 {width 1.600 spacing 1.000 pitch  5.2 offset 1.000}
 
 set cut_pitch_m6_m7     0.078
 set cut_pitch_m8_m9     0.114
+
+# Bumps, assumed: VDD and VSS pairs, square pads
+set bump_pitch_phy     40.0
+set bump_pitch         80.0
+set bump_pad           16.0
+
+# ----------------------------------------------------------------------
+# IR drop
+# ----------------------------------------------------------------------
+
+# Sheet figures of sign-off for M8 and M9, per um of a minimum-width wire
+set supply_resistance_m8_m9 0.01
+
+# Powers at the typical corner, in W: the PHY's 150 mA and the SRAMs' 3.0
+# and 1.8 mA at 0.7 V, and a slice's estimate from its SRAMs and cells.
+set macro_watts {
+    d2d_phy         0.105
+    fakeram_256x64  0.00126
+    pf_slice        0.120
+}
