@@ -2,9 +2,16 @@
 # pf_top.mk    Top-level stages on the slice and PHY views
 # ----------------------------------------------------------------------
 
-RTL_LIST.pf_top := rtl/top.f
+RTL_LIST.pf_top := $(BUILD)/pf_top/rtl.f
 SDC.pf_top      := constraints/pf_top.sdc
 MODES.pf_top    := flow func shift
+
+# The top is synthesized from its own list and the wrappers that the
+# slice's list shares, without the slice's modules, which stand in as a
+# black box by their views.
+$(BUILD)/pf_top/rtl.f: rtl/slice.f rtl/top.f
+	@mkdir -p $(@D)
+	{ grep '^rtl/common/' rtl/slice.f; cat rtl/top.f; } | awk '!seen[$$0]++' > $@
 
 # ----------------------------------------------------------------------
 # Views of the hardened slice and the PHY
