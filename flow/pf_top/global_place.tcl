@@ -126,16 +126,4 @@ close $report
 
 global_connect
 
-# ----------------------------------------------------------------------
-# Delay repair
-# ----------------------------------------------------------------------
-
-# The top's wires between the slices, the spine, the PHY band and the
-# edges run 300 to 600 um. Slew repair alone strings small buffers along
-# them, so the placed netlist is repaired for setup here on the placement
-# estimate, before legalization.
-set_clock_transition $clock_slew_estimate [all_clocks]
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
-
 save_stage 3_global_place
