@@ -60,7 +60,6 @@ set blocked_layers    {M1 M2 M3 M4 M5 M6 M7}
 
 set place_density       0.45
 set clock_slew_estimate 40
-set setup_margin        10
 
 # ----------------------------------------------------------------------
 # Scan
