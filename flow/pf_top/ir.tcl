@@ -54,7 +54,7 @@ set file [open $reports/ir.summary w]
 foreach net_name {VDD VSS} {
     set volts [expr {$net_name eq "VDD" ? $analysed_volts : 0.0}]
     set all 0.0
-    set at_phy 0.0
+    set at_phy -1.0
     set csv [open $reports/ir.$net_name.voltages.csv]
     gets $csv
     while {[gets $csv line] >= 0} {
@@ -66,6 +66,9 @@ foreach net_name {VDD VSS} {
         }
     }
     close $csv
+    if {$at_phy < 0} {
+        error "ir: no supply pin of $phy in the $net_name voltages"
+    }
     puts $file [format "%-4s worst %6.2f mV (%.2f%%)  at the PHY %6.2f mV (%.2f%%)" $net_name \
         [expr {1000 * $all}] [expr {100 * $all / $analysed_volts}] \
         [expr {1000 * $at_phy}] [expr {100 * $at_phy / $analysed_volts}]]
