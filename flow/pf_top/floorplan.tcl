@@ -30,8 +30,8 @@ proc compare_names {a b} {
     string compare [$a getName] [$b getName]
 }
 
-# A slice's number is that of the top port its mesh request valid drives,
-# with the instance name as the fallback before ports are buffered.
+# A slice's number is that of the top port on its mesh request valid pin,
+# or else the last digit of its instance name.
 proc slice_number {inst} {
     set net [[$inst findITerm mesh_req_valid] getNet]
     if {$net ne "NULL"} {

@@ -43,7 +43,7 @@ set upper_mesh_layer  M5
 set lower_mesh_layer  M7
 set centre_pin_layer  M5
 set bank_pin_layer    M4
-set centre_pin_pitch  0.384
+set centre_pin_pitch  0.288
 
 # ----------------------------------------------------------------------
 # Routing
