@@ -66,6 +66,11 @@ module pf_probe_table (
   logic [5:0]        stage_entry;
   logic              stage_leave;
   logic              stage_clk;
+  logic              stray_now;
+  logic              output_valid;
+  logic [1:0]        output_slice;
+  logic              output_leave;
+  logic              output_clk;
   logic              sram_access;
   logic [7:0]        sram_index;
   logic [1:0][63:0]  sram_rdata;
@@ -92,13 +97,20 @@ module pf_probe_table (
   assign entry_remaining = remaining[ack_index];
 
   // Acknowledgements, ahead of new probes on the table's port
-  // A new one enters the stage only when the stage is empty or every
-  // slice can take one, which keeps the read data out of the ready path.
-  assign stage_free  = !stage_valid || (slice_ack_ready == 4'b1111);
+  assign stage_free  = !stage_valid || stage_leave;
   assign ack_pop     = ack_valid && stage_free;
   assign forward     = ack_pop && (is_completion || (is_probe_ack && entry_busy));
   assign acknowledge = ack_pop && is_probe_ack && entry_busy;
-  assign stray       = ack_pop && is_probe_ack && !entry_busy;
+  assign stray_now   = ack_pop && is_probe_ack && !entry_busy;
+
+  // The stray pulse travels to the register block from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stray <= 1'b0;
+    end else begin
+      stray <= stray_now;
+    end
+  end
 
   // Every probe acknowledgement claims the table's port, a stray one too,
   // which keeps the entry lookup out of the probe path.
@@ -158,8 +170,8 @@ module pf_probe_table (
 
   // Table SRAMs, entries 0 to 127 in the first and 128 to 255 in the
   // second. An entry holds the slice and its conflict buffer entry.
-  assign sram_access = allocate || acknowledge;
-  assign sram_index  = acknowledge ? ack_index : free_index;
+  assign sram_access = allocate || port_claimed;
+  assign sram_index  = port_claimed ? ack_index : free_index;
 
   for (genvar half = 0; half < 2; half++) begin : g_sram
     pf_sram_256x64 u_sram (
@@ -172,7 +184,7 @@ module pf_probe_table (
     );
   end
 
-  // Forwarding stage
+  // Lookup stage
   // Probe acknowledgements take slice and entry from the table read,
   // completion acknowledgements from the message.
   always_ff @(posedge clk) begin
@@ -215,11 +227,42 @@ module pf_probe_table (
   assign stage_context = stage_fresh ? sram_rdata[stage_data[52]][7:0] : stage_hold;
   assign stage_slice   = stage_data[53] ? stage_context[7:6] : stage_data[7:6];
   assign stage_entry   = stage_data[53] ? stage_context[5:0] : stage_data[5:0];
-  assign stage_leave   = stage_valid && slice_ack_ready[stage_slice];
+  assign stage_leave   = stage_valid && (!output_valid || output_leave);
+
+  // Output stage
+  // The acknowledgement leaves for the spine from registers, so that the
+  // table read stays out of the long wires to the slices.
+  assign output_leave = output_valid && slice_ack_ready[output_slice];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid <= 1'b0;
+    end else if (stage_leave) begin
+      output_valid <= 1'b1;
+    end else if (output_leave) begin
+      output_valid <= 1'b0;
+    end
+  end
+
+  pf_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (stage_leave || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
 
   // Acknowledgement to the slice without its constant bits: address,
   // die, entry, completion
-  assign slice_ack_valid = stage_valid ? (4'b0001 << stage_slice) : 4'b0000;
-  assign slice_ack_data  = {stage_data[49:8], stage_data[51:50], stage_entry, !stage_data[53]};
+  always_ff @(posedge output_clk) begin
+    if (!rst_n) begin
+      output_slice   <= '0;
+      slice_ack_data <= '0;
+    end else begin
+      output_slice   <= stage_slice;
+      slice_ack_data <= {stage_data[49:8], stage_data[51:50], stage_entry, !stage_data[53]};
+    end
+  end
+
+  assign slice_ack_valid = output_valid ? (4'b0001 << output_slice) : 4'b0000;
 
 endmodule
