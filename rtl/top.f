@@ -1,3 +1,7 @@
+// ----------------------------------------------------------------------
+// top.f    Top-level RTL files in compile order
+// ----------------------------------------------------------------------
+
 rtl/common/pf_sync.sv
 rtl/top/pf_skid_buffer.sv
 rtl/top/pf_round_robin.sv
