@@ -198,9 +198,9 @@ module pf_conflict_buffer
     for (int e = 0; e < CB_ENTRIES; e++) begin
       logic same_set;
       same_set = (entry_addr[e][13:5] == check_request.addr[13:5]);
-      address_match[e] = valid[e] & ~released[e] & same_set &
+      address_match[e] = valid[e] & same_set &
                          (entry_addr[e][ADDR_BITS-1:14] == check_request.addr[ADDR_BITS-1:14]);
-      set_match[e] = valid[e] & ~released[e] & dir_valid[e] & same_set;
+      set_match[e] = valid[e] & dir_valid[e] & same_set;
     end
   end
 
@@ -274,6 +274,7 @@ module pf_conflict_buffer
   // ----------------------------------------------------------------------
   for (genvar e = 0; e < CB_ENTRIES; e++) begin : g_entry
     logic take_check;
+    logic load_check;
     logic take_victim;
     logic take_config;
     logic take_answer;
@@ -288,20 +289,23 @@ module pf_conflict_buffer
     logic [4:0] stored_dir_index;
 
     assign take_check = allocate & lowest_free[e];
+    assign load_check = check_valid & lowest_free[e];
     assign take_victim = allocate_victim & highest_free[e];
     assign take_config = configure & (decision.read_entry == CB_INDEX_BITS'(e));
     assign take_answer = late_accept & answer_pick[e];
 
-    // Address and requester, written at allocation
+    // Address and requester, written at allocation. The lowest free entry
+    // takes every checked address, so that the late hold result only decides
+    // whether it becomes valid.
     pf_clock_gate u_address_gate (
       .clk         (clk),
-      .enable      (take_check | take_victim | ~rst_n),
+      .enable      (load_check | take_victim | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (address_clk)
     );
 
     always_ff @(posedge address_clk) begin
-      stored_addr <= take_check ? check_request.addr : victim_addr;
+      stored_addr <= take_victim ? victim_addr : check_request.addr;
       stored_agent <= check_request.agent;
       stored_txn <= check_request.txn;
       stored_remote <= check_request.remote;
@@ -381,6 +385,7 @@ module pf_conflict_buffer
   logic                     check_returns;
   logic [1:0]               decision_returns;
   logic [1:0]               ack_returns;
+  logic [2:0]               late_returns;
 
   assign check_returns = check_valid & ~allocate;
   assign decision_returns = !(decision.valid && decision.read_held) ? 2'd0 :
@@ -391,12 +396,14 @@ module pf_conflict_buffer
   assign ack_returns = {1'b0, mesh_hit & finishing[mesh_entry]} +
                        {1'b0, d2d_hit & finishing[d2d_entry] & ~(mesh_hit & (mesh_entry == d2d_entry))};
 
+  // Returns count one cycle late, which only understates what is free
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      late_returns <= 3'd0;
       available <= 7'(CB_ENTRIES);
     end else begin
-      available <= available - {5'd0, issue, 1'b0} + {5'd0, check_returns, 1'b0} +
-                   {5'd0, decision_returns} + {5'd0, ack_returns};
+      late_returns <= {1'b0, ack_returns} + {1'b0, decision_returns};
+      available <= available - {5'd0, issue, 1'b0} + {5'd0, check_returns, 1'b0} + {4'd0, late_returns};
     end
   end
 

@@ -113,7 +113,7 @@ module pf_req_queue
   always_comb begin
     free_count = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      free_count = free_count + (INDEX_BITS+1)'(~valid[i]);
+      free_count = free_count + {{INDEX_BITS{1'b0}}, ~valid[i]};
     end
   end
 
@@ -247,9 +247,10 @@ module pf_req_queue
         if (pick[i]) begin
           issued[i] <= 1'b1;
         end
+        // An entry released in the cycle of the check is not waited for
         if (kill_here) begin
           issued[i] <= 1'b0;
-          wait_held[i] <= 1'b1;
+          wait_held[i] <= ~released[kill_entry];
         end else if (wait_held[i] & released[held_entry[i]]) begin
           wait_held[i] <= 1'b0;
         end

@@ -32,8 +32,6 @@ module pf_response_unit
   output logic [$clog2(RING+2)-1:0] d2d_occupancy
 );
 
-  localparam int COUNT_BITS = $clog2(RING + 2);
-
   logic [62:0]          now_data;
   logic [CB_INDEX_BITS-1:0] now_entry;
   logic                 now_mesh;
@@ -52,8 +50,8 @@ module pf_response_unit
 
   // Responses released by acknowledgements take space beyond the lookups'
   // reservations.
-  assign mesh_room = ({1'b0, mesh_occupancy} + {{(COUNT_BITS-3){1'b0}}, in_flight}) < (COUNT_BITS+1)'(RING);
-  assign d2d_room = ({1'b0, d2d_occupancy} + {{(COUNT_BITS-3){1'b0}}, in_flight}) < (COUNT_BITS+1)'(RING);
+  assign mesh_room = (5'(mesh_occupancy) + 5'(in_flight)) <= 5'(RING);
+  assign d2d_room = (5'(d2d_occupancy) + 5'(in_flight)) <= 5'(RING);
   assign late_accept = late_valid & (late_remote ? d2d_room : mesh_room);
 
   // Mesh side

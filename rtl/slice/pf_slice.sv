@@ -329,7 +329,8 @@ module pf_slice
   // Output reservations
   // ----------------------------------------------------------------------
   // Every lookup between issue and decision holds one place in each output
-  // queue, since its decision cannot wait.
+  // queue, since its decision cannot wait. A queue holds its ring and the
+  // port register.
   logic [3:0]               in_flight;
   logic [COUNT_BITS-1:0]    cmd_occupancy;
   logic [COUNT_BITS-1:0]    mesh_probe_occupancy;
@@ -346,7 +347,7 @@ module pf_slice
   end
 
   function automatic logic room(logic [COUNT_BITS-1:0] occupancy, logic [3:0] lookups, logic [4:0] spare);
-    return (5'(occupancy) + 5'(lookups) + spare) < 5'(OUT_RING);
+    return (5'(occupancy) + 5'(lookups) + spare) <= 5'(OUT_RING);
   endfunction
 
   // Grants released by acknowledgements keep one place of their own
