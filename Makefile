@@ -139,10 +139,12 @@ $(BUILD)/%/4_place.timing.rpt: $(BUILD)/%/4_place.odb flow/common/report.tcl $$(
 	done
 	cat $(foreach mode,$(MODES.$*),$(@D)/reports/4_place.$(mode).summary) > $@
 
-# Picture of the placed level, drawn by OpenROAD from the DEF
+# Picture of the placed level, drawn by OpenROAD from the DEF at a scale
+# fine enough to show the cells, then reduced for the documents.
 $(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/common/image.tcl
-	$(call logged,LEVEL=$* DEF_FILE=$(@D)/4_place.def IMAGE=$@ IMAGE_RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
-	  openroad -no_splash -exit flow/common/image.tcl,$(@D)/logs/4_place.image.log)
+	$(call logged,LEVEL=$* DEF_FILE=$(@D)/4_place.def IMAGE=$(@D)/4_place.full.png IMAGE_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl,$(@D)/logs/4_place.image.log)
+	magick $(@D)/4_place.full.png -resize 900x900 -colors 32 $@
 
 doc/images/%_placed.png: $(BUILD)/%/4_place.png
 	@mkdir -p $(@D)

@@ -12,6 +12,11 @@ estimate_parasitics -placement
 repair_design
 
 detailed_placement
+
+# Setup repair on the placement estimate, ahead of the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 improve_placement
 check_placement -verbose
 

@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------
 
 # Bank 0 stands along the north edge and bank 1 along the south edge, each
-# in columns from the west edge inwards. Every pin edge faces a channel of
+# in columns from the west edge inwards. With one lookup bank its even and
+# odd macro sets take those places. Every pin edge faces a channel of
 # read registers and compares: a mirrored column (pins east) is followed by
 # a channel, a plain column (pins west) by the next column back to back.
 # The last column's pins face the logic along the east edge.
@@ -25,10 +26,10 @@ proc snap {value step} {
 set macros {}
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    if {![regexp {g_bank\[(\d+)\]\.u_bank\.(u_\w+)\.u_ram$} [plain_name $inst] -> bank wrapper]} {
+    if {![regexp {g_bank\[(\d+)\]\.u_bank\.(g_odd_sets\.)?(u_\w+)\.u_ram$} [plain_name $inst] -> bank odd wrapper]} {
         error "macros: [plain_name $inst] is in no lookup bank"
     }
-    dict set macros $bank $wrapper $inst
+    dict set macros [expr {$bank + ($odd ne "")}] $wrapper $inst
 }
 
 set placed 0
