@@ -76,6 +76,16 @@ set ram_height   [to_microns [[[lindex $rams 0] getMaster] getHeight]]
 # Die outline
 # ----------------------------------------------------------------------
 
+# Mesh nets of a slice whose mesh pins lie on its inner edge come down the
+# spine, and their pins on the north edge spread beyond it, so the north
+# margin then carries their jogs into the spine. 656 nets a side need
+# about 20 um of M2, M4 and M6 there.
+set mesh_pin [lindex [[$slice_master findMTerm mesh_req_valid] getMPins] 0]
+set mesh_pin_y [to_microns [[$mesh_pin getBBox] yMax]]
+if {$mesh_pin_y < $slice_height - 1.0} {
+    set north_margin $north_margin_spine
+}
+
 set west_x  [snap_up $side_margin $macro_grid_x]
 set east_x  [snap_up [expr {$west_x + $slice_width + $spine_width}] $macro_grid_x]
 set lower_y [snap_up $south_band $macro_grid_y]
@@ -96,7 +106,7 @@ source $::env(PLATFORM)/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 puts [format "floorplan: die %.3f x %.3f um, slices %.3f x %.3f um" $die_width $die_height $slice_width $slice_height]
-puts [format "floorplan: spine %.3f um, channels %.3f um" $spine_actual $channel_height]
+puts [format "floorplan: spine %.3f um, channels %.3f um, north margin %.1f um" $spine_actual $channel_height $north_margin]
 if {$channel_height > $channel_limit + 1e-6} {
     error "floorplan: channel of $channel_height um exceeds $channel_limit um"
 }

@@ -48,15 +48,18 @@ place_fixed $slice(1) $east_x $upper_y MY
 place_fixed $slice(2) $west_x $lower_y R0
 place_fixed $slice(3) $east_x $lower_y MY
 
-# A mirrored slice's pins land off the top's tracks unless its width is a
-# whole number of track pitches, so shift each slice by that remainder.
+# A mirrored slice's pins on a vertical layer land off the top's tracks
+# unless its width is a whole number of track pitches, so each slice is
+# shifted by that remainder, measured at its mesh request valid pin.
 foreach number {0 1 2 3} {
-    set inst $slice($number)
+    set inst  [set slice($number)]
     set iterm [$inst findITerm mesh_req_valid]
-    set bbox [$iterm getBBox]
+    set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [$shape getTechLayer]
+    if {[$layer getDirection] ne "VERTICAL"} continue
+    set bbox   [$iterm getBBox]
     set centre [expr {([$bbox xMin] + [$bbox xMax]) / 2}]
-    set tracks [$block findTrackGrid [$tech findLayer M5]]
-    lassign [$tracks getGridPatternX 0] origin count step
+    lassign [[$block findTrackGrid $layer] getGridPatternX 0] origin count step
     set offset [expr {($centre - $origin) % $step}]
     if {$offset > $step / 2} {
         set offset [expr {$offset - $step}]

@@ -46,38 +46,6 @@ proc ports_matching {pattern} {
 }
 
 # ----------------------------------------------------------------------
-# Mesh ports on the north edge
-# ----------------------------------------------------------------------
-
-# Each slice's group lies straight above that slice's own mesh pins. The
-# upper slices' pins are on M5, right over their slice. The lower slices'
-# pins are on M7 at the same places, and their nets run down on M7 over the
-# upper slice to the lower slice's pins across the channel, with no jog.
-foreach number {0 1 2 3} {
-    set inst  [slice_of_number $number]
-    set layer [expr {$number < 2 ? $upper_mesh_layer : $lower_mesh_layer}]
-    foreach port [ports_matching "mesh${number}_*"] {
-        regsub "^mesh${number}_" $port "mesh_" pin_name
-        lassign [pin_centre $inst $pin_name] x y
-        place_pin -pin_name $port -layer $layer -location [list $x $die_height] -force_to_die_boundary
-    }
-}
-
-# ----------------------------------------------------------------------
-# Data-bank ports on the outer edges
-# ----------------------------------------------------------------------
-
-foreach number {0 1 2 3} {
-    set inst [slice_of_number $number]
-    set edge_x [expr {$number % 2 == 0 ? 0.0 : $die_width}]
-    foreach port [ports_matching "bank${number}_*"] {
-        regsub "^bank${number}_" $port "bank_" pin_name
-        lassign [pin_centre $inst $pin_name] x y
-        place_pin -pin_name $port -layer $bank_pin_layer -location [list $edge_x $y] -force_to_die_boundary
-    }
-}
-
-# ----------------------------------------------------------------------
 # Clock, AXI4-Lite and control at the north end of the spine
 # ----------------------------------------------------------------------
 
@@ -108,6 +76,71 @@ set x [expr {$centre_x + $centre_pin_pitch}]
 foreach port $east_ports {
     place_pin -pin_name $port -layer $centre_pin_layer -location [list $x $die_height] -force_to_die_boundary
     set x [expr {$x + $centre_pin_pitch}]
+}
+
+# ----------------------------------------------------------------------
+# Data-bank ports on the outer edges
+# ----------------------------------------------------------------------
+
+foreach number {0 1 2 3} {
+    set inst [slice_of_number $number]
+    set edge_x [expr {$number % 2 == 0 ? 0.0 : $die_width}]
+    foreach port [ports_matching "bank${number}_*"] {
+        regsub "^bank${number}_" $port "bank_" pin_name
+        lassign [pin_centre $inst $pin_name] x y
+        place_pin -pin_name $port -layer $bank_pin_layer -location [list $edge_x $y] -force_to_die_boundary
+    }
+}
+
+# ----------------------------------------------------------------------
+# Mesh ports on the north edge
+# ----------------------------------------------------------------------
+
+# A slice whose mesh pins lie on its north edge gets its group straight
+# above them. The upper slices' pins are then on M5, right over their
+# slice, and the lower slices' on M7 at the same places, so that their nets
+# run down on M7 over the upper slice to the lower slice's pins across the
+# channel, with no jog.
+#
+# A slice whose mesh pins lie on its inner edge is reached down the spine.
+# Its group is left to the pin placer, on the north edge within
+# mesh_pin_span of the centre and beside the pins placed above, so that
+# each net takes the shortest way into the spine.
+set spine_groups {}
+foreach number {0 1 2 3} {
+    set inst  [slice_of_number $number]
+    set top   [expr {[[$inst getBBox] yMax] / double($dbu)}]
+    set layer [expr {$number < 2 ? $upper_mesh_layer : $lower_mesh_layer}]
+    set ports [ports_matching "mesh${number}_*"]
+    set north 1
+    foreach port $ports {
+        regsub "^mesh${number}_" $port "mesh_" pin_name
+        lassign [pin_centre $inst $pin_name] x y
+        dict set places $port [list $x $y]
+        if {$y < $top - 1.0} {
+            set north 0
+        }
+    }
+    if {!$north} {
+        lappend spine_groups $ports
+        continue
+    }
+    foreach port $ports {
+        lassign [dict get $places $port] x y
+        place_pin -pin_name $port -layer $layer -location [list $x $die_height] -force_to_die_boundary
+    }
+}
+
+if {[llength $spine_groups]} {
+    set span_x0 [expr {$centre_x - $mesh_pin_span}]
+    set span_x1 [expr {$centre_x + $mesh_pin_span}]
+    set options [list -hor_layers $bank_pin_layer -ver_layers [list $upper_mesh_layer $lower_mesh_layer] \
+        -exclude left:* -exclude right:* -exclude bottom:* \
+        -exclude [format "top:0-%.3f" $span_x0] -exclude [format "top:%.3f-%.3f" $span_x1 $die_width]]
+    foreach group $spine_groups {
+        lappend options -group_pins $group
+    }
+    place_pins {*}$options
 }
 
 # ----------------------------------------------------------------------

@@ -10,7 +10,8 @@ set spine_width       50.0
 set channel_limit     12.0
 set south_band       110.0
 set side_margin        5.0
-set north_margin       8.0
+set north_margin        8.0
+set north_margin_spine 20.0
 set core_space         1.08
 
 set phy_keepout        8.0
@@ -44,6 +45,7 @@ set lower_mesh_layer  M7
 set centre_pin_layer  M5
 set bank_pin_layer    M4
 set centre_pin_pitch  0.288
+set mesh_pin_span     160.0
 
 # ----------------------------------------------------------------------
 # Routing
