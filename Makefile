@@ -94,6 +94,13 @@ MODES.pf_slice    := flow func shift
 COMMON_SCRIPTS := $(wildcard flow/common/*.tcl)
 level_scripts   = $(wildcard flow/$(1)/*.tcl) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
+# Scripts that each stage of level $(1) reads
+floorplan_scripts    = $(addprefix flow/common/,setup.tcl scan.tcl floorplan.tcl) $(call level_scripts,$(1))
+global_place_scripts = $(addprefix flow/common/,setup.tcl scan.tcl global_place.tcl) \
+                       $(wildcard flow/$(1)/settings.tcl flow/$(1)/global_place.tcl $(LAYOUT_HOOKS)/*.tcl)
+place_scripts        = $(addprefix flow/common/,setup.tcl figures.tcl place.tcl) \
+                       $(wildcard flow/$(1)/settings.tcl $(LAYOUT_HOOKS)/*.tcl)
+
 # Environment of every stage of level $(1)
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC.$(1)) \
             LIBERTY_SS="$(LIBERTY_SS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
@@ -109,8 +116,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	  $(call SYNTHESIZE,$(@D)/1_synth.run.json),$(@D)/logs/1_synth.log)
 
 # Floorplan: outline, macros, pins, taps, power grid and scan flops
-$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $$(SDC.$$*) $(COMMON_SCRIPTS) \
-                              $$(call level_scripts,$$*) FORCE
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $$(SDC.$$*) $$(call floorplan_scripts,$$*) FORCE
 	$(call stamp,$(filter-out FORCE,$^),$(DONT_USE_CELLS) $(THREADS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
@@ -118,14 +124,14 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
 
 # Global placement and scan chains
 $(BUILD)/%/3_global_place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$(@D)/2_floorplan.def $(COMMON_SCRIPTS) $(call level_scripts,$*),$(THREADS))
+	$(call stamp,$(@D)/2_floorplan.def $(SDC.$*) $(call global_place_scripts,$*),$(THREADS))
 
 $(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/global_place.tcl),$(@D)/logs/3_global_place.log)
 
 # Repair and detailed placement
 $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_global_place.odb FORCE
-	$(call stamp,$(@D)/3_global_place.def $(COMMON_SCRIPTS) $(call level_scripts,$*),$(THREADS))
+	$(call stamp,$(@D)/3_global_place.def $(SDC.$*) $(call place_scripts,$*),$(THREADS))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/place.tcl),$(@D)/logs/4_place.log)
@@ -138,6 +144,11 @@ $(BUILD)/%/4_place.timing.rpt: $(BUILD)/%/4_place.odb flow/common/report.tcl $$(
 	    > $(@D)/logs/4_place.$$mode.log 2>&1 || { tail -25 $(@D)/logs/4_place.$$mode.log; exit 1; }; \
 	done
 	cat $(foreach mode,$(MODES.$*),$(@D)/reports/4_place.$(mode).summary) > $@
+
+# Trial global route of the placed level, for its congestion
+$(BUILD)/%/reports/4_place.congestion.rpt: $(BUILD)/%/4_place.odb flow/common/congestion.tcl
+	@rm -f $@
+	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/congestion.tcl),$(BUILD)/$*/logs/4_place.congestion.log)
 
 # Picture of the placed level, drawn by OpenROAD from the DEF at a scale
 # fine enough to show the cells, then reduced for the documents.
@@ -155,15 +166,17 @@ doc/images/%_placed.png: $(BUILD)/%/4_place.png
 # ----------------------------------------------------------------------
 
 .PHONY: $(foreach level,$(LEVELS),$(level) $(level).synth $(level).floorplan \
-          $(level).global_place $(level).place $(level).timing $(level).image)
+          $(level).global_place $(level).place $(level).timing $(level).congestion \
+          $(level).image)
 
 $(LEVELS:%=%.synth):        %.synth:        $(BUILD)/%/1_synth.v
 $(LEVELS:%=%.floorplan):    %.floorplan:    $(BUILD)/%/2_floorplan.odb
 $(LEVELS:%=%.global_place): %.global_place: $(BUILD)/%/3_global_place.odb
 $(LEVELS:%=%.place):        %.place:        $(BUILD)/%/4_place.odb
 $(LEVELS:%=%.timing):       %.timing:       $(BUILD)/%/4_place.timing.rpt
+$(LEVELS:%=%.congestion):   %.congestion:   $(BUILD)/%/reports/4_place.congestion.rpt
 $(LEVELS:%=%.image):        %.image:        doc/images/%_placed.png
-$(LEVELS):                  %:              %.timing %.image
+$(LEVELS):                  %:              %.timing %.congestion %.image
 
 # Stage outputs are kept, however they were reached.
 .SECONDARY:

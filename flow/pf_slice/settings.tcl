@@ -57,4 +57,10 @@ set scan_sync_first  {}         ;# synchronizer first stages, as globs
 # ----------------------------------------------------------------------
 
 set place_density    0.60
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_adjustment 0.25       ;# share of each layer kept from global routing
 set clock_slew_estimate 40      ;# ps at the registers, until the tree is built
