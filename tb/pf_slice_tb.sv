@@ -1,0 +1,1304 @@
+// ----------------------------------------------------------------------
+// pf_slice_tb.sv    Self-checking testbench of the slice
+// ----------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module pf_slice_tb;
+
+  import pf_slice_ref_pkg::*;
+  import slice_bench_pkg::*;
+
+  // Fault keys assume the default of two lookup banks (set bit 0 picks the bank).
+  localparam int BANKS = 2;
+
+  // ----------------------------------------------------------------------
+  // Slice ports
+  // ----------------------------------------------------------------------
+
+  logic        clk;
+  logic        rst_n;
+  logic        scan_en;
+  logic [3:0]  scan_in;
+  wire  [3:0]  scan_out;
+
+  logic        mesh_req_valid;
+  wire         mesh_req_ready;
+  logic [95:0] mesh_req_data;
+  wire         mesh_probe_valid;
+  logic        mesh_probe_ready;
+  wire  [95:0] mesh_probe_data;
+  logic        mesh_rsp_in_valid;
+  wire         mesh_rsp_in_ready;
+  logic [63:0] mesh_rsp_in_data;
+  wire         mesh_rsp_out_valid;
+  logic        mesh_rsp_out_ready;
+  wire  [63:0] mesh_rsp_out_data;
+
+  logic        d2d_req_valid;
+  wire         d2d_req_ready;
+  logic [95:0] d2d_req_data;
+  wire         d2d_probe_valid;
+  logic        d2d_probe_ready;
+  wire  [95:0] d2d_probe_data;
+  logic        d2d_rsp_in_valid;
+  wire         d2d_rsp_in_ready;
+  logic [63:0] d2d_rsp_in_data;
+  wire         d2d_rsp_out_valid;
+  logic        d2d_rsp_out_ready;
+  wire  [63:0] d2d_rsp_out_data;
+
+  wire         bank_cmd_valid;
+  logic        bank_cmd_ready;
+  wire  [31:0] bank_cmd_data;
+
+  logic        config_broadcast;
+  wire         status_ready;
+  wire         status_ce;
+  wire         status_ue;
+  wire         status_stray;
+
+  pf_slice dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .mesh_req_valid     (mesh_req_valid),
+    .mesh_req_ready     (mesh_req_ready),
+    .mesh_req_data      (mesh_req_data),
+    .mesh_probe_valid   (mesh_probe_valid),
+    .mesh_probe_ready   (mesh_probe_ready),
+    .mesh_probe_data    (mesh_probe_data),
+    .mesh_rsp_in_valid  (mesh_rsp_in_valid),
+    .mesh_rsp_in_ready  (mesh_rsp_in_ready),
+    .mesh_rsp_in_data   (mesh_rsp_in_data),
+    .mesh_rsp_out_valid (mesh_rsp_out_valid),
+    .mesh_rsp_out_ready (mesh_rsp_out_ready),
+    .mesh_rsp_out_data  (mesh_rsp_out_data),
+    .d2d_req_valid      (d2d_req_valid),
+    .d2d_req_ready      (d2d_req_ready),
+    .d2d_req_data       (d2d_req_data),
+    .d2d_probe_valid    (d2d_probe_valid),
+    .d2d_probe_ready    (d2d_probe_ready),
+    .d2d_probe_data     (d2d_probe_data),
+    .d2d_rsp_in_valid   (d2d_rsp_in_valid),
+    .d2d_rsp_in_ready   (d2d_rsp_in_ready),
+    .d2d_rsp_in_data    (d2d_rsp_in_data),
+    .d2d_rsp_out_valid  (d2d_rsp_out_valid),
+    .d2d_rsp_out_ready  (d2d_rsp_out_ready),
+    .d2d_rsp_out_data   (d2d_rsp_out_data),
+    .bank_cmd_valid     (bank_cmd_valid),
+    .bank_cmd_ready     (bank_cmd_ready),
+    .bank_cmd_data      (bank_cmd_data),
+    .config_broadcast   (config_broadcast),
+    .status_ready       (status_ready),
+    .status_ce          (status_ce),
+    .status_ue          (status_ue),
+    .status_stray       (status_stray)
+  );
+
+  // ----------------------------------------------------------------------
+  // Bench state
+  // ----------------------------------------------------------------------
+
+  // output channels: bank command, mesh and d2d probes, mesh and d2d responses
+  localparam int OUT_BANK  = 0;
+  localparam int OUT_PROBE = 1;
+  localparam int OUT_RSP   = 3;
+  localparam int OUTPUTS   = 5;
+
+  string          test_name;
+  longint         seed;
+  real            period_ns;
+  real            quarter_ns;
+  longint         cycle;
+  longint         max_cycles;
+  int             max_failures;
+  int             failure_count;
+
+  pf_slice_ref    model;
+  traffic_config  settings;
+  bench_random    random;
+  traffic_source  source;
+  txn_pool        txns;
+  ack_queue       acks [2];
+
+  // driven values
+  bit             drive_rst_n;
+  bit             req_valid [2];
+  bit [95:0]      req_data  [2];
+  bit             ack_valid [2];
+  bit [63:0]      ack_data  [2];
+  bit             out_ready [OUTPUTS];
+  int             stall_left [OUTPUTS];
+
+  // sampled just before each rising edge
+  logic           s_req_ready [2];
+  logic           s_ack_ready [2];
+  logic           s_out_valid [OUTPUTS];
+  logic [95:0]    s_out_data  [OUTPUTS];
+  logic           s_status_ready;
+  logic           s_status_ce;
+  logic           s_status_ue;
+  logic           s_status_stray;
+
+  // output monitors
+  bit             last_valid [OUTPUTS];
+  bit [95:0]      last_data  [OUTPUTS];
+  bit             last_taken [OUTPUTS];
+  longint         item_start [OUTPUTS];
+
+  // reset and clearing
+  bit             want_reset;
+  int             reset_edges;
+  bit             judged;
+  longint         release_edge;
+  bit             ready_seen;
+
+  // status pulses
+  longint         seen_ce;
+  longint         seen_ue;
+  longint         seen_stray;
+
+  // requests
+  planned_request planned [2][$];
+  bit             traffic_on;
+  ref_request     outstanding[$];
+  longint         last_accept_edge [2];
+  longint         last_progress;
+  bit             request_backpressure [2];
+
+  // responder hooks for directed cases
+  int             stray_after_grant_agent = -1;
+  bit             duplicate_probe_ack;
+
+  // ----------------------------------------------------------------------
+  // Failure reporting
+  // ----------------------------------------------------------------------
+
+  function automatic void bench_fail(string reason);
+    failure_count++;
+    $display("BENCH FAIL %s (cycle %0d, test %s)", reason, cycle, test_name);
+    if (failure_count >= max_failures) begin
+      $display("BENCH FAIL %0d failures", failure_count);
+      $finish;
+    end
+  endfunction
+
+  function automatic void take_model_failures();
+    while (model.failures.size() > 0)
+      bench_fail(model.failures.pop_front());
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Sampling and driving
+  // ----------------------------------------------------------------------
+
+  function automatic void sample_ports();
+    s_req_ready[0]           = mesh_req_ready;
+    s_req_ready[1]           = d2d_req_ready;
+    s_ack_ready[0]           = mesh_rsp_in_ready;
+    s_ack_ready[1]           = d2d_rsp_in_ready;
+    s_out_valid[OUT_BANK]    = bank_cmd_valid;
+    s_out_data[OUT_BANK]     = {64'h0, bank_cmd_data};
+    s_out_valid[OUT_PROBE]   = mesh_probe_valid;
+    s_out_data[OUT_PROBE]    = mesh_probe_data;
+    s_out_valid[OUT_PROBE+1] = d2d_probe_valid;
+    s_out_data[OUT_PROBE+1]  = d2d_probe_data;
+    s_out_valid[OUT_RSP]     = mesh_rsp_out_valid;
+    s_out_data[OUT_RSP]      = {32'h0, mesh_rsp_out_data};
+    s_out_valid[OUT_RSP+1]   = d2d_rsp_out_valid;
+    s_out_data[OUT_RSP+1]    = {32'h0, d2d_rsp_out_data};
+    s_status_ready           = status_ready;
+    s_status_ce              = status_ce;
+    s_status_ue              = status_ue;
+    s_status_stray           = status_stray;
+  endfunction
+
+  function automatic void apply_inputs();
+    rst_n              = drive_rst_n;
+    mesh_req_valid     = req_valid[0];
+    mesh_req_data      = req_data[0];
+    d2d_req_valid      = req_valid[1];
+    d2d_req_data       = req_data[1];
+    mesh_rsp_in_valid  = ack_valid[0];
+    mesh_rsp_in_data   = ack_data[0];
+    d2d_rsp_in_valid   = ack_valid[1];
+    d2d_rsp_in_data    = ack_data[1];
+    bank_cmd_ready     = out_ready[OUT_BANK];
+    mesh_probe_ready   = out_ready[OUT_PROBE];
+    d2d_probe_ready    = out_ready[OUT_PROBE+1];
+    mesh_rsp_out_ready = out_ready[OUT_RSP];
+    d2d_rsp_out_ready  = out_ready[OUT_RSP+1];
+  endfunction
+
+  function automatic bit [95:0] idle_word();
+    return {random.next()[31:0], random.next()};
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Reset
+  // ----------------------------------------------------------------------
+
+  function automatic void forget_traffic();
+    for (int p = 0; p < 2; p++) begin
+      req_valid[p] = 1'b0;
+      ack_valid[p] = 1'b0;
+      acks[p].items.delete();
+    end
+    for (int c = 0; c < OUTPUTS; c++) begin
+      last_valid[c] = 1'b0;
+      last_taken[c] = 1'b0;
+    end
+    outstanding.delete();
+    txns.clear();
+    model.reset();
+  endfunction
+
+  function automatic void reset_edge();
+    reset_edges++;
+
+    // Readies must be low as soon as rst_n is, so that nothing is taken on
+    // the edge that resets the slice; valids may take that one edge.
+    if (judged || reset_edges > 1) begin
+      for (int p = 0; p < 2; p++) begin
+        if (s_req_ready[p] !== 1'b0)
+          bench_fail($sformatf("%s_req_ready is %b while rst_n is low", p ? "d2d" : "mesh",
+                               s_req_ready[p]));
+        if (s_ack_ready[p] !== 1'b0)
+          bench_fail($sformatf("%s_rsp_in_ready is %b while rst_n is low", p ? "d2d" : "mesh",
+                               s_ack_ready[p]));
+      end
+    end
+    if (reset_edges > 1) begin
+      for (int c = 0; c < OUTPUTS; c++)
+        if (s_out_valid[c] !== 1'b0)
+          bench_fail($sformatf("output channel %0d valid is %b in reset", c, s_out_valid[c]));
+      if (s_status_ready !== 1'b0)
+        bench_fail("status_ready is high in reset");
+    end
+
+    if (reset_edges == 1)
+      forget_traffic();
+    if (reset_edges >= 2)
+      judged = 1'b1;
+    ready_seen   = 1'b0;
+    release_edge = -1;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Output channels
+  // ----------------------------------------------------------------------
+
+  function automatic void deliver(int channel, bit [95:0] data, longint t_valid);
+    int port;
+    last_progress = cycle;
+    case (channel)
+      OUT_BANK: begin
+        model.take_command(data[31:0], t_valid, cycle);
+      end
+      OUT_PROBE, OUT_PROBE + 1: begin
+        bit [11:0] side;
+        port = channel - OUT_PROBE;
+        side = port == PORT_MESH ? MESH_AGENTS : D2D_AGENTS;
+        model.take_probe(port, data, t_valid, cycle);
+        for (int a = 0; a < 12; a++)
+          if (data[44 + a] && side[a]) begin
+            bit [63:0] word = ack_word(ACK_PROBE, data[61:56], a, data[41:0]);
+            longint    due = cycle + source.ack_latency(port);
+            word[63:54] = source.noise(54, 63);
+            acks[port].add(due, word);
+            if (duplicate_probe_ack) begin
+              acks[port].add(due + 6, word);
+              duplicate_probe_ack = 1'b0;
+            end
+          end
+      end
+      default: begin
+        bit [63:0] word = data[63:0];
+        port = channel - OUT_RSP;
+        model.take_response(port, word, t_valid, cycle);
+        if (word[1:0] == RSP_GRANT_SHARED || word[1:0] == RSP_GRANT_UNIQUE) begin
+          longint    due = cycle + source.ack_latency(port) + settings.completion_extra[port];
+          bit [63:0] ack = ack_word(ACK_COMPLETION, word[7:2], word[11:8], word[61:20]);
+          ack[63:54] = source.noise(54, 63);
+          acks[port].add(due, ack);
+          if (stray_after_grant_agent == word[11:8]) begin
+            // a completion from the wrong agent and a probe ack nobody asked for
+            acks[port].add(cycle + 2, ack_word(ACK_COMPLETION, word[7:2], word[11:8] ^ 1,
+                                               word[61:20]));
+            acks[port].add(cycle + 9, ack_word(ACK_PROBE, word[7:2], word[11:8] ^ 2,
+                                               word[61:20]));
+            stray_after_grant_agent = -1;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void watch_output(int channel);
+    bit        valid = s_out_valid[channel] === 1'b1;
+    bit [95:0] data = s_out_data[channel];
+    bit        taken;
+    if (last_valid[channel] && !last_taken[channel]) begin
+      if (!valid)
+        bench_fail($sformatf("output channel %0d dropped valid before its transfer", channel));
+      else if (data != last_data[channel])
+        bench_fail($sformatf("output channel %0d changed data %h to %h before its transfer",
+                             channel, last_data[channel], data));
+    end
+    if (valid && (!last_valid[channel] || last_taken[channel]))
+      item_start[channel] = cycle;
+    taken = valid && out_ready[channel];
+    if (taken)
+      deliver(channel, data, item_start[channel]);
+    last_valid[channel] = valid;
+    last_data[channel]  = data;
+    last_taken[channel] = taken;
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // One rising edge
+  // ----------------------------------------------------------------------
+
+  function automatic void check_known();
+    bit bad = 1'b0;
+    for (int p = 0; p < 2; p++)
+      bad |= $isunknown(s_req_ready[p]) || $isunknown(s_ack_ready[p]);
+    for (int c = 0; c < OUTPUTS; c++)
+      bad |= $isunknown(s_out_valid[c]) || (s_out_valid[c] === 1'b1 && $isunknown(s_out_data[c]));
+    bad |= $isunknown({s_status_ready, s_status_ce, s_status_ue, s_status_stray});
+    if (bad)
+      bench_fail("a valid, ready, status or transferred data bit is unknown after reset");
+  endfunction
+
+  function automatic void watch_status();
+    if (release_edge < 0)
+      release_edge = cycle;
+    if (!ready_seen) begin
+      if (s_status_ready === 1'b1) begin
+        longint clearing = cycle - release_edge;
+        ready_seen = 1'b1;
+        if (clearing < 256 || clearing > 256 + 24)
+          bench_fail($sformatf("status_ready rose %0d cycles after rst_n, expected 256 to 280",
+                               clearing));
+        for (int p = 0; p < 2; p++)
+          if (req_valid[p] && s_req_ready[p] !== 1'b1)
+            bench_fail($sformatf("%s request not taken in the first cycle after clearing",
+                                 p ? "d2d" : "mesh"));
+      end else begin
+        for (int p = 0; p < 2; p++)
+          if (s_req_ready[p] === 1'b1 || s_ack_ready[p] === 1'b1)
+            bench_fail("a ready is high before status_ready");
+        for (int c = 0; c < OUTPUTS; c++)
+          if (s_out_valid[c] === 1'b1)
+            bench_fail($sformatf("output channel %0d valid during clearing", c));
+      end
+    end else if (s_status_ready !== 1'b1) begin
+      bench_fail("status_ready fell without a reset");
+    end
+    if (s_status_ready === 1'b1)
+      for (int p = 0; p < 2; p++)
+        if (s_ack_ready[p] !== 1'b1)
+          bench_fail($sformatf("%s_rsp_in_ready is low while status_ready is high",
+                               p ? "d2d" : "mesh"));
+    seen_ce    += s_status_ce === 1'b1;
+    seen_ue    += s_status_ue === 1'b1;
+    seen_stray += s_status_stray === 1'b1;
+  endfunction
+
+  function automatic void take_inputs();
+    for (int p = 0; p < 2; p++) begin
+      if (req_valid[p] && s_req_ready[p] === 1'b1) begin
+        ref_request r = model.accept_request(p, req_data[p], cycle);
+        outstanding.push_back(r);
+        req_valid[p] = 1'b0;
+        last_accept_edge[p] = cycle;
+        last_progress = cycle;
+      end
+      if (req_valid[p] && s_req_ready[p] !== 1'b1)
+        request_backpressure[p] = 1'b1;
+      if (ack_valid[p] && s_ack_ready[p] === 1'b1) begin
+        void'(model.take_ack(p, ack_data[p], cycle));
+        ack_valid[p] = 1'b0;
+        last_progress = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void retire_requests();
+    for (int i = outstanding.size() - 1; i >= 0; i--) begin
+      ref_request r = outstanding[i];
+      if (r.looked_up && r.outputs_due == 0) begin
+        txns.give_back(r.agent, r.txn);
+        outstanding.delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void evaluate_edge();
+    if (drive_rst_n == 1'b0) begin
+      reset_edge();
+      return;
+    end
+    reset_edges = 0;
+    if (!judged)
+      return;
+    check_known();
+    watch_status();
+    for (int c = 0; c < OUTPUTS; c++)
+      watch_output(c);
+    take_inputs();
+    retire_requests();
+    take_model_failures();
+    if (cycle - last_progress > 4000 && !bench_quiet())
+      bench_fail($sformatf("watchdog: no transfer for 4000 cycles;%s%s", model.open_items(),
+                           bench_items()));
+    if (cycle > max_cycles)
+      bench_fail($sformatf("run exceeded %0d cycles", max_cycles));
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Next inputs
+  // ----------------------------------------------------------------------
+
+  function automatic void next_request(int port);
+    bit [41:0] addr;
+    int        op;
+    int        agent;
+    int        txn;
+    if (planned[port].size() > 0) begin
+      planned_request item = planned[port][0];
+      if (item.not_before > cycle + 1)
+        return;
+      txn = item.txn >= 0 ? item.txn : txns.take(item.agent);
+      if (txn < 0)
+        return;
+      void'(planned[port].pop_front());
+      req_valid[port] = 1'b1;
+      req_data[port]  = request_word(item.addr, item.op, item.agent, txn) | source.noise(57, 95);
+      return;
+    end
+    if (!traffic_on || !random.chance(settings.percent_offer[port]))
+      return;
+    source.make(port, addr, op, agent);
+    txn = txns.take(agent);
+    if (txn < 0)
+      return;
+    req_valid[port] = 1'b1;
+    req_data[port]  = request_word(addr, op, agent, txn) | source.noise(57, 95);
+  endfunction
+
+  function automatic void next_ack(int port);
+    bit [63:0] word;
+    if (acks[port].take(cycle + 1, settings.ack_any_order, random, word)) begin
+      ack_valid[port] = 1'b1;
+      ack_data[port]  = word;
+    end else if (traffic_on && settings.percent_stray > 0 &&
+                 random.below(1000) < settings.percent_stray) begin
+      // a reserved acknowledgement kind is stray whatever the entry
+      ack_valid[port] = 1'b1;
+      ack_data[port]  = ack_word(2 + random.below(2), random.below(64), random.below(12),
+                                 idle_word()[41:0]);
+    end
+  endfunction
+
+  function automatic bit next_ready(int channel);
+    if (stall_left[channel] > 0) begin
+      stall_left[channel]--;
+      return 1'b0;
+    end
+    if (settings.stall_percent > 0 && random.below(1000) < settings.stall_percent) begin
+      stall_left[channel] = random.range(settings.stall_low, settings.stall_high);
+      return 1'b0;
+    end
+    return random.chance(settings.percent_ready[channel]);
+  endfunction
+
+  function automatic void drive_next();
+    bit entering_reset = want_reset && drive_rst_n;
+    drive_rst_n = !want_reset;
+    if (want_reset) begin
+      // a request on the reset edge itself
+      for (int p = 0; p < 2; p++) begin
+        if (entering_reset && !req_valid[p]) begin
+          req_valid[p] = 1'b1;
+          req_data[p]  = request_word(source.pick_line(), OP_READ_SHARED,
+                                      p == PORT_MESH ? 1 : 9, 0);
+        end else if (!entering_reset) begin
+          req_valid[p] = 1'b0;
+        end
+        if (!req_valid[p])
+          req_data[p] = idle_word();
+        ack_valid[p] = 1'b0;
+        ack_data[p]  = idle_word()[63:0];
+      end
+      for (int c = 0; c < OUTPUTS; c++)
+        out_ready[c] = 1'b0;
+      apply_inputs();
+      return;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if (!req_valid[p])
+        next_request(p);
+      if (!req_valid[p])
+        req_data[p] = idle_word();
+      if (!ack_valid[p] && s_status_ready === 1'b1)
+        next_ack(p);
+      if (!ack_valid[p])
+        ack_data[p] = idle_word()[63:0];
+    end
+    for (int c = 0; c < OUTPUTS; c++)
+      out_ready[c] = next_ready(c);
+    apply_inputs();
+  endfunction
+
+  // ----------------------------------------------------------------------
+  // Clock and edge loop
+  // ----------------------------------------------------------------------
+
+  initial begin : edge_loop
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.952;
+    quarter_ns = period_ns / 4.0;
+    clk        = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    cycle      = 0;
+    drive_rst_n = 1'b0;
+    want_reset  = 1'b1;
+    for (int c = 0; c < OUTPUTS; c++)
+      out_ready[c] = 1'b0;
+    wait (model != null);
+    apply_inputs();
+    #(2.0 * quarter_ns);
+    forever begin
+      sample_ports();
+      clk = 1'b1;
+      #(quarter_ns);
+      evaluate_edge();
+      drive_next();
+      #(quarter_ns);
+      clk = 1'b0;
+      #(2.0 * quarter_ns);
+      cycle++;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Scenario helpers
+  // ----------------------------------------------------------------------
+
+  bit [4:0] slice_bits;
+
+  function automatic bit [41:0] line(int set, bit [27:0] tag);
+    return {tag, set[8:0], slice_bits};
+  endfunction
+
+  task automatic step(int count = 1);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(int port, bit [41:0] addr, int op, int agent, int txn = -1,
+                      int delay = 0);
+    planned_request item = new;
+    item.addr       = addr;
+    item.op         = op;
+    item.agent      = agent;
+    item.txn        = txn;
+    item.not_before = cycle + 1 + delay;
+    planned[port].push_back(item);
+  endtask
+
+  function automatic bit bench_quiet();
+    return model.quiescent() && planned[0].size() == 0 && planned[1].size() == 0 &&
+           !req_valid[0] && !req_valid[1] && !ack_valid[0] && !ack_valid[1] &&
+           acks[0].size() == 0 && acks[1].size() == 0 && !model.command_pending();
+  endfunction
+
+  function automatic string bench_items();
+    string text = "";
+    for (int p = 0; p < 2; p++) begin
+      if (planned[p].size() > 0)
+        text = {text, $sformatf(" %0d planned on port %0d;", planned[p].size(), p)};
+      if (req_valid[p])
+        text = {text, $sformatf(" request %h offered on port %0d;", req_data[p], p)};
+      if (ack_valid[p] || acks[p].size() > 0)
+        text = {text, $sformatf(" %0d acknowledgements to send on port %0d;",
+                                acks[p].size() + ack_valid[p], p)};
+    end
+    if (model.command_pending())
+      text = {text, " command beats due;"};
+    return text;
+  endfunction
+
+  task automatic wait_quiet(string what, int limit = 20000);
+    longint start = cycle;
+    step();
+    while (!bench_quiet()) begin
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%s did not finish in %0d cycles;%s%s", what, limit,
+                             model.open_items(), bench_items()));
+        return;
+      end
+      step();
+    end
+    step(24);
+    check_counts(what);
+  endtask
+
+  // Sends one request alone, so that its latency is checked.
+  task automatic alone(int port, bit [41:0] addr, int op, int agent, string what);
+    longint checks = model.latency_checks;
+    send(port, addr, op, agent);
+    wait_quiet(what);
+    step(18);
+    if (model.latency_checks == checks)
+      bench_fail($sformatf("%s: the request was not checked as uncontended", what));
+  endtask
+
+  function automatic void check_counts(string what);
+    if (seen_ce < model.ce_min || seen_ce > model.ce_max)
+      bench_fail($sformatf("%s: %0d status_ce pulses, expected %0d to %0d", what, seen_ce,
+                           model.ce_min, model.ce_max));
+    if (seen_ue != model.ue_count)
+      bench_fail($sformatf("%s: %0d status_ue pulses, expected %0d", what, seen_ue,
+                           model.ue_count));
+    if (seen_stray != model.stray_count)
+      bench_fail($sformatf("%s: %0d status_stray pulses, expected %0d", what, seen_stray,
+                           model.stray_count));
+    // a maybe-pulse that did not come is settled
+    model.ce_min = seen_ce;
+    model.ce_max = seen_ce;
+  endfunction
+
+  task automatic reset_slice(int edges = 4);
+    want_reset = 1'b1;
+    step(edges);
+    want_reset = 1'b0;
+    step();
+  endtask
+
+  task automatic wait_ready(int limit = 400);
+    longint start = cycle;
+    while (!ready_seen || drive_rst_n == 1'b0) begin
+      if (cycle - start > limit) begin
+        bench_fail("status_ready never rose after reset");
+        return;
+      end
+      step();
+    end
+  endtask
+
+  task automatic finish_run();
+    traffic_on = 1'b0;
+    wait_quiet("end of run", 40000);
+    take_model_failures();
+    if (failure_count > 0) begin
+      $display("BENCH FAIL %0d failures", failure_count);
+      $finish;
+    end
+    $display("run %s: %0d cycles, %0d lookups, %0d latency checks, %0d ce, %0d ue, %0d stray, %0d forced victim choices",
+             test_name, cycle, model.lookups, model.latency_checks, seen_ce, seen_ue, seen_stray,
+             model.forced_choices);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Error injection
+  // ----------------------------------------------------------------------
+
+  function automatic string macro_key(int set, string macro);
+    return $sformatf("g_bank%0du_bank%s", set % BANKS, macro);
+  endfunction
+
+  task automatic flip_data(int set, int way, int word, bit [127:0] mask);
+    pf_sram_fault_pkg::flip(macro_key(set, $sformatf("u_dir_ram_%0d_%0d", way, word)), set / BANKS,
+                            mask);
+    model.flip_data(set, way, word, mask);
+  endtask
+
+  task automatic flip_check(int set, int way, bit [63:0] mask);
+    pf_sram_fault_pkg::flip(macro_key(set, $sformatf("u_dir_chk_%0d", way)), set / BANKS,
+                            {64'h0, mask});
+    model.flip_check(set, way, mask);
+  endtask
+
+  task automatic stick_data(int set, int way, int word, bit [127:0] mask, bit [127:0] value);
+    pf_sram_fault_pkg::stick(macro_key(set, $sformatf("u_dir_ram_%0d_%0d", way, word)),
+                             set / BANKS, mask, value);
+    model.stick(set, way, word, 1'b0, mask, value);
+  endtask
+
+  task automatic stick_check(int set, int way, bit [63:0] mask, bit [63:0] value);
+    pf_sram_fault_pkg::stick(macro_key(set, $sformatf("u_dir_chk_%0d", way)), set / BANKS,
+                             {64'h0, mask}, {64'h0, value});
+    model.stick(set, way, 0, 1'b1, {64'h0, mask}, {64'h0, value});
+  endtask
+
+  task automatic unstick_data(int set, int way, int word);
+    pf_sram_fault_pkg::unstick(macro_key(set, $sformatf("u_dir_ram_%0d_%0d", way, word)));
+    model.unstick(set, way, word, 1'b0);
+  endtask
+
+  task automatic unstick_check(int set, int way);
+    pf_sram_fault_pkg::unstick(macro_key(set, $sformatf("u_dir_chk_%0d", way)));
+    model.unstick(set, way, 0, 1'b1);
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Common set-up
+  // ----------------------------------------------------------------------
+
+  task automatic start_up();
+    step(3);
+    want_reset = 1'b0;
+    wait_ready();
+  endtask
+
+  task automatic set_latency(int mesh_low, int mesh_high, int d2d_low, int d2d_high);
+    settings.ack_latency_low[PORT_MESH]  = mesh_low;
+    settings.ack_latency_high[PORT_MESH] = mesh_high;
+    settings.ack_latency_low[PORT_D2D]   = d2d_low;
+    settings.ack_latency_high[PORT_D2D]  = d2d_high;
+  endtask
+
+  task automatic choose_pool(int set_count, int tag_count);
+    settings.sets.delete();
+    settings.tags.delete();
+    while (settings.sets.size() < set_count) begin
+      int set = random.below(SETS);
+      bit known = 1'b0;
+      foreach (settings.sets[i])
+        known |= settings.sets[i] == set;
+      if (!known)
+        settings.sets.push_back(set);
+    end
+    for (int t = 0; t < tag_count; t++)
+      settings.tags.push_back(t == 0 ? 28'h0 : random.next()[27:0]);
+  endtask
+
+  task automatic random_traffic(int cycles);
+    traffic_on = 1'b1;
+    step(cycles);
+    traffic_on = 1'b0;
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Directed run
+  // ----------------------------------------------------------------------
+
+  task automatic run_directed();
+    settings.ack_any_order = 1'b0;
+    set_latency(3, 6, 5, 9);
+
+    // an access in the first cycle after clearing
+    send(PORT_MESH, line(7, 28'h0000123), OP_READ_SHARED, 1);
+    start_up();
+    wait_quiet("first access after clearing");
+    if (model.latency_checks != 1)
+      bench_fail("the first access after clearing was not checked for latency");
+    step(18);
+
+    case_outcomes();
+    case_dirty_victim();
+    case_same_cycle();
+    case_ownership_and_reader();
+    case_flood();
+    case_hot_set();
+    case_stuck_bit();
+    case_double_error();
+    case_error_pulses();
+    case_stray();
+    case_broadcast_mode();
+    $display("directed: %0d uncontended latency checks", model.latency_checks);
+  endtask
+
+  // Every row of the outcome table, one uncontended request at a time.
+  task automatic case_outcomes();
+    bit [41:0] x = line(37, 28'h0a00001);
+    bit [41:0] y = line(37, 28'h0a00002);
+    bit [41:0] z = line(37, 28'h0a00003);
+    bit [41:0] w = line(37, 28'h0a00004);
+    alone(PORT_MESH, x, OP_READ_SHARED, 1, "read shared, miss");
+    alone(PORT_MESH, x, OP_READ_SHARED, 2, "read shared, shared");
+    alone(PORT_D2D,  x, OP_READ_SHARED, 9, "remote read shared, shared");
+    alone(PORT_MESH, x, OP_READ_UNIQUE, 3, "read unique, shared on both sides");
+    alone(PORT_D2D,  x, OP_READ_SHARED, 10, "read shared, unique by a core");
+    alone(PORT_MESH, x, OP_READ_UNIQUE, 3, "read unique, shared with a die");
+    alone(PORT_MESH, x, OP_READ_SHARED, 3, "read shared, unique by the requester");
+    alone(PORT_MESH, x, OP_READ_UNIQUE, 3, "read unique, unique by the requester");
+    alone(PORT_MESH, x, OP_EVICT_DIRTY, 3, "dirty eviction by the owner");
+    alone(PORT_MESH, y, OP_EVICT_CLEAN, 4, "clean eviction that misses");
+    alone(PORT_D2D,  z, OP_EVICT_DIRTY, 11, "dirty eviction that misses");
+    alone(PORT_D2D,  w, OP_READ_UNIQUE, 8, "remote read unique, miss");
+    alone(PORT_MESH, w, OP_EVICT_CLEAN, 5, "clean eviction by an agent that is not present");
+    alone(PORT_D2D,  w, OP_READ_UNIQUE, 10, "read unique, unique by another die");
+    alone(PORT_MESH, w, OP_READ_SHARED, 6, "read shared, unique by a die");
+    alone(PORT_D2D,  w, OP_EVICT_DIRTY, 10, "dirty eviction by a sharer");
+    alone(PORT_MESH, z, OP_READ_SHARED, 7, "read shared of a dirty cache line");
+
+    // malformed requests are answered with the error flag and change nothing
+    send(PORT_MESH, x, 6, 2);
+    send(PORT_MESH, x, OP_READ_SHARED, 12);
+    send(PORT_D2D,  y, OP_READ_UNIQUE, 3);
+    send(PORT_D2D,  y, 4, 9);
+    send(PORT_D2D,  y, OP_EVICT_CLEAN, 13);
+    wait_quiet("malformed requests");
+    alone(PORT_MESH, x, OP_READ_SHARED, 1, "read after malformed requests");
+  endtask
+
+  // Fourteen dirty ways and a full directory: fills with a victim beat and
+  // a directory eviction.
+  task automatic case_dirty_victim();
+    longint beats = model.victim_beats;
+    longint victims = model.directory_victims;
+    for (int i = 0; i < WAYS; i++)
+      send(PORT_D2D, line(100, 28'h100 + i), OP_EVICT_DIRTY, 8 + i % 4, -1, 3 * i);
+    wait_quiet("dirty write-allocates");
+    for (int i = 0; i < ENTRIES; i++)
+      send(PORT_MESH, line(100, 28'h200 + i), OP_READ_SHARED, i % 8, -1, 2 * i);
+    wait_quiet("fills over dirty ways");
+    alone(PORT_MESH, line(100, 28'h300), OP_READ_SHARED, 5, "read that evicts a directory entry");
+    alone(PORT_D2D, line(100, 28'h301), OP_READ_UNIQUE, 9, "second directory eviction");
+    if (model.victim_beats == beats)
+      bench_fail("no fill with a victim tag beat was seen");
+    if (model.directory_victims < victims + 2)
+      bench_fail("the full directory set evicted no entry");
+  endtask
+
+  // A mesh and a d2d request to one line in the same cycle: mesh first.
+  task automatic case_same_cycle();
+    bit [41:0] x = line(201, 28'h00bead1);
+    bit [41:0] y = line(201, 28'h00bead2);
+    send(PORT_MESH, x, OP_READ_UNIQUE, 1);
+    send(PORT_D2D,  x, OP_READ_UNIQUE, 8);
+    wait_quiet("same-cycle read unique");
+    if (last_accept_edge[0] != last_accept_edge[1])
+      bench_fail("the same-cycle requests were not taken in one cycle");
+    send(PORT_MESH, y, OP_READ_SHARED, 2);
+    send(PORT_D2D,  y, OP_READ_SHARED, 9);
+    wait_quiet("same-cycle read shared");
+    if (last_accept_edge[0] != last_accept_edge[1])
+      bench_fail("the same-cycle requests were not taken in one cycle");
+    send(PORT_MESH, y, OP_EVICT_DIRTY, 2);
+    send(PORT_D2D,  y, OP_READ_UNIQUE, 10);
+    wait_quiet("same-cycle eviction and read");
+  endtask
+
+  // Two sharers, an ownership request and a reader right behind it.
+  task automatic case_ownership_and_reader();
+    bit [41:0] x = line(300, 28'h0c0ffee);
+    alone(PORT_MESH, x, OP_READ_SHARED, 1, "first sharer");
+    alone(PORT_MESH, x, OP_READ_SHARED, 2, "second sharer");
+    set_latency(40, 40, 40, 40);
+    send(PORT_MESH, x, OP_READ_UNIQUE, 0);
+    send(PORT_MESH, x, OP_READ_SHARED, 3);
+    send(PORT_D2D,  x, OP_READ_SHARED, 11, -1, 3);
+    wait_quiet("ownership request with a reader behind it");
+    set_latency(3, 6, 5, 9);
+  endtask
+
+  // A held line flooded from both ports while its probes are outstanding.
+  task automatic case_flood();
+    bit [41:0] x = line(301, 28'h0f100d0);
+    for (int a = 1; a <= 4; a++)
+      send(PORT_MESH, x, OP_READ_SHARED, a, -1, a);
+    send(PORT_D2D, x, OP_READ_SHARED, 9);
+    wait_quiet("sharers before the flood");
+    set_latency(150, 150, 150, 150);
+    request_backpressure[0] = 1'b0;
+    request_backpressure[1] = 1'b0;
+    send(PORT_MESH, x, OP_READ_UNIQUE, 0);
+    step(12);
+    for (int i = 0; i < 48; i++) begin
+      send(PORT_MESH, x, i % 3 == 0 ? OP_READ_UNIQUE : OP_READ_SHARED, 1 + i % 7);
+      send(PORT_D2D, x, i % 4 == 0 ? OP_READ_UNIQUE : OP_READ_SHARED, 8 + i % 4);
+    end
+    step(170);
+    set_latency(2, 4, 2, 4);
+    wait_quiet("flood of a held line", 20000);
+    if (!request_backpressure[0] || !request_backpressure[1])
+      $display("note: the flood never filled a request queue");
+    set_latency(3, 6, 5, 9);
+  endtask
+
+  // A hot set whose replacement bits point at an entry still in flight.
+  task automatic case_hot_set();
+    bit [41:0] x = line(302, 28'h0777000);
+    bit [41:0] first_victim = line(302, 28'h0400000);
+    longint    victims = model.directory_victims;
+    for (int i = 0; i < ENTRIES; i++)
+      if (i % 2 == 0)
+        send(PORT_MESH, line(302, 28'h0400000 + i), OP_READ_SHARED, i % 8, -1, 2 * i);
+      else
+        send(PORT_D2D, line(302, 28'h0400000 + i), OP_READ_SHARED, 8 + i % 4, -1, 2 * i);
+    wait_quiet("hot set filled");
+
+    // the remote owner of x acknowledges its grant late
+    set_latency(3, 6, 5, 9);
+    settings.completion_extra[PORT_D2D] = 500;
+    send(PORT_D2D, x, OP_READ_UNIQUE, 10);
+    step(30);
+    settings.completion_extra[PORT_D2D] = 0;
+    set_latency(3, 6, 300, 320);
+
+    // hits on entries 1 to 22 wrap the replacement bits, so x's bit is clear
+    for (int i = 1; i <= 22; i++)
+      send(PORT_MESH, line(302, 28'h0400000 + i), OP_READ_SHARED, (i + 3) % 8, -1, 0);
+    step(200);
+    for (int i = 1; i <= 5; i++)
+      send(PORT_MESH, line(302, 28'h0500000 + i), OP_READ_SHARED, i, -1, 8 * i);
+    step(20);
+    send(PORT_MESH, first_victim, OP_READ_SHARED, 6);
+    send(PORT_MESH, x, OP_READ_SHARED, 7);
+    send(PORT_D2D, line(302, 28'h0500001), OP_READ_UNIQUE, 9);
+    wait_quiet("hot set with slow remote acknowledgements", 8000);
+    set_latency(3, 6, 5, 9);
+    if (model.directory_victims < victims + 6)
+      bench_fail("the hot set evicted fewer entries than planned");
+  endtask
+
+  // A stuck bit gives a correctable error on every lookup of its set.
+  task automatic case_stuck_bit();
+    bit [41:0] x = line(402, 28'h0000051);
+    bit [41:0] y = line(402, 28'h0000052);
+    bit [41:0] z = line(402, 28'h0000053);
+    alone(PORT_MESH, x, OP_READ_SHARED, 1, "stuck-bit set, first line");
+    alone(PORT_MESH, y, OP_READ_SHARED, 2, "stuck-bit set, second line");
+
+    // entry 0 state bit 0 stuck at 0: x reads back as invalid until corrected
+    stick_data(402, 0, 0, 128'h1 << 28, 128'h0);
+    step(2);
+    alone(PORT_MESH, x, OP_READ_UNIQUE, 2, "read unique through a stuck bit");
+    alone(PORT_MESH, x, OP_READ_SHARED, 4, "read shared, stuck bit agrees");
+    alone(PORT_MESH, y, OP_READ_SHARED, 5, "read of another line of the stuck set");
+    alone(PORT_MESH, z, OP_READ_SHARED, 6, "allocation in the stuck set");
+    alone(PORT_MESH, x, OP_EVICT_CLEAN, 4, "eviction in the stuck set");
+    unstick_data(402, 0, 0);
+    step(2);
+    alone(PORT_MESH, y, OP_READ_SHARED, 7, "first lookup after release");
+    alone(PORT_MESH, y, OP_READ_SHARED, 3, "second lookup after release");
+
+    // a check bit of an empty word stuck at 1
+    stick_check(402, 1, 64'h8, 64'h8);
+    step(2);
+    alone(PORT_MESH, x, OP_READ_SHARED, 5, "read with a stuck check bit");
+    alone(PORT_D2D, z, OP_READ_UNIQUE, 8, "read unique with a stuck check bit");
+    unstick_check(402, 1);
+    step(2);
+    alone(PORT_MESH, x, OP_READ_SHARED, 6, "lookup after the check bit is released");
+    alone(PORT_MESH, x, OP_READ_SHARED, 7, "clean lookup");
+  endtask
+
+  // A double error in a word shared with an updated entry.
+  task automatic case_double_error();
+    bit [41:0] l0 = line(403, 28'h0000060);
+    bit [41:0] l1 = line(403, 28'h0000061);
+    bit [41:0] l2 = line(403, 28'h0000062);
+    longint    errors = seen_ue;
+    alone(PORT_MESH, l0, OP_READ_SHARED, 5, "entry 0 of the double-error word");
+    alone(PORT_MESH, l1, OP_READ_SHARED, 1, "entry 1 of the double-error word");
+    alone(PORT_MESH, l2, OP_READ_SHARED, 2, "entry 2 of the double-error word");
+
+    // core 5's presence bit of l0 and a tag bit of l0, both in group 0
+    flip_data(403, 0, 0, (128'h1 << 35) | (128'h1 << 10));
+    step(2);
+    alone(PORT_MESH, l2, OP_READ_SHARED, 6, "read of an entry in the other group");
+    alone(PORT_MESH, l0, OP_READ_UNIQUE, 7, "access that must report the error again");
+    alone(PORT_D2D, l1, OP_READ_SHARED, 9, "remote read of the broken set");
+    alone(PORT_MESH, l1, OP_EVICT_CLEAN, 1, "eviction in the broken set");
+    alone(PORT_MESH, l2, OP_EVICT_DIRTY, 2, "dirty eviction in the broken set");
+    if (seen_ue != errors + 5)
+      bench_fail($sformatf("double error reported %0d times, expected 5", seen_ue - errors));
+  endtask
+
+  // Error pulses from both banks in one cycle and in consecutive cycles.
+  task automatic case_error_pulses();
+    longint corrected = seen_ce;
+    for (int s = 500; s < 504; s++)
+      send(PORT_MESH, line(s, 28'h0000001), OP_READ_SHARED, s % 8, -1, 2 * (s - 500));
+    wait_quiet("error sets primed");
+
+    flip_data(500, 0, 0, 128'h1 << 3);
+    flip_data(501, 1, 2, 128'h1 << 70);
+    step(2);
+    send(PORT_MESH, line(500, 28'h0000002), OP_READ_SHARED, 5);
+    send(PORT_D2D,  line(501, 28'h0000002), OP_READ_SHARED, 9);
+    wait_quiet("correctable errors in both banks in one cycle");
+    if (last_accept_edge[0] != last_accept_edge[1])
+      bench_fail("the two error lookups were not requested in one cycle");
+
+    flip_data(502, 0, 0, (128'h1 << 1) | (128'h1 << 2));
+    flip_check(503, 0, 64'h1 << 5);
+    step(2);
+    send(PORT_MESH, line(502, 28'h0000002), OP_READ_SHARED, 6);
+    send(PORT_D2D,  line(503, 28'h0000002), OP_READ_SHARED, 10);
+    wait_quiet("uncorrectable and correctable errors in one cycle");
+
+    // one flip is reported once, however often its set is read
+    flip_data(504, 1, 3, 128'h1 << 100);
+    step(2);
+    alone(PORT_MESH, line(504, 28'h0000001), OP_READ_SHARED, 1, "first lookup after a flip");
+    alone(PORT_MESH, line(504, 28'h0000002), OP_READ_SHARED, 2, "second lookup after a flip");
+    alone(PORT_MESH, line(504, 28'h0000001), OP_READ_UNIQUE, 3, "third lookup after a flip");
+
+    // consecutive cycles in one bank
+    flip_data(505, 0, 1, 128'h1 << 64);
+    flip_data(507, 1, 0, 128'h1 << 0);
+    step(2);
+    send(PORT_MESH, line(505, 28'h0000001), OP_READ_SHARED, 1);
+    send(PORT_MESH, line(507, 28'h0000001), OP_READ_SHARED, 2);
+    wait_quiet("correctable errors in consecutive cycles");
+    if (seen_ce - corrected != 6)
+      bench_fail($sformatf("%0d correctable errors reported, expected 6", seen_ce - corrected));
+  endtask
+
+  // Acknowledgements that nothing waits for are dropped and counted.
+  task automatic case_stray();
+    bit [41:0] x = line(601, 28'h0000001);
+    bit [41:0] y = line(601, 28'h0000002);
+    longint    strays = seen_stray;
+    acks[PORT_MESH].add(cycle + 1, ack_word(2, 5, 3, line(600, 28'h1)));
+    step(10);
+    acks[PORT_D2D].add(cycle + 1, ack_word(3, 9, 9, line(600, 28'h1)));
+    step(10);
+    acks[PORT_MESH].add(cycle + 1, ack_word(ACK_PROBE, 17, 3, line(600, 28'h2)));
+    step(10);
+    acks[PORT_D2D].add(cycle + 1, ack_word(ACK_COMPLETION, 33, 10, line(600, 28'h2)));
+    wait_quiet("stray acknowledgements while idle");
+
+    // wrong-agent completion and an unasked probe ack on a live entry
+    settings.completion_extra[PORT_MESH] = 60;
+    stray_after_grant_agent = 1;
+    send(PORT_MESH, x, OP_READ_SHARED, 1);
+    send(PORT_D2D, x, OP_READ_UNIQUE, 8, -1, 3);
+    wait_quiet("stray acknowledgements on a live entry");
+
+    // a second probe ack from one agent
+    alone(PORT_MESH, y, OP_READ_SHARED, 1, "first sharer of the duplicate case");
+    alone(PORT_MESH, y, OP_READ_SHARED, 2, "second sharer of the duplicate case");
+    duplicate_probe_ack = 1'b1;
+    send(PORT_MESH, y, OP_READ_UNIQUE, 3);
+    wait_quiet("duplicate probe acknowledgement");
+    settings.completion_extra[PORT_MESH] = 0;
+    if (seen_stray - strays != 7)
+      bench_fail($sformatf("%0d stray acknowledgements counted, expected 7", seen_stray - strays));
+  endtask
+
+  // Broadcast mode after a reset with a request on its first edge.
+  task automatic case_broadcast_mode();
+    want_reset = 1'b1;
+    step(2);
+    config_broadcast = 1'b1;
+    model.broadcast  = 1'b1;
+    step(2);
+    send(PORT_MESH, line(700, 28'h0000001), OP_READ_SHARED, 1);
+    want_reset = 1'b0;
+    wait_ready();
+    wait_quiet("broadcast read in the first cycle after clearing");
+    step(18);
+    alone(PORT_D2D,  line(700, 28'h0000001), OP_READ_UNIQUE, 9, "broadcast read unique");
+    alone(PORT_MESH, line(700, 28'h0000002), OP_READ_UNIQUE, 2, "broadcast read unique, miss");
+    alone(PORT_D2D,  line(701, 28'h0000001), OP_READ_SHARED, 11, "broadcast remote read shared");
+    alone(PORT_MESH, line(700, 28'h0000001), OP_READ_SHARED, 0, "broadcast read shared, hit");
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Random runs
+  // ----------------------------------------------------------------------
+
+  // Collisions on few lines in few sets, with malformed and stray traffic.
+  task automatic run_random();
+    choose_pool(4, 28);
+    settings.percent_offer       = '{45, 45};
+    settings.percent_read_shared = 40;
+    settings.percent_read_unique = 30;
+    settings.percent_evict_clean = 15;
+    settings.percent_malformed   = 2;
+    settings.percent_stray       = 5;
+    set_latency(1, 20, 1, 30);
+    start_up();
+    random_traffic(4000);
+  endtask
+
+  // Two hot sets with slow remote acknowledgements.
+  task automatic run_hotset();
+    choose_pool(2, 40);
+    settings.hot_percent         = 70;
+    settings.percent_offer       = '{30, 30};
+    settings.percent_read_shared = 40;
+    settings.percent_read_unique = 40;
+    settings.percent_evict_clean = 10;
+    set_latency(1, 8, 40, 80);
+    start_up();
+    random_traffic(3000);
+  endtask
+
+  // Ready toggling and long stalls on every output.
+  task automatic run_backpressure();
+    choose_pool(8, 20);
+    settings.percent_offer       = '{50, 50};
+    settings.percent_ready       = '{60, 55, 65, 60, 50};
+    settings.stall_percent       = 8;
+    settings.stall_low           = 10;
+    settings.stall_high          = 40;
+    settings.percent_malformed   = 1;
+    set_latency(1, 15, 1, 25);
+    start_up();
+    random_traffic(4000);
+  endtask
+
+  // Resets in mid-traffic and during clearing.
+  task automatic run_reset();
+    choose_pool(6, 24);
+    settings.percent_offer = '{50, 50};
+    set_latency(1, 20, 1, 30);
+    start_up();
+    random_traffic(1200);
+    traffic_on = 1'b1;
+    reset_slice(3);
+    wait_ready();
+    step(900);
+    reset_slice(2);
+    step(120);
+    reset_slice(5);
+    wait_ready();
+    step(1000);
+    traffic_on = 1'b0;
+  endtask
+
+  // Correctable, stuck-bit and uncorrectable errors under traffic.
+  task automatic run_errors();
+    int        broken = 0;
+    int        stuck_set = -1;
+    int        stuck_way;
+    int        stuck_word;
+    longint    stuck_until;
+    choose_pool(16, 10);
+    settings.percent_offer = '{40, 40};
+    set_latency(1, 15, 1, 25);
+    start_up();
+    traffic_on = 1'b1;
+    repeat (70) begin
+      int set;
+      int kind;
+      step(random.range(30, 70));
+      if (stuck_set >= 0 && cycle > stuck_until && model.set_backlog(stuck_set) == 0 &&
+          model.set_lookup_time[stuck_set] < cycle - 12) begin
+        unstick_data(stuck_set, stuck_way, stuck_word);
+        stuck_set = -1;
+      end
+      set = settings.sets[random.below(settings.sets.size())];
+      if (model.set_faulty(set) || model.set_backlog(set) != 0 ||
+          model.set_lookup_time[set] >= cycle - 12)
+        continue;
+      kind = random.below(100);
+      if (kind < 50) begin
+        flip_data(set, random.below(2), random.below(4), 128'h1 << random.below(126));
+      end else if (kind < 70) begin
+        flip_check(set, random.below(2), 64'h1 << random.below(64));
+      end else if (kind < 85) begin
+        int first = random.below(63);
+        int second = (first + 1 + random.below(62)) % 63;
+        int half = random.below(2);
+        if (broken >= 3)
+          continue;
+        broken++;
+        flip_data(set, random.below(2), random.below(4),
+                  (128'h1 << (63 * half + first)) | (128'h1 << (63 * half + second)));
+      end else if (stuck_set < 0) begin
+        stuck_set   = set;
+        stuck_way   = random.below(2);
+        stuck_word  = random.below(4);
+        stuck_until = cycle + random.range(150, 300);
+        stick_data(set, stuck_way, stuck_word, 128'h1 << random.below(126),
+                   random.chance(50) ? '1 : '0);
+      end
+    end
+    traffic_on = 1'b0;
+    wait_quiet("error traffic");
+    if (stuck_set >= 0)
+      unstick_data(stuck_set, stuck_way, stuck_word);
+  endtask
+
+  // Reads only, in broadcast mode.
+  task automatic run_broadcast();
+    choose_pool(8, 16);
+    settings.percent_offer       = '{40, 40};
+    settings.percent_read_shared = 55;
+    settings.percent_read_unique = 45;
+    set_latency(1, 15, 1, 20);
+    config_broadcast = 1'b1;
+    model.broadcast  = 1'b1;
+    start_up();
+    random_traffic(2500);
+  endtask
+
+  // Sustained workload: both ports offer a request every cycle. Lines are
+  // uniform over all 512 sets and 16 tags; 60% read shared, 25% read
+  // unique, 15% evictions by a holder; every responder answers after 12
+  // cycles. Each request served is one lookup and one update.
+  task automatic run_workload();
+    longint first_lookups;
+    longint served;
+    choose_pool(SETS, 16);
+    settings.percent_offer        = '{100, 100};
+    settings.percent_read_shared  = 60;
+    settings.percent_read_unique  = 25;
+    settings.percent_evict_clean  = 10;
+    settings.percent_holder_evict = 90;
+    set_latency(12, 12, 12, 12);
+    start_up();
+    traffic_on = 1'b1;
+    step(400);
+    first_lookups = model.lookups;
+    step(3000);
+    served = model.lookups - first_lookups;
+    traffic_on = 1'b0;
+    $display("workload: %0d requests served in 3000 cycles by %0d lookup banks", served, BANKS);
+    $display("FIGURE bank_ops_per_kcycle %0d", served * 2 * 1000 / (3000 * BANKS));
+  endtask
+
+  // ----------------------------------------------------------------------
+  // Test selection
+  // ----------------------------------------------------------------------
+
+  initial begin : scenario
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "directed";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("max_failures=%d", max_failures))
+      max_failures = 1;
+    max_cycles = 60000;
+    random     = new(seed);
+    settings   = new;
+    model      = new("slice");
+    txns       = new;
+    acks[0]    = new;
+    acks[1]    = new;
+    slice_bits = random.next()[4:0];
+    settings.slice_bits = slice_bits;
+    source     = new(settings, random, model);
+    config_broadcast = 1'b0;
+    for (int c = 0; c < OUTPUTS; c++)
+      stall_left[c] = 0;
+
+    case (test_name)
+      "directed":     run_directed();
+      "random":       run_random();
+      "hotset":       run_hotset();
+      "backpressure": run_backpressure();
+      "reset":        run_reset();
+      "errors":       run_errors();
+      "broadcast":    run_broadcast();
+      "workload":     run_workload();
+      default:        bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
