@@ -109,7 +109,7 @@ module pf_cmd_unit
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (out_free) begin
       bank_cmd_data <= beat_data;
     end
   end

@@ -44,7 +44,7 @@ module pf_conflict_buffer
   output logic                     late_remote,
   input  logic                     late_accept,
 
-  output logic [CB_ENTRIES-1:0]    released
+  output logic [CB_ENTRIES-1:0]    released_late
 );
 
   // ----------------------------------------------------------------------
@@ -64,6 +64,7 @@ module pf_conflict_buffer
   logic                     entry_error [CB_ENTRIES];
   logic [4:0]               entry_dir_index [CB_ENTRIES];
   logic [6:0]               available;
+  logic [CB_ENTRIES-1:0]    released;
 
   // ----------------------------------------------------------------------
   // Free entries
@@ -239,12 +240,22 @@ module pf_conflict_buffer
 
   assign released = finishing | read_release;
 
+  // Waiting requests learn of a release one cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      released_late <= '0;
+    end else begin
+      released_late <= released;
+    end
+  end
+
   // ----------------------------------------------------------------------
   // Grants after acknowledgements
   // ----------------------------------------------------------------------
   logic [CB_ENTRIES-1:0]    answer_ready;
   logic [CB_ENTRIES-1:0]    answer_pick;
   logic [CB_INDEX_BITS-1:0] answer_entry;
+  logic                     answer_load;
 
   always_comb begin
     for (int e = 0; e < CB_ENTRIES; e++) begin
@@ -260,14 +271,30 @@ module pf_conflict_buffer
   end
 
   assign answer_entry = encode(answer_pick);
-  assign late_valid = (answer_ready != '0);
-  assign late_remote = entry_remote[answer_entry];
-  assign late_data = {entry_error[answer_entry],
-                      entry_addr[answer_entry],
-                      entry_txn[answer_entry],
-                      entry_agent[answer_entry],
-                      answer_entry,
-                      entry_unique[answer_entry] ? RSP_GRANT_UNIQUE : RSP_GRANT_SHARED};
+
+  // The chosen grant waits in a register for room in its response queue.
+  // Its entry counts as granted from then on.
+  assign answer_load = ~late_valid | late_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_valid <= 1'b0;
+    end else if (answer_load) begin
+      late_valid <= (answer_ready != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (answer_load) begin
+      late_remote <= entry_remote[answer_entry];
+      late_data <= {entry_error[answer_entry],
+                    entry_addr[answer_entry],
+                    entry_txn[answer_entry],
+                    entry_agent[answer_entry],
+                    answer_entry,
+                    entry_unique[answer_entry] ? RSP_GRANT_UNIQUE : RSP_GRANT_SHARED};
+    end
+  end
 
   // ----------------------------------------------------------------------
   // Entry registers
@@ -292,7 +319,7 @@ module pf_conflict_buffer
     assign load_check = check_valid & lowest_free[e];
     assign take_victim = allocate_victim & highest_free[e];
     assign take_config = configure & (decision.read_entry == CB_INDEX_BITS'(e));
-    assign take_answer = late_accept & answer_pick[e];
+    assign take_answer = answer_load & answer_pick[e];
 
     // Address and requester, written at allocation. The lowest free entry
     // takes every checked address, so that the late hold result only decides
@@ -385,25 +412,48 @@ module pf_conflict_buffer
   logic                     check_returns;
   logic [1:0]               decision_returns;
   logic [1:0]               ack_returns;
-  logic [2:0]               late_returns;
+  logic [1:0]               late_returns;
 
   assign check_returns = check_valid & ~allocate;
   assign decision_returns = !(decision.valid && decision.read_held) ? 2'd0 :
                             !decision.completed                    ? 2'd2 :
                             decision.victim_valid                  ? 2'd0 :
                                                                      2'd1;
-  // Two answers to one entry in a cycle free it once
-  assign ack_returns = {1'b0, mesh_hit & finishing[mesh_entry]} +
-                       {1'b0, d2d_hit & finishing[d2d_entry] & ~(mesh_hit & (mesh_entry == d2d_entry))};
+  // Entries freed by last cycle's answers, counted from the registered
+  // releases. Two answers to one entry free it once.
+  logic                     mesh_hit_late;
+  logic                     d2d_hit_late;
+  logic [CB_INDEX_BITS-1:0] mesh_entry_late;
+  logic [CB_INDEX_BITS-1:0] d2d_entry_late;
 
-  // Returns count one cycle late, which only understates what is free
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_returns <= 3'd0;
+      mesh_hit_late <= 1'b0;
+      d2d_hit_late <= 1'b0;
+    end else begin
+      mesh_hit_late <= mesh_hit;
+      d2d_hit_late <= d2d_hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mesh_entry_late <= mesh_entry;
+    d2d_entry_late <= d2d_entry;
+  end
+
+  assign ack_returns = {1'b0, mesh_hit_late & released_late[mesh_entry_late]} +
+                       {1'b0, d2d_hit_late & released_late[d2d_entry_late] &
+                              ~(mesh_hit_late & (mesh_entry_late == d2d_entry_late))};
+
+  // Returns count late, which only understates what is free
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_returns <= 2'd0;
       available <= 7'(CB_ENTRIES);
     end else begin
-      late_returns <= {1'b0, ack_returns} + {1'b0, decision_returns};
-      available <= available - {5'd0, issue, 1'b0} + {5'd0, check_returns, 1'b0} + {4'd0, late_returns};
+      late_returns <= decision_returns;
+      available <= available - {5'd0, issue, 1'b0} + {5'd0, check_returns, 1'b0} +
+                   {5'd0, late_returns} + {5'd0, ack_returns};
     end
   end
 

@@ -84,8 +84,10 @@ module pf_out_fifo #(
     end
   end
 
+  // The port register may load nothing valid, so its enable waits only on
+  // the ready at the port
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (out_free) begin
       out_data <= candidate_data;
     end
   end

@@ -247,10 +247,10 @@ module pf_req_queue
         if (pick[i]) begin
           issued[i] <= 1'b1;
         end
-        // An entry released in the cycle of the check is not waited for
+        // A release in the cycle of the check arrives here one cycle later
         if (kill_here) begin
           issued[i] <= 1'b0;
-          wait_held[i] <= ~released[kill_entry];
+          wait_held[i] <= 1'b1;
         end else if (wait_held[i] & released[held_entry[i]]) begin
           wait_held[i] <= 1'b0;
         end

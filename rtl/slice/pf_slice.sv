@@ -322,7 +322,7 @@ module pf_slice
     .late_data        (late_data),
     .late_remote      (late_remote),
     .late_accept      (late_accept),
-    .released         (released)
+    .released_late    (released)
   );
 
   // ----------------------------------------------------------------------
