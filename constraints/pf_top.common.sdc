@@ -77,11 +77,15 @@ set_output_delay {*}$axi_side -min 0   $axi_outputs
 set_input_delay {*}$core_side -max 500 [get_ports aclken]
 set_input_delay {*}$core_side -min 0   [get_ports aclken]
 
-# Test controls and scan
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# Test controls and scan. Scan data moves only in shift mode, where the
+# budgets are half of 10 ns, so the functional budget of the scan pins is
+# set small to leave the top's route to the lower slices its time.
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay  {*}$core_side -max 500 $test_inputs
 set_input_delay  {*}$core_side -min 0   $test_inputs
-set_output_delay {*}$core_side -max 500 [get_ports scan_out*]
+set_input_delay  {*}$core_side -max 100 [get_ports scan_in*]
+set_input_delay  {*}$core_side -min 0   [get_ports scan_in*]
+set_output_delay {*}$core_side -max 100 [get_ports scan_out*]
 set_output_delay {*}$core_side -min 0   [get_ports scan_out*]
 
 # Error interrupt

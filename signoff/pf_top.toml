@@ -24,6 +24,27 @@ name = "shift"
 sdc  = ["constraints/pf_top.shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Ports not named in the limits
+# ----------------------------------------------------------------------
+
+# Scan data only moves in shift mode, so its functional budget is small.
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3
+
+# ----------------------------------------------------------------------
 # Macros and hardened blocks
 # ----------------------------------------------------------------------
 
