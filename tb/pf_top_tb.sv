@@ -1,0 +1,1226 @@
+// ----------------------------------------------------------------------
+// pf_top_tb.sv    Self-checking testbench of the integrated filter
+// ----------------------------------------------------------------------
+
+module pf_top_tb;
+
+  import top_bench_pkg::*;
+  import top_scoreboard_pkg::*;
+  import top_traffic_pkg::*;
+
+  // ======================================================================
+  // Clocks
+  // ======================================================================
+
+  real  period_ns = 0.952;
+  logic clk       = 1'b0;
+  logic aclken    = 1'b0;
+  logic axi_enable = 1'b0;
+  logic axi_gate  = 1'b0;
+  logic axi_clk;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk)
+    cycle++;
+
+  // The die's clock controller raises aclken in every second cycle. The AXI clock rises
+  // on the clk edge after the one that samples aclken high.
+  always @(posedge clk) begin
+    aclken     <= ~aclken;
+    axi_enable <= aclken;
+  end
+
+  always @(clk or axi_enable)
+    if (!clk)
+      axi_gate = axi_enable;
+
+  assign axi_clk = clk & axi_gate;
+
+  // ======================================================================
+  // Design
+  // ======================================================================
+
+  logic        rst_n     = 1'b0;
+  logic        rst_axi_n = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [19:0] scan_in   = '0;
+  logic [19:0] scan_out;
+  logic        irq_error;
+
+  logic        req_valid[4],  req_ready[4];
+  logic [95:0] req_data[4];
+  logic        probe_valid[4], probe_ready[4];
+  logic [95:0] probe_data[4];
+  logic        rsp_in_valid[4], rsp_in_ready[4];
+  logic [63:0] rsp_in_data[4];
+  logic        rsp_out_valid[4], rsp_out_ready[4];
+  logic [63:0] rsp_out_data[4];
+  logic        bank_valid[4], bank_ready[4];
+  logic [31:0] bank_data[4];
+
+  logic        awvalid, awready, wvalid, wready, bvalid, bready;
+  logic        arvalid, arready, rvalid, rready;
+  logic [11:0] awaddr, araddr;
+  logic [31:0] wdata, rdata;
+  logic [3:0]  wstrb;
+  logic [1:0]  bresp, rresp;
+
+  pf_top dut (
+    .clk                 (clk),
+    .aclken              (aclken),
+    .rst_n               (rst_n),
+    .rst_axi_n           (rst_axi_n),
+    .scan_en             (scan_en),
+    .test_mode           (test_mode),
+    .scan_in             (scan_in),
+    .scan_out            (scan_out),
+    .irq_error           (irq_error),
+
+    .mesh0_req_valid     (req_valid[0]),
+    .mesh0_req_ready     (req_ready[0]),
+    .mesh0_req_data      (req_data[0]),
+    .mesh0_probe_valid   (probe_valid[0]),
+    .mesh0_probe_ready   (probe_ready[0]),
+    .mesh0_probe_data    (probe_data[0]),
+    .mesh0_rsp_in_valid  (rsp_in_valid[0]),
+    .mesh0_rsp_in_ready  (rsp_in_ready[0]),
+    .mesh0_rsp_in_data   (rsp_in_data[0]),
+    .mesh0_rsp_out_valid (rsp_out_valid[0]),
+    .mesh0_rsp_out_ready (rsp_out_ready[0]),
+    .mesh0_rsp_out_data  (rsp_out_data[0]),
+    .bank0_cmd_valid     (bank_valid[0]),
+    .bank0_cmd_ready     (bank_ready[0]),
+    .bank0_cmd_data      (bank_data[0]),
+
+    .mesh1_req_valid     (req_valid[1]),
+    .mesh1_req_ready     (req_ready[1]),
+    .mesh1_req_data      (req_data[1]),
+    .mesh1_probe_valid   (probe_valid[1]),
+    .mesh1_probe_ready   (probe_ready[1]),
+    .mesh1_probe_data    (probe_data[1]),
+    .mesh1_rsp_in_valid  (rsp_in_valid[1]),
+    .mesh1_rsp_in_ready  (rsp_in_ready[1]),
+    .mesh1_rsp_in_data   (rsp_in_data[1]),
+    .mesh1_rsp_out_valid (rsp_out_valid[1]),
+    .mesh1_rsp_out_ready (rsp_out_ready[1]),
+    .mesh1_rsp_out_data  (rsp_out_data[1]),
+    .bank1_cmd_valid     (bank_valid[1]),
+    .bank1_cmd_ready     (bank_ready[1]),
+    .bank1_cmd_data      (bank_data[1]),
+
+    .mesh2_req_valid     (req_valid[2]),
+    .mesh2_req_ready     (req_ready[2]),
+    .mesh2_req_data      (req_data[2]),
+    .mesh2_probe_valid   (probe_valid[2]),
+    .mesh2_probe_ready   (probe_ready[2]),
+    .mesh2_probe_data    (probe_data[2]),
+    .mesh2_rsp_in_valid  (rsp_in_valid[2]),
+    .mesh2_rsp_in_ready  (rsp_in_ready[2]),
+    .mesh2_rsp_in_data   (rsp_in_data[2]),
+    .mesh2_rsp_out_valid (rsp_out_valid[2]),
+    .mesh2_rsp_out_ready (rsp_out_ready[2]),
+    .mesh2_rsp_out_data  (rsp_out_data[2]),
+    .bank2_cmd_valid     (bank_valid[2]),
+    .bank2_cmd_ready     (bank_ready[2]),
+    .bank2_cmd_data      (bank_data[2]),
+
+    .mesh3_req_valid     (req_valid[3]),
+    .mesh3_req_ready     (req_ready[3]),
+    .mesh3_req_data      (req_data[3]),
+    .mesh3_probe_valid   (probe_valid[3]),
+    .mesh3_probe_ready   (probe_ready[3]),
+    .mesh3_probe_data    (probe_data[3]),
+    .mesh3_rsp_in_valid  (rsp_in_valid[3]),
+    .mesh3_rsp_in_ready  (rsp_in_ready[3]),
+    .mesh3_rsp_in_data   (rsp_in_data[3]),
+    .mesh3_rsp_out_valid (rsp_out_valid[3]),
+    .mesh3_rsp_out_ready (rsp_out_ready[3]),
+    .mesh3_rsp_out_data  (rsp_out_data[3]),
+    .bank3_cmd_valid     (bank_valid[3]),
+    .bank3_cmd_ready     (bank_ready[3]),
+    .bank3_cmd_data      (bank_data[3]),
+
+    .axi_awvalid         (awvalid),
+    .axi_awready         (awready),
+    .axi_awaddr          (awaddr),
+    .axi_wvalid          (wvalid),
+    .axi_wready          (wready),
+    .axi_wdata           (wdata),
+    .axi_wstrb           (wstrb),
+    .axi_bvalid          (bvalid),
+    .axi_bready          (bready),
+    .axi_bresp           (bresp),
+    .axi_arvalid         (arvalid),
+    .axi_arready         (arready),
+    .axi_araddr          (araddr),
+    .axi_rvalid          (rvalid),
+    .axi_rready          (rready),
+    .axi_rdata           (rdata),
+    .axi_rresp           (rresp)
+  );
+
+  // ======================================================================
+  // Bench agents
+  // ======================================================================
+
+  for (genvar s = 0; s < 4; s++) begin : g_port
+    top_mesh_port #(.SLICE(s)) u_port (
+      .clk           (clk),
+      .req_valid     (req_valid[s]),
+      .req_ready     (req_ready[s]),
+      .req_data      (req_data[s]),
+      .probe_valid   (probe_valid[s]),
+      .probe_ready   (probe_ready[s]),
+      .probe_data    (probe_data[s]),
+      .rsp_in_valid  (rsp_in_valid[s]),
+      .rsp_in_ready  (rsp_in_ready[s]),
+      .rsp_in_data   (rsp_in_data[s]),
+      .rsp_out_valid (rsp_out_valid[s]),
+      .rsp_out_ready (rsp_out_ready[s]),
+      .rsp_out_data  (rsp_out_data[s]),
+      .bank_valid    (bank_valid[s]),
+      .bank_ready    (bank_ready[s]),
+      .bank_data     (bank_data[s])
+    );
+  end
+
+  top_link_partner u_partner (
+    .clk       (clk),
+    .test_mode (test_mode)
+  );
+
+  top_axi_master u_axi (
+    .clk        (clk),
+    .axi_clk    (axi_clk),
+    .axi_enable (axi_enable),
+    .rst_axi_n  (rst_axi_n),
+    .test_mode  (test_mode),
+    .awvalid    (awvalid),
+    .awready    (awready),
+    .awaddr     (awaddr),
+    .wvalid     (wvalid),
+    .wready     (wready),
+    .wdata      (wdata),
+    .wstrb      (wstrb),
+    .bvalid     (bvalid),
+    .bready     (bready),
+    .bresp      (bresp),
+    .arvalid    (arvalid),
+    .arready    (arready),
+    .araddr     (araddr),
+    .rvalid     (rvalid),
+    .rready     (rready),
+    .rdata      (rdata),
+    .rresp      (rresp)
+  );
+
+  // Late in every cycle, after the agents: arrivals the scoreboard has deferred.
+  always @(negedge clk) begin
+    #(period_ns / 8.0);
+    board.tick();
+  end
+
+  // ======================================================================
+  // Helpers
+  // ======================================================================
+
+  function automatic void send_slice_stray(int slice, bit [5:0] entry, int delay);
+    case (slice)
+      0: g_port[0].u_port.send_stray(entry, delay);
+      1: g_port[1].u_port.send_stray(entry, delay);
+      2: g_port[2].u_port.send_stray(entry, delay);
+      default: g_port[3].u_port.send_stray(entry, delay);
+    endcase
+  endfunction
+
+  function automatic int port_acks_pending();
+    return g_port[0].u_port.acks.size() + g_port[1].u_port.acks.size() +
+           g_port[2].u_port.acks.size() + g_port[3].u_port.acks.size();
+  endfunction
+
+  function automatic bit port_requests_pending();
+    bit busy = 1'b0;
+    foreach (mesh_directed[s])
+      busy |= mesh_directed[s].size() > 0;
+    busy |= g_port[0].u_port.pending != null;
+    busy |= g_port[1].u_port.pending != null;
+    busy |= g_port[2].u_port.pending != null;
+    busy |= g_port[3].u_port.pending != null;
+    busy |= remote_directed.size() > 0;
+    return busy;
+  endfunction
+
+  function automatic void flush_ports();
+    g_port[0].u_port.flush();
+    g_port[1].u_port.flush();
+    g_port[2].u_port.flush();
+    g_port[3].u_port.flush();
+  endfunction
+
+  task automatic step(int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  function automatic void traffic_off();
+    foreach (mesh_load[s])
+      mesh_load[s] = 0;
+    remote_load = 0;
+  endfunction
+
+  function automatic void traffic_on(int mesh_percent, int remote_percent);
+    foreach (mesh_load[s])
+      mesh_load[s] = mesh_percent;
+    remote_load = remote_percent;
+  endfunction
+
+  // Wait until every request is finished and every message has gone.
+  task automatic wait_idle(int limit, string where);
+    longint start = cycle;
+    while (!board.idle() || board.outstanding() > 0 || port_acks_pending() > 0 ||
+           port_requests_pending() || u_partner.pending_messages() > 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: not idle after %0d cycles, %0d requests open", where, limit,
+                       board.outstanding()));
+        board.report_outstanding();
+        return;
+      end
+      step(1);
+    end
+    step(24);
+  endtask
+
+  // ======================================================================
+  // Register access
+  // ======================================================================
+
+  function automatic int lag();
+    return below(3);
+  endfunction
+
+  task automatic reg_read(bit [11:0] addr, output bit [31:0] data, output bit [1:0] resp);
+    axi_result_t r;
+    u_axi.read(addr, lag(), lag(), r);
+    if (!r.done)
+      fail($sformatf("AXI read %h did not finish", addr));
+    data = r.data;
+    resp = r.resp;
+  endtask
+
+  task automatic expect_read(bit [11:0] addr, bit [31:0] expected, string name);
+    bit [31:0] data;
+    bit [1:0]  resp;
+    reg_read(addr, data, resp);
+    check(resp === RESP_OKAY, $sformatf("read of %s answered %0d", name, resp));
+    check(data === expected, $sformatf("read of %s: expected %h, seen %h", name, expected,
+                                       data));
+  endtask
+
+  task automatic expect_write(bit [11:0] addr, bit [31:0] data, bit [3:0] strb,
+                              bit [1:0] expected_resp, string name);
+    axi_result_t r;
+    u_axi.write(addr, data, strb, lag(), lag(), lag(), r);
+    if (!r.done)
+      fail($sformatf("AXI write %h did not finish", addr));
+    check(r.resp === expected_resp, $sformatf("write of %s answered %0d, expected %0d", name,
+                                              r.resp, expected_resp));
+  endtask
+
+  task automatic write_control(bit [1:0] value);
+    expect_write(REG_CONTROL, {30'h0, value}, 4'hf, RESP_OKAY, "CONTROL");
+    board.registers.control = value;
+    board.set_broadcast(value[0]);
+  endtask
+
+  function automatic bit [31:0] status_expected();
+    return {27'h0, u_partner.link_up && u_partner.granted[0] + u_partner.granted[1] > 0,
+            4'hf};
+  endfunction
+
+  // Every register against the model; the clear-on-read ones clear in the model too.
+  task automatic check_registers(string where);
+    bit [31:0] data;
+    bit [1:0]  resp;
+    expect_read(REG_ID, ID_VALUE, {where, " ID"});
+    expect_read(REG_CONTROL, {30'h0, board.registers.control}, {where, " CONTROL"});
+    expect_read(REG_STATUS, status_expected(), {where, " STATUS"});
+    reg_read(REG_ERROR, data, resp);
+    check(resp === RESP_OKAY && board.registers.error_matches(data),
+          $sformatf("%s ERROR: expected %h, seen %h (resp %0d)", where, board.registers.error,
+                    data, resp));
+    for (int s = 0; s < 4; s++) begin
+      reg_read(slice_errors_address(s), data, resp);
+      check(resp === RESP_OKAY && board.registers.slice_errors_match(s, data),
+            $sformatf("%s SLICE_ERRORS_%0d: expected %0d uncorrectable and %0d to %0d correctable, seen %h",
+                      where, s, board.registers.uncorrectable[s],
+                      board.registers.correctable_min[s], board.registers.correctable_max[s],
+                      data));
+      board.registers.correctable_min[s] = 0;
+      board.registers.correctable_max[s] = 0;
+      board.registers.uncorrectable[s]   = 0;
+    end
+    expect_read(REG_STRAY, board.registers.stray(), {where, " STRAY"});
+    board.registers.slice_stray = 0;
+    board.registers.top_stray   = 0;
+    check(irq_error === board.registers.irq(),
+          $sformatf("%s: irq_error %b, expected %b", where, irq_error, board.registers.irq()));
+  endtask
+
+  // ======================================================================
+  // Resets
+  // ======================================================================
+
+  longint core_fall = -1000;
+  longint core_rise = -1000;
+  longint axi_fall  = -1000;
+  longint axi_rise  = -1000;
+  longint ready_cycle;
+  bit     reset_acted;
+  int     core_resets;
+
+  // Readies and valids of the core ports, sampled between edges.
+  function automatic bit core_ports_quiet(output string which);
+    for (int s = 0; s < 4; s++) begin
+      if (req_ready[s] !== 1'b0)     begin which = $sformatf("mesh%0d_req_ready", s);     return 0; end
+      if (rsp_in_ready[s] !== 1'b0)  begin which = $sformatf("mesh%0d_rsp_in_ready", s);  return 0; end
+      if (probe_valid[s] !== 1'b0)   begin which = $sformatf("mesh%0d_probe_valid", s);   return 0; end
+      if (rsp_out_valid[s] !== 1'b0) begin which = $sformatf("mesh%0d_rsp_out_valid", s); return 0; end
+      if (bank_valid[s] !== 1'b0)    begin which = $sformatf("bank%0d_cmd_valid", s);     return 0; end
+    end
+    return 1;
+  endfunction
+
+  function automatic bit all_ready();
+    for (int s = 0; s < 4; s++)
+      if (req_ready[s] !== 1'b1 || rsp_in_ready[s] !== 1'b1)
+        return 0;
+    return 1;
+  endfunction
+
+  // Lower rst_n between edges. The port synchronizer has two stages, so the edge two
+  // after the next one is the first at which every ready and valid must be low. The
+  // requests stay valid past that edge.
+  task automatic core_reset_start();
+    @(negedge clk);
+    rst_n       = 1'b0;
+    core_fall   = cycle;
+    core_quiet  = 1'b1;
+    link_down   = 1'b1;
+    core_resets++;
+    u_partner.drop_link();
+    step(4);
+    board.core_reset();
+    flush_ports();
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n      = 1'b1;
+    core_rise  = cycle;
+    core_quiet = 1'b0;
+    link_down  = 1'b0;
+  endtask
+
+  // Wait for the readies after a core reset: clearing takes 256 cycles.
+  task automatic wait_ready(string where);
+    longint start = cycle;
+    while (!all_ready()) begin
+      if (cycle - start > 400) begin
+        fail($sformatf("%s: readies not up %0d cycles after the reset", where, cycle - start));
+        return;
+      end
+      step(1);
+    end
+    ready_cycle = cycle;
+    note($sformatf("%s: readies up %0d cycles after rst_n rose", where, cycle - core_rise));
+  endtask
+
+  task automatic wait_link(string where);
+    longint start = cycle;
+    while (!(u_partner.link_up && u_partner.granted[0] > 0 && u_partner.granted[1] > 0)) begin
+      if (cycle - start > 200) begin
+        fail($sformatf("%s: link not up %0d cycles after the readies", where, cycle - start));
+        return;
+      end
+      step(1);
+    end
+  endtask
+
+  // Core reset checks, every cycle
+  always @(negedge clk) begin : reset_checks
+    string which;
+    if (rst_n === 1'b0 && cycle - core_fall >= 2) begin
+      reset_acted = 1'b1;
+      if (!core_ports_quiet(which))
+        fail($sformatf("%s high %0d edges after rst_n fell", which, cycle + 1 - core_fall));
+      if (cycle - core_fall >= 4 && (awready === 1'b1 || arready === 1'b1 || wready === 1'b1))
+        fail("AXI interface accepting during the core reset");
+    end
+    if (rst_n === 1'b1 && core_rise > 0 && cycle - core_rise < 256 &&
+        !core_ports_quiet(which))
+      fail($sformatf("%s high %0d cycles after rst_n rose, before the arrays are clear", which,
+                     cycle - core_rise));
+    if (reset_acted && rst_n === 1'b1 && $isunknown(irq_error))
+      fail("irq_error is unknown");
+  end
+
+  // AXI reset checks, every cycle
+  always @(negedge clk) begin : axi_reset_checks
+    if (rst_axi_n === 1'b0 && cycle - axi_fall >= 2 &&
+        {awready, wready, bvalid, arready, rvalid} !== 5'b0)
+      fail($sformatf("AXI ready or valid high %0d edges after rst_axi_n fell",
+                     cycle + 1 - axi_fall));
+  end
+
+  task automatic axi_reset_start();
+    @(negedge clk);
+    rst_axi_n = 1'b0;
+    axi_fall  = cycle;
+  endtask
+
+  task automatic axi_reset_end();
+    @(negedge clk);
+    rst_axi_n = 1'b1;
+    axi_rise  = cycle;
+  endtask
+
+  // ======================================================================
+  // Start-up
+  // ======================================================================
+
+  task automatic start_up();
+    core_quiet = 1'b1;
+    link_down  = 1'b1;
+    core_fall  = 0;
+    step(6);
+    axi_reset_end();
+    step(3);
+    core_reset_end();
+    wait_ready("start-up");
+    wait_link("start-up");
+    step(4);
+  endtask
+
+  // ======================================================================
+  // Run: registers
+  // ======================================================================
+
+  task automatic run_registers();
+    bit [31:0] data;
+    bit [1:0]  resp;
+    bit [11:0] unmapped[6] = '{12'h024, 12'h028, 12'h03c, 12'h100, 12'h800, 12'hffc};
+    int        total;
+    int        expected_total;
+
+    // Reset values
+    check_registers("after reset");
+
+    // CONTROL and its byte strobes
+    expect_write(REG_CONTROL, 32'hffff_ffff, 4'hf, RESP_OKAY, "CONTROL");
+    expect_read(REG_CONTROL, 32'h3, "CONTROL, all ones written");
+    expect_write(REG_CONTROL, 32'h0, 4'h0, RESP_OKAY, "CONTROL, no strobe");
+    expect_read(REG_CONTROL, 32'h3, "CONTROL after a write with no strobe");
+    expect_write(REG_CONTROL, 32'h0, 4'he, RESP_OKAY, "CONTROL, upper strobes");
+    expect_read(REG_CONTROL, 32'h3, "CONTROL after a write to the upper bytes");
+    expect_write(REG_CONTROL, 32'h0000_0002, 4'h1, RESP_OKAY, "CONTROL, byte 0");
+    expect_read(REG_CONTROL, 32'h2, "CONTROL after a byte-0 write");
+    board.registers.control = 2'b10;
+
+    // Read-only registers keep their value
+    expect_write(REG_ID, 32'h0, 4'hf, RESP_OKAY, "ID");
+    expect_write(REG_STATUS, 32'h0, 4'hf, RESP_OKAY, "STATUS");
+    expect_read(REG_ID, ID_VALUE, "ID after a write");
+    expect_read(REG_STATUS, status_expected(), "STATUS after a write");
+
+    // Unmapped addresses
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], data, resp);
+      check(resp === RESP_SLVERR, $sformatf("read of unmapped %h answered %0d", unmapped[i],
+                                            resp));
+      check(data === 32'h0, $sformatf("read of unmapped %h returned %h", unmapped[i], data));
+      expect_write(unmapped[i], 32'hffff_ffff, 4'hf, RESP_SLVERR,
+                   $sformatf("unmapped %h", unmapped[i]));
+    end
+    check_registers("after unmapped accesses");
+
+    // Broadcast setting reaches every slice
+    write_control(2'b11);
+    step(8);
+    for (int s = 0; s < 4; s++) begin
+      void'(mesh_request(s, line_address(28'h00d_0000 + 28'(s), 9'd400 + 9'(s), s),
+                         (s % 2) ? OP_READ_UNIQUE : OP_READ_SHARED, s + 1));
+      void'(remote_request(line_address(28'h00d_0100 + 28'(s), 9'd410 + 9'(s), s),
+                           OP_READ_SHARED, s));
+    end
+    wait_idle(2000, "broadcast");
+    write_control(2'b10);
+
+    // Slice strays from all four slices in one cycle add up
+    for (int s = 0; s < 4; s++)
+      send_slice_stray(s, 6'd63 - 6'(s), 4);
+    step(40);
+    expect_read(REG_STRAY, 32'h0000_0004, "STRAY after four slice strays in one cycle");
+    board.registers.slice_stray = 0;
+    expect_read(REG_STRAY, 32'h0, "STRAY after it was read");
+
+    // A stray at the top sets ERROR bit 8 and raises the interrupt
+    u_partner.send_top_stray(8'd200, 0);
+    step(40);
+    check(irq_error === 1'b1, "irq_error low with ERROR bit 8 set and the interrupt enabled");
+    expect_write(REG_ERROR, 32'h0, 4'hf, RESP_OKAY, "ERROR with no bit");
+    expect_read(REG_ERROR, 32'h100, "ERROR after writing 0");
+    write_control(2'b00);
+    step(4);
+    check(irq_error === 1'b0, "irq_error high with the interrupt disabled");
+    write_control(2'b10);
+    step(4);
+    check_registers("after a top stray");
+    expect_write(REG_ERROR, 32'h100, 4'h2, RESP_OKAY, "ERROR bit 8");
+    board.registers.error[8] = 1'b0;
+    step(4);
+    check_registers("after clearing ERROR");
+
+    // One clear per read: strays around a read of STRAY are counted exactly once
+    total = 0;
+    expected_total = 0;
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        begin
+          reg_read(REG_STRAY, data, resp);
+          check(resp === RESP_OKAY, "read of STRAY in the sweep not OKAY");
+          total += data[15:0];
+        end
+        begin
+          send_slice_stray(offset % 4, 6'd60, offset);
+          expected_total++;
+        end
+      join
+      step(30);
+    end
+    reg_read(REG_STRAY, data, resp);
+    total += data[15:0];
+    check(total == expected_total,
+          $sformatf("STRAY reads around %0d strays added up to %0d", expected_total, total));
+    board.registers.slice_stray = 0;
+
+    // Set wins over clear: a stray at the top swept across a write clearing ERROR bit 8
+    sweep_error_clear();
+
+    check_registers("at the end");
+  endtask
+
+  // The interrupt shows the bit in every cycle. Per offset: bit cleared and stays low
+  // (stray before the clear), never low (same cycle), or low for n cycles (after it).
+  task automatic sweep_error_clear();
+    int     outcome[$];
+    string  line;
+    int     same_cycle = -1;
+    int     shape;
+
+    write_control(2'b10);
+    for (int offset = 0; offset < 20; offset++) begin
+      int low_cycles;
+      int first_low;
+      bit high_again;
+
+      u_partner.send_top_stray(8'd201, 0);
+      step(40);
+      check(irq_error === 1'b1, "irq_error not high before the clear sweep step");
+
+      low_cycles = 0;
+      first_low  = -1;
+      high_again = 1'b0;
+      // Start every step at the same AXI phase; the stray leaves one cycle later per step.
+      u_axi.to_sample_point();
+      fork
+        begin
+          axi_result_t r;
+          step(6);
+          u_axi.write(REG_ERROR, 32'h100, 4'hf, 0, 0, 0, r);
+          check(r.done && r.resp === RESP_OKAY, "write clearing ERROR not OKAY");
+        end
+        begin
+          step(offset);
+          #(period_ns / 4.0);
+          u_partner.send_top_stray(8'd202, 0);
+        end
+        begin
+          for (int i = 0; i < 60; i++) begin
+            @(negedge clk);
+            if (irq_error !== 1'b1) begin
+              low_cycles++;
+              if (first_low < 0)
+                first_low = i;
+            end else if (low_cycles > 0) begin
+              high_again = 1'b1;
+            end
+          end
+        end
+      join
+      if (low_cycles == 0)
+        shape = 0;
+      else if (!high_again)
+        shape = -1;
+      else
+        shape = low_cycles;
+      outcome.push_back(shape);
+      // Leave the bit cleared for the next step, and the model in step.
+      expect_write(REG_ERROR, 32'h100, 4'hf, RESP_OKAY, "ERROR bit 8");
+      board.registers.error[8] = 1'b0;
+      step(10);
+    end
+
+    line = "";
+    foreach (outcome[i])
+      line = {line, $sformatf(" %0d", outcome[i])};
+    note($sformatf("ERROR clear sweep (-1 cleared, 0 never low, n low for n cycles):%s",
+                   line));
+
+    // The shapes run from cleared through exactly one same-cycle step to rising low times.
+    for (int i = 0; i < outcome.size(); i++)
+      if (outcome[i] == 0) begin
+        if (same_cycle >= 0)
+          fail("ERROR clear sweep: more than one step left the bit set throughout");
+        same_cycle = i;
+      end
+    if (same_cycle < 0)
+      fail("ERROR clear sweep: no stray landed in the clearing cycle with the bit kept set");
+    else begin
+      for (int i = 0; i < same_cycle; i++)
+        check(outcome[i] == -1, $sformatf("ERROR clear sweep step %0d: shape %0d before the same-cycle step",
+                                          i, outcome[i]));
+      for (int i = same_cycle + 1; i < outcome.size(); i++)
+        check(outcome[i] == i - same_cycle,
+              $sformatf("ERROR clear sweep step %0d: low for %0d cycles, expected %0d", i,
+                        outcome[i], i - same_cycle));
+    end
+  endtask
+
+
+  // ======================================================================
+  // Run: random traffic on every port
+  // ======================================================================
+
+  task automatic run_traffic();
+    // Malformed requests: a mesh request naming a remote agent, reserved opcodes
+    void'(mesh_request(1, line_address(28'h00e_0001, 9'd450, 1), OP_READ_SHARED, 9));
+    void'(mesh_request(2, line_address(28'h00e_0002, 9'd451, 2), 3'd5, 2));
+    void'(remote_request(line_address(28'h00e_0003, 9'd452, 3), 3'd6, 1));
+
+    traffic_on(60, 50);
+    step(2500);
+    traffic_off();
+    wait_idle(3000, "traffic");
+    check_registers("after traffic");
+  endtask
+
+  // ======================================================================
+  // Run: remote requests reach their home slice by A[1:0]
+  // ======================================================================
+
+  task automatic run_remote();
+    // Every die to every slice, then cores take the lines from the dies
+    for (int s = 0; s < 4; s++)
+      for (int die = 0; die < 4; die++)
+        void'(remote_request(line_address(28'h00f_0000 + 28'(die), 9'd460 + 9'(s), s),
+                             die[0] ? OP_READ_UNIQUE : OP_READ_SHARED, die));
+    wait_idle(2000, "remote to every slice");
+    for (int s = 0; s < 4; s++)
+      for (int die = 0; die < 4; die++)
+        void'(mesh_request(s, line_address(28'h00f_0000 + 28'(die), 9'd460 + 9'(s), s),
+                           OP_READ_UNIQUE, die + s));
+    wait_idle(2000, "cores take lines from the dies");
+
+    // Remote traffic alone, then with the mesh
+    traffic_on(0, 100);
+    step(1200);
+    traffic_on(30, 100);
+    step(800);
+    traffic_off();
+    wait_idle(3000, "remote traffic");
+    check_registers("after remote traffic");
+  endtask
+
+  // ======================================================================
+  // Run: probes of all four slices through the agent
+  // ======================================================================
+
+  task automatic run_probes();
+    int count[4];
+    int low;
+    int high;
+    int remaining[4];
+
+    // Dies take lines in every slice, then the cores of every slice want them at once.
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 8; i++)
+        void'(remote_request(line_address(28'h010_0000 + 28'(i), 9'd470 + 9'(2 * i), s),
+                             OP_READ_UNIQUE, i % 4));
+    wait_idle(2000, "dies take the lines");
+    u_partner.probe_order.delete();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 8; i++)
+        void'(mesh_request(s, line_address(28'h010_0000 + 28'(i), 9'd470 + 9'(2 * i), s),
+                           i[0] ? OP_READ_UNIQUE : OP_READ_SHARED, i));
+    wait_idle(3000, "cores take the lines");
+
+    // Round robin: once every slice has probes waiting, no slice gets ahead by two.
+    check(u_partner.probe_order.size() == 32,
+          $sformatf("%0d probe flit slots for 32 probes", u_partner.probe_order.size()));
+    foreach (remaining[s])
+      remaining[s] = 8;
+    foreach (u_partner.probe_order[i]) begin
+      int s = u_partner.probe_order[i];
+      count[s]++;
+      remaining[s]--;
+      low  = count[0];
+      high = count[0];
+      foreach (count[k]) begin
+        low  = (count[k] < low) ? count[k] : low;
+        high = (count[k] > high) ? count[k] : high;
+      end
+      if (i >= 4 && remaining[0] > 0 && remaining[1] > 0 && remaining[2] > 0 && remaining[3] > 0)
+        check(high - low <= 1, $sformatf("probe arbitration: after %0d probes the slices have sent %0d, %0d, %0d, %0d",
+                                         i + 1, count[0], count[1], count[2], count[3]));
+    end
+
+    // A probe acknowledgement for a table entry that holds no probe is dropped and counted.
+    u_partner.send_top_stray(8'd17, 0);
+    step(40);
+    check_registers("after probes and a stray acknowledgement");
+  endtask
+
+  // ======================================================================
+  // Run: a mesh and a remote request to one line in one cycle
+  // ======================================================================
+
+  // The specification orders them mesh first when they reach the slice together. The
+  // agent's delay is not specified, so the bench measures both paths to the same slice.
+  task automatic run_same_address();
+    top_request mesh;
+    top_request remote;
+    int         mesh_latency;
+    int         remote_latency;
+    int         skew;
+    longint     start;
+    bit [41:0]  addr;
+    string      line;
+
+    ready_percent = 100;
+    ack_jitter    = 0;
+
+    mesh = board.find(3, mesh_request(2, line_address(28'h011_0000, 9'd300, 2),
+                                      OP_READ_SHARED, 3));
+    wait_idle(500, "mesh latency");
+    remote = board.find(9, remote_request(line_address(28'h011_0001, 9'd302, 2),
+                                          OP_READ_SHARED, 1));
+    wait_idle(500, "remote latency");
+    mesh_latency   = int'(mesh.model.first_valid - mesh.model.accepted);
+    remote_latency = int'(remote.model.first_valid - remote.issued);
+    skew = remote_latency - mesh_latency;
+    note($sformatf("slice 2 data-bank command %0d cycles after a mesh transfer, %0d after a remote request reaches the PHY",
+                   mesh_latency, remote_latency));
+
+    line = "";
+    for (int offset = -3; offset <= 3; offset++) begin
+      addr  = line_address(28'h011_0100 + 28'(offset + 3), 9'd304 + 9'(2 * (offset + 3)), 2);
+      start = cycle + 20;
+      // Remote request at start, mesh request offset cycles after it reaches the slice
+      remote = board.find(10, remote_request(addr, OP_READ_UNIQUE, 2, start,
+                                             (skew > 0) ? skew : 0));
+      mesh = board.find(5, mesh_request(2, addr, OP_READ_UNIQUE, 5, start + skew + offset,
+                                        (skew < 0) ? -skew : 0));
+      wait_idle(800, $sformatf("same line, offset %0d", offset));
+      if (remote == null) begin
+        fail("same line: remote request not found");
+        continue;
+      end
+      if (mesh == null) begin
+        fail("same line: mesh request not found");
+        continue;
+      end
+      if (remote.model == null) begin
+        fail("same line: remote request never reached its slice");
+        continue;
+      end
+      if (mesh.model == null) begin
+        fail("same line: mesh request never reached its slice");
+        continue;
+      end
+      check(remote.issued == start && mesh.model.accepted == start + skew + offset,
+            $sformatf("same line, offset %0d: bench sent the requests at %0d and %0d, planned %0d and %0d",
+                      offset, remote.issued, mesh.model.accepted, start, start + skew + offset));
+      line = {line, $sformatf(" %0d:%s", offset,
+                              (mesh.model.first_valid < remote.model.first_valid) ? "mesh" : "remote")};
+    end
+    note($sformatf("same line, first served per offset:%s", line));
+    check_registers("after same-line requests");
+  endtask
+
+  // ======================================================================
+  // Run: directory errors
+  // ======================================================================
+
+  // The fault key names no slice, so every slice's copy of a macro takes the flip. Each
+  // set used here is looked up only in the slices named.
+  function automatic void flip_directory(int set, int way, int word, bit [127:0] mask);
+    pf_sram_fault_pkg::flip($sformatf("g_bank%0du_banku_dir_ram_%0d_%0d", set % 2, way, word),
+                            set / 2, mask);
+    foreach (board.model[s])
+      board.model[s].flip_data(set, way, word, mask);
+  endfunction
+
+  function automatic void flip_check_code(int set, int way, bit [63:0] mask);
+    pf_sram_fault_pkg::flip($sformatf("g_bank%0du_banku_dir_chk_%0d", set % 2, way), set / 2,
+                            {64'h0, mask});
+    foreach (board.model[s])
+      board.model[s].flip_check(set, way, mask);
+  endfunction
+
+  task automatic run_ecc();
+    bit [31:0] data;
+    bit [1:0]  resp;
+    int        total;
+    longint    start;
+
+    ready_percent = 100;
+    write_control(2'b10);
+
+    // One correctable error, counted once: the word is written back corrected
+    flip_directory(200, 0, 1, 128'h1 << 70);
+    step(2);
+    void'(mesh_request(1, line_address(28'h012_0000, 9'd200, 1), OP_READ_SHARED, 1));
+    wait_idle(500, "correctable error");
+    void'(mesh_request(1, line_address(28'h012_0001, 9'd200, 1), OP_READ_SHARED, 2));
+    wait_idle(500, "after the correction");
+    check(irq_error === 1'b1, "irq_error low after a correctable error");
+
+    // Two slices err in the same cycle
+    flip_directory(202, 1, 3, 128'h1 << 5);
+    flip_check_code(206, 1, 64'h1 << 13);
+    step(2);
+    start = cycle + 4;
+    void'(mesh_request(0, line_address(28'h012_0002, 9'd202, 0), OP_READ_UNIQUE, 0, start));
+    void'(mesh_request(2, line_address(28'h012_0003, 9'd202, 2), OP_READ_UNIQUE, 0, start));
+    void'(mesh_request(3, line_address(28'h012_0004, 9'd206, 3), OP_EVICT_DIRTY, 6, start));
+    wait_idle(500, "two slices err together");
+
+    // Uncorrectable: broadcast with the error flag, counted at every lookup
+    flip_directory(204, 1, 2, (128'h1 << 3) | (128'h1 << 9));
+    step(2);
+    void'(mesh_request(3, line_address(28'h012_0005, 9'd204, 3), OP_READ_SHARED, 3));
+    wait_idle(800, "uncorrectable error, read");
+    void'(mesh_request(3, line_address(28'h012_0005, 9'd204, 3), OP_EVICT_CLEAN, 4));
+    wait_idle(800, "uncorrectable error, eviction");
+    void'(remote_request(line_address(28'h012_0006, 9'd204, 3), OP_READ_UNIQUE, 2));
+    wait_idle(800, "uncorrectable error, remote read");
+    check_registers("after directory errors");
+
+    // One clear per read of SLICE_ERRORS_0: corrected errors around the read add up
+    total = 0;
+    for (int offset = 0; offset < 8; offset++) begin
+      flip_directory(220 + 2 * offset, 0, 0, 128'h1 << (offset + 1));
+      step(2);
+      u_axi.to_sample_point();
+      fork
+        begin
+          reg_read(slice_errors_address(0), data, resp);
+          total += data[15:0];
+        end
+        void'(mesh_request(0, line_address(28'h012_0100, 9'(220 + 2 * offset), 0),
+                           OP_EVICT_CLEAN, 1, cycle + offset));
+      join
+      wait_idle(300, "errors around a read");
+    end
+    reg_read(slice_errors_address(0), data, resp);
+    total += data[15:0];
+    check(total == 8, $sformatf("SLICE_ERRORS_0 reads around 8 corrected errors added up to %0d",
+                                total));
+    board.registers.correctable_min[0] = 0;
+    board.registers.correctable_max[0] = 0;
+
+    // Clearing ERROR lowers the interrupt
+    expect_write(REG_ERROR, 32'h1ff, 4'hf, RESP_OKAY, "ERROR, every bit");
+    board.registers.error = '0;
+    board.registers.correctable_maybe = '0;
+    step(4);
+    check_registers("after clearing ERROR");
+  endtask
+
+  // ======================================================================
+  // Run: core reset in mid-traffic, the partner not reset
+  // ======================================================================
+
+  bit     axi_background;
+  int     held_slverr;
+  int     background_done;
+
+  // Register traffic through the resets. A transaction the interface holds when a core
+  // reset starts is answered with SLVERR, one that finished before it with OKAY.
+  task automatic axi_traffic();
+    axi_result_t r;
+    bit [11:0]   addr;
+    longint      start;
+    longint      stop;
+    int          kind = 0;
+
+    while (axi_background) begin
+      case (kind)
+        0: begin addr = REG_ID;      u_axi.read(addr, lag(), lag(), r); end
+        1: begin addr = REG_CONTROL; u_axi.write(addr, 32'h2, 4'hf, lag(), lag(), lag(), r); end
+        2: begin addr = REG_CONTROL; u_axi.read(addr, lag(), lag(), r); end
+        default: begin addr = REG_STATUS; u_axi.read(addr, lag(), lag(), r); end
+      endcase
+      kind = (kind + 1) % 4;
+      if (!r.done)
+        continue;
+      background_done++;
+
+      // First edge of the core reset, and the AXI edge by which the interface stops
+      start = core_fall + 3;
+      stop  = start + 2;
+      if (r.response_valid_cycle >= start && r.address_cycle < stop) begin
+        if (r.response_valid_cycle > stop + 2) begin
+          held_slverr++;
+          check(r.resp === RESP_SLVERR,
+                $sformatf("AXI %h held through the core reset at %0d answered %0d (address at %0d, response at %0d)",
+                          addr, core_fall, r.resp, r.address_cycle, r.response_valid_cycle));
+        end
+        continue;
+      end
+      check(r.resp === RESP_OKAY, $sformatf("AXI %h answered %0d (address at %0d, response at %0d)",
+                                            addr, r.resp, r.address_cycle,
+                                            r.response_valid_cycle));
+      if (addr == REG_ID && kind == 1)
+        check(r.data === ID_VALUE, $sformatf("ID read %h", r.data));
+      if (addr == REG_CONTROL && kind == 3)
+        check(r.data === 32'h0 || r.data === 32'h2, $sformatf("CONTROL read %h", r.data));
+      if (addr == REG_STATUS)
+        check(r.data[31:5] === '0, $sformatf("STATUS read %h", r.data));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    ready_percent = 80;
+    traffic_on(50, 40);
+    axi_background = 1'b1;
+    fork
+      axi_traffic();
+    join_none
+
+    for (int round = 0; round < 3; round++) begin
+      step(500 + 37 * round);
+      u_partner.send_stale  = 1'b1;
+      u_partner.grant_delay = 30;
+      core_reset_start();
+      step(16 + round);
+      core_reset_end();
+      wait_ready($sformatf("core reset %0d", round));
+      wait_link($sformatf("core reset %0d", round));
+      check(cycle - u_partner.link_up_cycle >= 30, "bench: credits granted early");
+    end
+    step(400);
+
+    axi_background = 1'b0;
+    traffic_off();
+    wait (!u_axi.busy);
+    wait_idle(3000, "after the core resets");
+    note($sformatf("%0d background AXI transactions, %0d held through a core reset",
+                   background_done, held_slverr));
+    write_control(2'b10);
+    check_registers("after the core resets");
+  endtask
+
+  // ======================================================================
+  // Run: AXI reset in mid-traffic
+  // ======================================================================
+
+  task automatic run_axi_reset();
+    axi_result_t r;
+    bit [31:0]   data;
+    bit [1:0]    resp;
+    longint      start;
+
+    ready_percent = 80;
+    write_control(2'b10);
+    send_slice_stray(1, 6'd50, 2);
+    send_slice_stray(2, 6'd51, 2);
+    u_partner.send_top_stray(8'd33, 0);
+    step(40);
+    check(irq_error === 1'b1, "irq_error low before the AXI reset");
+    traffic_on(50, 40);
+
+    for (int round = 0; round < 2; round++) begin
+      step(300);
+      // A read in flight when the reset comes, on alternate clk phases
+      fork
+        u_axi.read(REG_ID, 0, 4, r);
+        begin
+          step(3 + round);
+          axi_reset_start();
+        end
+      join
+      repeat (10 + round) begin
+        @(negedge clk);
+        check(irq_error === 1'b1, "irq_error changed during the AXI reset");
+      end
+      axi_reset_end();
+
+      // First access right after the reset
+      start = cycle;
+      u_axi.read(REG_ID, 0, 0, r);
+      check(r.done && r.resp === RESP_OKAY && r.data === ID_VALUE,
+            $sformatf("first read after the AXI reset: resp %0d data %h", r.resp, r.data));
+      note($sformatf("AXI reset %0d: first read answered %0d cycles after rst_axi_n rose", round,
+                     r.response_cycle - axi_rise));
+    end
+
+    step(200);
+    traffic_off();
+    wait_idle(3000, "after the AXI resets");
+    check_registers("after the AXI resets");
+  endtask
+
+  // ======================================================================
+  // Run: test mode holds the link
+  // ======================================================================
+
+  task automatic run_test_mode();
+    longint start;
+    int     flits;
+
+    ready_percent = 90;
+    traffic_on(40, 40);
+    step(400);
+
+    // Traffic keeps coming while test_mode is high; nothing may reach the link.
+    @(negedge clk);
+    test_mode = 1'b1;
+    start = cycle;
+    flits = int'(u_partner.flits_received);
+    repeat (300) begin
+      @(negedge clk);
+      if (cycle - start > 3)
+        check(d2d_link_pkg::in_reset == 1'b1, "PHY out of reset while test_mode is high");
+    end
+    check(u_partner.flits_received == flits,
+          $sformatf("%0d flits sent while test_mode was high", u_partner.flits_received - flits));
+
+    // Back to functional mode through a core reset
+    core_reset_start();
+    test_mode = 1'b0;
+    step(16);
+    core_reset_end();
+    wait_ready("after test mode");
+    wait_link("after test mode");
+    step(400);
+    traffic_off();
+    wait_idle(3000, "after test mode");
+    check_registers("after test mode");
+  endtask
+
+  // ======================================================================
+  // Run: sustained workload
+  // ======================================================================
+
+  task automatic run_workload();
+    longint start;
+    longint served;
+    longint window = 2000;
+    int     figure;
+
+    // Every source offers a request in every cycle: uniform lines over all 512 sets
+    // and 8 tags per slice, 50% read shared, 30% read unique, 10% evict clean, 10%
+    // evict dirty. Cores and dies answer probes and grants 4 cycles after them, and
+    // every output is always ready.
+    ready_percent = 100;
+    ack_delay     = 4;
+    ack_jitter    = 0;
+    use_sets(0, 512, 1);
+    traffic_on(100, 100);
+    step(400);
+    start  = cycle;
+    served = board.served;
+    step(int'(window));
+    served = board.served - served;
+    traffic_off();
+    figure = int'((served * 2 * 1000) / (window * 8));
+    note($sformatf("workload: %0d requests served in %0d cycles (%0d mesh, %0d remote in the run)",
+                   served, window, board.served_mesh, board.served_d2d));
+    $display("FIGURE bank_ops_per_kcycle %0d", figure);
+    wait_idle(3000, "after the workload");
+  endtask
+
+  // ======================================================================
+  // Main
+  // ======================================================================
+
+  string  test_name = "traffic";
+  int     seed = 1;
+  longint watchdog_cycles = 30000;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    seed_rng(seed);
+    use_sets(32, 24, 7);
+    traffic_off();
+    ready_percent = 70;
+    ack_delay     = 2;
+    ack_jitter    = 6;
+
+    start_up();
+    case (test_name)
+      "regs":       run_registers();
+      "traffic":    run_traffic();
+      "remote":     run_remote();
+      "probes":     run_probes();
+      "same_addr":  run_same_address();
+      "ecc":        run_ecc();
+      "core_reset": run_core_reset();
+      "axi_reset":  run_axi_reset();
+      "test_mode":  run_test_mode();
+      "workload":   run_workload();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  task automatic finish_run();
+    traffic_off();
+    wait_idle(4000, "end of run");
+    check(board.outstanding() == 0, "requests left open at the end");
+    $display("RESULT test=%s seed=%0d cycles=%0d checks=%0d served=%0d (mesh %0d, remote %0d)",
+             test_name, seed, cycle, checks, board.served, board.served_mesh,
+             board.served_d2d);
+    if (failures > 0)
+      $display("BENCH FAIL %0d failures", failures);
+    else
+      $display("BENCH PASS");
+    $finish(0);
+  endtask
+
+  // Watchdog, and an early end once something has failed
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    forever begin
+      step(64);
+      if (cycle > watchdog_cycles) begin
+        fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+        board.report_outstanding();
+      end
+      if (failures > 0) begin
+        step(64);
+        board.report_outstanding();
+        $display("BENCH FAIL %0d failures", failures);
+        $finish(0);
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,221 @@
+// ----------------------------------------------------------------------
+// top_mesh_port.sv    Cores and data bank of one slice
+// ----------------------------------------------------------------------
+
+module top_mesh_port
+  import top_bench_pkg::*;
+  import top_scoreboard_pkg::*;
+  import top_traffic_pkg::*;
+#(
+  parameter int SLICE = 0
+) (
+  input  logic        clk,
+
+  output logic        req_valid,
+  input  logic        req_ready,
+  output logic [95:0] req_data,
+
+  input  logic        probe_valid,
+  output logic        probe_ready,
+  input  logic [95:0] probe_data,
+
+  output logic        rsp_in_valid,
+  input  logic        rsp_in_ready,
+  output logic [63:0] rsp_in_data,
+
+  input  logic        rsp_out_valid,
+  output logic        rsp_out_ready,
+  input  logic [63:0] rsp_out_data,
+
+  input  logic        bank_valid,
+  output logic        bank_ready,
+  input  logic [31:0] bank_data
+);
+
+  // ======================================================================
+  // State
+  // ======================================================================
+
+  typedef struct {
+    bit [63:0] data;
+    longint    due;
+    bit        stray;
+  } ack_t;
+
+  top_request pending;
+  bit         free;
+  int        pending_delay;
+  ack_t      acks[$];
+  longint    requests_sent;
+  longint    beats_seen;
+
+  logic        last_probe_valid,   last_rsp_valid,   last_bank_valid;
+  logic [95:0] last_probe_data;
+  logic [63:0] last_rsp_data;
+  logic [31:0] last_bank_data;
+  logic        last_probe_taken,   last_rsp_taken,   last_bank_taken;
+  longint      probe_first_valid,  rsp_first_valid,  bank_first_valid;
+
+  initial begin
+    req_valid     = 1'b0;
+    req_data      = '0;
+    rsp_in_valid  = 1'b0;
+    rsp_in_data   = '0;
+    probe_ready   = 1'b0;
+    rsp_out_ready = 1'b0;
+    bank_ready    = 1'b0;
+  end
+
+  // ======================================================================
+  // Acknowledgements
+  // ======================================================================
+
+  function automatic void queue_ack(bit [1:0] kind, bit [5:0] entry, bit [3:0] agent,
+                                    bit [41:0] addr, int delay, bit stray);
+    ack_t a;
+    a.data  = pack_ack(kind, entry, agent, addr);
+    a.due   = cycle + delay;
+    a.stray = stray;
+    acks.push_back(a);
+  endfunction
+
+  // A stray acknowledgement: an entry that no request holds when the bench sends it.
+  function automatic void send_stray(bit [5:0] entry, int delay);
+    queue_ack(ACK_COMPLETION, entry, 4'd3, line_address(28'h5, 9'd0, SLICE), delay, 1'b1);
+  endfunction
+
+  function automatic int responder_delay();
+    return ack_delay + below(ack_jitter + 1);
+  endfunction
+
+  function automatic void flush();
+    pending = null;
+    acks.delete();
+    req_valid    = 1'b0;
+    rsp_in_valid = 1'b0;
+  endfunction
+
+  function automatic void output_rules(string name, logic valid, logic [95:0] data,
+                                       logic last_valid, logic [95:0] last_data,
+                                       logic last_taken);
+    if (core_quiet)
+      return;
+    if ($isunknown(valid))
+      fail($sformatf("slice %0d %s valid is unknown", SLICE, name));
+    else if (valid && $isunknown(data))
+      fail($sformatf("slice %0d %s data is unknown while valid", SLICE, name));
+    if (last_valid === 1'b1 && !last_taken && (valid !== 1'b1 || data !== last_data))
+      fail($sformatf("slice %0d %s changed before its transfer", SLICE, name));
+  endfunction
+
+  // ======================================================================
+  // Every cycle, between clock edges
+  // ======================================================================
+
+  always @(negedge clk) begin : cycle_step
+    request_t r;
+    bit       take_req, take_ack, take_probe, take_rsp, take_bank;
+    probe_t   p;
+    response_t rsp;
+    directed_t d;
+
+    // Request source. The handle test stands alone: Verilator 5.046 gets a null test
+    // joined with && wrong in this block.
+    free = (pending == null);
+    if (free && !core_quiet) begin
+      if (mesh_directed[SLICE].size() > 0) begin
+        if (mesh_directed[SLICE][0].not_before <= cycle) begin
+          d = mesh_directed[SLICE].pop_front();
+          pending = board.issue(SLICE, 1'b0, d.req);
+          pending_delay = d.model_delay;
+        end
+      end else if (below(100) < mesh_load[SLICE]) begin
+        if (pick_request(SLICE, 1'b0, r)) begin
+          pending = board.issue(SLICE, 1'b0, r);
+          pending_delay = 0;
+        end
+      end
+    end
+    req_valid = (pending != null);
+    req_data  = '0;
+    if (pending != null)
+      req_data = pack_request(pending.req);
+
+    // Acknowledgements in
+    rsp_in_valid = (acks.size() > 0) && (acks[0].due <= cycle);
+    rsp_in_data  = rsp_in_valid ? acks[0].data : '0;
+
+    // Output readies
+    probe_ready   = chance(ready_percent);
+    rsp_out_ready = chance(ready_percent);
+    bank_ready    = chance(ready_percent);
+
+    // Transfers at the coming edge
+    take_req   = req_valid && (req_ready === 1'b1);
+    take_ack   = rsp_in_valid && (rsp_in_ready === 1'b1);
+    take_probe = (probe_valid === 1'b1) && probe_ready;
+    take_rsp   = (rsp_out_valid === 1'b1) && rsp_out_ready;
+    take_bank  = (bank_valid === 1'b1) && bank_ready;
+
+    output_rules("probe", probe_valid, probe_data, last_probe_valid, last_probe_data,
+                 last_probe_taken);
+    output_rules("response", rsp_out_valid, {32'h0, rsp_out_data}, last_rsp_valid,
+                 {32'h0, last_rsp_data}, last_rsp_taken);
+    output_rules("bank command", bank_valid, {64'h0, bank_data}, last_bank_valid,
+                 {64'h0, last_bank_data}, last_bank_taken);
+
+    if (probe_valid === 1'b1 && (last_probe_valid !== 1'b1 || last_probe_taken))
+      probe_first_valid = cycle;
+    if (rsp_out_valid === 1'b1 && (last_rsp_valid !== 1'b1 || last_rsp_taken))
+      rsp_first_valid = cycle;
+    if (bank_valid === 1'b1 && (last_bank_valid !== 1'b1 || last_bank_taken))
+      bank_first_valid = cycle;
+
+    if (!core_quiet) begin
+      if (take_req) begin
+        if (pending_delay > 0)
+          board.arrive_later(pending, cycle + pending_delay);
+        else
+          board.arrive(pending);
+        pending = null;
+        requests_sent++;
+      end
+
+      if (take_ack) begin
+        board.mesh_ack(SLICE, acks[0].data, acks[0].stray);
+        void'(acks.pop_front());
+      end
+
+      if (take_probe) begin
+        board.mesh_probe(SLICE, probe_data, probe_first_valid);
+        p = unpack_probe(probe_data);
+        for (int agent = 0; agent < 8; agent++)
+          if (p.targets[agent])
+            queue_ack(ACK_PROBE, p.entry, 4'(agent), p.addr, responder_delay(), 1'b0);
+      end
+
+      if (take_rsp) begin
+        board.mesh_response(SLICE, rsp_out_data, rsp_first_valid);
+        rsp = unpack_response(rsp_out_data);
+        if (rsp.kind == RSP_GRANT_SHARED || rsp.kind == RSP_GRANT_UNIQUE)
+          queue_ack(ACK_COMPLETION, rsp.entry, rsp.agent, rsp.addr, responder_delay(), 1'b0);
+      end
+
+      if (take_bank) begin
+        board.bank_beat(SLICE, bank_data, bank_first_valid);
+        beats_seen++;
+      end
+    end
+
+    last_probe_valid = probe_valid;
+    last_probe_data  = probe_data;
+    last_probe_taken = take_probe;
+    last_rsp_valid   = rsp_out_valid;
+    last_rsp_data    = rsp_out_data;
+    last_rsp_taken   = take_rsp;
+    last_bank_valid  = bank_valid;
+    last_bank_data   = bank_data;
+    last_bank_taken  = take_bank;
+  end
+
+endmodule
