@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------
+# model.mk    Model checking of the protocol and lookup pipeline
+# ----------------------------------------------------------------------
+
+MODEL_SOURCE   := protocol
+MODEL_DIR      := build/model
+MODEL_THREADS  := 4
+MODEL_TIMEOUT  := 300
+MODEL_CFLAGS   := -O2 -mcx16
+RUMUR          ?= rumur
+
+MODEL_MESSAGES := $(MODEL_SOURCE)/pf_messages.m
+MODEL_PIPELINE := $(MODEL_SOURCE)/pf_pipeline.m
+
+.PHONY: model model-faults model-rumur
+
+model-rumur:
+	@command -v $(RUMUR) > /dev/null 2>&1 || \
+	  { echo "model: $(RUMUR) not found; install the Debian package rumur"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+
+# ----------------------------------------------------------------------
+# Generate, compile and run one verifier
+# ----------------------------------------------------------------------
+
+# $(1) model source, $(2) run name
+define model_build
+	@$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$(2).c $(1) > $(MODEL_DIR)/$(2).rumur.log 2>&1 || \
+	  { cat $(MODEL_DIR)/$(2).rumur.log; echo "model $(2): rumur failed"; exit 1; }
+	@cc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(2) $(MODEL_DIR)/$(2).c -lpthread
+endef
+
+# $(1) model source, $(2) run name
+define model_pass
+	$(call model_build,$(1),$(2))
+	@status=0; \
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(2) > $(MODEL_DIR)/$(2).log 2>&1 || status=$$?; \
+	if [ $$status -eq 124 ]; then \
+	  echo "model $(2): FAIL, no result within $(MODEL_TIMEOUT) s"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ] || ! grep -q 'No error found' $(MODEL_DIR)/$(2).log; then \
+	  sed -n '/error trace for/,/^Startstate/p' $(MODEL_DIR)/$(2).log | sed '$$d'; \
+	  grep 'not hit\|violated' $(MODEL_DIR)/$(2).log; \
+	  echo "model $(2): FAIL, see $(MODEL_DIR)/$(2).log"; exit 1; \
+	fi; \
+	echo "model $(2): pass, $$(grep -E '^[[:space:]]+[0-9]+ states, ' $(MODEL_DIR)/$(2).log | tr -d '\t')"
+endef
+
+# $(1) model name, $(2) switch, $(3) expected error
+define model_fault
+	@sed 's/^\(  $(2) *: \)true;/\1false;/' $(MODEL_SOURCE)/$(1).m > $(MODEL_DIR)/$(1)_$(2).m
+	@grep -q '^  $(2) *: false;' $(MODEL_DIR)/$(1)_$(2).m || \
+	  { echo "fault $(1)_$(2): switch not found"; exit 1; }
+	$(call model_build,$(MODEL_DIR)/$(1)_$(2).m,$(1)_$(2))
+	@status=0; \
+	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1)_$(2) > $(MODEL_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then \
+	  echo "fault $(1)_$(2): FAIL, not detected (exit $$status)"; exit 1; \
+	fi; \
+	if ! grep -q '$(3)' $(MODEL_DIR)/$(1)_$(2).log; then \
+	  echo "fault $(1)_$(2): FAIL, stopped without '$(3)'"; exit 1; \
+	fi; \
+	echo "fault $(1)_$(2): caught, $(3)"
+endef
+
+# ----------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------
+
+# The pipeline runs twice. Three conflict buffer entries let an overflow
+# happen, and four let two reads be in flight at once.
+model: model-rumur
+	$(call model_pass,$(MODEL_MESSAGES),messages)
+	$(call model_pass,$(MODEL_PIPELINE),pipeline)
+	@sed 's/^\(  CB_ENTRIES *: \)3;/\14;/' $(MODEL_PIPELINE) > $(MODEL_DIR)/pipeline_cb4.m
+	@grep -q '^  CB_ENTRIES *: 4;' $(MODEL_DIR)/pipeline_cb4.m || \
+	  { echo "model pipeline_cb4: CB_ENTRIES not found in $(MODEL_PIPELINE)"; exit 1; }
+	$(call model_pass,$(MODEL_DIR)/pipeline_cb4.m,pipeline_cb4)
+
+# Each rule switch, set false, must bring back its counterexample.
+model-faults: model-rumur
+	$(call model_fault,pf_messages,ACK_PATH_SEPARATE,deadlock)
+	$(call model_fault,pf_messages,HOLD_UNTIL_COMPLETION,probe to an agent that holds nothing)
+	$(call model_fault,pf_messages,VICTIM_NOT_HELD,probe to an agent that holds nothing)
+	$(call model_fault,pf_messages,VICTIM_WRITEBACK,reader sees a stale copy)
+	$(call model_fault,pf_messages,DOWNGRADE_WRITEBACK,reader sees a stale copy)
+	$(call model_fault,pf_messages,STALE_EVICT_DROPPED,reader sees a stale copy)
+	$(call model_fault,pf_pipeline,PENDING_UNTIL_WRITE,lookup reads a set whose update is pending)
+	$(call model_fault,pf_pipeline,SLOT_RESERVED,lookup and update in one cycle)
+	$(call model_fault,pf_pipeline,CB_COUNTS_CHOSEN,conflict buffer overflow)
+	$(call model_fault,pf_pipeline,VICTIM_NOT_HELD,victim is an address in flight)
+	$(call model_fault,pf_pipeline,MESH_FIRST,remote request served before the mesh request of its cycle)
