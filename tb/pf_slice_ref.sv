@@ -579,6 +579,9 @@ package pf_slice_ref_pkg;
       way_tag[set][way]   = r.addr[41:14];
       way_valid[set][way] = 1'b1;
       way_dirty[set][way] = dirty;
+
+      // The way a miss allocates counts as used, like a newly written entry.
+      way_recent[set] = mark_way(way_recent[set], way);
     endfunction
 
     function void expect_hit_command(ref_request r, int op, int way);
@@ -1018,7 +1021,7 @@ package pf_slice_ref_pkg;
     endfunction
 
     function ref_request queued(int set, int port, int agent, int txn);
-      foreach (set_queue[set][i]) begin
+      for (int i = 0; i < set_queue[set].size(); i++) begin
         ref_request r = set_queue[set][i];
         if (r.agent == agent && r.txn == txn && (port < 0 || r.port == port))
           return r;
@@ -1099,7 +1102,7 @@ package pf_slice_ref_pkg;
     endfunction
 
     function int find_probe(int port, bit [41:0] addr);
-      foreach (probes[port][i]) begin
+      for (int i = 0; i < probes[port].size(); i++) begin
         ref_output o = probes[port][i];
         if (o.word[41:5] == addr[41:5] && (o.is_victim || o.word[4:0] == addr[4:0]))
           return i;
@@ -1146,7 +1149,7 @@ package pf_slice_ref_pkg;
       ref_output  o;
       ref_request r;
 
-      foreach (responses[port][i])
+      for (int i = 0; i < responses[port].size(); i++)
         if (responses[port][i].request.agent == agent && responses[port][i].request.txn == txn) begin
           index = i;
           break;
@@ -1176,7 +1179,7 @@ package pf_slice_ref_pkg;
         r = queued(addr[13:5], port, agent, txn);
         if (r != null)
           advance_to(addr[13:5], r, t_valid, now);
-        foreach (responses[port][i])
+        for (int i = 0; i < responses[port].size(); i++)
           if (responses[port][i].request.agent == agent && responses[port][i].request.txn == txn) begin
             index = i;
             break;
@@ -1282,9 +1285,9 @@ package pf_slice_ref_pkg;
       foreach (commands[i])
         text = {text, $sformatf(" command of %s due;", describe(commands[i].request))};
       for (int p = 0; p < 2; p++) begin
-        foreach (probes[p][i])
+        for (int i = 0; i < probes[p].size(); i++)
           text = {text, $sformatf(" probe %h due;", probes[p][i].word)};
-        foreach (responses[p][i])
+        for (int i = 0; i < responses[p].size(); i++)
           text = {text, $sformatf(" response to %s due;", describe(responses[p][i].request))};
       end
       foreach (holds[i])

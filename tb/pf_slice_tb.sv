@@ -695,14 +695,13 @@ module pf_slice_tb;
     traffic_on = 1'b0;
     wait_quiet("end of run", 40000);
     take_model_failures();
-    if (failure_count > 0) begin
-      $display("BENCH FAIL %0d failures", failure_count);
-      $finish;
-    end
     $display("run %s: %0d cycles, %0d lookups, %0d latency checks, %0d ce, %0d ue, %0d stray, %0d forced victim choices",
              test_name, cycle, model.lookups, model.latency_checks, seen_ce, seen_ue, seen_stray,
              model.forced_choices);
-    $display("BENCH PASS");
+    if (failure_count > 0)
+      $display("BENCH FAIL %0d failures", failure_count);
+    else
+      $display("BENCH PASS");
     $finish;
   endtask
 
