@@ -2,10 +2,12 @@
 # pins.tcl    Slice pins by interface on the inner and outer edges
 # ----------------------------------------------------------------------
 
-# The inner edge is east in the slice's own orientation. Mesh ports take
-# its north end and die-to-die ports its south half, with clock, reset,
-# configuration, status and scan between them. The data-bank command
-# leaves by the outer (west) edge, level with the middle of the slice.
+# The inner edge is east in the slice's own orientation. Mesh ports leave
+# by the north edge at its inner end, on M5 over the last SRAM columns,
+# towards the top's north edge. Die-to-die ports take the south half of
+# the inner edge, with clock, reset, configuration, status and scan above
+# them. The data-bank command leaves by the outer (west) edge, level with
+# the middle of the slice.
 
 set die        [[block] getDieArea]
 set die_right  [to_microns [$die xMax]]
@@ -27,9 +29,9 @@ proc edge_span {edge low high} {
 # Clock at mid-height of the inner edge
 place_pin -pin_name clk -layer $pin_layer -location [list $die_right $middle] -force_to_die_boundary
 
-# Mesh at the north end of the inner edge
+# Mesh at the inner end of the north edge
 set_io_pin_constraint -pin_names [port_names mesh_*] \
-    -region [edge_span right [expr {$die_high - 72.0}] [expr {$die_high - 2.0}]]
+    -region [edge_span top [expr {$die_right - 72.0}] [expr {$die_right - 2.0}]]
 
 # Reset, configuration, status and scan just north of the clock
 set control [concat [port_names {rst_n config_broadcast status_*}] \
@@ -45,4 +47,4 @@ set_io_pin_constraint -pin_names [port_names d2d_*] \
 set_io_pin_constraint -pin_names [port_names bank_*] \
     -region [edge_span left [expr {$middle - 20.0}] [expr {$middle + 20.0}]]
 
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance $pin_spacing
+place_pins -hor_layers $pin_layer -ver_layers $pin_layer_north -min_distance $pin_spacing

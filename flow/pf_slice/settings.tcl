@@ -40,6 +40,7 @@ set tap_distance     25.0       ;# um, inside the 30 um of the tap rule
 # ----------------------------------------------------------------------
 
 set pin_layer        M4         ;# east and west edges
+set pin_layer_north  M5         ;# north edge, over the SRAMs
 set pin_spacing      0.192      ;# um, four M4 tracks
 
 # ----------------------------------------------------------------------
