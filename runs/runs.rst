@@ -1,0 +1,32 @@
+.. ======================================================================
+.. runs.rst    Table of the implementation runs
+.. ======================================================================
+
+====
+Runs
+====
+
+1 Slice
+=======
+
+The runs of the slice are listed below.  Timing is at SS in functional
+mode on the placement estimate with an ideal clock, overflow is that of a
+trial global route against the real capacity, and area is the cell area
+with taps, without the SRAMs.
+
+===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
+Run  RTL                Stage      WNS (ps)  TNS      Hold     Overflow  DRC    Area    Record
+                                             (ps)     (ps)                      (um2)
+===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
+S1   fa5309c, 2 banks   placement  -6.7      -35      -18.8    0         --     13,275  ``pf_slice-placement.rst``
+S2   fa5309c, 1 bank    placement  -8.7      -59      -13.0    --        --     10,473  ``pf_slice-sizing.rst``
+S3   fa5309c, 2 banks   placement  -257.0    -57,637  -19.1    --        --     13,200  ``pf_slice-placement-repair.rst``
+S4   5df6c00, 2 banks   placement  -11.7     -61      -10.4    --        --     13,002  ``pf_slice-mesh-pins.rst``
+S5   5df6c00, 2 banks   placement  -52.1     -1,872   -10.1    0         --     13,171  ``pf_slice-mesh-pins.rst``
+===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
+
+S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
+leaves out the setup repair of the placement stage.  S1 to S4 have the
+mesh pins on the inner edge, and S5, the present flow, on the north edge.
+A dash marks a figure that was not measured.  No run was routed, so no
+DRC count exists yet.
