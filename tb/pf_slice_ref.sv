@@ -269,6 +269,7 @@ package pf_slice_ref_pkg;
     longint     forced_choices;
     longint     victim_beats;
     longint     directory_victims;
+    longint     held_skips;
     longint     set_lookup_time [SETS];
     longint     last_accept = -1000;
     longint     last_lookup = -1000;
@@ -777,6 +778,12 @@ package pf_slice_ref_pkg;
         else
           status[e] = 0;
       end
+      for (int e = 0; e < ENTRIES; e++)
+        if (!entry_recent[set][e]) begin
+          if (status[e] == 2)
+            held_skips++;
+          break;
+        end
       for (int pass = 0; pass < 2 && !definite; pass++)
         for (int e = 0; e < ENTRIES; e++) begin
           if (entry_recent[set][e] != pass[0])

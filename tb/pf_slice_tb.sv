@@ -168,6 +168,9 @@ module pf_slice_tb;
   longint         last_accept_edge [2];
   longint         last_progress;
   bit             request_backpressure [2];
+  longint         refused_cycles [2];
+  int             first_cycle_checks;
+  int             stalls;
 
   // responder hooks for directed cases
   int             stray_after_grant_agent = -1;
@@ -384,9 +387,12 @@ module pf_slice_tb;
           bench_fail($sformatf("status_ready rose %0d cycles after rst_n, expected 256 to 280",
                                clearing));
         for (int p = 0; p < 2; p++)
-          if (req_valid[p] && s_req_ready[p] !== 1'b1)
-            bench_fail($sformatf("%s request not taken in the first cycle after clearing",
-                                 p ? "d2d" : "mesh"));
+          if (req_valid[p]) begin
+            first_cycle_checks++;
+            if (s_req_ready[p] !== 1'b1)
+              bench_fail($sformatf("%s request not taken in the first cycle after clearing",
+                                   p ? "d2d" : "mesh"));
+          end
       end else begin
         for (int p = 0; p < 2; p++)
           if (s_req_ready[p] === 1'b1 || s_ack_ready[p] === 1'b1)
@@ -417,8 +423,10 @@ module pf_slice_tb;
         last_accept_edge[p] = cycle;
         last_progress = cycle;
       end
-      if (req_valid[p] && s_req_ready[p] !== 1'b1)
+      if (req_valid[p] && s_req_ready[p] !== 1'b1) begin
         request_backpressure[p] = 1'b1;
+        refused_cycles[p]++;
+      end
       if (ack_valid[p] && s_ack_ready[p] === 1'b1) begin
         void'(model.take_ack(p, ack_data[p], cycle));
         ack_valid[p] = 1'b0;
@@ -511,6 +519,7 @@ module pf_slice_tb;
     end
     if (settings.stall_percent > 0 && random.below(1000) < settings.stall_percent) begin
       stall_left[channel] = random.range(settings.stall_low, settings.stall_high);
+      stalls++;
       return 1'b0;
     end
     return random.chance(settings.percent_ready[channel]);
@@ -813,6 +822,8 @@ module pf_slice_tb;
     case_stray();
     case_broadcast_mode();
     $display("directed: %0d uncontended latency checks", model.latency_checks);
+    if (first_cycle_checks < 2)
+      bench_fail("the first cycle after clearing was not tried after every reset");
   endtask
 
   // Every row of the outcome table, one uncontended request at a time.
@@ -929,6 +940,7 @@ module pf_slice_tb;
     bit [41:0] x = line(302, 28'h0777000);
     bit [41:0] first_victim = line(302, 28'h0400000);
     longint    victims = model.directory_victims;
+    longint    skips = model.held_skips;
     for (int i = 0; i < ENTRIES; i++)
       if (i % 2 == 0)
         send(PORT_MESH, line(302, 28'h0400000 + i), OP_READ_SHARED, i % 8, -1, 2 * i);
@@ -958,6 +970,8 @@ module pf_slice_tb;
     set_latency(3, 6, 5, 9);
     if (model.directory_victims < victims + 6)
       bench_fail("the hot set evicted fewer entries than planned");
+    if (model.held_skips < skips + 5)
+      bench_fail("the replacement bits did not point at a held entry");
   endtask
 
   // A stuck bit gives a correctable error on every lookup of its set.
@@ -1134,6 +1148,9 @@ module pf_slice_tb;
     set_latency(1, 8, 40, 80);
     start_up();
     random_traffic(3000);
+    if (model.directory_victims == 0 || model.held_skips == 0)
+      bench_fail($sformatf("hot sets gave %0d directory victims, %0d past a held entry",
+                           model.directory_victims, model.held_skips));
   endtask
 
   // Ready toggling and long stalls on every output.
@@ -1148,6 +1165,8 @@ module pf_slice_tb;
     set_latency(1, 15, 1, 25);
     start_up();
     random_traffic(4000);
+    if (stalls < 20)
+      bench_fail($sformatf("only %0d output stalls", stalls));
   endtask
 
   // Resets in mid-traffic and during clearing.
@@ -1167,11 +1186,15 @@ module pf_slice_tb;
     wait_ready();
     step(1000);
     traffic_on = 1'b0;
+    if (first_cycle_checks < 4)
+      bench_fail($sformatf("only %0d requests met the first cycle after clearing",
+                           first_cycle_checks));
   endtask
 
   // Correctable, stuck-bit and uncorrectable errors under traffic.
   task automatic run_errors();
     int        broken = 0;
+    bit [3:0]  injected_kinds = '0;
     int        stuck_set = -1;
     int        stuck_way;
     int        stuck_word;
@@ -1197,8 +1220,10 @@ module pf_slice_tb;
       kind = random.below(100);
       if (kind < 50) begin
         flip_data(set, random.below(2), random.below(4), 128'h1 << random.below(126));
+        injected_kinds[0] = 1'b1;
       end else if (kind < 70) begin
         flip_check(set, random.below(2), 64'h1 << random.below(64));
+        injected_kinds[1] = 1'b1;
       end else if (kind < 85) begin
         int first = random.below(63);
         int second = (first + 1 + random.below(62)) % 63;
@@ -1206,6 +1231,7 @@ module pf_slice_tb;
         if (broken >= 3)
           continue;
         broken++;
+        injected_kinds[2] = 1'b1;
         flip_data(set, random.below(2), random.below(4),
                   (128'h1 << (63 * half + first)) | (128'h1 << (63 * half + second)));
       end else if (stuck_set < 0) begin
@@ -1213,6 +1239,7 @@ module pf_slice_tb;
         stuck_way   = random.below(2);
         stuck_word  = random.below(4);
         stuck_until = cycle + random.range(150, 300);
+        injected_kinds[3] = 1'b1;
         stick_data(set, stuck_way, stuck_word, 128'h1 << random.below(126),
                    random.chance(50) ? '1 : '0);
       end
@@ -1221,6 +1248,9 @@ module pf_slice_tb;
     wait_quiet("error traffic");
     if (stuck_set >= 0)
       unstick_data(stuck_set, stuck_way, stuck_word);
+    if (injected_kinds != 4'hf || seen_ce == 0 || seen_ue == 0)
+      bench_fail($sformatf("error run injected kinds %b and saw %0d ce and %0d ue", injected_kinds,
+                           seen_ce, seen_ue));
   endtask
 
   // Reads only, in broadcast mode.
@@ -1253,11 +1283,15 @@ module pf_slice_tb;
     start_up();
     traffic_on = 1'b1;
     step(400);
-    first_lookups = model.lookups;
+    first_lookups     = model.lookups;
+    refused_cycles[0] = 0;
+    refused_cycles[1] = 0;
     step(3000);
     served = model.lookups - first_lookups;
     traffic_on = 1'b0;
     $display("workload: %0d requests served in 3000 cycles by %0d lookup banks", served, BANKS);
+    $display("workload: requests refused in %0d mesh and %0d d2d cycles", refused_cycles[0],
+             refused_cycles[1]);
     $display("FIGURE bank_ops_per_kcycle %0d", served * 2 * 1000 / (3000 * BANKS));
   endtask
 
