@@ -270,6 +270,7 @@ package pf_slice_ref_pkg;
     longint     victim_beats;
     longint     directory_victims;
     longint     held_skips;
+    longint     open_choices;
     longint     set_lookup_time [SETS];
     longint     last_accept = -1000;
     longint     last_lookup = -1000;
@@ -812,6 +813,7 @@ package pf_slice_ref_pkg;
         choice.new_presence = presence;
         undecided[set]      = choice;
         undecided_count++;
+        open_choices++;
         r.outputs_due++;
       end
     endfunction

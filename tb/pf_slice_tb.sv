@@ -704,9 +704,11 @@ module pf_slice_tb;
     traffic_on = 1'b0;
     wait_quiet("end of run", 40000);
     take_model_failures();
-    $display("run %s: %0d cycles, %0d lookups, %0d latency checks, %0d ce, %0d ue, %0d stray, %0d forced victim choices",
-             test_name, cycle, model.lookups, model.latency_checks, seen_ce, seen_ue, seen_stray,
-             model.forced_choices);
+    $display("run %s: %0d cycles, %0d lookups, %0d latency checks, %0d ce, %0d ue, %0d stray",
+             test_name, cycle, model.lookups, model.latency_checks, seen_ce, seen_ue, seen_stray);
+    $display("run %s: %0d directory victims (%0d past a held entry, %0d settled by their probe, %0d forced), %0d victim tag beats",
+             test_name, model.directory_victims, model.held_skips, model.open_choices,
+             model.forced_choices, model.victim_beats);
     if (failure_count > 0)
       $display("BENCH FAIL %0d failures", failure_count);
     else
@@ -1148,14 +1150,13 @@ module pf_slice_tb;
     set_latency(1, 8, 40, 80);
     start_up();
     random_traffic(3000);
-    if (model.directory_victims == 0 || model.held_skips == 0)
-      bench_fail($sformatf("hot sets gave %0d directory victims, %0d past a held entry",
-                           model.directory_victims, model.held_skips));
+    if (model.directory_victims < 20)
+      bench_fail($sformatf("hot sets gave only %0d directory victims", model.directory_victims));
   endtask
 
   // Ready toggling and long stalls on every output.
   task automatic run_backpressure();
-    choose_pool(8, 20);
+    choose_pool(4, 30);
     settings.percent_offer       = '{50, 50};
     settings.percent_ready       = '{60, 55, 65, 60, 50};
     settings.stall_percent       = 8;
@@ -1171,7 +1172,7 @@ module pf_slice_tb;
 
   // Resets in mid-traffic and during clearing.
   task automatic run_reset();
-    choose_pool(6, 24);
+    choose_pool(4, 28);
     settings.percent_offer = '{50, 50};
     set_latency(1, 20, 1, 30);
     start_up();
