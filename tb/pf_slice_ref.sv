@@ -271,6 +271,7 @@ package pf_slice_ref_pkg;
     longint     directory_victims;
     longint     held_skips;
     longint     open_choices;
+    int         most_holds;
     longint     set_lookup_time [SETS];
     longint     last_accept = -1000;
     longint     last_lookup = -1000;
@@ -518,6 +519,10 @@ package pf_slice_ref_pkg;
       h.completion_due = !victim;
       h.request        = r;
       holds.push_back(h);
+      if (holds.size() > most_holds)
+        most_holds = holds.size();
+      if (holds.size() > 64)
+        fail($sformatf("%s takes a conflict buffer entry while all 64 are in use", describe(r)));
       if (held_count.exists(line_key(addr)))
         held_count[line_key(addr)]++;
       else
@@ -876,7 +881,8 @@ package pf_slice_ref_pkg;
       last_lookup          = now;
       set_lookup_time[set] = now;
       if (held(r.addr))
-        fail($sformatf("%s was looked up while its line was held", describe(r)));
+        fail($sformatf("%s was looked up while its line was held, or a younger request of its set went first",
+                       describe(r)));
 
       // stored-word errors
       ce       = 1'b0;

@@ -818,6 +818,7 @@ module pf_slice_tb;
     case_ownership_and_reader();
     case_flood();
     case_hot_set();
+    case_full_buffer();
     case_stuck_bit();
     case_double_error();
     case_error_pulses();
@@ -909,6 +910,7 @@ module pf_slice_tb;
     send(PORT_MESH, x, OP_READ_UNIQUE, 0);
     send(PORT_MESH, x, OP_READ_SHARED, 3);
     send(PORT_D2D,  x, OP_READ_SHARED, 11, -1, 3);
+    send(PORT_D2D,  line(300, 28'h0c0fff0), OP_READ_SHARED, 10, -1, 5);
     wait_quiet("ownership request with a reader behind it");
     set_latency(3, 6, 5, 9);
   endtask
@@ -974,6 +976,20 @@ module pf_slice_tb;
       bench_fail("the hot set evicted fewer entries than planned");
     if (model.held_skips < skips + 5)
       bench_fail("the replacement bits did not point at a held entry");
+  endtask
+
+  // Reads whose completions come late fill the conflict buffer.
+  task automatic case_full_buffer();
+    settings.completion_extra[PORT_MESH] = 400;
+    settings.completion_extra[PORT_D2D]  = 400;
+    for (int i = 0; i < 80; i++)
+      send(i % 2, line(110 + i, 28'h00b0f00 + i), OP_READ_SHARED, i % 2 ? 8 + i % 4 : i % 8);
+    step(300);
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    wait_quiet("full conflict buffer", 3000);
+    if (model.most_holds < 60)
+      bench_fail($sformatf("the conflict buffer held at most %0d entries", model.most_holds));
   endtask
 
   // A stuck bit gives a correctable error on every lookup of its set.
@@ -1296,6 +1312,41 @@ module pf_slice_tb;
     $display("FIGURE bank_ops_per_kcycle %0d", served * 2 * 1000 / (3000 * BANKS));
   endtask
 
+  // Gate-level runs start every variable at random, so all state is set here.
+  function automatic void clear_bench_state();
+    failure_count           = 0;
+    cycle                   = 0;
+    drive_rst_n             = 1'b0;
+    want_reset              = 1'b1;
+    reset_edges             = 0;
+    judged                  = 1'b0;
+    release_edge            = -1;
+    ready_seen              = 1'b0;
+    seen_ce                 = 0;
+    seen_ue                 = 0;
+    seen_stray              = 0;
+    traffic_on              = 1'b0;
+    last_progress           = 0;
+    first_cycle_checks      = 0;
+    stalls                  = 0;
+    stray_after_grant_agent = -1;
+    duplicate_probe_ack     = 1'b0;
+    for (int p = 0; p < 2; p++) begin
+      req_valid[p]            = 1'b0;
+      ack_valid[p]            = 1'b0;
+      last_accept_edge[p]     = -1;
+      request_backpressure[p] = 1'b0;
+      refused_cycles[p]       = 0;
+    end
+    for (int c = 0; c < OUTPUTS; c++) begin
+      out_ready[c]  = 1'b0;
+      stall_left[c] = 0;
+      last_valid[c] = 1'b0;
+      last_taken[c] = 1'b0;
+      item_start[c] = 0;
+    end
+  endfunction
+
   // ----------------------------------------------------------------------
   // Test selection
   // ----------------------------------------------------------------------
@@ -1308,6 +1359,7 @@ module pf_slice_tb;
     if (!$value$plusargs("max_failures=%d", max_failures))
       max_failures = 1;
     max_cycles = 60000;
+    clear_bench_state();
     random     = new(seed);
     settings   = new;
     model      = new("slice");
@@ -1318,8 +1370,6 @@ module pf_slice_tb;
     settings.slice_bits = slice_bits;
     source     = new(settings, random, model);
     config_broadcast = 1'b0;
-    for (int c = 0; c < OUTPUTS; c++)
-      stall_left[c] = 0;
 
     case (test_name)
       "directed":     run_directed();
