@@ -16,17 +16,18 @@ module pf_ack_port (
 );
 
   logic captured_valid;
+  logic ready_held;
   logic ready_seen;
 
   // The port is registered as it stands, and qualified by the ready that the
   // slice showed in that cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rsp_in_ready <= 1'b0;
+      ready_held <= 1'b0;
       ready_seen <= 1'b0;
       captured_valid <= 1'b0;
     end else begin
-      rsp_in_ready <= open_next;
+      ready_held <= open_next;
       ready_seen <= rsp_in_ready;
       captured_valid <= rsp_in_valid;
     end
@@ -37,5 +38,9 @@ module pf_ack_port (
   end
 
   assign ack_valid = captured_valid & ready_seen;
+
+  // The ready falls with rst_n itself, so that nothing is taken on the edge
+  // that resets the slice
+  assign rsp_in_ready = ready_held & rst_n;
 
 endmodule

@@ -18,11 +18,9 @@ module pf_lookup_bank
   // Issue
   input  logic                     issue_valid,
   input  request_t                 issue_request,
-  input  logic                     issue_fix,
   input  logic                     issue_malformed,
   input  logic [INDEX_BITS-1:0]    issue_index,
-  output logic                     slot_normal_free,
-  output logic                     slot_fix_free,
+  output logic                     slot_free,
 
   // Hold check in the read cycle
   output logic                     check_valid,
@@ -38,8 +36,6 @@ module pf_lookup_bank
   output logic                     finish_valid,
   output logic [INDEX_BITS-1:0]    finish_index,
   output logic                     finish_retry,
-  output logic                     finish_fix,
-  output logic                     finish_full,
   output decision_t                decision,
   output logic                     status_ce,
   output logic                     status_ue
@@ -48,57 +44,37 @@ module pf_lookup_bank
   // ----------------------------------------------------------------------
   // Slot reservations
   // ----------------------------------------------------------------------
-  // busy[k] marks the SRAM slot k cycles ahead as taken by a lookup or an
-  // update. blocked[k] keeps lookups out while a correcting lookup still
-  // needs the read registers.
-  logic [6:1] busy;
-  logic [5:1] blocked;
-  logic [6:1] busy_next;
-  logic [5:1] blocked_next;
+  // busy[k] marks the SRAM slot k cycles ahead as taken by an update. An
+  // issue in this cycle reads in the next one, and its update follows four
+  // cycles after the read.
+  logic [5:1]            busy;
+  logic [5:1]            busy_next;
 
-  logic       p1_valid;
-  request_t   p1_request;
-  logic       p1_fix;
-  logic       p1_malformed;
+  logic                  p1_valid;
+  request_t              p1_request;
+  logic                  p1_malformed;
   logic [INDEX_BITS-1:0] p1_index;
-  logic       kill;
+  logic                  kill;
 
-  assign slot_normal_free = ~busy[1] & ~blocked[1] & ~busy[5];
-  assign slot_fix_free = ~busy[1] & ~blocked[1] & ~busy[6];
+  assign slot_free = ~busy[1] & ~busy[5];
   assign kill = p1_valid & check_kill;
 
-  // An issue in this cycle reads in the next one, so its own slot needs no
-  // mark. Its update is four cycles after the read, five for a correcting
-  // lookup, whose blocked cycles follow its read.
+  // A stopped lookup gives back its update slot
   always_comb begin
-    busy_next = {1'b0, busy[6:2]};
-    blocked_next = {1'b0, blocked[5:2]};
+    busy_next = {1'b0, busy[5:2]};
     if (issue_valid) begin
-      if (issue_fix) begin
-        busy_next[5] = 1'b1;
-        blocked_next[4:1] = 4'b1111;
-      end else begin
-        busy_next[4] = 1'b1;
-      end
+      busy_next[4] = 1'b1;
     end
-    // A stopped lookup gives back its update slot and its blocked cycles
     if (kill) begin
-      if (p1_fix) begin
-        busy_next[4] = 1'b0;
-        blocked_next[3:1] = 3'b000;
-      end else begin
-        busy_next[3] = 1'b0;
-      end
+      busy_next[3] = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= '0;
-      blocked <= '0;
     end else begin
       busy <= busy_next;
-      blocked <= blocked_next;
     end
   end
 
@@ -116,7 +92,6 @@ module pf_lookup_bank
   always_ff @(posedge clk) begin
     if (issue_valid) begin
       p1_request <= issue_request;
-      p1_fix <= issue_fix;
       p1_malformed <= issue_malformed;
       p1_index <= issue_index;
     end
@@ -133,7 +108,6 @@ module pf_lookup_bank
   // ----------------------------------------------------------------------
   logic                     p2_valid;
   request_t                 p2_request;
-  logic                     p2_fix;
   logic                     p2_malformed;
   logic [INDEX_BITS-1:0]    p2_index;
   logic                     p2_read_held;
@@ -150,7 +124,6 @@ module pf_lookup_bank
 
   always_ff @(posedge clk) begin
     p2_request <= p1_request;
-    p2_fix <= p1_fix;
     p2_malformed <= p1_malformed;
     p2_index <= p1_index;
     p2_read_held <= ~p1_request.op[1] & ~p1_malformed;
@@ -278,51 +251,33 @@ module pf_lookup_bank
   // ----------------------------------------------------------------------
   logic                     p3_valid;
   request_t                 p3_request;
-  logic                     p3_fix;
-  logic                     p3_corrected;
   logic                     p3_malformed;
   logic [INDEX_BITS-1:0]    p3_index;
   logic                     p3_read_held;
   logic [CB_INDEX_BITS-1:0] p3_read_entry;
   logic [ENTRIES-1:0]       p3_held_mask;
-  logic                     correcting;
-  logic                     p4_go;
-  logic [7:0]               fix_ce_words;
 
   way_t                     way_read [WAYS];
   logic [REPL_BITS-1:0]     repl_read;
   logic [WORD_BITS-1:0]     dir_read [8];
   logic [63:0]              chk_read [2];
-  logic [WORD_BITS-1:0]     dir_fixed [8];
-  logic [63:0]              chk_fixed [2];
-
-  // A correcting lookup spends one extra cycle here, writing the corrected
-  // words back into its read registers.
-  assign correcting = p3_valid & p3_fix & ~p3_corrected;
-  assign p4_go = p3_valid & ~correcting;
+  logic [7:0]               syndrome_read [16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p3_valid <= 1'b0;
-      p3_corrected <= 1'b0;
-    end else if (correcting) begin
-      p3_corrected <= 1'b1;
     end else begin
       p3_valid <= p2_valid;
-      p3_corrected <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!correcting) begin
-      p3_request <= p2_request;
-      p3_fix <= p2_fix;
-      p3_malformed <= p2_malformed;
-      p3_index <= p2_index;
-      p3_read_held <= p2_read_held;
-      p3_read_entry <= p2_read_entry;
-      p3_held_mask <= p2_held_mask;
-    end
+    p3_request <= p2_request;
+    p3_malformed <= p2_malformed;
+    p3_index <= p2_index;
+    p3_read_held <= p2_read_held;
+    p3_read_entry <= p2_read_entry;
+    p3_held_mask <= p2_held_mask;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_tag_read
@@ -363,73 +318,73 @@ module pf_lookup_bank
     end
   end
 
+  // Syndromes are formed from the macro outputs in the read cycle, so that
+  // the compares of cycle 4 see corrected words at no cost in latency.
   for (genvar m = 0; m < 8; m++) begin : g_dir_read
-    logic read_clk;
+    logic                 read_clk;
     logic [WORD_BITS-1:0] stored;
+    logic [7:0]           stored_syndrome [2];
 
     pf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (p2_valid | correcting | ~rst_n),
+      .enable      (p2_valid | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      stored <= correcting ? dir_fixed[m] : dir_rdata[m][WORD_BITS-1:0];
+      stored <= dir_rdata[m][WORD_BITS-1:0];
+      for (int h = 0; h < 2; h++) begin
+        stored_syndrome[h] <= secded_syndrome(dir_rdata[m][GROUP_BITS*h +: GROUP_BITS],
+                                              chk_rdata[m / 4][8*(2*(m % 4) + h) +: 8]);
+      end
     end
 
     assign dir_read[m] = stored;
+    assign syndrome_read[2*m] = stored_syndrome[0];
+    assign syndrome_read[2*m+1] = stored_syndrome[1];
   end
 
   for (genvar d = 0; d < 2; d++) begin : g_chk_read
-    logic read_clk;
+    logic        read_clk;
     logic [63:0] stored;
 
     pf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (p2_valid | correcting | ~rst_n),
+      .enable      (p2_valid | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (read_clk)
     );
 
     always_ff @(posedge read_clk) begin
-      stored <= correcting ? chk_fixed[d] : chk_rdata[d];
+      stored <= chk_rdata[d];
     end
 
     assign chk_read[d] = stored;
   end
 
   // ----------------------------------------------------------------------
-  // SECDED check and correction
+  // SECDED correction
   // ----------------------------------------------------------------------
+  logic [WORD_BITS-1:0]     dir_fixed [8];
+  logic [63:0]              chk_fixed [2];
   logic [15:0]              group_ce;
   logic [15:0]              group_ue;
   logic [7:0]               word_ce;
 
-  for (genvar w = 0; w < 8; w++) begin : g_word_check
+  for (genvar w = 0; w < 8; w++) begin : g_word_fix
     for (genvar h = 0; h < 2; h++) begin : g_half
       localparam int GROUP = 2 * (w % 4) + h;
-      logic [GROUP_BITS-1:0] data;
-      logic [7:0]            code;
-      logic [7:0]            syndrome;
-      logic [70:0]           flip;
+      logic [70:0] flip;
 
-      assign data = dir_read[w][GROUP_BITS*h +: GROUP_BITS];
-      assign code = chk_read[w / 4][8*GROUP +: 8];
-      assign syndrome = secded_syndrome(data, code);
-      assign group_ce[2*w+h] = syndrome_correctable(syndrome);
-      assign group_ue[2*w+h] = syndrome_uncorrectable(syndrome);
-      assign flip = correction_mask(syndrome);
-      assign dir_fixed[w][GROUP_BITS*h +: GROUP_BITS] = data ^ flip[GROUP_BITS-1:0];
-      assign chk_fixed[w / 4][8*GROUP +: 8] = code ^ flip[70:GROUP_BITS];
+      assign group_ce[2*w+h] = syndrome_correctable(syndrome_read[2*w+h]);
+      assign group_ue[2*w+h] = syndrome_uncorrectable(syndrome_read[2*w+h]);
+      assign flip = correction_mask(syndrome_read[2*w+h]);
+      assign dir_fixed[w][GROUP_BITS*h +: GROUP_BITS] = dir_read[w][GROUP_BITS*h +: GROUP_BITS] ^
+                                                        flip[GROUP_BITS-1:0];
+      assign chk_fixed[w / 4][8*GROUP +: 8] = chk_read[w / 4][8*GROUP +: 8] ^ flip[70:GROUP_BITS];
     end
     assign word_ce[w] = group_ce[2*w] | group_ce[2*w+1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (correcting) begin
-      fix_ce_words <= word_ce;
-    end
   end
 
   // ----------------------------------------------------------------------
@@ -509,7 +464,7 @@ module pf_lookup_bank
   // Entry 12D+3K+j is field j of word K of way D, and word index 4D+K.
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      entry_read[e] = dir_read[e / 3][ENTRY_BITS*(e % 3) +: ENTRY_BITS];
+      entry_read[e] = dir_fixed[e / 3][ENTRY_BITS*(e % 3) +: ENTRY_BITS];
       entry_valid[e] = (entry_read[e].state != STATE_INVALID);
       entry_hit[e] = ((entry_read[e].state == STATE_SHARED) | (entry_read[e].state == STATE_UNIQUE)) &
                      (entry_read[e].tag == request_tag);
@@ -558,15 +513,34 @@ module pf_lookup_bank
   always_comb begin
     dir_selected = '0;
     for (int w = 0; w < 8; w++) begin
-      dir_selected = dir_selected | ({WORD_BITS{word_target[w]}} & dir_read[w]);
+      dir_selected = dir_selected | ({WORD_BITS{word_target[w]}} & dir_fixed[w]);
     end
-    chk_selected = (word_target[7:4] != '0) ? chk_read[1] : chk_read[0];
+    chk_selected = (word_target[7:4] != '0) ? chk_fixed[1] : chk_fixed[0];
+  end
+
+  // First word with a correctable group, written back in the update
+  logic [7:0]               word_repair;
+  logic [WORD_BITS-1:0]     dir_repair;
+  logic [63:0]              chk_repair;
+
+  always_comb begin
+    word_repair = '0;
+    for (int w = 7; w >= 0; w--) begin
+      if (word_ce[w]) begin
+        word_repair = '0;
+        word_repair[w] = 1'b1;
+      end
+    end
+    dir_repair = '0;
+    for (int w = 0; w < 8; w++) begin
+      dir_repair = dir_repair | ({WORD_BITS{word_repair[w]}} & dir_fixed[w]);
+    end
+    chk_repair = (word_repair[7:4] != '0) ? chk_fixed[1] : chk_fixed[0];
   end
 
   // Cycle 4 registers
   logic                     p4_valid;
   request_t                 p4_request;
-  logic                     p4_fix;
   logic                     p4_malformed;
   logic [INDEX_BITS-1:0]    p4_index;
   logic                     p4_read_held;
@@ -587,27 +561,28 @@ module pf_lookup_bank
   logic [63:0]              p4_chk;
   logic                     p4_ce;
   logic                     p4_ue;
-  logic [7:0]               p4_fix_words;
+  logic [7:0]               p4_word_repair;
+  logic [WORD_BITS-1:0]     p4_dir_repair;
+  logic [63:0]              p4_chk_repair;
   logic                     p4_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       p4_valid <= 1'b0;
     end else begin
-      p4_valid <= p4_go;
+      p4_valid <= p3_valid;
     end
   end
 
   pf_clock_gate u_p4_gate (
     .clk         (clk),
-    .enable      (p4_go | ~rst_n),
+    .enable      (p3_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (p4_clk)
   );
 
   always_ff @(posedge p4_clk) begin
     p4_request <= p3_request;
-    p4_fix <= p3_fix;
     p4_malformed <= p3_malformed;
     p4_index <= p3_index;
     p4_read_held <= p3_read_held;
@@ -628,7 +603,9 @@ module pf_lookup_bank
     p4_chk <= chk_selected;
     p4_ce <= (group_ce != '0);
     p4_ue <= (group_ue != '0);
-    p4_fix_words <= p3_fix ? fix_ce_words : 8'd0;
+    p4_word_repair <= word_repair;
+    p4_dir_repair <= dir_repair;
+    p4_chk_repair <= chk_repair;
   end
 
   // ----------------------------------------------------------------------
@@ -649,7 +626,6 @@ module pf_lookup_bank
   logic                     requester_present;
   logic                     hit_shared;
   logic                     hit_unique;
-  logic                     retry_ce;
   logic                     retry_full;
   logic                     completed;
   logic                     data_read;
@@ -682,10 +658,9 @@ module pf_lookup_bank
   assign hit_shared = p4_entry_hit & (entry_old.state == STATE_SHARED);
   assign hit_unique = p4_entry_hit & (entry_old.state == STATE_UNIQUE);
 
-  // A correctable error repeats the lookup from corrected read registers
-  assign retry_ce = ce_seen & ~ue_seen & ~p4_fix;
-  assign retry_full = is_read & ~broadcast & ~p4_entry_hit & p4_set_full & p4_none_eligible & ~retry_ce;
-  assign completed = ~retry_ce & ~retry_full;
+  // A read that finds every entry of a full set held waits and looks up again
+  assign retry_full = is_read & ~broadcast & ~p4_entry_hit & p4_set_full & p4_none_eligible;
+  assign completed = ~retry_full;
   assign dir_alloc = is_read & ~broadcast & ~p4_entry_hit;
   assign victim = dir_alloc & p4_set_full & (entry_old.presence != '0);
 
@@ -859,7 +834,8 @@ module pf_lookup_bank
     if (way_changed && p4_way_target_index[3:2] != 2'd3) begin
       tag_write[p4_way_target_index[3:2]] = write_any;
     end
-    dir_write = {8{write_any & ~broadcast}} & ((p4_word_target & {8{entry_changed}}) | p4_fix_words);
+    dir_write = {8{write_any & ~broadcast}} & ((p4_word_target & {8{entry_changed}}) |
+                                               ({8{ce_seen}} & p4_word_repair));
     chk_write[0] = |dir_write[3:0];
     chk_write[1] = |dir_write[7:4];
   end
@@ -876,6 +852,8 @@ module pf_lookup_bank
   logic [7:0]               upd_dir_target;
   logic [WORD_BITS-1:0]     upd_dir;
   logic [63:0]              upd_chk;
+  logic [WORD_BITS-1:0]     upd_dir_repair;
+  logic [63:0]              upd_chk_repair;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -892,7 +870,7 @@ module pf_lookup_bank
       upd_dir_we <= dir_write;
       upd_chk_we <= chk_write;
       decision_valid <= outcome.valid;
-      status_ce <= p4_valid & ce_seen & ~p4_fix;
+      status_ce <= p4_valid & ce_seen;
       status_ue <= p4_valid & ue_seen & completed;
     end
   end
@@ -919,13 +897,16 @@ module pf_lookup_bank
     upd_dir_target <= p4_word_target;
     upd_dir <= dir_new;
     upd_chk <= chk_new;
+    upd_dir_repair <= p4_dir_repair;
+    upd_chk_repair <= p4_chk_repair;
   end
 
   // ----------------------------------------------------------------------
   // Cycle 6: update write data
   // ----------------------------------------------------------------------
-  // Words other than the target are written only by a correcting lookup,
-  // whose corrected read registers are held until this cycle.
+  // A repaired word that is not the target is written from its corrected
+  // copy. The target's check word already holds the corrected codes of its
+  // way.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       for (int i = 0; i < 4; i++) begin
@@ -935,14 +916,14 @@ module pf_lookup_bank
     tag_wdata[3] = clearing ? 128'd0 :
                    {26'd0, upd_repl, 2'b00, upd_last_ways[WAY_BITS +: WAY_BITS], 2'b00, upd_last_ways[WAY_BITS-1:0]};
     for (int m = 0; m < 8; m++) begin
-      dir_wdata[m] = clearing            ? 128'd0 :
-                     upd_dir_target[m]   ? {2'b00, upd_dir} :
-                                           {2'b00, dir_read[m]};
+      dir_wdata[m] = clearing          ? 128'd0 :
+                     upd_dir_target[m] ? {2'b00, upd_dir} :
+                                         {2'b00, upd_dir_repair};
     end
     for (int d = 0; d < 2; d++) begin
-      chk_wdata[d] = clearing                            ? 64'd0 :
-                     (upd_dir_target[4*d +: 4] != '0)    ? upd_chk :
-                                                           chk_read[d];
+      chk_wdata[d] = clearing                         ? 64'd0 :
+                     (upd_dir_target[4*d +: 4] != '0) ? upd_chk :
+                                                        upd_chk_repair;
     end
   end
 
@@ -952,7 +933,5 @@ module pf_lookup_bank
   assign finish_valid = p4_valid;
   assign finish_index = p4_index;
   assign finish_retry = ~completed;
-  assign finish_fix = retry_ce;
-  assign finish_full = retry_full;
 
 endmodule

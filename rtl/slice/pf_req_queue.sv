@@ -23,13 +23,11 @@ module pf_req_queue
   input  logic [56:0]              d2d_req_data,
 
   // Issue
-  input  logic [LOOKUP_BANKS-1:0]  slot_normal_free,
-  input  logic [LOOKUP_BANKS-1:0]  slot_fix_free,
+  input  logic [LOOKUP_BANKS-1:0]  slot_free,
   input  logic                     resources_free,
   output logic                     issue_valid,
   output logic [LOOKUP_BANKS-1:0]  issue_bank,
   output request_t                 issue_request,
-  output logic                     issue_fix,
   output logic                     issue_malformed,
   output logic [INDEX_BITS-1:0]    issue_index,
 
@@ -42,8 +40,6 @@ module pf_req_queue
   input  logic                     finish_valid,
   input  logic [INDEX_BITS-1:0]    finish_index,
   input  logic                     finish_retry,
-  input  logic                     finish_fix,
-  input  logic                     finish_full,
 
   input  logic [CB_ENTRIES-1:0]    released
 );
@@ -53,14 +49,12 @@ module pf_req_queue
   // ----------------------------------------------------------------------
   logic [DEPTH-1:0]         valid;
   logic [DEPTH-1:0]         issued;
-  logic [DEPTH-1:0]         fix;
   logic [DEPTH-1:0]         wait_held;
   logic [DEPTH-1:0]         wait_full;
   logic [CB_INDEX_BITS-1:0] held_entry [DEPTH];
   request_t                 request [DEPTH];
   logic [DEPTH-1:0]         older [DEPTH];
 
-  logic                     fix_issued;
   logic [3:0]               release_history;
   logic                     any_release;
 
@@ -109,6 +103,8 @@ module pf_req_queue
   logic [INDEX_BITS:0]      free_count;
   logic [INDEX_BITS+1:0]    free_later;
   logic                     ready_next;
+  logic                     mesh_ready_held;
+  logic                     d2d_ready_held;
 
   always_comb begin
     free_count = '0;
@@ -117,19 +113,24 @@ module pf_req_queue
     end
   end
 
-  assign free_later = {1'b0, free_count} - {{INDEX_BITS{1'b0}}, mesh_req_ready, 1'b0} +
+  assign free_later = {1'b0, free_count} - {{INDEX_BITS{1'b0}}, mesh_ready_held, 1'b0} +
                       {{(INDEX_BITS+1){1'b0}}, finish_valid & ~finish_retry};
   assign ready_next = open & (free_later >= (INDEX_BITS+2)'(2)) & ~free_later[INDEX_BITS+1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mesh_req_ready <= 1'b0;
-      d2d_req_ready <= 1'b0;
+      mesh_ready_held <= 1'b0;
+      d2d_ready_held <= 1'b0;
     end else begin
-      mesh_req_ready <= ready_next;
-      d2d_req_ready <= ready_next;
+      mesh_ready_held <= ready_next;
+      d2d_ready_held <= ready_next;
     end
   end
+
+  // The readies fall with rst_n itself, so that no request is taken on the
+  // edge that resets the queue.
+  assign mesh_req_ready = mesh_ready_held & rst_n;
+  assign d2d_req_ready = d2d_ready_held & rst_n;
 
   // ----------------------------------------------------------------------
   // Eligibility
@@ -165,11 +166,9 @@ module pf_req_queue
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
       logic bank;
-      logic slot_free;
       bank = (LOOKUP_BANKS == 2) ? request[i].addr[5] : 1'b0;
-      slot_free = fix[i] ? slot_fix_free[bank] : slot_normal_free[bank];
       eligible[i] = valid[i] & ~issued[i] & ~wait_held[i] & ~wait_full[i] & ~set_blocked[i] &
-                    slot_free & resources_free & ~fix_issued;
+                    slot_free[bank] & resources_free;
     end
   end
 
@@ -182,12 +181,10 @@ module pf_req_queue
 
   always_comb begin
     issue_request = '0;
-    issue_fix = 1'b0;
     issue_malformed = 1'b0;
     issue_index = '0;
     for (int i = 0; i < DEPTH; i++) begin
       issue_request = issue_request | ({$bits(request_t){pick[i]}} & request[i]);
-      issue_fix = issue_fix | (pick[i] & fix[i]);
       issue_malformed = issue_malformed | (pick[i] & malformed[i]);
       issue_index = issue_index | ({INDEX_BITS{pick[i]}} & INDEX_BITS'(i));
     end
@@ -234,13 +231,11 @@ module pf_req_queue
       if (!rst_n) begin
         valid[i] <= 1'b0;
         issued[i] <= 1'b0;
-        fix[i] <= 1'b0;
         wait_held[i] <= 1'b0;
         wait_full[i] <= 1'b0;
       end else if (mesh_write[i] | d2d_write[i]) begin
         valid[i] <= 1'b1;
         issued[i] <= 1'b0;
-        fix[i] <= 1'b0;
         wait_held[i] <= 1'b0;
         wait_full[i] <= 1'b0;
       end else begin
@@ -261,8 +256,7 @@ module pf_req_queue
         // A release since the lookup sampled its holds may have freed a victim
         if (finish_here & finish_retry) begin
           issued[i] <= 1'b0;
-          fix[i] <= fix[i] | finish_fix;
-          wait_full[i] <= finish_full & ~any_release & (release_history == 4'd0);
+          wait_full[i] <= ~any_release & (release_history == 4'd0);
         end else if (any_release) begin
           wait_full[i] <= 1'b0;
         end
@@ -289,16 +283,12 @@ module pf_req_queue
   end
 
   // ----------------------------------------------------------------------
-  // Issue spacing and release history
+  // Release history
   // ----------------------------------------------------------------------
-  // A correcting lookup ends one cycle later than a plain one, so nothing
-  // issues behind it for a cycle to keep the lookups' decisions apart.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fix_issued <= 1'b0;
       release_history <= '0;
     end else begin
-      fix_issued <= issue_valid & issue_fix;
       release_history <= {release_history[2:0], any_release};
     end
   end

@@ -96,13 +96,11 @@ module pf_slice
   // ----------------------------------------------------------------------
   // Request queue
   // ----------------------------------------------------------------------
-  logic [LOOKUP_BANKS-1:0]  slot_normal_free;
-  logic [LOOKUP_BANKS-1:0]  slot_fix_free;
+  logic [LOOKUP_BANKS-1:0]  slot_free;
   logic                     resources_free;
   logic                     issue_valid;
   logic [LOOKUP_BANKS-1:0]  issue_bank;
   request_t                 issue_request;
-  logic                     issue_fix;
   logic                     issue_malformed;
   logic [INDEX_BITS-1:0]    issue_index;
   logic                     kill_valid;
@@ -111,8 +109,6 @@ module pf_slice
   logic                     finish_valid;
   logic [INDEX_BITS-1:0]    finish_index;
   logic                     finish_retry;
-  logic                     finish_fix;
-  logic                     finish_full;
   logic [CB_ENTRIES-1:0]    released;
 
   pf_req_queue #(
@@ -129,13 +125,11 @@ module pf_slice
     .d2d_req_valid    (d2d_req_valid),
     .d2d_req_ready    (d2d_req_ready),
     .d2d_req_data     (d2d_req_data[56:0]),
-    .slot_normal_free (slot_normal_free),
-    .slot_fix_free    (slot_fix_free),
+    .slot_free        (slot_free),
     .resources_free   (resources_free),
     .issue_valid      (issue_valid),
     .issue_bank       (issue_bank),
     .issue_request    (issue_request),
-    .issue_fix        (issue_fix),
     .issue_malformed  (issue_malformed),
     .issue_index      (issue_index),
     .kill_valid       (kill_valid),
@@ -144,17 +138,14 @@ module pf_slice
     .finish_valid     (finish_valid),
     .finish_index     (finish_index),
     .finish_retry     (finish_retry),
-    .finish_fix       (finish_fix),
-    .finish_full      (finish_full),
     .released         (released)
   );
 
   // ----------------------------------------------------------------------
   // Lookup banks
   // ----------------------------------------------------------------------
-  // One request issues per cycle, and a correcting lookup holds the next
-  // issue back, so at most one bank is in each of the hold check and the
-  // decision in any cycle.
+  // One request issues per cycle, so at most one bank is in each of the
+  // hold check and the decision in any cycle.
   logic                     bank_check_valid [LOOKUP_BANKS];
   request_t                 bank_check_request [LOOKUP_BANKS];
   logic                     bank_check_read [LOOKUP_BANKS];
@@ -163,8 +154,6 @@ module pf_slice
   logic                     bank_finish_valid [LOOKUP_BANKS];
   logic [INDEX_BITS-1:0]    bank_finish_index [LOOKUP_BANKS];
   logic                     bank_finish_retry [LOOKUP_BANKS];
-  logic                     bank_finish_fix [LOOKUP_BANKS];
-  logic                     bank_finish_full [LOOKUP_BANKS];
   decision_t                bank_decision [LOOKUP_BANKS];
   logic                     bank_status_ce [LOOKUP_BANKS];
   logic                     bank_status_ue [LOOKUP_BANKS];
@@ -195,11 +184,9 @@ module pf_slice
       .clear_word       (clear_word),
       .issue_valid      (issue_bank[b]),
       .issue_request    (issue_request),
-      .issue_fix        (issue_fix),
-      .issue_malformed  (issue_malformed),
+        .issue_malformed  (issue_malformed),
       .issue_index      (issue_index),
-      .slot_normal_free (slot_normal_free[b]),
-      .slot_fix_free    (slot_fix_free[b]),
+      .slot_free        (slot_free[b]),
       .check_valid      (bank_check_valid[b]),
       .check_request    (bank_check_request[b]),
       .check_read       (bank_check_read[b]),
@@ -211,8 +198,6 @@ module pf_slice
       .finish_valid     (bank_finish_valid[b]),
       .finish_index     (bank_finish_index[b]),
       .finish_retry     (bank_finish_retry[b]),
-      .finish_fix       (bank_finish_fix[b]),
-      .finish_full      (bank_finish_full[b]),
       .decision         (bank_decision[b]),
       .status_ce        (bank_status_ce[b]),
       .status_ue        (bank_status_ue[b])
@@ -228,8 +213,6 @@ module pf_slice
     finish_valid = 1'b0;
     finish_index = bank_finish_index[0];
     finish_retry = bank_finish_retry[0];
-    finish_fix = bank_finish_fix[0];
-    finish_full = bank_finish_full[0];
     decision = bank_decision[0];
     ce_event = 1'b0;
     ue_event = 1'b0;
@@ -245,8 +228,6 @@ module pf_slice
       if (bank_finish_valid[b]) begin
         finish_index = bank_finish_index[b];
         finish_retry = bank_finish_retry[b];
-        finish_fix = bank_finish_fix[b];
-        finish_full = bank_finish_full[b];
       end
       if (bank_decision[b].valid) begin
         decision = bank_decision[b];
