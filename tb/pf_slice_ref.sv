@@ -1253,9 +1253,6 @@ package pf_slice_ref_pkg;
     // Queries for traffic
     // ------------------------------------------------------------------
 
-    function bit line_held(bit [41:0] addr);
-      return held(addr);
-    endfunction
 
     function int set_backlog(int set);
       return set_queue[set].size() + (undecided[set] != null);
@@ -1269,13 +1266,6 @@ package pf_slice_ref_pkg;
       return '0;
     endfunction
 
-    function int valid_entries(int set);
-      int count = 0;
-      for (int e = 0; e < ENTRIES; e++)
-        if (entry_state[set][e] != STATE_INVALID)
-          count++;
-      return count;
-    endfunction
 
     function bit set_faulty(int set);
       foreach (stuck[i])

@@ -768,7 +768,15 @@ module pf_slice_tb;
     wait_ready();
   endtask
 
+  // +ack_latency=N fixes every responder's latency in a random run.
   task automatic set_latency(int mesh_low, int mesh_high, int d2d_low, int d2d_high);
+    int fixed;
+    if (test_name != "directed" && $value$plusargs("ack_latency=%d", fixed)) begin
+      mesh_low  = fixed;
+      mesh_high = fixed;
+      d2d_low   = fixed;
+      d2d_high  = fixed;
+    end
     settings.ack_latency_low[PORT_MESH]  = mesh_low;
     settings.ack_latency_high[PORT_MESH] = mesh_high;
     settings.ack_latency_low[PORT_D2D]   = d2d_low;
@@ -997,6 +1005,7 @@ module pf_slice_tb;
     bit [41:0] x = line(402, 28'h0000051);
     bit [41:0] y = line(402, 28'h0000052);
     bit [41:0] z = line(402, 28'h0000053);
+    longint    corrected;
     alone(PORT_MESH, x, OP_READ_SHARED, 1, "stuck-bit set, first line");
     alone(PORT_MESH, y, OP_READ_SHARED, 2, "stuck-bit set, second line");
 
@@ -1012,6 +1021,21 @@ module pf_slice_tb;
     step(2);
     alone(PORT_MESH, y, OP_READ_SHARED, 7, "first lookup after release");
     alone(PORT_MESH, y, OP_READ_SHARED, 3, "second lookup after release");
+    corrected = seen_ce;
+
+    // each check bit of two non-empty groups stuck at 1 in turn: the model
+    // predicts an error only where the code bit is 0
+    for (int g = 0; g < 2; g++)
+      for (int b = 0; b < 8; b++) begin
+        stick_check(402, 0, 64'h1 << (8 * g + b), '1);
+        step(2);
+        alone(PORT_MESH, y, OP_READ_SHARED, b % 8, "read with one check bit stuck");
+        unstick_check(402, 0);
+        step(2);
+        alone(PORT_MESH, y, OP_READ_SHARED, (b + 1) % 8, "read after a check bit is released");
+      end
+    if (seen_ce - corrected < 10 || seen_ce - corrected > 24)
+      bench_fail($sformatf("%0d correctable errors in the check-bit sweep", seen_ce - corrected));
 
     // a check bit of an empty word stuck at 1
     stick_check(402, 1, 64'h8, 64'h8);

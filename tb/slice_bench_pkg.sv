@@ -110,10 +110,6 @@ package slice_bench_pkg;
     function void give_back(int agent, int txn);
       busy[agent][txn] = 1'b0;
     endfunction
-
-    function int in_use(int agent);
-      return $countones(busy[agent]);
-    endfunction
   endclass
 
   // ----------------------------------------------------------------------
