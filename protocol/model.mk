@@ -46,9 +46,9 @@ define model_pass
 	echo "model $(2): pass, $$(grep -E '^[[:space:]]+[0-9]+ states, ' $(MODEL_DIR)/$(2).log | tr -d '\t')"
 endef
 
-# $(1) model name, $(2) switch, $(3) expected error
+# $(1) model name, $(2) switch, $(3) expected error, $(4) other edits
 define model_fault
-	@sed 's/^\(  $(2) *: \)true;/\1false;/' $(MODEL_SOURCE)/$(1).m > $(MODEL_DIR)/$(1)_$(2).m
+	@sed -e 's/^\(  $(2) *: \)true;/\1false;/' $(4) $(MODEL_SOURCE)/$(1).m > $(MODEL_DIR)/$(1)_$(2).m
 	@grep -q '^  $(2) *: false;' $(MODEL_DIR)/$(1)_$(2).m || \
 	  { echo "fault $(1)_$(2): switch not found"; exit 1; }
 	$(call model_build,$(MODEL_DIR)/$(1)_$(2).m,$(1)_$(2))
@@ -67,15 +67,17 @@ endef
 # Targets
 # ----------------------------------------------------------------------
 
-# The pipeline runs twice. Three conflict buffer entries let an overflow
-# happen, and four let two reads be in flight at once.
+# The pipeline runs twice. Six conflict buffer entries never hold back a
+# request, and three let its reservation rule bind and an overflow happen.
+MODEL_CB_SMALL := -e 's/^\(  CB_ENTRIES *: \)6;/\13;/'
+
 model: model-rumur
 	$(call model_pass,$(MODEL_MESSAGES),messages)
 	$(call model_pass,$(MODEL_PIPELINE),pipeline)
-	@sed 's/^\(  CB_ENTRIES *: \)3;/\14;/' $(MODEL_PIPELINE) > $(MODEL_DIR)/pipeline_cb4.m
-	@grep -q '^  CB_ENTRIES *: 4;' $(MODEL_DIR)/pipeline_cb4.m || \
-	  { echo "model pipeline_cb4: CB_ENTRIES not found in $(MODEL_PIPELINE)"; exit 1; }
-	$(call model_pass,$(MODEL_DIR)/pipeline_cb4.m,pipeline_cb4)
+	@sed $(MODEL_CB_SMALL) $(MODEL_PIPELINE) > $(MODEL_DIR)/pipeline_cb3.m
+	@grep -q '^  CB_ENTRIES *: 3;' $(MODEL_DIR)/pipeline_cb3.m || \
+	  { echo "model pipeline_cb3: CB_ENTRIES not found in $(MODEL_PIPELINE)"; exit 1; }
+	$(call model_pass,$(MODEL_DIR)/pipeline_cb3.m,pipeline_cb3)
 
 # Each rule switch, set false, must bring back its counterexample.
 model-faults: model-rumur
@@ -87,6 +89,6 @@ model-faults: model-rumur
 	$(call model_fault,pf_messages,STALE_EVICT_DROPPED,reader sees a stale copy)
 	$(call model_fault,pf_pipeline,PENDING_UNTIL_WRITE,lookup reads a set whose update is pending)
 	$(call model_fault,pf_pipeline,SLOT_RESERVED,lookup and update in one cycle)
-	$(call model_fault,pf_pipeline,CB_COUNTS_CHOSEN,conflict buffer overflow)
+	$(call model_fault,pf_pipeline,CB_COUNTS_CHOSEN,conflict buffer overflow,$(MODEL_CB_SMALL))
 	$(call model_fault,pf_pipeline,VICTIM_NOT_HELD,victim is an address in flight)
 	$(call model_fault,pf_pipeline,MESH_FIRST,remote request served before the mesh request of its cycle)

@@ -370,7 +370,8 @@ begin
 
   -- miss: allocate
   if !hit then
-    cover "read miss" true;
+    cover "read shared misses" r.op = READ_SHARED;
+    cover "read unique misses" r.op = READ_UNIQUE;
     d := FirstInvalidEntry();
     dir[d].line := r.line;
     for a : Agent do

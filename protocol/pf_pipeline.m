@@ -10,7 +10,7 @@ const
   SET_COUNT     : 2;
   TAGS_PER_SET  : 2;
   QUEUE_DEPTH   : 2;
-  CB_ENTRIES    : 3;
+  CB_ENTRIES    : 6;
   STAGES        : 6;
 
   -- Each switch is true for the pipeline as specified. The fault runs
@@ -24,7 +24,6 @@ const
 type
   SetId      : scalarset(SET_COUNT);
   Tag        : scalarset(TAGS_PER_SET);
-  CbIndex    : scalarset(CB_ENTRIES);
   StageIndex : 1..STAGES;
   QueueIndex : 0..QUEUE_DEPTH-1;
   QueueCount : 0..QUEUE_DEPTH;
@@ -60,18 +59,14 @@ type
     update    : DirEntry;
   end;
 
-  CbEntry : record
-    busy : boolean;
-    line : Line;
-  end;
-
 var
   dir      : array [SetId] of DirEntry;
   queue    : array [QueueIndex] of Request;
   queued   : QueueCount;
   reserved : QueueCount;
   stage    : array [StageIndex] of StageReg;
-  cb       : array [CbIndex] of CbEntry;
+  held     : array [SetId] of array [Tag] of boolean;
+  busy     : CbCount;
 
 -- ======================================================================
 -- Helpers
@@ -90,33 +85,26 @@ begin
   return !a.valid | a.tag = b.tag;
 end;
 
+-- Each line has at most one conflict buffer entry, so the buffer is
+-- kept as a held bit per line and a count.
 function Held(l : Line) : boolean;
 begin
-  return exists c : CbIndex do cb[c].busy & SameLine(cb[c].line, l) end;
+  return held[l.set][l.tag];
 end;
 
 function FreeCb() : CbCount;
-var count : CbCount;
 begin
-  count := 0;
-  for c : CbIndex do
-    if !cb[c].busy then
-      count := count + 1;
-    endif;
-  end;
-  return count;
+  return CB_ENTRIES - busy;
 end;
 
--- Reads that are chosen but not yet decided take up to two entries each.
-function ChosenReads() : 0..STAGES;
+-- Every request chosen and not yet decided keeps two entries reserved.
+function Undecided() : 0..STAGES;
 var count : 0..STAGES;
 begin
   count := 0;
   for s : StageIndex do
     if s < 5 & stage[s].valid then
-      if stage[s].request.op = READ then
-        count := count + 1;
-      endif;
+      count := count + 1;
     endif;
   end;
   return count;
@@ -155,7 +143,7 @@ end;
 function CbRoom() : boolean;
 begin
   if CB_COUNTS_CHOSEN then
-    return FreeCb() >= 2 + 2 * ChosenReads();
+    return FreeCb() >= 2 + 2 * Undecided();
   else
     return FreeCb() >= 2;
   endif;
@@ -184,19 +172,15 @@ begin
 end;
 
 procedure Allocate(l : Line);
-var done : boolean;
 begin
-  done := false;
-  for c : CbIndex do
-    if !done & !cb[c].busy then
-      cb[c].busy := true;
-      cb[c].line := l;
-      done := true;
-    endif;
-  end;
-  if !done then
+  if held[l.set][l.tag] then
+    error "address held twice";
+  endif;
+  if busy = CB_ENTRIES then
     error "conflict buffer overflow";
   endif;
+  held[l.set][l.tag] := true;
+  busy := busy + 1;
 end;
 
 procedure RemoveFromQueue(position : QueueIndex);
@@ -308,7 +292,8 @@ begin
 
   if chosen then
     cover "request passes a waiting one" position > 0;
-    cover "request chosen while another is undecided" ChosenReads() > 0 | stage[1].valid;
+    cover "request chosen while another is in the pipeline"
+      exists s : StageIndex do stage[s].valid end;
     for j : QueueIndex do
       if j < position & SameLine(queue[j].line, queue[position].line) then
         error "request passes an older one to its line";
@@ -486,13 +471,13 @@ ruleset meshSet : SetId; meshTag : Tag; meshOp : Op;
 end;
 
 -- Acknowledgements release entries between clock edges.
-ruleset c : CbIndex do
+ruleset set : SetId; tag : Tag do
   rule "entry released"
-    cb[c].busy
+    held[set][tag]
   ==>
   begin
-    undefine cb[c];
-    cb[c].busy := false;
+    held[set][tag] := false;
+    busy := busy - 1;
   end;
 end;
 
@@ -515,10 +500,12 @@ begin
   for s : StageIndex do
     ClearStage(s);
   end;
-  for c : CbIndex do
-    undefine cb[c];
-    cb[c].busy := false;
+  for s : SetId do
+    for t : Tag do
+      held[s][t] := false;
+    end;
   end;
+  busy := 0;
 end;
 
 -- ======================================================================

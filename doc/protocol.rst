@@ -1,0 +1,359 @@
+.. ----------------------------------------------------------------------
+.. protocol.rst    Model checking of the protocol and the pipeline
+.. ----------------------------------------------------------------------
+
+===============
+Protocol models
+===============
+
+1 Models
+========
+
+The coherence protocol of a slice and the pipeline of its lookup bank are
+each checked by a small Murphi model, at the smallest size at which
+requests collide.  The message model (``protocol/pf_messages.m``) contains
+one home slice and its agents, which exchange the messages of the
+interface specification, sections 3 and 5.  The pipeline model
+(``protocol/pf_pipeline.m``) steps one lookup bank cycle by cycle through
+the stages of the specification, section 4.2.  In both, a message or a
+state that the model does not expect is an error.
+
+``make model`` generates each verifier with rumur, compiles it with
+``cc -O2 -mcx16`` and runs it on four threads with a limit of five minutes.
+It fails on an error, a deadlock, a liveness property that does not hold,
+a cover statement that is never reached, or the time limit.  Each model
+also holds rule switches, one for every rule that a counterexample showed
+to be needed.  ``make model-faults`` sets each switch to false in turn, with
+the smaller conflict buffer for P3 (section 5), and fails unless the model
+then stops with that counterexample.  Neither target
+runs in CI, and neither installs rumur (Debian package ``rumur``).
+
+2 Message model
+===============
+
+2.1 Contents
+------------
+
+The model contains one directory set with a single entry, two line
+addresses and three agents, which stand for two cores and one remote die.
+A read of one line therefore evicts the entry of the other.  The request
+queue has two entries.  Both lines fall in the one set, so the queue is
+looked up in arrival order.  The conflict buffer has three entries, which
+at this size never holds a request back.  A lookup, with its directory
+update and the messages it sends, is one step.
+
+Probes, responses, probe acknowledgements and completion acknowledgements
+each travel on channels of their own, delivered after any delay and in any
+order.  The acknowledgement channels always accept.  Every agent answers a
+probe in one step, from its cache or from its writeback buffer, and
+reports every eviction.
+
+An agent has at most one request outstanding.  It holds each line invalid,
+shared, unique and clean, or unique and modified, and may write a line that
+it holds unique at any time.  An eviction moves the line into the agent's
+writeback buffer, which answers probes until the evict-done response
+arrives.
+
+Data are modelled by one bit for every copy of a line, in an agent, a
+writeback buffer, a message or the data bank.  The bit says whether the
+copy holds the last value written.  A write clears the bit of every other
+copy.  The protocol never looks at the data, so the bit finds every stale
+read that a version number would, for any number of writes.
+
+2.2 Checks
+----------
+
+The properties of the message model are listed below.
+
+==================  ========================================================
+Property            Check
+==================  ========================================================
+single writer       an agent that holds a line unique is its only holder
+data                every grant carries a current copy, and every copy that
+                    an agent holds is current
+directory           a unique entry names exactly one agent
+messages            a probe to an agent that holds neither the line nor its
+                    writeback, a downgrade to a sharer, a response with no
+                    request, and an acknowledgement that no entry waits for
+                    are errors
+order               the queue is served in arrival order by construction,
+                    so order is checked in the pipeline model
+progress            from every state, a state with no request outstanding
+                    can be reached, and no state is without a way out
+coverage            every row of the outcome table in the interface
+                    specification, section 5.3, but the two of section 2.4,
+                    item 3, a directory eviction of a shared and of a
+                    unique entry, and a probe answered from a writeback
+                    buffer are reached
+==================  ========================================================
+
+2.3 Left out
+------------
+
+The model leaves out the broadcast, the error handling of the interface
+specification, section 5.6, and malformed requests.  It has no cache ways
+and no data-bank commands beyond their effect on the data bit.  Any
+eligible entry may be chosen as a victim, which covers every replacement
+order.  The remote die behaves as a core, since only its port differs.
+The top's die-to-die agent and its tables are not modelled.
+
+A larger set, with three lines, two entries and four conflict buffer
+entries, was cut at the limit of five minutes after 10.9 million states,
+and its state count was still growing.  The model therefore keeps two lines
+and one entry.
+
+2.4 Decisions
+-------------
+
+The model's writer had to decide the points below, where the interface
+specification is silent or, for the last three, wrong (section 5).
+
+1. A probed owner's data reach the requester with the owner's
+   acknowledgement.  The probe message carries no requester, so the data
+   path must either add the requester's agent and txn to the probe, or
+   write the owner's data into the data bank and read it back for the
+   requester behind that write.  Both give the requester the data that the
+   model gives.
+2. An owner that is invalidated for a read unique passes its modified state
+   with the data, so that the new owner writes the line back.
+3. An agent never requests a line that it owns or is evicting, because it
+   reports every eviction and has one request outstanding.  The two
+   outcomes of a read of a line unique by R, in the interface
+   specification, section 5.3, are therefore never reached, and the model
+   treats them as an error.
+4. An owner that is downgraded writes its data into the data bank
+   (counterexample M5).
+5. A unique directory victim writes its owner's data into the data bank
+   (counterexample M4).
+6. A dirty eviction whose requester is no longer in the presence vector
+   sends no data-bank command (counterexample M6).
+
+3 Pipeline model
+================
+
+3.1 Contents
+------------
+
+The model contains one lookup bank with two sets, two tags in each set
+and one directory entry in each set, so a read miss in a valid set evicts.
+The request queue has two entries.  Each step is one clock cycle, in which
+the mesh port, the remote port, both or neither deliver a read or an
+eviction of any of the four lines.  Acknowledgements release held
+addresses between clock edges, at any time.  The conflict buffer is kept
+as a held bit for each line and a count, with six entries in the main run
+and three in the second.
+
+The stages of a request are listed below, with the cycles of the
+specification, section 4.2.
+
+=====  =====  ==============================================================
+Stage  Cycle  Action in the model
+=====  =====  ==============================================================
+queue  0      written into the queue, the mesh request ahead of a remote one
+s1     1      chosen, the oldest eligible request
+s2     2      address taken by the macros, the lookup
+s3     3      read data held
+s4     4      compares and victim choice, or return to the queue
+s5     5      decision, conflict buffer entries written, reservations
+              returned
+s6     6      write address taken by the macros, the update
+=====  =====  ==============================================================
+
+A queued request is chosen only while each condition below holds.
+
+* Its line address is not held.
+* No older request to its set is in the queue.
+* No request to its set is in s1 to s4, so that the set's update is not
+  pending.
+* s4 is empty, since a lookup chosen now falls in the update slot of the
+  request in s4.
+* The free conflict buffer entries number at least two plus two for each
+  request in s1 to s4.
+
+3.2 Checks
+----------
+
+The properties of the pipeline model are listed below.
+
+==================  ========================================================
+Property            Check
+==================  ========================================================
+pending update      no request to the set of a lookup is in s3 to s6 while
+                    the lookup reads
+bank slot           no lookup and update in one cycle
+update data         when an update is written, its set still holds what its
+                    request read
+victim              a victim is never held and never in a stage
+conflict buffer     no entry taken beyond its size, and no address held
+                    twice
+order               no request passes an older one to its line, and a remote
+                    request never passes a mesh request to its line that
+                    arrived in the same cycle
+progress            from every state, the queue can drain, and no state is
+                    without a way out
+coverage            a wait for a pending update, a request that passes a
+                    waiting one, a choice while another request is in the
+                    pipeline, a directory eviction, a return to the queue
+                    and a same-cycle mesh and remote request to one line
+                    are reached
+==================  ========================================================
+
+3.3 Left out
+------------
+
+The model has one bank.  The second bank shares the queue and the
+conflict buffer, so the reservation count of section 3.1 must include the
+requests chosen for both banks.  The cache ways, the replacement word and
+the entries' state and presence are not modelled, and every lookup that
+reaches s4 writes.  A lookup whose words are all unchanged releases its
+slot in the specification, section 4.3, but the model keeps every slot.
+The output queues always have room, because the specification, section
+4.2, chooses a request only while they do.  Error correction, clearing and
+the choice among 24 entries are left out.
+
+3.4 Decisions
+-------------
+
+The model's writer had to decide the points below.
+
+1. A lookup reads while its request is in s2 and writes while it is in
+   s6.  An update is pending from the choice of its request until the
+   request leaves s4, so a request to the same set is chosen in cycle 6 of
+   that lookup at the earliest, as the specification, section 4.3, gives.
+2. A chosen request keeps its queue entry reserved until its victim
+   choice.  A request that finds no eligible victim returns to the head of
+   the queue with its age, and frees its update slot.  The reserved entry
+   gives it room, and the queue's ready counts those reservations.
+3. Every chosen request reserves two conflict buffer entries until its
+   decision, as the specification, section 4.5, gives.
+4. The mesh request is written into the queue ahead of a remote request
+   that arrives in the same cycle.
+
+The oldest-first choice alone keeps requests to one address in order.  A
+run without the rule on older requests to the same set also passes every
+check, so that rule is kept for its simple compare, not for order.
+
+4 Results
+=========
+
+The runs of ``make model`` are listed below, with the verifier's own run
+time on four threads.  Compiling the three verifiers takes about a minute
+more.
+
+===============  ============================  ========  ===========  =====
+Run              Size                          States    Rules fired  Time
+===============  ============================  ========  ===========  =====
+messages         3 agents, 2 lines, 1 entry    335,174   1,463,684    23 s
+pipeline         2 sets of 2 tags, 6 entries   492,094   2,243,681    37 s
+pipeline_cb3     2 sets of 2 tags, 3 entries   123,279   443,750      15 s
+===============  ============================  ========  ===========  =====
+
+Every run ends with no error, with its liveness property proved and every
+cover statement reached.
+
+5 Counterexamples
+=================
+
+The counterexamples found while the models were written are listed below,
+each with the switch that brings it back and the directed case of the slice
+testbench that covers it.
+
+===  =====================  =====================================  ========================================
+No.  Switch                 Error reported                         Directed case
+===  =====================  =====================================  ========================================
+M1   ACK_PATH_SEPARATE      deadlock                               flood of a held address (R1)
+M2   HOLD_UNTIL_COMPLETION  probe to an agent that holds nothing   two sharers, an ownership request and a
+                                                                   reader (R3)
+M3   VICTIM_NOT_HELD        probe to an agent that holds nothing   hot set with slow acknowledgements (R4)
+M4   VICTIM_WRITEBACK       reader sees a stale copy               modified line as a directory victim
+M5   DOWNGRADE_WRITEBACK    reader sees a stale copy               downgrade of a modified owner
+M6   STALE_EVICT_DROPPED    reader sees a stale copy               dirty eviction after a probe
+P1   PENDING_UNTIL_WRITE    lookup reads a set whose update is     back-to-back lookups of one set
+                            pending
+P2   SLOT_RESERVED          lookup and update in one cycle         lookup in an update slot
+P3   CB_COUNTS_CHOSEN       conflict buffer overflow               conflict buffer nearly full
+P4   VICTIM_NOT_HELD        victim is an address in flight         hot set with slow acknowledgements (R4)
+P5   MESH_FIRST             remote request served before the mesh  mesh and remote request to one address
+                            request of its cycle                   in one cycle (R27)
+===  =====================  =====================================  ========================================
+
+M1 (design review record, R1).  With acknowledgements in the request
+queue, core 1's read shared is granted, and a read unique of the other line
+and a remote read of core 1's line fill the queue.  Core 1 cannot send its
+completion acknowledgement, its line stays held, and the head of the queue
+waits for it.  Acknowledgements keep their own path.
+
+M2 (R3).  With the hold freed at the grant, core 1's grant is still in
+flight when core 0's read of the other line evicts core 1's entry, and the
+invalidation reaches core 1 before its grant.  The hold lasts until the
+completion acknowledgement.
+
+M3 (R4).  The same trace, with the hold kept but the held entry taken as
+the victim.  Victim choice skips held entries.
+
+M4.  Core 0 holds a line unique and writes it, and a remote read of the
+other line evicts its entry.  Core 0 answers the invalidation, but no
+data-bank command takes its data, and the next read of the line is filled
+with the old data.  The invalidation of a unique victim now comes with a
+write of the owner's data into the data bank.
+
+M5.  Core 1 holds a line unique and writes it.  Core 0's read shared
+downgrades core 1, and both then hold the line shared, but the data bank
+keeps the old data.  The remote die's read shared hits the shared entry and
+is read from the data bank.  A downgrade now comes with a write of the
+owner's data into the data bank.
+
+M6.  Core 1 writes a line and evicts it dirty.  Before the eviction is
+looked up, core 0's read unique takes the line from core 1's writeback
+buffer and writes it, and the line's newest data later reach the data
+bank.  Core 1's eviction, looked up last, misses and writes its older
+writeback data over them.  A dirty eviction whose requester is no longer
+in the presence vector now sends no data-bank command.
+
+P1.  A mesh and a remote read of one line arrive in one cycle.  With the
+wait ended when the read data return, the second is chosen in the first's
+cycle 4 and reads the set before the first's update.  The update is pending
+until its request leaves s4.
+
+P2.  Two requests to different sets are chosen four cycles apart, and the
+second's lookup falls in the first's update slot.  A request is not chosen
+while s4 holds one.
+
+P3.  With one of three entries in use, two reads are chosen in consecutive
+cycles, and each sees two free entries.  The first takes one and the second
+two, with its victim.  Every chosen request reserves two entries until its
+decision.
+
+P4 (R4).  A read allocates the only entry of a set.  Five cycles later a
+read of the other tag of that set chooses that entry as its victim while
+its address is still held.  A request with no eligible victim returns to
+the queue.
+
+P5 (R27).  A mesh and a remote read of one line arrive in one cycle, and
+the remote one is written into the queue first.  The mesh request goes
+ahead.
+
+6 Changes to the interface specification
+========================================
+
+Counterexamples M4 to M6 show that the outcome table of the interface
+specification, sections 5.3 and 5.4, loses or overwrites modified data.
+The models use the rules below, and the interface specification, the
+reference model and the RTL must adopt them.
+
+=========================  ===================================  ===================================
+Case                       As written                           As modelled
+=========================  ===================================  ===================================
+read shared, unique by O   no data command                      write of O's data into the data
+other than R                                                    bank
+directory victim, unique   no data command                      write of the owner's data into the
+                                                                data bank
+evict dirty, miss or R     write or write-allocate              no data command
+not in P
+probe                      no requester field                   the requester's data path, section
+                                                                2.4, item 1
+=========================  ===================================  ===================================
+
+The conflict buffer rule of the interface specification, section 5.8,
+counts entries that are free.  It must count as taken the two entries that
+every chosen request reserves until its decision (counterexample P3).
