@@ -117,7 +117,7 @@ begin
   end;
 end;
 
--- Stage s1 to s6 hold the registers of cycles 1 to 6. A request reads
+-- Stages s1 to s6 hold the registers of cycles 1 to 6. A request reads
 -- the macros while in s2 and writes them while in s6, so an update is
 -- pending from the choice of its request until its write is issued.
 function SetPending(set : SetId) : boolean;
