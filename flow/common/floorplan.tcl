@@ -18,14 +18,15 @@ set_dont_use $::env(DONT_USE_CELLS)
 run_hook floorplan
 
 # ----------------------------------------------------------------------
-# Outline, macros, pins, taps and power grid
+# Outline, macros, pins, regions, taps and power grid
 # ----------------------------------------------------------------------
 
-foreach step {floorplan macros pins taps pdn} {
+# Macro placement and placement regions are optional.
+foreach step {floorplan macros pins regions taps pdn} {
     set script flow/$level/$step.tcl
     if {[file exists $script]} {
         source $script
-    } elseif {$step ne "macros"} {
+    } elseif {$step ni {macros regions}} {
         error "floorplan: $script is missing"
     }
 }

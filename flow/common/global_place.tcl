@@ -8,6 +8,9 @@ source flow/common/scan.tcl
 open_stage 2_floorplan $::env(SDC_FILE)
 run_hook global_place
 
+# Every switching port gets a buffer of its own, which sign-off asks for.
+buffer_ports
+
 global_placement -timing_driven -density $place_density
 
 # Chains are stitched by where the flops now stand.
