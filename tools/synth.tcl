@@ -64,6 +64,7 @@ set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 if {[llength $gates]} {
     set_dont_touch $gates
 }
+puts "synthesis: [llength $gates] clock gates kept as instantiated"
 
 # ----------------------------------------------------------------------
 # Build and reports
