@@ -259,8 +259,8 @@ entries.  It hits a cache way whose tag equals A's tag and whose valid bit
 is 1.  It hits a directory entry whose tag equals A's tag and whose state
 is shared or unique.  At most one way and one entry can hit.
 
-Every lookup then marks the hit way and the hit or newly written
-directory entry as recently used.  When this would leave every bit of
+Every lookup then marks the hit or newly allocated way and the hit or
+newly written directory entry as recently used.  When this would leave every bit of
 that group (cache or directory) set, the other bits of the group are
 cleared.
 
@@ -412,7 +412,8 @@ request in the first cycle that they are high.
 ========================
 
 The top's ports are listed below.  Each slice's mesh and data-bank ports
-appear with the slice number after the interface name.
+appear with the slice number after the interface name.  For a channel, the
+table gives the direction of valid and data, and ready runs the other way.
 
 =====================  =====  =====  =====================================
 Port                   Dir    Bits   Use
