@@ -95,11 +95,17 @@ Bits      Field    Meaning
                    probe only bits 11:8 (field bits 55:52)
 61:56     entry    conflict buffer entry, returned in every answer
 62        bcast    1 for a broadcast probe (section 5.6)
-95:63     --       reserved
+66:63     agent    requesting agent of the lookup that sent the probe
+74:67     txn      that requester's transaction number
+75        victim   1 for the invalidation of a directory victim
+95:76     --       reserved
 ========  =======  ====================================================
 
 One probe message reaches every agent named in its targets.  Every target
-answers once with a probe acknowledgement.
+answers once with a probe acknowledgement.  A target that holds the line
+unique sends its data to the requester named in the probe, except when
+the victim bit is set; its data then go to the data bank, which the
+lookup's data command tells (section 3.5).
 
 3.3 Response into the slice (64 bits)
 -------------------------------------
@@ -162,10 +168,13 @@ op[2:0]   Beat                                    Fields
                                                   victim
 3         write-allocate: a dirty eviction that   set, way, agent, txn,
           misses                                  victim
-4         tag: second beat of a fill or           tag
-          write-allocate
+4         tag: second beat of a fill,             tag
+          write-allocate or memory write
 5         victim tag: third beat, present when    tag
           the victim flag is set
+6         memory write: a modified line leaves    set, agent, txn
+          its owner as a directory victim and
+          has no cache way
 ========  ======================================  ======================
 
 The fields of the first beat of every command are shown below.
@@ -173,11 +182,14 @@ The fields of the first beat of every command are shown below.
 ========  =======  ====================================================
 Bits      Field    Meaning
 ========  =======  ====================================================
-2:0       op       0 to 3, as above
+2:0       op       0 to 3 or 6, as above
 11:3      set      set index A[13:5]
-15:12     way      cache way, 0 to 13
-19:16     agent    requesting agent
-27:20     txn      requester's transaction number
+15:12     way      cache way, 0 to 13 (0 for a memory write)
+19:16     agent    the agent that receives the data of a read or fill,
+                   or supplies the data of a write, write-allocate or
+                   memory write
+27:20     txn      transaction number of the request whose lookup sent
+                   the command
 28        victim   1 when the chosen way held a valid dirty line, whose
                    tag follows as a third beat
 31:29     --       reserved
@@ -187,7 +199,9 @@ The tag and victim tag beats carry the tag in bits 30:3 and the op in
 bits 2:0.  Bit 31 is reserved.  The data bank writes the victim's data
 back to memory before it fetches or takes the new line, so a later fill
 of the victim's line on the same channel always reads the written-back
-data.
+data.  A memory write passes the owner's data to memory without
+allocating a way.  One lookup sends at most two commands, the directory
+victim's first.
 
 4 Slice ports (``pf_slice``)
 ============================
@@ -276,8 +290,9 @@ Request, entry         New entry               Probes        Data command   Resp
 =====================  ======================  ============  =============  ================
 read shared, miss      shared, {R}             none          read or fill   grant shared
 read shared, shared    shared, P + {R}         none          read or fill   grant shared
-read shared, unique    shared, P + {R}         downgrade to  none           grant shared
-by O other than R                              O                            after the ack
+read shared, unique    shared, P + {R}         downgrade to  write or       grant shared
+by O other than R                              O             write-alloc    after the ack
+                                                             from O
 read shared, unique    unchanged               none          read or fill   grant unique
 by R
 read unique, miss      unique, {R}             none          read or fill   grant unique
@@ -290,9 +305,8 @@ by R
 evict clean or dirty,  P - {R}; invalid when   none          dirty only:    evict done
 hit with R in P        P - {R} is empty                      write or
                                                              write-alloc
-evict, miss or R       unchanged               none          dirty only:    evict done
-not in P                                                     write or
-                                                             write-alloc
+evict, miss or R       unchanged               none          none           evict done
+not in P
 =====================  ======================  ============  =============  ================
 
 "Read or fill" is a read of the hit way on a cache hit.  On a cache miss
@@ -307,6 +321,13 @@ if one exists, else evicts one (section 5.4).
 A mesh probe carries the targets among agents 0 to 7 and a d2d probe
 those among agents 8 to 11.  A request whose probes reach both sides
 sends one probe on each.
+
+A unique owner that is probed by another agent's read sends its data to
+that requester.  On a downgrade the owner's data are also written into
+the cache, so that later readers served by the data bank see them.  An
+eviction whose requester is no longer in the presence vector lost the
+line to another agent before it was looked up, and its data are stale,
+so it sends no data command.
 
 The response of a request that sends no probe leaves without waiting.  A
 request that sends probes is answered once all their acknowledgements
@@ -324,10 +345,18 @@ chosen; if none has a 0 bit, the first eligible entry is chosen.  If no
 entry is eligible, the request waits and is looked up again later.
 
 The new entry replaces the victim in place.  The slice sends an
-invalidate probe for the victim's line to every agent in the victim's
-presence vector, with a conflict buffer entry of its own.  No response is
-sent for the victim.  The victim's line address stays held until all its
-acknowledgements have arrived.
+invalidate probe for the victim's line, with the victim bit set, to every
+agent in the victim's presence vector, with a conflict buffer entry of
+its own.  No response is sent for the victim.  The victim's line address
+stays held until all its acknowledgements have arrived.
+
+A unique victim's owner may hold the line modified, so its data are
+saved.  If the victim's tag hits a cache way of the set, the slice sends
+a write of that way from the owner, and the way becomes dirty.  Otherwise
+it sends a memory write from the owner (a first beat and a tag beat).
+This command goes ahead of the request's own data command.  When the
+request's fill then takes the way that the victim's write made dirty, the
+fill carries the victim flag and the victim's tag.
 
 5.5 Cache way choice
 --------------------
@@ -383,8 +412,9 @@ Requests are looked up in the order below.
 * A request waits while an older request to the same set waits, so
   requests to one set are looked up in arrival order.
 * A request waits while an update to its set is pending.
-* A request waits while the conflict buffer has fewer than two free
-  entries.
+* A read waits while the conflict buffer has fewer than two entries that
+  are neither taken nor reserved.  A chosen read reserves two entries
+  until its lookup has decided, and then keeps the ones it uses.
 * Requests to other sets pass a waiting request.
 * A mesh request and a d2d request that arrive in the same cycle are
   ordered mesh first.
