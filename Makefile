@@ -58,10 +58,14 @@ $(LIBERTY_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib
 
 # A stamp holds a hash of a stage's inputs and settings and is rewritten
 # only when that changes, so stages are redone by content, not by date.
+# Inputs that make can't build are hashed here rather than listed as
+# prerequisites, so that a missing one stops the build.
 # $(1): input files, $(2): settings
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; echo '$(TOOL_VERSIONS)'; } > $@.new
+@sha256sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@echo '$(TOOL_VERSIONS)' >> $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(@F) changed"; fi
 endef
 
@@ -106,9 +110,9 @@ stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC.$(1)) \
             LIBERTY_SS="$(LIBERTY_SS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # Synthesis
-$(BUILD)/%/1_synth.stamp: $$(RTL_LIST.$$*) $$(call rtl_files,$$(RTL_LIST.$$*)) \
-                          $$(SDC.$$*) tools/synth.tcl $(LIBERTY_SS) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
+$(BUILD)/%/1_synth.stamp: $(LIBERTY_SS) FORCE
+	$(call stamp,$(RTL_LIST.$*) $(call rtl_files,$(RTL_LIST.$*)) $(SDC.$*) tools/synth.tcl \
+	  $(filter-out FORCE,$^),$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	$(call logged,LEVEL=$* SYNTH_OUTPUT=$@ RTL_LIST=$(RTL_LIST.$*) SDC_FILE=$(SDC.$*) \
@@ -116,8 +120,8 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	  $(call SYNTHESIZE,$(@D)/1_synth.run.json),$(@D)/logs/1_synth.log)
 
 # Floorplan: outline, macros, pins, taps, power grid and scan flops
-$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v $$(SDC.$$*) $$(call floorplan_scripts,$$*) FORCE
-	$(call stamp,$(filter-out FORCE,$^),$(DONT_USE_CELLS) $(THREADS))
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
+	$(call stamp,$(filter-out FORCE,$^) $(SDC.$*) $(call floorplan_scripts,$*),$(DONT_USE_CELLS) $(THREADS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/floorplan.tcl),$(@D)/logs/2_floorplan.log)
