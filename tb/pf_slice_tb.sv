@@ -491,11 +491,33 @@ module pf_slice_tb;
     if (!traffic_on || !random.chance(settings.percent_offer[port]))
       return;
     source.make(port, addr, op, agent);
+    if ((op == OP_EVICT_CLEAN || op == OP_EVICT_DIRTY) &&
+        random.chance(settings.percent_holder_evict))
+      pick_holder(port, addr, agent);
     txn = txns.take(agent);
     if (txn < 0)
       return;
     req_valid[port] = 1'b1;
     req_data[port]  = request_word(addr, op, agent, txn) | source.noise(57, 95);
+  endfunction
+
+  // Most evictions come from an agent that the model records as a holder.
+  function automatic void pick_holder(int port, inout bit [41:0] addr, inout int agent);
+    bit [11:0] side = port == PORT_MESH ? MESH_AGENTS : D2D_AGENTS;
+    for (int tries = 0; tries < 8; tries++) begin
+      bit [41:0] candidate = source.pick_line();
+      bit [11:0] present = model.holders(candidate) & side;
+      if (present != 0) begin
+        int first = random.below(12);
+        for (int i = 0; i < 12; i++)
+          if (present[(first + i) % 12]) begin
+            agent = (first + i) % 12;
+            break;
+          end
+        addr = candidate;
+        return;
+      end
+    end
   endfunction
 
   function automatic void next_ack(int port);
@@ -1392,7 +1414,7 @@ module pf_slice_tb;
     acks[1]    = new;
     slice_bits = random.next()[4:0];
     settings.slice_bits = slice_bits;
-    source     = new(settings, random, model);
+    source     = new(settings, random);
     config_broadcast = 1'b0;
 
     case (test_name)

@@ -4,7 +4,11 @@
 
 package slice_bench_pkg;
 
-  import pf_slice_ref_pkg::*;
+  // Request codes, as in the message formats
+  localparam int READ_SHARED = 0;
+  localparam int READ_UNIQUE = 1;
+  localparam int EVICT_CLEAN = 2;
+  localparam int EVICT_DIRTY = 3;
 
   // ----------------------------------------------------------------------
   // Random source
@@ -177,12 +181,10 @@ package slice_bench_pkg;
   class traffic_source;
     traffic_config config_;
     bench_random   random;
-    pf_slice_ref   model;
 
-    function new(traffic_config config_, bench_random random, pf_slice_ref model);
+    function new(traffic_config config_, bench_random random);
       this.config_ = config_;
       this.random  = random;
-      this.model   = model;
     endfunction
 
     function bit [41:0] line(int set, bit [27:0] tag);
@@ -198,47 +200,30 @@ package slice_bench_pkg;
       return line(set, config_.tags[random.below(config_.tags.size())]);
     endfunction
 
+    // mesh ports carry agents 0 to 7, d2d ports 8 to 11
     function int pick_agent(int port);
-      return port == PORT_MESH ? random.below(8) : 8 + random.below(4);
+      return port == 0 ? random.below(8) : 8 + random.below(4);
     endfunction
 
     // Returns the request without its transaction number.
     function void make(int port, output bit [41:0] addr, output int op, output int agent);
       int roll = random.below(100);
+      int reads = config_.percent_read_shared + config_.percent_read_unique;
       addr  = pick_line();
       agent = pick_agent(port);
-      if (roll < config_.percent_read_shared) begin
-        op = OP_READ_SHARED;
-      end else if (roll < config_.percent_read_shared + config_.percent_read_unique) begin
-        op = OP_READ_UNIQUE;
-      end else begin
-        op = random.below(100) < config_.percent_evict_clean * 100 /
-             (100 - config_.percent_read_shared - config_.percent_read_unique) ?
-             OP_EVICT_CLEAN : OP_EVICT_DIRTY;
-        // most evictions come from a recorded holder of the line
-        if (random.chance(config_.percent_holder_evict)) begin
-          bit [11:0] side = port == PORT_MESH ? MESH_AGENTS : D2D_AGENTS;
-          for (int tries = 0; tries < 8; tries++) begin
-            bit [41:0] candidate = pick_line();
-            bit [11:0] present = model.holders(candidate) & side;
-            if (present != 0) begin
-              int first = random.below(12);
-              for (int i = 0; i < 12; i++)
-                if (present[(first + i) % 12]) begin
-                  agent = (first + i) % 12;
-                  break;
-                end
-              addr = candidate;
-              break;
-            end
-          end
-        end
-      end
+      if (roll < config_.percent_read_shared)
+        op = READ_SHARED;
+      else if (roll < reads)
+        op = READ_UNIQUE;
+      else if (roll < reads + config_.percent_evict_clean)
+        op = EVICT_CLEAN;
+      else
+        op = EVICT_DIRTY;
       if (random.chance(config_.percent_malformed)) begin
         int outside = random.below(12);
         if (random.chance(50))
           op = 4 + random.below(4);
-        else if (port == PORT_MESH)
+        else if (port == 0)
           agent = 8 + random.below(8);
         else
           agent = outside < 8 ? outside : outside + 4;
