@@ -41,9 +41,12 @@ proc open_stage {stage sdc} {
     set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The DEF serves the open tools and sign-off, the netlist simulation and
+# equivalence checks, and the database the next stage.
 proc save_stage {stage} {
-    write_db  $::build_dir/$stage.odb.new
-    write_def $::build_dir/$stage.def
+    write_db      $::build_dir/$stage.odb.new
+    write_def     $::build_dir/$stage.def
+    write_verilog $::build_dir/$stage.v
     file rename -force $::build_dir/$stage.odb.new $::build_dir/$stage.odb
 }
 
