@@ -119,7 +119,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	  SYNTH_LIBERTY="$(LIBERTY_SS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  $(call SYNTHESIZE,$(@D)/1_synth.run.json),$(@D)/logs/1_synth.log)
 
-# Floorplan: outline, macros, pins, taps, power grid and scan flops
+# Floorplan: outline, macros, pins, regions, taps, power grid, scan flops
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
 	$(call stamp,$(filter-out FORCE,$^) $(SDC.$*) $(call floorplan_scripts,$*),$(DONT_USE_CELLS) $(THREADS))
 

@@ -8,6 +8,9 @@ source flow/common/figures.tcl
 open_stage 3_global_place $::env(SDC_FILE)
 run_hook place
 
+# Ideal clock until the tree is built, with an estimated slew at the pins.
+set_clock_transition $clock_slew_estimate [all_clocks]
+
 estimate_parasitics -placement
 repair_design
 
@@ -26,8 +29,6 @@ save_stage 4_place
 # Reports
 # ----------------------------------------------------------------------
 
-# Ideal clock until the tree is built, with an estimated slew at the pins.
-set_clock_transition $clock_slew_estimate [all_clocks]
 estimate_parasitics -placement
 
 report_figures 4_place
