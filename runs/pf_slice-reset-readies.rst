@@ -9,19 +9,21 @@ Run S11: the readies follow the reset port
 1 Result
 ========
 
-The RTL at commit ``e40d284`` was taken through the present flow.  Its
+The RTL at commit ``e40d284`` was taken through the present flow, whose
+setup repair now also counts the estimated clock slew of 40 ps.  Its
 figures are shown below, in functional mode.
 
 ==============================  ==========================
 Figure                          Value
 ==============================  ==========================
 Cells, synthesized              70,167 (16,145 registers)
-Cells, as placed                82,091
+Cells, as placed                82,975
 Utilization                     62.1%
-SLVT share                      12.4%
-Setup WNS / TNS (ps)            -345.8 / -3,004
-Setup WNS between registers     -59.7 ps
-Hold WNS, ideal clock (ps)      -18.8
+SLVT share                      13.9%
+Setup WNS / TNS (ps)            -339.4 / -3,497
+Setup WNS between registers     -57.0 ps
+Setup WNS / TNS, shift (ps)     -194.7 / -755
+Hold WNS, ideal clock (ps)      -18.3
 Trial global route              no gcell over real capacity
 ==============================  ==========================
 
@@ -36,17 +38,25 @@ the ready port add up to more than the 952 ps period.
 
 .. code-block:: text
 
-   mesh_rsp_in_ready   -345.8 ps   rst_n, 6 cells, 22 ps of wire
-   mesh_req_ready      -342.5 ps   rst_n
-   d2d_rsp_in_ready    -224.3 ps   rst_n
-   d2d_req_ready       -222.8 ps   rst_n
+   mesh_req_ready      -339.4 ps   rst_n, 6 cells, 28 ps of wire
+   mesh_rsp_in_ready   -324.4 ps   rst_n
+   d2d_rsp_in_ready    -242.7 ps   rst_n
+   d2d_req_ready       -239.9 ps   rst_n
 
-Either the readies come from registers again, with the top lowering them
-ahead of the reset as the architecture plan's reset order describes, or
-the budgets of ``rst_n`` and the readies are shared out for a
-feedthrough.  Between registers the worst group is the SECDED encoding of
-the updated directory word (``g_bank[].u_bank.upd_chk[]``, -59.7 ps,
-19 cells, 24 ps of wire), as in runs S1 and S5.
+The same path fails in shift mode (-194.7 ps), where half a period before
+and half after leave nothing either.  Either the readies come from
+registers again, with the top lowering them ahead of the reset as the
+architecture plan's reset order describes, or the budgets of ``rst_n`` and
+the readies are shared out for a feedthrough.
+
+Between registers the worst group is the conflict buffer's late data
+(``u_conflict.late_data[]``, -57.0 ps, 23 cells, 41 ps of wire).  From an
+entry's pending acknowledgements it finds the entries whose
+acknowledgements are all in (about 420 ps of AND trees), selects one of the
+64 (a select fanned out to 22 to 27 loads, 170 ps) and multiplexes its data
+(250 ps), all in one cycle.  Registering the one-hot of finished entries
+before the data selection takes it off the clock.  The SECDED encoding of
+updated directory words follows at -42.2 ps, as in runs S1 and S5.
 
 3 Not checked
 =============

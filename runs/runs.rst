@@ -28,7 +28,7 @@ S7   5df6c00, 2 banks   placement  -26.6     -607     -2.6     0         --     
 S8   5df6c00, 2 banks   placement  -61.6     -2,607   -1.3     0         --     13,328  ``pf_slice-port-registers.rst``
 S9   5df6c00, 2 banks   placement  -55.0     -4,079   -10.0    --        --     13,098  ``pf_slice-port-registers.rst``
 S10  5df6c00, 2 banks   placement  -25.1     -573     -16.5    0         --     13,038  ``pf_slice-port-registers.rst``
-S11  e40d284, 2 banks   placement  -345.8    -3,004   -18.8    0         --     13,193  ``pf_slice-reset-readies.rst``
+S11  e40d284, 2 banks   placement  -339.4    -3,497   -18.3    0         --     13,234  ``pf_slice-reset-readies.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
