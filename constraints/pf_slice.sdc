@@ -66,18 +66,25 @@ set_input_delay  {*}$outside -min 0   $d2d_inputs
 set_output_delay {*}$outside -max 500 $d2d_outputs
 set_output_delay {*}$outside -min 0   $d2d_outputs
 
-# Configuration, status and reset
-set control_inputs  [get_ports {config_broadcast rst_n}]
+# Configuration and status
 set control_outputs [get_ports status_*]
-set_input_delay  {*}$outside -max 500 $control_inputs
-set_input_delay  {*}$outside -min 0   $control_inputs
+set_input_delay  {*}$outside -max 500 [get_ports config_broadcast]
+set_input_delay  {*}$outside -min 0   [get_ports config_broadcast]
 set_output_delay {*}$outside -max 500 $control_outputs
 set_output_delay {*}$outside -min 0   $control_outputs
 
+# Reset. The readies and valids are forced low in the cycle that rst_n
+# falls, so rst_n reaches the port outputs through one gate. The top
+# drives each slice's rst_n from a register beside the pin, which leaves
+# the small budget below.
+set_input_delay  {*}$outside -max 150 [get_ports rst_n]
+set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+
 # Scan
-set scan_inputs  [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$outside -max 500 $scan_inputs
-set_input_delay  {*}$outside -min 0   $scan_inputs
-set_output_delay {*}$outside -max 500 $scan_outputs
+set_input_delay  {*}$outside -max 500 [get_ports scan_en]
+set_input_delay  {*}$outside -min 0   [get_ports scan_en]
+set_input_delay  {*}$outside -max 400 [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set_output_delay {*}$outside -max 400 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs

@@ -23,8 +23,51 @@ name = "shift"
 sdc  = ["constraints/pf_slice.shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets, derived in the specification from the top's routes
+# ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.15]
+output_ns = [0.0, 0.4]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 3
+
+[[timing.port]]
+name      = "mesh_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name      = "bank_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+
+[[timing.port]]
+name      = "d2d_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
+
+[power]
+workload              = "test=workload"
+macro_mw.fakeram_256x128 = 2.1
+macro_mw.fakeram_256x64  = 1.26
 
 [[macro]]
 name  = "fakeram_256x128"
