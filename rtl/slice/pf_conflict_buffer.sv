@@ -254,7 +254,6 @@ module pf_conflict_buffer
   // ----------------------------------------------------------------------
   logic [CB_ENTRIES-1:0]    answer_ready;
   logic [CB_ENTRIES-1:0]    answer_pick;
-  logic [CB_INDEX_BITS-1:0] answer_entry;
   logic                     answer_load;
 
   always_comb begin
@@ -270,8 +269,6 @@ module pf_conflict_buffer
     end
   end
 
-  assign answer_entry = encode(answer_pick);
-
   // The chosen grant waits in a register for room in its response queue.
   // Its entry counts as granted from then on.
   assign answer_load = ~late_valid | late_accept;
@@ -284,15 +281,25 @@ module pf_conflict_buffer
     end
   end
 
+  logic [62:0]              answer_data;
+  logic                     answer_remote;
+
+  always_comb begin
+    answer_data = '0;
+    answer_remote = 1'b0;
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      answer_data = answer_data | ({63{answer_pick[e]}} &
+                                   {entry_error[e], entry_addr[e], entry_txn[e], entry_agent[e],
+                                    CB_INDEX_BITS'(e),
+                                    entry_unique[e] ? RSP_GRANT_UNIQUE : RSP_GRANT_SHARED});
+      answer_remote = answer_remote | (answer_pick[e] & entry_remote[e]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (answer_load) begin
-      late_remote <= entry_remote[answer_entry];
-      late_data <= {entry_error[answer_entry],
-                    entry_addr[answer_entry],
-                    entry_txn[answer_entry],
-                    entry_agent[answer_entry],
-                    answer_entry,
-                    entry_unique[answer_entry] ? RSP_GRANT_UNIQUE : RSP_GRANT_SHARED};
+      late_remote <= answer_remote;
+      late_data <= answer_data;
     end
   end
 
@@ -361,24 +368,24 @@ module pf_conflict_buffer
     assign entry_error[e] = stored_error;
     assign entry_dir_index[e] = stored_dir_index;
 
-    // Progress
+    // Progress. A free entry holds no state, so the late hold check only
+    // sets its valid bit.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         valid[e] <= 1'b0;
-        configured[e] <= 1'b0;
-        rsp_pending[e] <= 1'b0;
-        granted[e] <= 1'b0;
-        dir_valid[e] <= 1'b0;
-        ack_pending[e] <= '0;
-      end else if (take_check) begin
-        valid[e] <= 1'b1;
+      end else begin
+        valid[e] <= (valid[e] & ~released[e]) | take_victim | take_check;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
         configured[e] <= 1'b0;
         rsp_pending[e] <= 1'b0;
         granted[e] <= 1'b0;
         dir_valid[e] <= 1'b0;
         ack_pending[e] <= '0;
       end else if (take_victim) begin
-        valid[e] <= 1'b1;
         configured[e] <= 1'b1;
         rsp_pending[e] <= 1'b0;
         granted[e] <= 1'b0;
@@ -391,7 +398,6 @@ module pf_conflict_buffer
         dir_valid[e] <= decision.dir_valid;
         ack_pending[e] <= decision.rsp_deferred ? decision.probe_targets : '0;
       end else if (released[e]) begin
-        valid[e] <= 1'b0;
         configured[e] <= 1'b0;
         granted[e] <= 1'b0;
         dir_valid[e] <= 1'b0;
@@ -413,6 +419,7 @@ module pf_conflict_buffer
   logic [1:0]               decision_returns;
   logic [1:0]               ack_returns;
   logic [1:0]               late_returns;
+  logic                     issued;
 
   assign check_returns = check_valid & ~allocate;
   assign decision_returns = !(decision.valid && decision.read_held) ? 2'd0 :
@@ -445,18 +452,21 @@ module pf_conflict_buffer
                        {1'b0, d2d_hit_late & released_late[d2d_entry_late] &
                               ~(mesh_hit_late & (mesh_entry_late == d2d_entry_late))};
 
-  // Returns count late, which only understates what is free
+  // Returns count late, which only understates what is free. The entries
+  // taken by the last issue are subtracted at the compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      issued <= 1'b0;
       late_returns <= 2'd0;
       available <= 7'(CB_ENTRIES);
     end else begin
+      issued <= issue;
       late_returns <= decision_returns;
-      available <= available - {5'd0, issue, 1'b0} + {5'd0, check_returns, 1'b0} +
+      available <= available - {5'd0, issued, 1'b0} + {5'd0, check_returns, 1'b0} +
                    {5'd0, late_returns} + {5'd0, ack_returns};
     end
   end
 
-  assign two_free = (available >= 7'd2);
+  assign two_free = (available >= (issued ? 7'd4 : 7'd2));
 
 endmodule
