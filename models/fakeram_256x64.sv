@@ -58,7 +58,7 @@ module fakeram_256x64 (
     end
 
     if (ce_in === 1'bx || (ce_in === 1'b1 && (^addr_in === 1'bx || we_in === 1'bx))) begin
-      // Unknown control corrupts the array, as the silicon would
+      // An unknown control or address corrupts the whole array
       for (int i = 0; i < WORDS; i++) begin
         memory[i] = 'x;
       end

@@ -81,7 +81,7 @@ module pf_cmd_unit
 
   // Beat selection
   // A command stays at the head of the ring until its last beat is in the
-  // port register; an empty ring passes the new command straight through.
+  // port register. An empty ring passes a new command straight through.
   assign head_valid = (ring_count != '0) | write_valid;
   assign head = (ring_count != '0) ? ring_data[read_pointer] : write_command;
   // Reads and writes (op 0 and 1) have a single beat

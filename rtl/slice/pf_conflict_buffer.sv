@@ -117,7 +117,6 @@ module pf_conflict_buffer
   logic [3:0]               d2d_agent;
   logic                     mesh_hit;
   logic                     d2d_hit;
-  logic                     d2d_duplicate;
   logic [AGENTS-1:0]        mesh_agent_bit;
   logic [AGENTS-1:0]        d2d_agent_bit;
 
@@ -130,61 +129,45 @@ module pf_conflict_buffer
   assign mesh_agent_bit = agent_bit(mesh_agent);
   assign d2d_agent_bit = agent_bit(d2d_agent);
 
-  function automatic logic ack_expected(
-    logic [1:0]        kind,
-    logic [AGENTS-1:0] agent_vector,
-    logic [3:0]        agent,
-    logic              entry_valid,
-    logic              entry_configured,
-    logic              entry_granted,
-    logic [AGENTS-1:0] entry_pending,
-    logic [3:0]        requester
-  );
-    logic probe_ok;
-    logic completion_ok;
-    probe_ok = (kind == ACK_PROBE) & entry_valid & entry_configured & ((entry_pending & agent_vector) != '0);
-    completion_ok = (kind == ACK_COMPLETION) & entry_valid & entry_granted & (agent == requester);
-    return probe_ok | completion_ok;
-  endfunction
-
-  assign mesh_hit = mesh_ack_valid &
-                    ack_expected(mesh_kind, mesh_agent_bit, mesh_agent, valid[mesh_entry],
-                                 configured[mesh_entry], granted[mesh_entry],
-                                 ack_pending[mesh_entry], entry_agent[mesh_entry]);
-
-  // The same answer on both ports in one cycle counts once
-  assign d2d_duplicate = mesh_hit & (mesh_ack_data == d2d_ack_data);
-  assign d2d_hit = d2d_ack_valid & ~d2d_duplicate &
-                   ack_expected(d2d_kind, d2d_agent_bit, d2d_agent, valid[d2d_entry],
-                                configured[d2d_entry], granted[d2d_entry],
-                                ack_pending[d2d_entry], entry_agent[d2d_entry]);
-
-  assign stray_count = {1'b0, mesh_ack_valid & ~mesh_hit} + {1'b0, d2d_ack_valid & ~d2d_hit};
-
   // ----------------------------------------------------------------------
   // Per-entry acknowledgement effects
   // ----------------------------------------------------------------------
-  logic [CB_ENTRIES-1:0]    acked;
+  // Each entry judges an answer by its own state, so that no wide select
+  // lies between the answer and the entry.
+  logic [CB_ENTRIES-1:0]    mesh_here;
+  logic [CB_ENTRIES-1:0]    d2d_here;
   logic [CB_ENTRIES-1:0]    finishing;
   logic [AGENTS-1:0]        ack_next [CB_ENTRIES];
   logic [CB_ENTRIES-1:0]    granted_next;
+  logic                     same_answer;
+
+  assign same_answer = (mesh_kind == d2d_kind) & (mesh_agent == d2d_agent);
 
   always_comb begin
     for (int e = 0; e < CB_ENTRIES; e++) begin
-      logic mesh_here;
-      logic d2d_here;
-      mesh_here = mesh_hit & (mesh_entry == CB_INDEX_BITS'(e));
-      d2d_here = d2d_hit & (d2d_entry == CB_INDEX_BITS'(e));
+      logic mesh_expected;
+      logic d2d_expected;
+      mesh_expected = ((mesh_kind == ACK_PROBE) & configured[e] & ((ack_pending[e] & mesh_agent_bit) != '0)) |
+                      ((mesh_kind == ACK_COMPLETION) & granted[e] & (entry_agent[e] == mesh_agent));
+      d2d_expected = ((d2d_kind == ACK_PROBE) & configured[e] & ((ack_pending[e] & d2d_agent_bit) != '0)) |
+                     ((d2d_kind == ACK_COMPLETION) & granted[e] & (entry_agent[e] == d2d_agent));
+      mesh_here[e] = mesh_ack_valid & valid[e] & (mesh_entry == CB_INDEX_BITS'(e)) & mesh_expected;
+      // The same answer on both ports in one cycle counts once
+      d2d_here[e] = d2d_ack_valid & valid[e] & (d2d_entry == CB_INDEX_BITS'(e)) & d2d_expected &
+                    ~(mesh_here[e] & same_answer);
       ack_next[e] = ack_pending[e] &
-                    ~({AGENTS{mesh_here & (mesh_kind == ACK_PROBE)}} & mesh_agent_bit) &
-                    ~({AGENTS{d2d_here & (d2d_kind == ACK_PROBE)}} & d2d_agent_bit);
+                    ~({AGENTS{mesh_here[e] & (mesh_kind == ACK_PROBE)}} & mesh_agent_bit) &
+                    ~({AGENTS{d2d_here[e] & (d2d_kind == ACK_PROBE)}} & d2d_agent_bit);
       granted_next[e] = granted[e] &
-                        ~(mesh_here & (mesh_kind == ACK_COMPLETION)) &
-                        ~(d2d_here & (d2d_kind == ACK_COMPLETION));
-      acked[e] = mesh_here | d2d_here;
-      finishing[e] = acked[e] & ~rsp_pending[e] & (ack_next[e] == '0) & ~granted_next[e];
+                        ~(mesh_here[e] & (mesh_kind == ACK_COMPLETION)) &
+                        ~(d2d_here[e] & (d2d_kind == ACK_COMPLETION));
+      finishing[e] = (mesh_here[e] | d2d_here[e]) & ~rsp_pending[e] & (ack_next[e] == '0) & ~granted_next[e];
     end
   end
+
+  assign mesh_hit = (mesh_here != '0);
+  assign d2d_hit = (d2d_here != '0);
+  assign stray_count = {1'b0, mesh_ack_valid & ~mesh_hit} + {1'b0, d2d_ack_valid & ~d2d_hit};
 
   // ----------------------------------------------------------------------
   // Hold check

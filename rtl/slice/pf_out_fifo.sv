@@ -42,7 +42,7 @@ module pf_out_fifo #(
   assign writes = {1'b0, write0_valid} + {1'b0, write1_valid};
 
   // Ring entries
-  // Both writes always land in the ring; a write that goes straight to the
+  // Both writes always land in the ring. A write that goes straight to the
   // port register is passed over by the read pointer in the same cycle.
   for (genvar i = 0; i < RING; i++) begin : g_entry
     logic take_write0;

@@ -14,7 +14,7 @@ module pf_req_queue
   input  logic                     scan_en,
   input  logic                     open,
 
-  // Request ports; a request lands straight in its queue entry
+  // Request ports, each landing straight in a queue entry
   input  logic                     mesh_req_valid,
   output logic                     mesh_req_ready,
   input  logic [56:0]              mesh_req_data,
@@ -269,8 +269,8 @@ module pf_req_queue
       end
     end
 
-    // Age: a new entry is younger than every valid one, and a mesh request
-    // is older than a remote request written in the same cycle.
+    // A new entry is younger than every valid one, and a mesh request is
+    // older than a remote request written in the same cycle.
     for (genvar j = 0; j < DEPTH; j++) begin : g_age
       always_ff @(posedge clk) begin
         if (mesh_write[i] | d2d_write[i]) begin

@@ -48,7 +48,7 @@ package pf_slice_pkg;
   // ----------------------------------------------------------------------
   // Internal records
   // ----------------------------------------------------------------------
-  // Request op: bit 1 marks an eviction, bit 0 read unique or a dirty
+  // Bit 1 of a request op marks an eviction, bit 0 a read unique or a dirty
   // eviction, and bit 2 a reserved code.
   typedef struct packed {
     logic [ADDR_BITS-1:0] addr;
@@ -129,7 +129,7 @@ package pf_slice_pkg;
     return code;
   endfunction
 
-  // Returns {overall parity, syndrome}.
+  // Overall parity above the syndrome
   function automatic logic [7:0] secded_syndrome(logic [GROUP_BITS-1:0] data, logic [7:0] code);
     logic [7:0] result;
     for (int unsigned k = 0; k < 7; k++) begin
