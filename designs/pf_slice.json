@@ -41,7 +41,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
+      "+test=directed +seed=1",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=hotset +seed=13",
+      "+test=backpressure +seed=14",
+      "+test=reset +seed=15",
+      "+test=errors +seed=16",
+      "+test=errors +seed=19",
+      "+test=broadcast +seed=17",
+      "+test=workload +seed=18"
     ]
   },
   "spec": "doc/spec.rst",
