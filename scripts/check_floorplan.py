@@ -342,7 +342,7 @@ def parse_point(words, index, last):
     return (x, y), end + 1
 
 
-def parse_routing(words, start, special, library, design, net, shapes, vias):
+def parse_routing(words, start, special, shapes, vias):
     """Wires and vias from a ROUTED/FIXED/COVER/SHIELD part of a net."""
     index = start
     layer = None
@@ -559,7 +559,7 @@ def read_def(path, library):
                 while position < len(statement):
                     if statement[position] == "+" and position + 1 < len(statement) and \
                             statement[position + 1] in ("ROUTED", "FIXED", "COVER", "SHIELD", "RECT", "VIA"):
-                        position = parse_routing(statement, position, special, library, design, net, shapes, vias)
+                        position = parse_routing(statement, position, special, shapes, vias)
                         continue
                     position += 1
                 scale = design.dbu
@@ -611,7 +611,7 @@ class Netlist:
         self.module = None
         self.ports = {}         # bit name -> direction
         self.instances = {}     # name -> (master, {pin: net})
-        self.drivers = {}       # net -> ("port", name) | ("pin", instance, pin) | ("alias", net) | ("constant",)
+        self.drivers = {}       # net -> ("port", name), ("pin", instance, pin), ("alias", net) or ("constant", net)
         self.loads = {}         # net -> [(instance, pin)]
 
 
@@ -697,7 +697,7 @@ def read_netlist(path, library):
             position += 1
             source, position = expression(position)
             for target_bit, source_bit in zip(target, source):
-                netlist.drivers[target_bit] = ("alias", source_bit) if source_bit else ("constant",)
+                netlist.drivers[target_bit] = ("alias", source_bit) if source_bit else ("constant", target_bit)
                 if source_bit:
                     netlist.loads.setdefault(source_bit, []).append((None, target_bit))
             position += 1
@@ -706,7 +706,7 @@ def read_netlist(path, library):
             position += 1
             continue
 
-        # Instance: MASTER NAME ( .PIN(expr), ... ) ;
+        # Instance with named connections
         master = name_of(token)
         instance = name_of(tokens[position + 1])
         position += 2
@@ -795,7 +795,7 @@ def trace_back(netlist, library, net, limit=200):
     return ("loop", net), inversions
 
 
-def trace_forward(netlist, library, net, limit=200):
+def trace_forward(netlist, library, net):
     """Pins reached from net through buffers, inverters and aliases."""
     reached = []
     pending = [net]
@@ -1092,14 +1092,38 @@ def check_pin_rule(level, patterns, rule, figure_text, limit):
 
 
 def check_layers_setting(level, ceiling):
+    """The settings' layer ranges, and every set_routing_layers of the level's scripts."""
     library = level.get("library")
     settings = level.get("settings")
     signal = setting(settings, "signal_layers", str)
     clock = setting(settings, "clock_layers", str)
-    top = max(layer_range(library, signal)[1], layer_range(library, clock)[1])
+    values = {"$signal_layers": signal, "$clock_layers": clock}
     limit_index = library.metal_index(ceiling)
-    figure = f"signal {signal}, clock {clock}, highest {library.metals[top]}"
-    return top <= limit_index, figure, f"M1-{ceiling}", ""
+
+    # Scripts of the level and the common ones beside it
+    folder = os.path.dirname(os.path.abspath(level.options.settings))
+    scripts = [os.path.join(where, name)
+               for where in (folder, os.path.join(os.path.dirname(folder), "common")) if os.path.isdir(where)
+               for name in sorted(os.listdir(where)) if name.endswith(".tcl")]
+    ranges = [signal, clock]
+    failing = []
+    commands = 0
+    for script in scripts:
+        for number, line in enumerate(open(script), 1):
+            if not line.split("#", 1)[0].strip().startswith("set_routing_layers"):
+                continue
+            commands += 1
+            for option, value in re.findall(r"-(signal|clock)\s+(\S+)", line):
+                if value.startswith("$") and value not in values:
+                    failing.append(f"{os.path.basename(script)}:{number} -{option} {value}")
+                ranges.append(values.get(value, value))
+    if not commands:
+        failing.append("no set_routing_layers in the level's scripts")
+    top = max(layer_range(library, text)[1] for text in ranges)
+    if top > limit_index:
+        failing.append(f"layers up to {library.metals[top]}")
+    figure = f"signal {signal}, clock {clock}, {commands} set_routing_layers, highest {library.metals[top]}"
+    return not failing, figure, f"M1-{ceiling}", listing(failing)
 
 
 def check_layers_used(level, ceiling):
