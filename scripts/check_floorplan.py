@@ -1313,7 +1313,6 @@ def check_chain_membership(level):
             count[flop] = count.get(flop, 0) + 1
     missing = [flop for flop in flops if flop not in count]
     doubled = [flop for flop, times in count.items() if times > 1]
-    on_chains = sum(count.values())
     figure = f"{len(flops)} scan flops, {len(flops) - len(missing)} on a chain, {len(doubled)} on two or more"
     detail = ""
     if missing:
@@ -1697,19 +1696,19 @@ def top_checks(level):
         component = phy()
         library = level.get("library")
         zone = grow(component.box, PHY_KEEPOUT)
+        near = grow(component.box, 5 * PHY_KEEPOUT)
         inside = []
         nearest = None
         for other in level.get("design").components:
-            if not library.macros[other.master].cls.startswith("CORE"):
+            if not library.macros[other.master].cls.startswith("CORE") or not overlaps(near, other.box):
                 continue
             if overlaps(zone, other.box):
                 inside.append(other.name)
-            if abs(other.box[1] - component.box[3]) < 4 * PHY_KEEPOUT or overlaps(grow(zone, 4 * PHY_KEEPOUT), other.box):
-                distance = box_distance(component.box, other.box)
-                if nearest is None or distance < nearest:
-                    nearest = distance
-        figure = f"{len(inside)} cells inside, nearest cell {nearest:.3f} um from the PHY" if nearest is not None \
-            else f"{len(inside)} cells inside"
+            distance = box_distance(component.box, other.box)
+            if nearest is None or distance < nearest:
+                nearest = distance
+        figure = f"{len(inside)} cells inside, nearest cell " + \
+            (f"{nearest:.3f} um from the PHY" if nearest is not None else f"beyond {5 * PHY_KEEPOUT:.0f} um")
         return not inside, figure, f"no cell within {PHY_KEEPOUT:.0f} um", listing(inside, 3)
     checks.append(("top.phy_keepout", keepout))
 
@@ -1828,6 +1827,8 @@ def top_checks(level):
                 wrong = {layer for layer, _ in pin["shapes"]} - set(TOP_SUPPLY_LAYERS)
                 if wrong:
                     failing.append(f"supply pin {name} on {'/'.join(sorted(wrong))}")
+        supply_pins = [name for name, pin in design.pins.items() if pin["use"] in ("POWER", "GROUND")]
+        figures.append(f"{len(supply_pins)} supply pins")
         return not failing, "; ".join(figures), f"VDD and VSS straps on {' and '.join(TOP_SUPPLY_LAYERS)}", listing(failing)
     checks.append(("top.supply", supply))
 

@@ -89,4 +89,9 @@ SPECIALNETS 2 ;
       + ROUTED M6 288 + SHAPE STRIPE ( 1080 15400 ) ( 284094 15400 )
       NEW M5 120 + SHAPE STRIPE ( 262192 1080 ) ( 262192 284040 ) ;
 END SPECIALNETS
+NETS 1 ;
+    - clk ( PIN clk ) + USE CLOCK
+      + ROUTED M4 ( 285132 142560 ) ( 262000 * ) VIA45
+      NEW M5 ( 262000 142560 ) ( 262000 150000 ) ;
+END NETS
 END DESIGN

@@ -92,6 +92,15 @@ SITE asap7sc7p5t
   SIZE 0.054 BY 0.27 ;
 END asap7sc7p5t
 
+VIA VIA45 DEFAULT
+  LAYER M4 ;
+    RECT -0.1 -0.1 0.1 0.1 ;
+  LAYER V4 ;
+    RECT -0.05 -0.05 0.05 0.05 ;
+  LAYER M5 ;
+    RECT -0.1 -0.1 0.1 0.1 ;
+END VIA45
+
 VIA VIA67 DEFAULT
   LAYER M6 ;
     RECT -0.1 -0.1 0.1 0.1 ;

@@ -70,4 +70,9 @@ SPECIALNETS 2 ;
       NEW M8 0 + SHAPE STRIPE ( 12600 10000 ) VIA89
       NEW M7 544 + SHAPE STRIPE ( 1080 95000 ) ( 629640 95000 ) ;
 END SPECIALNETS
+NETS 1 ;
+    - mesh2_req_valid ( PIN mesh2_req_valid ) ( u_slice2 mesh_req_valid ) + USE SIGNAL
+      + ROUTED M7 ( 260000 699798 ) ( 260000 400000 ) VIA67
+      NEW M6 ( 260000 400000 ) ( 200000 * ) ;
+END NETS
 END DESIGN
