@@ -12,11 +12,11 @@ module pf_top_tb;
   // Clocks
   // ======================================================================
 
-  real  period_ns = 0.952;
-  logic clk       = 1'b0;
-  logic aclken    = 1'b0;
+  real  period_ns  = 0.952;
+  logic clk        = 1'b0;
+  logic aclken     = 1'b0;
   logic axi_enable = 1'b0;
-  logic axi_gate  = 1'b0;
+  logic axi_gate   = 1'b0;
   logic axi_clk;
 
   initial begin
@@ -247,10 +247,10 @@ module pf_top_tb;
     bit busy = 1'b0;
     foreach (mesh_directed[s])
       busy |= mesh_directed[s].size() > 0;
-    busy |= g_port[0].u_port.pending != null;
-    busy |= g_port[1].u_port.pending != null;
-    busy |= g_port[2].u_port.pending != null;
-    busy |= g_port[3].u_port.pending != null;
+    busy |= g_port[0].u_port.has_pending();
+    busy |= g_port[1].u_port.has_pending();
+    busy |= g_port[2].u_port.has_pending();
+    busy |= g_port[3].u_port.has_pending();
     busy |= remote_directed.size() > 0;
     return busy;
   endfunction
@@ -374,9 +374,10 @@ module pf_top_tb;
   // Resets
   // ======================================================================
 
-  longint core_fall = -1000;
+  // Both resets are low from power-up.
+  longint core_fall = 0;
   longint core_rise = -1000;
-  longint axi_fall  = -1000;
+  longint axi_fall  = 0;
   longint axi_rise  = -1000;
   longint ready_cycle;
   bit     reset_acted;
@@ -385,11 +386,26 @@ module pf_top_tb;
   // Readies and valids of the core ports, sampled between edges.
   function automatic bit core_ports_quiet(output string which);
     for (int s = 0; s < 4; s++) begin
-      if (req_ready[s] !== 1'b0)     begin which = $sformatf("mesh%0d_req_ready", s);     return 0; end
-      if (rsp_in_ready[s] !== 1'b0)  begin which = $sformatf("mesh%0d_rsp_in_ready", s);  return 0; end
-      if (probe_valid[s] !== 1'b0)   begin which = $sformatf("mesh%0d_probe_valid", s);   return 0; end
-      if (rsp_out_valid[s] !== 1'b0) begin which = $sformatf("mesh%0d_rsp_out_valid", s); return 0; end
-      if (bank_valid[s] !== 1'b0)    begin which = $sformatf("bank%0d_cmd_valid", s);     return 0; end
+      if (req_ready[s] !== 1'b0) begin
+        which = $sformatf("mesh%0d_req_ready (%b)", s, req_ready[s]);
+        return 0;
+      end
+      if (rsp_in_ready[s] !== 1'b0) begin
+        which = $sformatf("mesh%0d_rsp_in_ready (%b)", s, rsp_in_ready[s]);
+        return 0;
+      end
+      if (probe_valid[s] !== 1'b0) begin
+        which = $sformatf("mesh%0d_probe_valid (%b)", s, probe_valid[s]);
+        return 0;
+      end
+      if (rsp_out_valid[s] !== 1'b0) begin
+        which = $sformatf("mesh%0d_rsp_out_valid (%b)", s, rsp_out_valid[s]);
+        return 0;
+      end
+      if (bank_valid[s] !== 1'b0) begin
+        which = $sformatf("bank%0d_cmd_valid (%b)", s, bank_valid[s]);
+        return 0;
+      end
     end
     return 1;
   endfunction
@@ -403,7 +419,8 @@ module pf_top_tb;
 
   // Lower rst_n between edges. The port synchronizer has two stages, so the edge two
   // after the next one is the first at which every ready and valid must be low. The
-  // requests stay valid past that edge.
+  // requests stay valid past that edge, and the partner sees the link drop only when
+  // the PHY has gone into reset.
   task automatic core_reset_start();
     @(negedge clk);
     rst_n       = 1'b0;
@@ -411,8 +428,9 @@ module pf_top_tb;
     core_quiet  = 1'b1;
     link_down   = 1'b1;
     core_resets++;
+    step(3);
     u_partner.drop_link();
-    step(4);
+    step(1);
     board.core_reset();
     flush_ports();
   endtask
@@ -451,27 +469,45 @@ module pf_top_tb;
   endtask
 
   // Core reset checks, every cycle
+  longint quiet_edge;
+
   always @(negedge clk) begin : reset_checks
     string which;
+    if (rst_n === 1'b0 && cycle > core_fall && quiet_edge <= core_fall &&
+        core_ports_quiet(which)) begin
+      quiet_edge = cycle + 1;
+      note($sformatf("core ports quiet from edge %0d after rst_n fell", quiet_edge - core_fall));
+    end
     if (rst_n === 1'b0 && cycle - core_fall >= 2) begin
       reset_acted = 1'b1;
       if (!core_ports_quiet(which))
-        fail($sformatf("%s high %0d edges after rst_n fell", which, cycle + 1 - core_fall));
+        fail($sformatf("%s not low %0d edges after rst_n fell", which, cycle + 1 - core_fall));
       if (cycle - core_fall >= 4 && (awready === 1'b1 || arready === 1'b1 || wready === 1'b1))
         fail("AXI interface accepting during the core reset");
     end
     if (rst_n === 1'b1 && core_rise > 0 && cycle - core_rise < 256 &&
         !core_ports_quiet(which))
-      fail($sformatf("%s high %0d cycles after rst_n rose, before the arrays are clear", which,
+      fail($sformatf("%s not low %0d cycles after rst_n rose, before the arrays are clear", which,
                      cycle - core_rise));
     if (reset_acted && rst_n === 1'b1 && $isunknown(irq_error))
       fail("irq_error is unknown");
   end
 
-  // AXI reset checks, every cycle
+  // AXI reset checks, every cycle. The specification gives no edge for the AXI reset,
+  // so the bound allows the two synchronizer stages, the AXI phase and one AXI-clock
+  // reset register.
+  localparam int AXI_RESET_EDGES = 7;
+  longint axi_quiet_edge;
+
   always @(negedge clk) begin : axi_reset_checks
-    if (rst_axi_n === 1'b0 && cycle - axi_fall >= 2 &&
-        {awready, wready, bvalid, arready, rvalid} !== 5'b0)
+    bit quiet;
+    quiet = {awready, wready, bvalid, arready, rvalid} === 5'b0;
+    if (rst_axi_n === 1'b0 && cycle > axi_fall && axi_quiet_edge <= axi_fall && quiet) begin
+      axi_quiet_edge = cycle + 1;
+      note($sformatf("AXI ports quiet from edge %0d after rst_axi_n fell",
+                     axi_quiet_edge - axi_fall));
+    end
+    if (rst_axi_n === 1'b0 && cycle + 1 - axi_fall >= AXI_RESET_EDGES && !quiet)
       fail($sformatf("AXI ready or valid high %0d edges after rst_axi_n fell",
                      cycle + 1 - axi_fall));
   end
@@ -803,6 +839,8 @@ module pf_top_tb;
   task automatic run_same_address();
     top_request mesh;
     top_request remote;
+    bit [7:0]   mesh_txn;
+    bit [7:0]   remote_txn;
     int         mesh_latency;
     int         remote_latency;
     int         skew;
@@ -813,12 +851,20 @@ module pf_top_tb;
     ready_percent = 100;
     ack_jitter    = 0;
 
-    mesh = board.find(3, mesh_request(2, line_address(28'h011_0000, 9'd300, 2),
-                                      OP_READ_SHARED, 3));
+    mesh_txn = mesh_request(2, line_address(28'h011_0000, 9'd300, 2), OP_READ_SHARED, 3);
     wait_idle(500, "mesh latency");
-    remote = board.find(9, remote_request(line_address(28'h011_0001, 9'd302, 2),
-                                          OP_READ_SHARED, 1));
+    remote_txn = remote_request(line_address(28'h011_0001, 9'd302, 2), OP_READ_SHARED, 1);
     wait_idle(500, "remote latency");
+    mesh   = board.find(3, mesh_txn);
+    remote = board.find(9, remote_txn);
+    if (mesh == null) begin
+      fail("same line: mesh latency request not found");
+      return;
+    end
+    if (remote == null) begin
+      fail("same line: remote latency request not found");
+      return;
+    end
     mesh_latency   = int'(mesh.model.first_valid - mesh.model.accepted);
     remote_latency = int'(remote.model.first_valid - remote.issued);
     skew = remote_latency - mesh_latency;
@@ -830,11 +876,12 @@ module pf_top_tb;
       addr  = line_address(28'h011_0100 + 28'(offset + 3), 9'd304 + 9'(2 * (offset + 3)), 2);
       start = cycle + 20;
       // Remote request at start, mesh request offset cycles after it reaches the slice
-      remote = board.find(10, remote_request(addr, OP_READ_UNIQUE, 2, start,
-                                             (skew > 0) ? skew : 0));
-      mesh = board.find(5, mesh_request(2, addr, OP_READ_UNIQUE, 5, start + skew + offset,
-                                        (skew < 0) ? -skew : 0));
+      remote_txn = remote_request(addr, OP_READ_UNIQUE, 2, start, (skew > 0) ? skew : 0);
+      mesh_txn   = mesh_request(2, addr, OP_READ_UNIQUE, 5, start + skew + offset,
+                                (skew < 0) ? -skew : 0);
       wait_idle(800, $sformatf("same line, offset %0d", offset));
+      remote = board.find(10, remote_txn);
+      mesh   = board.find(5, mesh_txn);
       if (remote == null) begin
         fail("same line: remote request not found");
         continue;
@@ -854,8 +901,10 @@ module pf_top_tb;
       check(remote.issued == start && mesh.model.accepted == start + skew + offset,
             $sformatf("same line, offset %0d: bench sent the requests at %0d and %0d, planned %0d and %0d",
                       offset, remote.issued, mesh.model.accepted, start, start + skew + offset));
-      line = {line, $sformatf(" %0d:%s", offset,
-                              (mesh.model.first_valid < remote.model.first_valid) ? "mesh" : "remote")};
+      if (mesh.model.first_valid < remote.model.first_valid)
+        line = {line, $sformatf(" %0d:mesh", offset)};
+      else
+        line = {line, $sformatf(" %0d:remote", offset)};
     end
     note($sformatf("same line, first served per offset:%s", line));
     check_registers("after same-line requests");
@@ -920,14 +969,16 @@ module pf_top_tb;
     wait_idle(800, "uncorrectable error, remote read");
     check_registers("after directory errors");
 
-    // One clear per read of SLICE_ERRORS_0: corrected errors around the read add up
+    // One clear per read of SLICE_ERRORS_0: corrected errors swept across the read's
+    // clearing cycle add up
     total = 0;
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 12; offset++) begin
       flip_directory(220 + 2 * offset, 0, 0, 128'h1 << (offset + 1));
       step(2);
       u_axi.to_sample_point();
       fork
         begin
+          step(8);
           reg_read(slice_errors_address(0), data, resp);
           total += data[15:0];
         end
@@ -938,8 +989,8 @@ module pf_top_tb;
     end
     reg_read(slice_errors_address(0), data, resp);
     total += data[15:0];
-    check(total == 8, $sformatf("SLICE_ERRORS_0 reads around 8 corrected errors added up to %0d",
-                                total));
+    check(total == 12, $sformatf("SLICE_ERRORS_0 reads around 12 corrected errors added up to %0d",
+                                 total));
     board.registers.correctable_min[0] = 0;
     board.registers.correctable_max[0] = 0;
 
@@ -959,49 +1010,81 @@ module pf_top_tb;
   int     held_slverr;
   int     background_done;
 
-  // Register traffic through the resets. A transaction the interface holds when a core
-  // reset starts is answered with SLVERR, one that finished before it with OKAY.
+  // Judge one register access against the latest core reset. Edges are counted as the
+  // bench counts cycles: the reset starts at the first edge with every core port quiet.
+  // An access answered before it is OKAY; one accepted by the next edge and answered
+  // later is held and gets SLVERR; in between either is right.
+  function automatic void judge_access(bit [11:0] addr, bit is_read, axi_result_t r);
+    longint reset_edge   = quiet_edge;
+    longint address_edge = r.address_cycle + 1;
+    longint answer_edge  = r.response_valid_cycle + 1;
+
+    if (!r.done)
+      return;
+    if (reset_edge > core_fall && answer_edge >= reset_edge && address_edge <= reset_edge + 1) begin
+      if (answer_edge >= reset_edge + 2) begin
+        held_slverr++;
+        check(r.resp === RESP_SLVERR,
+              $sformatf("AXI %h held through the core reset at edge %0d answered %0d (address at edge %0d, response at %0d)",
+                        addr, reset_edge, r.resp, address_edge, answer_edge));
+      end
+      return;
+    end
+    check(r.resp === RESP_OKAY, $sformatf("AXI %h answered %0d (address at edge %0d, response at %0d)",
+                                          addr, r.resp, address_edge, answer_edge));
+    if (is_read && addr == REG_ID)
+      check(r.data === ID_VALUE, $sformatf("ID read %h", r.data));
+    if (is_read && addr == REG_CONTROL)
+      check(r.data === 32'h0 || r.data === 32'h2, $sformatf("CONTROL read %h", r.data));
+    if (is_read && addr == REG_STATUS) begin
+      check(r.data[31:5] === '0, $sformatf("STATUS read %h", r.data));
+      // Link up only once a transmit credit can have reached the filter, and the
+      // slices ready only once their arrays are clear
+      if (answer_edge < u_partner.first_grant_cycle)
+        check(r.data[4] === 1'b0, $sformatf("STATUS %h: link up before any transmit credit",
+                                            r.data));
+      if (reset_edge > core_fall && address_edge > reset_edge && answer_edge < core_rise + 256)
+        check(r.data[3:0] === 4'h0, $sformatf("STATUS %h: slice ready while clearing", r.data));
+    end
+  endfunction
+
+  // Register traffic through the resets
   task automatic axi_traffic();
     axi_result_t r;
-    bit [11:0]   addr;
-    longint      start;
-    longint      stop;
     int          kind = 0;
 
     while (axi_background) begin
       case (kind)
-        0: begin addr = REG_ID;      u_axi.read(addr, lag(), lag(), r); end
-        1: begin addr = REG_CONTROL; u_axi.write(addr, 32'h2, 4'hf, lag(), lag(), lag(), r); end
-        2: begin addr = REG_CONTROL; u_axi.read(addr, lag(), lag(), r); end
-        default: begin addr = REG_STATUS; u_axi.read(addr, lag(), lag(), r); end
+        0: begin
+          u_axi.read(REG_ID, lag(), lag(), r);
+          judge_access(REG_ID, 1'b1, r);
+        end
+        1: begin
+          u_axi.write(REG_CONTROL, 32'h2, 4'hf, lag(), lag(), lag(), r);
+          judge_access(REG_CONTROL, 1'b0, r);
+        end
+        2: begin
+          u_axi.read(REG_CONTROL, lag(), lag(), r);
+          judge_access(REG_CONTROL, 1'b1, r);
+        end
+        default: begin
+          u_axi.read(REG_STATUS, lag(), lag(), r);
+          judge_access(REG_STATUS, 1'b1, r);
+        end
       endcase
       kind = (kind + 1) % 4;
-      if (!r.done)
-        continue;
-      background_done++;
-
-      // First edge of the core reset, and the AXI edge by which the interface stops
-      start = core_fall + 3;
-      stop  = start + 2;
-      if (r.response_valid_cycle >= start && r.address_cycle < stop) begin
-        if (r.response_valid_cycle > stop + 2) begin
-          held_slverr++;
-          check(r.resp === RESP_SLVERR,
-                $sformatf("AXI %h held through the core reset at %0d answered %0d (address at %0d, response at %0d)",
-                          addr, core_fall, r.resp, r.address_cycle, r.response_valid_cycle));
-        end
-        continue;
-      end
-      check(r.resp === RESP_OKAY, $sformatf("AXI %h answered %0d (address at %0d, response at %0d)",
-                                            addr, r.resp, r.address_cycle,
-                                            r.response_valid_cycle));
-      if (addr == REG_ID && kind == 1)
-        check(r.data === ID_VALUE, $sformatf("ID read %h", r.data));
-      if (addr == REG_CONTROL && kind == 3)
-        check(r.data === 32'h0 || r.data === 32'h2, $sformatf("CONTROL read %h", r.data));
-      if (addr == REG_STATUS)
-        check(r.data[31:5] === '0, $sformatf("STATUS read %h", r.data));
+      background_done += r.done;
     end
+  endtask
+
+  // One read placed at a chosen distance from the fall of rst_n
+  axi_result_t placed_result;
+  bit          placed_busy;
+
+  task automatic placed_read();
+    placed_busy = 1'b1;
+    u_axi.read(REG_CONTROL, 0, 0, placed_result);
+    placed_busy = 1'b0;
   endtask
 
   task automatic run_core_reset();
@@ -1012,25 +1095,59 @@ module pf_top_tb;
       axi_traffic();
     join_none
 
-    for (int round = 0; round < 3; round++) begin
-      step(500 + 37 * round);
+    // Each round places one read a cycle later against the fall of rst_n, so that some
+    // round leaves it held by the interface when the reset starts.
+    for (int round = 0; round < 4; round++) begin
+      step(300 + 37 * round);
+      axi_background = 1'b0;
+      wait (!u_axi.busy);
+      u_axi.to_sample_point();
+      fork
+        placed_read();
+      join_none
+      step(round);
       u_partner.send_stale  = 1'b1;
       u_partner.grant_delay = 30;
       core_reset_start();
-      step(16 + round);
+      step(12 + round);
       core_reset_end();
+      wait (!placed_busy);
+      judge_access(REG_CONTROL, 1'b1, placed_result);
+      note($sformatf("core reset %0d: placed read accepted at edge %0d, answered %0d at edge %0d; ports quiet from edge %0d",
+                     round, placed_result.address_cycle + 1 - core_fall, placed_result.resp,
+                     placed_result.response_valid_cycle + 1 - core_fall, quiet_edge - core_fall));
+      axi_background = 1'b1;
+      fork
+        axi_traffic();
+      join_none
       wait_ready($sformatf("core reset %0d", round));
       wait_link($sformatf("core reset %0d", round));
       check(cycle - u_partner.link_up_cycle >= 30, "bench: credits granted early");
     end
-    step(400);
+    step(300);
 
     axi_background = 1'b0;
     traffic_off();
     wait (!u_axi.busy);
     wait_idle(3000, "after the core resets");
+
+    // A last reset with the credits held back long: a broadcast read's probe flit
+    // must wait for the partner's first probe credit.
+    u_partner.grant_delay = 150;
+    core_reset_start();
+    step(12);
+    core_reset_end();
+    wait_ready("core reset with credits held back");
+    write_control(2'b11);
+    step(8);
+    void'(mesh_request(1, line_address(28'h013_0000, 9'd480, 1), OP_READ_SHARED, 2));
+    wait_idle(1000, "broadcast read after the core reset");
+    check(u_partner.first_grant_cycle - u_partner.link_up_cycle >= 150,
+          "bench: credits granted early");
+    write_control(2'b00);
     note($sformatf("%0d background AXI transactions, %0d held through a core reset",
                    background_done, held_slverr));
+    check(held_slverr > 0, "no register access was held through a core reset");
     write_control(2'b10);
     check_registers("after the core resets");
   endtask
@@ -1128,30 +1245,54 @@ module pf_top_tb;
   // ======================================================================
 
   task automatic run_workload();
-    longint start;
-    longint served;
-    longint window = 2000;
-    int     figure;
+    longint window = 10000;
+    longint at_start[4][2];
+    longint empty;
+    longint refused;
+    longint count;
+    longint least;
+    longint total = 0;
 
-    // Every source offers a request in every cycle: uniform lines over all 512 sets
-    // and 8 tags per slice, 50% read shared, 30% read unique, 10% evict clean, 10%
-    // evict dirty. Cores and dies answer probes and grants 4 cycles after them, and
-    // every output is always ready.
-    ready_percent = 100;
-    ack_delay     = 4;
-    ack_jitter    = 0;
+    // The conditions of the throughput goal: every source offers a request in every
+    // cycle, lines are uniform over all sets with random tags, 75% of requests are
+    // reads (50% read shared, 25% read unique, 15% evict clean, 10% evict dirty),
+    // every core and die answers 12 cycles after a message, and every output is
+    // always ready. The figure is the bank with the fewest operations.
+    ready_percent   = 100;
+    ack_delay       = 12;
+    ack_jitter      = 0;
+    credit_delay    = 1;
+    mix_tags        = 0;
+    mix_read_shared = 50;
+    mix_read_unique = 25;
+    mix_evict_clean = 15;
     use_sets(0, 512, 1);
+    foreach (at_start[s, b])
+      at_start[s][b] = board.served_bank[s][b];
+    empty   = g_port[0].u_port.cycles_empty + g_port[1].u_port.cycles_empty +
+              g_port[2].u_port.cycles_empty + g_port[3].u_port.cycles_empty;
+    refused = g_port[0].u_port.cycles_refused + g_port[1].u_port.cycles_refused +
+              g_port[2].u_port.cycles_refused + g_port[3].u_port.cycles_refused;
     traffic_on(100, 100);
-    step(400);
-    start  = cycle;
-    served = board.served;
     step(int'(window));
-    served = board.served - served;
     traffic_off();
-    figure = int'((served * 2 * 1000) / (window * 8));
-    note($sformatf("workload: %0d requests served in %0d cycles (%0d mesh, %0d remote in the run)",
-                   served, window, board.served_mesh, board.served_d2d));
-    $display("FIGURE bank_ops_per_kcycle %0d", figure);
+    empty   = g_port[0].u_port.cycles_empty + g_port[1].u_port.cycles_empty +
+              g_port[2].u_port.cycles_empty + g_port[3].u_port.cycles_empty - empty;
+    refused = g_port[0].u_port.cycles_refused + g_port[1].u_port.cycles_refused +
+              g_port[2].u_port.cycles_refused + g_port[3].u_port.cycles_refused - refused;
+    note($sformatf("workload: mesh ports offered no request in %0d and were refused in %0d of %0d port cycles",
+                   empty, refused, 4 * window));
+
+    least = window;
+    foreach (at_start[s, b]) begin
+      count = board.served_bank[s][b] - at_start[s][b];
+      total += count;
+      least = (count < least) ? count : least;
+    end
+    note($sformatf("workload: %0d requests served in %0d cycles (%0d mesh, %0d remote), %0d in the least loaded bank, mean %0d operations per 1000 cycles per bank",
+                   total, window, board.served_mesh, board.served_d2d, least,
+                   (total * 2 * 1000) / (window * 8)));
+    $display("FIGURE bank_ops_per_kcycle %0d", (least * 2 * 1000) / window);
     wait_idle(3000, "after the workload");
   endtask
 
@@ -1162,17 +1303,25 @@ module pf_top_tb;
   string  test_name = "traffic";
   int     seed = 1;
   longint watchdog_cycles = 30000;
+  bit     keep_going;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    verbose = $test$plusargs("verbose");
+    verbose    = $test$plusargs("verbose");
+    keep_going = $test$plusargs("keep_going");
     seed_rng(seed);
     use_sets(32, 24, 7);
     traffic_off();
     ready_percent = 70;
     ack_delay     = 2;
     ack_jitter    = 6;
+
+    // The probe run keeps the partner short of credits, so that probes wait for them.
+    if (test_name == "probes") begin
+      u_partner.initial_credits = 1;
+      credit_delay              = 20;
+    end
 
     start_up();
     case (test_name)
@@ -1214,7 +1363,7 @@ module pf_top_tb;
         fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
         board.report_outstanding();
       end
-      if (failures > 0) begin
+      if (failures > 0 && !keep_going) begin
         step(64);
         board.report_outstanding();
         $display("BENCH FAIL %0d failures", failures);

@@ -35,6 +35,7 @@ module top_link_partner
   int        initial_credits = 4;
   int        grant_delay;       // cycles from link-up to the first transmit credit
   int        probe_order[$];    // slice of every probe slot, in the order sent
+  longint    first_grant_cycle; // first transmit credit since the link came up
   longint    link_up_cycle;
   longint    flits_received;
   longint    flits_sent;
@@ -106,6 +107,7 @@ module top_link_partner
     top_credits[0] = 0;
     top_credits[1] = 0;
     down_since     = cycle;
+    first_grant_cycle = 64'h7fff_ffff_ffff_ffff;
     link_flush();
   endfunction
 
@@ -300,9 +302,10 @@ module top_link_partner
   // ======================================================================
 
   initial begin
-    link_up       = 1'b0;
-    down_since    = 0;
-    requests_held = 0;
+    first_grant_cycle = 64'h7fff_ffff_ffff_ffff;
+    link_up           = 1'b0;
+    down_since        = 0;
+    requests_held     = 0;
   end
 
   always @(negedge clk) begin : cycle_step
@@ -316,7 +319,7 @@ module top_link_partner
     returned[0] = link_returned(0);
     returned[1] = link_returned(1);
     if (returned[0] + returned[1] > 0) begin
-      if (core_quiet && cycle - down_since > 4)
+      if (core_quiet && !link_up && cycle - down_since > 1)
         fail("receive credit returned while the core is in reset");
       if (!link_down && !core_quiet) begin
         top_credits[0] += returned[0];
@@ -327,7 +330,7 @@ module top_link_partner
           if (send_stale) begin
             send_stale_acks();
             send_stale    = 1'b0;
-            requests_held = 40;
+            requests_held = 2;
           end
           for (int i = 0; i < initial_credits; i++) begin
             c.bits = 2'b11;
@@ -347,13 +350,16 @@ module top_link_partner
           c.bits |= credit_returns[0].bits;
           void'(credit_returns.pop_front());
         end
+        if (granted[0] + granted[1] == 0)
+          first_grant_cycle = cycle;
         if (c.bits[0])
           granted[0]++;
         if (c.bits[1])
           granted[1]++;
         link_grant(c.bits);
       end
-      if (requests_held > 0)
+      // Remote requests wait until the stale acknowledgements have gone.
+      if (requests_held > 0 && responses.size() == 0)
         requests_held--;
       if (!send_responses())
         send_requests();

@@ -48,6 +48,8 @@ module top_mesh_port
   ack_t      acks[$];
   longint    requests_sent;
   longint    beats_seen;
+  longint    cycles_empty;      // no request offered
+  longint    cycles_refused;    // request offered, ready low
 
   logic        last_probe_valid,   last_rsp_valid,   last_bank_valid;
   logic [95:0] last_probe_data;
@@ -82,6 +84,12 @@ module top_mesh_port
   // A stray acknowledgement: an entry that no request holds when the bench sends it.
   function automatic void send_stray(bit [5:0] entry, int delay);
     queue_ack(ACK_COMPLETION, entry, 4'd3, line_address(28'h5, 9'd0, SLICE), delay, 1'b1);
+  endfunction
+
+  function automatic bit has_pending();
+    if (pending == null)
+      return 1'b0;
+    return 1'b1;
   endfunction
 
   function automatic int responder_delay();
@@ -152,6 +160,10 @@ module top_mesh_port
 
     // Transfers at the coming edge
     take_req   = req_valid && (req_ready === 1'b1);
+    if (!core_quiet) begin
+      cycles_empty   += !req_valid;
+      cycles_refused += req_valid && !take_req;
+    end
     take_ack   = rsp_in_valid && (rsp_in_ready === 1'b1);
     take_probe = (probe_valid === 1'b1) && probe_ready;
     take_rsp   = (rsp_out_valid === 1'b1) && rsp_out_ready;

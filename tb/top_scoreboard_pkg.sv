@@ -118,6 +118,7 @@ package top_scoreboard_pkg;
     longint            served;
     longint            served_mesh;
     longint            served_d2d;
+    longint            served_bank[4][2];
     longint            last_progress;
 
     function new();
@@ -318,6 +319,7 @@ package top_scoreboard_pkg;
       model[slice].take_response(PORT_MESH, data, first_valid, cycle);
       served++;
       served_mesh++;
+      served_bank[slice][data[25]]++;
     endfunction
 
     function void mesh_ack(int slice, bit [63:0] data, bit stray);
@@ -391,6 +393,7 @@ package top_scoreboard_pkg;
       model[s.slice].take_response(PORT_D2D, word, first_valid, cycle);
       served++;
       served_d2d++;
+      served_bank[s.slice][s.addr[5]]++;
     endfunction
 
     function void d2d_slot(slot_t s, longint first_valid);
@@ -460,10 +463,15 @@ package top_scoreboard_pkg;
       foreach (model[s])
         if (!model[s].quiescent())
           return 1'b0;
-      foreach (at_port[s, p])
-        foreach (at_port[s][p][set])
-          if (at_port[s][p][set] != 0)
-            return 1'b0;
+      for (int s = 0; s < 4; s++)
+        for (int p = 0; p < 2; p++) begin
+          int set;
+          if (at_port[s][p].first(set))
+            do
+              if (at_port[s][p][set] != 0)
+                return 1'b0;
+            while (at_port[s][p].next(set));
+        end
       return later.size() == 0;
     endfunction
 

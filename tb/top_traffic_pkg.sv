@@ -18,8 +18,8 @@ package top_traffic_pkg;
   int ack_jitter    = 0;     // extra random cycles on top of ack_delay
   int credit_delay  = 3;     // partner's delay in returning a transmit credit
 
-  // Address mix: sets from a list, tags from a small range, so that a set never holds
-  // more lines than it has cache ways and no directory eviction can occur.
+  // Address mix: sets from a list, tags from a small range, or random tags when the
+  // range is 0.
   int        mix_sets[$];
   int        mix_tags = 8;
   bit [27:0] mix_tag_base = 28'h0ab_c000;
@@ -85,7 +85,10 @@ package top_traffic_pkg;
     set = 9'(mix_sets[below(mix_sets.size())]);
     if (!board.can_issue(slice, set, from_d2d))
       return 1'b0;
-    r.addr  = line_address(mix_tag_base + 28'(below(mix_tags)), set, slice);
+    if (mix_tags == 0)
+      r.addr = line_address(28'(rand32()), set, slice);
+    else
+      r.addr = line_address(mix_tag_base + 28'(below(mix_tags)), set, slice);
     r.op    = pick_op();
     r.agent = from_d2d ? 4'(8 + below(4)) : 4'(below(8));
     r.txn   = take_txn(r.agent);
