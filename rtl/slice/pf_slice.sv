@@ -60,7 +60,7 @@ module pf_slice
   output logic        status_stray
 );
 
-  localparam int QUEUE_DEPTH = 12;
+  localparam int QUEUE_DEPTH = 16;
   localparam int INDEX_BITS  = $clog2(QUEUE_DEPTH);
   localparam int OUT_RING    = 8;
   localparam int COUNT_BITS  = $clog2(OUT_RING + 2);
