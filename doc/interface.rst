@@ -613,7 +613,8 @@ The messages in a slot, starting at slot bit 5, are shown below.
 Message                       Fields, from slot bit 5 upwards
 ============================  ==============================================
 remote request, received      addr 42, op 3, die 2, txn 8
-probe, sent                   addr 42, kind 2, die mask 4, probe 8, bcast 1
+probe, sent                   addr 42, kind 2, die mask 4, probe 8, bcast 1,
+                              agent 4, txn 8, victim 1
 grant or evict done, sent     addr 42, kind 2, entry 6, die 2, txn 8,
                               error 1
 probe ack, received           addr 42, kind 2 (0), die 2, probe 8
