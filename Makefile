@@ -88,6 +88,7 @@ LEVELS := pf_slice
 RTL_LIST.pf_slice := rtl/slice.f
 SDC.pf_slice      := constraints/pf_slice.sdc
 MODES.pf_slice    := flow func shift
+CORNERS.pf_slice  := slow fast
 
 # ----------------------------------------------------------------------
 # Layout stages
@@ -106,8 +107,9 @@ place_scripts        = $(addprefix flow/common/,setup.tcl figures.tcl place.tcl)
                        $(wildcard flow/$(1)/settings.tcl $(LAYOUT_HOOKS)/*.tcl)
 
 # Environment of every stage of level $(1)
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC.$(1)) \
-            LIBERTY_SS="$(LIBERTY_SS)" LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC.$(1)) CORNERS="$(CORNERS.$(1))" \
+            LIBERTY_SS="$(LIBERTY_SS)" LIBERTY_TT="$(LIBERTY_TT)" LIBERTY_FF="$(LIBERTY_FF)" \
+            LAYOUT_HOOKS=$(LAYOUT_HOOKS)
 
 # Synthesis
 $(BUILD)/%/1_synth.stamp: $(LIBERTY_SS) FORCE
@@ -120,34 +122,100 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 	  $(call SYNTHESIZE,$(@D)/1_synth.run.json),$(@D)/logs/1_synth.log)
 
 # Floorplan: outline, macros, pins, regions, taps, power grid, scan flops
-$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE
-	$(call stamp,$(filter-out FORCE,$^) $(SDC.$*) $(call floorplan_scripts,$*),$(DONT_USE_CELLS) $(THREADS))
+$(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE | $(LIBERTY_TT) $(LIBERTY_FF)
+	$(call stamp,$(filter-out FORCE,$^) $(SDC.$*) $(call floorplan_scripts,$*),$(DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/floorplan.tcl),$(@D)/logs/2_floorplan.log)
 
 # Global placement and scan chains
 $(BUILD)/%/3_global_place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$(@D)/2_floorplan.def $(SDC.$*) $(call global_place_scripts,$*),$(THREADS))
+	$(call stamp,$(@D)/2_floorplan.def $(SDC.$*) $(call global_place_scripts,$*),$(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/global_place.tcl),$(@D)/logs/3_global_place.log)
 
 # Repair and detailed placement
 $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_global_place.odb FORCE
-	$(call stamp,$(@D)/3_global_place.def $(SDC.$*) $(call place_scripts,$*),$(THREADS))
+	$(call stamp,$(@D)/3_global_place.def $(SDC.$*) $(call place_scripts,$*),$(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/place.tcl),$(@D)/logs/4_place.log)
 
-# Timing of the placed level in each mode, one session a mode
-$(BUILD)/%/4_place.timing.rpt: $(BUILD)/%/4_place.odb flow/common/report.tcl $$(wildcard constraints/$$*.*sdc)
-	@for mode in $(MODES.$*); do \
-	  echo "run: 4_place.$$mode"; \
-	  $(call stage_env,$*) MODE=$$mode $(call LAYOUT,flow/common/report.tcl) \
-	    > $(@D)/logs/4_place.$$mode.log 2>&1 || { tail -25 $(@D)/logs/4_place.$$mode.log; exit 1; }; \
+# Scripts that a stage after placement reads, $(2) being its own
+late_scripts = $(addprefix flow/common/,setup.tcl figures.tcl $(2)) \
+               $(wildcard flow/$(1)/settings.tcl $(LAYOUT_HOOKS)/*.tcl)
+
+# Clock tree, SRAM clocks and repair behind the tree
+$(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb FORCE
+	$(call stamp,$(@D)/4_place.def $(SDC.$*) $(call late_scripts,$*,cts.tcl),$(CORNERS.$*) $(THREADS))
+
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
+	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/cts.tcl),$(@D)/logs/5_cts.log)
+
+# Global route, with repair on its parasitics
+$(BUILD)/%/6_global_route.stamp: $(BUILD)/%/5_cts.odb FORCE
+	$(call stamp,$(@D)/5_cts.def $(SDC.$*) $(call late_scripts,$*,global_route.tcl),$(CORNERS.$*) $(THREADS))
+
+$(BUILD)/%/6_global_route.odb: $(BUILD)/%/6_global_route.stamp
+	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/global_route.tcl),$(@D)/logs/6_global_route.log)
+
+# Detailed route
+$(BUILD)/%/7_route.stamp: $(BUILD)/%/6_global_route.odb FORCE
+	$(call stamp,$(@D)/6_global_route.def $(SDC.$*) $(call late_scripts,$*,detailed_route.tcl),$(CORNERS.$*) $(THREADS))
+
+$(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.stamp
+	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/detailed_route.tcl),$(@D)/logs/7_route.log)
+
+# Fill, then the final database, DEF and netlist
+$(BUILD)/%/8_final.stamp: $(BUILD)/%/7_route.odb FORCE
+	$(call stamp,$(@D)/7_route.def $(SDC.$*) $(call late_scripts,$*,final.tcl),$(CORNERS.$*) $(THREADS))
+
+$(BUILD)/%/final.odb: $(BUILD)/%/8_final.stamp
+	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/final.tcl),$(@D)/logs/8_final.log)
+
+# GDS, merged by KLayout from the final DEF and the cells' own layouts
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/gds.py
+	$(call logged,klayout -zz -r flow/common/gds.py -rd design=$* -rd def_file=$(@D)/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd layer_map=$(PLATFORM)/KLayout/asap7.lyt -rd gds_file=$@,$(@D)/logs/8_gds.log)
+
+# ----------------------------------------------------------------------
+# Views of a hardened level
+# ----------------------------------------------------------------------
+
+# The level above places a hardened level by its abstract and times it by
+# its Liberty at SS, TT and FF, each written in a session of its own.
+VIEW_CORNERS := ss tt ff
+corner_name.ss := slow
+corner_name.tt := typical
+corner_name.ff := fast
+
+views_of = $(addprefix $(BUILD)/$(1)/views/$(1),.lef .v .sdc \
+             $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+define hardened_views
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).sdc &: \
+  $(BUILD)/$(1)/final.odb flow/common/abstract.tcl
+	$$(call logged,$$(call stage_env,$(1)) $$(call LAYOUT,flow/common/abstract.tcl),$(BUILD)/$(1)/logs/9_abstract.log)
+
+$(BUILD)/$(1)/views/$(1)_%.lib $(BUILD)/$(1)/views/$(1)_%.spef: \
+  $(BUILD)/$(1)/final.odb flow/common/timing_view.tcl $(SDC.$(1))
+	$$(call logged,$$(call stage_env,$(1)) CORNERS=$$(corner_name.$$*) VIEW_CORNER=$$* \
+	  $$(call LAYOUT,flow/common/timing_view.tcl),$(BUILD)/$(1)/logs/9_view_$$*.log)
+endef
+
+# Timing of a stage in each mode, one session a mode. The stem is
+# LEVEL/STAGE, such as pf_slice/5_cts.
+$(BUILD)/%.timing.rpt: $(BUILD)/%.odb flow/common/report.tcl $$(wildcard constraints/$$(*D).*sdc)
+	@for mode in $(MODES.$(*D)); do \
+	  echo "run: $(*F).$$mode"; \
+	  $(call stage_env,$(*D)) STAGE=$(*F) MODE=$$mode $(call LAYOUT,flow/common/report.tcl) \
+	    > $(@D)/logs/$(*F).$$mode.log 2>&1 || { tail -25 $(@D)/logs/$(*F).$$mode.log; exit 1; }; \
 	done
-	cat $(foreach mode,$(MODES.$*),$(@D)/reports/4_place.$(mode).summary) > $@
+	cat $(foreach mode,$(MODES.$(*D)),$(@D)/reports/$(*F).$(mode).summary) > $@
 
 # Trial global route of the placed level, for its congestion
 $(BUILD)/%/reports/4_place.congestion.rpt: $(BUILD)/%/4_place.odb flow/common/congestion.tcl
@@ -165,13 +233,24 @@ doc/images/%_placed.png: $(BUILD)/%/4_place.png
 	@mkdir -p $(@D)
 	cp $< $@
 
+# Picture of the routed level, without the fill, in the same way
+$(BUILD)/%/final.png: $(BUILD)/%/final.odb flow/common/image.tcl
+	$(call logged,LEVEL=$* DEF_FILE=$(@D)/7_route.def IMAGE=$(@D)/final.full.png IMAGE_RESOLUTION=0.15 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/common/image.tcl,$(@D)/logs/final.image.log)
+	magick $(@D)/final.full.png -resize 900x900 -colors 32 $@
+
+doc/images/%_routed.png: $(BUILD)/%/final.png
+	@mkdir -p $(@D)
+	cp $< $@
+
 # ----------------------------------------------------------------------
 # Targets by level
 # ----------------------------------------------------------------------
 
 .PHONY: $(foreach level,$(LEVELS),$(level) $(level).synth $(level).floorplan \
           $(level).global_place $(level).place $(level).timing $(level).congestion \
-          $(level).image)
+          $(level).image $(level).cts $(level).global_route $(level).route \
+          $(level).final $(level).gds)
 
 $(LEVELS:%=%.synth):        %.synth:        $(BUILD)/%/1_synth.v
 $(LEVELS:%=%.floorplan):    %.floorplan:    $(BUILD)/%/2_floorplan.odb
@@ -180,7 +259,12 @@ $(LEVELS:%=%.place):        %.place:        $(BUILD)/%/4_place.odb
 $(LEVELS:%=%.timing):       %.timing:       $(BUILD)/%/4_place.timing.rpt
 $(LEVELS:%=%.congestion):   %.congestion:   $(BUILD)/%/reports/4_place.congestion.rpt
 $(LEVELS:%=%.image):        %.image:        doc/images/%_placed.png
-$(LEVELS):                  %:              %.timing %.congestion %.image
+$(LEVELS:%=%.cts):          %.cts:          $(BUILD)/%/5_cts.timing.rpt
+$(LEVELS:%=%.global_route): %.global_route: $(BUILD)/%/6_global_route.timing.rpt
+$(LEVELS:%=%.route):        %.route:        $(BUILD)/%/7_route.timing.rpt
+$(LEVELS:%=%.final):        %.final:        $(BUILD)/%/final.timing.rpt
+$(LEVELS:%=%.gds):          %.gds:          $(BUILD)/%/final.gds doc/images/%_routed.png
+$(LEVELS):                  %:              %.timing %.congestion %.image %.route
 
 # Stage outputs are kept, however they were reached.
 .SECONDARY:
@@ -196,3 +280,20 @@ FORCE:
 -include tb/Makefile.slice.mk
 -include tb/Makefile.top.mk
 -include flow/pf_top/pf_top.mk
+-include scripts/check_floorplan.mk
+
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+# Levels placed as blocks in the level above hand over their abstract and
+# timing views too, beside the GDS, netlist, parasitics and constraints.
+HARDENED ?= pf_slice
+
+$(foreach level,$(HARDENED),$(eval $(call hardened_views,$(level))))
+
+.PHONY: handoff $(HARDENED:%=%.views)
+
+$(HARDENED:%=%.views): %.views: $$(call views_of,$$*)
+
+handoff: $(foreach level,$(HARDENED),$(level).gds $(level).views)

@@ -1,10 +1,10 @@
 # ----------------------------------------------------------------------
-# figures.tcl    Cell counts, flavour share, utilization and slack
+# figures.tcl    Stage figures of cells, slack, clock tree and routing
 # ----------------------------------------------------------------------
 
 # Figures of the level as it stands, one "name value" a line, written to
-# the stage's summary and printed.
-proc report_figures {stage} {
+# the stage's summary and printed. Extra figures of the stage may follow.
+proc report_figures {stage {extra {}}} {
     set block [block]
     set dbu2  [expr {double([$block getDbUnitsPerMicron]) ** 2}]
 
@@ -52,12 +52,148 @@ proc report_figures {stage} {
             setup_wns_ps [format %.1f [worst_slack -max]] \
             setup_tns_ps [format %.0f [total_negative_slack -max]] \
             hold_wns_ps  [format %.1f [worst_slack -min]]
+        if {[llength $::corners] > 1} {
+            foreach corner $::corners {
+                lappend figures \
+                    setup_wns_${corner}_ps [format %.1f [worst_slack -max -corner $corner]] \
+                    hold_wns_${corner}_ps  [format %.1f [worst_slack -min -corner $corner]] \
+                    hold_tns_${corner}_ps  [format %.0f [total_negative_slack -min -corner $corner]]
+            }
+        }
     }
 
-    set file [open $::reports/$stage.figures w]
-    foreach {name value} $figures {
-        puts $file "$name $value"
-        puts "figure: $stage $name $value"
+    write_figures $stage.figures [concat $figures $extra]
+}
+
+proc write_figures {name figures} {
+    set file [open $::reports/$name w]
+    foreach {figure value} $figures {
+        puts $file "$figure $value"
+        puts "figure: [file rootname $name] $figure $value"
     }
     close $file
+}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+# Clock latency of a pin at one corner, midway between its early and late
+# rising arrivals, or nothing if no rising clock edge reaches it.
+proc clock_latency {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
+    if {[regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return {}
+}
+
+# Insertion delay and spread of the registers, the spread of the registers
+# on port paths about the mean, and how far ahead of that mean the SRAMs
+# are clocked, at each corner.
+proc macro_names {} {
+    lmap inst [[block] getInsts] {
+        expr {[[$inst getMaster] isBlock] ? [plain_name $inst] : [continue]}
+    }
+}
+
+# Clock pins of the registers by cell name, without macros and clock gates
+proc register_clock_pins {} {
+    set macros [macro_names]
+    set registers {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set name [get_full_name $cell]
+        if {$name ni $macros && ![string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+            dict set registers $name $pin
+        }
+    }
+    return $registers
+}
+
+# Mean clock latency of a list of pins at one corner
+proc mean_latency {pins corner} {
+    set values {}
+    foreach pin $pins {
+        set latency [clock_latency $pin $corner]
+        if {$latency ne ""} {
+            lappend values $latency
+        }
+    }
+    expr {[llength $values] ? [tcl::mathop::+ {*}$values] / [llength $values] : 0.0}
+}
+
+proc report_clock_figures {stage} {
+    set macros [macro_names]
+    set registers [register_clock_pins]
+
+    set inputs [get_ports -filter "direction == input" [all_inputs -no_clocks]]
+    set port_cells [concat \
+        [get_fanout -from $inputs -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+    set port_registers [dict create]
+    foreach cell $port_cells {
+        set name [get_full_name $cell]
+        if {[dict exists $registers $name]} {
+            dict set port_registers $name 1
+        }
+    }
+
+    set figures [list registers [dict size $registers] port_registers [dict size $port_registers]]
+    foreach corner $::corners {
+        set latencies {}
+        dict for {name pin} $registers {
+            set latency [clock_latency $pin $corner]
+            if {$latency ne ""} {
+                dict set latencies $name $latency
+            }
+        }
+        set values [dict values $latencies]
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set port_skew 0.0
+        dict for {name latency} $latencies {
+            if {[dict exists $port_registers $name]} {
+                set port_skew [expr {max($port_skew, abs($latency - $mean))}]
+            }
+        }
+        set sram {}
+        foreach macro $macros {
+            set pin [get_pins -of_objects [get_cells $macro] -filter "direction == input && is_clock"]
+            foreach clock_pin $pin {
+                set latency [clock_latency $clock_pin $corner]
+                if {$latency ne ""} {
+                    lappend sram $latency
+                }
+            }
+        }
+        lappend figures \
+            insertion_${corner}_ps      [format %.1f $mean] \
+            latency_min_${corner}_ps    [format %.1f [tcl::mathfunc::min {*}$values]] \
+            latency_max_${corner}_ps    [format %.1f [tcl::mathfunc::max {*}$values]] \
+            port_skew_${corner}_ps      [format %.1f $port_skew]
+        if {[llength $sram]} {
+            set sram_mean [expr {[tcl::mathop::+ {*}$sram] / [llength $sram]}]
+            lappend figures \
+                sram_advance_${corner}_ps     [format %.1f [expr {$mean - $sram_mean}]] \
+                sram_advance_min_${corner}_ps [format %.1f [expr {$mean - [tcl::mathfunc::max {*}$sram]}]]
+        }
+    }
+    write_figures $stage.clock $figures
+    report_clock_skew > $::reports/$stage.skew.rpt
+    report_clock_latency >> $::reports/$stage.skew.rpt
+}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+# Violations that the router's report lists; a missing report is an error.
+proc route_violations {report} {
+    if {![file exists $report]} {
+        error "route: no report $report"
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    return $count
 }

@@ -15,8 +15,27 @@ source flow/$level/settings.tcl
 # Kit
 # ----------------------------------------------------------------------
 
-foreach library $::env(LIBERTY_SS) {
-    read_liberty $library
+# Slow alone, or slow and fast together so that hold is repaired at the
+# fast corner. A timing view's session loads its one corner.
+set corners [expr {[info exists ::env(CORNERS)] && $::env(CORNERS) ne "" ? $::env(CORNERS) : "slow"}]
+set corner_liberty {slow LIBERTY_SS typical LIBERTY_TT fast LIBERTY_FF}
+
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library $::env([dict get $corner_liberty $corner]) {
+            read_liberty -corner $corner $library
+        }
+    }
+} else {
+    foreach library $::env([dict get $corner_liberty $corners]) {
+        read_liberty $library
+    }
+}
+
+# Options that name a corner, empty where only one is loaded
+proc corner_option {corner} {
+    expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}
 }
 
 proc read_kit_lefs {} {
@@ -26,17 +45,30 @@ proc read_kit_lefs {} {
     }
 }
 
+# The kit prices clock wires at 51 ohm/um, a mix of layers, where the
+# tree's own layer has 19.
 proc set_kit_parasitics {} {
     source $::env(PLATFORM)/setRC.tcl
+    if {[info exists ::clock_wire_layer]} {
+        set_wire_rc -clock -layer $::clock_wire_layer
+    }
 }
 
 # ----------------------------------------------------------------------
 # Checkpoints
 # ----------------------------------------------------------------------
 
+# A database behind the clock tree says so, and clock_tree_built is then
+# set ahead of the SDC, whose port budgets count from the mean arrival at
+# the registers.
 proc open_stage {stage sdc} {
     read_db $::build_dir/$stage.odb
+    set built [odb::dbIntProperty_find [block] clock_tree_built]
+    set ::clock_tree_built [expr {$built ne "NULL" && [$built getValue]}]
     read_sdc $sdc
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
+    }
     set_kit_parasitics
     set_dont_use $::env(DONT_USE_CELLS)
 }
@@ -48,6 +80,25 @@ proc save_stage {stage} {
     write_def     $::build_dir/$stage.def
     write_verilog $::build_dir/$stage.v
     file rename -force $::build_dir/$stage.odb.new $::build_dir/$stage.odb
+}
+
+# Whether the signal nets have detailed wires, or global routing guides
+proc routed {} {
+    foreach net [[block] getNets] {
+        if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc globally_routed {} {
+    foreach net [[block] getNets] {
+        if {[llength [$net getGuides]]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Scripts of the layout tool's own at named points, if there are any.

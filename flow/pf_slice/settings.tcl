@@ -59,9 +59,45 @@ set scan_sync_first  {}         ;# synchronizer first stages, as globs
 
 set place_density    0.60
 
+set clock_slew_estimate 40      ;# ps at the registers, until the tree is built
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_wire_layer   M5
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
+set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew     30       ;# ps
+set clock_max_slew     60       ;# ps at the register pins
+set sram_clock_pin     clk
+set sram_max_skew      10       ;# ps among the SRAMs
+set sram_clock_advance 40       ;# ps that the SRAMs lead the mean register
+set sram_advance_corner slow
+set sram_delay_cell    BUFx2_ASAP7_75t_R
+set sram_delay_step    15       ;# ps of one delay cell at that corner
+set sram_delay_limit   6
+
+# ----------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------
+
+set setup_margin       0        ;# ps
+set hold_margin        10       ;# ps, since flat timing reads hold a little worse
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
 
 set route_adjustment 0.25       ;# share of each layer kept from global routing
-set clock_slew_estimate 40      ;# ps at the registers, until the tree is built
+set route_iterations 64
+
+# ASAP7 has no antenna rules and no diode cell.
+set antenna_diode    {}
+set antenna_margin   0
+
+# ----------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------
+
+set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

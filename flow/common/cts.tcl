@@ -1,0 +1,147 @@
+# ----------------------------------------------------------------------
+# cts.tcl    Stage 5: clock trees and repair behind them
+# ----------------------------------------------------------------------
+
+source flow/common/setup.tcl
+source flow/common/figures.tcl
+
+open_stage 4_place $::env(SDC_FILE)
+run_hook cts
+
+# ----------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------
+
+# The tree builder would put the SRAMs on a tree of its own choosing,
+# clocked well apart from the registers. They leave the clock net for the
+# build of the register tree and get a planned tree of their own after it.
+set sram_pins {}
+foreach inst [[block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm $sram_clock_pin]
+    if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        error "cts: [plain_name $inst] has no clock on $sram_clock_pin"
+    }
+    lappend sram_pins [list $pin [$pin getNet]]
+    $pin disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off for the build"
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+report_cts -out_file $reports/5_cts.tree.rpt
+
+# ----------------------------------------------------------------------
+# SRAM tree
+# ----------------------------------------------------------------------
+
+proc signal_pin {master direction} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq $direction} {
+            return [$mterm getName]
+        }
+    }
+    error "cts: [$master getName] has no $direction pin"
+}
+
+# The SRAMs get a small tree of their own from the clock source, beside
+# the register tree's root, which clocks them ahead of the registers.
+set buffer_master [[ord::get_db] findMaster $clock_root_buffer]
+set buffer_input  [signal_pin $buffer_master INPUT]
+set buffer_output [signal_pin $buffer_master OUTPUT]
+
+set sram_nets {}
+set sram_roots {}
+foreach source [lsort -unique [lmap entry $sram_pins { lindex $entry 1 }]] {
+    set index [llength $sram_nets]
+    set root [odb::dbInst_create [block] $buffer_master sram_clock_root_$index]
+    set net [odb::dbNet_create [block] sram_clock_$index]
+    [$root findITerm $buffer_input] connect $source
+    [$root findITerm $buffer_output] connect $net
+    foreach entry $sram_pins {
+        if {[lindex $entry 1] eq $source} {
+            [lindex $entry 0] connect $net
+        }
+    }
+
+    # Beside the register tree's root buffer
+    foreach iterm [$source getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ne $root && [[$inst getMaster] getName] in [concat $clock_buffers $clock_root_buffer]} {
+            $root setLocation {*}[$inst getLocation]
+        }
+    }
+    $root setPlacementStatus PLACED
+    lappend sram_nets [$net getName]
+    lappend sram_roots $root
+}
+global_connect
+
+clock_tree_synthesis -clk_nets $sram_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -max_skew $sram_max_skew -max_slew $clock_max_slew
+
+# Delay cells after the SRAM roots until the SRAMs lead the registers by
+# about the planned advance at its corner.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delays 0
+set register_pins [dict values [register_clock_pins]]
+set sram_clock_pins [lmap entry $sram_pins {
+    get_pins [plain_name [[lindex $entry 0] getInst]]/[[[lindex $entry 0] getMTerm] getName]
+}]
+while 1 {
+    set lead [expr {[mean_latency $register_pins $sram_advance_corner] - [mean_latency $sram_clock_pins $sram_advance_corner]}]
+    puts [format "cts: SRAMs lead the registers by %.1f ps at %s" $lead $sram_advance_corner]
+    if {$lead - $sram_clock_advance < $sram_delay_step / 2 || $delays >= $sram_delay_limit} break
+    foreach root $sram_roots {
+        insert_buffer -net [[[$root findITerm $buffer_output] getNet] getName] -buffer_cell $sram_delay_cell
+    }
+    incr delays
+    estimate_parasitics -placement
+}
+puts "figure: 5_cts sram_delay_cells [expr {$delays * [llength $sram_roots]}]"
+
+# ----------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------
+
+# The port budgets now count from the mean clock arrival at the registers.
+odb::dbIntProperty_create [block] clock_tree_built 1
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_figures 5_cts.tree
+report_clock_figures 5_cts.tree
+
+repair_timing -setup -setup_margin $setup_margin
+set before_hold [llength [[block] getInsts]]
+
+repair_timing -hold -hold_margin $hold_margin
+set hold_cells [expr {[llength [[block] getInsts]] - $before_hold}]
+puts "figure: 5_cts hold_cells $hold_cells"
+
+detailed_placement
+check_placement -verbose
+
+save_stage 5_cts
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+report_figures 5_cts [list hold_cells $hold_cells]
+report_clock_figures 5_cts
+report_cell_usage > $reports/5_cts.cells.rpt
+report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
+    -format full > $reports/5_cts.setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full > $reports/5_cts.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts.electrical.rpt
