@@ -22,9 +22,10 @@ TB_TOP_FILES   := $(TB_TOP_MODELS) $(addprefix -f ,$(TB_TOP_LISTS))
 # The clock gate wrapper instantiates a kit cell; its model comes from the kit as a library.
 TB_TOP_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# One entry per run, as the sign-off configuration lists them
-TB_TOP_RUNS := test=regs test=traffic test=remote test=probes test=same_addr test=ecc \
-               test=core_reset test=axi_reset test=test_mode test=workload
+# One entry per run, as the sign-off configuration lists them; commas separate plusargs.
+TB_TOP_RUNS := test=registers test=traffic test=traffic,sets=4,tags=40,seed=2 test=remote \
+               test=probes test=same_addr test=ecc test=core_reset test=axi_reset \
+               test=test_mode test=workload
 
 .PHONY: tb-top tb-top-build tb-top-sim
 
@@ -66,8 +67,8 @@ tb-top: $(TB_TOP_BUILD)/obj/Vpf_top_tb
 # Four-state simulator
 # ----------------------------------------------------------------------
 
-# One run, four-state from power-up: make -f tb/Makefile.top.mk tb-top-sim TB_TOP_RUN=test=regs
-TB_TOP_RUN ?= test=regs
+# One run, four-state from power-up: make -f tb/Makefile.top.mk tb-top-sim TB_TOP_RUN=test=registers
+TB_TOP_RUN ?= test=registers
 
 tb-top-sim:
 	@mkdir -p $(TB_TOP_BUILD)

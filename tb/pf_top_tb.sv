@@ -742,11 +742,18 @@ module pf_top_tb;
   // ======================================================================
 
   task automatic run_traffic();
+    int sets = 24;
+
     // Malformed requests: a mesh request naming a remote agent, reserved opcodes
     void'(mesh_request(1, line_address(28'h00e_0001, 9'd450, 1), OP_READ_SHARED, 9));
     void'(mesh_request(2, line_address(28'h00e_0002, 9'd451, 2), 3'd5, 2));
     void'(remote_request(line_address(28'h00e_0003, 9'd452, 3), 3'd6, 1));
 
+    // +sets and +tags narrow the mix to a few crowded sets: more lines than a set has
+    // ways and directory entries give cache victims and directory evictions.
+    void'($value$plusargs("sets=%d", sets));
+    void'($value$plusargs("tags=%d", mix_tags));
+    use_sets(32, sets, 7);
     traffic_on(60, 50);
     step(2500);
     traffic_off();
@@ -1325,7 +1332,7 @@ module pf_top_tb;
 
     start_up();
     case (test_name)
-      "regs":       run_registers();
+      "registers":  run_registers();
       "traffic":    run_traffic();
       "remote":     run_remote();
       "probes":     run_probes();
@@ -1341,12 +1348,27 @@ module pf_top_tb;
   end
 
   task automatic finish_run();
+    longint lookups;
+    longint victims;
+    longint tag_beats;
+    longint corrected;
+    longint broadcasts;
+
     traffic_off();
     wait_idle(4000, "end of run");
     check(board.outstanding() == 0, "requests left open at the end");
     $display("RESULT test=%s seed=%0d cycles=%0d checks=%0d served=%0d (mesh %0d, remote %0d)",
              test_name, seed, cycle, checks, board.served, board.served_mesh,
              board.served_d2d);
+    foreach (board.model[s]) begin
+      lookups    += board.model[s].lookups;
+      victims    += board.model[s].directory_victims;
+      tag_beats  += board.model[s].victim_beats;
+      corrected  += board.model[s].ce_min;
+      broadcasts += board.model[s].ue_count;
+    end
+    $display("RESULT lookups=%0d directory_victims=%0d victim_tag_beats=%0d corrected=%0d uncorrectable=%0d",
+             lookups, victims, tag_beats, corrected, broadcasts);
     if (failures > 0)
       $display("BENCH FAIL %0d failures", failures);
     else
