@@ -219,7 +219,7 @@ module pf_top_tb;
     .rresp      (rresp)
   );
 
-  // Late in every cycle, after the agents: arrivals the scoreboard has deferred.
+  // Arrivals the scoreboard has deferred, late in every cycle after the agents
   always @(negedge clk) begin
     #(period_ns / 8.0);
     board.tick();
@@ -341,7 +341,7 @@ module pf_top_tb;
             4'hf};
   endfunction
 
-  // Every register against the model; the clear-on-read ones clear in the model too.
+  // Every register against the model, which clears its clear-on-read counts too
   task automatic check_registers(string where);
     bit [31:0] data;
     bit [1:0]  resp;
@@ -417,10 +417,9 @@ module pf_top_tb;
     return 1;
   endfunction
 
-  // Lower rst_n between edges. The port synchronizer has two stages, so the edge two
-  // after the next one is the first at which every ready and valid must be low. The
-  // requests stay valid past that edge, and the partner sees the link drop only when
-  // the PHY has gone into reset.
+  // Lower rst_n between edges. The requests stay valid past the edge at which the
+  // ports must be quiet, and the partner sees the link drop only once the PHY has
+  // gone into reset.
   task automatic core_reset_start();
     @(negedge clk);
     rst_n       = 1'b0;
@@ -468,7 +467,9 @@ module pf_top_tb;
     end
   endtask
 
-  // Core reset checks, every cycle
+  // Core reset checks, every cycle. rst_n changes between edges, the two synchronizer
+  // stages take the next two edges, and the ports are low on the edge after that.
+  localparam int CORE_QUIET_EDGE = 3;
   longint quiet_edge;
 
   always @(negedge clk) begin : reset_checks
@@ -478,11 +479,12 @@ module pf_top_tb;
       quiet_edge = cycle + 1;
       note($sformatf("core ports quiet from edge %0d after rst_n fell", quiet_edge - core_fall));
     end
-    if (rst_n === 1'b0 && cycle - core_fall >= 2) begin
+    if (rst_n === 1'b0 && cycle + 1 - core_fall >= CORE_QUIET_EDGE) begin
       reset_acted = 1'b1;
       if (!core_ports_quiet(which))
         fail($sformatf("%s not low %0d edges after rst_n fell", which, cycle + 1 - core_fall));
-      if (cycle - core_fall >= 4 && (awready === 1'b1 || arready === 1'b1 || wready === 1'b1))
+      if (cycle + 1 - core_fall >= CORE_QUIET_EDGE + 2 &&
+          (awready === 1'b1 || arready === 1'b1 || wready === 1'b1))
         fail("AXI interface accepting during the core reset");
     end
     if (rst_n === 1'b1 && core_rise > 0 && cycle - core_rise < 256 &&
@@ -670,7 +672,7 @@ module pf_top_tb;
       low_cycles = 0;
       first_low  = -1;
       high_again = 1'b0;
-      // Start every step at the same AXI phase; the stray leaves one cycle later per step.
+      // Every step starts at the same AXI phase, and its stray leaves one cycle later.
       u_axi.to_sample_point();
       fork
         begin
@@ -1019,8 +1021,8 @@ module pf_top_tb;
 
   // Judge one register access against the latest core reset. Edges are counted as the
   // bench counts cycles: the reset starts at the first edge with every core port quiet.
-  // An access answered before it is OKAY; one accepted by the next edge and answered
-  // later is held and gets SLVERR; in between either is right.
+  // An access answered before it is OKAY. One accepted by the next edge and answered
+  // later is held and gets SLVERR. In between either is right.
   function automatic void judge_access(bit [11:0] addr, bit is_read, axi_result_t r);
     longint reset_edge   = quiet_edge;
     longint address_edge = r.address_cycle + 1;
@@ -1221,7 +1223,7 @@ module pf_top_tb;
     traffic_on(40, 40);
     step(400);
 
-    // Traffic keeps coming while test_mode is high; nothing may reach the link.
+    // Traffic keeps coming while test_mode is high, and nothing may reach the link.
     @(negedge clk);
     test_mode = 1'b1;
     start = cycle;

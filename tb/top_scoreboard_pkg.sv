@@ -344,7 +344,7 @@ package top_scoreboard_pkg;
     endfunction
 
     // The probe flit carries the agent's table index, not the conflict buffer entry.
-    // The model learns the entry from a mesh probe or the grant; until then the bench
+    // The model learns the entry from a mesh probe or the grant. Until then the bench
     // lends it a free number and takes it back.
     function void d2d_probe(slot_t s, longint first_valid);
       slice_ref_t  m = model[s.slice];
