@@ -269,19 +269,20 @@ package top_scoreboard_pkg;
     // Data-bank commands
     // --------------------------------------------------------------------
 
-    // A remote request's command carries the agent's table index as its txn. The next
-    // command of a set is known once the set's requests are looked up in order, so the
-    // bench puts the request's own txn back before the model compares it.
+    // The command of a remote request's lookup carries the agent's table index as its
+    // txn. The next command of a set is known once the set's requests are looked up in
+    // order, so the bench puts the request's own txn back before the model compares it.
     function void bank_beat(int slice, bit [31:0] beat, longint first_valid);
       slice_ref_t  m = model[slice];
       ref_output_t next;
       bit [8:0]    set = beat[11:3];
+      bit          first_beat = beat[2:0] <= 3 || beat[2:0] == 6;
 
       last_progress = cycle;
-      if (!m.command_pending() && beat[2:0] <= 3 && beat[19:16] >= 8) begin
+      if (!m.command_pending() && first_beat) begin
         next = next_command(m, set, first_valid);
         if (next != null)
-          if (next.request.port == PORT_D2D && next.request.agent == beat[19:16])
+          if (next.request.port == PORT_D2D)
             beat[27:20] = 8'(next.request.txn);
       end
       m.take_command(beat, first_valid, cycle);
@@ -309,9 +310,36 @@ package top_scoreboard_pkg;
     // Mesh side
     // --------------------------------------------------------------------
 
+    // A mesh probe names the requester as the slice knows it, so a remote requester's
+    // txn is the agent's table index, which the bench replaces as for commands.
     function void mesh_probe(int slice, bit [95:0] data, longint first_valid);
+      ref_output_t expected;
       last_progress = cycle;
+      expected = expected_probe(model[slice], PORT_MESH, data[41:0], first_valid);
+      if (expected != null)
+        if (expected.request.port == PORT_D2D)
+          data[74:67] = 8'(expected.request.txn);
       model[slice].take_probe(PORT_MESH, data, first_valid, cycle);
+    endfunction
+
+    // The probe that the model expects next for a line, its set looked up as far as
+    // needed, as the model itself does when it takes the probe.
+    function ref_output_t expected_probe(slice_ref_t m, int port, bit [41:0] addr,
+                                         longint first_valid);
+      bit [8:0] set = set_of(addr);
+      int       index;
+      index = m.find_probe(port, addr);
+      if (index < 0 && m.settle_by_probe(set, addr))
+        index = m.find_probe(port, addr);
+      while (index < 0 && m.set_queue[set].size() > 0) begin
+        m.advance_to(set, m.set_queue[set][0], first_valid, cycle);
+        if (m.undecided[set] != null)
+          void'(m.settle_by_probe(set, addr));
+        index = m.find_probe(port, addr);
+      end
+      if (index < 0)
+        return null;
+      return m.probes[port][index];
     endfunction
 
     function void mesh_response(int slice, bit [63:0] data, longint first_valid);
@@ -346,32 +374,25 @@ package top_scoreboard_pkg;
     // The probe flit carries the agent's table index, not the conflict buffer entry.
     // The model learns the entry from a mesh probe or the grant. Until then the bench
     // lends it a free number and takes it back.
+    // The flit names a remote requester by its own txn, which the agent's table holds.
     function void d2d_probe(slot_t s, longint first_valid);
       slice_ref_t  m = model[s.slice];
-      bit [8:0]    set = set_of(s.addr);
-      int          index;
+      ref_output_t expected;
       ref_hold_t   hold = null;
       bit          known = 1'b0;
       int          entry = 0;
       bit [95:0]   word;
 
       last_progress = cycle;
-      index = m.find_probe(PORT_D2D, s.addr);
-      if (index < 0 && m.settle_by_probe(set, s.addr))
-        index = m.find_probe(PORT_D2D, s.addr);
-      while (index < 0 && m.set_queue[set].size() > 0) begin
-        m.advance_to(set, m.set_queue[set][0], first_valid, cycle);
-        if (m.undecided[set] != null)
-          void'(m.settle_by_probe(set, s.addr));
-        index = m.find_probe(PORT_D2D, s.addr);
-      end
-      if (index >= 0) begin
-        hold  = m.probes[PORT_D2D][index].hold;
+      expected = expected_probe(m, PORT_D2D, s.addr, first_valid);
+      if (expected != null) begin
+        hold  = expected.hold;
         known = hold.entry >= 0;
         entry = known ? hold.entry : unused_entry(m);
       end
 
-      word = pf_slice_ref_pkg::probe_word(s.addr, s.kind, {s.mask, 8'h0}, entry, s.bcast);
+      word = pf_slice_ref_pkg::probe_word(s.addr, s.kind, {s.mask, 8'h0}, entry, s.bcast,
+                                          s.agent, s.txn, s.victim);
       m.take_probe(PORT_D2D, word, first_valid, cycle);
       if (hold == null)
         return;
