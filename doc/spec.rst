@@ -99,6 +99,20 @@ synthesized count fits the sign-off run.  Note that one bank is the floor
 of the range, so a count above the sign-off capacity at one bank would
 need a change of the plan.
 
+The counts of the trial synthesis and placement (runs S1 and S2 of the run
+table) are shown below.
+
+=============  ===========  =========  ======  ======================
+LOOKUP_BANKS   Synthesized  As placed  Growth  Distance from 68,000
+=============  ===========  =========  ======  ======================
+2              73,994       89,715     1.21    +21,715
+1              56,065       69,710     1.24    +1,710
+=============  ===========  =========  ======  ======================
+
+Both counts fit the sign-off capacity of about 110,000 synthesized cells,
+and one bank comes nearer the estimate, so ``LOOKUP_BANKS`` is 1.  The one
+bank then owns all 28 SRAMs, and it is fed by both request ports.
+
 3 Addresses and storage
 =======================
 
@@ -623,7 +637,7 @@ Ports                        Clock       Input delay  Output delay
 ``axi_*``                    axi_clk     950 ps       950 ps
 ``aclken``                   clk         500 ps
 ``scan_en``, ``test_mode``   clk         500 ps
-``scan_in``, ``scan_out``    clk         500 ps       500 ps
+``scan_in``, ``scan_out``    clk         100 ps       100 ps
 ``irq_error``                clk                      500 ps
 ``rst_n``, ``rst_axi_n``     none        952 ps max
 ===========================  ==========  ===========  ============
@@ -631,6 +645,10 @@ Ports                        Clock       Input delay  Output delay
 The resets are asynchronous.  Their delay from the port to the first stage
 of the synchronizer is bounded by a maximum delay of one ``clk`` period,
 with no hold check.
+
+Scan data move only in shift mode, where every budget is half of 10 ns.
+The functional budget of the scan pins is set to 100 ps, so that the
+top's route to a lower slice's scan pins keeps its time.
 
 In shift mode every port is timed against ``clk`` at half the 10 ns
 period.
@@ -654,9 +672,14 @@ Ports                           Input   Output  Derivation
                                                 from the slice's outer edge to the top's edge
 ``d2d_*``                       500 ps  500 ps  from and to a pipeline register in the spine
 ``config_broadcast``,           500 ps  500 ps  from and to registers in the spine
-``status_*``, ``rst_n``
-``scan_en``, ``scan_in``,       500 ps  500 ps  from and to the top's scan ports
-``scan_out``
+``status_*``
+``rst_n``                       150 ps          from a synchronizer of the slice's own
+                                                beside the pin, because the readies and
+                                                valids are forced low through one gate in
+                                                the cycle that ``rst_n`` falls
+``scan_en``                     500 ps          from the top's scan port
+``scan_in``, ``scan_out``       400 ps  400 ps  100 ps outside the top and up to about
+                                                300 ps for the top's route
 ==============================  ======  ======  =============================================
 
 After the 30 ps of uncertainty, the slice keeps 322 ps for a mesh port
