@@ -939,7 +939,7 @@ module pf_top_tb;
       board.model[s].flip_check(set, way, mask);
   endfunction
 
-  task automatic run_ecc();
+  task automatic run_errors();
     bit [31:0] data;
     bit [1:0]  resp;
     int        total;
@@ -1096,7 +1096,7 @@ module pf_top_tb;
     placed_busy = 1'b0;
   endtask
 
-  task automatic run_core_reset();
+  task automatic run_link_reset();
     ready_percent = 80;
     traffic_on(50, 40);
     axi_background = 1'b1;
@@ -1162,10 +1162,10 @@ module pf_top_tb;
   endtask
 
   // ======================================================================
-  // Run: AXI reset in mid-traffic
+  // Run: each reset alone in mid-traffic
   // ======================================================================
 
-  task automatic run_axi_reset();
+  task automatic run_resets();
     axi_result_t r;
     bit [31:0]   data;
     bit [1:0]    resp;
@@ -1209,6 +1209,25 @@ module pf_top_tb;
     traffic_off();
     wait_idle(3000, "after the AXI resets");
     check_registers("after the AXI resets");
+
+    // A core reset alone in mid-traffic: the AXI side keeps its clock and answers the
+    // first access after the release, and the registers return to their reset values.
+    traffic_on(50, 40);
+    step(200);
+    core_reset_start();
+    step(14);
+    core_reset_end();
+    u_axi.read(REG_ID, 0, 0, r);
+    check(r.done && r.resp === RESP_OKAY && r.data === ID_VALUE,
+          $sformatf("first read after the core reset: resp %0d data %h", r.resp, r.data));
+    note($sformatf("core reset: first read answered %0d cycles after rst_n rose",
+                   r.response_cycle - core_rise));
+    wait_ready("core reset alone");
+    wait_link("core reset alone");
+    step(200);
+    traffic_off();
+    wait_idle(3000, "after the core reset");
+    check_registers("after the core reset");
   endtask
 
   // ======================================================================
@@ -1339,9 +1358,9 @@ module pf_top_tb;
       "remote":     run_remote();
       "probes":     run_probes();
       "same_addr":  run_same_address();
-      "ecc":        run_ecc();
-      "core_reset": run_core_reset();
-      "axi_reset":  run_axi_reset();
+      "errors":     run_errors();
+      "link_reset": run_link_reset();
+      "resets":     run_resets();
       "test_mode":  run_test_mode();
       "workload":   run_workload();
       default:     fail($sformatf("unknown test %s", test_name));
