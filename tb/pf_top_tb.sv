@@ -1285,7 +1285,8 @@ module pf_top_tb;
     // cycle, lines are uniform over all sets with random tags, 75% of requests are
     // reads (50% read shared, 25% read unique, 15% evict clean, 10% evict dirty),
     // every core and die answers 12 cycles after a message, and every output is
-    // always ready. The figure is the bank with the fewest operations.
+    // always ready. The figure is the bank with the fewest operations, each request
+    // served being one lookup and one update of its bank.
     ready_percent   = 100;
     ack_delay       = 12;
     ack_jitter      = 0;
@@ -1313,14 +1314,22 @@ module pf_top_tb;
 
     least = window;
     foreach (at_start[s, b]) begin
+      if (b >= BANKS_PER_SLICE)
+        continue;
       count = board.served_bank[s][b] - at_start[s][b];
       total += count;
       least = (count < least) ? count : least;
     end
-    note($sformatf("workload: %0d requests served in %0d cycles (%0d mesh, %0d remote), %0d in the least loaded bank, mean %0d operations per 1000 cycles per bank",
+    note($sformatf("workload: %0d requests served in %0d cycles (%0d mesh, %0d remote), %0d in the least loaded of %0d banks, mean %0d operations per 1000 cycles per bank",
                    total, window, board.served_mesh, board.served_d2d, least,
-                   (total * 2 * 1000) / (window * 8)));
+                   4 * BANKS_PER_SLICE, (total * 2 * 1000) / (window * 4 * BANKS_PER_SLICE)));
     $display("FIGURE bank_ops_per_kcycle %0d", (least * 2 * 1000) / window);
+
+    // A bank takes one operation per cycle, so more than 1000 means more banks than
+    // the count the figure is divided by.
+    check(least * 2 <= window,
+          $sformatf("workload: %0d operations per 1000 cycles exceed one bank's ceiling, so the filter has more than %0d lookup banks per slice",
+                    (least * 2 * 1000) / window, BANKS_PER_SLICE));
     wait_idle(3000, "after the workload");
   endtask
 

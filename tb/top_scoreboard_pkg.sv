@@ -14,6 +14,14 @@ package top_scoreboard_pkg;
   localparam int PORT_MESH = pf_slice_ref_pkg::PORT_MESH;
   localparam int PORT_D2D  = pf_slice_ref_pkg::PORT_D2D;
 
+  // Lookup banks per slice, as the specification fixes LOOKUP_BANKS. With two, set
+  // bit 0 (A[5]) picks the bank.
+  localparam int BANKS_PER_SLICE = 1;
+
+  function automatic int bank_of(bit [41:0] addr);
+    return (BANKS_PER_SLICE == 2) ? int'(addr[5]) : 0;
+  endfunction
+
   // ======================================================================
   // One request as the bench sent it
   // ======================================================================
@@ -347,7 +355,7 @@ package top_scoreboard_pkg;
       model[slice].take_response(PORT_MESH, data, first_valid, cycle);
       served++;
       served_mesh++;
-      served_bank[slice][data[25]]++;
+      served_bank[slice][bank_of(data[61:20])]++;
     endfunction
 
     function void mesh_ack(int slice, bit [63:0] data, bit stray);
@@ -414,7 +422,7 @@ package top_scoreboard_pkg;
       model[s.slice].take_response(PORT_D2D, word, first_valid, cycle);
       served++;
       served_d2d++;
-      served_bank[s.slice][s.addr[5]]++;
+      served_bank[s.slice][bank_of(s.addr)]++;
     endfunction
 
     function void d2d_slot(slot_t s, longint first_valid);
