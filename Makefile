@@ -148,7 +148,7 @@ late_scripts = $(addprefix flow/common/,setup.tcl figures.tcl $(2)) \
 
 # Clock tree, SRAM clocks and repair behind the tree
 $(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb FORCE
-	$(call stamp,$(@D)/4_place.def $(SDC.$*) $(call late_scripts,$*,cts.tcl),$(CORNERS.$*) $(THREADS))
+	$(call stamp,$(@D)/4_place.def $(SDC.$*) $(call late_scripts,$*,cts.tcl scan.tcl),$(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/cts.tcl),$(@D)/logs/5_cts.log)

@@ -4,9 +4,28 @@
 
 source flow/common/setup.tcl
 source flow/common/figures.tcl
+source flow/common/scan.tcl
 
 open_stage 4_place $::env(SDC_FILE)
 run_hook cts
+
+# ----------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------
+
+# The gates come from synthesis at their smallest size, slow enough to
+# add some 40 ps to the whole tree at SS, so they are sized up first.
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+set sized 0
+foreach inst [[block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match $clock_gate_pattern [$master getName]] && $master ne $gate_master} {
+        $inst swapMaster $gate_master
+        incr sized
+    }
+}
+detailed_placement
+puts "cts: $sized clock gates sized to $clock_gate_cell"
 
 # ----------------------------------------------------------------------
 # SRAM clock pins
@@ -85,26 +104,54 @@ global_connect
 clock_tree_synthesis -clk_nets $sram_nets -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $sram_max_skew -max_slew $clock_max_slew
 
-# Delay cells after the SRAM roots until the SRAMs lead the registers by
-# about the planned advance at its corner.
+# A delay cell goes after the SRAM roots while the SRAMs lead by too much,
+# or after the register tree's root while they lead by too little, until
+# the lead is within the tolerance of the plan at its corner.
+set register_roots {}
+foreach root $sram_roots {
+    foreach iterm [[[$root findITerm $buffer_input] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {$inst ni $sram_roots && [[$iterm getMTerm] getIoType] eq "INPUT"
+            && [[$inst getMaster] getName] in [concat $clock_buffers $clock_root_buffer]} {
+            lappend register_roots $inst
+        }
+    }
+}
+
+if {![llength $register_roots]} {
+    error "cts: no root of the register tree beside the SRAM roots"
+}
+
+proc output_net {inst} {
+    [[$inst findITerm [signal_pin [$inst getMaster] OUTPUT]] getNet] getName
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set delays 0
 set register_pins [dict values [register_clock_pins]]
 set sram_clock_pins [lmap entry $sram_pins {
     get_pins [plain_name [[lindex $entry 0] getInst]]/[[[lindex $entry 0] getMTerm] getName]
 }]
+set delays 0
 while 1 {
-    set lead [expr {[mean_latency $register_pins $sram_advance_corner] - [mean_latency $sram_clock_pins $sram_advance_corner]}]
-    puts [format "cts: SRAMs lead the registers by %.1f ps at %s" $lead $sram_advance_corner]
-    if {$lead - $sram_clock_advance < $sram_delay_step / 2 || $delays >= $sram_delay_limit} break
-    foreach root $sram_roots {
-        insert_buffer -net [[[$root findITerm $buffer_output] getNet] getName] -buffer_cell $sram_delay_cell
+    set lead [expr {[mean_latency $register_pins $sram_corner]
+                    - [mean_latency $sram_clock_pins $sram_corner]}]
+    puts [format "cts: SRAMs lead the registers by %.1f ps at %s" $lead $sram_corner]
+    if {abs($lead - $sram_advance) <= $sram_tolerance || $delays >= $sram_delay_limit} break
+    set roots [expr {$lead > $sram_advance ? $sram_roots : $register_roots}]
+    foreach root $roots {
+        insert_buffer -net [output_net $root] -buffer_cell $sram_delay_cell
     }
-    incr delays
+    incr delays [llength $roots]
     estimate_parasitics -placement
 }
-puts "figure: 5_cts sram_delay_cells [expr {$delays * [llength $sram_roots]}]"
+puts "figure: 5_cts clock_delay_cells $delays"
+
+# ----------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------
+
+restitch_by_clock_leaf $reports/scan_chains.txt $reports/5_cts.scan_chains.txt $scan_sync_first
 
 # ----------------------------------------------------------------------
 # Repair behind the tree

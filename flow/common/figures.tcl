@@ -20,6 +20,8 @@ proc report_figures {stage {extra {}}} {
         if {[$master isBlock]} {
             incr macros
             set macro_area [expr {$macro_area + $area}]
+        } elseif {[$master getType] eq "CORE_SPACER"} {
+            continue
         } elseif {[$master getType] eq "CORE_WELLTAP"} {
             incr taps
             set cell_area [expr {$cell_area + $area}]

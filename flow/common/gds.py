@@ -55,4 +55,4 @@ if top_cells != [design]:
     sys.exit(f"gds: top cells {top_cells}, expected {design} alone")
 
 layout.write(gds_file)
-print(f"gds: {gds_file} with {top.child_instances()} instances, empty masters {empty}")
+print(f"gds: {gds_file} written, SRAMs as black boxes: {', '.join(empty)}")

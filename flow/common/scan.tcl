@@ -230,3 +230,148 @@ proc scan_is_sync_first {inst patterns} {
     }
     return 0
 }
+
+# ----------------------------------------------------------------------
+# Order by clock leaf
+# ----------------------------------------------------------------------
+
+# Chains of a report by name, each a list of flop names in shift order
+proc read_chain_report {report} {
+    set chains {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^chain (\d+) } $line -> chain]} {
+            dict set chains $chain {}
+        } elseif {[string trim $line] ne ""} {
+            dict lappend chains $chain [string trim $line]
+        }
+    }
+    close $file
+    return $chains
+}
+
+# Each chain keeps its flops, ports and output driver, and is stitched
+# again leaf by leaf of the clock tree, nearest leaf next, nearest flop
+# next within a leaf. Neighbours in a chain then share their clock path
+# almost to the flops, and shift hold needs few delay cells.
+proc restitch_by_clock_leaf {chains_report new_report sync_first} {
+    set block [block]
+    set by_name {}
+    foreach inst [$block getInsts] {
+        if {[$inst findITerm SI] ne "NULL"} {
+            dict set by_name [plain_name $inst] $inst
+        }
+    }
+
+    set file [open $new_report w]
+    set removed 0
+    dict for {chain names} [read_chain_report $chains_report] {
+        set flops [lmap name $names {
+            if {![dict exists $by_name $name]} {
+                error "scan: chain $chain names $name, which has no scan input"
+            }
+            dict get $by_name $name
+        }]
+
+        # Leaves and their flops
+        set leaves {}
+        foreach flop $flops {
+            dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+
+        # Walk from the chain's first flop
+        set order {}
+        lassign [scan_centre [lindex $flops 0]] x y
+        while {[dict size $leaves]} {
+            set nearest ""
+            dict for {leaf members} $leaves {
+                foreach flop $members {
+                    lassign [scan_centre $flop] flop_x flop_y
+                    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                    if {$nearest eq "" || $distance < $best} {
+                        set nearest $leaf
+                        set best $distance
+                    }
+                }
+            }
+            set members [dict get $leaves $nearest]
+            dict unset leaves $nearest
+            while {[llength $members]} {
+                set pick 0
+                set best ""
+                for {set index 0} {$index < [llength $members]} {incr index} {
+                    lassign [scan_centre [lindex $members $index]] flop_x flop_y
+                    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                    if {$best eq "" || $distance < $best} {
+                        set pick $index
+                        set best $distance
+                    }
+                }
+                set flop [lindex $members $pick]
+                set members [lreplace $members $pick $pick]
+                lappend order $flop
+                lassign [scan_centre $flop] x y
+            }
+        }
+
+        # A synchronizer's first stage must not end a chain
+        set tail [expr {[llength $order] - 1}]
+        while {$tail > 0 && [scan_is_sync_first [lindex $order $tail] $sync_first]} {
+            incr tail -1
+        }
+        if {$tail != [llength $order] - 1} {
+            set order [concat [lrange $order 0 $tail-1] [lrange $order $tail+1 end] [list [lindex $order $tail]]]
+        }
+
+        # Head net, output driver and the cells that fed scan inputs alone
+        set head [[[lindex $flops 0] findITerm SI] getNet]
+        set driver [$block findInst "scan_out_driver_$chain"]
+        if {$driver eq "NULL"} {
+            error "scan: chain $chain has no output driver"
+        }
+        set driver_input [lindex [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }] 0]
+        set feeders {}
+        foreach flop [lrange $flops 1 end] {
+            foreach iterm [[[$flop findITerm SI] getNet] getITerms] {
+                if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm SI] eq "NULL"} {
+                    lappend feeders [$iterm getInst]
+                }
+            }
+        }
+        foreach iterm [[$driver_input getNet] getITerms] {
+            if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm SI] eq "NULL"} {
+                lappend feeders [$iterm getInst]
+            }
+        }
+
+        # scan_in -> SI, QN -> next SI, last QN -> output driver
+        set source $head
+        foreach flop $order {
+            set scan_input [$flop findITerm SI]
+            $scan_input disconnect
+            $scan_input connect $source
+            set source [[$flop findITerm QN] getNet]
+        }
+        $driver_input disconnect
+        $driver_input connect $source
+
+        foreach feeder [lsort -unique $feeders] {
+            set before [llength [$block getInsts]]
+            scan_remove_dead $block $feeder
+            incr removed [expr {$before - [llength [$block getInsts]]}]
+        }
+
+        set length [llength $order]
+        puts $file "chain $chain length $length output [expr {$length % 2 ? "inverter" : "buffer"}]"
+        foreach flop $order {
+            puts $file "  [plain_name $flop]"
+        }
+        puts "scan: chain $chain, $length flops over [llength [lsort -unique [lmap flop $order {
+            [[$flop findITerm CLK] getNet] getName
+        }]]] clock leaves"
+    }
+    close $file
+    puts "scan: $removed cells that fed scan inputs alone removed"
+}

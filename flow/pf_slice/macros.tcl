@@ -7,7 +7,9 @@
 # odd macro sets take those places. Every pin edge faces a channel of
 # read registers and compares: a mirrored column (pins east) is followed by
 # a channel, a plain column (pins west) by the next column back to back.
-# The last column's pins face the logic along the east edge.
+# The last column's pins face the logic along the east edge. Macros
+# stacked in one column keep a gap, because a pin at the end of an edge
+# otherwise lies within spacing of the neighbour's obstruction.
 
 set core       [[block] getCoreArea]
 set core_left  [to_microns [$core xMin]]
@@ -55,9 +57,10 @@ dict for {bank wrappers} $macros {
             if {$north} {
                 set y [expr {$y - $height}]
                 set place_y [expr {floor($y / $pin_pitch) * $pin_pitch}]
+                set y [expr {$place_y - $stack_gap}]
             } else {
                 set place_y [expr {ceil($y / $pin_pitch) * $pin_pitch}]
-                set y [expr {$place_y + $height}]
+                set y [expr {$place_y + $height + $stack_gap}]
             }
             place_macro -macro_name [$inst getName] \
                 -location [list [snap $x $site_width] $place_y] \

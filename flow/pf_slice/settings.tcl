@@ -26,6 +26,7 @@ set bank_columns {
 }
 set channel_width    7.02       ;# um between facing pin edges
 set column_gap       0.108      ;# um between columns back to back
+set stack_gap        0.96       ;# um between macros stacked in a column
 set macro_halo       1.0        ;# um kept free of rows around a macro
 
 # ----------------------------------------------------------------------
@@ -66,16 +67,18 @@ set clock_slew_estimate 40      ;# ps at the registers, until the tree is built
 # ----------------------------------------------------------------------
 
 set clock_wire_layer   M5
+set clock_gate_pattern ICG*
+set clock_gate_cell    ICGx2_ASAP7_75t_SL
 set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew     30       ;# ps
 set clock_max_slew     60       ;# ps at the register pins
 set sram_clock_pin     clk
 set sram_max_skew      10       ;# ps among the SRAMs
-set sram_clock_advance 40       ;# ps that the SRAMs lead the mean register
-set sram_advance_corner slow
-set sram_delay_cell    BUFx2_ASAP7_75t_R
-set sram_delay_step    15       ;# ps of one delay cell at that corner
+set sram_advance       40       ;# ps that the SRAMs lead the mean register
+set sram_corner        slow     ;# corner of that lead
+set sram_tolerance     8        ;# ps
+set sram_delay_cell    BUFx24_ASAP7_75t_SL
 set sram_delay_limit   6
 
 # ----------------------------------------------------------------------
@@ -100,4 +103,5 @@ set antenna_margin   0
 # Fill
 # ----------------------------------------------------------------------
 
-set fill_cells       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fillers of every flavour, since each takes the implant of its row
+set fill_cells       {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
