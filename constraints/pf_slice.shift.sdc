@@ -48,5 +48,11 @@ set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay  {*}$outside -max 5000 $data_inputs
 set_input_delay  {*}$outside -min 0    $data_inputs
+
+# rst_n comes from the top's synchronizer beside the pin, which shifts
+# with its chain, and it reaches the readies and valids through one gate.
+# Its budget is scaled from the functional 150 ps so that the path to an
+# output keeps half a period.
+set_input_delay  {*}$outside -max 1500 [get_ports rst_n]
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0    [all_outputs]
