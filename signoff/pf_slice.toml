@@ -37,7 +37,7 @@ load_ff   = 3
 [[timing.port]]
 name      = "*"
 modes     = ["shift"]
-input_ns  = [0.0, 5.0]
+input_ns  = [0.0, 1.5]
 output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3
@@ -63,6 +63,31 @@ output_ns = [0.0, 0.5]
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
+
+[[timing.port]]
+name      = "mesh_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "bank_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "d2d_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "config_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
 
 [power]
 workload              = "test=workload"
