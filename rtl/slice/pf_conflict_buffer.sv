@@ -9,8 +9,8 @@ module pf_conflict_buffer
   input  logic                     rst_n,
   input  logic                     scan_en,
 
-  // Reservations taken at issue
-  input  logic                     issue,
+  // Reservations taken when a read is chosen
+  input  logic                     reserve,
   output logic                     two_free,
 
   // Hold check in the cycle of the SRAM read
@@ -71,40 +71,24 @@ module pf_conflict_buffer
   // ----------------------------------------------------------------------
   // The hold check allocates the lowest free entry and a victim the highest,
   // so both can allocate in one cycle.
+  logic [CB_ENTRIES-1:0]    free;
+  logic [CB_ENTRIES-1:0]    free_reversed;
+  logic [CB_ENTRIES-1:0]    highest_reversed;
   logic [CB_ENTRIES-1:0]    lowest_free;
   logic [CB_ENTRIES-1:0]    highest_free;
 
-  always_comb begin
-    lowest_free = '0;
-    for (int e = CB_ENTRIES - 1; e >= 0; e--) begin
-      if (!valid[e]) begin
-        lowest_free = '0;
-        lowest_free[e] = 1'b1;
-      end
-    end
+  assign free = ~valid;
+  assign lowest_free = first_one(free);
+
+  for (genvar e = 0; e < CB_ENTRIES; e++) begin : g_reverse
+    assign free_reversed[e] = free[CB_ENTRIES-1-e];
+    assign highest_free[e] = highest_reversed[CB_ENTRIES-1-e];
   end
 
-  always_comb begin
-    highest_free = '0;
-    for (int e = 0; e < CB_ENTRIES; e++) begin
-      if (!valid[e]) begin
-        highest_free = '0;
-        highest_free[e] = 1'b1;
-      end
-    end
-  end
+  assign highest_reversed = first_one(free_reversed);
 
-  function automatic logic [CB_INDEX_BITS-1:0] encode(logic [CB_ENTRIES-1:0] one_hot);
-    logic [CB_INDEX_BITS-1:0] index;
-    index = '0;
-    for (int e = 0; e < CB_ENTRIES; e++) begin
-      index = index | ({CB_INDEX_BITS{one_hot[e]}} & CB_INDEX_BITS'(e));
-    end
-    return index;
-  endfunction
-
-  assign check_entry = encode(lowest_free);
-  assign victim_entry = encode(highest_free);
+  assign check_entry = one_hot_index(lowest_free);
+  assign victim_entry = one_hot_index(highest_free);
 
   // ----------------------------------------------------------------------
   // Acknowledgements
@@ -199,7 +183,7 @@ module pf_conflict_buffer
 
   assign held = (address_match != '0);
   assign check_kill = check_valid & ~check_exempt & held;
-  assign check_held_entry = encode(address_match);
+  assign check_held_entry = one_hot_index(address_match);
   assign allocate = check_valid & check_read & ~check_exempt & ~held;
 
   // ----------------------------------------------------------------------
@@ -235,20 +219,27 @@ module pf_conflict_buffer
   // ----------------------------------------------------------------------
   // Grants after acknowledgements
   // ----------------------------------------------------------------------
+  // Entries whose acknowledgements are all in are registered before one of
+  // them is chosen, so that the choice and the data selection have a cycle
+  // of their own. A chosen entry leaves the register in the same edge.
   logic [CB_ENTRIES-1:0]    answer_ready;
+  logic [CB_ENTRIES-1:0]    answer_waiting;
   logic [CB_ENTRIES-1:0]    answer_pick;
+  logic [CB_ENTRIES-1:0]    answer_taken;
   logic                     answer_load;
 
-  always_comb begin
-    for (int e = 0; e < CB_ENTRIES; e++) begin
-      answer_ready[e] = valid[e] & configured[e] & rsp_pending[e] & (ack_pending[e] == '0);
-    end
-    answer_pick = '0;
-    for (int e = CB_ENTRIES - 1; e >= 0; e--) begin
-      if (answer_ready[e]) begin
-        answer_pick = '0;
-        answer_pick[e] = 1'b1;
-      end
+  for (genvar e = 0; e < CB_ENTRIES; e++) begin : g_answer
+    assign answer_ready[e] = valid[e] & configured[e] & rsp_pending[e] & (ack_pending[e] == '0);
+  end
+
+  assign answer_pick = first_one(answer_waiting);
+  assign answer_taken = answer_pick & {CB_ENTRIES{answer_load}};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      answer_waiting <= '0;
+    end else begin
+      answer_waiting <= answer_ready & ~answer_taken;
     end
   end
 
@@ -260,7 +251,7 @@ module pf_conflict_buffer
     if (!rst_n) begin
       late_valid <= 1'b0;
     end else if (answer_load) begin
-      late_valid <= (answer_ready != '0);
+      late_valid <= (answer_waiting != '0);
     end
   end
 
@@ -309,7 +300,7 @@ module pf_conflict_buffer
     assign load_check = check_valid & lowest_free[e];
     assign take_victim = allocate_victim & highest_free[e];
     assign take_config = configure & (decision.read_entry == CB_INDEX_BITS'(e));
-    assign take_answer = answer_load & answer_pick[e];
+    assign take_answer = answer_taken[e];
 
     // Address and requester, written at allocation. The lowest free entry
     // takes every checked address, so that the late hold result only decides
@@ -402,9 +393,10 @@ module pf_conflict_buffer
   logic [1:0]               decision_returns;
   logic [1:0]               ack_returns;
   logic [1:0]               late_returns;
-  logic                     issued;
+  logic                     reserved;
 
-  assign check_returns = check_valid & ~allocate;
+  // A read whose address is held gives back both of its entries
+  assign check_returns = check_valid & check_read & ~check_exempt & held;
   assign decision_returns = !(decision.valid && decision.read_held) ? 2'd0 :
                             !decision.completed                    ? 2'd2 :
                             decision.victim_valid                  ? 2'd0 :
@@ -439,17 +431,17 @@ module pf_conflict_buffer
   // taken by the last issue are subtracted at the compare.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issued <= 1'b0;
+      reserved <= 1'b0;
       late_returns <= 2'd0;
       available <= 7'(CB_ENTRIES);
     end else begin
-      issued <= issue;
+      reserved <= reserve;
       late_returns <= decision_returns;
-      available <= available - {5'd0, issued, 1'b0} + {5'd0, check_returns, 1'b0} +
+      available <= available - {5'd0, reserved, 1'b0} + {5'd0, check_returns, 1'b0} +
                    {5'd0, late_returns} + {5'd0, ack_returns};
     end
   end
 
-  assign two_free = (available >= (issued ? 7'd4 : 7'd2));
+  assign two_free = (available >= (reserved ? 7'd4 : 7'd2));
 
 endmodule

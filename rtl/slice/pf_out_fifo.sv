@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------
-// pf_out_fifo.sv    Output queue ending in the port register
+// pf_out_fifo.sv    Output queue ending in a skid buffer
 // ----------------------------------------------------------------------
 
 module pf_out_fifo #(
@@ -19,11 +19,11 @@ module pf_out_fifo #(
   input  logic                      out_ready,
   output logic [WIDTH-1:0]          out_data,
 
-  output logic [$clog2(RING+2)-1:0] occupancy
+  output logic [$clog2(RING+3)-1:0] occupancy
 );
 
   localparam int POINTER_BITS = $clog2(RING);
-  localparam int COUNT_BITS   = $clog2(RING + 2);
+  localparam int COUNT_BITS   = $clog2(RING + 3);
 
   logic [POINTER_BITS-1:0] read_pointer;
   logic [POINTER_BITS-1:0] write_pointer;
@@ -31,10 +31,9 @@ module pf_out_fifo #(
   logic [WIDTH-1:0]        ring_data [RING];
 
   logic [POINTER_BITS-1:0] second_pointer;
-  logic                    out_free;
   logic                    ring_empty;
-  logic                    candidate_valid;
-  logic [WIDTH-1:0]        candidate_data;
+  logic                    head_valid;
+  logic [WIDTH-1:0]        head_data;
   logic                    take;
   logic [1:0]              writes;
 
@@ -42,8 +41,8 @@ module pf_out_fifo #(
   assign writes = {1'b0, write0_valid} + {1'b0, write1_valid};
 
   // Ring entries
-  // Both writes always land in the ring. A write that goes straight to the
-  // port register is passed over by the read pointer in the same cycle.
+  // Both writes always land in the ring. A write that goes straight on to
+  // the skid buffer is passed over by the read pointer in the same cycle.
   for (genvar i = 0; i < RING; i++) begin : g_entry
     logic take_write0;
     logic take_write1;
@@ -67,28 +66,46 @@ module pf_out_fifo #(
     assign ring_data[i] = entry_data;
   end
 
-  // Port register
   assign ring_empty = (ring_count == '0);
-  assign out_free = ~out_valid | out_ready;
-  assign candidate_valid = ~ring_empty | write0_valid | write1_valid;
-  assign candidate_data = ~ring_empty   ? ring_data[read_pointer] :
-                          write0_valid  ? write0_data :
-                                          write1_data;
-  assign take = out_free & candidate_valid;
+  assign head_valid = ~ring_empty | write0_valid | write1_valid;
+  assign head_data = ~ring_empty  ? ring_data[read_pointer] :
+                     write0_valid ? write0_data :
+                                    write1_data;
+
+  // ----------------------------------------------------------------------
+  // Skid buffer
+  // ----------------------------------------------------------------------
+  // The head moves on whenever the skid register is empty, without regard
+  // to the ready at the port. The ready only loads the port register and
+  // keeps or clears the skid register, so no port path reaches the ring.
+  logic                    skid_valid;
+  logic [WIDTH-1:0]        skid_data;
+  logic                    out_load;
+
+  assign take = head_valid & ~skid_valid;
+  assign out_load = out_ready | ~out_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-    end else if (out_free) begin
-      out_valid <= candidate_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (out_load) begin
+        out_valid <= skid_valid | take;
+      end
+      skid_valid <= out_valid & ~out_ready & (skid_valid | take);
     end
   end
 
-  // The port register may load nothing valid, so its enable waits only on
-  // the ready at the port
   always_ff @(posedge clk) begin
-    if (out_free) begin
-      out_data <= candidate_data;
+    if (out_load) begin
+      out_data <= skid_valid ? skid_data : head_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_data <= head_data;
     end
   end
 
@@ -105,6 +122,6 @@ module pf_out_fifo #(
     end
   end
 
-  assign occupancy = ring_count + COUNT_BITS'(out_valid);
+  assign occupancy = ring_count + COUNT_BITS'(out_valid) + COUNT_BITS'(skid_valid);
 
 endmodule

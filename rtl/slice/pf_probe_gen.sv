@@ -23,35 +23,50 @@ module pf_probe_gen
   input  logic                      d2d_probe_ready,
   output logic [95:0]               d2d_probe_data,
 
-  output logic [$clog2(RING+2)-1:0] mesh_occupancy,
-  output logic [$clog2(RING+2)-1:0] d2d_occupancy
+  output logic [$clog2(RING+3)-1:0] mesh_occupancy,
+  output logic [$clog2(RING+3)-1:0] d2d_occupancy
 );
 
-  localparam int MESH_WIDTH = ADDR_BITS + 1 + 8 + CB_INDEX_BITS + 1;
-  localparam int D2D_WIDTH  = ADDR_BITS + 1 + 4 + CB_INDEX_BITS + 1;
+  // Probe fields, the targets of one side apart
+  typedef struct packed {
+    logic                     victim;
+    logic [7:0]               txn;
+    logic [3:0]               agent;
+    logic                     bcast;
+    logic [CB_INDEX_BITS-1:0] entry;
+    logic                     kind;
+    logic [ADDR_BITS-1:0]     addr;
+  } common_t;
 
-  logic [ADDR_BITS-1:0]     probe_addr;
-  logic [CB_INDEX_BITS-1:0] probe_entry;
+  localparam int COMMON_WIDTH = $bits(common_t);
+  localparam int MESH_WIDTH   = COMMON_WIDTH + 8;
+  localparam int D2D_WIDTH    = COMMON_WIDTH + 4;
+
+  common_t                  common;
+  common_t                  mesh_common;
+  common_t                  d2d_common;
+  logic [7:0]               mesh_targets;
+  logic [3:0]               d2d_targets;
   logic                     mesh_write;
   logic                     d2d_write;
-  logic [MESH_WIDTH-1:0]    mesh_item;
-  logic [D2D_WIDTH-1:0]     d2d_item;
   logic [MESH_WIDTH-1:0]    mesh_out;
   logic [D2D_WIDTH-1:0]     d2d_out;
 
-  // A victim probe carries the victim's line in the requester's set and slice
-  assign probe_addr = decision.victim_valid ?
-                      {decision.victim_tag, decision.request.addr[13:0]} :
-                      decision.request.addr;
-  assign probe_entry = decision.victim_valid ? victim_entry : decision.read_entry;
+  // A victim probe carries the victim's line in the requester's set and
+  // slice, and the requester of the lookup that evicted it.
+  assign common = '{
+    victim: decision.victim_valid,
+    txn:    decision.request.txn,
+    agent:  decision.request.agent,
+    bcast:  decision.probe_bcast,
+    entry:  decision.victim_valid ? victim_entry : decision.read_entry,
+    kind:   decision.probe_kind,
+    addr:   decision.victim_valid ? {decision.victim_tag, decision.request.addr[13:0]} :
+                                    decision.request.addr
+  };
 
   assign mesh_write = decision.valid & decision.probe_valid & (decision.probe_targets[7:0] != 8'd0);
   assign d2d_write = decision.valid & decision.probe_valid & (decision.probe_targets[11:8] != 4'd0);
-
-  assign mesh_item = {decision.probe_bcast, probe_entry, decision.probe_targets[7:0],
-                      decision.probe_kind, probe_addr};
-  assign d2d_item = {decision.probe_bcast, probe_entry, decision.probe_targets[11:8],
-                     decision.probe_kind, probe_addr};
 
   // Mesh side
   pf_out_fifo #(
@@ -62,7 +77,7 @@ module pf_probe_gen
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write0_valid (mesh_write),
-    .write0_data  (mesh_item),
+    .write0_data  ({decision.probe_targets[7:0], common}),
     .write1_valid (1'b0),
     .write1_data  ('0),
     .out_valid    (mesh_probe_valid),
@@ -71,14 +86,11 @@ module pf_probe_gen
     .occupancy    (mesh_occupancy)
   );
 
-  assign mesh_probe_data = {33'd0,
-                            mesh_out[MESH_WIDTH-1],
-                            mesh_out[MESH_WIDTH-2 -: CB_INDEX_BITS],
-                            4'd0,
-                            mesh_out[ADDR_BITS+8 -: 8],
-                            1'b0,
-                            mesh_out[ADDR_BITS],
-                            mesh_out[ADDR_BITS-1:0]};
+  assign mesh_common = mesh_out[COMMON_WIDTH-1:0];
+  assign mesh_targets = mesh_out[MESH_WIDTH-1:COMMON_WIDTH];
+  assign mesh_probe_data = {20'd0, mesh_common.victim, mesh_common.txn, mesh_common.agent,
+                            mesh_common.bcast, mesh_common.entry, 4'd0, mesh_targets,
+                            1'b0, mesh_common.kind, mesh_common.addr};
 
   // Die-to-die side
   pf_out_fifo #(
@@ -89,7 +101,7 @@ module pf_probe_gen
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .write0_valid (d2d_write),
-    .write0_data  (d2d_item),
+    .write0_data  ({decision.probe_targets[11:8], common}),
     .write1_valid (1'b0),
     .write1_data  ('0),
     .out_valid    (d2d_probe_valid),
@@ -98,13 +110,10 @@ module pf_probe_gen
     .occupancy    (d2d_occupancy)
   );
 
-  assign d2d_probe_data = {33'd0,
-                           d2d_out[D2D_WIDTH-1],
-                           d2d_out[D2D_WIDTH-2 -: CB_INDEX_BITS],
-                           d2d_out[ADDR_BITS+4 -: 4],
-                           8'd0,
-                           1'b0,
-                           d2d_out[ADDR_BITS],
-                           d2d_out[ADDR_BITS-1:0]};
+  assign d2d_common = d2d_out[COMMON_WIDTH-1:0];
+  assign d2d_targets = d2d_out[D2D_WIDTH-1:COMMON_WIDTH];
+  assign d2d_probe_data = {20'd0, d2d_common.victim, d2d_common.txn, d2d_common.agent,
+                           d2d_common.bcast, d2d_common.entry, d2d_targets, 8'd0,
+                           1'b0, d2d_common.kind, d2d_common.addr};
 
 endmodule

@@ -24,7 +24,8 @@ module pf_req_queue
 
   // Issue
   input  logic [LOOKUP_BANKS-1:0]  slot_free,
-  input  logic                     resources_free,
+  input  logic                     outputs_free,
+  input  logic                     entries_free,
   output logic                     issue_valid,
   output logic [LOOKUP_BANKS-1:0]  issue_bank,
   output request_t                 issue_request,
@@ -70,22 +71,21 @@ module pf_req_queue
   request_t                 mesh_request;
   request_t                 d2d_request;
 
-  always_comb begin
-    mesh_slot = '0;
-    for (int i = DEPTH - 1; i >= 0; i--) begin
-      if (!valid[i]) begin
-        mesh_slot = '0;
-        mesh_slot[i] = 1'b1;
-      end
-    end
-    d2d_slot = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      if (!valid[i]) begin
-        d2d_slot = '0;
-        d2d_slot[i] = 1'b1;
-      end
-    end
+  logic [DEPTH-1:0]         free;
+  logic [DEPTH-1:0]         free_reversed;
+  logic [DEPTH-1:0]         highest_reversed;
+
+  // The mesh request takes the lowest free entry and the remote one the
+  // highest, so both can arrive in one cycle.
+  assign free = ~valid;
+  assign mesh_slot = DEPTH'(first_one(64'(free)));
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_reverse
+    assign free_reversed[i] = free[DEPTH-1-i];
+    assign d2d_slot[i] = highest_reversed[DEPTH-1-i];
   end
+
+  assign highest_reversed = DEPTH'(first_one(64'(free_reversed)));
 
   assign mesh_write = mesh_slot & {DEPTH{mesh_req_valid & mesh_req_ready}};
   assign d2d_write = d2d_slot & {DEPTH{d2d_req_valid & d2d_req_ready}};
@@ -163,13 +163,15 @@ module pf_req_queue
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      logic bank;
-      bank = (LOOKUP_BANKS == 2) ? request[i].addr[5] : 1'b0;
-      eligible[i] = valid[i] & ~issued[i] & ~wait_held[i] & ~wait_full[i] & ~set_blocked[i] &
-                    slot_free[bank] & resources_free;
-    end
+  // Only a read takes conflict buffer entries
+  for (genvar i = 0; i < DEPTH; i++) begin : g_eligible
+    logic bank;
+    logic needs_entries;
+
+    assign bank = (LOOKUP_BANKS == 2) ? request[i].addr[5] : 1'b0;
+    assign needs_entries = ~request[i].op[1] & ~malformed[i];
+    assign eligible[i] = valid[i] & ~issued[i] & ~wait_held[i] & ~wait_full[i] & ~set_blocked[i] &
+                         slot_free[bank] & outputs_free & (entries_free | ~needs_entries);
   end
 
   // Oldest eligible request

@@ -28,8 +28,8 @@ module pf_response_unit
   input  logic                      d2d_rsp_out_ready,
   output logic [63:0]               d2d_rsp_out_data,
 
-  output logic [$clog2(RING+2)-1:0] mesh_occupancy,
-  output logic [$clog2(RING+2)-1:0] d2d_occupancy
+  output logic [$clog2(RING+3)-1:0] mesh_occupancy,
+  output logic [$clog2(RING+3)-1:0] d2d_occupancy
 );
 
   logic [62:0]          now_data;

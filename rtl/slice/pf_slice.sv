@@ -5,7 +5,7 @@
 module pf_slice
   import pf_slice_pkg::*;
 #(
-  parameter int LOOKUP_BANKS = 2
+  parameter int LOOKUP_BANKS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -63,8 +63,7 @@ module pf_slice
   localparam int QUEUE_DEPTH = 16;
   localparam int INDEX_BITS  = $clog2(QUEUE_DEPTH);
   localparam int OUT_RING    = 8;
-  localparam int COUNT_BITS  = $clog2(OUT_RING + 2);
-  localparam int MACRO_SETS  = (LOOKUP_BANKS == 1) ? 2 : 1;
+  localparam int COUNT_BITS  = $clog2(OUT_RING + 3);
 
   // Scan chains are stitched in the layout flow
   assign scan_out = 4'd0;
@@ -97,7 +96,8 @@ module pf_slice
   // Request queue
   // ----------------------------------------------------------------------
   logic [LOOKUP_BANKS-1:0]  slot_free;
-  logic                     resources_free;
+  logic                     outputs_free;
+  logic                     two_free;
   logic                     issue_valid;
   logic [LOOKUP_BANKS-1:0]  issue_bank;
   request_t                 issue_request;
@@ -126,7 +126,8 @@ module pf_slice
     .d2d_req_ready    (d2d_req_ready),
     .d2d_req_data     (d2d_req_data[56:0]),
     .slot_free        (slot_free),
-    .resources_free   (resources_free),
+    .outputs_free     (outputs_free),
+    .entries_free     (two_free),
     .issue_valid      (issue_valid),
     .issue_bank       (issue_bank),
     .issue_request    (issue_request),
@@ -144,19 +145,21 @@ module pf_slice
   // ----------------------------------------------------------------------
   // Lookup banks
   // ----------------------------------------------------------------------
-  // One request issues per cycle, so at most one bank is in each of the
-  // hold check and the decision in any cycle.
-  logic                     bank_check_valid [LOOKUP_BANKS];
-  request_t                 bank_check_request [LOOKUP_BANKS];
-  logic                     bank_check_read [LOOKUP_BANKS];
-  logic                     bank_check_exempt [LOOKUP_BANKS];
-  logic [INDEX_BITS-1:0]    bank_check_index [LOOKUP_BANKS];
-  logic                     bank_finish_valid [LOOKUP_BANKS];
-  logic [INDEX_BITS-1:0]    bank_finish_index [LOOKUP_BANKS];
-  logic                     bank_finish_retry [LOOKUP_BANKS];
-  decision_t                bank_decision [LOOKUP_BANKS];
-  logic                     bank_status_ce [LOOKUP_BANKS];
-  logic                     bank_status_ue [LOOKUP_BANKS];
+  // One instance holds the macros and the decision pipeline of every lookup
+  // bank, so that the macros keep their paths for either value of
+  // LOOKUP_BANKS. One request issues per cycle, so at most one bank is in
+  // each of the hold check and the decision in any cycle.
+  logic [LOOKUP_BANKS-1:0]                  bank_check_valid;
+  request_t [LOOKUP_BANKS-1:0]              bank_check_request;
+  logic [LOOKUP_BANKS-1:0]                  bank_check_read;
+  logic [LOOKUP_BANKS-1:0]                  bank_check_exempt;
+  logic [LOOKUP_BANKS-1:0][INDEX_BITS-1:0]  bank_check_index;
+  logic [LOOKUP_BANKS-1:0]                  bank_finish_valid;
+  logic [LOOKUP_BANKS-1:0][INDEX_BITS-1:0]  bank_finish_index;
+  logic [LOOKUP_BANKS-1:0]                  bank_finish_retry;
+  decision_t [LOOKUP_BANKS-1:0]             bank_decision;
+  logic [LOOKUP_BANKS-1:0]                  bank_status_ce;
+  logic [LOOKUP_BANKS-1:0]                  bank_status_ue;
 
   logic                     check_valid;
   request_t                 check_request;
@@ -171,9 +174,9 @@ module pf_slice
   logic                     ce_event;
   logic                     ue_event;
 
-  for (genvar b = 0; b < LOOKUP_BANKS; b++) begin : g_bank
+  for (genvar b = 0; b < 1; b++) begin : g_bank
     pf_lookup_bank #(
-      .MACRO_SETS (MACRO_SETS),
+      .PIPELINES  (LOOKUP_BANKS),
       .INDEX_BITS (INDEX_BITS)
     ) u_bank (
       .clk              (clk),
@@ -182,60 +185,53 @@ module pf_slice
       .config_broadcast (broadcast),
       .clearing         (clearing),
       .clear_word       (clear_word),
-      .issue_valid      (issue_bank[b]),
+      .issue_valid      (issue_bank),
       .issue_request    (issue_request),
-        .issue_malformed  (issue_malformed),
+      .issue_malformed  (issue_malformed),
       .issue_index      (issue_index),
-      .slot_free        (slot_free[b]),
-      .check_valid      (bank_check_valid[b]),
-      .check_request    (bank_check_request[b]),
-      .check_read       (bank_check_read[b]),
-      .check_exempt     (bank_check_exempt[b]),
-      .check_index      (bank_check_index[b]),
+      .slot_free        (slot_free),
+      .check_valid      (bank_check_valid),
+      .check_request    (bank_check_request),
+      .check_read       (bank_check_read),
+      .check_exempt     (bank_check_exempt),
+      .check_index      (bank_check_index),
       .check_kill       (check_kill),
       .check_entry      (check_entry),
       .check_held_mask  (check_held_mask),
-      .finish_valid     (bank_finish_valid[b]),
-      .finish_index     (bank_finish_index[b]),
-      .finish_retry     (bank_finish_retry[b]),
-      .decision         (bank_decision[b]),
-      .status_ce        (bank_status_ce[b]),
-      .status_ue        (bank_status_ue[b])
+      .finish_valid     (bank_finish_valid),
+      .finish_index     (bank_finish_index),
+      .finish_retry     (bank_finish_retry),
+      .decision         (bank_decision),
+      .status_ce        (bank_status_ce),
+      .status_ue        (bank_status_ue)
     );
   end
 
   always_comb begin
     check_valid = 1'b0;
-    check_request = bank_check_request[0];
-    check_read = bank_check_read[0];
-    check_exempt = bank_check_exempt[0];
-    check_index = bank_check_index[0];
+    check_request = '0;
+    check_read = 1'b0;
+    check_exempt = 1'b0;
+    check_index = '0;
     finish_valid = 1'b0;
-    finish_index = bank_finish_index[0];
-    finish_retry = bank_finish_retry[0];
-    decision = bank_decision[0];
-    ce_event = 1'b0;
-    ue_event = 1'b0;
+    finish_index = '0;
+    finish_retry = 1'b0;
+    decision = '0;
     for (int b = 0; b < LOOKUP_BANKS; b++) begin
       check_valid = check_valid | bank_check_valid[b];
-      if (bank_check_valid[b]) begin
-        check_request = bank_check_request[b];
-        check_read = bank_check_read[b];
-        check_exempt = bank_check_exempt[b];
-        check_index = bank_check_index[b];
-      end
+      check_request = check_request | ({$bits(request_t){bank_check_valid[b]}} & bank_check_request[b]);
+      check_read = check_read | (bank_check_valid[b] & bank_check_read[b]);
+      check_exempt = check_exempt | (bank_check_valid[b] & bank_check_exempt[b]);
+      check_index = check_index | ({INDEX_BITS{bank_check_valid[b]}} & bank_check_index[b]);
       finish_valid = finish_valid | bank_finish_valid[b];
-      if (bank_finish_valid[b]) begin
-        finish_index = bank_finish_index[b];
-        finish_retry = bank_finish_retry[b];
-      end
-      if (bank_decision[b].valid) begin
-        decision = bank_decision[b];
-      end
-      ce_event = ce_event | bank_status_ce[b];
-      ue_event = ue_event | bank_status_ue[b];
+      finish_index = finish_index | ({INDEX_BITS{bank_finish_valid[b]}} & bank_finish_index[b]);
+      finish_retry = finish_retry | (bank_finish_valid[b] & bank_finish_retry[b]);
+      decision = decision | ({$bits(decision_t){bank_decision[b].valid}} & bank_decision[b]);
     end
   end
+
+  assign ce_event = |bank_status_ce;
+  assign ue_event = |bank_status_ue;
 
   assign kill_valid = check_valid & check_kill;
   assign kill_index = check_index;
@@ -244,7 +240,7 @@ module pf_slice
   // ----------------------------------------------------------------------
   // Conflict buffer and acknowledgements
   // ----------------------------------------------------------------------
-  logic                     two_free;
+  logic                     reserve;
   logic [CB_INDEX_BITS-1:0] victim_entry;
   logic                     mesh_ack_valid;
   logic [11:0]              mesh_ack_data;
@@ -278,11 +274,14 @@ module pf_slice
     .ack_data     (d2d_ack_data)
   );
 
+  // A read holds two entries from its choice until its decision
+  assign reserve = issue_valid & ~issue_request.op[1] & ~issue_malformed;
+
   pf_conflict_buffer u_conflict (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
-    .issue            (issue_valid),
+    .reserve          (reserve),
     .two_free         (two_free),
     .check_valid      (check_valid),
     .check_request    (check_request),
@@ -310,8 +309,8 @@ module pf_slice
   // Output reservations
   // ----------------------------------------------------------------------
   // Every lookup between issue and decision holds one place in each output
-  // queue, since its decision cannot wait. A queue holds its ring and the
-  // port register.
+  // queue, since its decision cannot wait. A queue holds its ring, its skid
+  // register and its port register.
   logic [3:0]               in_flight;
   logic [COUNT_BITS-1:0]    cmd_occupancy;
   logic [COUNT_BITS-1:0]    mesh_probe_occupancy;
@@ -332,12 +331,11 @@ module pf_slice
   endfunction
 
   // Grants released by acknowledgements keep one place of their own
-  assign resources_free = two_free &
-                          room(cmd_occupancy, in_flight, 5'd0) &
-                          room(mesh_probe_occupancy, in_flight, 5'd0) &
-                          room(d2d_probe_occupancy, in_flight, 5'd0) &
-                          room(mesh_rsp_occupancy, in_flight, 5'd1) &
-                          room(d2d_rsp_occupancy, in_flight, 5'd1);
+  assign outputs_free = room(cmd_occupancy, in_flight, 5'd0) &
+                        room(mesh_probe_occupancy, in_flight, 5'd0) &
+                        room(d2d_probe_occupancy, in_flight, 5'd0) &
+                        room(mesh_rsp_occupancy, in_flight, 5'd1) &
+                        room(d2d_rsp_occupancy, in_flight, 5'd1);
 
   // ----------------------------------------------------------------------
   // Output units
@@ -385,22 +383,28 @@ module pf_slice
   pf_cmd_unit #(
     .RING (OUT_RING)
   ) u_command (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .write_valid      (decision.valid & decision.cmd_valid),
-    .write_op         (decision.cmd_op),
-    .write_set        (decision.request.addr[13:5]),
-    .write_way        (decision.cmd_way),
-    .write_agent      (decision.request.agent),
-    .write_txn        (decision.request.txn),
-    .write_tag        (decision.request.addr[ADDR_BITS-1:14]),
-    .write_victim     (decision.cmd_victim),
-    .write_victim_tag (decision.cmd_victim_tag),
-    .bank_cmd_valid   (bank_cmd_valid),
-    .bank_cmd_ready   (bank_cmd_ready),
-    .bank_cmd_data    (bank_cmd_data),
-    .occupancy        (cmd_occupancy)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .write_valid       (decision.valid & (decision.cmd_valid | decision.victim_cmd_valid)),
+    .write_set         (decision.request.addr[13:5]),
+    .write_txn         (decision.request.txn),
+    .write_first       (decision.victim_cmd_valid),
+    .write_first_op    (decision.victim_cmd_memory ? CMD_MEMORY_WRITE : CMD_WRITE),
+    .write_first_way   (decision.victim_cmd_way),
+    .write_first_agent (decision.victim_cmd_agent),
+    .write_first_tag   (decision.victim_tag),
+    .write_second      (decision.cmd_valid),
+    .write_op          (decision.cmd_op),
+    .write_way         (decision.cmd_way),
+    .write_agent       (decision.cmd_agent),
+    .write_tag         (decision.request.addr[ADDR_BITS-1:14]),
+    .write_victim      (decision.cmd_victim),
+    .write_victim_tag  (decision.cmd_victim_tag),
+    .bank_cmd_valid    (bank_cmd_valid),
+    .bank_cmd_ready    (bank_cmd_ready),
+    .bank_cmd_data     (bank_cmd_data),
+    .occupancy         (cmd_occupancy)
   );
 
   pf_status_unit u_status (

@@ -44,6 +44,7 @@ package pf_slice_pkg;
   localparam logic [2:0] CMD_WRITE_ALLOC = 3'd3;
   localparam logic [2:0] CMD_TAG         = 3'd4;
   localparam logic [2:0] CMD_VICTIM_TAG  = 3'd5;
+  localparam logic [2:0] CMD_MEMORY_WRITE = 3'd6;
 
   // ----------------------------------------------------------------------
   // Internal records
@@ -70,7 +71,9 @@ package pf_slice_pkg;
     logic [TAG_BITS-1:0]  tag;
   } entry_t;
 
-  // Lookup result handed from a bank to the shared output units
+  // Lookup result handed from a bank to the shared output units. A lookup
+  // sends at most two data-bank commands: the directory victim's write and
+  // the request's own command, in that order.
   typedef struct packed {
     logic                     valid;
     logic                     completed;
@@ -89,9 +92,14 @@ package pf_slice_pkg;
     logic [AGENTS-1:0]        probe_targets;
     logic                     victim_valid;
     logic [TAG_BITS-1:0]      victim_tag;
+    logic                     victim_cmd_valid;
+    logic                     victim_cmd_memory;
+    logic [3:0]               victim_cmd_way;
+    logic [3:0]               victim_cmd_agent;
     logic                     cmd_valid;
     logic [2:0]               cmd_op;
     logic [3:0]               cmd_way;
+    logic [3:0]               cmd_agent;
     logic                     cmd_victim;
     logic [TAG_BITS-1:0]      cmd_victim_tag;
   } decision_t;
@@ -120,13 +128,28 @@ package pf_slice_pkg;
     return mask;
   endfunction
 
+  // Bit 7 is the parity of the data and the seven check bits, taken here
+  // straight from the data bits whose positions have an even weight.
+  function automatic logic [GROUP_BITS-1:0] parity_mask();
+    logic [GROUP_BITS-1:0] mask;
+    for (int unsigned i = 0; i < GROUP_BITS; i++) begin
+      mask[i] = ~^(7'(data_position(i)));
+    end
+    return mask;
+  endfunction
+
   function automatic logic [7:0] secded_code(logic [GROUP_BITS-1:0] data);
     logic [7:0] code;
     for (int unsigned k = 0; k < 7; k++) begin
       code[k] = ^(data & check_mask(k));
     end
-    code[7] = (^data) ^ (^code[6:0]);
+    code[7] = ^(data & parity_mask());
     return code;
+  endfunction
+
+  // Codes of both groups of a directory word
+  function automatic logic [15:0] word_code(logic [WORD_BITS-1:0] word);
+    return {secded_code(word[WORD_BITS-1:GROUP_BITS]), secded_code(word[GROUP_BITS-1:0])};
   endfunction
 
   // Overall parity above the syndrome
@@ -167,11 +190,42 @@ package pf_slice_pkg;
   // ----------------------------------------------------------------------
   function automatic logic [AGENTS-1:0] agent_bit(logic [3:0] agent);
     logic [AGENTS-1:0] vector;
-    vector = '0;
     for (int unsigned a = 0; a < AGENTS; a++) begin
       vector[a] = (agent == 4'(a));
     end
     return vector;
+  endfunction
+
+  // Lowest set bit of a vector, as a vector
+  function automatic logic [63:0] first_one(logic [63:0] candidates);
+    logic [63:0] first;
+    logic        below;
+    below = 1'b0;
+    for (int unsigned i = 0; i < 64; i++) begin
+      first[i] = candidates[i] & ~below;
+      below = below | candidates[i];
+    end
+    return first;
+  endfunction
+
+  // Index of the set bit of a one-hot vector
+  function automatic logic [5:0] one_hot_index(logic [63:0] one_hot);
+    logic [5:0] index;
+    index = '0;
+    for (int unsigned i = 0; i < 64; i++) begin
+      index = index | ({6{one_hot[i]}} & 6'(i));
+    end
+    return index;
+  endfunction
+
+  // Number of the agent in a vector with one bit set
+  function automatic logic [3:0] agent_number(logic [AGENTS-1:0] vector);
+    logic [3:0] number;
+    number = '0;
+    for (int unsigned a = 0; a < AGENTS; a++) begin
+      number = number | ({4{vector[a]}} & 4'(a));
+    end
+    return number;
   endfunction
 
 endpackage
