@@ -100,6 +100,7 @@ module pf_top (
 );
 
   logic             core_rst_n;
+  logic [3:0]       slice_rst_n;
   logic             axi_clk;
   logic             axi_edge;
   logic             axi_reset;
@@ -174,13 +175,42 @@ module pf_top (
     .phy_rst_n  (phy_rst_n)
   );
 
+  // Slice resets
+  // Each slice has a synchronizer of its own, placed beside its rst_n pin,
+  // because the slice gates its readies and valids with rst_n in the cycle
+  // it falls and leaves only 150 ps on that pin. All synchronizers are
+  // equal, so the slices and the top's own logic reset on the same edge.
+  pf_sync u_slice_reset0 (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (slice_rst_n[0])
+  );
+
+  pf_sync u_slice_reset1 (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (slice_rst_n[1])
+  );
+
+  pf_sync u_slice_reset2 (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (slice_rst_n[2])
+  );
+
+  pf_sync u_slice_reset3 (
+    .clk (clk),
+    .d   (rst_n),
+    .q   (slice_rst_n[3])
+  );
+
   // ----------------------------------------------------------------------
   // Slices
   // ----------------------------------------------------------------------
 
   pf_slice u_slice0 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[0]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
     .scan_out           (scan_out[3:0]),
@@ -220,7 +250,7 @@ module pf_top (
 
   pf_slice u_slice1 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[1]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[7:4]),
     .scan_out           (scan_out[7:4]),
@@ -260,7 +290,7 @@ module pf_top (
 
   pf_slice u_slice2 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[2]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[11:8]),
     .scan_out           (scan_out[11:8]),
@@ -300,7 +330,7 @@ module pf_top (
 
   pf_slice u_slice3 (
     .clk                (clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (slice_rst_n[3]),
     .scan_en            (scan_en),
     .scan_in            (scan_in[15:12]),
     .scan_out           (scan_out[15:12]),
