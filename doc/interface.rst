@@ -627,9 +627,16 @@ completion ack, received      addr 42, kind 2 (1), die 2, entry 6
 The agent sends each received remote request to slice A[1:0] on its
 ``d2d_req`` port, with agent 8 plus the die number, and with the txn field
 replaced by the index of a remote request table entry.  The entry holds
-the die and the original txn, and is freed when the slice's response is
-sent.  A remote request that finds the table full waits, and the agent
-stops returning request credits until it is placed.
+the die and the original txn.  A remote request that finds the table full
+waits, and the agent stops returning request credits until it is placed.
+
+A directory victim's probe carries the index of the entry whose lookup
+evicted it, and can reach the agent after that lookup's response.  An
+entry is therefore freed only after its response has been sent and the
+slice has since shown no waiting ``d2d_probe``, or the agent has since
+taken 16 of that slice's probes.  A slice must queue at most 14 probes
+for ``d2d_probe``, so that with the two of the spine stage the victim's
+probe is among those 16.
 
 The agent arbitrates the four slices' ``d2d_probe`` round-robin.  Each
 probe takes an outstanding probe table entry, which holds the slice, the
@@ -638,12 +645,17 @@ probe acknowledgement is sent to its slice's ``d2d_rsp_in`` with the
 original entry, and the table entry is freed with its last
 acknowledgement.  A probe acknowledgement that names an entry that is not
 valid is dropped and counted.  A completion acknowledgement goes straight
-to its slice.
+to its slice.  A probe whose requester is on another die (agent 8 to 11)
+carries that requester's remote request table index as its txn, and the
+agent sends the die's own txn, read from the table entry, in its place.
 
 Each class has its own transmit queue and credits, so responses never
 wait behind probes.  A response is sent ahead of a probe when both are
 ready.  Each table is two 256x64 SRAMs, so the agent takes at most one
-remote request and one probe every two cycles.
+remote request and one probe every two cycles.  The port of the remote
+request table serves a placement first, then a response, then the read
+for a probe of a remote requester, so such a probe waits while responses
+are returned.
 
 10 Memory layout and error injection
 ====================================

@@ -14,7 +14,7 @@ module pf_d2d_agent (
   output logic [54:0]      slice_req_data,
   input  logic [3:0]       slice_probe_valid,
   output logic [3:0]       slice_probe_ready,
-  input  logic [3:0][62:0] slice_probe_data,
+  input  logic [3:0][67:0] slice_probe_data,
   output logic [3:0]       slice_ack_valid,
   input  logic [3:0]       slice_ack_ready,
   output logic [50:0]      slice_ack_data,
@@ -40,11 +40,15 @@ module pf_d2d_agent (
   logic [55:0] ack_message;
   logic        ack_pop;
   logic        probe_push;
-  logic [58:0] probe_message;
+  logic [71:0] probe_message;
   logic        probe_full;
   logic        response_push;
   logic [62:0] response_message;
   logic        response_full;
+  logic        lookup_read;
+  logic [7:0]  lookup_index;
+  logic        lookup_ready;
+  logic [7:0]  lookup_txn;
 
   // Receive side
   pf_d2d_receive u_receive (
@@ -79,7 +83,13 @@ module pf_d2d_agent (
     .slice_rsp_data   (slice_rsp_data),
     .response_push    (response_push),
     .response_message (response_message),
-    .response_full    (response_full)
+    .response_full    (response_full),
+    .probe_valid      (slice_probe_valid),
+    .probe_taken      (slice_probe_ready),
+    .lookup_read      (lookup_read),
+    .lookup_index     (lookup_index),
+    .lookup_ready     (lookup_ready),
+    .lookup_txn       (lookup_txn)
   );
 
   // Probes and their acknowledgements
@@ -90,6 +100,10 @@ module pf_d2d_agent (
     .slice_probe_valid (slice_probe_valid),
     .slice_probe_ready (slice_probe_ready),
     .slice_probe_data  (slice_probe_data),
+    .lookup_read       (lookup_read),
+    .lookup_index      (lookup_index),
+    .lookup_ready      (lookup_ready),
+    .lookup_txn        (lookup_txn),
     .probe_push        (probe_push),
     .probe_message     (probe_message),
     .probe_full        (probe_full),

@@ -9,7 +9,7 @@ module pf_d2d_transmit (
   input  logic         test_mode,
 
   input  logic         probe_push,
-  input  logic [58:0]  probe_message,
+  input  logic [71:0]  probe_message,
   output logic         probe_full,
   input  logic         response_push,
   input  logic [62:0]  response_message,
@@ -25,9 +25,9 @@ module pf_d2d_transmit (
   localparam logic [1:0] CLASS_RESPONSE = 2'd2;
 
   logic        probe_first_valid;
-  logic [58:0] probe_first;
+  logic [71:0] probe_first;
   logic        probe_second_valid;
-  logic [58:0] probe_second;
+  logic [71:0] probe_second;
   logic        response_first_valid;
   logic [62:0] response_first;
   logic        response_second_valid;
@@ -44,15 +44,15 @@ module pf_d2d_transmit (
   logic        send;
   logic [1:0]  probe_pop;
   logic [1:0]  response_pop;
-  logic [65:0] slot_0;
-  logic [65:0] slot_1;
-  logic [1:0][65:0] tx_slots;
+  logic [74:0] slot_0;
+  logic [74:0] slot_1;
+  logic [1:0][74:0] tx_slots;
   logic        tx_valid_q;
   logic        data_clk;
 
   // Queues
   pf_tx_queue #(
-    .WIDTH (59),
+    .WIDTH (72),
     .DEPTH (4)
   ) u_probe_queue (
     .clk          (clk),
@@ -94,14 +94,14 @@ module pf_d2d_transmit (
 
   // Slot packing
   // A queue entry holds the message from slot bit 5 up and the slice in
-  // its two low bits. No message reaches past slot bit 65.
+  // its two low bits. No message reaches past slot bit 74.
   always_comb begin
     if (send_response) begin
-      slot_0 = {response_first[62:2], response_first[1:0], CLASS_RESPONSE, 1'b1};
-      slot_1 = {response_second[62:2], response_second[1:0], CLASS_RESPONSE, response_second_valid};
+      slot_0 = {9'd0, response_first[62:2], response_first[1:0], CLASS_RESPONSE, 1'b1};
+      slot_1 = {9'd0, response_second[62:2], response_second[1:0], CLASS_RESPONSE, response_second_valid};
     end else begin
-      slot_0 = {4'd0, probe_first[58:2], probe_first[1:0], CLASS_PROBE, 1'b1};
-      slot_1 = {4'd0, probe_second[58:2], probe_second[1:0], CLASS_PROBE, probe_second_valid};
+      slot_0 = {probe_first[71:2], probe_first[1:0], CLASS_PROBE, 1'b1};
+      slot_1 = {probe_second[71:2], probe_second[1:0], CLASS_PROBE, probe_second_valid};
     end
   end
 
@@ -158,7 +158,7 @@ module pf_d2d_transmit (
   end
 
   // Reserved slot bits are tied to zero rather than registered.
-  assign phy_tx_data = {62'd0, tx_slots[1], 62'd0, tx_slots[0]};
+  assign phy_tx_data = {53'd0, tx_slots[1], 53'd0, tx_slots[0]};
 
   // Scan shifts through the valid register, so test mode forces the pin.
   assign phy_tx_valid = tx_valid_q && !test_mode;

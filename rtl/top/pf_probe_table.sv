@@ -9,10 +9,15 @@ module pf_probe_table (
 
   input  logic [3:0]       slice_probe_valid,
   output logic [3:0]       slice_probe_ready,
-  input  logic [3:0][62:0] slice_probe_data,
+  input  logic [3:0][67:0] slice_probe_data,
+
+  output logic             lookup_read,
+  output logic [7:0]       lookup_index,
+  input  logic             lookup_ready,
+  input  logic [7:0]       lookup_txn,
 
   output logic             probe_push,
-  output logic [58:0]      probe_message,
+  output logic [71:0]      probe_message,
   input  logic             probe_full,
 
   input  logic             ack_valid,
@@ -37,13 +42,15 @@ module pf_probe_table (
   logic              allocated_last;
   logic              arbiter_valid;
   logic [1:0]        arbiter_index;
-  // A d2d probe carries no mesh targets.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [62:0]       probe;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [67:0]       probe;
   logic [3:0]        die_mask;
   logic [2:0]        die_count;
+  logic              remote_requester;
   logic              allocate;
+  logic              send_valid;
+  logic [71:0]       send_data;
+  logic              send_clk;
+  logic              send_remote;
   logic [1:0]        ack_slice;
   logic [41:0]       ack_address;
   logic [1:0]        ack_kind;
@@ -126,16 +133,24 @@ module pf_probe_table (
     .grant_index (arbiter_index)
   );
 
-  assign probe     = slice_probe_data[arbiter_index];
-  assign die_mask  = probe[55:52];
-  assign die_count = {2'd0, die_mask[0]} + {2'd0, die_mask[1]} + {2'd0, die_mask[2]} + {2'd0, die_mask[3]};
-  assign allocate  = arbiter_valid && free_found && !allocated_last && !port_claimed && !probe_full;
+  // Probe fields: victim, txn, agent, bcast, entry, die targets, kind,
+  // address
+  assign probe            = slice_probe_data[arbiter_index];
+  assign die_mask         = probe[47:44];
+  assign die_count        = {2'd0, die_mask[0]} + {2'd0, die_mask[1]} + {2'd0, die_mask[2]} + {2'd0, die_mask[3]};
+  assign remote_requester = probe[58];
+
+  // A probe of a remote requester carries the index of its remote request
+  // table entry as txn. It is taken only in a cycle in which the table's
+  // port is left to it, by no placement and no response. The read is made
+  // whether or not the probe is taken, to keep the allocation out of the
+  // path to the table's SRAM pins.
+  assign allocate = arbiter_valid && free_found && !allocated_last && !port_claimed && !probe_full &&
+                    (lookup_ready || !remote_requester);
 
   assign slice_probe_ready = allocate ? (4'b0001 << arbiter_index) : 4'b0000;
-
-  // Probe message: bcast, table index, die mask, kind, address, slice
-  assign probe_push    = allocate;
-  assign probe_message = {probe[62], free_index, die_mask, probe[43:42], probe[41:0], arbiter_index};
+  assign lookup_read       = arbiter_valid && remote_requester && lookup_ready && !allocated_last && !probe_full;
+  assign lookup_index      = probe[66:59];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -144,6 +159,39 @@ module pf_probe_table (
       allocated_last <= allocate;
     end
   end
+
+  // Send stage
+  // The message waits one cycle for the table read. At most one probe is
+  // taken every second cycle, so the queue still has the room that it had
+  // when the probe was taken.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      send_valid <= 1'b0;
+    end else begin
+      send_valid <= allocate;
+    end
+  end
+
+  pf_clock_gate u_send_gate (
+    .clk         (clk),
+    .enable      (allocate || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (send_clk)
+  );
+
+  always_ff @(posedge send_clk) begin
+    if (!rst_n) begin
+      send_data <= '0;
+    end else begin
+      send_data <= {probe[67:54], free_index, die_mask, probe[43:0], arbiter_index};
+    end
+  end
+
+  // Probe message: victim, txn, agent, bcast, table index, die mask, kind,
+  // address, slice
+  assign send_remote   = send_data[62];
+  assign probe_push    = send_valid;
+  assign probe_message = {send_data[71], send_remote ? lookup_txn : send_data[70:63], send_data[62:0]};
 
   // Entry valid bits and acknowledgements still due
   for (genvar entry = 0; entry < 256; entry++) begin : g_entry
@@ -179,7 +227,7 @@ module pf_probe_table (
       .ce    (sram_access && (sram_index[7] == half[0])),
       .we    (allocate),
       .addr  ({1'b0, sram_index[6:0]}),
-      .wdata ({56'd0, arbiter_index, probe[61:56]}),
+      .wdata ({56'd0, arbiter_index, probe[53:48]}),
       .rdata (sram_rdata[half])
     );
   end

@@ -21,11 +21,23 @@ module pf_remote_table (
 
   output logic            response_push,
   output logic [62:0]     response_message,
-  input  logic            response_full
+  input  logic            response_full,
+
+  input  logic [3:0]      probe_valid,
+  input  logic [3:0]      probe_taken,
+  input  logic            lookup_read,
+  input  logic [7:0]      lookup_index,
+  output logic            lookup_ready,
+  output logic [7:0]      lookup_txn
 );
+
+  localparam logic [1:0] ENTRY_FREE  = 2'd0;
+  localparam logic [1:0] ENTRY_BUSY  = 2'd1;
+  localparam int         PROBES_HELD = 16;
 
   logic [255:0] busy;
   logic [255:0] taken;
+  logic [255:0] returned_now;
   logic         free_found;
   logic [7:0]   free_index;
   logic [1:0]   home;
@@ -53,6 +65,11 @@ module pf_remote_table (
   logic         sram_write;
   logic [7:0]   sram_index;
   logic [1:0][63:0] sram_rdata;
+  logic         lookup_half;
+  logic [3:0]   drained;
+  logic [3:0][3:0] passed;
+  logic         closing;
+  logic         release_bucket;
 
   // Free entries
   pf_free_finder u_free_finder (
@@ -117,26 +134,65 @@ module pf_remote_table (
   assign slice_req_valid = executing ? (4'b0001 << execute_message[1:0]) : 4'b0000;
   assign slice_req_data  = {execute_index, execute_message[46:45], execute_message[44:0]};
 
-  // Entry valid bits
-  for (genvar entry = 0; entry < 256; entry++) begin : g_busy
-    assign taken[entry] = executing && (execute_index == 8'(entry));
+  // Release of returned entries
+  // A directory victim's probe carries the index of the entry whose lookup
+  // evicted it and can leave the slice after that lookup's response, so a
+  // returned entry is held until its slice has passed every probe queued
+  // before the return. Entries return into the open bucket. The closing
+  // bucket is freed once every slice has shown no probe, or passed
+  // PROBES_HELD probes, since it closed. That covers a slice that queues
+  // up to 14 probes, with the two of its spine stage.
+  assign release_bucket = (drained == 4'b1111);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+      drained <= '0;
+      passed  <= '0;
+    end else if (release_bucket) begin
+      closing <= !closing;
+      drained <= '0;
+      passed  <= '0;
+    end else begin
+      for (int slice = 0; slice < 4; slice++) begin
+        if (!probe_valid[slice] || (probe_taken[slice] && (passed[slice] == 4'(PROBES_HELD - 1)))) begin
+          drained[slice] <= 1'b1;
+        end
+        if (probe_taken[slice] && !drained[slice]) begin
+          passed[slice] <= passed[slice] + 4'd1;
+        end
+      end
+    end
+  end
+
+  // Entry states: free, busy, or returned into bucket 0 or 1
+  for (genvar entry = 0; entry < 256; entry++) begin : g_entry
+    logic [1:0] state;
+
+    assign taken[entry]        = executing && (execute_index == 8'(entry));
+    assign returned_now[entry] = return_issue && (return_index == 8'(entry));
+    assign busy[entry]         = (state != ENTRY_FREE);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        busy[entry] <= 1'b0;
+        state <= ENTRY_FREE;
       end else if (taken[entry]) begin
-        busy[entry] <= 1'b1;
-      end else if (return_issue && (return_index == 8'(entry))) begin
-        busy[entry] <= 1'b0;
+        state <= ENTRY_BUSY;
+      end else if (returned_now[entry]) begin
+        state <= {1'b1, !closing};
+      end else if (release_bucket && (state == {1'b1, closing})) begin
+        state <= ENTRY_FREE;
       end
     end
   end
 
   // Table SRAMs, entries 0 to 127 in the first and 128 to 255 in the
-  // second. An entry holds the requesting die and its transaction.
-  assign sram_access = executing || return_issue;
-  assign sram_write  = executing;
-  assign sram_index  = executing ? execute_index : return_index;
+  // second. An entry holds the requesting die and its transaction. The
+  // port serves a placement first, then a response, then a probe's read.
+  assign lookup_ready = !executing && !return_issue;
+  assign sram_access  = executing || return_issue || lookup_read;
+  assign sram_write   = executing;
+  assign sram_index   = executing ? execute_index : (return_issue ? return_index : lookup_index);
 
   for (genvar half = 0; half < 2; half++) begin : g_sram
     pf_sram_256x64 u_sram (
@@ -148,6 +204,17 @@ module pf_remote_table (
       .rdata (sram_rdata[half])
     );
   end
+
+  // Probe's read, used in the cycle after the probe is taken
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_half <= 1'b0;
+    end else if (lookup_read) begin
+      lookup_half <= lookup_index[7];
+    end
+  end
+
+  assign lookup_txn = sram_rdata[lookup_half][7:0];
 
   // Return stage
   // The read data are used in the cycle after the read and kept in the

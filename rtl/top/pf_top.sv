@@ -132,7 +132,7 @@ module pf_top (
   logic [54:0]      agent_req_data;
   logic [3:0]       agent_probe_valid;
   logic [3:0]       agent_probe_ready;
-  logic [3:0][62:0] agent_probe_data;
+  logic [3:0][67:0] agent_probe_data;
   logic [3:0]       agent_ack_valid;
   logic [3:0]       agent_ack_ready;
   logic [50:0]      agent_ack_data;
@@ -376,6 +376,7 @@ module pf_top (
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_spine
     logic [54:0] req_data;
+    logic [67:0] probe_data;
     logic [50:0] ack_data;
 
     pf_skid_buffer #(
@@ -395,15 +396,20 @@ module pf_top (
     // Agent number 8 plus the die
     assign d2d_req_data[slice] = {39'd0, req_data[54:47], 2'b10, req_data[46:0]};
 
+    // Probe without the mesh targets: victim, txn, agent, bcast, entry,
+    // die targets, kind, address
+    assign probe_data = {d2d_probe_data[slice][75:56], d2d_probe_data[slice][55:52],
+                         d2d_probe_data[slice][43:0]};
+
     pf_skid_buffer #(
-      .WIDTH (63)
+      .WIDTH (68)
     ) u_probe_stage (
       .clk       (clk),
       .rst_n     (core_rst_n),
       .scan_en   (scan_en),
       .in_valid  (d2d_probe_valid[slice]),
       .in_ready  (d2d_probe_ready[slice]),
-      .in_data   (d2d_probe_data[slice][62:0]),
+      .in_data   (probe_data),
       .out_valid (agent_probe_valid[slice]),
       .out_ready (agent_probe_ready[slice]),
       .out_data  (agent_probe_data[slice])
