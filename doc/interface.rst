@@ -663,11 +663,17 @@ are returned.
 10.1 Macros of a lookup bank
 ----------------------------
 
-With ``LOOKUP_BANKS`` at 2, set bit 0 (A[5]) selects the bank and set bits
-8:1 the word in every macro of that bank.  The macros of one bank, with
-their instance names inside the bank, are listed below.  The bank is
-instance ``g_bank[B].u_bank`` of ``pf_slice`` and each macro is instance
-``u_ram`` inside the named wrapper.
+The 28 macros of a slice are held by instance ``g_bank[0].u_bank`` of
+``pf_slice``.  Set bit 0 (A[5]) selects one macro of each pair, and set
+bits 8:1 (A[13:6]) the word in that macro.  Each wrapper listed below
+therefore exists twice, with the suffix ``_h0`` for set bit 0 = 0 and
+``_h1`` for set bit 0 = 1 (for example ``u_dir_ram_1_2_h1`` or
+``u_tag_ram_3_h0``), and each macro is instance ``u_ram`` inside its
+wrapper.  With ``LOOKUP_BANKS`` at 1, its default, one lookup bank serves
+both halves.  At 2 the names are the same, and set bit 0 also selects the
+bank.
+
+The wrappers of one half, named without the suffix, are listed below.
 
 =====================  ========  ==============================================
 Wrapper instance       Macro     Word contents
