@@ -6,6 +6,15 @@
 # builds nothing, so the flow runs first. FLOW_STAGE.LEVEL, when set,
 # names the stage to judge instead.
 
+# A negative slack or a router violation passes only under its row in
+# signoff/pending, whose reason opens with a figure no better than the one
+# measured. The keys are LEVEL_STAGE_setup_MODE and LEVEL_STAGE_hold_MODE,
+# with the stage named without its number (pf_slice_route_hold_shift),
+# and LEVEL_route_drc.
+
+# The stage's figures must hold illegal_macros, unconnected_supply_pins
+# and, once routed, unrouted_nets, each 0.
+
 FLOW_RESULTS_CHECK = python3 scripts/check_flow_results.py
 FLOW_RESULTS_CASES = tests/cases/flow_results
 FLOW_RESULT_STAGES = 4_place 5_cts 6_global_route 7_route final
