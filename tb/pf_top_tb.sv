@@ -744,7 +744,8 @@ module pf_top_tb;
   // ======================================================================
 
   task automatic run_traffic();
-    int sets = 24;
+    int sets   = 24;
+    int remote = 50;
 
     // Malformed requests: a mesh request naming a remote agent, reserved opcodes
     void'(mesh_request(1, line_address(28'h00e_0001, 9'd450, 1), OP_READ_SHARED, 9));
@@ -755,8 +756,9 @@ module pf_top_tb;
     // ways and directory entries give cache victims and directory evictions.
     void'($value$plusargs("sets=%d", sets));
     void'($value$plusargs("tags=%d", mix_tags));
+    void'($value$plusargs("remote=%d", remote));
     use_sets(32, sets, 7);
-    traffic_on(60, 50);
+    traffic_on(60, remote);
     step(2500);
     traffic_off();
     wait_idle(3000, "traffic");
@@ -1383,6 +1385,7 @@ module pf_top_tb;
     longint tag_beats;
     longint corrected;
     longint broadcasts;
+    longint forced;
 
     traffic_off();
     wait_idle(4000, "end of run");
@@ -1396,9 +1399,10 @@ module pf_top_tb;
       tag_beats  += board.model[s].victim_beats;
       corrected  += board.model[s].ce_min;
       broadcasts += board.model[s].ue_count;
+      forced     += board.model[s].forced_choices;
     end
-    $display("RESULT lookups=%0d directory_victims=%0d victim_tag_beats=%0d corrected=%0d uncorrectable=%0d",
-             lookups, victims, tag_beats, corrected, broadcasts);
+    $display("RESULT lookups=%0d directory_victims=%0d victim_tag_beats=%0d corrected=%0d uncorrectable=%0d forced_victim_choices=%0d",
+             lookups, victims, tag_beats, corrected, broadcasts, forced);
     if (failures > 0)
       $display("BENCH FAIL %0d failures", failures);
     else

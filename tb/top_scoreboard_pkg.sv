@@ -129,9 +129,16 @@ package top_scoreboard_pkg;
     longint            served_bank[4][2];
     longint            last_progress;
 
+    // Acknowledgements from the dies reach the model when the partner sends them, some
+    // cycles before the agent hands them to the slice, so the window in which a
+    // release may or may not have been seen by a lookup is widened by that delay.
+    localparam int RELEASE_SLACK = 24;
+
     function new();
-      foreach (model[i])
+      foreach (model[i]) begin
         model[i] = new($sformatf("slice %0d", i));
+        model[i].release_slack = RELEASE_SLACK;
+      end
       registers = new();
       registers.reset();
     endfunction
@@ -287,6 +294,8 @@ package top_scoreboard_pkg;
       bit          first_beat = beat[2:0] <= 3 || beat[2:0] == 6;
 
       last_progress = cycle;
+      if (verbose)
+        $display("[%0d] slice %0d bank beat %h", cycle, slice, beat);
       if (!m.command_pending() && first_beat) begin
         next = next_command(m, set, first_valid);
         if (next != null)
@@ -323,6 +332,8 @@ package top_scoreboard_pkg;
     function void mesh_probe(int slice, bit [95:0] data, longint first_valid);
       ref_output_t expected;
       last_progress = cycle;
+      if (verbose)
+        $display("[%0d] slice %0d mesh probe %h", cycle, slice, data);
       expected = expected_probe(model[slice], PORT_MESH, data[41:0], first_valid);
       if (expected != null)
         if (expected.request.port == PORT_D2D)
@@ -352,6 +363,8 @@ package top_scoreboard_pkg;
 
     function void mesh_response(int slice, bit [63:0] data, longint first_valid);
       last_progress = cycle;
+      if (verbose)
+        $display("[%0d] slice %0d mesh response %h", cycle, slice, data);
       model[slice].take_response(PORT_MESH, data, first_valid, cycle);
       served++;
       served_mesh++;
@@ -361,6 +374,8 @@ package top_scoreboard_pkg;
     function void mesh_ack(int slice, bit [63:0] data, bit stray);
       bit seen_stray;
       last_progress = cycle;
+      if (verbose)
+        $display("[%0d] slice %0d mesh acknowledgement %h", cycle, slice, data);
       seen_stray = model[slice].take_ack(PORT_MESH, data, cycle);
       if (seen_stray != stray)
         fail($sformatf("bench: slice %0d acknowledgement %h %s", slice, data,
@@ -401,6 +416,9 @@ package top_scoreboard_pkg;
 
       word = pf_slice_ref_pkg::probe_word(s.addr, s.kind, {s.mask, 8'h0}, entry, s.bcast,
                                           s.agent, s.txn, s.victim);
+      if (verbose)
+        $display("[%0d] slice %0d probe flit, table entry %0d, %h", cycle, s.slice, s.probe,
+                 word);
       m.take_probe(PORT_D2D, word, first_valid, cycle);
       if (hold == null)
         return;
@@ -419,6 +437,8 @@ package top_scoreboard_pkg;
       last_progress = cycle;
       word = pf_slice_ref_pkg::response_word(s.kind, s.entry, 8 + s.die, s.txn, s.addr,
                                              s.error);
+      if (verbose)
+        $display("[%0d] slice %0d response flit %h", cycle, s.slice, word);
       model[s.slice].take_response(PORT_D2D, word, first_valid, cycle);
       served++;
       served_d2d++;
@@ -454,6 +474,9 @@ package top_scoreboard_pkg;
       end
       hold = probe_hold[probe];
       m    = model[probe_slice[probe]];
+      if (verbose)
+        $display("[%0d] slice %0d probe acknowledgement from die %0d for %h", cycle,
+                 probe_slice[probe], die, hold.addr);
       if (!hold.acks_due[agent]) begin
         fail($sformatf("bench: probe acknowledgement from die %0d not due for %h", die,
                        hold.addr));
@@ -478,6 +501,8 @@ package top_scoreboard_pkg;
     function void mesh_ack_port(int slice, int port, bit [63:0] word, bit stray);
       bit seen_stray;
       last_progress = cycle;
+      if (verbose)
+        $display("[%0d] slice %0d remote acknowledgement %h", cycle, slice, word);
       seen_stray = model[slice].take_ack(port, word, cycle);
       if (seen_stray != stray)
         fail($sformatf("bench: slice %0d acknowledgement %h %s", slice, word,
