@@ -297,3 +297,11 @@ $(foreach level,$(HARDENED),$(eval $(call hardened_views,$(level))))
 $(HARDENED:%=%.views): %.views: $$(call views_of,$$*)
 
 handoff: $(foreach level,$(HARDENED),$(level).gds $(level).views)
+
+# ----------------------------------------------------------------------
+# Checks and continuous integration
+# ----------------------------------------------------------------------
+
+include tools/equivalence.mk
+include scripts/check_flow_results.mk
+include ci.mk

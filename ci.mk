@@ -1,0 +1,54 @@
+# ----------------------------------------------------------------------
+# ci.mk    Continuous-integration target
+# ----------------------------------------------------------------------
+
+CI_OUT  := $(BUILD)/ci
+SIGNOFF := signoff run
+
+# Last flow stage that CI runs at each level, until the level first routes
+CI_STAGE.pf_slice ?= place
+CI_STAGE.pf_top   ?= place
+
+.PHONY: ci ci-function ci-flow ci-early ci-checks ci-equivalence
+
+ci: ci-function ci-flow ci-checks ci-early ci-equivalence
+	@echo "ci: every step passed"
+
+# ----------------------------------------------------------------------
+# Function: lock, design, bench and mutants of each level
+# ----------------------------------------------------------------------
+
+ci-function:
+	$(SIGNOFF) signoff/pf_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/pf_slice.function -j $(THREADS)
+	$(SIGNOFF) signoff/pf_top.toml --only lock,design,bench --out $(CI_OUT)/pf_top.function -j $(THREADS)
+
+# ----------------------------------------------------------------------
+# Flow at full size, as far as each level goes
+# ----------------------------------------------------------------------
+
+ci-flow:
+	$(MAKE) pf_slice.$(CI_STAGE.pf_slice) pf_slice.timing pf_slice.views
+	$(MAKE) pf_top.$(CI_STAGE.pf_top) pf_top.timing
+
+# ----------------------------------------------------------------------
+# Constraints and taps before routing, in every mode and corner
+# ----------------------------------------------------------------------
+
+ci-early: ci-flow
+	$(SIGNOFF) signoff/pf_slice.toml --early $(BUILD)/pf_slice/4_place.def --out $(CI_OUT)/pf_slice.early -j $(THREADS)
+	$(SIGNOFF) signoff/pf_top.toml --early $(BUILD)/pf_top/4_place.def --out $(CI_OUT)/pf_top.early -j $(THREADS)
+
+# ----------------------------------------------------------------------
+# Floorplan, scan and flow results
+# ----------------------------------------------------------------------
+
+ci-checks: ci-flow
+	$(MAKE) check-floorplan-selftest check-floorplan-pf_slice check-floorplan-pf_top
+	$(MAKE) check-flow-pf_slice check-flow-pf_top
+
+# ----------------------------------------------------------------------
+# Last netlist of the flow against the RTL
+# ----------------------------------------------------------------------
+
+ci-equivalence: ci-flow
+	$(MAKE) equivalence-pf_slice equivalence-pf_top
