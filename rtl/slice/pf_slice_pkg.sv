@@ -196,16 +196,16 @@ package pf_slice_pkg;
     return vector;
   endfunction
 
-  // Lowest set bit of a vector, as a vector
+  // Lowest set bit of a vector, as a vector. The bits at and below each
+  // position are gathered in six steps, so the depth grows with the log of
+  // the width.
   function automatic logic [63:0] first_one(logic [63:0] candidates);
-    logic [63:0] first;
-    logic        below;
-    below = 1'b0;
-    for (int unsigned i = 0; i < 64; i++) begin
-      first[i] = candidates[i] & ~below;
-      below = below | candidates[i];
+    logic [63:0] seen;
+    seen = candidates;
+    for (int unsigned shift = 1; shift < 64; shift = shift * 2) begin
+      seen = seen | (seen << shift);
     end
-    return first;
+    return candidates & ~(seen << 1);
   endfunction
 
   // Index of the set bit of a one-hot vector
