@@ -42,6 +42,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=directed +seed=1",
+      "+test=protocol +seed=2",
       "+test=random +seed=11",
       "+test=random +seed=12",
       "+test=hotset +seed=13",

@@ -10,7 +10,7 @@ ifndef SIMULATE
 include tools/tools.mk
 endif
 
-SLICE_TB_DIR   := build/tb_slice
+SLICE_TB_DIR   ?= build/tb_slice
 SLICE_PERIOD   := 0.952
 SLICE_JOBS     ?= 2
 SLICE_CELLS    := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -18,8 +18,8 @@ SLICE_MODELS   := models/pf_sram_fault_pkg.sv models/fakeram_256x128.sv models/f
 SLICE_SOURCES  := $(SLICE_MODELS) $(shell cat rtl/slice.f tb/slice.f)
 
 # Runs as test:seed, each one bench run with its plusargs
-SLICE_RUNS := directed:1 random:11 random:12 hotset:13 backpressure:14 reset:15 \
-              errors:16 errors:19 broadcast:17 workload:18
+SLICE_RUNS := directed:1 protocol:2 random:11 random:12 hotset:13 backpressure:14 \
+              reset:15 errors:16 errors:19 broadcast:17 workload:18
 
 .PHONY: sim-slice sim-slice-tool
 

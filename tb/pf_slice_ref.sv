@@ -23,12 +23,13 @@ package pf_slice_ref_pkg;
   localparam int RSP_GRANT_UNIQUE = 1;
   localparam int RSP_EVICT_DONE   = 2;
 
-  localparam int CMD_READ        = 0;
-  localparam int CMD_WRITE       = 1;
-  localparam int CMD_FILL        = 2;
-  localparam int CMD_WRITE_ALLOC = 3;
-  localparam int CMD_TAG         = 4;
-  localparam int CMD_VICTIM_TAG  = 5;
+  localparam int CMD_READ         = 0;
+  localparam int CMD_WRITE        = 1;
+  localparam int CMD_FILL         = 2;
+  localparam int CMD_WRITE_ALLOC  = 3;
+  localparam int CMD_TAG          = 4;
+  localparam int CMD_VICTIM_TAG   = 5;
+  localparam int CMD_MEMORY_WRITE = 6;
 
   localparam int STATE_INVALID = 0;
   localparam int STATE_SHARED  = 1;
@@ -59,7 +60,7 @@ package pf_slice_ref_pkg;
   endfunction
 
   function automatic bit [95:0] probe_word(bit [41:0] addr, int kind, bit [11:0] targets, int entry,
-                                           bit bcast);
+                                           bit bcast, int agent, int txn, bit victim);
     bit [95:0] word;
     word        = '0;
     word[41:0]  = addr;
@@ -67,6 +68,9 @@ package pf_slice_ref_pkg;
     word[55:44] = targets;
     word[61:56] = entry[5:0];
     word[62]    = bcast;
+    word[66:63] = agent[3:0];
+    word[74:67] = txn[7:0];
+    word[75]    = victim;
     return word;
   endfunction
 
@@ -172,25 +176,31 @@ package pf_slice_ref_pkg;
     ref_request request;
   endclass
 
+  typedef class ref_victim_choice;
+
   class ref_output;
-    int         channel;
-    ref_request request;
-    ref_hold    hold;
-    int         set;
-    bit         is_victim;
-    bit [95:0]  word;
-    bit [95:0]  compare;
-    bit [31:0]  beats[$];
+    int               channel;
+    ref_request       request;
+    ref_hold          hold;
+    ref_victim_choice choice;
+    int               set;
+    bit               is_victim;
+    bit [95:0]        word;
+    bit [95:0]        compare;
+    bit [31:0]        beats[$];
   endclass
 
   // A full directory set whose victim depends on when an acknowledgement
-  // reached the slice; it is settled by the victim's probe.
+  // reached the slice; the victim's probe or data command settles it.
   class ref_victim_choice;
     ref_request request;
     int         candidates[$];
     bit [27:0]  new_tag;
     bit [1:0]   new_state;
     bit [11:0]  new_presence;
+    int         hit_way;
+    bit         own_command_sent;
+    ref_output  memory_write;
   endclass
 
   class ref_stuck;
@@ -268,6 +278,15 @@ package pf_slice_ref_pkg;
     longint     latency_checks;
     longint     forced_choices;
     longint     victim_beats;
+    longint     victim_way_writes;
+    longint     victim_memory_writes;
+    longint     victim_flag_after_write;
+    longint     downgrade_writes;
+    longint     downgrade_allocations;
+    longint     stale_evictions;
+    longint     missed_dirty_evictions;
+    longint     releases;
+    int         victim_written_way = -1;
     longint     directory_victims;
     longint     held_skips;
     longint     open_choices;
@@ -383,6 +402,10 @@ package pf_slice_ref_pkg;
       return unprocessed == 0 && expected == 0 && undecided_count == 0 && waiting_holds() == 0;
     endfunction
 
+    function bit answered();
+      return unprocessed == 0 && expected == 0 && undecided_count == 0;
+    endfunction
+
     function bit quiescent();
       return idle() && holds.size() == 0;
     endfunction
@@ -471,7 +494,7 @@ package pf_slice_ref_pkg;
           o.hold      = h;
           o.set       = addr[13:5];
           o.is_victim = victim;
-          o.word      = probe_word(addr, kind, targets & side, 0, bcast);
+          o.word      = probe_word(addr, kind, targets & side, 0, bcast, r.agent, r.txn, victim);
           o.compare   = ~96'h0;
           o.compare[61:56] = '0;
           // The slice stores no slice bits of a victim's line.
@@ -539,6 +562,7 @@ package pf_slice_ref_pkg;
       if (--held_count[line_key(h.addr)] == 0)
         held_count.delete(line_key(h.addr));
       released_at[line_key(h.addr)] = now;
+      releases++;
     endfunction
 
     function void give_entry(ref_hold h, int entry, string what);
@@ -568,7 +592,9 @@ package pf_slice_ref_pkg;
       return 0;
     endfunction
 
-    function void expect_allocation(ref_request r, int op, bit dirty);
+    // The agent is the one that receives or supplies the data, which for a
+    // downgrade is the old owner rather than the requester.
+    function void expect_allocation(ref_request r, int op, bit dirty, int agent);
       int        set = r.addr[13:5];
       int        way = choose_way(set);
       bit        victim = way_valid[set][way] && way_dirty[set][way];
@@ -576,11 +602,13 @@ package pf_slice_ref_pkg;
       o.channel = CHANNEL_BANK;
       o.request = r;
       o.set     = set;
-      o.beats.push_back(command_word(op, set, way, r.agent, r.txn, victim));
+      o.beats.push_back(command_word(op, set, way, agent, r.txn, victim));
       o.beats.push_back(tag_word(CMD_TAG, r.addr[41:14]));
       if (victim) begin
         o.beats.push_back(tag_word(CMD_VICTIM_TAG, way_tag[set][way]));
         victim_beats++;
+        if (way == victim_written_way)
+          victim_flag_after_write++;
       end
       expect_output(o);
       way_tag[set][way]   = r.addr[41:14];
@@ -591,13 +619,13 @@ package pf_slice_ref_pkg;
       way_recent[set] = mark_way(way_recent[set], way);
     endfunction
 
-    function void expect_hit_command(ref_request r, int op, int way);
+    function void expect_hit_command(ref_request r, int op, int way, int agent);
       int        set = r.addr[13:5];
       ref_output o = new;
       o.channel = CHANNEL_BANK;
       o.request = r;
       o.set     = set;
-      o.beats.push_back(command_word(op, set, way, r.agent, r.txn, 1'b0));
+      o.beats.push_back(command_word(op, set, way, agent, r.txn, 1'b0));
       expect_output(o);
       if (op == CMD_WRITE)
         way_dirty[set][way] = 1'b1;
@@ -605,16 +633,69 @@ package pf_slice_ref_pkg;
 
     function void read_or_fill(ref_request r, int hit_way);
       if (hit_way >= 0)
-        expect_hit_command(r, CMD_READ, hit_way);
+        expect_hit_command(r, CMD_READ, hit_way, r.agent);
       else
-        expect_allocation(r, CMD_FILL, 1'b0);
+        expect_allocation(r, CMD_FILL, 1'b0, r.agent);
     endfunction
 
-    function void write_or_allocate(ref_request r, int hit_way);
+    function void write_or_allocate(ref_request r, int hit_way, int agent);
       if (hit_way >= 0)
-        expect_hit_command(r, CMD_WRITE, hit_way);
+        expect_hit_command(r, CMD_WRITE, hit_way, agent);
       else
-        expect_allocation(r, CMD_WRITE_ALLOC, 1'b1);
+        expect_allocation(r, CMD_WRITE_ALLOC, 1'b1, agent);
+    endfunction
+
+    // First beat of the request's own command on a directory miss, without
+    // changing the cache.
+    function bit [31:0] own_first_beat(ref_request r, int hit_way);
+      int set = r.addr[13:5];
+      int way = hit_way >= 0 ? hit_way : choose_way(set);
+      if (hit_way >= 0)
+        return command_word(CMD_READ, set, way, r.agent, r.txn, 1'b0);
+      return command_word(CMD_FILL, set, way, r.agent, r.txn,
+                          way_valid[set][way] && way_dirty[set][way]);
+    endfunction
+
+    function int only_agent(bit [11:0] presence);
+      for (int a = 0; a < 12; a++)
+        if (presence[a])
+          return a;
+      return 0;
+    endfunction
+
+    function int way_of_tag(int set, bit [27:0] tag);
+      for (int w = 0; w < WAYS; w++)
+        if (way_valid[set][w] && way_tag[set][w] == tag)
+          return w;
+      return -1;
+    endfunction
+
+    // A unique victim's owner may hold the line modified: its data go to
+    // the victim's cache way, or to memory when no way holds the line.
+    function bit [31:0] victim_first_beat(ref_request r, int set, int victim);
+      int owner = only_agent(entry_presence[set][victim]);
+      int way = way_of_tag(set, entry_tag[set][victim]);
+      if (way >= 0)
+        return command_word(CMD_WRITE, set, way, owner, r.txn, 1'b0);
+      return command_word(CMD_MEMORY_WRITE, set, 0, owner, r.txn, 1'b0);
+    endfunction
+
+    function void expect_victim_command(ref_request r, int set, int victim);
+      int        way = way_of_tag(set, entry_tag[set][victim]);
+      ref_output o = new;
+      o.channel = CHANNEL_BANK;
+      o.request = r;
+      o.set     = set;
+      o.beats.push_back(victim_first_beat(r, set, victim));
+      if (way >= 0) begin
+        way_dirty[set][way] = 1'b1;
+        victim_written_way  = way;
+        victim_way_writes++;
+      end else begin
+        o.beats.push_back(tag_word(CMD_TAG, entry_tag[set][victim]));
+        victim_memory_writes++;
+      end
+      expect_output(o);
     endfunction
 
     // ------------------------------------------------------------------
@@ -755,26 +836,45 @@ package pf_slice_ref_pkg;
     // Directory victim
     // ------------------------------------------------------------------
 
-    function void settle_victim(ref_request r, int set, int victim, bit [27:0] tag, bit [1:0] state,
-                                bit [11:0] presence);
-      bit [41:0] victim_addr = {entry_tag[set][victim], set[8:0], r.addr[4:0]};
-      ref_hold   h = new_hold(r, victim_addr, entry_presence[set][victim], 1'b1);
+    // The victim's own data command goes ahead of the request's, whose fill
+    // may then take the way that the victim's write has just made dirty.
+    function void settle_victim(ref_victim_choice choice, int victim);
+      ref_request r = choice.request;
+      int         set = r.addr[13:5];
+      bit [41:0]  victim_addr = {entry_tag[set][victim], set[8:0], r.addr[4:0]};
+      ref_hold    h = new_hold(r, victim_addr, entry_presence[set][victim], 1'b1);
       directory_victims++;
       expect_probes(r, h, victim_addr, PROBE_INVALIDATE, entry_presence[set][victim], 1'b0, 1'b1);
-      entry_tag[set][victim]       = tag;
-      entry_state[set][victim]     = state;
-      entry_presence[set][victim]  = presence;
+      if (choice.memory_write != null)
+        choice.memory_write.beats[1] = tag_word(CMD_TAG, entry_tag[set][victim]);
+      else if (entry_state[set][victim] == STATE_UNIQUE)
+        expect_victim_command(r, set, victim);
+      if (!choice.own_command_sent)
+        read_or_fill(r, choice.hit_way);
+      victim_written_way = -1;
+      entry_tag[set][victim]       = choice.new_tag;
+      entry_state[set][victim]     = choice.new_state;
+      entry_presence[set][victim]  = choice.new_presence;
       entry_tag_known[set][victim] = 1'b1;
       entry_recent[set]            = mark_entry(entry_recent[set], victim);
+    endfunction
+
+    function void close_choice(ref_victim_choice choice, int victim);
+      int set = choice.request.addr[13:5];
+      undecided[set] = null;
+      undecided_count--;
+      choice.request.outputs_due--;
+      settle_victim(choice, victim);
     endfunction
 
     // Entries whose line was released so close to the lookup that the
     // slice may or may not have seen it are kept as candidates.
     function void choose_victim(ref_request r, int set, bit [27:0] tag, bit [1:0] state,
-                                bit [11:0] presence, longint t_high);
-      int  status[ENTRIES];
-      int  candidates[$];
-      bit  definite = 1'b0;
+                                bit [11:0] presence, int hit_way, longint t_high);
+      int               status[ENTRIES];
+      int               candidates[$];
+      bit               definite = 1'b0;
+      ref_victim_choice choice;
       for (int e = 0; e < ENTRIES; e++) begin
         bit [36:0] key = {entry_tag[set][e], set[8:0]};
         if (held_count.exists(key))
@@ -807,16 +907,17 @@ package pf_slice_ref_pkg;
                        describe(r), set));
         return;
       end
+      choice              = new;
+      choice.request      = r;
+      choice.candidates   = candidates;
+      choice.new_tag      = tag;
+      choice.new_state    = state;
+      choice.new_presence = presence;
+      choice.hit_way      = hit_way;
       if (candidates.size() == 1) begin
-        settle_victim(r, set, candidates[0], tag, state, presence);
+        settle_victim(choice, candidates[0]);
       end else begin
-        ref_victim_choice choice = new;
-        choice.request      = r;
-        choice.candidates   = candidates;
-        choice.new_tag      = tag;
-        choice.new_state    = state;
-        choice.new_presence = presence;
-        undecided[set]      = choice;
+        undecided[set] = choice;
         undecided_count++;
         open_choices++;
         r.outputs_due++;
@@ -830,15 +931,66 @@ package pf_slice_ref_pkg;
       foreach (choice.candidates[i]) begin
         int e = choice.candidates[i];
         if (entry_tag[set][e] == addr[41:14]) begin
-          undecided[set] = null;
-          undecided_count--;
-          choice.request.outputs_due--;
-          settle_victim(choice.request, set, e, choice.new_tag, choice.new_state,
-                        choice.new_presence);
+          close_choice(choice, e);
           return 1'b1;
         end
       end
       return 1'b0;
+    endfunction
+
+    // The first command of the lookup tells a unique victim by its owner
+    // and way. Candidates that send no victim command all give the same
+    // fill, which is sent, and their probe settles them later.
+    function bit settle_by_command(int set, bit [31:0] beat);
+      ref_victim_choice choice = undecided[set];
+      ref_request       r;
+      int               fitting[$];
+      bit               unique_match = 1'b0;
+      if (choice == null || choice.own_command_sent)
+        return 1'b0;
+      r = choice.request;
+      foreach (choice.candidates[i]) begin
+        int        e = choice.candidates[i];
+        bit        owned = entry_state[set][e] == STATE_UNIQUE;
+        bit [31:0] first = owned ? victim_first_beat(r, set, e) : own_first_beat(r, choice.hit_way);
+        if (first == beat) begin
+          fitting.push_back(e);
+          unique_match |= owned;
+        end
+      end
+      if (fitting.size() == 0)
+        return 1'b0;
+      if (fitting.size() == 1) begin
+        close_choice(choice, fitting[0]);
+        return 1'b1;
+      end
+      choice.candidates = fitting;
+
+      // memory writes from one owner differ only in their tag beat
+      if (unique_match) begin
+        ref_output o = new;
+        o.channel = CHANNEL_BANK;
+        o.request = r;
+        o.set     = set;
+        o.choice  = choice;
+        o.beats.push_back(beat);
+        o.beats.push_back(tag_word(CMD_TAG, entry_tag[set][fitting[0]]));
+        choice.memory_write = o;
+        victim_memory_writes++;
+        expect_output(o);
+      end
+      read_or_fill(r, choice.hit_way);
+      choice.own_command_sent = 1'b1;
+      return 1'b1;
+    endfunction
+
+    function void settle_by_tag(ref_victim_choice choice, bit [31:0] beat);
+      int set = choice.request.addr[13:5];
+      int pick = choice.candidates[0];
+      foreach (choice.candidates[i])
+        if (beat[2:0] == CMD_TAG && entry_tag[set][choice.candidates[i]] == beat[30:3])
+          pick = choice.candidates[i];
+      close_choice(choice, pick);
     endfunction
 
     // A later lookup of the set needs the choice before its probe has been
@@ -851,12 +1003,8 @@ package pf_slice_ref_pkg;
           pick = choice.candidates[i];
           break;
         end
-      undecided[set] = null;
-      undecided_count--;
       forced_choices++;
-      choice.request.outputs_due--;
-      settle_victim(choice.request, set, pick, choice.new_tag, choice.new_state,
-                    choice.new_presence);
+      close_choice(choice, pick);
     endfunction
 
     // ------------------------------------------------------------------
@@ -941,6 +1089,7 @@ package pf_slice_ref_pkg;
       bit [11:0] targets = '0;
       int        kind = PROBE_INVALIDATE;
       bit        data = 1'b1;
+      bit        downgrade = 1'b0;
       int        grant;
       ref_hold   h;
 
@@ -967,6 +1116,7 @@ package pf_slice_ref_pkg;
         targets      = presence;
         kind         = PROBE_DOWNGRADE;
         data         = 1'b0;
+        downgrade    = 1'b1;
         grant        = RSP_GRANT_SHARED;
       end else begin
         new_state    = STATE_UNIQUE;
@@ -978,12 +1128,22 @@ package pf_slice_ref_pkg;
 
       h = new_hold(r, r.addr, targets, 1'b0);
       expect_probes(r, h, r.addr, kind, targets, 1'b0, 1'b0);
-      if (data)
-        read_or_fill(r, hit_way);
       expect_response(r, h, grant, 1'b0);
+
+      // A downgraded owner's data are written into the cache, so that later
+      // readers served by the data bank see them.
+      if (downgrade) begin
+        write_or_allocate(r, hit_way, only_agent(presence));
+        if (hit_way >= 0)
+          downgrade_writes++;
+        else
+          downgrade_allocations++;
+      end
 
       // directory update
       if (hit_entry >= 0) begin
+        if (data)
+          read_or_fill(r, hit_way);
         entry_state[set][hit_entry]    = new_state;
         entry_presence[set][hit_entry] = new_presence;
         entry_recent[set]              = mark_entry(entry_recent[set], hit_entry);
@@ -995,32 +1155,43 @@ package pf_slice_ref_pkg;
             break;
           end
         if (free_entry >= 0) begin
+          read_or_fill(r, hit_way);
           entry_tag[set][free_entry]       = r.addr[41:14];
           entry_state[set][free_entry]     = new_state;
           entry_presence[set][free_entry]  = new_presence;
           entry_tag_known[set][free_entry] = 1'b1;
           entry_recent[set]                = mark_entry(entry_recent[set], free_entry);
         end else begin
-          choose_victim(r, set, r.addr[41:14], new_state, new_presence, t_high);
+          choose_victim(r, set, r.addr[41:14], new_state, new_presence, hit_way, t_high);
         end
       end
     endfunction
 
+    // An eviction whose requester is no longer present lost the line to a
+    // probe before its lookup, so its data are stale and are dropped. With
+    // no directory to ask (an uncorrectable set), the data go to the cache.
     function void eviction(ref_request r, int hit_way, int hit_entry, bit error);
       int        set = r.addr[13:5];
       bit [11:0] self = agent_bit(r.agent);
-      if (!error && !broadcast && hit_entry >= 0) begin
-        if ((entry_presence[set][hit_entry] & self) != 0) begin
-          entry_presence[set][hit_entry] &= ~self;
-          if (entry_presence[set][hit_entry] == 0) begin
-            entry_state[set][hit_entry]     = STATE_INVALID;
-            entry_tag_known[set][hit_entry] = 1'b0;
-          end
+      bit        dirty = r.op == OP_EVICT_DIRTY;
+      if (error || broadcast) begin
+        if (dirty)
+          write_or_allocate(r, hit_way, r.agent);
+      end else if (hit_entry >= 0 && (entry_presence[set][hit_entry] & self) != 0) begin
+        entry_presence[set][hit_entry] &= ~self;
+        if (entry_presence[set][hit_entry] == 0) begin
+          entry_state[set][hit_entry]     = STATE_INVALID;
+          entry_tag_known[set][hit_entry] = 1'b0;
         end
-        entry_recent[set] = mark_entry(entry_recent[set], hit_entry);
+        if (dirty)
+          write_or_allocate(r, hit_way, r.agent);
+      end else if (dirty && hit_entry >= 0) begin
+        stale_evictions++;
+      end else if (dirty) begin
+        missed_dirty_evictions++;
       end
-      if (r.op == OP_EVICT_DIRTY)
-        write_or_allocate(r, hit_way);
+      if (!error && !broadcast && hit_entry >= 0)
+        entry_recent[set] = mark_entry(entry_recent[set], hit_entry);
       expect_response(r, null, RSP_EVICT_DONE, error);
     endfunction
 
@@ -1048,15 +1219,28 @@ package pf_slice_ref_pkg;
     // Output ports
     // ------------------------------------------------------------------
 
+    function int find_command(bit [31:0] beat);
+      for (int i = 0; i < commands.size(); i++) begin
+        bit [31:0] first = commands[i].beats[0];
+        if (first[11:3] == beat[11:3] && first[27:16] == beat[27:16])
+          return i;
+      end
+      return -1;
+    endfunction
+
+    // A first beat is matched by set, agent and transaction number. Its
+    // lookup may not have been made yet: the set's queue is then advanced,
+    // at most up to the request that carries the command's transaction
+    // number, because the agent may be an owner rather than the requester.
     function void take_command(bit [31:0] beat, longint t_valid, longint now);
       int         set;
-      int         agent;
-      int         txn;
-      int         index = -1;
+      int         index;
+      int         last = -1;
       ref_output  o;
-      ref_request r;
 
       if (command_open != null) begin
+        if (command_open.choice != null && undecided[command_open.set] == command_open.choice)
+          settle_by_tag(command_open.choice, beat);
         if (beat != command_open.beats[command_beat])
           fail($sformatf("command beat %0d of %s is %h, expected %h", command_beat,
                          describe(command_open.request), beat, command_open.beats[command_beat]));
@@ -1068,36 +1252,37 @@ package pf_slice_ref_pkg;
         return;
       end
 
-      if (beat[2:0] > 3) begin
+      if (beat[2:0] > 3 && beat[2:0] != CMD_MEMORY_WRITE) begin
         fail($sformatf("command beat %h with op %0d comes without a first beat", beat, beat[2:0]));
         return;
       end
       set   = beat[11:3];
-      agent = beat[19:16];
-      txn   = beat[27:20];
-      foreach (commands[i])
-        if (commands[i].request.agent == agent && commands[i].request.txn == txn) begin
-          index = i;
-          break;
-        end
-      if (index < 0) begin
-        r = queued(set, -1, agent, txn);
-        if (r != null)
-          advance_to(set, r, t_valid, now);
-        foreach (commands[i])
-          if (commands[i].request.agent == agent && commands[i].request.txn == txn) begin
-            index = i;
+      index = find_command(beat);
+      if (index < 0 && settle_by_command(set, beat))
+        index = find_command(beat);
+      if (index < 0)
+        for (int i = 0; i < set_queue[set].size(); i++)
+          if (set_queue[set][i].txn == beat[27:20]) begin
+            last = i;
             break;
           end
+      for (int i = 0; i <= last && index < 0; i++) begin
+        advance_to(set, set_queue[set][0], t_valid, now);
+        void'(settle_by_command(set, beat));
+        index = find_command(beat);
       end
       if (index < 0) begin
-        fail($sformatf("unexpected command %h (set %0d, agent %0d, txn %0d)", beat, set, agent, txn));
+        fail($sformatf("unexpected command %h (set %0d, agent %0d, txn %0d)", beat, set,
+                       beat[19:16], beat[27:20]));
         return;
       end
 
       o = commands[index];
       for (int i = 0; i < index; i++)
-        if (commands[i].set == o.set)
+        if (commands[i].request == o.request)
+          fail($sformatf("command %h of %s comes ahead of its directory victim's command %h", beat,
+                         describe(o.request), commands[i].beats[0]));
+        else if (commands[i].set == o.set)
           fail($sformatf("command of %s overtakes that of %s in set %0d", describe(o.request),
                          describe(commands[i].request), o.set));
       commands.delete(index);

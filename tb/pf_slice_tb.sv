@@ -9,8 +9,9 @@ module pf_slice_tb;
   import pf_slice_ref_pkg::*;
   import slice_bench_pkg::*;
 
-  // Fault keys assume the default of two lookup banks (set bit 0 picks the bank).
-  localparam int BANKS = 2;
+  // The bench cannot read LOOKUP_BANKS and takes its default of one bank,
+  // which serves every request.
+  localparam int BANKS = 1;
 
   // ----------------------------------------------------------------------
   // Slice ports
@@ -171,6 +172,7 @@ module pf_slice_tb;
   longint         refused_cycles [2];
   int             first_cycle_checks;
   int             stalls;
+  longint         responses_seen [2];
 
   // responder hooks for directed cases
   int             stray_after_grant_agent = -1;
@@ -322,6 +324,7 @@ module pf_slice_tb;
         bit [63:0] word = data[63:0];
         port = channel - OUT_RSP;
         model.take_response(port, word, t_valid, cycle);
+        responses_seen[port]++;
         if (word[1:0] == RSP_GRANT_SHARED || word[1:0] == RSP_GRANT_UNIQUE) begin
           longint    due = cycle + source.ack_latency(port) + settings.completion_extra[port];
           bit [63:0] ack = ack_word(ACK_COMPLETION, word[7:2], word[11:8], word[61:20]);
@@ -460,11 +463,17 @@ module pf_slice_tb;
     take_inputs();
     retire_requests();
     take_model_failures();
-    if (cycle - last_progress > 4000 && !bench_quiet())
+    if (cycle - last_progress > 4000 && !bench_quiet()) begin
       bench_fail($sformatf("watchdog: no transfer for 4000 cycles;%s%s", model.open_items(),
                            bench_items()));
-    if (cycle > max_cycles)
+      $display("BENCH FAIL %0d failures", failure_count);
+      $finish;
+    end
+    if (cycle > max_cycles) begin
       bench_fail($sformatf("run exceeded %0d cycles", max_cycles));
+      $display("BENCH FAIL %0d failures", failure_count);
+      $finish;
+    end
   endfunction
 
   // ----------------------------------------------------------------------
@@ -731,6 +740,10 @@ module pf_slice_tb;
     $display("run %s: %0d directory victims (%0d past a held entry, %0d settled by their probe, %0d forced), %0d victim tag beats",
              test_name, model.directory_victims, model.held_skips, model.open_choices,
              model.forced_choices, model.victim_beats);
+    $display("run %s: unique victims written to %0d ways and %0d times to memory, %0d fills over such a way; %0d downgrade writes, %0d downgrade allocations; %0d stale and %0d missed dirty evictions",
+             test_name, model.victim_way_writes, model.victim_memory_writes,
+             model.victim_flag_after_write, model.downgrade_writes, model.downgrade_allocations,
+             model.stale_evictions, model.missed_dirty_evictions);
     if (failure_count > 0)
       $display("BENCH FAIL %0d failures", failure_count);
     else
@@ -742,41 +755,63 @@ module pf_slice_tb;
   // Error injection
   // ----------------------------------------------------------------------
 
-  function automatic string macro_key(int set, string macro);
-    return $sformatf("g_bank%0du_bank%s", set % BANKS, macro);
+  // With one bank, set bit 0 picks the _h0 or _h1 copy of each wrapper and
+  // set bits 8:1 the word. The key of a two-bank slice, where set bit 0 picks
+  // the bank, is posted too: neither key names an instance of the other
+  // layout, because both end at the macro instance.
+  function automatic void macro_keys(int set, string macro, output string keys[2]);
+    keys[0] = $sformatf("g_bank0u_bank%s_h%0du_ram", macro, set % 2);
+    keys[1] = $sformatf("g_bank%0du_bank%su_ram", set % 2, macro);
+  endfunction
+
+  function automatic void post_flip(int set, string macro, bit [127:0] mask);
+    string keys[2];
+    macro_keys(set, macro, keys);
+    foreach (keys[i])
+      pf_sram_fault_pkg::flip(keys[i], set / 2, mask);
+  endfunction
+
+  function automatic void post_stick(int set, string macro, bit [127:0] mask, bit [127:0] value);
+    string keys[2];
+    macro_keys(set, macro, keys);
+    foreach (keys[i])
+      pf_sram_fault_pkg::stick(keys[i], set / 2, mask, value);
+  endfunction
+
+  function automatic void post_unstick(int set, string macro);
+    string keys[2];
+    macro_keys(set, macro, keys);
+    foreach (keys[i])
+      pf_sram_fault_pkg::unstick(keys[i]);
   endfunction
 
   task automatic flip_data(int set, int way, int word, bit [127:0] mask);
-    pf_sram_fault_pkg::flip(macro_key(set, $sformatf("u_dir_ram_%0d_%0d", way, word)), set / BANKS,
-                            mask);
+    post_flip(set, $sformatf("u_dir_ram_%0d_%0d", way, word), mask);
     model.flip_data(set, way, word, mask);
   endtask
 
   task automatic flip_check(int set, int way, bit [63:0] mask);
-    pf_sram_fault_pkg::flip(macro_key(set, $sformatf("u_dir_chk_%0d", way)), set / BANKS,
-                            {64'h0, mask});
+    post_flip(set, $sformatf("u_dir_chk_%0d", way), {64'h0, mask});
     model.flip_check(set, way, mask);
   endtask
 
   task automatic stick_data(int set, int way, int word, bit [127:0] mask, bit [127:0] value);
-    pf_sram_fault_pkg::stick(macro_key(set, $sformatf("u_dir_ram_%0d_%0d", way, word)),
-                             set / BANKS, mask, value);
+    post_stick(set, $sformatf("u_dir_ram_%0d_%0d", way, word), mask, value);
     model.stick(set, way, word, 1'b0, mask, value);
   endtask
 
   task automatic stick_check(int set, int way, bit [63:0] mask, bit [63:0] value);
-    pf_sram_fault_pkg::stick(macro_key(set, $sformatf("u_dir_chk_%0d", way)), set / BANKS,
-                             {64'h0, mask}, {64'h0, value});
+    post_stick(set, $sformatf("u_dir_chk_%0d", way), {64'h0, mask}, {64'h0, value});
     model.stick(set, way, 0, 1'b1, {64'h0, mask}, {64'h0, value});
   endtask
 
   task automatic unstick_data(int set, int way, int word);
-    pf_sram_fault_pkg::unstick(macro_key(set, $sformatf("u_dir_ram_%0d_%0d", way, word)));
+    post_unstick(set, $sformatf("u_dir_ram_%0d_%0d", way, word));
     model.unstick(set, way, word, 1'b0);
   endtask
 
   task automatic unstick_check(int set, int way);
-    pf_sram_fault_pkg::unstick(macro_key(set, $sformatf("u_dir_chk_%0d", way)));
+    post_unstick(set, $sformatf("u_dir_chk_%0d", way));
     model.unstick(set, way, 0, 1'b1);
   endtask
 
@@ -899,8 +934,11 @@ module pf_slice_tb;
     longint beats = model.victim_beats;
     longint victims = model.directory_victims;
     for (int i = 0; i < WAYS; i++)
+      send(PORT_D2D, line(100, 28'h100 + i), OP_READ_UNIQUE, 8 + i % 4, -1, 3 * i);
+    wait_quiet("remote owners of fourteen lines");
+    for (int i = 0; i < WAYS; i++)
       send(PORT_D2D, line(100, 28'h100 + i), OP_EVICT_DIRTY, 8 + i % 4, -1, 3 * i);
-    wait_quiet("dirty write-allocates");
+    wait_quiet("dirty evictions by the owners");
     for (int i = 0; i < ENTRIES; i++)
       send(PORT_MESH, line(100, 28'h200 + i), OP_READ_SHARED, i % 8, -1, 2 * i);
     wait_quiet("fills over dirty ways");
@@ -1184,6 +1222,320 @@ module pf_slice_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Protocol run: the counterexamples of the protocol models
+  // ----------------------------------------------------------------------
+
+  function automatic int mesh_agent(int i);
+    return i % 8;
+  endfunction
+
+  function automatic int d2d_agent(int i);
+    return 8 + i % 4;
+  endfunction
+
+  task automatic run_protocol();
+    settings.ack_any_order = 1'b0;
+    set_latency(3, 6, 5, 9);
+    start_up();
+    case_unique_victim();
+    case_modified_downgrade();
+    case_stale_eviction();
+    case_same_set_burst();
+    case_update_slot();
+    case_buffer_reservation();
+    $display("protocol: %0d uncontended latency checks", model.latency_checks);
+  endtask
+
+  // M4: directory victims held unique. Every entry of the set is unique, so
+  // each new line evicts an owner whose data go to the victim's cache way or
+  // to memory ahead of the request's own fill.
+  task automatic case_unique_victim();
+    int        set = 140;
+    longint    way_writes = model.victim_way_writes;
+    longint    memory_writes = model.victim_memory_writes;
+    longint    flagged = model.victim_flag_after_write;
+    longint    missed = model.missed_dirty_evictions;
+    for (int i = 0; i < ENTRIES; i++)
+      if (i % 3 == 2)
+        send(PORT_D2D, line(set, 28'h0e00000 + i), OP_READ_UNIQUE, d2d_agent(i), -1, 2 * i);
+      else
+        send(PORT_MESH, line(set, 28'h0e00000 + i), OP_READ_UNIQUE, mesh_agent(i), -1, 2 * i);
+    wait_quiet("directory set of unique lines");
+
+    // entry 0 is the first victim; its owner's dirty eviction waits behind
+    // the victim's hold and then misses
+    send(PORT_MESH, line(set, 28'h0e10000), OP_READ_SHARED, 5);
+    send(PORT_MESH, line(set, 28'h0e00000), OP_EVICT_DIRTY, mesh_agent(0), -1, 1);
+    wait_quiet("eviction of a unique victim by its owner");
+    if (model.missed_dirty_evictions == missed)
+      bench_fail("the owner's eviction of a unique victim did not miss");
+
+    for (int i = 1; i < 20; i++)
+      if (i % 4 == 3)
+        alone(PORT_D2D, line(set, 28'h0e10000 + i), i % 2 ? OP_READ_UNIQUE : OP_READ_SHARED,
+              d2d_agent(i), "remote read that evicts a unique entry");
+      else
+        alone(PORT_MESH, line(set, 28'h0e10000 + i), i % 2 ? OP_READ_UNIQUE : OP_READ_SHARED,
+              mesh_agent(i + 3), "read that evicts a unique entry");
+    if (model.victim_way_writes == way_writes)
+      bench_fail("no unique victim was written to its cache way");
+    if (model.victim_memory_writes == memory_writes)
+      bench_fail("no unique victim was written to memory");
+
+    // Entry 0 and the first way whose replacement bit is clear both hold V,
+    // so the read's fill takes the way that V's write has just made dirty.
+    // Clean evictions by an agent that holds nothing mark the other entries
+    // and ways without changing them.
+    for (int i = 0; i < ENTRIES; i++)
+      send(PORT_MESH, line(145, 28'h0e20000 + i), OP_READ_SHARED, i % 7, -1, i);
+    wait_quiet("directory set for a fill over the victim's way");
+    send(PORT_MESH, line(145, 28'h0e20000), OP_EVICT_CLEAN, 0);
+    send(PORT_D2D, line(145, 28'h0e2ffff), OP_READ_UNIQUE, 11, -1, 4);
+    wait_quiet("unique line in entry 0");
+    for (int i = 1; i < ENTRIES; i++)
+      send(PORT_MESH, line(145, 28'h0e20000 + i), OP_EVICT_CLEAN, 7);
+    wait_quiet("replacement bits marked around the unique line");
+    alone(PORT_MESH, line(145, 28'h0e30000), OP_READ_SHARED, 5,
+          "read whose fill takes the way of its unique victim");
+    if (model.victim_flag_after_write == flagged)
+      bench_fail("no fill took the way that a victim's write made dirty");
+  endtask
+
+  // M5: a read shared of a line that another agent holds unique writes the
+  // owner's data into the cache, at its way or at a newly allocated one.
+  task automatic case_modified_downgrade();
+    int        set = 150;
+    bit [41:0] x = line(set, 28'h0d00001);
+    bit [41:0] y = line(set, 28'h0d00002);
+    longint    writes = model.downgrade_writes;
+    longint    allocations = model.downgrade_allocations;
+    longint    beats;
+    alone(PORT_MESH, x, OP_READ_UNIQUE, 2, "read unique by the future owner");
+    alone(PORT_MESH, x, OP_READ_SHARED, 5, "downgrade of a modified owner, cache hit");
+    alone(PORT_D2D,  x, OP_READ_SHARED, 9, "remote read after a downgrade");
+    if (model.downgrade_writes != writes + 1)
+      bench_fail("the downgrade did not write the owner's data into its way");
+
+    // the owner's line leaves the cache, and every way is dirty
+    alone(PORT_D2D, y, OP_READ_UNIQUE, 10, "remote read unique by the future owner");
+    for (int i = 0; i < WAYS; i++)
+      send(PORT_MESH, line(set, 28'h0d10000 + i), OP_READ_UNIQUE, mesh_agent(i), -1, 2 * i);
+    wait_quiet("fourteen owners in the downgrade set");
+    for (int i = 0; i < WAYS; i++)
+      send(PORT_MESH, line(set, 28'h0d10000 + i), OP_EVICT_DIRTY, mesh_agent(i), -1, 2 * i);
+    wait_quiet("fourteen dirty evictions in the downgrade set");
+    beats = model.victim_beats;
+    alone(PORT_MESH, y, OP_READ_SHARED, 4, "downgrade of a remote owner whose line left the cache");
+    if (model.downgrade_allocations != allocations + 1)
+      bench_fail("the downgrade of an uncached line did not allocate a way");
+    if (model.victim_beats == beats)
+      bench_fail("the downgrade's allocation did not take a dirty way");
+    alone(PORT_D2D, y, OP_READ_SHARED, 11, "remote read after a downgrade that allocated");
+
+    // a reader right behind the downgrade is served after the owner's write
+    alone(PORT_MESH, x, OP_READ_UNIQUE, 6, "second owner of the first line");
+    send(PORT_MESH, x, OP_READ_SHARED, 7);
+    send(PORT_D2D,  x, OP_READ_SHARED, 8, -1, 1);
+    wait_quiet("reader right behind a downgrade");
+  endtask
+
+  // M6: a dirty eviction whose requester lost the line to a probe before its
+  // lookup sends no data-bank command.
+  task automatic case_stale_eviction();
+    int        set = 160;
+    bit [41:0] x = line(set, 28'h0c00001);
+    bit [41:0] y = line(set, 28'h0c00002);
+    longint    stale = model.stale_evictions;
+    longint    missed = model.missed_dirty_evictions;
+    alone(PORT_MESH, x, OP_READ_UNIQUE, 1, "read unique by the first owner");
+    send(PORT_MESH, x, OP_READ_UNIQUE, 0);
+    send(PORT_MESH, x, OP_EVICT_DIRTY, 1, -1, 1);
+    wait_quiet("dirty eviction after a probe took the line");
+
+    // the mesh read of the same cycle goes first, so the die's eviction is stale
+    alone(PORT_D2D, y, OP_READ_UNIQUE, 8, "read unique by a remote owner");
+    send(PORT_MESH, y, OP_READ_UNIQUE, 3);
+    send(PORT_D2D,  y, OP_EVICT_DIRTY, 8);
+    wait_quiet("remote dirty eviction behind a mesh read of the same cycle");
+    if (model.stale_evictions != stale + 2)
+      bench_fail($sformatf("%0d stale dirty evictions, expected 2", model.stale_evictions - stale));
+
+    // the new owner's own eviction writes, and a repeat misses
+    alone(PORT_MESH, x, OP_EVICT_DIRTY, 0, "dirty eviction by the new owner");
+    alone(PORT_MESH, x, OP_EVICT_DIRTY, 0, "dirty eviction of a line no longer held");
+    if (model.missed_dirty_evictions != missed + 1)
+      bench_fail("the repeated dirty eviction did not miss");
+  endtask
+
+  // P1: lookups of one set in consecutive cycles, each of which must see the
+  // update of the one before.
+  task automatic case_same_set_burst();
+    int        set = 170;
+    bit [41:0] x = line(set, 28'h0b00001);
+    longint    victims;
+    alone(PORT_MESH, x, OP_READ_SHARED, 1, "first sharer of the burst set");
+    send(PORT_MESH, x, OP_READ_UNIQUE, 2);
+    send(PORT_D2D,  x, OP_READ_SHARED, 9);
+    wait_quiet("read unique and remote read shared of one line in one cycle");
+
+    // new lines in consecutive cycles take consecutive entries and ways
+    for (int i = 0; i < 4; i++) begin
+      send(PORT_MESH, line(set, 28'h0b10000 + 2 * i), OP_READ_SHARED, mesh_agent(i));
+      send(PORT_D2D,  line(set, 28'h0b10000 + 2 * i + 1), OP_READ_UNIQUE, d2d_agent(i));
+    end
+    wait_quiet("eight new lines of one set in four cycles");
+
+    // the cache set fills, then misses in a row follow the replacement bits
+    for (int i = 8; i < 15; i++)
+      send(PORT_MESH, line(set, 28'h0b10000 + i), OP_READ_SHARED, mesh_agent(i));
+    wait_quiet("cache ways of the burst set filled");
+    for (int i = 15; i < 19; i++) begin
+      send(PORT_MESH, line(set, 28'h0b10000 + 2 * i), OP_READ_SHARED, mesh_agent(i));
+      send(PORT_D2D,  line(set, 28'h0b10000 + 2 * i + 1), OP_READ_SHARED, d2d_agent(i));
+    end
+    wait_quiet("misses in consecutive cycles over a full cache set");
+
+    // all 24 entries are valid: reads in a row each evict a different entry
+    victims = model.directory_victims;
+    for (int i = 0; i < 3; i++) begin
+      send(PORT_MESH, line(set, 28'h0b20000 + 2 * i), OP_READ_SHARED, mesh_agent(i + 4));
+      send(PORT_D2D,  line(set, 28'h0b20000 + 2 * i + 1), OP_READ_UNIQUE, d2d_agent(i + 1));
+    end
+    wait_quiet("directory evictions in consecutive cycles");
+    if (model.directory_victims < victims + 6)
+      bench_fail("the burst into a full directory set evicted fewer than six entries");
+
+    // an eviction and a read of other lines of the set right behind each other
+    send(PORT_MESH, line(set, 28'h0b10000), OP_EVICT_CLEAN, mesh_agent(0));
+    send(PORT_MESH, line(set, 28'h0b30000), OP_READ_UNIQUE, 6);
+    send(PORT_MESH, line(set, 28'h0b10000), OP_READ_SHARED, 7);
+    wait_quiet("eviction and reads of one set in consecutive cycles");
+  endtask
+
+  // P2: two requests to different sets at every spacing from 0 to 9 cycles,
+  // so that one falls in the other's update slot; later reads show both
+  // updates.
+  task automatic case_update_slot();
+    for (int spacing = 0; spacing < 10; spacing++) begin
+      bit [41:0] x = line(180 + spacing, 28'h0a10000 + spacing);
+      bit [41:0] y = line(200 + spacing, 28'h0a20000 + spacing);
+      send(PORT_MESH, x, OP_READ_SHARED, 1);
+      send(PORT_D2D,  y, OP_READ_SHARED, 9, -1, spacing);
+      wait_quiet("first reads of the spaced pair");
+      send(PORT_MESH, x, OP_READ_UNIQUE, 3);
+      send(PORT_D2D,  y, OP_READ_UNIQUE, 10, -1, spacing);
+      wait_quiet("ownership requests of the spaced pair");
+      send(PORT_D2D,  y, OP_READ_SHARED, 11);
+      send(PORT_MESH, x, OP_READ_SHARED, 4, -1, spacing);
+      wait_quiet("downgrades of the spaced pair");
+    end
+  endtask
+
+  // P3: reads chosen together count the entries that each reserves, and
+  // evictions, which take no entry, pass a full conflict buffer.
+  task automatic case_buffer_reservation();
+    int     full_a = 240;
+    int     full_b = 241;
+    longint limit;
+    longint releases;
+    longint mesh_seen;
+    longint d2d_seen;
+    bit     evicted;
+    bit     granted;
+    longint sent;
+    for (int i = 0; i < ENTRIES; i++) begin
+      send(PORT_MESH, line(full_a, 28'h0900000 + i), OP_READ_SHARED, mesh_agent(i));
+      send(PORT_D2D,  line(full_b, 28'h0900000 + i), OP_READ_SHARED, d2d_agent(i));
+    end
+    wait_quiet("two full directory sets");
+
+    // 62 reads whose completions come late leave two entries free
+    settings.completion_extra[PORT_MESH] = 900;
+    settings.completion_extra[PORT_D2D]  = 900;
+    for (int i = 0; i < 62; i++)
+      if (i % 2 == 0)
+        send(PORT_MESH, line(250 + i, 28'h0910000 + i), OP_READ_SHARED, mesh_agent(i));
+      else
+        send(PORT_D2D, line(250 + i, 28'h0910000 + i), OP_READ_SHARED, d2d_agent(i));
+    wait_granted("62 reads with late completions", 1000);
+    if (model.holds.size() != 62)
+      bench_fail($sformatf("%0d conflict buffer entries in use, expected 62", model.holds.size()));
+
+    // two reads that each evict need four entries: one waits for releases
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    send(PORT_MESH, line(full_a, 28'h0920000), OP_READ_SHARED, 3);
+    send(PORT_D2D,  line(full_b, 28'h0920000), OP_READ_SHARED, 10);
+    limit = cycle + 400;
+    while (model.holds.size() != 62 || !model.idle() || planned[0].size() + planned[1].size() > 0 ||
+           req_valid[0] || req_valid[1]) begin
+      if (cycle > limit) begin
+        bench_fail($sformatf("the two evicting reads did not finish;%s", model.open_items()));
+        break;
+      end
+      step();
+    end
+    if (model.most_holds != 64)
+      bench_fail($sformatf("the conflict buffer held at most %0d entries, expected 64",
+                           model.most_holds));
+
+    // A read with a victim takes the last two entries, and every
+    // acknowledgement of it comes late. An eviction is then served, and a
+    // read waits for two releases.
+    settings.completion_extra[PORT_MESH] = 900;
+    settings.completion_extra[PORT_D2D]  = 900;
+    set_latency(900, 900, 900, 900);
+    send(PORT_MESH, line(full_a, 28'h0920001), OP_READ_SHARED, 1);
+    wait_granted("the last two entries taken", 200);
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    set_latency(3, 6, 5, 9);
+    if (model.holds.size() != 64)
+      bench_fail($sformatf("%0d conflict buffer entries in use, expected 64", model.holds.size()));
+    releases  = model.releases;
+    mesh_seen = responses_seen[PORT_MESH];
+    d2d_seen  = responses_seen[PORT_D2D];
+    send(PORT_MESH, line(333, 28'h0930000), OP_EVICT_CLEAN, 6);
+    send(PORT_D2D,  line(332, 28'h0930000), OP_READ_SHARED, 9);
+    evicted = 1'b0;
+    granted = 1'b0;
+    sent    = cycle;
+    limit   = cycle + 1500;
+    while (!(evicted && granted) && cycle < limit) begin
+      step();
+      if (!evicted && responses_seen[PORT_MESH] > mesh_seen) begin
+        evicted = 1'b1;
+        if (model.releases > releases)
+          bench_fail($sformatf("the eviction waited for conflict buffer entries: sent in cycle %0d, answered after %0d releases",
+                               sent, model.releases - releases));
+      end
+      if (!granted && responses_seen[PORT_D2D] > d2d_seen) begin
+        granted = 1'b1;
+        if (model.releases < releases + 2)
+          bench_fail($sformatf("a read was looked up with fewer than two conflict buffer entries free: sent in cycle %0d, answered after %0d releases",
+                               sent, model.releases - releases));
+      end
+    end
+    if (!evicted || !granted)
+      bench_fail("the eviction or the read beside a full conflict buffer was never answered");
+    wait_quiet("conflict buffer drained", 3000);
+  endtask
+
+  // Waits until every planned request has been looked up and answered.
+  task automatic wait_granted(string what, int limit);
+    longint start = cycle;
+    step();
+    while (planned[0].size() + planned[1].size() > 0 || req_valid[0] || req_valid[1] ||
+           !model.answered()) begin
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%s: not answered in %0d cycles;%s", what, limit, model.open_items()));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // ----------------------------------------------------------------------
   // Random runs
   // ----------------------------------------------------------------------
 
@@ -1329,6 +1681,9 @@ module pf_slice_tb;
     random_traffic(2500);
   endtask
 
+  // The figure is counted over 10,000 cycles after clearing and warm-up.
+  localparam int WORKLOAD_CYCLES = 10000;
+
   // Sustained workload: both ports offer a request every cycle. Lines are
   // uniform over all 512 sets and 16 tags; 60% read shared, 25% read
   // unique, 15% evictions by a holder; every responder answers after 12
@@ -1349,13 +1704,14 @@ module pf_slice_tb;
     first_lookups     = model.lookups;
     refused_cycles[0] = 0;
     refused_cycles[1] = 0;
-    step(3000);
+    step(WORKLOAD_CYCLES);
     served = model.lookups - first_lookups;
     traffic_on = 1'b0;
-    $display("workload: %0d requests served in 3000 cycles by %0d lookup banks", served, BANKS);
+    $display("workload: %0d requests served in %0d cycles by %0d lookup banks", served,
+             WORKLOAD_CYCLES, BANKS);
     $display("workload: requests refused in %0d mesh and %0d d2d cycles", refused_cycles[0],
              refused_cycles[1]);
-    $display("FIGURE bank_ops_per_kcycle %0d", served * 2 * 1000 / (3000 * BANKS));
+    $display("FIGURE bank_ops_per_kcycle %0d", served * 2 * 1000 / (WORKLOAD_CYCLES * BANKS));
   endtask
 
   // Gate-level runs start every variable at random, so all state is set here.
@@ -1383,6 +1739,7 @@ module pf_slice_tb;
       last_accept_edge[p]     = -1;
       request_backpressure[p] = 1'b0;
       refused_cycles[p]       = 0;
+      responses_seen[p]       = 0;
     end
     for (int c = 0; c < OUTPUTS; c++) begin
       out_ready[c]  = 1'b0;
@@ -1419,6 +1776,7 @@ module pf_slice_tb;
 
     case (test_name)
       "directed":     run_directed();
+      "protocol":     run_protocol();
       "random":       run_random();
       "hotset":       run_hotset();
       "backpressure": run_backpressure();
