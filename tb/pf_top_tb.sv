@@ -928,15 +928,15 @@ module pf_top_tb;
   // The fault key names no slice, so every slice's copy of a macro takes the flip. Each
   // set used here is looked up only in the slices named.
   function automatic void flip_directory(int set, int way, int word, bit [127:0] mask);
-    pf_sram_fault_pkg::flip($sformatf("g_bank%0du_banku_dir_ram_%0d_%0d", set % 2, way, word),
+    pf_sram_fault_pkg::flip($sformatf("g_bank0u_banku_dir_ram_%0d_%0d_h%0d", way, word, set % 2),
                             set / 2, mask);
     foreach (board.model[s])
       board.model[s].flip_data(set, way, word, mask);
   endfunction
 
   function automatic void flip_check_code(int set, int way, bit [63:0] mask);
-    pf_sram_fault_pkg::flip($sformatf("g_bank%0du_banku_dir_chk_%0d", set % 2, way), set / 2,
-                            {64'h0, mask});
+    pf_sram_fault_pkg::flip($sformatf("g_bank0u_banku_dir_chk_%0d_h%0d", way, set % 2),
+                            set / 2, {64'h0, mask});
     foreach (board.model[s])
       board.model[s].flip_check(set, way, mask);
   endfunction
