@@ -46,6 +46,7 @@ module pf_d2d_agent (
   logic [62:0] response_message;
   logic        response_full;
   logic        lookup_read;
+  logic [3:0]  probe_sent;
   logic [7:0]  lookup_index;
   logic        lookup_ready;
   logic [7:0]  lookup_txn;
@@ -85,7 +86,7 @@ module pf_d2d_agent (
     .response_message (response_message),
     .response_full    (response_full),
     .probe_valid      (slice_probe_valid),
-    .probe_taken      (slice_probe_ready),
+    .probe_taken      (probe_sent),
     .lookup_read      (lookup_read),
     .lookup_index     (lookup_index),
     .lookup_ready     (lookup_ready),
@@ -107,6 +108,7 @@ module pf_d2d_agent (
     .probe_push        (probe_push),
     .probe_message     (probe_message),
     .probe_full        (probe_full),
+    .probe_sent        (probe_sent),
     .ack_valid         (ack_valid),
     .ack_message       (ack_message),
     .ack_pop           (ack_pop),

@@ -22,6 +22,7 @@ module pf_free_finder (
   logic [15:0][3:0] group_first_q;
   logic             any_free;
   logic [3:0]       group_index;
+  logic [3:0]       entry_index;
 
   // Lowest free bit of four
   function automatic logic [2:0] first_of_four(input logic [3:0] free);
@@ -80,19 +81,27 @@ module pf_free_finder (
   end
 
   // Stage 2: lowest group with a free entry
+  // The group is picked one-hot, each bit from an OR of the groups below
+  // it, and every result is an AND-OR over the groups, so that no carry
+  // chain or binary index lies in the path to the offer.
   always_comb begin
-    logic [4:0] first;
-    first       = first_of_sixteen(group_free_q);
-    any_free    = first[4];
-    group_index = first[3:0];
+    for (int group = 0; group < 16; group++) begin
+      next_group[group] = group_free_q[group] && ((group_free_q & ((16'd1 << group) - 16'd1)) == 16'd0);
+    end
+    any_free    = (group_free_q != 16'd0);
+    next_entry  = '0;
+    group_index = '0;
+    entry_index = '0;
+    for (int group = 0; group < 16; group++) begin
+      next_entry  = next_entry | (next_group[group] ? (16'd1 << group_first_q[group]) : 16'd0);
+      group_index = group_index | (next_group[group] ? 4'(group) : 4'd0);
+      entry_index = entry_index | (next_group[group] ? group_first_q[group] : 4'd0);
+    end
   end
 
   // The result leaves out the entries offered two and three cycles before,
   // and a table allocates at most every second cycle and marks its entry
   // busy within two cycles, so it never takes an entry twice.
-  assign next_group = any_free ? (16'd1 << group_index) : 16'd0;
-  assign next_entry = 16'd1 << group_first_q[group_index];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       found         <= 1'b0;
@@ -103,7 +112,7 @@ module pf_free_finder (
       offered_entry <= '0;
     end else begin
       found         <= any_free;
-      index         <= {group_index, group_first_q[group_index]};
+      index         <= {group_index, entry_index};
       offer_group   <= next_group;
       offer_entry   <= next_entry;
       offered_group <= offer_group;

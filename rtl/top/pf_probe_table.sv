@@ -19,6 +19,7 @@ module pf_probe_table (
   output logic             probe_push,
   output logic [71:0]      probe_message,
   input  logic             probe_full,
+  output logic [3:0]       probe_sent,
 
   input  logic             ack_valid,
   input  logic [55:0]      ack_message,
@@ -75,9 +76,8 @@ module pf_probe_table (
   logic              stage_clk;
   logic              stray_now;
   logic              output_valid;
+  logic              output_ready;
   logic [1:0]        output_slice;
-  logic              output_leave;
-  logic              output_clk;
   logic              sram_access;
   logic [7:0]        sram_index;
   logic [1:0][63:0]  sram_rdata;
@@ -137,7 +137,6 @@ module pf_probe_table (
   // address
   assign probe            = slice_probe_data[arbiter_index];
   assign die_mask         = probe[47:44];
-  assign die_count        = {2'd0, die_mask[0]} + {2'd0, die_mask[1]} + {2'd0, die_mask[2]} + {2'd0, die_mask[3]};
   assign remote_requester = probe[58];
 
   // A probe of a remote requester carries the index of its remote request
@@ -192,14 +191,19 @@ module pf_probe_table (
   assign send_remote   = send_data[62];
   assign probe_push    = send_valid;
   assign probe_message = {send_data[71], send_remote ? lookup_txn : send_data[70:63], send_data[62:0]};
+  assign probe_sent    = send_valid ? (4'b0001 << send_data[1:0]) : 4'b0000;
+  assign die_count     = {2'd0, send_data[46]} + {2'd0, send_data[47]} + {2'd0, send_data[48]} + {2'd0, send_data[49]};
 
   // Entry valid bits and acknowledgements still due
   for (genvar entry = 0; entry < 256; entry++) begin : g_entry
     logic answered;
 
     // Each entry checks its own valid bit, so that the lookup of the
-    // acknowledged entry stays out of the update's enable.
-    assign taken[entry] = allocate && (free_index == 8'(entry));
+    // acknowledged entry stays out of the update's enable. A new probe
+    // marks its entry from the send stage, a cycle after it is taken and
+    // still within the two cycles for which the free finder leaves the
+    // entry out.
+    assign taken[entry] = send_valid && (send_data[57:50] == 8'(entry));
     assign answered     = port_claimed && (ack_index == 8'(entry)) && busy[entry];
 
     always_ff @(posedge clk) begin
@@ -275,41 +279,28 @@ module pf_probe_table (
   assign stage_context = stage_fresh ? sram_rdata[stage_data[52]][7:0] : stage_hold;
   assign stage_slice   = stage_data[53] ? stage_context[7:6] : stage_data[7:6];
   assign stage_entry   = stage_data[53] ? stage_context[5:0] : stage_data[5:0];
-  assign stage_leave   = stage_valid && (!output_valid || output_leave);
+  assign stage_leave   = stage_valid && output_ready;
 
   // Output stage
   // The acknowledgement leaves for the spine from registers, so that the
-  // table read stays out of the long wires to the slices.
-  assign output_leave = output_valid && slice_ack_ready[output_slice];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      output_valid <= 1'b0;
-    end else if (stage_leave) begin
-      output_valid <= 1'b1;
-    end else if (output_leave) begin
-      output_valid <= 1'b0;
-    end
-  end
-
-  pf_clock_gate u_output_gate (
-    .clk         (clk),
-    .enable      (stage_leave || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (output_clk)
+  // table read stays out of the long wires to the slices. The stage's
+  // ready is a register, which keeps the slices' readies out of the
+  // acknowledgement's table update. It carries the slice and the
+  // acknowledgement without its constant bits: address, die, entry,
+  // completion.
+  pf_skid_buffer #(
+    .WIDTH (53)
+  ) u_output_stage (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .in_valid  (stage_valid),
+    .in_ready  (output_ready),
+    .in_data   ({stage_slice, stage_data[49:8], stage_data[51:50], stage_entry, !stage_data[53]}),
+    .out_valid (output_valid),
+    .out_ready (slice_ack_ready[output_slice]),
+    .out_data  ({output_slice, slice_ack_data})
   );
-
-  // Acknowledgement to the slice without its constant bits: address,
-  // die, entry, completion
-  always_ff @(posedge output_clk) begin
-    if (!rst_n) begin
-      output_slice   <= '0;
-      slice_ack_data <= '0;
-    end else begin
-      output_slice   <= stage_slice;
-      slice_ack_data <= {stage_data[49:8], stage_data[51:50], stage_entry, !stage_data[53]};
-    end
-  end
 
   assign slice_ack_valid = output_valid ? (4'b0001 << output_slice) : 4'b0000;
 

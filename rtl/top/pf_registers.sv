@@ -62,6 +62,8 @@ module pf_registers (
   logic             stray_read;
   logic [2:0]       slice_stray_events;
   logic [2:0]       slice_stray_events_q;
+  logic [3:0]       slice_stray_low;
+  logic [13:0]      slice_stray_high;
   logic [16:0]      slice_stray_sum;
   logic [8:0]       error_set;
   logic [8:0]       error_clear;
@@ -185,8 +187,21 @@ module pf_registers (
 
   // Stray counters
   // The slices' strays of one cycle are summed a cycle ahead of the count.
+  // The sum of at most four is added to the low three bits, and their
+  // carry flips each higher bit whose lower bits are all ones. Every bit
+  // takes its own AND of the bits below, to avoid a carry chain.
   assign slice_stray_events = {2'd0, stray_q[0]} + {2'd0, stray_q[1]} + {2'd0, stray_q[2]} + {2'd0, stray_q[3]};
-  assign slice_stray_sum    = {1'b0, slice_stray_count} + {14'd0, slice_stray_events_q};
+  assign slice_stray_low    = {1'b0, slice_stray_count[2:0]} + {1'b0, slice_stray_events_q};
+
+  always_comb begin
+    for (int bit_index = 0; bit_index < 13; bit_index++) begin
+      slice_stray_high[bit_index] = slice_stray_count[3 + bit_index] ^
+                                    (slice_stray_low[3] && ((slice_stray_count[15:3] | ~((13'd1 << bit_index) - 13'd1)) == 13'h1FFF));
+    end
+    slice_stray_high[13] = slice_stray_low[3] && (slice_stray_count[15:3] == 13'h1FFF);
+  end
+
+  assign slice_stray_sum = {slice_stray_high, slice_stray_low[2:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -32,7 +32,6 @@ module pf_remote_table (
 );
 
   localparam logic [1:0] ENTRY_FREE  = 2'd0;
-  localparam logic [1:0] ENTRY_BUSY  = 2'd1;
   localparam int         PROBES_HELD = 16;
 
   logic [255:0] busy;
@@ -58,6 +57,7 @@ module pf_remote_table (
   logic         stage_valid;
   logic         stage_fresh;
   logic [53:0]  stage_data;
+  logic [7:0]   stage_index;
   logic [9:0]   stage_hold;
   logic [9:0]   stage_context;
   logic         stage_clk;
@@ -70,6 +70,8 @@ module pf_remote_table (
   logic [3:0][3:0] passed;
   logic         closing;
   logic         release_bucket;
+  logic         release_0;
+  logic         release_1;
 
   // Free entries
   pf_free_finder u_free_finder (
@@ -140,8 +142,9 @@ module pf_remote_table (
   // returned entry is held until its slice has passed every probe queued
   // before the return. Entries return into the open bucket. The closing
   // bucket is freed once every slice has shown no probe, or passed
-  // PROBES_HELD probes, since it closed. That covers a slice that queues
-  // up to 14 probes, with the two of its spine stage.
+  // PROBES_HELD probes, since it closed. Probes are counted a cycle after
+  // they are taken, so that covers a slice that queues up to 13 probes,
+  // with the two of its spine stage.
   assign release_bucket = (drained == 4'b1111);
 
   always_ff @(posedge clk) begin
@@ -165,23 +168,29 @@ module pf_remote_table (
     end
   end
 
-  // Entry states: free, busy, or returned into bucket 0 or 1
+  // Entry states: free (00), busy (01), or returned into bucket 0 (10) or
+  // bucket 1 (11)
+  // An entry is marked returned from the return stage, a cycle after its
+  // read, which keeps the response arbiter out of the state updates. Only a
+  // free entry is taken and only a busy one returned.
+  assign release_0 = release_bucket && !closing;
+  assign release_1 = release_bucket && closing;
+
   for (genvar entry = 0; entry < 256; entry++) begin : g_entry
     logic [1:0] state;
+    logic       released;
 
     assign taken[entry]        = executing && (execute_index == 8'(entry));
-    assign returned_now[entry] = return_issue && (return_index == 8'(entry));
-    assign busy[entry]         = (state != ENTRY_FREE);
+    assign returned_now[entry] = stage_fresh && (stage_index == 8'(entry));
+    assign busy[entry]         = state[1] || state[0];
+    assign released            = state[1] && (state[0] ? release_1 : release_0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state <= ENTRY_FREE;
-      end else if (taken[entry]) begin
-        state <= ENTRY_BUSY;
-      end else if (returned_now[entry]) begin
-        state <= {1'b1, !closing};
-      end else if (release_bucket && (state == {1'b1, closing})) begin
-        state <= ENTRY_FREE;
+      end else begin
+        state[1] <= returned_now[entry] || (state[1] && !released);
+        state[0] <= taken[entry] || (returned_now[entry] ? !closing : (state[0] && !released));
       end
     end
   end
@@ -242,9 +251,11 @@ module pf_remote_table (
 
   always_ff @(posedge stage_clk) begin
     if (!rst_n) begin
-      stage_data <= '0;
+      stage_data  <= '0;
+      stage_index <= '0;
     end else begin
-      stage_data <= {return_index[7], arbiter_index, returned[62], returned[61:20], returned[7:0]};
+      stage_data  <= {return_index[7], arbiter_index, returned[62], returned[61:20], returned[7:0]};
+      stage_index <= return_index;
     end
   end
 
