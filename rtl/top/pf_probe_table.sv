@@ -60,7 +60,6 @@ module pf_probe_table (
   logic              is_probe_ack;
   logic              is_completion;
   logic              entry_busy;
-  logic [2:0]        entry_remaining;
   logic              stage_free;
   logic              forward;
   logic              acknowledge;
@@ -101,7 +100,6 @@ module pf_probe_table (
   assign is_completion = (ack_kind == KIND_COMPLETION_ACK);
 
   assign entry_busy      = busy[ack_index];
-  assign entry_remaining = remaining[ack_index];
 
   // Acknowledgements, ahead of new probes on the table's port
   assign stage_free  = !stage_valid || stage_leave;
@@ -198,11 +196,11 @@ module pf_probe_table (
   for (genvar entry = 0; entry < 256; entry++) begin : g_entry
     logic answered;
 
-    // Each entry checks its own valid bit, so that the lookup of the
-    // acknowledged entry stays out of the update's enable. A new probe
-    // marks its entry from the send stage, a cycle after it is taken and
-    // still within the two cycles for which the free finder leaves the
-    // entry out.
+    // Each entry checks its own valid bit and counts down its own
+    // acknowledgements, so that the lookup of the acknowledged entry stays
+    // out of the update. A new probe marks its entry from the send stage, a
+    // cycle after it is taken and still within the two cycles for which
+    // the free finder leaves the entry out.
     assign taken[entry] = send_valid && (send_data[57:50] == 8'(entry));
     assign answered     = port_claimed && (ack_index == 8'(entry)) && busy[entry];
 
@@ -214,8 +212,8 @@ module pf_probe_table (
         busy[entry]      <= (die_count != 3'd0);
         remaining[entry] <= die_count;
       end else if (answered) begin
-        busy[entry]      <= (entry_remaining != 3'd1);
-        remaining[entry] <= entry_remaining - 3'd1;
+        busy[entry]      <= (remaining[entry] != 3'd1);
+        remaining[entry] <= remaining[entry] - 3'd1;
       end
     end
   end
