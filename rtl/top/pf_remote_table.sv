@@ -32,7 +32,7 @@ module pf_remote_table (
 );
 
   localparam logic [1:0] ENTRY_FREE  = 2'd0;
-  localparam int         PROBES_HELD = 16;
+  localparam int         PROBES_HELD = 12;
 
   logic [255:0] busy;
   logic [255:0] taken;
@@ -143,7 +143,7 @@ module pf_remote_table (
   // before the return. Entries return into the open bucket. The closing
   // bucket is freed once every slice has shown no probe, or passed
   // PROBES_HELD probes, since it closed. Probes are counted a cycle after
-  // they are taken, so that covers a slice that queues up to 13 probes,
+  // they are taken, so that covers a slice that queues up to 9 probes,
   // with the two of its spine stage.
   assign release_bucket = (drained == 4'b1111);
 
