@@ -634,9 +634,9 @@ A directory victim's probe carries the index of the entry whose lookup
 evicted it, and can reach the agent after that lookup's response.  An
 entry is therefore freed only after its response has been sent and the
 slice has since shown no waiting ``d2d_probe``, or the agent has since
-taken 12 of that slice's probes.  That count covers the two probes of the
-spine stage and a slice that queues at most nine probes for
-``d2d_probe``.
+taken 12 of that slice's probes.  That count covers the two probes that
+the top's pipeline stage behind each slice holds, and a slice that queues
+at most nine probes for ``d2d_probe``.
 
 The agent arbitrates the four slices' ``d2d_probe`` round-robin.  Each
 probe takes an outstanding probe table entry, which holds the slice, the
