@@ -55,6 +55,9 @@
   "bench": {
     "top": "pf_top_tb",
     "files": [
+      "// ----------------------------------------------------------------------",
+      "// top.f    Top-level testbench files in compile order",
+      "// ----------------------------------------------------------------------",
       "tb/top_bench_pkg.sv",
       "tb/pf_slice_ref.sv",
       "tb/top_scoreboard_pkg.sv",
@@ -68,7 +71,17 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=registers"
+      "+test=registers",
+      "+test=traffic",
+      "+test=traffic +sets=4 +tags=40 +seed=2",
+      "+test=remote",
+      "+test=probes",
+      "+test=same_addr",
+      "+test=errors",
+      "+test=resets",
+      "+test=link_reset",
+      "+test=test_mode",
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",
