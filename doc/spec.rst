@@ -418,9 +418,16 @@ held low and the PHY is held in reset.
 ----------
 
 The core reset ``rst_n`` and the AXI reset ``rst_axi_n`` are asynchronous
-at the ports.  Each is synchronized on ``clk`` in ``pf_top`` by a two-flop
-synchronizer behind a wrapper.  All flops have synchronous reset, because
-no ASAP7 scan flop has an asynchronous one.
+at the ports.  Each is synchronized on ``clk`` in ``pf_top`` by two-flop
+synchronizers behind a wrapper.  The core reset has five of them, one for
+the top's own logic and one beside each slice's ``rst_n`` pin
+(``u_slice_reset0`` to ``u_slice_reset3``), because a slice forces its
+readies and valids low through one gate in the cycle that its ``rst_n``
+falls and leaves only 150 ps for that pin (section 9.2).  All five assert
+on the same edge in simulation, and each slice waits for its own clearing
+before its readies rise, so a difference of one cycle between them in
+silicon only moves that slice's window.  All flops have synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
 
 A core reset runs in the order below.
 
