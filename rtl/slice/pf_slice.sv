@@ -88,6 +88,21 @@ module pf_slice
 
   assign status_ready = open;
 
+  // Output valids closed by the reset
+  // A valid falls in the cycle that rst_n falls, so no message leaves on the
+  // edge that resets the logic behind it.
+  logic mesh_probe_held;
+  logic d2d_probe_held;
+  logic mesh_rsp_out_held;
+  logic d2d_rsp_out_held;
+  logic bank_cmd_held;
+
+  assign mesh_probe_valid   = mesh_probe_held & rst_n;
+  assign d2d_probe_valid    = d2d_probe_held & rst_n;
+  assign mesh_rsp_out_valid = mesh_rsp_out_held & rst_n;
+  assign d2d_rsp_out_valid  = d2d_rsp_out_held & rst_n;
+  assign bank_cmd_valid     = bank_cmd_held & rst_n;
+
   always_ff @(posedge clk) begin
     broadcast <= config_broadcast;
   end
@@ -348,10 +363,10 @@ module pf_slice
     .scan_en          (scan_en),
     .decision         (decision),
     .victim_entry     (victim_entry),
-    .mesh_probe_valid (mesh_probe_valid),
+    .mesh_probe_valid (mesh_probe_held),
     .mesh_probe_ready (mesh_probe_ready),
     .mesh_probe_data  (mesh_probe_data),
-    .d2d_probe_valid  (d2d_probe_valid),
+    .d2d_probe_valid  (d2d_probe_held),
     .d2d_probe_ready  (d2d_probe_ready),
     .d2d_probe_data   (d2d_probe_data),
     .mesh_occupancy   (mesh_probe_occupancy),
@@ -370,10 +385,10 @@ module pf_slice
     .late_remote        (late_remote),
     .late_accept        (late_accept),
     .in_flight          (in_flight),
-    .mesh_rsp_out_valid (mesh_rsp_out_valid),
+    .mesh_rsp_out_valid (mesh_rsp_out_held),
     .mesh_rsp_out_ready (mesh_rsp_out_ready),
     .mesh_rsp_out_data  (mesh_rsp_out_data),
-    .d2d_rsp_out_valid  (d2d_rsp_out_valid),
+    .d2d_rsp_out_valid  (d2d_rsp_out_held),
     .d2d_rsp_out_ready  (d2d_rsp_out_ready),
     .d2d_rsp_out_data   (d2d_rsp_out_data),
     .mesh_occupancy     (mesh_rsp_occupancy),
@@ -401,7 +416,7 @@ module pf_slice
     .write_tag         (decision.request.addr[ADDR_BITS-1:14]),
     .write_victim      (decision.cmd_victim),
     .write_victim_tag  (decision.cmd_victim_tag),
-    .bank_cmd_valid    (bank_cmd_valid),
+    .bank_cmd_valid    (bank_cmd_held),
     .bank_cmd_ready    (bank_cmd_ready),
     .bank_cmd_data     (bank_cmd_data),
     .occupancy         (cmd_occupancy)
