@@ -64,7 +64,67 @@ proc report_figures {stage {extra {}}} {
         }
     }
 
+    lappend figures \
+        illegal_macros          [illegal_macros] \
+        unconnected_supply_pins [unconnected_supply_pins]
+    if {[routed]} {
+        lappend figures unrouted_nets [unrouted_nets]
+    }
+
     write_figures $stage.figures [concat $figures $extra]
+}
+
+# Macros that are not fixed, lie outside the core or overlap another macro
+proc illegal_macros {} {
+    set core [[block] getCoreArea]
+    set macros [lmap inst [[block] getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+    set illegal {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            dict set illegal $inst 1
+        }
+    }
+    for {set first 0} {$first < [llength $macros]} {incr first} {
+        set a [[lindex $macros $first] getBBox]
+        for {set second [expr {$first + 1}]} {$second < [llength $macros]} {incr second} {
+            set b [[lindex $macros $second] getBBox]
+            if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+                dict set illegal [lindex $macros $first] 1
+                dict set illegal [lindex $macros $second] 1
+            }
+        }
+    }
+    dict size $illegal
+}
+
+# Supply pins of instances that are on no supply net
+proc unconnected_supply_pins {} {
+    set count 0
+    foreach inst [[block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ni {POWER GROUND}} {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# Signal nets of two pins or more that have no wire
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK} || [$net isSpecial]} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
 }
 
 proc write_figures {name figures} {

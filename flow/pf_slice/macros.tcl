@@ -2,9 +2,9 @@
 # macros.tcl    SRAM columns of the lookup banks, north and south
 # ----------------------------------------------------------------------
 
-# Bank 0 stands along the north edge and bank 1 along the south edge, each
-# in columns from the west edge inwards. With one lookup bank its even and
-# odd macro sets take those places. Every pin edge faces a channel of
+# The macros of even sets stand along the north edge and those of odd sets
+# along the south edge, each row in columns from the west edge inwards.
+# With two banks the rows are the banks'. Every pin edge faces a channel of
 # read registers and compares: a mirrored column (pins east) is followed by
 # a channel, a plain column (pins west) by the next column back to back.
 # The last column's pins face the logic along the east edge. Macros
@@ -24,19 +24,29 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
-# Macros by bank and wrapper, from their instance paths
+# Macros by row and wrapper, from their instance paths. A wrapper named
+# with a half of the sets (_h0, _h1) takes that half's row, and otherwise
+# its bank's.
 set macros {}
 foreach inst [[block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
-    if {![regexp {g_bank\[(\d+)\]\.u_bank\.(g_odd_sets\.)?(u_\w+)\.u_ram$} [plain_name $inst] -> bank odd wrapper]} {
+    if {![regexp {g_bank\[(\d+)\]\.u_bank\.(u_\w+)\.u_ram$} [plain_name $inst] -> bank wrapper]} {
         error "macros: [plain_name $inst] is in no lookup bank"
     }
-    dict set macros [expr {$bank + ($odd ne "")}] $wrapper $inst
+    set row $bank
+    if {[regexp {^(\w+)_h(\d)$} $wrapper -> base half]} {
+        set wrapper $base
+        set row [expr {$bank + $half}]
+    }
+    if {[dict exists $macros $row $wrapper]} {
+        error "macros: two macros for $wrapper in row $row"
+    }
+    dict set macros $row $wrapper $inst
 }
 
 set placed 0
-dict for {bank wrappers} $macros {
-    set north [expr {$bank == 0}]
+dict for {row wrappers} $macros {
+    set north [expr {$row == 0}]
     set x $core_left
     set column_index 0
 
@@ -48,7 +58,7 @@ dict for {bank wrappers} $macros {
         set y [expr {$north ? $core_high : $core_low}]
         foreach wrapper $column {
             if {![dict exists $wrappers $wrapper]} {
-                error "macros: bank $bank has no $wrapper"
+                error "macros: row $row has no $wrapper"
             }
             set inst   [dict get $wrappers $wrapper]
             set master [$inst getMaster]
@@ -72,7 +82,7 @@ dict for {bank wrappers} $macros {
         set x [expr {$x + $width + ($mirrored ? $channel_width : $column_gap)}]
         incr column_index
     }
-    set bank_east($bank) $x
+    set row_east($row) $x
 }
 
 set macro_count [llength [lmap inst [[block] getInsts] {
@@ -81,6 +91,6 @@ set macro_count [llength [lmap inst [[block] getInsts] {
 if {$placed != $macro_count} {
     error "macros: placed $placed of $macro_count"
 }
-set columns_east [expr {$bank_east(0) - $channel_width}]
+set columns_east [expr {$row_east(0) - $channel_width}]
 puts [format "macros: %d placed, columns end at x = %.2f um, %.2f um short of the east edge" \
     $placed $columns_east [expr {[to_microns [$core xMax]] - $columns_east}]]
