@@ -9,10 +9,12 @@ Runs
 1 Slice
 =======
 
-The runs of the slice are listed below.  Timing is at SS in functional
-mode on the placement estimate with an ideal clock, overflow is that of a
-trial global route against the real capacity, and area is the cell area
-with taps, without the SRAMs.
+The runs of the slice are listed below.  Timing is in functional mode at
+SS, and hold is the worse of SS and FF from run S12 on.  Up to placement
+it rests on the placement estimate with an ideal clock, at the clock tree
+on the estimate with the tree, and after detailed routing on extracted
+parasitics.  Overflow is that of a global route against the real
+capacity, and area is the cell area with taps, without the SRAMs and fill.
 
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 Run  RTL                Stage      WNS (ps)  TNS      Hold     Overflow  DRC    Area    Record
@@ -29,12 +31,15 @@ S8   5df6c00, 2 banks   placement  -61.6     -2,607   -1.3     0         --     
 S9   5df6c00, 2 banks   placement  -55.0     -4,079   -10.0    --        --     13,098  ``pf_slice-port-registers.rst``
 S10  5df6c00, 2 banks   placement  -25.1     -573     -16.5    0         --     13,038  ``pf_slice-port-registers.rst``
 S11  e40d284, 2 banks   placement  -339.4    -3,497   -18.3    0         --     13,234  ``pf_slice-reset-readies.rst``
+S12  e01f616, 2 banks   clock      -65.4     -25,860  4.0      --        --     13,939  ``pf_slice-sram-clock.rst``
+S13  e01f616, 2 banks   route      -9.2      -232     7.2      0         2      14,262  ``pf_slice-first-route.rst``
+S14  4f4ca86, 2 banks   route      9.4       0        10.7     0         0      14,163  ``pf_slice-first-route.rst``
+S15  4f4ca86, 2 banks   GDS        9.4       0        10.7     0         0      14,163  ``pf_slice-first-route.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
 leaves out the setup repair of the placement stage.  S1 to S4 have the
 mesh pins on the inner edge, and S5 on the north edge.  S6 to S10 add port
-buffers and boxes for the port registers, and S10 and S11 are the
-present flow.  A
-dash marks a figure that was not measured.  No run was routed, so no DRC
-count exists yet.
+buffers and boxes for the port registers.  S12 is the last of the clock
+tree trials, S13 the first route, and S14 and S15 the present flow, S15
+through GDS and views.  A dash marks a figure that was not measured.
