@@ -740,9 +740,11 @@ module pf_slice_tb;
     $display("run %s: %0d directory victims (%0d past a held entry, %0d settled by their probe, %0d forced), %0d victim tag beats",
              test_name, model.directory_victims, model.held_skips, model.open_choices,
              model.forced_choices, model.victim_beats);
-    $display("run %s: unique victims written to %0d ways and %0d times to memory, %0d fills over such a way; %0d downgrade writes, %0d downgrade allocations; %0d stale and %0d missed dirty evictions",
+    $display("run %s: unique victims written %0d times to a way and %0d times to memory, %0d fills over such a way",
              test_name, model.victim_way_writes, model.victim_memory_writes,
-             model.victim_flag_after_write, model.downgrade_writes, model.downgrade_allocations,
+             model.victim_flag_after_write);
+    $display("run %s: %0d downgrade writes, %0d downgrade allocations, %0d stale and %0d missed dirty evictions",
+             test_name, model.downgrade_writes, model.downgrade_allocations,
              model.stale_evictions, model.missed_dirty_evictions);
     if (failure_count > 0)
       $display("BENCH FAIL %0d failures", failure_count);
@@ -888,6 +890,7 @@ module pf_slice_tb;
     case_double_error();
     case_error_pulses();
     case_stray();
+    case_correction_sweep();
     case_broadcast_mode();
     $display("directed: %0d uncontended latency checks", model.latency_checks);
     if (first_cycle_checks < 2)
@@ -1171,6 +1174,34 @@ module pf_slice_tb;
       bench_fail($sformatf("%0d correctable errors reported, expected 6", seen_ce - corrected));
   endtask
 
+  // Every bit of every directory word corrected and written back: each
+  // round flips one bit position in all 16 groups of a set, one lookup
+  // corrects them, and the next lookup must find the set clean.
+  task automatic case_correction_sweep();
+    int        set = 508;
+    bit [41:0] x = line(set, 28'h0000071);
+    longint    corrected = seen_ce;
+    alone(PORT_MESH, x, OP_READ_SHARED, 1, "line of the correction sweep");
+    for (int position = 0; position < 63 + 8; position++) begin
+      for (int way = 0; way < 2; way++)
+        if (position < 63) begin
+          for (int word = 0; word < 4; word++)
+            flip_data(set, way, word, (128'h1 << position) | (128'h1 << (63 + position)));
+        end else begin
+          bit [63:0] mask = '0;
+          for (int group = 0; group < 8; group++)
+            mask[8 * group + position - 63] = 1'b1;
+          flip_check(set, way, mask);
+        end
+      step(2);
+      send(PORT_MESH, x, OP_READ_SHARED, 2 + position % 6);
+      send(PORT_MESH, x, OP_READ_SHARED, 2 + (position + 1) % 6);
+      wait_quiet($sformatf("bit %0d of all 16 groups corrected and written back", position));
+    end
+    if (seen_ce - corrected != 63 + 8)
+      bench_fail($sformatf("%0d correctable errors in the sweep, expected 71", seen_ce - corrected));
+  endtask
+
   // Acknowledgements that nothing waits for are dropped and counted.
   task automatic case_stray();
     bit [41:0] x = line(601, 28'h0000001);
@@ -1282,10 +1313,11 @@ module pf_slice_tb;
     if (model.victim_memory_writes == memory_writes)
       bench_fail("no unique victim was written to memory");
 
-    // Entry 0 and the first way whose replacement bit is clear both hold V,
-    // so the read's fill takes the way that V's write has just made dirty.
-    // Clean evictions by an agent that holds nothing mark the other entries
-    // and ways without changing them.
+    // A remote line held unique ends up in entry 0 and in the first way
+    // whose replacement bit is clear, so the read that evicts it fills the
+    // way that the owner's write has just made dirty. Clean evictions by an
+    // agent that holds nothing mark the other entries and ways as used
+    // without changing them.
     for (int i = 0; i < ENTRIES; i++)
       send(PORT_MESH, line(145, 28'h0e20000 + i), OP_READ_SHARED, i % 7, -1, i);
     wait_quiet("directory set for a fill over the victim's way");
@@ -1373,6 +1405,7 @@ module pf_slice_tb;
     int        set = 170;
     bit [41:0] x = line(set, 28'h0b00001);
     longint    victims;
+    // the model's trace: a mesh and a remote request to one line in one cycle
     alone(PORT_MESH, x, OP_READ_SHARED, 1, "first sharer of the burst set");
     send(PORT_MESH, x, OP_READ_UNIQUE, 2);
     send(PORT_D2D,  x, OP_READ_SHARED, 9);
@@ -1467,8 +1500,8 @@ module pf_slice_tb;
     send(PORT_MESH, line(full_a, 28'h0920000), OP_READ_SHARED, 3);
     send(PORT_D2D,  line(full_b, 28'h0920000), OP_READ_SHARED, 10);
     limit = cycle + 400;
-    while (model.holds.size() != 62 || !model.idle() || planned[0].size() + planned[1].size() > 0 ||
-           req_valid[0] || req_valid[1]) begin
+    while (model.holds.size() != 62 || !model.idle() ||
+           planned[0].size() + planned[1].size() > 0 || req_valid[0] || req_valid[1]) begin
       if (cycle > limit) begin
         bench_fail($sformatf("the two evicting reads did not finish;%s", model.open_items()));
         break;
@@ -1506,13 +1539,15 @@ module pf_slice_tb;
       if (!evicted && responses_seen[PORT_MESH] > mesh_seen) begin
         evicted = 1'b1;
         if (model.releases > releases)
-          bench_fail($sformatf("the eviction waited for conflict buffer entries: sent in cycle %0d, answered after %0d releases",
+          bench_fail($sformatf({"the eviction waited for conflict buffer entries: sent in ",
+                                "cycle %0d, answered after %0d releases"},
                                sent, model.releases - releases));
       end
       if (!granted && responses_seen[PORT_D2D] > d2d_seen) begin
         granted = 1'b1;
         if (model.releases < releases + 2)
-          bench_fail($sformatf("a read was looked up with fewer than two conflict buffer entries free: sent in cycle %0d, answered after %0d releases",
+          bench_fail($sformatf({"a read was looked up with fewer than two conflict buffer ",
+                                "entries free: sent in cycle %0d, answered after %0d releases"},
                                sent, model.releases - releases));
       end
     end
@@ -1582,6 +1617,20 @@ module pf_slice_tb;
     random_traffic(4000);
     if (stalls < 20)
       bench_fail($sformatf("only %0d output stalls", stalls));
+
+    // each output in turn refuses for 300 cycles while requests keep coming,
+    // so the slice must stop taking work for it
+    traffic_on = 1'b1;
+    for (int c = 0; c < OUTPUTS; c++) begin
+      request_backpressure[0] = 1'b0;
+      request_backpressure[1] = 1'b0;
+      stall_left[c] = 300;
+      step(320);
+      if (!request_backpressure[0] && !request_backpressure[1])
+        bench_fail($sformatf("output channel %0d refused for 300 cycles, but no request was refused",
+                             c));
+    end
+    traffic_on = 1'b0;
   endtask
 
   // Resets in mid-traffic and during clearing.
