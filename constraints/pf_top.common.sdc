@@ -23,6 +23,12 @@ set_clock_uncertainty -setup 30 [get_clocks {clk axi_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk axi_clk}]
 
 # ----------------------------------------------------------------------
+# Constant slice outputs
+# ----------------------------------------------------------------------
+
+source constraints/pf_top.constants.sdc
+
+# ----------------------------------------------------------------------
 # On-chip variation
 # ----------------------------------------------------------------------
 

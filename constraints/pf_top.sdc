@@ -9,6 +9,11 @@ source constraints/pf_top.common.sdc
 
 # scan_en and test_mode change only between tests, under the 10 ns shift
 # clock, and each sign-off mode holds both constant. Their own paths are
-# therefore not timed here, while the edges through the clock gates and
-# the shift paths they enable still are.
-set_false_path -from [get_ports {scan_en test_mode}]
+# given ten clk periods here, the shift period, with hold at the launch
+# edge as usual, so that the scan enable tree and the clock gates' test
+# enables stay timed without holding the 952 ps period. Both counts are
+# in launch cycles, because the paths into axi_clk registers would else
+# take their hold edge from the slower capture clock.
+set test_controls [get_ports {scan_en test_mode}]
+set_multicycle_path -setup -start 10 -from $test_controls
+set_multicycle_path -hold  -start 9  -from $test_controls

@@ -5,6 +5,7 @@
 RTL_LIST.pf_top := $(BUILD)/pf_top/rtl.f
 SDC.pf_top      := constraints/pf_top.sdc
 MODES.pf_top    := flow func shift
+CORNERS.pf_top  := slow fast
 
 # The top is synthesized from its own list and the wrappers that the
 # slice's list shares, without the slice's modules, which stand in as a
@@ -17,23 +18,34 @@ $(BUILD)/pf_top/rtl.f: rtl/slice.f rtl/top.f
 # Views of the hardened slice and the PHY
 # ----------------------------------------------------------------------
 
-# The slice's views are written by its own flow from its placed or routed
-# database. Each can be pointed elsewhere on make's command line.
-SLICE_LEF    ?= $(BUILD)/pf_slice/views/pf_slice.lef
-SLICE_LIB_SS ?= $(BUILD)/pf_slice/views/pf_slice_ss.lib
+# The slice's views are written by its own flow from its routed database.
+# Each can be pointed elsewhere on make's command line, for example at a
+# copy, so that the top's stages do not rebuild the slice.
+SLICE_VIEWS  ?= $(BUILD)/pf_slice/views
+SLICE_LEF    ?= $(SLICE_VIEWS)/pf_slice.lef
+SLICE_LIB_SS ?= $(SLICE_VIEWS)/pf_slice_ss.lib
+SLICE_LIB_TT ?= $(SLICE_VIEWS)/pf_slice_tt.lib
+SLICE_LIB_FF ?= $(SLICE_VIEWS)/pf_slice_ff.lib
 PHY_LEF      ?= views/d2d_phy.lef
 PHY_LIB_SS   ?= views/d2d_phy_ss.lib
+PHY_LIB_TT   ?= views/d2d_phy_tt.lib
+PHY_LIB_FF   ?= views/d2d_phy_ff.lib
 
-TOP_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(PHY_LEF) $(PHY_LIB_SS)
+TOP_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF) \
+             $(PHY_LEF) $(PHY_LIB_SS) $(PHY_LIB_TT) $(PHY_LIB_FF)
 
 # Liberty and LEF of the black boxes join the kit's for every top stage.
-$(BUILD)/pf_top/%: LIBERTY_SS += $(SLICE_LIB_SS) $(PHY_LIB_SS)
-$(BUILD)/pf_top/%: MACRO_LEFS += $(SLICE_LEF) $(PHY_LEF)
+# The values are expanded here, once, because a target's value passes to
+# its prerequisites, where an append would add the views again.
+$(BUILD)/pf_top/%: LIBERTY_SS := $(LIBERTY_SS) $(SLICE_LIB_SS) $(PHY_LIB_SS)
+$(BUILD)/pf_top/%: LIBERTY_TT := $(LIBERTY_TT) $(SLICE_LIB_TT) $(PHY_LIB_TT)
+$(BUILD)/pf_top/%: LIBERTY_FF := $(LIBERTY_FF) $(SLICE_LIB_FF) $(PHY_LIB_FF)
+$(BUILD)/pf_top/%: MACRO_LEFS := $(MACRO_LEFS) $(SLICE_LEF) $(PHY_LEF)
 
 # A new view, or a change of the constraints that the flow's file
 # sources, redoes synthesis and the floorplan, by content.
-$(BUILD)/pf_top/1_synth.stamp:     $(SLICE_LIB_SS) $(PHY_LIB_SS) constraints/pf_top.common.sdc
-$(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) constraints/pf_top.common.sdc
+$(BUILD)/pf_top/1_synth.stamp:     $(SLICE_LIB_SS) $(PHY_LIB_SS) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
+$(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
 
 # ----------------------------------------------------------------------
 # Stages of the top's own
@@ -45,13 +57,31 @@ $(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) constraints/pf_top.common.sdc
 $(BUILD)/pf_top/3_global_place.odb: $(BUILD)/pf_top/3_global_place.stamp
 	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/global_place.tcl),$(@D)/logs/3_global_place.log)
 
-# First global route, for overflow in the spine, the channels and the
-# north margin
-$(BUILD)/pf_top/5_global_route.stamp: $(BUILD)/pf_top/4_place.odb FORCE
+# Its placement stage repairs setup on a global route, since the top's long
+# nets run on the upper layers, so that stage runs the level's script too.
+$(BUILD)/pf_top/4_place.stamp: $(BUILD)/pf_top/3_global_place.odb FORCE
+	$(call stamp,$(@D)/3_global_place.def $(SDC.pf_top) flow/pf_top/place.tcl \
+	  $(addprefix flow/common/,setup.tcl figures.tcl) flow/pf_top/settings.tcl,$(CORNERS.pf_top) $(THREADS))
+
+$(BUILD)/pf_top/4_place.odb: $(BUILD)/pf_top/4_place.stamp
+	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/place.tcl),$(@D)/logs/4_place.log)
+
+# The top's clock tree has a planned trunk and the slices' clock pins
+# led by their own insertion delay, so it runs the level's script too.
+$(BUILD)/pf_top/5_cts.stamp: $(BUILD)/pf_top/4_place.odb FORCE
+	$(call stamp,$(@D)/4_place.def $(SDC.pf_top) flow/pf_top/cts.tcl \
+	  $(call late_scripts,pf_top,scan.tcl),$(CORNERS.pf_top) $(THREADS))
+
+$(BUILD)/pf_top/5_cts.odb: $(BUILD)/pf_top/5_cts.stamp
+	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/cts.tcl),$(@D)/logs/5_cts.log)
+
+# Trial global route of the placed top, for overflow in the spine, the
+# channels and the north margin before the clock tree
+$(BUILD)/pf_top/5_trial_route.stamp: $(BUILD)/pf_top/4_place.odb FORCE
 	$(call stamp,$(@D)/4_place.def $(COMMON_SCRIPTS) $(call level_scripts,pf_top),$(THREADS))
 
-$(BUILD)/pf_top/5_global_route.odb: $(BUILD)/pf_top/5_global_route.stamp
-	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/global_route.tcl),$(@D)/logs/5_global_route.log)
+$(BUILD)/pf_top/5_trial_route.odb: $(BUILD)/pf_top/5_trial_route.stamp
+	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/trial_route.tcl),$(@D)/logs/5_trial_route.log)
 
 # Static IR drop of the placed top from the assumed bumps
 $(BUILD)/pf_top/4_place.ir.rpt: $(BUILD)/pf_top/4_place.odb flow/pf_top/ir.tcl flow/pf_top/bumps.tcl flow/pf_top/settings.tcl
@@ -63,7 +93,8 @@ $(BUILD)/pf_top/4_place.ir.rpt: $(BUILD)/pf_top/4_place.odb flow/pf_top/ir.tcl f
 # ----------------------------------------------------------------------
 
 .PHONY: pf_top pf_top.synth pf_top.floorplan pf_top.global_place pf_top.place \
-        pf_top.timing pf_top.image pf_top.global_route pf_top.ir
+        pf_top.timing pf_top.image pf_top.trial_route pf_top.ir pf_top.cts \
+        pf_top.global_route pf_top.route pf_top.final pf_top.gds
 
 pf_top.synth:        $(BUILD)/pf_top/1_synth.v
 pf_top.floorplan:    $(BUILD)/pf_top/2_floorplan.odb
@@ -71,6 +102,11 @@ pf_top.global_place: $(BUILD)/pf_top/3_global_place.odb
 pf_top.place:        $(BUILD)/pf_top/4_place.odb
 pf_top.timing:       $(BUILD)/pf_top/4_place.timing.rpt
 pf_top.image:        doc/images/pf_top_placed.png
-pf_top.global_route: $(BUILD)/pf_top/5_global_route.odb
+pf_top.trial_route:  $(BUILD)/pf_top/5_trial_route.odb
 pf_top.ir:           $(BUILD)/pf_top/4_place.ir.rpt
+pf_top.cts:          $(BUILD)/pf_top/5_cts.timing.rpt
+pf_top.global_route: $(BUILD)/pf_top/6_global_route.timing.rpt
+pf_top.route:        $(BUILD)/pf_top/7_route.timing.rpt
+pf_top.final:        $(BUILD)/pf_top/final.timing.rpt
+pf_top.gds:          $(BUILD)/pf_top/final.gds doc/images/pf_top_routed.png
 pf_top:              pf_top.timing pf_top.image

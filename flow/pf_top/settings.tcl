@@ -63,6 +63,53 @@ set blocked_layers    {M1 M2 M3 M4 M5 M6 M7}
 set place_density       0.45
 set clock_slew_estimate 40
 
+# Drivers and receivers of the lower slices' mesh pins in the channels,
+# and how far from its slice's mesh pins a port buffer may stand in the
+# north margin
+set mesh_driver_cell    BUFx12f_ASAP7_75t_SL
+set mesh_receiver_cell  BUFx4f_ASAP7_75t_SL
+set mesh_port_reach     60.0
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_wire_layer   M5
+set clock_gate_pattern ICG*
+set clock_gate_cell    ICGx2_ASAP7_75t_SL
+set clock_root_buffer  BUFx24_ASAP7_75t_SL
+set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set clock_max_skew     30
+set clock_max_slew     60
+set slice_clock_buffer BUFx24_ASAP7_75t_SL
+set clock_delay_cell   BUFx12f_ASAP7_75t_R
+set clock_delay_limit  24
+set latency_sample     16
+set slice_corner       slow
+set slice_tolerance    8
+set sram_max_skew      10
+set sram_advance       40
+set sram_tolerance     8
+
+# ----------------------------------------------------------------------
+# Repair behind the tree
+# ----------------------------------------------------------------------
+
+set setup_margin       0
+set hold_margin        5
+
+# ----------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------
+
+set route_iterations   64
+
+# ASAP7 has no antenna rules and no diode cell.
+set antenna_diode      {}
+set antenna_margin     0
+
+set fill_cells         {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
@@ -74,7 +121,7 @@ set scan_first_chain  16
 set scan_chains       4
 set scan_in           scan_in
 set scan_out          scan_out
-set scan_sync_first   {*u_core_sync*meta* *u_axi_sync*meta*}
+set scan_sync_first   {*u_core_sync*meta* *u_axi_sync*meta* *u_slice_reset*meta*}
 set scan_strip        20.0
 
 # ----------------------------------------------------------------------

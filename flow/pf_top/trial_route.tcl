@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# global_route.tcl    First global route of the placed top
+# trial_route.tcl    Trial global route of the placed top
 # ----------------------------------------------------------------------
 
 source flow/common/setup.tcl
@@ -14,9 +14,9 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 # Overflow is reported, not refused, because this run judges the spine,
 # the channels and the north margin before the clock tree exists.
 global_route -allow_congestion -verbose \
-    -congestion_report_file $reports/5_global_route.congestion.rpt
+    -congestion_report_file $reports/5_trial_route.congestion.rpt
 
-save_stage 5_global_route
+save_stage 5_trial_route
 
 # ----------------------------------------------------------------------
 # Reports
@@ -24,6 +24,6 @@ save_stage 5_global_route
 
 set_clock_transition $clock_slew_estimate [all_clocks]
 estimate_parasitics -global_routing
-report_figures 5_global_route
+report_figures 5_trial_route
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {slew capacitance fanout} -format full > $reports/5_global_route.setup.rpt
+    -fields {slew capacitance fanout} -format full > $reports/5_trial_route.setup.rpt
