@@ -5,8 +5,9 @@
 CI_OUT  := $(BUILD)/ci
 SIGNOFF := signoff run
 
-# Last flow stage that CI runs at each level, until the level first routes
-CI_STAGE.pf_slice ?= place
+# Last flow stage that CI runs at each level: through detailed routing and
+# the final database once a level has routed, else as far as it goes
+CI_STAGE.pf_slice ?= final
 CI_STAGE.pf_top   ?= place
 
 .PHONY: ci ci-function ci-flow ci-early ci-checks ci-equivalence
@@ -27,8 +28,8 @@ ci-function:
 # ----------------------------------------------------------------------
 
 ci-flow:
-	$(MAKE) pf_slice.$(CI_STAGE.pf_slice) pf_slice.timing pf_slice.views
-	$(MAKE) pf_top.$(CI_STAGE.pf_top) pf_top.timing
+	$(MAKE) pf_slice.timing pf_slice.$(CI_STAGE.pf_slice) pf_slice.views
+	$(MAKE) pf_top.timing pf_top.$(CI_STAGE.pf_top)
 
 # ----------------------------------------------------------------------
 # Constraints and taps before routing, in every mode and corner
