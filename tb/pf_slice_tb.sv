@@ -1133,7 +1133,8 @@ module pf_slice_tb;
       bench_fail($sformatf("double error reported %0d times, expected 5", seen_ue - errors));
   endtask
 
-  // Error pulses from both banks in one cycle and in consecutive cycles.
+  // Error pulses of requests in one cycle, to both macro halves (set bit 0),
+  // and in consecutive cycles to one half.
   task automatic case_error_pulses();
     longint corrected = seen_ce;
     for (int s = 500; s < 504; s++)
@@ -1145,7 +1146,7 @@ module pf_slice_tb;
     step(2);
     send(PORT_MESH, line(500, 28'h0000002), OP_READ_SHARED, 5);
     send(PORT_D2D,  line(501, 28'h0000002), OP_READ_SHARED, 9);
-    wait_quiet("correctable errors in both banks in one cycle");
+    wait_quiet("correctable errors in both macro halves, requested in one cycle");
     if (last_accept_edge[0] != last_accept_edge[1])
       bench_fail("the two error lookups were not requested in one cycle");
 
@@ -1163,7 +1164,7 @@ module pf_slice_tb;
     alone(PORT_MESH, line(504, 28'h0000002), OP_READ_SHARED, 2, "second lookup after a flip");
     alone(PORT_MESH, line(504, 28'h0000001), OP_READ_UNIQUE, 3, "third lookup after a flip");
 
-    // consecutive cycles in one bank
+    // consecutive cycles, one half
     flip_data(505, 0, 1, 128'h1 << 64);
     flip_data(507, 1, 0, 128'h1 << 0);
     step(2);
