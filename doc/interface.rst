@@ -374,9 +374,12 @@ Each directory way of a set is stored as four words of three entries,
 and each word as two SECDED groups of 63 data bits with 8 check bits.
 
 A correctable error (one bit in a group) is corrected.  The request
-proceeds with the corrected entries, exactly as if no error had occurred,
-and the corrected word is written back once, in the request's update.
-``status_ce`` pulses once for each lookup that found one or more
+proceeds with the corrected entries, exactly as if no error had occurred.
+The request's update writes back one corrected word, the first in the
+order way 14 words 0 to 3, then way 15 words 0 to 3, that has a
+correctable group.  A later correctable word of the same lookup stays as
+stored and is corrected again, and written back, by a later lookup of the
+set.  ``status_ce`` pulses once for each lookup that found one or more
 correctable groups.
 
 An uncorrectable error (two bits in a group) leaves the whole directory
