@@ -17,9 +17,11 @@ written.  The specification describes the design as changed.
 The findings are listed below.  Severity is high where the case loses
 coherence, deadlocks or misses a requirement by a wide margin.  The last
 column says whether the covering test or run is in the repository now
-(now) or comes with the first full pass (full pass).  Testbench runs are
-named as in the specification, section 10.1, and the project's scripts as
-in section 10.3.
+(now) or comes with the first full pass of the flow and sign-off (full
+pass).  Where a row has both, the part in parentheses names which is
+which.  Testbench runs are named as in the specification, section 10.1,
+the project's checks as in section 10.3, and implementation runs by their
+number in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -38,8 +40,9 @@ in section 10.3.
      - high
      - Acknowledgements take their own path into the conflict buffer, which
        always accepts them.  Responses never wait for requests at the top.
-     - message model with two-entry queues, slice ``backpressure``
-     - full pass
+     - message model with two-entry queues, slice ``directed`` (flood of a
+       held address) and ``backpressure``
+     - now
    * - R2
      - The AXI clock's phase depended on the ``clk`` edge that released the
        divider's reset.  With the wrong parity an AXI input missed its
@@ -48,7 +51,7 @@ in section 10.3.
      - ``aclken`` carries the phase from the die's clock controller and
        enables the ``axi_clk`` gate, which has no state to reset.
      - top ``resets``, four-state check, sign-off ``sdc`` and ``slack``
-     - full pass
+     - now (run), full pass (checks)
    * - R3
      - An ownership request released its address when its update was
        written.  A read of the same line was then forwarded to a core with
@@ -59,7 +62,7 @@ in section 10.3.
        every probe at once and report every eviction.
      - message model, slice ``directed`` (two sharers, an ownership
        request and a reader)
-     - full pass
+     - now
    * - R4
      - Misses to one set pointed the replacement state at an entry still
        waiting for a remote acknowledgement.  It was evicted, and its new
@@ -68,16 +71,16 @@ in section 10.3.
      - Victim choice skips entries whose address is held, and the request
        waits while all 24 are held.
      - pipeline model, slice ``directed`` (hot set with slow remote
-       acknowledgements)
-     - full pass
+       acknowledgements) and ``hotset``
+     - now
    * - R5
      - A stuck bit gave the same correctable syndrome on every read, and
        the correction, write-back and replay repeated without end.
      - high
      - The request continues from the corrected words held in registers,
-       and the word is written back once.
-     - slice ``errors`` (stuck bit)
-     - full pass
+       and its own update writes one corrected word back.
+     - slice ``directed`` and ``errors`` (stuck bit)
+     - now
    * - R6
      - An update in one group rewrote a word whose other group held a
        double error with fresh check codes, so the corrupted entry became
@@ -85,8 +88,9 @@ in section 10.3.
      - medium
      - A word with an uncorrectable group is never rewritten, and its
        entries are never victims.  The request is served by broadcast.
-     - slice ``errors`` (double error beside an updated entry)
-     - full pass
+     - slice ``directed`` and ``errors`` (double error beside an updated
+       entry)
+     - now
    * - R7
      - After a core reset alone, receive credits were never returned, and
        the transmit count restarted full while the partner still held
@@ -96,7 +100,7 @@ in section 10.3.
        receive credits are returned only after reset, and stray
        acknowledgements are dropped and counted.
      - top ``link_reset``
-     - full pass
+     - now
    * - R8
      - The upper slices faced each other across 12 um.  Their 666
        inner-edge nets needed more vertical tracks than the 577 that the
@@ -105,8 +109,9 @@ in section 10.3.
      - A vertical spine between the west and east slices, and a PHY band
        along the south edge.  The 12 um channels separate upper and lower
        slices.
-     - top global route (overflow), floorplan check
-     - full pass
+     - the top's first placement and trial global route (7 gcell edges over
+       capacity), floorplan check (channels)
+     - now
    * - R9
      - The slices' clock pins were 168.5 um and 240.5 um from the root,
        about 35 ps apart on every path between slice and top.
@@ -131,7 +136,7 @@ in section 10.3.
      - The pipeline table names what is registered at the end of each
        cycle, and the command or first probe is valid in cycle 7.
      - latency assertion in every slice run
-     - full pass
+     - now
    * - R12
      - The sizing rule compared a synthesized count with an estimate as
        placed, and would have kept one bank where two fit.
@@ -139,8 +144,8 @@ in section 10.3.
      - Counts are compared as placed, scaled by the trial placement's
        growth, within the sign-off capacity of about 110,000 synthesized
        cells.
-     - trial synthesis and placement
-     - full pass
+     - runs S1 and S2 (trial synthesis and placement)
+     - now
    * - R13
      - ``axi_clk`` was not defined in shift mode, so the AXI constraints
        matched nothing.  With ``scan_en`` held at 1 the flow passed no edge
@@ -148,9 +153,9 @@ in section 10.3.
      - medium
      - In shift every port is constrained against ``clk``, and the flow
        times with ``scan_en`` and ``test_mode`` free.
-     - sign-off ``--early`` in both modes, sign-off ``slack`` (shift hold
-       at FF)
-     - full pass
+     - sign-off ``--early`` in both modes, sign-off ``slack`` of run S15
+       (shift hold at FF met), the top's sign-off ``slack``
+     - now (slice), full pass (top)
    * - R14
      - A port register behind a gate whose enable was low during reset kept
        its valid at 1 and presented a stale probe after the reset.
@@ -166,7 +171,7 @@ in section 10.3.
        edge, and the logic resets after.  A held AXI transaction is
        answered with SLVERR.
      - slice ``reset``, top ``resets`` (request on the reset edge)
-     - full pass
+     - now
    * - R16
      - A write strobe from an ``axi_clk`` register lasted two ``clk``
        cycles and was acted on twice.  A one-cycle core event was missed
@@ -175,15 +180,15 @@ in section 10.3.
      - The core samples the AXI domain only in cycles that end on an
        ``axi_clk`` edge, and holds signals to it until such an edge.
      - top ``registers``
-     - full pass
+     - now
    * - R17
      - In shift the flops driving ``tx_valid`` and the PHY's reset carried
        scan data, so the PHY sent random flits.
      - medium
      - ``test_mode`` holds ``tx_valid`` low and the PHY in reset, and the
        PHY model drives its outputs low in reset.
-     - scan shift simulation, top ``test_mode``
-     - full pass
+     - top ``test_mode``, scan shift simulation
+     - now (run), full pass (scan)
    * - R18
      - A 42-bit line address did not fit the 32-bit data-bank command, so
        a missed line could not be fetched.
@@ -191,15 +196,16 @@ in section 10.3.
      - A miss sends a fill whose second beat carries the tag.
      - slice ``directed`` and ``random``, every command checked against
        the reference model
-     - full pass
+     - now
    * - R19
      - About 3,900 SRAM inputs per slice needed 55 ps of derated hold, some
        19,000 delay cells per slice.
      - medium
      - The SRAMs are clocked ahead of their input registers by useful
        skew.
-     - first clock-tree run (hold cells and SRAM input hold slack)
-     - full pass
+     - runs S12 to S15 (hold cells 7,250 down to 3,142, SRAMs 15 ps ahead
+       at FF)
+     - now
    * - R20
      - The PHY's 150 mA on 140 by 70 um gave 2.6% to 4.6% of drop with one
        feed point per bump at 50 um.  No voltage was given for converting
@@ -207,7 +213,8 @@ in section 10.3.
      - high
      - Bump pairs over the PHY at 40 um or finer, modelled as feed points.
        IR at 0.7 V, the slice fed at its M6 pins and the top at its bumps.
-     - sign-off ``ir``, IR at the PHY
+     - sign-off ``ir``, IR at the PHY (estimated at 0.43% and 0.62% in the
+       top's first placement)
      - full pass
    * - R21
      - With about 300 ps of insertion in the slice and its clock pins level
@@ -225,7 +232,7 @@ in section 10.3.
      - medium
      - Every AXI port connects only to ``axi_clk`` registers.
      - sign-off ``slack``, top ``resets`` (first cycle after reset)
-     - full pass
+     - now (run), full pass (sign-off)
    * - R23
      - Where only some lookups wrote, a saturated bank gave 500 x (1 + f)
        operations per 1000 cycles.  An 8-entry conflict buffer with a
@@ -234,37 +241,38 @@ in section 10.3.
      - The replacement word is updated on every lookup, and the conflict
        buffer is sized from the workload's round trip at 64 entries.
      - slice and top ``workload``, sign-off ``goals``
-     - full pass
+     - now
    * - R24
      - Three of the four gaps between slices exceeded 12 um and had no
        stated role.
      - medium
      - The channels are the two 12 um gaps.  The spine holds logic and is
        not a channel.
-     - floorplan check
-     - full pass
+     - floorplan check (channels and spine)
+     - now
    * - R25
      - Error counters lost counts when two slices erred together.
      - low
      - Saturating counters per slice, and an event wins over a clear.
      - slice ``errors``, top ``errors``
-     - full pass
+     - now
    * - R26
      - Clearing could write check codes that do not match the cleared
        words.
      - low
      - Clearing writes computed codes.  With the chosen code an all-zero
        group has a zero code.
-     - slice ``reset`` (access in the first cycle after clearing)
-     - full pass
+     - slice ``directed`` and ``reset`` (access in the first cycle after
+       clearing)
+     - now
    * - R27
      - A mesh and a remote request to one address in one cycle had no
        stated order.
      - low
      - The mesh request goes first (the interface specification, section
        5.8).
-     - slice ``directed``
-     - full pass
+     - slice ``directed`` and ``protocol``, top ``same_addr``
+     - now
    * - R28
      - Two single-port SRAMs per top table cap remote requests and remote
        probes at one every two cycles each.
@@ -272,14 +280,14 @@ in section 10.3.
      - None.  No requirement binds the rate, and the specification states
        it.
      - top ``remote`` and ``workload``
-     - full pass
+     - now
    * - R29
      - The clock trunk's buffers in a 12 um channel got no taps, because
        rows that short beside a macro get none by default.
      - low
      - Taps are placed in the channels by the floorplan script.
-     - sign-off ``--early`` (tap rule)
-     - full pass
+     - sign-off ``--early`` (tap rule) in CI
+     - now
 
 2 Review of the changed plan
 ============================
@@ -304,14 +312,14 @@ same way.  The cases are listed below.
        order of the command channel.
      - slice ``directed`` (dirty victim), reference model's command
        checks
-     - full pass
+     - now
    * - S2
      - A core reset erased the directory while caches still owned lines.
      - Settled in the specification.  A core reset is asserted only
        together with a reset of every tracked cache.  No design change.
-     - the specification, section 11.1, and the integration notes, top
+     - the specification, section 11.1, the integration notes, top
        ``resets``
-     - now (documents), full pass (run)
+     - now
    * - S3
      - The phase marked by ``aclken`` was not defined, and could be one
        ``clk`` cycle wrong.
@@ -320,7 +328,7 @@ same way.  The cases are listed below.
        produces.
      - top testbench, whose master clock is generated from the definition
        independently of the design
-     - full pass
+     - now
    * - S4
      - The reset term that the clock-gate rule requires made ``axi_clk``
        run at the full ``clk`` rate during the AXI reset.
@@ -328,4 +336,69 @@ same way.  The cases are listed below.
        synchronized AXI reset is stretched until an ``axi_clk`` edge
        samples it.
      - top ``resets``
-     - full pass
+     - now
+
+3 Review of later changes
+=========================
+
+The architecture was changed four times after the plan, each time from a
+failing case that a run, a model or a count showed.  Each change was
+worked through in the same way, and is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - C1
+     - A slice forces its readies and valids low through one gate in the
+       cycle that its ``rst_n`` falls, so the pin has a budget of 150 ps.
+       A single core-reset synchronizer at the north end of the spine is
+       some 400 um from the lower slices' pins, and a route of that length
+       took about 265 ps in the top's first placement.
+     - high
+     - The core reset has five synchronizers, one for the top's own logic
+       and one beside each slice's ``rst_n`` pin, all sampling the
+       ``rst_n`` port.
+     - top ``resets`` and ``link_reset``, the reset paths of the top's
+       placement
+     - now
+   * - C2
+     - The models lost modified data on a downgrade (M5), on a unique
+       directory victim (M4) and on a dirty eviction whose requester had
+       already lost the line (M6).  Two reads chosen in consecutive cycles
+       could together take more conflict buffer entries than were free
+       (P3).
+     - high
+     - Probes name the requester and mark a victim, a downgrade and a
+       unique victim write the owner's data to the cache or to memory, a
+       stale eviction sends no command, and a chosen read reserves two
+       entries until its decision (the interface specification, sections
+       3.2, 3.5, 5.3, 5.4 and 5.8).
+     - slice ``protocol``, message and pipeline models
+     - now
+   * - C3
+     - With two lookup banks the slice came to 89,715 cells as placed,
+       21,715 over its estimate of 68,000.
+     - medium
+     - One lookup bank, which came to 69,710.  It holds the 28 macros as
+       halves ``_h0`` and ``_h1`` of set bit 0, and a slice then serves
+       at most one request every two cycles.
+     - runs S1 and S2, slice and top ``workload``
+     - now
+   * - C4
+     - A lookup can find correctable groups in several of its eight
+       directory words, and the rule that the corrected word is written
+       back once did not say which.  The testbench and the RTL could read
+       it differently.
+     - low
+     - The update writes back one corrected word, the first in word order.
+       A later word is corrected again, and written back, by a later lookup
+       of the set (the interface specification, section 5.6).
+     - slice ``directed`` and ``errors``
+     - now
