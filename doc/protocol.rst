@@ -106,14 +106,16 @@ and one entry.
 -------------
 
 The model's writer had to decide the points below, where the interface
-specification is silent or, for the last three, wrong (section 5).
+specification was then silent or, for the last three, wrong (section 5).
+Items 1 and 4 to 6 have since become rules of the interface
+specification (section 6).
 
 1. A probed owner's data reach the requester with the owner's
-   acknowledgement.  The probe message carries no requester, so the data
-   path must either add the requester's agent and txn to the probe, or
-   write the owner's data into the data bank and read it back for the
+   acknowledgement.  The probe message carried no requester, so the data
+   path had either to add the requester's agent and txn to the probe, or
+   to write the owner's data into the data bank and read it back for the
    requester behind that write.  Both give the requester the data that the
-   model gives.
+   model gives, and the probe now carries the requester.
 2. An owner that is invalidated for a read unique passes its modified state
    with the data, so that the new owner writes the line back.
 3. An agent never requests a line that it owns or is evicting, because it
@@ -336,24 +338,35 @@ ahead.
 6 Changes to the interface specification
 ========================================
 
-Counterexamples M4 to M6 show that the outcome table of the interface
-specification, sections 5.3 and 5.4, loses or overwrites modified data.
-The models use the rules below, and the interface specification, the
-reference model and the RTL must adopt them.
+Counterexamples M4 to M6 showed that the first outcome table of the
+interface specification lost or overwrote modified data, and P3 that its
+conflict buffer rule let two chosen reads take more entries than were free.
+The rules that the models use were adopted by the interface specification,
+the reference model and the RTL.  Each change is listed below with the
+case of the slice testbench that now covers it.
 
-=========================  ===================================  ===================================
-Case                       As written                           As modelled
-=========================  ===================================  ===================================
-read shared, unique by O   no data command                      write of O's data into the data
-other than R                                                    bank
-directory victim, unique   no data command                      write of the owner's data into the
-                                                                data bank
-evict dirty, miss or R     write or write-allocate              no data command
-not in P
-probe                      no requester field                   the requester's data path, section
-                                                                2.4, item 1
-=========================  ===================================  ===================================
+=========================  ===================================  ========  ============================
+Case                       Rule now                             Section   Bench case
+=========================  ===================================  ========  ============================
+read shared, unique by O   O's data are written into the        5.3       ``protocol``, downgrade of a
+other than R (M5)          cache, at the hit way or a                     modified owner
+                           write-allocated one
+directory victim, unique   the owner's data are written to the  3.5, 5.4  ``protocol``, modified line
+(M4)                       victim's cache way, or to memory               as a directory victim
+                           by a memory write, ahead of the
+                           request's own command
+evict dirty, miss or R     no data command                      5.3       ``protocol``, dirty eviction
+not in P (M6)                                                             after a probe
+probe                      carries the requester's agent and    3.2       ``directed`` and ``protocol``,
+                           txn, and a victim bit that sends               every probe checked against
+                           the owner's data to the data bank              the reference model
+chosen reads (P3)          a read waits for two entries that    5.8       ``protocol``, conflict buffer
+                           are neither taken nor reserved, and            nearly full
+                           reserves them until its decision
+=========================  ===================================  ========  ============================
 
-The conflict buffer rule of the interface specification, section 5.8,
-counts entries that are free.  It must count as taken the two entries that
-every chosen request reserves until its decision (counterexample P3).
+The section numbers are those of the interface specification.  The cases
+of section 5 for M4 to M6 and P1 to P3 run in the slice testbench's
+``protocol`` run, and those for M1 to M3, P4 and P5 in its ``directed``
+run.  The pipeline model reserves two entries for every chosen request,
+evictions included, which is stricter than the rule for reads alone.
