@@ -35,6 +35,7 @@ S12  e01f616, 2 banks   clock      -65.4     -25,860  4.0      --        --     
 S13  e01f616, 2 banks   route      -9.2      -232     7.2      0         2      14,262  ``pf_slice-first-route.rst``
 S14  4f4ca86, 2 banks   route      9.4       0        10.7     0         0      14,163  ``pf_slice-first-route.rst``
 S15  4f4ca86, 2 banks   GDS        9.4       0        10.7     0         0      14,163  ``pf_slice-first-route.rst``
+S15  4f4ca86, 2 banks   sign-off   12.4      0        10.6     --        --     --      ``pf_slice-signoff-timing.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -42,4 +43,31 @@ leaves out the setup repair of the placement stage.  S1 to S4 have the
 mesh pins on the inner edge, and S5 on the north edge.  S6 to S10 add port
 buffers and boxes for the port registers.  S12 is the last of the clock
 tree trials, S13 the first route, and S14 and S15 the present flow, S15
-through GDS and views.  A dash marks a figure that was not measured.
+through GDS and views.  The second row of S15 gives the sign-off command's
+own timing of that layout, with hold the worst of SS, TT and FF.  Its
+shift mode failed setup by 212.9 ps at SS on the feedthrough from
+``rst_n`` to the readies.  A dash marks a figure that was not measured.
+
+2 Top
+=====
+
+The runs of the top are listed below, with the same figures as the
+slice's.  Each rests on an abstract of the slice with an ideal clock, so
+every figure at a slice pin is an estimate.
+
+===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
+Run  Slice view           Stage      WNS (ps)  TNS      Hold     Overflow  DRC    Area    Record
+                                               (ps)     (ps)                      (um2)
+===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
+T1   drawn by hand        placement  -128.3    --       --       --        --     --      ``pf_top_first_placement.rst``
+T2   placed, 8 um margin  placement  -163.6    --       --       2,911     --     --      ``pf_top_first_placement.rst``
+T3   placed, 20 um        placement  -172.2    -17,720  -12.1    7         --     4,559   ``pf_top_first_placement.rst``
+     margin
+===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
+
+T1 is the last run on the hand-drawn abstract, and T2 and T3 use
+the abstract of the placed slice, whose mesh pins were then on its inner
+edge, with 8 um and 20 um of margin at the top's north edge.  Hold is
+that before the clock tree.  The global route of T3 reached WNS
+-156.6 ps and TNS -22,314 ps, and its static IR analysis gave a drop of
+0.43% (VDD) and 0.62% (VSS) at the PHY's supply pins.
