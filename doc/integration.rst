@@ -44,8 +44,10 @@ Slice budgets       the port budgets of the slice, in the specification,
 3 Placement in the die
 ======================
 
-The top is about 600 um wide and 680 um tall, an estimate that the first
-synthesis corrects.  The edges of the top face the die as listed below.
+The top's first placement (run T3 of the run table) is 630.720 um wide
+and 712.800 um tall, on an abstract of the placed slice.  The outline
+follows the slice's and is final only with the routed slices.  The edges
+of the top face the die as listed below.
 
 =======  ==================================================================
 Edge     Faces
@@ -116,9 +118,15 @@ Input          Requirement
 ``test_mode``  1 in test, 0 in functional operation
 =============  ================================================================
 
-After a core reset the block clears its arrays for 256 cycles before its
-readies rise, and the STATUS register then shows every slice ready.  The
-AXI4-Lite budgets of 950 ps count against the AXI clock, and the other
+The core reset enters five two-flop synchronizers on ``clk``, one for the
+top's own logic and one beside each slice's reset pin, and the AXI reset
+enters one more.  The port is bounded at one ``clk`` period to the first
+stage of each.  Because each synchronizer resolves the asynchronous edge
+on its own, a slice can leave reset one cycle after another.  Each slice
+clears its arrays for 256 cycles after its own release before its readies
+rise, and the STATUS register shows each slice ready as it comes up.
+
+The AXI4-Lite budgets of 950 ps count against the AXI clock, and the other
 budgets against ``clk``, as the specification, section 9.1, lists.
 
 6 PHY
@@ -158,9 +166,39 @@ Chains 0 to 15 run through the slices, four in each, and chains 16 to 19
 through the top's own registers.  Shift runs at 100 MHz with ``scan_en``
 and ``test_mode`` at 1.  In test mode ``tx_valid`` is held low, the PHY is
 held in reset, and the AXI clock gate passes every ``clk`` edge.  The
-chain lengths are recorded with the first scan insertion.
+chain lengths are given by the scan report of each level's clock tree
+stage.
 
-8 Estimates
+The scan budgets at the block's ports are listed below.  In functional
+mode the scan pins carry no data, and their small budget leaves the top's
+route to a lower slice's scan pins its time.
+
+===========================  ====================  ====================
+Ports                        Functional mode       Shift mode
+===========================  ====================  ====================
+``scan_in``, ``scan_out``    100 ps                5,000 ps
+``scan_en``, ``test_mode``   0, static             1, static
+===========================  ====================  ====================
+
+``scan_en`` and ``test_mode`` change only between tests, under the shift
+clock.  The block's own flow times their paths over ten ``clk`` periods.
+
+The slices' own scan pins are budgeted at 400 ps inside the block (the
+specification, section 9.2).
+
+8 Open points
+=============
+
+The point below is open at hand-off.
+
+* The data-bank commands and the mesh probes of a remote requester (agent
+  8 to 11) carry in their txn field the index of the agent's remote
+  request table entry, not the die's own txn.  Only the probe flits that
+  the agent sends over the link carry the die's txn.  The die's data path
+  must map such an index back to the remote die's transaction through the
+  agent before it returns data, and the block has no port for that yet.
+
+9 Estimates
 ===========
 
 The outline, the cell counts, the clock insertion delay, the power and the
