@@ -29,9 +29,15 @@ proc edge_span {edge low high} {
 # Clock at mid-height of the inner edge
 place_pin -pin_name clk -layer $pin_layer -location [list $die_right $middle] -force_to_die_boundary
 
-# Mesh at the inner end of the north edge
-set_io_pin_constraint -pin_names [port_names mesh_*] \
-    -region [edge_span top [expr {$die_right - 72.0}] [expr {$die_right - 2.0}]]
+# Mesh at the inner end of the north edge. The valids and readies pass
+# the reset gating from rst_n within the cycle, so they take the corner
+# nearest the reset pin.
+set mesh_handshakes [port_names {mesh_*_valid mesh_*_ready}]
+set mesh_data [lmap name [port_names mesh_*] { expr {$name in $mesh_handshakes ? [continue] : $name} }]
+set_io_pin_constraint -pin_names $mesh_handshakes \
+    -region [edge_span top [expr {$die_right - 6.0}] [expr {$die_right - 2.0}]]
+set_io_pin_constraint -pin_names $mesh_data \
+    -region [edge_span top [expr {$die_right - 74.0}] [expr {$die_right - 6.0}]]
 
 # Reset, configuration, status and scan just north of the clock
 set control [concat [port_names {rst_n config_broadcast status_*}] \
