@@ -45,18 +45,19 @@ coherence protocol in the protocol model section.
 The design has two levels.  Their module names are also used for the
 sign-off configurations and the build folders.
 
-=========  ==========  ======  ===================  ============
-Level      Module      Placed  Cells as placed      Cell ceiling
-=========  ==========  ======  ===================  ============
-Slice      pf_slice    4       68,000 (estimate)    136,000
-Top        pf_top      1       28,000 of its own    56,000
-                               (estimate)
-=========  ==========  ======  ===================  ============
+=========  ==========  ======  ===================  ================  ============
+Level      Module      Placed  Cells as placed,     Cells as placed,  Cell ceiling
+                               estimate             measured
+=========  ==========  ======  ===================  ================  ============
+Slice      pf_slice    4       68,000               69,710 (run S2)   136,000
+Top        pf_top      1       28,000 of its own    25,368 (run T3)   56,000
+=========  ==========  ======  ===================  ================  ============
 
 The filter comes to about 300,000 cells as placed.  The ceilings are twice
-the estimates and stand in the sign-off limits.  The sign-off run fits
-about 110,000 synthesized cells in one level, which bounds the slice more
-tightly than its ceiling.
+the estimates and stand in the sign-off limits.  The measured counts are
+those of the first placements, before the clock tree and its hold repair.
+The sign-off run fits about 110,000 synthesized cells in one level, which
+bounds the slice more tightly than its ceiling.
 
 2.2 Macros
 ----------
@@ -67,10 +68,10 @@ modules.
 ===============  ==============  ========================================  =====
 Macro            Size (um)       Use                                       Count
 ===============  ==============  ========================================  =====
-fakeram_256x128  16.72 x 84.0    12 per bank (4 tag, 8 directory), 24      96
-                                 per slice
-fakeram_256x64   16.72 x 42.0    2 per bank (check codes), 4 per slice,    20
-                                 4 at the top
+fakeram_256x128  16.72 x 84.0    24 per slice, 12 for each half of the     96
+                                 sets (4 tag, 8 directory)
+fakeram_256x64   16.72 x 42.0    4 per slice, 2 for each half of the       20
+                                 sets (check codes), 4 at the top
 d2d_phy          140 x 70        die-to-die PHY, a black box whose         1
                                  views the project writes
 ===============  ==============  ========================================  =====
@@ -89,8 +90,8 @@ It is planned at 2 and accepted at 1 or 2.  The value is the parameter's
 default in the RTL, because a hardened block is instantiated with no
 parameter override.  Capacity and macro count do not depend on it.  With
 one bank, set bit 0 (A[5]) selects one macro of each pair, and one decision
-pipeline serves all 512 sets.  One bank takes about a third off the slice's
-cells.
+pipeline serves all 512 sets.  The requirements expect one bank to take a
+third off the slice's cells, and runs S1 and S2 show 22% as placed.
 
 The first synthesis counts cells for both values.  Each synthesized count
 is scaled to a count as placed by the growth seen at the trial placement.
@@ -110,8 +111,11 @@ LOOKUP_BANKS   Synthesized  As placed  Growth  Distance from 68,000
 =============  ===========  =========  ======  ======================
 
 Both counts fit the sign-off capacity of about 110,000 synthesized cells,
-and one bank comes nearer the estimate, so ``LOOKUP_BANKS`` is 1.  The one
-bank then owns all 28 SRAMs, and it is fed by both request ports.
+and one bank comes nearer the estimate, so ``LOOKUP_BANKS`` is 1, its
+default in the RTL.  The one bank holds all 28 SRAMs as two halves of 14,
+``_h0`` for even sets and ``_h1`` for odd sets, and both request ports
+feed it.  The instance names are those of the interface specification,
+section 10.1, and do not change with the parameter.
 
 3 Addresses and storage
 =======================
@@ -119,10 +123,11 @@ bank then owns all 28 SRAMs, and it is fed by both request ports.
 The line address ``A = addr[47:6]`` is divided as the interface
 specification, section 2.1, gives.  A[4:0] selects the slice of the die and
 is decoded outside the slice, A[13:5] is the set and A[41:14] the 28-bit
-tag.  With two banks, A[5] selects the bank and A[13:6] the word in every
-macro of that bank.
+tag.  A[5], set bit 0, selects the half of the macros, and A[13:6] the
+word in each macro of that half.  With two banks, A[5] also selects the
+bank.
 
-A bank reads 14 macros in each lookup.  Four 256x128 macros hold the 14
+A lookup reads the 14 macros of its half.  Four 256x128 macros hold the 14
 cache ways of 32 bits and the 64-bit replacement word.  Each directory way
 occupies four 256x128 macros, each word holding three entries and two
 unused bits, and one 256x64 macro with the check codes of its eight SECDED
@@ -131,7 +136,7 @@ groups.  The bit layouts are given in the interface specification, section
 that macro.  Only the hit bits, the valid bits and two selected entries
 (the hit and the victim) travel on to the decision logic.  The directory
 read of 1,152 bits from ten macros into 24 entry compares is the widest
-path of the bank.
+path of the lookup.
 
 4 Slice
 =======
@@ -151,8 +156,8 @@ Acknowledgement path    probe and completion acknowledgements, always
                         accepted, straight to the conflict buffer
 Conflict buffer         addresses in flight with their acknowledgement
                         counts, and victim addresses during evictions
-Lookup bank             14 SRAMs, compares, decision and update, one per
-(``LOOKUP_BANKS``)      bank
+Lookup bank             28 SRAMs in two halves of 14, compares, decision
+                        and update, in one decision pipeline
 Probe generator         directed probes on ``mesh_probe`` and
                         ``d2d_probe``, and the broadcast fallback
 Response unit           responses on ``mesh_rsp_out`` and ``d2d_rsp_out``
@@ -161,7 +166,7 @@ Response unit           responses on ``mesh_rsp_out`` and ``d2d_rsp_out``
 4.2 Lookup pipeline
 -------------------
 
-The pipeline of one lookup bank is listed below.  In cycle 0, valid and
+The lookup pipeline is listed below.  In cycle 0, valid and
 ready are both high at the slice's mesh request port, and each row names
 what is registered at the end of its cycle.
 
@@ -171,9 +176,9 @@ Cycle  Registered at the end of the cycle               Placed
 0      request in the port register                     north end of the inner
                                                         edge
 1      queue entry chosen, conflict check passed,       inner edge
-       bank selected
+       half of the macros selected by set bit 0
 2      address, chip enable and write enable, taken     macro pins
-       by the 14 macros
+       by the 14 macros of that half
 3      read data                                        channels, beside each
                                                         macro
 4      14 tag and 24 entry compares, ECC syndromes,     channels
@@ -186,28 +191,29 @@ Cycle  Registered at the end of the cycle               Placed
 
 The data-bank command or first probe is valid at the slice outputs in
 cycle 7, one cycle inside the requirement of 8 cycles.  A response that
-needs no probe leaves in the same cycle.  A cache miss sends a fill whose
-first beat counts for the latency.  Its tag follows as the second beat,
-and, when the chosen way held a dirty line, the victim's tag as a third
-(the interface specification, section 3.5).
+needs no probe leaves in the same cycle.  The first beat of the lookup's
+first data-bank command counts for the latency (section 4.9).
 
-Each output channel has a queue behind its port register.  A request is
-selected in cycle 1 only while every queue that it can write has room for
-it, so the bank pipeline never stalls once a lookup has started.
+Each output channel has a queue behind a skid buffer and its port
+register.  A request is selected in cycle 1 only while every queue that it
+can write has room for it, so the pipeline never stalls once a lookup has
+started.
 
 4.3 Update slot
 ---------------
 
-A bank takes one lookup or one update in each cycle.  A lookup reads the
-macros in cycle 2 and reserves the bank's slot four cycles later, in cycle
-6, for its update.  The SRAMs have no write mask, so the update writes
-whole words built in cycle 5 from the held read data, and only macros whose
-words change are enabled.  A lookup whose words are all unchanged releases
-its slot to another lookup.
+The bank takes one lookup or one update in each cycle, in either half.  A
+lookup reads the macros in cycle 2 and reserves the bank's slot four cycles
+later, in cycle 6, for its update.  The SRAMs have no write mask, so the
+update writes whole words built in cycle 5 from the held read data, and
+only macros whose words change are enabled.  A lookup whose words are all
+unchanged releases its slot to another lookup.
 
 The replacement word is updated on every lookup, so nearly every lookup
 has its update.  A saturated bank then alternates four lookups and four
-updates and reaches 1000 operations per 1000 cycles.
+updates and reaches 1000 operations per 1000 cycles.  With one bank a
+slice therefore serves at most 500 requests per 1000 cycles, shared by
+its two request ports.
 
 A request to a set with a pending update waits.  It is selected in cycle 6
 of that update's lookup at the earliest, and reads the macros in cycle 7,
@@ -234,9 +240,13 @@ too, and report every eviction, clean or dirty.
 -------------------
 
 The conflict buffer has 64 entries.  A read and a directory victim take one
-entry each.  A request is selected only while two entries are free, one for
-itself and one for a possible victim, and an unused reservation is returned
-in cycle 5.
+entry each, and an eviction request takes none.  A read is selected only
+while two entries are neither taken nor reserved, one for itself and one
+for a possible victim.  It reserves both from its selection until its
+decision in cycle 5, and then keeps those that it uses.  The reservations
+of reads still in the pipeline count as taken, so two reads selected in
+consecutive cycles never share the same free entries (the interface
+specification, section 5.8).
 
 The buffer is sized from the acknowledgement round trip of the workload
 (section 4.8), in which every responder answers 12 cycles after it takes a
@@ -257,14 +267,16 @@ Directory victim    invalidations out (7), acknowledgements in (19),       20
 
 The acknowledgement takes one cycle into the port register and one into
 the buffer, and a response after the last acknowledgement takes two.  The
-entries in use are the lookup rate times the hold time.  Two banks at full
-rate give one lookup per cycle per slice.  If every lookup were a read that
-probes and also evicts a victim, 35 + 20 = 55 entries would be in use, and
-57 with the two that selection keeps free.  In the workload, reads make up
-at least 75% of lookups and seldom probe, because the addresses are
-random, but most of them evict a victim once the directory is full.  That
-gives about 0.75 x 20 + 0.75 x 20 = 30 entries.  The 64 entries therefore
-cover two banks at full rate, and leave about half free in the workload.
+entries in use are the lookup rate times the hold time, plus the
+reservations.  One bank at full rate gives one lookup every two cycles
+(section 4.3), and at most four reads lie between selection and decision,
+which reserve 8 entries.  If every lookup were a read that probes and also
+evicts a victim, 0.5 x (35 + 20) + 8 = 36 entries would be in use.  In the
+workload, reads make up at least 75% of lookups and seldom probe, because
+the addresses are random, but most of them evict a victim once the
+directory is full.  That gives about 0.5 x (0.75 x 20 + 0.75 x 20) + 8 =
+23 entries.  The 64 entries therefore cover one bank at full rate with
+margin, and two banks at full rate, at 35 + 20 + 8 = 63, just fit.
 Probes to remote dies add the agent's and the PHY's latency (about 10
 cycles, an estimate), but the agent carries at most one probe every two
 cycles for all four slices (section 5).  The entry number in the messages
@@ -282,13 +294,21 @@ new address both stay held until every acknowledgement has arrived, and
 requests to either address wait.  If all 24 entries are held, the request
 waits and is looked up again later.
 
+A unique victim's owner may hold the line modified.  Its invalidation
+carries the victim bit, so the owner sends its data to the data bank, and
+the lookup sends a write of the victim's cache way, or a memory write when
+the victim has no way, ahead of its own command (section 4.9).
+
 4.7 Errors
 ----------
 
 Compares use the read data as read.  A correctable error is corrected in
-the held read data, the request continues from the corrected words, and
-the corrected word is written back once, in the request's own update.  A
-bit stuck at a fixed value therefore causes no replay.
+the held read data, and the request continues from the corrected words.
+Its own update writes back one corrected word, the first in word order
+that has a correctable group.  A later correctable word of the same lookup
+stays as stored and is corrected again, and written back, by a later
+lookup of the set (the interface specification, section 5.6).  A bit
+stuck at a fixed value therefore causes no replay.
 
 An uncorrectable error is counted and raised on ``irq_error``, and the
 request is served by a broadcast probe with no directory update.  A word
@@ -303,8 +323,10 @@ outcomes at the ports are given in the interface specification, section
 
 The throughput goal is 900 lookups and updates per 1000 cycles in each
 lookup bank, against the bank's ceiling of 1000.  Only operations that
-serve requests are counted.  Clearing, looking up a waiting request again
-and correction writes are not.
+serve requests are counted.  Clearing and looking up a waiting request
+again are not.  Each request served counts as one lookup and one update,
+so with one bank the figure is twice the requests that the slice serves
+per 1000 cycles, and 900 means 450 requests.
 
 The workload run of each testbench measures the figure under the
 conditions below.
@@ -324,7 +346,35 @@ conditions below.
   ``FIGURE bank_ops_per_kcycle N``.
 
 The sign-off goal ``bench_bank_ops_per_kcycle`` of at least 900 applies to
-both levels.
+both levels.  Note that 10,000 cycles of uniform addresses bring about ten
+requests to each set of a slice, too few to fill its 24 directory entries,
+so the workload has no directory victims and its conflict buffer stays in
+the lighter case of section 4.5.
+
+4.9 Data-bank commands
+----------------------
+
+A lookup sends at most two commands on ``bank_cmd``, each as beats that
+follow each other with no other beat between them.  The commands are the
+ones below.
+
+* A read of the hit way, or a fill of a newly allocated way on a cache
+  miss, for a read request.
+* A write of the hit way, or a write-allocate on a miss, with the owner's
+  data, for a dirty eviction by a holder of the line and for a read shared
+  that downgrades a unique owner.
+* A write of the victim's way, or a memory write when the victim's line
+  has no way in the set, for a unique directory victim.  This command goes
+  ahead of the request's own command.
+
+A fill, a write-allocate and a memory write carry the tag in a second beat.
+A fill or write-allocate into a way that holds a dirty line sets the victim
+flag, and the victim's tag follows as a third beat, so that the data bank
+writes the victim back before it takes the new line.  The outcome of each
+request, the opcodes and the fields are given in the interface
+specification, sections 3.5, 5.3 and 5.4.  The command channel is in
+order, and the latency of section 4.2 counts to the first beat of the
+lookup's first command.
 
 5 Top
 =====
@@ -340,10 +390,13 @@ Agent tables           remote request table and outstanding probe          besid
                        table, 256 entries each, two 256x64 SRAMs each      keep-out
 PHY port registers     receive and transmit registers of the PHY           just north of the
                                                                            keep-out
-Pipeline stages        the ``d2d`` routes of the upper slices              spine
+Pipeline stages        a skid buffer on each ``d2d`` channel of each       spine
+                       slice
 Register block         AXI4-Lite registers, error counters, interrupt      spine, north end
-Clock and reset unit   reset synchronizers, ``axi_clk`` gate, AXI reset    spine, north end
-                       stretch
+Clock and reset unit   core and AXI reset synchronizers, ``axi_clk``       spine, north end
+                       gate, AXI reset stretch
+Slice resets           one core-reset synchronizer for each slice          beside each slice's
+                                                                           ``rst_n`` pin
 =====================  ==================================================  =====================
 
 The agent packs probes, remote requests and responses into 256-bit flits,
@@ -354,6 +407,11 @@ A[1:0].  The tables' valid bits are flops.  An acknowledgement that matches
 no valid entry is dropped and counted.  Because each table is two
 single-port SRAMs, the agent takes at most one remote request and one probe
 every two cycles for the whole filter.  No requirement binds that rate.
+
+A remote request reaches its slice with the index of its remote request
+table entry in place of the die's txn.  A probe flit carries the die's own
+txn, which the agent reads from the table.  The slice's data-bank commands
+and mesh probes for that request keep the index (section 11.4).
 
 The register block and its map are given in the interface specification,
 section 8.  Its configuration, status and counters are registers of the
@@ -506,18 +564,29 @@ Core at 62% utilization                     75,027
 ==========================================  ==========
 
 A square core of 75,027 um2 is 274 um on a side, so the first outline is
-about 275 um square.  The first synthesis corrects the cell area and with
-it the outline.
+about 275 um square.
+
+The first synthesis replaced the cell estimate.  The flow's core of
+283.014 by 282.960 um was set from the two-bank count of run S1, where it
+gave 62.2%.  With one bank, run S2 placed 10,473 um2 of cells and reached
+58.7% in the same core.  A core of about 275 um gives 62% with that cell
+area, as the first outline had it.  The floorplan check holds the
+utilization to 62% within one point, so the core follows the one-bank
+cell area.
 
 The slice is drawn with its inner edge, which faces the spine, on the east.
-Bank 0 takes the northern half and bank 1 the southern half.  Each bank's
-14 macros stand in columns of one row, the two 256x64 macros stacked in one
-column.  Neighbouring columns are mirrored so that their pin edges face a
-shared logic channel, where the read registers and compares are placed.
-The request queue, conflict buffer, probe generator and response unit lie
-along the inner edge, between the mesh pins at its north end and the
-``d2d`` pins in its south half.  With one bank, the macros keep the same
-places and the single decision logic sits between the halves.
+The 14 macros of the even sets (``_h0``) stand along the north edge, and
+those of the odd sets (``_h1``) along the south edge.  Each row has 13
+columns from the outer edge inwards: the four tag macros, the two
+check-code macros stacked 0.96 um apart, and the eight directory macros.
+Columns are mirrored in pairs, so that the pin edges of each pair face a
+shared logic channel of 7.02 um, where the read registers and compares are
+placed, and the last column's pins face the logic along the inner edge.
+The floorplan script finds each macro by its wrapper's name and half.  With
+two banks the rows are the banks'.  The decision logic, request queue,
+conflict buffer, probe generator and response unit lie between the rows
+and along the inner edge, between the mesh pins at its north end and the
+``d2d`` pins in its south half.
 
 The pin sides of the slice, as drawn, are listed below.
 
@@ -530,49 +599,60 @@ West (outer)               ``bank_cmd``                                      34
 East (inner), south half   ``d2d_req``, ``d2d_probe``, ``d2d_rsp_in``,       328
                            ``d2d_rsp_out``
 East (inner), mid-height   ``clk``                                           1
-East (inner)               ``rst_n``, ``scan_en``, ``scan_in``,              15
-                           ``scan_out``, ``config_broadcast``, ``status_*``
+East (inner), just north   ``rst_n``, ``scan_en``, ``scan_in``,              15
+of ``clk``                 ``scan_out``, ``config_broadcast``, ``status_*``
 =========================  ================================================  ====
 
-The slice's signals, grid and supply pins stay on M1 to M6, with its supply
-pins on M6.
+The mesh pins are on M5 over the last 74 um of the north edge, above the
+innermost SRAM columns, whose obstructions end at M4.  Their valids and
+readies take the inner corner, nearest ``rst_n``, because they pass the
+reset gating within the cycle.  The slice's signals, grid and supply pins
+stay on M1 to M6, with its supply pins on M6.
 
 7.2 Top
 -------
 
-The top is about 600 um wide and 680 um tall.  A vertical spine about 50 um
+The top is about 630 um wide and 700 um tall.  A vertical spine about 50 um
 wide runs up the middle, with slices 0 and 2 (R0) to its west and slices 1
 and 3 (MY) to its east, so that the inner edge of every slice borders the
 spine.  Slices 0 and 1 are the upper pair.  The upper and lower slice of
-each side are 12 um apart, and these two gaps are the only channels between
-slices.  The spine holds logic and is not a channel.
+each side are at most 12 um apart, and these two gaps are the only channels
+between slices.  The spine holds logic and is not a channel.
 
-The heights of the top are derived below, from south to north.
+The heights of the top are derived below, from south to north, first as
+planned and then as run T3 built them on the abstract of the placed slice.
 
-============================================================  ===========
-Band                                                          Height (um)
-============================================================  ===========
-PHY (70 um), its keep-out (8 um), port registers and flit     about 110
-logic
-Lower slices                                                  275
-Channel                                                       12
-Upper slices                                                  275
-Margin at the north edge                                      about 8
-Total                                                         about 680
-============================================================  ===========
+======================================================  ===========  ==========
+Band                                                    Planned      Run T3
+                                                        (um)         (um)
+======================================================  ===========  ==========
+PHY (70 um), its keep-out (8 um), port registers and    about 110    110.16
+flit logic
+Lower slices                                            275          285.12
+Channel                                                 12           10.80
+Upper slices                                            275          285.12
+Margin at the north edge                                about 8      21.60
+Total                                                   about 680    712.80
+======================================================  ===========  ==========
 
-The width is two slices and the spine, 2 x 275 + 50 = 600 um, with a few
-microns of margin at each side.
+The margin at the north edge is 8 um when the slice's mesh pins are on its
+north edge, as they are now (run S5).  Run T3 used an abstract with those
+pins on the inner edge, whose nets came down the spine and needed 20 um
+for their jogs.  The width is two slices, the spine and about 5 um of
+margin at each side, which came to 630.72 um in run T3.
 
 The PHY is centered on the south edge with an 8 um keep-out around it.  Its
 port registers and the flit logic lie just north of the keep-out, and the
 four top SRAMs stand beside the keep-out, two on each side, with their pin
 edges facing it.  No wire of the top below M8 passes over the PHY.  The
 spine holds the agent and the remote-request distribution in its lower
-half, the register block at its north end, and the pipeline stages that
-the ``d2d`` routes of the upper slices need.  The lower slices' mesh ports
-and the upper slices' probes and remote traffic cross in the spine.  Taps in
-the 12 um channels are placed by the floorplan script, because automatic
+half, the register block at its north end, and the pipeline stages on
+the slices' ``d2d`` channels.  The upper slices' probes and remote traffic
+cross in the spine.  The lower slices' mesh pins face the channel, and the
+top's mesh ports of a lower slice stand on the north edge straight above
+them, so each of those nets runs on M7 over the upper slice, from a cell in
+the channel beside the slice's pin to a buffer beside the top's port.  Taps
+in the 12 um channels are placed by the floorplan script, because automatic
 tap placement leaves rows that short beside a macro without them.
 
 The top's ports are on the edges below.
@@ -606,25 +686,30 @@ The top crosses the slices on M7, and M8 and M9 carry only power.
 
 The clock enters at the center of the top's north edge, and a trunk runs
 down the spine to a root midway between the upper and lower slices' clock
-pins, about 391 um above the south edge.  Each slice's clock pin lies at
-mid-height of its inner edge, about 144 um above or below the root and
-25 um to its side, so all four are about 169 um from the root (an
-estimate from the first outline).  The PHY's clock pin and its port
+pins, about 401 um above the south edge.  Each slice's clock pin lies at
+mid-height of its inner edge, about 148 um above or below the root and
+25 um to its side, so all four are about 150 um from the root (from the
+outline of run T3).  The PHY's clock pin and its port
 registers hang from one branch, which keeps the skew between them small.
 
-The slice's own insertion delay is held to about 250 ps at SS.  The top's
-tree delivers the slices' clock pins early by the latency that the slices'
-timing views give, so that the registers of both levels are clocked
-together.  The top's own registers are then clocked about 250 ps later
-than the slice pins, and the 5% OCV on that extra latency costs about
-25 ps of the top's paths to and from the slices (an estimate).
+The slice's own insertion delay is planned at about 250 ps at SS.  Run S15
+measured 277 ps at SS and 190 ps at FF, and sign-off's timing of that
+layout 281 ps at SS.  The top's tree delivers the slices' clock pins early
+by the latency that the slices' timing views give, so that the registers of
+both levels are clocked together.  The top's own registers are then
+clocked about 280 ps later than the slice pins, and the 5% OCV on that
+extra latency costs about 28 ps of the top's paths to and from the slices
+(an estimate).
 
 The slice repairs hold to a margin of 10 ps, because flat timing reads hold
 inside a block a few picoseconds worse than the block alone.  The SRAMs are
-clocked ahead of their input registers by useful skew, about 40 ps (an
-estimate, set at the first clock-tree run), so that their 55 ps of derated
-hold is met with few delay cells.  Cycle 2 of the pipeline gives up that
-time and cycle 3 gains it.
+clocked ahead of their input registers by useful skew, so that their 55 ps
+of derated hold is met with few delay cells.  Cycle 2 of the pipeline gives
+up that time and cycle 3 gains it.  The SRAMs hang on a tree of their own
+from the clock port, because the trials of run S12 that tapped the
+register tree made them late or loaded its nets.  The flow aims for a lead
+of 40 ps within 8 ps at SS, and run S15 measured 35 ps at SS and 15 ps at
+FF, with 3,142 hold cells in the slice.
 
 9 Budgets
 =========
@@ -655,7 +740,11 @@ with no hold check.
 
 Scan data move only in shift mode, where every budget is half of 10 ns.
 The functional budget of the scan pins is set to 100 ps, so that the
-top's route to a lower slice's scan pins keeps its time.
+top's route to a lower slice's scan pins keeps its time.  ``scan_en`` and
+``test_mode`` are held constant by case analysis in both sign-off modes.
+The implementation flow leaves them free and gives their paths ten ``clk``
+periods, the shift period, so that the scan enable tree and the clock
+gates' test enables stay timed.
 
 In shift mode every port is timed against ``clk`` at half the 10 ns
 period.
@@ -672,9 +761,9 @@ the clock tree of section 8 aligns with the top's.
 Ports                           Input   Output  Derivation
 ==============================  ======  ======  =============================================
 ``mesh_*``                      600 ps  600 ps  430 ps outside the top and about 170 ps for
-                                                the top's repeated route of up to 350 um down
-                                                the spine to a lower slice's north-inner
-                                                corner (estimate)
+                                                the top's route of about 300 um on M7 over
+                                                the upper slice to a lower slice's pins
+                                                (estimate)
 ``bank_*``                      480 ps  480 ps  380 ps outside the top and up to about 100 ps
                                                 from the slice's outer edge to the top's edge
 ``d2d_*``                       500 ps  500 ps  from and to a pipeline register in the spine
@@ -691,7 +780,14 @@ Ports                           Input   Output  Derivation
 
 After the 30 ps of uncertainty, the slice keeps 322 ps for a mesh port
 path, 442 ps for the data-bank port and 422 ps for the others.  A port
-register beside its pin meets each of them.
+register beside its pin meets each of them.  The path from ``rst_n``
+through the reset gating to a mesh ready or valid keeps 952 - 150 - 600 -
+30 = 172 ps, and to a ``d2d`` ready or valid 272 ps.
+
+In shift mode every slice port has half the 10 ns period, except
+``rst_n``.  It has 1,500 ps, its functional budget scaled with the period,
+which leaves its path through the reset gating to an output 3,500 ps.  Run
+S15 failed shift setup by 212.9 ps at SS when ``rst_n`` had 5,000 ps.
 
 9.3 PHY paths
 -------------
@@ -783,50 +879,77 @@ specification, section 5, and checks order where that section fixes it.
 The testbenches are written from the specifications, independently of the
 RTL.
 
-The runs of the slice testbench are listed below.
+The runs of the slice testbench are listed below, in the order in which
+the testbench's make fragment runs them, each with its seed.
 
-============  =================================================================
-Run           Content
-============  =================================================================
-directed      every outcome of section 5.3 of the interface specification, a
-              dirty cache victim, two sharers with an ownership request and a
-              reader, a hot set with slow remote acknowledgements, a mesh and
-              a remote request to one address in one cycle
-random        random requests over a few sets and tags, so that requests
-              collide
-backpressure  random readies on every output, and a flood of requests to one
-              held address while its probes are outstanding
-reset         reset in mid-traffic, a request on the reset edge, and an access
-              in the first cycle after clearing
-errors        single-bit, stuck-bit and double-bit errors injected into the
-              SRAM models, and the counters
-workload      the throughput figure of section 4.8
-============  =================================================================
+==================  ==========================================================
+Run (seed)          Content
+==================  ==========================================================
+directed (1)        every outcome of section 5.3 of the interface
+                    specification, malformed requests, a dirty cache victim,
+                    a mesh and a remote request to one address in one cycle,
+                    two sharers with an ownership request and a reader, a
+                    flood of a held address, a hot set with slow remote
+                    acknowledgements, a full conflict buffer, stuck-bit and
+                    double errors, every bit position of all 16 directory
+                    groups corrected, stray acknowledgements, broadcast mode,
+                    and an access in the first cycle after clearing
+protocol (2)        the counterexamples M4 to M6 and P1 to P3 of the protocol
+                    models (the protocol model section, section 5)
+random (11, 12)     random requests over four sets and 28 tags, so that
+                    requests collide, with malformed requests and stray
+                    acknowledgements
+hotset (13)         two hot sets with slow remote acknowledgements, which
+                    must give at least 20 directory victims
+backpressure (14)   random readies and long stalls on every output, and each
+                    output refusing for 300 cycles while requests keep coming
+reset (15)          resets in mid-traffic and during clearing, and requests
+                    in the first cycle after each clearing
+errors (16, 19)     correctable, check-bit, stuck-bit and uncorrectable
+                    errors injected under traffic, each kind at least once
+broadcast (17)      reads in broadcast mode
+workload (18)       the throughput figure of section 4.8
+==================  ==========================================================
 
 An assertion in every run of the slice testbench checks that the first
 output of each uncontended request is valid in cycle 7.
 
 The runs of the top testbench are listed below.
 
-============  =================================================================
-Run           Content
-============  =================================================================
-registers     every register, one action for each AXI write, and a status bit
-              set by a one-cycle core event
-resets        a core reset alone and an AXI reset alone in mid-traffic, a
-              request on the reset edge, and an access in the first cycle after
-              each reset
-link_reset    a core reset in mid-traffic while the PHY model's partner is not
-              reset
-remote        remote requests to every slice, a full remote request table, and
-              the credits
-probes        probe arbitration, the outstanding probe table and stray
-              acknowledgements
-errors        errors in each slice as seen at the registers and ``irq_error``
-test_mode     ``tx_valid`` and the PHY's reset in test mode, and the
-              ``axi_clk`` gate
-workload      the throughput figure of section 4.8 across the four slices
-============  =================================================================
+==================  ==========================================================
+Run                 Content
+==================  ==========================================================
+registers           reset values, byte strobes, read-only and unmapped
+                    addresses, the broadcast setting at every slice, strays
+                    of all four slices in one cycle, one clear per read, and
+                    an event against a clear in the same cycle
+traffic             random traffic on every mesh port and from the remote
+                    dies, with malformed requests
+traffic, crowded    the same on four sets with 40 tags each, so that cache
+sets                and directory victims occur
+remote              remote requests from every die to every slice, cores
+                    taking lines from the dies, and remote traffic alone and
+                    with the mesh
+probes              probes of all four slices through the agent with few
+                    credits, round-robin order, and a stray probe
+                    acknowledgement dropped and counted
+same_addr           a mesh and a remote request to one line reaching their
+                    slice in one cycle, and at each offset around it
+errors              a correctable error counted once, two slices erring in
+                    one cycle, uncorrectable errors, and counter clears swept
+                    across events
+resets              each reset alone in mid-traffic, a read in flight when
+                    the AXI reset comes, and an access in the first cycle
+                    after each reset
+link_reset          core resets in mid-traffic while the link partner is not
+                    reset, a read placed at every distance from the fall of
+                    ``rst_n``, and credits held back after the reset
+test_mode           traffic while ``test_mode`` is high, with nothing sent on
+                    the link and the PHY in reset, and a return through a
+                    core reset
+workload            the throughput figure of section 4.8 across the four
+                    slices
+==================  ==========================================================
 
 The top testbench generates its AXI master's clock from ``aclken`` by the
 definition of section 6.1, independently of the design's gate.
@@ -836,34 +959,53 @@ definition of section 6.1, independently of the design's gate.
 
 The message model and the pipeline model are described in the protocol
 model section, with what each leaves out.  Each counterexample that they
-found is a case of the directed run.
+found is a case of the slice testbench, M4 to M6 and P1 to P3 in its
+``protocol`` run and the others in its ``directed`` run.
 
 10.3 The project's own checks
 -----------------------------
 
 The checks that the sign-off command does not make are covered by the
-project's scripts, listed below with their limits.
+project's own scripts.  The first three exist and run in CI on the flow's
+results.  The others are written with the first full pass of the flow, and
+none of them has run yet.  They are listed below with their limits.
 
-========================  ====================================================  ==========================
-Script                    Check                                                 Limit
-========================  ====================================================  ==========================
-flat timing               both levels read flat with extracted parasitics, at   no negative setup or hold
+========================  ====================================================  ==========================  ==========
+Check                     Content                                               Limit                       Status
+========================  ====================================================  ==========================  ==========
+floorplan and scan        slice utilization, outline and macro count, SRAM      62% within one point,       in CI
+                          pin edges, pin sides of every interface, top          square within 1%,
+                          outline, slices, channels and spine, PHY place,       channels at most 12 um,
+                          keep-out and blockages, routing layers in the         keep-out 8 um, layers of
+                          settings and in the layout, supply pins, scan         section 7.3, SLVT at most
+                          chains and their ends, the scan enable, SLVT share    28%
+flow results              unconstrained endpoints, constraints that match       none, or listed in          in CI
+                          nothing, illegal macros, unconnected supply pins,     ``signoff/pending`` with
+                          unrouted nets, router violations and negative         a figure no better than
+                          slack at the last stage reached                       the one measured
+equivalence               the last netlist of each level's flow against its     proved equal                in CI
+                          RTL, through the synthesized netlist
+flat timing               both levels read flat with extracted parasitics, at   no negative setup or hold   full pass
                           SS and FF, every PHY path included                    slack
-scan shift simulation     a pattern shifted through every chain of the          every chain, and
+scan shift simulation     a pattern shifted through every chain of the          every chain, and            full pass
                           netlist                                               ``tx_valid`` and the PHY's
                                                                                 reset low throughout
-four-state check          a short simulation from unknown state                 no control output unknown
+four-state check          a short simulation from unknown state                 no control output unknown   full pass
                                                                                 at the end of a 16-cycle
                                                                                 reset, or after it
-SLVT share                SLVT cells of each level                              at most 28%
-floorplan check           slice utilization and outline, top outline and        62% within one point,
-                          channels, pin sides, macro orientation, PHY           square, channels at most
-                          keep-out, chains and routing layers                   12 um, sections 7 and 6.5
-cross-level skew          mean clock arrival at the slices' port registers      30 ps at SS and FF
+cross-level skew          mean clock arrival at the slices' port registers      30 ps at SS and FF          full pass
                           against the top's registers, and the slice's
                           insertion delay
-IR at the PHY             static drop at the PHY's supply pins at 150 mA        1.5%
-========================  ====================================================  ==========================
+IR at the PHY             static drop at the PHY's supply pins at 150 mA        1.5%                        full pass
+========================  ====================================================  ==========================  ==========
+
+Each of the first three has a self-test of inputs that it must judge
+correctly: 59 failure cases for the floorplan and scan check, 27 failure
+and pass cases for the flow results, and a changed gate for the
+equivalence check.  Run under the four-state simulator, the slice
+testbench already fails on a valid, ready or status output that is unknown
+after reset, and the top testbench on an unknown ``irq_error``, but only
+on the RTL.
 
 10.4 Sign-off
 -------------
@@ -872,7 +1014,10 @@ Each level has its own sign-off configuration, ``signoff/pf_slice.toml``
 and ``signoff/pf_top.toml``, with the locked limits.  The slice is signed
 off first, and the top reads the slice's views.  The design is signed off
 when one run gives a pass at both levels and the scripts of section 10.3
-pass.
+pass.  No whole sign-off run has been made yet.  Sign-off's timing checks
+alone were run on the routed two-bank slice of run S15, which met
+functional mode at SS, TT and FF and failed shift setup on the ``rst_n``
+budget that section 9.2 has since changed.
 
 11 Settled cases
 ================
@@ -902,18 +1047,38 @@ The die's AXI clock rises on the ``clk`` edge after the edge that samples
 ``aclken`` high, and the filter's ``axi_clk`` gate produces exactly that
 edge (section 6.1).
 
+11.4 Transaction number of a remote requester
+---------------------------------------------
+
+A slice knows a remote request only by the index of its remote request
+table entry, which arrives in the txn field.  The probe flits that the
+agent sends carry the die's own txn in its place.  The data-bank commands
+and the mesh probes of such a request carry the index, because they leave
+the filter without passing the agent.  The die's data path must therefore
+map the index through the agent before it returns data to the remote die,
+and the filter has no port for that yet.  This is listed as an open point
+in the integration notes.
+
 12 Estimates
 ============
 
-The figures below rest on estimates and are replaced by measured ones as
-the flow reaches each stage.
+The figures below rest on estimates.  Where a run has measured one, the
+run is named, and the figure is still provisional until the first full
+pass of the flow.
 
-* The cell counts, the standard-cell area and with them the outlines.
+* The cell counts and the standard-cell area, measured at placement in
+  runs S1, S2 and T3, before the clock tree and its hold cells.  Run S15
+  counted 88,689 cells in the routed two-bank slice, and no one-bank slice
+  has yet been recorded through routing.
+* The outlines, which follow the cell area (section 7).
 * The route delays behind the slice's mesh and data-bank budgets.
-* The clock tree's insertion delays, the useful skew at the SRAMs and the
-  distances to the root.
+* The insertion delays, measured only in the slice (run S15, 277 ps at SS
+  against 250 planned), the SRAMs' lead (35 ps at SS in run S15 against
+  40), and the distances to the root, taken from the outline of run T3.
 * Every timing figure of the SRAMs, whose Liberty is a typical view only.
 * The IR drop and power, which rest on the SRAM and PHY currents of the
-  requirements and on the assumed bump pitch.
+  requirements, on an estimate of 120 mW for each slice and on the assumed
+  bump pitch.  Run T3 estimated 0.43% (VDD) and 0.62% (VSS) at the PHY's
+  supply pins, within the top's 1.5%.
 * The PHY's timing views, which the project writes from the requirements'
   figures and its own assumptions on hold.
