@@ -17,7 +17,10 @@ Document                                      Contents
                                               and verification plan
 `Interface specification <interface.rst>`_    ports, messages, registers and ordering rules
 `Protocol models <protocol.rst>`_             the protocol model section of the specification
-`Integration notes <integration.rst>`_        hand-off views, supplies, clocks and resets, PHY
-                                              and scan for chip integration
-`Design review record <design_review.rst>`_   review findings with their fixes and coverage
+`Integration notes <integration.rst>`_        hand-off views, supplies, clocks and resets, PHY,
+                                              scan and open points for chip integration
+`Design review record <design_review.rst>`_   review findings and later changes, with their fixes
+                                              and coverage
+`Run table <../runs/runs.rst>`_               implementation runs of both levels and their
+                                              records
 ============================================  ===================================================
