@@ -44,7 +44,7 @@ $(BUILD)/pf_top/%: MACRO_LEFS := $(MACRO_LEFS) $(SLICE_LEF) $(PHY_LEF)
 
 # A new view, or a change of the constraints that the flow's file
 # sources, redoes synthesis and the floorplan, by content.
-$(BUILD)/pf_top/1_synth.stamp:     $(SLICE_LIB_SS) $(PHY_LIB_SS) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
+$(BUILD)/pf_top/1_synth.stamp:     $(BUILD)/pf_top/rtl.f $(SLICE_LIB_SS) $(PHY_LIB_SS) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
 $(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
 
 # ----------------------------------------------------------------------
