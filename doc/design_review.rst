@@ -341,9 +341,9 @@ same way.  The cases are listed below.
 3 Review of later changes
 =========================
 
-The architecture was changed four times after the plan, each time from a
-failing case that a run, a model or a count showed.  Each change was
-worked through in the same way, and is listed below.
+The changes to the architecture made after the plan are listed below in
+the same form, each with the failing case that a run, a model or a count
+showed.
 
 .. list-table::
    :header-rows: 1
@@ -359,8 +359,8 @@ worked through in the same way, and is listed below.
      - A slice forces its readies and valids low through one gate in the
        cycle that its ``rst_n`` falls, so the pin has a budget of 150 ps.
        A single core-reset synchronizer at the north end of the spine is
-       some 400 um from the lower slices' pins, and a route of that length
-       took about 265 ps in the top's first placement.
+       far from the lower slices' pins, and a 450 um route from a lower
+       slice to the north edge took 265 ps in run T3.
      - high
      - The core reset has five synchronizers, one for the top's own logic
        and one beside each slice's ``rst_n`` pin, all sampling the
@@ -369,11 +369,11 @@ worked through in the same way, and is listed below.
        placement
      - now
    * - C2
-     - The models lost modified data on a downgrade (M5), on a unique
-       directory victim (M4) and on a dirty eviction whose requester had
-       already lost the line (M6).  Two reads chosen in consecutive cycles
-       could together take more conflict buffer entries than were free
-       (P3).
+     - The protocol models lost modified data on a downgrade (M5), on a
+       unique directory victim (M4) and on a dirty eviction whose
+       requester had already lost the line (M6).  Two reads chosen in
+       consecutive cycles could together take more conflict buffer entries
+       than were free (P3).
      - high
      - Probes name the requester and mark a victim, a downgrade and a
        unique victim write the owner's data to the cache or to memory, a
