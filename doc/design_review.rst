@@ -109,8 +109,8 @@ number in the run table.
      - A vertical spine between the west and east slices, and a PHY band
        along the south edge.  The 12 um channels separate upper and lower
        slices.
-     - the top's first placement and trial global route (7 gcell edges over
-       capacity), floorplan check (channels)
+     - run T3, the top's placement and trial global route (7 gcell edges
+       over capacity), floorplan check (channels)
      - now
    * - R9
      - The slices' clock pins were 168.5 um and 240.5 um from the root,
@@ -213,8 +213,8 @@ number in the run table.
      - high
      - Bump pairs over the PHY at 40 um or finer, modelled as feed points.
        IR at 0.7 V, the slice fed at its M6 pins and the top at its bumps.
-     - sign-off ``ir``, IR at the PHY (estimated at 0.43% and 0.62% in the
-       top's first placement)
+     - sign-off ``ir``, IR at the PHY (estimated at 0.43% and 0.62% in run
+       T3)
      - full pass
    * - R21
      - With about 300 ps of insertion in the slice and its clock pins level
