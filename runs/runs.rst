@@ -36,14 +36,17 @@ S13  e01f616, 2 banks   route      -9.2      -232     7.2      0         2      
 S14  4f4ca86, 2 banks   route      9.4       0        10.7     0         0      14,163  ``pf_slice-first-route.rst``
 S15  4f4ca86, 2 banks   GDS        9.4       0        10.7     0         0      14,163  ``pf_slice-first-route.rst``
 S15  4f4ca86, 2 banks   sign-off   12.4      0        10.6     --        --     --      ``pf_slice-signoff-timing.rst``
+S16  ebeb094, 1 bank    GDS        -16.9     -37      5.2      0         0      12,230  ``pf_slice-one-bank-route.rst``
+S17  7c21fe8, 1 bank    GDS        13.8      0        12.0     0         0      12,177  ``pf_slice-one-bank-route.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
 leaves out the setup repair of the placement stage.  S1 to S4 have the
 mesh pins on the inner edge, and S5 on the north edge.  S6 to S10 add port
 buffers and boxes for the port registers.  S12 is the last of the clock
-tree trials, S13 the first route, and S14 and S15 the present flow, S15
-through GDS and views.  The second row of S15 gives the sign-off command's
+tree trials and S13 the first route.  S14 and S15 run the flow through GDS
+and views on two banks, and S16 and S17 on the one-bank RTL, S17 with the
+present pin order.  The second row of S15 gives the sign-off command's
 own timing of that layout, with hold the worst of SS, TT and FF.  Its
 shift mode failed setup by 212.9 ps at SS on the feedthrough from
 ``rst_n`` to the readies.  A dash marks a figure that was not measured.
