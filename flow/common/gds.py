@@ -3,9 +3,8 @@
 # ----------------------------------------------------------------------
 
 # Run by KLayout (klayout -zz -r), with design, def_file, lefs, cell_gds,
-# layer_map and gds_file given by -rd.
-
-import sys
+# layer_map and gds_file given by -rd. A fault raises an exception, since
+# KLayout ends a script that calls sys.exit with status 0.
 
 import pya
 
@@ -41,18 +40,18 @@ layout.read(def_file, options)
 
 top = layout.cell(design)
 if top is None:
-    sys.exit(f"gds: the DEF holds no cell {design}")
+    raise RuntimeError(f"gds: the DEF holds no cell {design}")
 
 # Every placed master must have come from a GDS file or be an SRAM.
 empty = sorted({layout.cell(instance.cell_index).name for instance in top.each_inst()
                 if layout.cell(instance.cell_index).is_empty()})
 unexpected = [name for name in empty if not name.startswith("fakeram_")]
 if unexpected:
-    sys.exit(f"gds: no layout for {', '.join(unexpected[:10])}")
+    raise RuntimeError(f"gds: no layout for {', '.join(unexpected[:10])}")
 
 top_cells = [cell.name for cell in layout.top_cells()]
 if top_cells != [design]:
-    sys.exit(f"gds: top cells {top_cells}, expected {design} alone")
+    raise RuntimeError(f"gds: top cells {top_cells}, expected {design} alone")
 
 layout.write(gds_file)
 print(f"gds: {gds_file} written, SRAMs as black boxes: {', '.join(empty)}")
