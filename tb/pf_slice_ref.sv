@@ -216,6 +216,17 @@ package pf_slice_ref_pkg;
   localparam int CHANNEL_PROBE     = 1;
   localparam int CHANNEL_RESPONSE  = 3;
 
+  // error status of a directory word, worst group first
+  localparam int WORD_CLEAN         = 0;
+  localparam int WORD_MAYBE         = 1;
+  localparam int WORD_CORRECTABLE   = 2;
+  localparam int WORD_UNCORRECTABLE = 3;
+
+  // correction write-back of one lookup
+  localparam int WRITTEN_NONE  = 0;
+  localparam int WRITTEN_MAYBE = 1;
+  localparam int WRITTEN_ONE   = 2;
+
   // ----------------------------------------------------------------------
   // Slice model
   // ----------------------------------------------------------------------
@@ -718,8 +729,9 @@ package pf_slice_ref_pkg;
     endfunction
 
     // Counts the wrong bits of every group in a set, the known ones and
-    // those that may be wrong.
-    function void count_errors(int set, output bit ce, output bit ce_maybe, output bit ue);
+    // those that may be wrong, and gives each word the worst of its groups.
+    function void count_errors(int set, output bit ce, output bit ce_maybe, output bit ue,
+                               output int status [2][4]);
       ce       = 1'b0;
       ce_maybe = 1'b0;
       ue       = 1'b0;
@@ -727,6 +739,7 @@ package pf_slice_ref_pkg;
         for (int k = 0; k < 4; k++) begin
           bit [125:0] known;
           bit [125:0] data = directory_word(set, d, k, known);
+          status[d][k] = WORD_CLEAN;
           for (int h = 0; h < 2; h++) begin
             int       g      = 2 * k + h;
             int       low    = data_errors[set][d][k][h] + check_errors[set][d][g];
@@ -764,33 +777,96 @@ package pf_slice_ref_pkg;
                   end
               end
             end
-            if (low >= 2)
+            if (low >= 2) begin
               ue = 1'b1;
-            else if (high >= 2)
+              status[d][k] = WORD_UNCORRECTABLE;
+            end else if (high >= 2) begin
               fail($sformatf("set %0d way %0d word %0d group %0d: error count unpredictable", set,
                              d, k, h));
-            else if (low == 1)
+            end else if (low == 1) begin
               ce = 1'b1;
-            else if (high == 1)
+              if (status[d][k] < WORD_CORRECTABLE)
+                status[d][k] = WORD_CORRECTABLE;
+            end else if (high == 1) begin
               ce_maybe = 1'b1;
+              if (status[d][k] < WORD_MAYBE)
+                status[d][k] = WORD_MAYBE;
+            end
           end
         end
     endfunction
 
-    // A lookup that finds no uncorrectable group leaves every word of the
-    // set correct, because the corrected words are written back.
-    function void clean_words(int set);
-      for (int d = 0; d < 2; d++) begin
-        for (int k = 0; k < 4; k++)
-          for (int h = 0; h < 2; h++) begin
-            data_errors[set][d][k][h] = 0;
-            data_maybe[set][d][k][h]  = 1'b0;
-          end
-        for (int g = 0; g < 8; g++) begin
-          check_errors[set][d][g] = 0;
-          check_maybe[set][d][g]  = 1'b0;
+    function void clear_word(int set, int way, int word);
+      for (int h = 0; h < 2; h++) begin
+        data_errors[set][way][word][h]       = 0;
+        data_maybe[set][way][word][h]        = 1'b0;
+        check_errors[set][way][2 * word + h] = 0;
+        check_maybe[set][way][2 * word + h]  = 1'b0;
+      end
+    endfunction
+
+    // A single known error becomes one that may or may not be left.
+    function void soften_word(int set, int way, int word);
+      for (int h = 0; h < 2; h++) begin
+        int g = 2 * word + h;
+        if (data_errors[set][way][word][h] == 1) begin
+          data_errors[set][way][word][h] = 0;
+          data_maybe[set][way][word][h]  = 1'b1;
+        end
+        if (check_errors[set][way][g] == 1) begin
+          check_errors[set][way][g] = 0;
+          check_maybe[set][way][g]  = 1'b1;
         end
       end
+    endfunction
+
+    function void clear_way_checks(int set, int way);
+      for (int g = 0; g < 8; g++) begin
+        check_errors[set][way][g] = 0;
+        check_maybe[set][way][g]  = 1'b0;
+      end
+    endfunction
+
+    function void soften_way_checks(int set, int way);
+      for (int g = 0; g < 8; g++)
+        if (check_errors[set][way][g] == 1) begin
+          check_errors[set][way][g] = 0;
+          check_maybe[set][way][g]  = 1'b1;
+        end
+    endfunction
+
+    // The update writes back the first word, way 14 words 0 to 3 and then
+    // way 15, that has a correctable group. The check-code word of that way
+    // is written with it from the corrected read data, which also corrects
+    // a check-bit error of the way's other words; their data bits stay as
+    // stored. Where a word before it may or may not hold an error, either
+    // of the two can be the one written.
+    function void write_back_first(int set, int status [2][4]);
+      int written = WRITTEN_NONE;
+      for (int d = 0; d < 2; d++)
+        for (int k = 0; k < 4; k++)
+          if (status[d][k] == WORD_CORRECTABLE) begin
+            if (written == WRITTEN_NONE) begin
+              clear_word(set, d, k);
+              clear_way_checks(set, d);
+            end else if (written == WRITTEN_MAYBE) begin
+              soften_word(set, d, k);
+              soften_way_checks(set, d);
+            end
+            written = WRITTEN_ONE;
+          end else if (status[d][k] == WORD_MAYBE && written == WRITTEN_NONE) begin
+            clear_word(set, d, k);
+            soften_way_checks(set, d);
+            written = WRITTEN_MAYBE;
+          end
+    endfunction
+
+    // A word whose entry the update changes is written whole with its way's
+    // check-code word, so a correctable error left in either may be
+    // corrected on the way.
+    function void entry_rewritten(int set, int entry);
+      soften_word(set, entry / 12, (entry % 12) / 3);
+      soften_way_checks(set, entry / 12);
     endfunction
 
     function void flip_data(int set, int way, int word, bit [127:0] mask);
@@ -852,6 +928,7 @@ package pf_slice_ref_pkg;
       if (!choice.own_command_sent)
         read_or_fill(r, choice.hit_way);
       victim_written_way = -1;
+      entry_rewritten(set, victim);
       entry_tag[set][victim]       = choice.new_tag;
       entry_state[set][victim]     = choice.new_state;
       entry_presence[set][victim]  = choice.new_presence;
@@ -1020,6 +1097,8 @@ package pf_slice_ref_pkg;
       bit        ce_maybe;
       bit        ue;
       bit        is_read = r.op == OP_READ_SHARED || r.op == OP_READ_UNIQUE;
+      int        word_status [2][4];
+      bit [41:0] stored [ENTRIES];
 
       if (undecided[set] != null)
         force_victim(set, r);
@@ -1037,7 +1116,7 @@ package pf_slice_ref_pkg;
       ce_maybe = 1'b0;
       ue       = 1'b0;
       if (!broadcast) begin
-        count_errors(set, ce, ce_maybe, ue);
+        count_errors(set, ce, ce_maybe, ue, word_status);
         if (ue)
           ue_count++;
         if (ce) begin
@@ -1047,8 +1126,10 @@ package pf_slice_ref_pkg;
           ce_max++;
         end
         if (!ue)
-          clean_words(set);
+          write_back_first(set, word_status);
       end
+      for (int e = 0; e < ENTRIES; e++)
+        stored[e] = {entry_presence[set][e], entry_state[set][e], entry_tag[set][e]};
 
       // compares
       for (int w = 0; w < WAYS; w++)
@@ -1066,6 +1147,9 @@ package pf_slice_ref_pkg;
       else
         eviction(r, hit_way, hit_entry, ue);
 
+      for (int e = 0; e < ENTRIES; e++)
+        if (stored[e] != {entry_presence[set][e], entry_state[set][e], entry_tag[set][e]})
+          entry_rewritten(set, e);
       if (hit_way >= 0)
         way_recent[set] = mark_way(way_recent[set], hit_way);
     endfunction

@@ -1175,32 +1175,95 @@ module pf_slice_tb;
       bench_fail($sformatf("%0d correctable errors reported, expected 6", seen_ce - corrected));
   endtask
 
-  // Every bit of every directory word corrected and written back: each
-  // round flips one bit position in all 16 groups of a set, one lookup
-  // corrects them, and the next lookup must find the set clean.
-  task automatic case_correction_sweep();
-    int        set = 508;
-    bit [41:0] x = line(set, 28'h0000071);
-    longint    corrected = seen_ce;
-    alone(PORT_MESH, x, OP_READ_SHARED, 1, "line of the correction sweep");
-    for (int position = 0; position < 63 + 8; position++) begin
-      for (int way = 0; way < 2; way++)
-        if (position < 63) begin
-          for (int word = 0; word < 4; word++)
-            flip_data(set, way, word, (128'h1 << position) | (128'h1 << (63 + position)));
-        end else begin
-          bit [63:0] mask = '0;
-          for (int group = 0; group < 8; group++)
-            mask[8 * group + position - 63] = 1'b1;
-          flip_check(set, way, mask);
-        end
-      step(2);
-      send(PORT_MESH, x, OP_READ_SHARED, 2 + position % 6);
-      send(PORT_MESH, x, OP_READ_SHARED, 2 + (position + 1) % 6);
-      wait_quiet($sformatf("bit %0d of all 16 groups corrected and written back", position));
+  // One bit position flipped in both groups of all eight directory words
+  // of a set; positions 63 to 70 are check bits.
+  task automatic flip_all_words(int set, int position);
+    for (int index = 0; index < 8; index++)
+      flip_one_word(set, index, position);
+  endtask
+
+  // Words are numbered in write-back order: way 14 words 0 to 3, then way 15.
+  task automatic flip_one_word(int set, int index, int position);
+    int way = index / 4;
+    int word = index % 4;
+    if (position < 63) begin
+      flip_data(set, way, word, (128'h1 << position) | (128'h1 << (63 + position)));
+    end else begin
+      bit [63:0] mask = '0;
+      mask[16 * word + position - 63]     = 1'b1;
+      mask[16 * word + 8 + position - 63] = 1'b1;
+      flip_check(set, way, mask);
     end
-    if (seen_ce - corrected != 63 + 8)
-      bench_fail($sformatf("%0d correctable errors in the sweep, expected 71", seen_ce - corrected));
+  endtask
+
+  // Each round flips one bit position in all eight words, so eight lookups
+  // each write back one word and pulse status_ce, and a ninth finds the set
+  // clean. Word J is flipped again after J+1 lookups: if the words were
+  // written back in order that flip makes an error, otherwise it removes
+  // one, and the count of pulses differs. A check-bit round takes one
+  // lookup for each way, because a way's check-code word is written whole.
+  task automatic sweep_set(int set, bit [41:0] lines[$], int agents[$], string what);
+    longint corrected;
+    int     turn = 0;
+    for (int position = 0; position < 63 + 8; position++) begin
+      int j = position % 8;
+      int pulses = position < 63 ? 9 : 3;
+      corrected = seen_ce;
+      flip_all_words(set, position);
+      step(2);
+      repeat (j + 1) begin
+        send(PORT_MESH, lines[turn % lines.size()], OP_READ_SHARED, agents[turn % agents.size()]);
+        turn++;
+      end
+      wait_quiet($sformatf("%s, bit %0d: first %0d words written back", what, position, j + 1));
+      flip_one_word(set, j, position);
+      step(2);
+      repeat (9 - j) begin
+        send(PORT_MESH, lines[turn % lines.size()], OP_READ_SHARED, agents[turn % agents.size()]);
+        turn++;
+      end
+      wait_quiet($sformatf("%s, bit %0d: word %0d flipped again and every word written back",
+                           what, position, j));
+      if (seen_ce - corrected != pulses)
+        bench_fail($sformatf("%s, bit %0d: %0d status_ce pulses, expected %0d", what, position,
+                             seen_ce - corrected, pulses));
+      if (model.set_faulty(set))
+        bench_fail($sformatf("%s, bit %0d: the model still holds an error", what, position));
+    end
+  endtask
+
+  // Correction write-back of every bit of every directory word, in a set
+  // with one shared line (mostly zeros) and in a set whose 24 entries have
+  // tags of nearly all ones and all twelve agents present.
+  task automatic case_correction_sweep();
+    bit [41:0] x = line(508, 28'h0000071);
+    bit [41:0] sparse_lines[$];
+    bit [41:0] full_lines[$];
+    int        sparse_agents[$];
+    int        readers[$];
+    alone(PORT_MESH, x, OP_READ_SHARED, 1, "line of the correction sweep");
+    for (int a = 2; a < 8; a++)
+      send(PORT_MESH, x, OP_READ_SHARED, a);
+    wait_quiet("sharers of the sweep line");
+    sparse_lines.push_back(x);
+    for (int a = 1; a < 8; a++)
+      sparse_agents.push_back(a);
+    sweep_set(508, sparse_lines, sparse_agents, "sparse set");
+
+    for (int i = 0; i < ENTRIES; i++)
+      full_lines.push_back(line(509, 28'hfffffff ^ 28'(i)));
+    for (int a = 0; a < 12; a++)
+      for (int i = 0; i < ENTRIES; i++)
+        send(a < 8 ? PORT_MESH : PORT_D2D, full_lines[i], OP_READ_SHARED, a);
+    wait_quiet("24 lines shared by every agent");
+    for (int a = 0; a < 8; a++)
+      readers.push_back((3 * a + 1) % 8);
+    sweep_set(509, full_lines, readers, "full set");
+
+    // every presence vector survives the write-backs
+    for (int i = 0; i < ENTRIES; i++)
+      send(i % 2 ? PORT_D2D : PORT_MESH, full_lines[i], OP_READ_UNIQUE, i % 2 ? 8 + i % 4 : i % 8);
+    wait_quiet("ownership of every line of the full set");
   endtask
 
   // Acknowledgements that nothing waits for are dropped and counted.
@@ -1811,7 +1874,7 @@ module pf_slice_tb;
       seed = 1;
     if (!$value$plusargs("max_failures=%d", max_failures))
       max_failures = 1;
-    max_cycles = 60000;
+    max_cycles = 150000;
     clear_bench_state();
     random     = new(seed);
     settings   = new;
