@@ -45,17 +45,21 @@ coherence protocol in the protocol model section.
 The design has two levels.  Their module names are also used for the
 sign-off configurations and the build folders.
 
-=========  ==========  ======  ===================  ================  ============
-Level      Module      Placed  Cells as placed,     Cells as placed,  Cell ceiling
-                               estimate             measured
-=========  ==========  ======  ===================  ================  ============
-Slice      pf_slice    4       68,000               69,710 (run S2)   136,000
-Top        pf_top      1       28,000 of its own    25,368 (run T3)   56,000
-=========  ==========  ======  ===================  ================  ============
+=========  ==========  ======  ===================  ==================  ============
+Level      Module      Placed  Cells as placed,     Cells, measured     Cell ceiling
+                               estimate
+=========  ==========  ======  ===================  ==================  ============
+Slice      pf_slice    4       68,000               69,710 placed       136,000
+                                                    (run S2), 75,684
+                                                    routed (run S17)
+Top        pf_top      1       28,000 of its own    25,368 placed       56,000
+                                                    (run T3)
+=========  ==========  ======  ===================  ==================  ============
 
 The filter comes to about 300,000 cells as placed.  The ceilings are twice
-the estimates and stand in the sign-off limits.  The measured counts are
-those of the first placements, before the clock tree and its hold repair.
+the estimates and stand in the sign-off limits.  The routed count of the
+slice includes the clock tree and its hold cells, and leaves out the taps
+and fill.
 The sign-off run fits about 110,000 synthesized cells in one level, which
 bounds the slice more tightly than its ceiling.
 
@@ -569,10 +573,10 @@ about 275 um square.
 The first synthesis replaced the cell estimate.  The flow's core of
 283.014 by 282.960 um was set from the two-bank count of run S1, where it
 gave 62.2%.  With one bank, run S2 placed 10,473 um2 of cells and reached
-58.7% in the same core.  A core of about 275 um gives 62% with that cell
-area, as the first outline had it.  The floorplan check holds the
-utilization to 62% within one point, so the core follows the one-bank
-cell area.
+58.7% in the same core, and the routed one-bank slice of run S17 60.8%.
+The floorplan check holds the utilization to 62% within one point, so the
+core must shrink to about 280 um, which gives 62% with the cell area of
+run S17.
 
 The slice is drawn with its inner edge, which faces the spine, on the east.
 The 14 macros of the even sets (``_h0``) stand along the north edge, and
@@ -692,9 +696,11 @@ mid-height of its inner edge, about 148 um above or below the root and
 outline of run T3).  The PHY's clock pin and its port
 registers hang from one branch, which keeps the skew between them small.
 
-The slice's own insertion delay is planned at about 250 ps at SS.  Run S15
-measured 277 ps at SS and 190 ps at FF, and sign-off's timing of that
-layout 281 ps at SS.  The top's tree delivers the slices' clock pins early
+The slice's own insertion delay was planned at about 250 ps at SS.  The
+one-bank slice of run S17 measured 283 ps at SS and 192 ps at FF.  The
+SRAM tree alone takes 220 to 228 ps at SS to reach the macros at the outer
+edge, so the planned insertion and the SRAMs' lead can't both be had, and
+the slice keeps the lead.  The top's tree delivers the slices' clock pins early
 by the latency that the slices' timing views give, so that the registers of
 both levels are clocked together.  The top's own registers are then
 clocked about 280 ps later than the slice pins, and the 5% OCV on that
@@ -708,8 +714,9 @@ of derated hold is met with few delay cells.  Cycle 2 of the pipeline gives
 up that time and cycle 3 gains it.  The SRAMs hang on a tree of their own
 from the clock port, because the trials of run S12 that tapped the
 register tree made them late or loaded its nets.  The flow aims for a lead
-of 40 ps within 8 ps at SS, and run S15 measured 35 ps at SS and 15 ps at
-FF, with 3,142 hold cells in the slice.
+of 40 ps within 8 ps at SS, and adds delay cells after the root of
+whichever tree is early.  Run S17 measured 42 ps at SS and 18 ps at FF,
+with 1,664 hold cells in the slice.
 
 9 Budgets
 =========
@@ -782,7 +789,10 @@ After the 30 ps of uncertainty, the slice keeps 322 ps for a mesh port
 path, 442 ps for the data-bank port and 422 ps for the others.  A port
 register beside its pin meets each of them.  The path from ``rst_n``
 through the reset gating to a mesh ready or valid keeps 952 - 150 - 600 -
-30 = 172 ps, and to a ``d2d`` ready or valid 272 ps.
+30 = 172 ps, and to a ``d2d`` ready or valid 272 ps.  The derates of the
+clock latency at launch and capture take that to about 125 ps for a mesh
+output (run S16), so the mesh valids and readies stand at the inner corner
+of the mesh pin row, nearest ``rst_n``, which run S17 met by 13.8 ps.
 
 In shift mode every slice port has half the 10 ns period, except
 ``rst_n``.  It has 1,500 ps, its functional budget scaled with the period,
@@ -1017,7 +1027,8 @@ when one run gives a pass at both levels and the scripts of section 10.3
 pass.  No whole sign-off run has been made yet.  Sign-off's timing checks
 alone were run on the routed two-bank slice of run S15, which met
 functional mode at SS, TT and FF and failed shift setup on the ``rst_n``
-budget that section 9.2 has since changed.
+budget that section 9.2 has since changed.  The flow's own timing of the
+routed one-bank slice (run S17) meets both modes.
 
 11 Settled cases
 ================
@@ -1066,15 +1077,14 @@ The figures below rest on estimates.  Where a run has measured one, the
 run is named, and the figure is still provisional until the first full
 pass of the flow.
 
-* The cell counts and the standard-cell area, measured at placement in
-  runs S1, S2 and T3, before the clock tree and its hold cells.  Run S15
-  counted 88,689 cells in the routed two-bank slice, and no one-bank slice
-  has yet been recorded through routing.
+* The cell counts and the standard-cell area, measured for the slice
+  through routing (run S17) and for the top at placement on a slice
+  abstract (run T3).
 * The outlines, which follow the cell area (section 7).
 * The route delays behind the slice's mesh and data-bank budgets.
-* The insertion delays, measured only in the slice (run S15, 277 ps at SS
-  against 250 planned), the SRAMs' lead (35 ps at SS in run S15 against
-  40), and the distances to the root, taken from the outline of run T3.
+* The insertion delays, measured only in the slice (run S17, 283 ps at SS
+  against 250 planned), and the distances to the root, taken from the
+  outline of run T3.
 * Every timing figure of the SRAMs, whose Liberty is a typical view only.
 * The IR drop and power, which rest on the SRAM and PHY currents of the
   requirements, on an estimate of 120 mW for each slice and on the assumed
