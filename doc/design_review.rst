@@ -203,8 +203,8 @@ number in the run table.
      - medium
      - The SRAMs are clocked ahead of their input registers by useful
        skew.
-     - runs S12 to S15 (hold cells 7,250 down to 3,142, SRAMs 15 ps ahead
-       at FF)
+     - runs S12 to S17 (hold cells 7,250 in run S13 and 1,664 in run S17,
+       SRAMs 18 ps ahead at FF)
      - now
    * - R20
      - The PHY's 150 mA on 140 by 70 um gave 2.6% to 4.6% of drop with one
@@ -365,8 +365,8 @@ showed.
      - The core reset has five synchronizers, one for the top's own logic
        and one beside each slice's ``rst_n`` pin, all sampling the
        ``rst_n`` port.
-     - top ``resets`` and ``link_reset``, the reset paths of the top's
-       placement
+     - top ``resets`` and ``link_reset``, runs S16 and S17 (the slice's
+       side), the reset paths of the top's placement
      - now
    * - C2
      - The protocol models lost modified data on a downgrade (M5), on a
