@@ -221,9 +221,10 @@ number in the run table.
        with the top's registers, a lower slice's mesh output needed
        1,140 ps against 952 ps.
      - high
-     - The slice's insertion is held to about 250 ps, the top delivers the
-       slices' clock pins early by that latency, and the slice keeps 10 ps
-       of hold margin.
+     - The top delivers the slices' clock pins early by the slice's
+       latency from its timing views, and the slice keeps 10 ps of hold
+       margin.  The latency was planned at about 250 ps, and run S17
+       measured 283 ps at SS.
      - flat timing, cross-level skew
      - full pass
    * - R22
