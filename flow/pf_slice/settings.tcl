@@ -7,7 +7,7 @@
 # ----------------------------------------------------------------------
 
 set site_name        asap7sc7p5t
-set core_side        283.0      ;# um, square
+set core_side        278.0      ;# um, square
 set core_margin      1.08       ;# um from die to core on every side
 set signal_layers    M2-M6
 set clock_layers     M4-M6
