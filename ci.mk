@@ -10,10 +10,15 @@ SIGNOFF := signoff run
 CI_STAGE.pf_slice ?= final
 CI_STAGE.pf_top   ?= place
 
-.PHONY: ci ci-function ci-flow ci-early ci-checks ci-equivalence
+.PHONY: ci ci-function ci-layout ci-flow ci-early ci-checks ci-equivalence
 
-ci: ci-function ci-flow ci-checks ci-early ci-equivalence
+# The function checks and the layout run side by side, each on THREADS
+# cores of its own.
+ci:
+	$(MAKE) -j2 ci-function ci-layout
 	@echo "ci: every step passed"
+
+ci-layout: ci-flow ci-checks ci-early ci-equivalence
 
 # ----------------------------------------------------------------------
 # Function: lock, design, bench and mutants of each level
