@@ -55,9 +55,6 @@
   "bench": {
     "top": "pf_top_tb",
     "files": [
-      "// ----------------------------------------------------------------------",
-      "// top.f    Top-level testbench files in compile order",
-      "// ----------------------------------------------------------------------",
       "tb/top_bench_pkg.sv",
       "tb/pf_slice_ref.sv",
       "tb/top_scoreboard_pkg.sv",
