@@ -38,6 +38,7 @@ S15  4f4ca86, 2 banks   GDS        9.4       0        10.7     0         0      
 S15  4f4ca86, 2 banks   sign-off   12.4      0        10.6     --        --     --      ``pf_slice-signoff-timing.rst``
 S16  ebeb094, 1 bank    GDS        -16.9     -37      5.2      0         0      12,230  ``pf_slice-one-bank-route.rst``
 S17  7c21fe8, 1 bank    GDS        13.8      0        12.0     0         0      12,177  ``pf_slice-one-bank-route.rst``
+S18  a336454, 1 bank    final      21.5      0        9.4      0         0      12,221  ``pf_slice-core-278.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
