@@ -71,11 +71,25 @@ set_input_delay  {*}$core_side -min 0   $bank_inputs
 set_output_delay {*}$core_side -max 380 $bank_outputs
 set_output_delay {*}$core_side -min 0   $bank_outputs
 
-# AXI4-Lite, on axi_clk registers only
-set axi_inputs  [get_ports -filter "direction == input"  axi_*]
+# AXI4-Lite, on axi_clk registers only. Write data and strobe bits that no
+# register holds are unread, so no register gives them a clock arrival to
+# count from, and their budget is held against the clock alone.
+set axi_inputs  {}
+set axi_unread  {}
+foreach port [get_ports -filter "direction == input" axi_*] {
+    if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+        lappend axi_inputs $port
+    } else {
+        lappend axi_unread $port
+    }
+}
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay  {*}$axi_side -max 950 $axi_inputs
 set_input_delay  {*}$axi_side -min 0   $axi_inputs
+if {[llength $axi_unread]} {
+    set_input_delay -clock axi_clk -max 950 $axi_unread
+    set_input_delay -clock axi_clk -min 0   $axi_unread
+}
 set_output_delay {*}$axi_side -max 950 $axi_outputs
 set_output_delay {*}$axi_side -min 0   $axi_outputs
 
@@ -105,9 +119,8 @@ set_output_delay {*}$core_side -min 0   [get_ports irq_error]
 # Both resets are asynchronous at the ports and enter two-flop
 # synchronizers on clk. The input delay of 0 only marks the paths as
 # constrained. The bound of one clk period, counted without clock latency,
-# keeps the wire to the first stage short, and hold is not checked because
-# the second stage absorbs an arrival in any cycle.
+# keeps the wire to the first stage short. Functional mode checks no hold
+# on them, but the flow does, because scan shift times every port.
 set resets [get_ports {rst_n rst_axi_n}]
 set_input_delay {*}$core_side 0 $resets
 set_max_delay 952 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets

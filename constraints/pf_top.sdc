@@ -17,3 +17,8 @@ source constraints/pf_top.common.sdc
 set test_controls [get_ports {scan_en test_mode}]
 set_multicycle_path -setup -start 10 -from $test_controls
 set_multicycle_path -hold  -start 9  -from $test_controls
+
+# Scan shift strobes the AXI4-Lite outputs against the mean clk arrival,
+# which the registers behind the AXI clock gate lead, so their hold is
+# checked against it here too and repaired in the flow.
+set_output_delay {*}$core_side -min 0 -add_delay [get_ports -filter "direction == output" axi_*]

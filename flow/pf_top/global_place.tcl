@@ -106,6 +106,11 @@ proc other_inst {net inst} {
     return NULL
 }
 
+proc pin_centre_microns {iterm} {
+    set box [$iterm getBBox]
+    list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc add_box_region {name x0 y0 x1 y1 cells} {
     set region [odb::dbRegion_create [block] $name]
     $region setRegionType INCLUSIVE
@@ -149,8 +154,7 @@ foreach lower $slice_insts {
         if {$net eq "NULL" || ![string match mesh_* [[$iterm getMTerm] getName]]} continue
         set port_buffer [other_inst $net $lower]
         if {$port_buffer eq "NULL"} continue
-        set pin_box [$iterm getBBox]
-        set pin_x [to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+        lassign [pin_centre_microns $iterm] pin_x
         set pin_x0 [expr {min($pin_x0, $pin_x)}]
         set pin_x1 [expr {max($pin_x1, $pin_x)}]
         lappend port_buffers $port_buffer
@@ -189,6 +193,18 @@ foreach lower $slice_insts {
         }
         $net setDoNotTouch 1
         incr long_nets
+    }
+
+    # The upper slice's port buffers stand over their own pins in the same
+    # margin, so that both sets keep their nets upright there.
+    foreach iterm [$upper getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![string match mesh_* [[$iterm getMTerm] getName]]} continue
+        set port_buffer [other_inst $net $upper]
+        if {$port_buffer eq "NULL"} continue
+        lassign [pin_centre_microns $iterm] pin_x
+        lappend port_buffers $port_buffer
+        dict set wanted $port_buffer [list $pin_x $port_buffer_y]
     }
 
     set name [plain_name $lower]

@@ -8,6 +8,14 @@ proc place_fixed {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# Places a macro near a point with its pins on the routing tracks, and
+# returns where it went, in microns.
+proc place_on_tracks {inst x y orient} {
+    place_macro -macro_name [plain_name $inst] -location [list $x $y] -orientation $orient
+    $inst setPlacementStatus FIRM
+    lmap value [$inst getLocation] { to_microns $value }
+}
+
 # Cuts every row piece that overlaps a box and keeps what lies beside it.
 proc trim_rows {x0 y0 x1 y1} {
     set block [ord::get_db_block]
@@ -76,7 +84,7 @@ foreach number {0 1 2 3} {
 
 set phy_x [snap_down [expr {($die_width - $phy_width) / 2}] $macro_grid_x]
 set phy_y $core_space
-place_fixed $phy $phy_x $phy_y R0
+lassign [place_on_tracks $phy $phy_x $phy_y R0] phy_x phy_y
 
 set keepout_x0 [expr {$phy_x - $phy_keepout}]
 set keepout_x1 [expr {$phy_x + $phy_width + $phy_keepout}]
@@ -102,10 +110,10 @@ set ram_west_x [snap_down [expr {$keepout_x0 - $ram_channel - $ram_width}] $macr
 set ram_east_x [snap_up [expr {$keepout_x1 + $ram_channel}] $macro_grid_x]
 set ram_upper_y [snap_up [expr {$core_space + $ram_height + $ram_gap}] 0.27]
 
-place_fixed [lindex $rams 0] $ram_west_x $core_space  MY
-place_fixed [lindex $rams 1] $ram_west_x $ram_upper_y MY
-place_fixed [lindex $rams 2] $ram_east_x $core_space  R0
-place_fixed [lindex $rams 3] $ram_east_x $ram_upper_y R0
+place_on_tracks [lindex $rams 0] $ram_west_x $core_space  MY
+place_on_tracks [lindex $rams 1] $ram_west_x $ram_upper_y MY
+place_on_tracks [lindex $rams 2] $ram_east_x $core_space  R0
+place_on_tracks [lindex $rams 3] $ram_east_x $ram_upper_y R0
 
 # ----------------------------------------------------------------------
 # Rows
@@ -114,5 +122,8 @@ place_fixed [lindex $rams 3] $ram_east_x $ram_upper_y R0
 # Rows under the keep-out and beside the SRAMs go here. The stage then
 # cuts the rest around every macro by the common halo.
 trim_rows $keepout_x0 0 $keepout_x1 $keepout_y1
-trim_rows [expr {$ram_west_x - $ram_halo}] 0 [expr {$ram_west_x + $ram_width + $ram_halo}] [expr {$ram_upper_y + $ram_height + $ram_halo}]
-trim_rows [expr {$ram_east_x - $ram_halo}] 0 [expr {$ram_east_x + $ram_width + $ram_halo}] [expr {$ram_upper_y + $ram_height + $ram_halo}]
+foreach ram $rams {
+    set box [$ram getBBox]
+    trim_rows [expr {[to_microns [$box xMin]] - $ram_halo}] 0 \
+        [expr {[to_microns [$box xMax]] + $ram_halo}] [expr {[to_microns [$box yMax]] + $ram_halo}]
+}

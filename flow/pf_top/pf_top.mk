@@ -43,9 +43,12 @@ $(BUILD)/pf_top/%: LIBERTY_FF := $(LIBERTY_FF) $(SLICE_LIB_FF) $(PHY_LIB_FF)
 $(BUILD)/pf_top/%: MACRO_LEFS := $(MACRO_LEFS) $(SLICE_LEF) $(PHY_LEF)
 
 # A new view, or a change of the constraints that the flow's file
-# sources, redoes synthesis and the floorplan, by content.
-$(BUILD)/pf_top/1_synth.stamp:     $(BUILD)/pf_top/rtl.f $(SLICE_LIB_SS) $(PHY_LIB_SS) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
-$(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
+# sources, redoes synthesis and the floorplan, by content. The stages of
+# the top's own hash all the flow's constraint files.
+TOP_SDC := $(SDC.pf_top) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
+
+$(BUILD)/pf_top/1_synth.stamp:     $(BUILD)/pf_top/rtl.f $(SLICE_LIB_SS) $(PHY_LIB_SS) $(TOP_SDC)
+$(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) $(TOP_SDC)
 
 # ----------------------------------------------------------------------
 # Stages of the top's own
@@ -60,7 +63,7 @@ $(BUILD)/pf_top/3_global_place.odb: $(BUILD)/pf_top/3_global_place.stamp
 # Its placement stage repairs setup on a global route, since the top's long
 # nets run on the upper layers, so that stage runs the level's script too.
 $(BUILD)/pf_top/4_place.stamp: $(BUILD)/pf_top/3_global_place.odb FORCE
-	$(call stamp,$(@D)/3_global_place.def $(SDC.pf_top) flow/pf_top/place.tcl \
+	$(call stamp,$(@D)/3_global_place.def $(TOP_SDC) flow/pf_top/place.tcl \
 	  $(addprefix flow/common/,setup.tcl figures.tcl) flow/pf_top/settings.tcl,$(CORNERS.pf_top) $(THREADS))
 
 $(BUILD)/pf_top/4_place.odb: $(BUILD)/pf_top/4_place.stamp
@@ -69,7 +72,7 @@ $(BUILD)/pf_top/4_place.odb: $(BUILD)/pf_top/4_place.stamp
 # The top's clock tree has a planned trunk and the slices' clock pins
 # led by their own insertion delay, so it runs the level's script too.
 $(BUILD)/pf_top/5_cts.stamp: $(BUILD)/pf_top/4_place.odb FORCE
-	$(call stamp,$(@D)/4_place.def $(SDC.pf_top) flow/pf_top/cts.tcl \
+	$(call stamp,$(@D)/4_place.def $(TOP_SDC) flow/pf_top/cts.tcl \
 	  $(call late_scripts,pf_top,scan.tcl),$(CORNERS.pf_top) $(THREADS))
 
 $(BUILD)/pf_top/5_cts.odb: $(BUILD)/pf_top/5_cts.stamp

@@ -10,7 +10,7 @@ set spine_width       50.0
 set channel_limit     12.0
 set south_band       110.0
 set side_margin        5.0
-set north_margin        8.0
+set north_margin       14.0
 set north_margin_spine 20.0
 set core_space         1.08
 
@@ -83,8 +83,8 @@ set clock_max_skew     30
 set clock_max_slew     60
 set slice_clock_buffer BUFx24_ASAP7_75t_SL
 set clock_delay_cell   BUFx12f_ASAP7_75t_R
-set clock_delay_limit  24
-set latency_sample     16
+set clock_delay_rounds 6
+set latency_sample     4
 set slice_corner       slow
 set slice_tolerance    8
 set sram_max_skew      10
