@@ -429,6 +429,15 @@ package pf_slice_ref_pkg;
       return count;
     endfunction
 
+    // A read that misses in a full set whose entries are all held waits
+    // for a release, however quiet the slice is.
+    function bit set_blocked(int set);
+      for (int e = 0; e < ENTRIES; e++)
+        if (entry_state[set][e] == STATE_INVALID || !held({entry_tag[set][e], set[8:0], 5'h0}))
+          return 1'b0;
+      return 1'b1;
+    endfunction
+
     function ref_hold hold_of_entry(int entry);
       foreach (holds[i])
         if (holds[i].entry == entry)
@@ -461,7 +470,7 @@ package pf_slice_ref_pkg;
         if (recent_requests[i].accepted >= now - 6)
           recent_requests[i].uncontended = 1'b0;
       r.uncontended = !r.malformed && idle() && now - last_accept > 16 &&
-                      now - last_lookup >= 6 && !held(r.addr);
+                      now - last_lookup >= 6 && !held(r.addr) && !set_blocked(r.addr[13:5]);
       while (recent_requests.size() > 0 && recent_requests[0].accepted < now - 6)
         void'(recent_requests.pop_front());
       recent_requests.push_back(r);

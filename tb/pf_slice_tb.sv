@@ -177,6 +177,7 @@ module pf_slice_tb;
   // responder hooks for directed cases
   int             stray_after_grant_agent = -1;
   bit             duplicate_probe_ack;
+  int             entry_completion_extra [int];
 
   // ----------------------------------------------------------------------
   // Failure reporting
@@ -326,7 +327,9 @@ module pf_slice_tb;
         model.take_response(port, word, t_valid, cycle);
         responses_seen[port]++;
         if (word[1:0] == RSP_GRANT_SHARED || word[1:0] == RSP_GRANT_UNIQUE) begin
-          longint    due = cycle + source.ack_latency(port) + settings.completion_extra[port];
+          int        extra = entry_completion_extra.exists(int'(word[7:2])) ?
+                             entry_completion_extra[int'(word[7:2])] : settings.completion_extra[port];
+          longint    due = cycle + source.ack_latency(port) + extra;
           bit [63:0] ack = ack_word(ACK_COMPLETION, word[7:2], word[11:8], word[61:20]);
           ack[63:54] = source.noise(54, 63);
           acks[port].add(due, ack);
@@ -1200,8 +1203,9 @@ module pf_slice_tb;
   // each write back one word and pulse status_ce, and a ninth finds the set
   // clean. Word J is flipped again after J+1 lookups: if the words were
   // written back in order that flip makes an error, otherwise it removes
-  // one, and the count of pulses differs. A check-bit round takes one
-  // lookup for each way, because a way's check-code word is written whole.
+  // one, and the count of pulses differs. In a check-bit round the first
+  // lookup of each way corrects the whole way, whose check codes share one
+  // word, so the round gives three pulses.
   task automatic sweep_set(int set, bit [41:0] lines[$], int agents[$], string what);
     longint corrected;
     int     turn = 0;
@@ -1337,6 +1341,12 @@ module pf_slice_tb;
     case_stale_eviction();
     case_same_set_burst();
     case_update_slot();
+    case_victim_retry();
+    case_returned_reservation(8);
+    case_returned_reservation(40);
+    case_buffer_wait();
+    case_held_entries();
+    case_queue_positions();
     case_buffer_reservation();
     $display("protocol: %0d uncontended latency checks", model.latency_checks);
   endtask
@@ -1620,6 +1630,245 @@ module pf_slice_tb;
     wait_quiet("conflict buffer drained", 3000);
   endtask
 
+  // Fills a directory set with 24 lines, entry E shared by mesh agent E % 8.
+  task automatic fill_directory_set(int set, bit [27:0] base);
+    for (int i = 0; i < ENTRIES; i++)
+      send(PORT_MESH, line(set, base + i), OP_READ_SHARED, mesh_agent(i));
+    wait_quiet($sformatf("directory set %0d filled", set));
+  endtask
+
+  // Reads of every line of a full set by an agent already present, so the
+  // entries stay as they are and every line is held.
+  task automatic hold_directory_set(int set);
+    for (int e = 0; e < ENTRIES; e++)
+      hold_entry(set, e);
+  endtask
+
+  task automatic hold_entry(int set, int entry);
+    int agent = model.only_agent(model.entry_presence[set][entry]);
+    send(agent < 8 ? PORT_MESH : PORT_D2D, line(set, model.entry_tag[set][entry]), OP_READ_SHARED,
+         agent);
+  endtask
+
+  // Reads of new lines in sets of their own, mesh agents in turn.
+  task automatic hold_other_lines(int count, int first_set, bit [27:0] base);
+    for (int i = 0; i < count; i++)
+      send(PORT_MESH, line(first_set + i, base + i), OP_READ_SHARED, mesh_agent(i));
+  endtask
+
+  // Waits for the first answer on a port or the first release, whichever
+  // comes first, and fails if the release came first.
+  task automatic expect_answer_before_release(int port, string what, int limit);
+    longint releases = model.releases;
+    longint seen = responses_seen[port];
+    longint start = cycle;
+    while (responses_seen[port] == seen && model.releases == releases) begin
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%s: no answer in %0d cycles", what, limit));
+        return;
+      end
+      step();
+    end
+    if (responses_seen[port] == seen)
+      bench_fail($sformatf("%s: answered only after a conflict buffer entry was released", what));
+  endtask
+
+  // P4: a read that finds all 24 entries of its set held is answered only
+  // after an entry of its set is released. A read of another set passes it
+  // while enough conflict buffer entries are free.
+  task automatic case_victim_retry();
+    int set = 400;
+    fill_directory_set(set, 28'h0600000);
+    settings.completion_extra[PORT_MESH] = 800;
+    settings.completion_extra[PORT_D2D]  = 800;
+    hold_directory_set(set);
+    wait_granted("every entry of a full set held", 600);
+    send(PORT_MESH, line(set, 28'h0620000), OP_READ_SHARED, 5);
+    step(40);
+    send(PORT_D2D, line(450, 28'h0620000), OP_READ_SHARED, 10);
+    expect_answer_before_release(PORT_D2D, "read of another set beside a read with no eligible victim",
+                                 600);
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    wait_quiet("read with no eligible victim, looked up again after the releases", 4000);
+  endtask
+
+  // Two reads that each need a victim are requested in one cycle while two
+  // conflict buffer entries are free, so one of them waits for a release.
+  // A stuck bit in the second read's set makes each of its lookups pulse
+  // status_ce. Nothing is freed until the first release, so the read may
+  // be looked up at most once before it and once for each release after.
+  task automatic case_buffer_wait();
+    int     first_set = 490;
+    int     second_set = 491;
+    longint corrected;
+    longint releases;
+    longint limit;
+    fill_directory_set(first_set, 28'h0900000);
+    fill_directory_set(second_set, 28'h0900000);
+    settings.completion_extra[PORT_MESH] = 1000;
+    settings.completion_extra[PORT_D2D]  = 1000;
+    hold_other_lines(62, 250, 28'h0940000);
+    wait_granted("62 conflict buffer entries taken", 1000);
+    stick_data(second_set, 0, 0, 128'h1 << 28, 128'h0);
+    set_latency(300, 300, 300, 300);
+    step(2);
+    corrected = seen_ce;
+    releases  = model.releases;
+    send(PORT_MESH, line(first_set, 28'h0920000), OP_READ_SHARED, 3);
+    send(PORT_D2D,  line(second_set, 28'h0920000), OP_READ_SHARED, 10);
+    limit = cycle + 900;
+    while (model.releases == releases && cycle < limit)
+      step();
+    if (seen_ce - corrected > 1)
+      bench_fail($sformatf("a read was looked up %0d times while fewer than two conflict buffer entries were free",
+                           seen_ce - corrected));
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    set_latency(3, 6, 5, 9);
+    model.ce_max += 1 + 2 * 64;
+    wait_quiet("reads that need a victim beside a nearly full conflict buffer", 4000);
+    if (seen_ce - corrected > 2 + model.releases - releases)
+      bench_fail($sformatf("a read waiting for conflict buffer entries was looked up %0d times for %0d releases",
+                           seen_ce - corrected, model.releases - releases));
+    unstick_data(second_set, 0, 0);
+  endtask
+
+  // A read with no eligible victim is looked up when every entry but the
+  // pair P and P+1 and the last is taken, so it reserves the pair. It may
+  // keep the pair while it waits, so the reads that follow may take the
+  // pair or wait for a release. Either way no entry may serve two lines,
+  // and once all is released the pair must be free again, because the full
+  // buffer of the reservation case needs all 64 entries.
+  task automatic case_returned_reservation(int pair);
+    int set = 400;
+    int others = 63 - ENTRIES;
+    int first = pair >= ENTRIES ? 0 : pair + 2;
+    longint limit;
+    settings.completion_extra[PORT_MESH] = 1200;
+    settings.completion_extra[PORT_D2D]  = 1200;
+    entry_completion_extra[pair]     = 200;
+    entry_completion_extra[pair + 1] = 200;
+    hold_other_lines(first, 340, 28'h0630000 + 28'(pair << 8));
+    wait_granted("lines below the pair", 600);
+    hold_directory_set(set);
+    wait_granted("every entry of the full set held", 600);
+    hold_other_lines(others - first, 340 + first, 28'h0630000 + 28'(pair << 8) + 28'(first));
+    wait_granted("63 entries taken", 600);
+    entry_completion_extra.delete();
+    if (model.holds.size() != 63)
+      bench_fail($sformatf("%0d conflict buffer entries in use, expected 63", model.holds.size()));
+    limit = cycle + 600;
+    while (model.holds.size() > 61 && cycle < limit)
+      step();
+    if (model.holds.size() != 61)
+      bench_fail($sformatf("entries %0d and %0d were not released alone", pair, pair + 1));
+    step(10);
+    send(PORT_MESH, line(set, 28'h0640000 + 28'(pair)), OP_READ_SHARED, 6);
+    step(40);
+    for (int i = 0; i < 3; i++)
+      send(PORT_D2D, line(452 + i, 28'h0640000 + 28'(pair)), OP_READ_SHARED, d2d_agent(i));
+    step(150);
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    if (model.holds.size() != 61 && model.holds.size() != 63)
+      bench_fail($sformatf("%0d conflict buffer entries in use beside the waiting read, expected 61 or 63",
+                           model.holds.size()));
+    wait_quiet($sformatf("reads behind the reservation of entries %0d and %0d", pair, pair + 1), 4000);
+  endtask
+
+  // Victim choice skips held entries wherever they sit. In each pass 23
+  // entries of a full set are held by conflict buffer entries that start
+  // at an offset and follow a rotated order, so that the pairs of buffer
+  // entry and directory entry differ from pass to pass. Only entry F is
+  // free, and it alone is marked as recently used, so the NRU rule would
+  // pick any held entry that victim choice failed to skip.
+  task automatic case_held_entries();
+    int     set = 410;
+    longint skips = model.held_skips;
+    fill_directory_set(set, 28'h0700000);
+    for (int pass = 0; pass < 12; pass++) begin
+      int offset = (13 * pass) % 40;
+      int start = (2 * pass) % ENTRIES;
+      int free_entry = (7 * pass) % ENTRIES;
+
+      // F's replacement bit clear, so that marking the others cannot wrap
+      if (model.entry_recent[set][free_entry]) begin
+        for (int e = 0; e < ENTRIES; e++)
+          if (e != free_entry && !model.entry_recent[set][e])
+            mark_entry_by_eviction(set, e);
+        wait_quiet("replacement bit of the free entry cleared");
+      end
+
+      settings.completion_extra[PORT_MESH] = 400;
+      settings.completion_extra[PORT_D2D]  = 400;
+      hold_other_lines(offset, 420, 28'h0710000 + 28'(pass << 8));
+      wait_granted("conflict buffer entries below the offset", 400);
+      for (int t = 0; t < ENTRIES; t++)
+        if ((start + t) % ENTRIES != free_entry)
+          hold_entry(set, (start + t) % ENTRIES);
+      wait_granted("23 entries of the set held", 400);
+      settings.completion_extra[PORT_MESH] = 0;
+      settings.completion_extra[PORT_D2D]  = 0;
+
+      // marking F sets every bit, so all but F's are cleared
+      mark_entry_by_eviction(set, free_entry);
+      send(PORT_MESH, line(set, 28'h0720000 + 28'(pass)), OP_READ_SHARED, mesh_agent(pass), -1, 4);
+      wait_quiet($sformatf("victim choice with 23 held entries, pass %0d", pass), 3000);
+    end
+    if (model.held_skips < skips + 12)
+      bench_fail($sformatf("victim choice passed a held entry in only %0d of 12 passes",
+                           model.held_skips - skips));
+  endtask
+
+  // A clean eviction by an agent that holds nothing hits the entry and
+  // marks it as used without changing it.
+  task automatic mark_entry_by_eviction(int set, int entry);
+    bit [11:0] present = model.entry_presence[set][entry];
+    int        agent = 0;
+    while (present[agent])
+      agent++;
+    send(agent < 8 ? PORT_MESH : PORT_D2D, line(set, model.entry_tag[set][entry]), OP_EVICT_CLEAN,
+         agent);
+  endtask
+
+  // Requests to one set keep their order wherever they sit in the queue.
+  // Each round holds a line X, parks a varying number of requests behind
+  // another held line, and then sends a read of X and, a cycle later, a
+  // read of another line of X's set from the other port; the second must
+  // wait for the first. The rounds move the waiting read through the queue
+  // positions.
+  task automatic case_queue_positions();
+    int set = 470;
+    int parked_set = 471;
+    for (int round = 0; round < 24; round++) begin
+      bit [41:0] x = line(set, 28'h0800000 + 28'(round));
+      bit [41:0] y = line(set, 28'h0810000 + 28'(round));
+      bit [41:0] z = line(parked_set, 28'h0820000 + 28'(round));
+      int        first_port = round % 2;
+      int        parked = round % 7;
+      settings.completion_extra[PORT_MESH] = 60;
+      settings.completion_extra[PORT_D2D]  = 60;
+      send(PORT_MESH, x, OP_READ_SHARED, mesh_agent(round));
+      send(PORT_D2D,  z, OP_READ_SHARED, d2d_agent(round));
+      wait_granted("lines of the queue round held", 200);
+      settings.completion_extra[PORT_MESH] = 0;
+      settings.completion_extra[PORT_D2D]  = 0;
+      for (int i = 0; i < parked; i++)
+        send(PORT_D2D, z, OP_READ_SHARED, d2d_agent(round + 1 + i));
+      step(parked + 1);
+      if (first_port == PORT_MESH) begin
+        send(PORT_MESH, x, OP_READ_UNIQUE, mesh_agent(round + 3));
+        send(PORT_D2D,  y, OP_READ_SHARED, d2d_agent(round + 2), -1, 1);
+      end else begin
+        send(PORT_D2D,  x, OP_READ_UNIQUE, d2d_agent(round + 3));
+        send(PORT_MESH, y, OP_READ_SHARED, mesh_agent(round + 2), -1, 1);
+      end
+      wait_quiet($sformatf("queue round %0d: a younger read of the set behind a held line", round),
+                 2000);
+    end
+  endtask
+
   // Waits until every planned request has been looked up and answered.
   task automatic wait_granted(string what, int limit);
     longint start = cycle;
@@ -1846,6 +2095,7 @@ module pf_slice_tb;
     stalls                  = 0;
     stray_after_grant_agent = -1;
     duplicate_probe_ack     = 1'b0;
+    entry_completion_extra.delete();
     for (int p = 0; p < 2; p++) begin
       req_valid[p]            = 1'b0;
       ack_valid[p]            = 1'b0;
