@@ -86,6 +86,16 @@ $(BUILD)/pf_top/5_trial_route.stamp: $(BUILD)/pf_top/4_place.odb FORCE
 $(BUILD)/pf_top/5_trial_route.odb: $(BUILD)/pf_top/5_trial_route.stamp
 	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/trial_route.tcl),$(@D)/logs/5_trial_route.log)
 
+# GDS of the top, with the slices' own layout merged in. The PHY, whose
+# layout its own team keeps, stays empty as the SRAMs do.
+SLICE_GDS ?= $(BUILD)/pf_slice/final.gds
+
+$(BUILD)/pf_top/final.gds: $(BUILD)/pf_top/final.odb flow/pf_top/gds.py $(SLICE_GDS)
+	$(call logged,klayout -zz -r flow/pf_top/gds.py -rd design=pf_top -rd def_file=$(@D)/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd block_gds="$(SLICE_GDS)" -rd black_boxes="fakeram_ d2d_phy" \
+	  -rd layer_map=$(PLATFORM)/KLayout/asap7.lyt -rd gds_file=$@,$(@D)/logs/8_gds.log)
+
 # Static IR drop of the placed top from the assumed bumps
 $(BUILD)/pf_top/4_place.ir.rpt: $(BUILD)/pf_top/4_place.odb flow/pf_top/ir.tcl flow/pf_top/bumps.tcl flow/pf_top/settings.tcl
 	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/ir.tcl),$(@D)/logs/4_place.ir.log)
