@@ -8,7 +8,7 @@ SIGNOFF := signoff run
 # Last flow stage that CI runs at each level: through detailed routing and
 # the final database once a level has routed, else as far as it goes
 CI_STAGE.pf_slice ?= final
-CI_STAGE.pf_top   ?= place
+CI_STAGE.pf_top   ?= final
 
 .PHONY: ci ci-function ci-layout ci-flow ci-early ci-checks ci-equivalence
 
@@ -26,7 +26,7 @@ ci-layout: ci-flow ci-checks ci-early ci-equivalence
 
 ci-function:
 	$(SIGNOFF) signoff/pf_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/pf_slice.function -j $(THREADS)
-	$(SIGNOFF) signoff/pf_top.toml --only lock,design,bench --out $(CI_OUT)/pf_top.function -j $(THREADS)
+	$(SIGNOFF) signoff/pf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/pf_top.function -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # Flow at full size, as far as each level goes
