@@ -2,12 +2,12 @@
 .. pf_slice-signoff-timing.rst    Sign-off timing of the routed slice
 .. ======================================================================
 
-============================================
-Run S15: sign-off timing of the routed slice
-============================================
+======================================================
+Runs S15 and S17: sign-off timing of the routed slice
+======================================================
 
-1 Result
-========
+1 Run S15
+=========
 
 The routed slice of run S15 (RTL at commit ``4f4ca86``) was given to the
 sign-off command's timing checks alone, from a checkout of the flow and
@@ -55,8 +55,8 @@ Sign-off counts skew at port registers against the mean over the corners'
 own registers, the flow against the mean of each corner, so the flow's
 figure is the larger.
 
-2 Diagnosis
-===========
+2 Diagnosis of run S15
+======================
 
 Every failing path runs from ``rst_n`` through the reset gating of the
 readies to the four ready outputs of the request and acknowledgement
@@ -65,7 +65,45 @@ ports.  The shift constraints of that checkout budgeted 5,000 ps before
 leaves such a feedthrough nothing.  The shift constraints have since given
 ``rst_n`` 1,500 ps, which leaves the path half a period.
 
-3 Not checked
+3 Run S17
+=========
+
+The routed slice of run S17 (one lookup bank, RTL at commit ``7c21fe8``,
+shift constraints with 1,500 ps for ``rst_n``) was given the same checks
+with the same command.  All three passed.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1825 s
+   PASS  slack        36 of 36 items passed, 1828 s
+   PASS  clocks       10 of 10 items passed, 3593 s
+   figures: period_ns=0.952 setup_slack_ns=0.008681 hold_slack_ns=0.010645
+
+Its figures are shown below beside those of the flow's final stage.
+
+=============================  ===============  ===============
+Figure                         Sign-off         Flow
+=============================  ===============  ===============
+Setup slack, func, SS (ps)     8.7              13.8
+Setup slack, func, TT (ps)     89.5             --
+Setup slack, func, FF (ps)     105.2            78.3
+Hold slack, func, SS (ps)      40.7             35.7
+Hold slack, func, TT (ps)      23.3             --
+Hold slack, func, FF (ps)      10.6             12.0
+Setup slack, shift, SS (ps)    3,260.8          3,223.0
+Clock latency, SS / TT / FF    285 / 224 / 194  283 / -- / 192
+Clock skew (ps)                28.7             --
+Skew at port registers (ps)    9.6              15.2
+Clock pin slew, TT (ps)        46.6             --
+=============================  ===============  ===============
+
+The worst setup path at SS runs from ``mesh_req_valid`` into the request
+queue's age matrix (``u_queue.older[9][5]``), and the worst hold path at
+FF between two registers of the lookup pipeline.  The flow read setup at
+SS 5 ps better than sign-off, which leaves little to spare for the next
+change of the RTL.
+
+4 Not checked
 =============
 
 Only slack, electrical and clocks were run.  The remaining checks of a

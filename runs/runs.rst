@@ -38,6 +38,7 @@ S15  4f4ca86, 2 banks   GDS        9.4       0        10.7     0         0      
 S15  4f4ca86, 2 banks   sign-off   12.4      0        10.6     --        --     --      ``pf_slice-signoff-timing.rst``
 S16  ebeb094, 1 bank    GDS        -16.9     -37      5.2      0         0      12,230  ``pf_slice-one-bank-route.rst``
 S17  7c21fe8, 1 bank    GDS        13.8      0        12.0     0         0      12,177  ``pf_slice-one-bank-route.rst``
+S17  7c21fe8, 1 bank    sign-off   8.7       0        10.6     --        --     --      ``pf_slice-signoff-timing.rst``
 S18  a336454, 1 bank    final      21.5      0        9.4      0         0      12,221  ``pf_slice-core-278.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
@@ -47,8 +48,9 @@ mesh pins on the inner edge, and S5 on the north edge.  S6 to S10 add port
 buffers and boxes for the port registers.  S12 is the last of the clock
 tree trials and S13 the first route.  S14 and S15 run the flow through GDS
 and views on two banks, and S16 and S17 on the one-bank RTL, S17 with the
-present pin order.  The second row of S15 gives the sign-off command's
-own timing of that layout, with hold the worst of SS, TT and FF.  Its
+present pin order.  The second rows of S15 and S17 give the sign-off
+command's own timing of those layouts, with hold the worst of SS, TT and
+FF.  Its
 shift mode failed setup by 212.9 ps at SS on the feedthrough from
 ``rst_n`` to the readies.  A dash marks a figure that was not measured.
 
