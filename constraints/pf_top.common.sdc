@@ -77,7 +77,8 @@ set_output_delay {*}$core_side -min 0   $bank_outputs
 set axi_inputs  {}
 set axi_unread  {}
 foreach port [get_ports -filter "direction == input" axi_*] {
-    if {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} {
+    set net [get_nets -quiet [get_full_name $port]]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net]]} {
         lappend axi_inputs $port
     } else {
         lappend axi_unread $port
