@@ -40,6 +40,8 @@ S16  ebeb094, 1 bank    GDS        -16.9     -37      5.2      0         0      
 S17  7c21fe8, 1 bank    GDS        13.8      0        12.0     0         0      12,177  ``pf_slice-one-bank-route.rst``
 S17  7c21fe8, 1 bank    sign-off   8.7       0        10.6     --        --     --      ``pf_slice-signoff-timing.rst``
 S18  a336454, 1 bank    final      21.5      0        9.4      0         0      12,221  ``pf_slice-core-278.rst``
+S19  6810178, 1 bank    GDS        21.5      0        9.4      0         0      12,221  ``pf_slice-sram-lead.rst``
+S20  6810178, 1 bank    final      19.7      0        8.4      0         0      12,213  ``pf_slice-sram-lead.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -48,7 +50,8 @@ mesh pins on the inner edge, and S5 on the north edge.  S6 to S10 add port
 buffers and boxes for the port registers.  S12 is the last of the clock
 tree trials and S13 the first route.  S14 and S15 run the flow through GDS
 and views on two banks, and S16 and S17 on the one-bank RTL, S17 with the
-present pin order.  The second rows of S15 and S17 give the sign-off
+present pin order.  S19 repeats S18 on six threads and is the layout of
+the hand-off views, and S20 tries a smaller SRAM lead on its placement.  The second rows of S15 and S17 give the sign-off
 command's own timing of those layouts, with hold the worst of SS, TT and
 FF.  Its
 shift mode failed setup by 212.9 ps at SS on the feedthrough from
