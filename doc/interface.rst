@@ -379,7 +379,9 @@ The request's update writes back one corrected word, the first in the
 order way 14 words 0 to 3, then way 15 words 0 to 3, that has a
 correctable group.  A later correctable word of the same lookup stays as
 stored and is corrected again, and written back, by a later lookup of the
-set.  ``status_ce`` pulses once for each lookup that found one or more
+set.  The way's check word holds the codes of all four words of the way,
+and it is written with the codes of the corrected data, so one write-back
+also corrects a check-bit error of any word of that way.  ``status_ce`` pulses once for each lookup that found one or more
 correctable groups.
 
 An uncorrectable error (two bits in a group) leaves the whole directory
