@@ -13,8 +13,10 @@ The top was taken through global route, detailed route, fill and the
 final database with ``make pf_top.route pf_top.final`` and then
 ``pf_top.gds``, on four threads.  Run R1 used the slice's views of RTL
 ``73038fd`` and run R2 those of ``55fb91e`` with that run's slice GDS.
-Each stage took under two minutes (clock tree 112 s, global route 53 s,
-detailed route 53 s, fill 36 s), and the GDS merge about three.
+Run R2 was built twice and gave the same figures.  On the quieter
+machine of its second build the stages took 30 s (global placement),
+26 s (placement), 59 s (clock tree), 32 s (global route), 28 s (detailed
+route) and 29 s (fill and final database), and the GDS merge 165 s.
 
 2 Global route
 ==============
@@ -60,7 +62,8 @@ Die                                 630.720 x 706.320 um
 ==================================  ==============  ==============
 
 Unconstrained endpoints and unmatched constraints are none in every
-mode.  The nine endpoints that miss in run R2 are lower slices' mesh
+mode, and the final netlist of run R2 was proved equal to the RTL by the
+equivalence check, with the slices and the PHY as black boxes.  The nine endpoints that miss in run R2 are lower slices' mesh
 outputs:
 
 .. code-block:: text
@@ -76,7 +79,20 @@ slices' lag can't be moved to favour the outputs.
 Twice the M7 width on those wires, tried in placement runs T5 and T7,
 made the router take the spine instead and lost 160 ps or more.
 
-4 GDS
+4 IR drop
+=========
+
+The static IR analysis of the placed top, from the assumed bumps, was run
+again on the 14 um margin.
+
+.. code-block:: text
+
+   VDD  worst   9.43 mV (1.35%)  at the PHY   3.00 mV (0.43%)
+   VSS  worst   6.69 mV (0.96%)  at the PHY   4.60 mV (0.66%)
+
+Both stay within the top's share of 1.5%.
+
+5 GDS
 =====
 
 The top's GDS is merged by a script of the top's own, because the common
@@ -85,13 +101,14 @@ cell that the DEF leaves for it, and cells of the kit that the slice
 shares keep one copy (BUFx2 has its 72 shapes, as in the kit).  The PHY
 and the four SRAMs stay as black boxes.  The GDS of run R2 is 491 MB.
 
-5 Open and unchecked
+6 Open and unchecked
 ====================
 
 * Run R2 misses setup by 7.3 ps on nine lower-slice mesh outputs; the
   flow-results gate holds it within its listed 20 ps.
-* Sign-off was not run on the top, and neither DRC nor LVS of the GDS.
-* The static IR analysis was not rerun on the 14 um margin.
+* Sign-off was not run on the top beyond its early checks (sdc,
+  constrained, exceptions and taps pass in both modes on the placed DEF),
+  and neither DRC nor LVS of the GDS.
 * Runs R1 and R2 were built in a build folder of their own, with the
   slice's views copied beside it, because another build of the top ran
   in ``build/pf_top`` at the same time.

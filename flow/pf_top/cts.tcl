@@ -191,10 +191,9 @@ puts "cts: $phy_name clocked from $phy_leaf, which clocks [dict get $leaves $phy
 # their timing view at the slew of their clock pins, is the time by which
 # the top's registers must follow the slices' clock pins. Delay cells go
 # before the register roots while the registers are too early, or after
-# the slice buffers while they are too late, and then after the SRAM
+# the slice buffers while they are too late, and then before the SRAM
 # root until the SRAMs lead the registers by the planned time.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Insertion delay of a block from its Liberty view at one corner: the mean
 # of the least and greatest clock tree path on the rise at a given slew.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# global_place.tcl    Top global placement and chains 16 to 19
+# global_place.tcl    Top global placement, port cells, chains 16 to 19
 # ----------------------------------------------------------------------
 
 source flow/common/setup.tcl
