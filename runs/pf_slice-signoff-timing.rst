@@ -2,9 +2,9 @@
 .. pf_slice-signoff-timing.rst    Sign-off timing of the routed slice
 .. ======================================================================
 
-======================================================
-Runs S15 and S17: sign-off timing of the routed slice
-======================================================
+==============================================================
+Runs S15, S17 and S19: sign-off timing of the routed slice
+==============================================================
 
 1 Run S15
 =========
@@ -103,7 +103,43 @@ FF between two registers of the lookup pipeline.  The flow read setup at
 SS 5 ps better than sign-off, which leaves little to spare for the next
 change of the RTL.
 
-4 Not checked
+4 Run S19
+=========
+
+Run S19 has the 278 um core and is the layout of the hand-off views.  The
+same checks passed again.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 948 s
+   PASS  slack        36 of 36 items passed, 952 s
+   PASS  clocks       10 of 10 items passed, 2265 s
+   figures: period_ns=0.952 setup_slack_ns=0.023017 hold_slack_ns=0.009212
+
+Its figures are shown below beside those of the flow's final stage.
+
+=============================  ===============  ===============
+Figure                         Sign-off         Flow
+=============================  ===============  ===============
+Setup slack, func, SS (ps)     23.0             21.5
+Setup slack, func, TT (ps)     91.6             --
+Setup slack, func, FF (ps)     105.3            78.2
+Hold slack, func, SS (ps)      36.0             29.8
+Hold slack, func, TT (ps)      24.7             --
+Hold slack, func, FF (ps)      9.2              9.4
+Setup slack, shift, SS (ps)    3,271.7          3,230.0
+Clock latency, SS / TT / FF    288 / 227 / 196  286 / -- / 194
+Clock skew (ps)                30.0             --
+Skew at port registers (ps)    13.3             16.0
+Clock pin slew, TT (ps)        49.9             --
+=============================  ===============  ===============
+
+The worst setup path at SS runs from ``mesh_req_valid`` into the request
+queue (``u_queue.wait_held[4]``), and the worst hold path at FF from a skid
+register of the mesh probe FIFO into the conflict buffer.  Hold at FF lies
+0.8 ps inside the flow's 10 ps margin.
+
+5 Not checked
 =============
 
 Only slack, electrical and clocks were run.  The remaining checks of a

@@ -41,6 +41,7 @@ S17  7c21fe8, 1 bank    GDS        13.8      0        12.0     0         0      
 S17  7c21fe8, 1 bank    sign-off   8.7       0        10.6     --        --     --      ``pf_slice-signoff-timing.rst``
 S18  a336454, 1 bank    final      21.5      0        9.4      0         0      12,221  ``pf_slice-core-278.rst``
 S19  6810178, 1 bank    GDS        21.5      0        9.4      0         0      12,221  ``pf_slice-sram-lead.rst``
+S19  6810178, 1 bank    sign-off   23.0      0        9.2      --        --     --      ``pf_slice-signoff-timing.rst``
 S20  6810178, 1 bank    final      19.7      0        8.4      0         0      12,213  ``pf_slice-sram-lead.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
