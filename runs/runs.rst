@@ -51,12 +51,15 @@ mesh pins on the inner edge, and S5 on the north edge.  S6 to S10 add port
 buffers and boxes for the port registers.  S12 is the last of the clock
 tree trials and S13 the first route.  S14 and S15 run the flow through GDS
 and views on two banks, and S16 and S17 on the one-bank RTL, S17 with the
-present pin order.  S19 repeats S18 on six threads and is the layout of
-the hand-off views, and S20 tries a smaller SRAM lead on its placement.  The second rows of S15 and S17 give the sign-off
-command's own timing of those layouts, with hold the worst of SS, TT and
-FF.  Its
-shift mode failed setup by 212.9 ps at SS on the feedthrough from
-``rst_n`` to the readies.  A dash marks a figure that was not measured.
+present pin order.  S18 and S19 have the 278 um core.  S19 repeats S18 on
+six threads and is the layout of the hand-off views, and S20 tries a
+smaller SRAM lead on its placement.
+
+The second rows of S15, S17 and S19 give the sign-off command's own timing
+of those layouts, with hold the worst of SS, TT and FF.  The shift mode of
+S15 failed setup by 212.9 ps at SS on the feedthrough from ``rst_n`` to
+the readies, under the shift budgets of its time.  A dash marks a figure
+that was not measured.
 
 2 Top
 =====
