@@ -183,11 +183,11 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/common/gds.py
 	  -rd layer_map=$(PLATFORM)/KLayout/asap7.lyt -rd gds_file=$@,$(@D)/logs/8_gds.log)
 
 # ----------------------------------------------------------------------
-# Views of a hardened level
+# Hand-off views of a level
 # ----------------------------------------------------------------------
 
-# The level above places a hardened level by its abstract and times it by
-# its Liberty at SS, TT and FF, each written in a session of its own.
+# The level above places a level by its abstract and times it by its
+# Liberty at SS, TT and FF, each written in a session of its own.
 VIEW_CORNERS := ss tt ff
 corner_name.ss := slow
 corner_name.tt := typical
@@ -196,7 +196,7 @@ corner_name.ff := fast
 views_of = $(addprefix $(BUILD)/$(1)/views/$(1),.lef .v .sdc \
              $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
-define hardened_views
+define level_views
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).sdc &: \
   $(BUILD)/$(1)/final.odb flow/common/abstract.tcl
 	$$(call logged,$$(call stage_env,$(1)) $$(call LAYOUT,flow/common/abstract.tcl),$(BUILD)/$(1)/logs/9_abstract.log)
@@ -286,17 +286,16 @@ FORCE:
 # Hand-off
 # ----------------------------------------------------------------------
 
-# Levels placed as blocks in the level above hand over their abstract and
-# timing views too, beside the GDS, netlist, parasitics and constraints.
-HARDENED ?= pf_slice
+# The slice hands its views to the top, and the top its own to the die.
+HANDOFF_LEVELS ?= pf_slice pf_top
 
-$(foreach level,$(HARDENED),$(eval $(call hardened_views,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_views,$(level))))
 
-.PHONY: handoff $(HARDENED:%=%.views)
+.PHONY: handoff $(HANDOFF_LEVELS:%=%.views)
 
-$(HARDENED:%=%.views): %.views: $$(call views_of,$$*)
+$(HANDOFF_LEVELS:%=%.views): %.views: $$(call views_of,$$*)
 
-handoff: $(foreach level,$(HARDENED),$(level).gds $(level).views)
+handoff: $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).views)
 
 # ----------------------------------------------------------------------
 # Checks and continuous integration

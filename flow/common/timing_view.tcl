@@ -14,16 +14,13 @@ set views $build_dir/views
 file mkdir $views
 
 # The clock port's driving cell would be counted into every arc of the
-# model, so the view is written from the constraints without drivers.
-set source [open $::env(SDC_FILE)]
-set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\M}]
-close $source
-set sdc $views/$level.timing_view.sdc
-set file [open $sdc w]
-puts $file [join $lines "\n"]
-close $file
-
-open_stage final $sdc
+# model, so the constraints are read with set_driving_cell switched off,
+# in the files that they source as well.
+rename set_driving_cell set_driving_cell_of_kit
+proc set_driving_cell {args} {}
+open_stage final $::env(SDC_FILE)
+rename set_driving_cell {}
+rename set_driving_cell_of_kit set_driving_cell
 
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 write_spef $views/${level}_$view_corner.spef
