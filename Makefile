@@ -302,5 +302,7 @@ handoff: $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).views)
 # ----------------------------------------------------------------------
 
 include tools/equivalence.mk
+include tools/scan_shift.mk
+include tools/four_state.mk
 include scripts/check_flow_results.mk
 include ci.mk
