@@ -42,7 +42,13 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
                   DFFHQx4* DFFLQx4* DFFASRHQNx1* \
                   DFF*_ASAP7_75t_L DFF*_ASAP7_75t_SL
 
-export PLATFORM TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS
+# Layout may size the swapped scan flops within the regular flavour. With
+# every scan flop barred, a port register stayed at SDFHx1, whose 156 ps
+# from clock to QN at SS was most of the slice's output paths.
+LAYOUT_DONT_USE_CELLS := $(filter-out SDF*,$(DONT_USE_CELLS)) \
+                         SDF*_ASAP7_75t_L SDF*_ASAP7_75t_SL
+
+export PLATFORM TECH_LEF CELL_LEFS MACRO_LEFS DONT_USE_CELLS LAYOUT_DONT_USE_CELLS
 
 $(LIBERTY_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib.gz
 	@mkdir -p $(@D)
@@ -123,21 +129,21 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.stamp
 
 # Floorplan: outline, macros, pins, regions, taps, power grid, scan flops
 $(BUILD)/%/2_floorplan.stamp: $(BUILD)/%/1_synth.v FORCE | $(LIBERTY_TT) $(LIBERTY_FF)
-	$(call stamp,$(filter-out FORCE,$^) $(SDC.$*) $(call floorplan_scripts,$*),$(DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
+	$(call stamp,$(filter-out FORCE,$^) $(SDC.$*) $(call floorplan_scripts,$*),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/2_floorplan.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/floorplan.tcl),$(@D)/logs/2_floorplan.log)
 
 # Global placement and scan chains
 $(BUILD)/%/3_global_place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$(@D)/2_floorplan.def $(SDC.$*) $(call global_place_scripts,$*),$(CORNERS.$*) $(THREADS))
+	$(call stamp,$(@D)/2_floorplan.def $(SDC.$*) $(call global_place_scripts,$*),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/3_global_place.odb: $(BUILD)/%/3_global_place.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/global_place.tcl),$(@D)/logs/3_global_place.log)
 
 # Repair and detailed placement
 $(BUILD)/%/4_place.stamp: $(BUILD)/%/3_global_place.odb FORCE
-	$(call stamp,$(@D)/3_global_place.def $(SDC.$*) $(call place_scripts,$*),$(CORNERS.$*) $(THREADS))
+	$(call stamp,$(@D)/3_global_place.def $(SDC.$*) $(call place_scripts,$*),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_place.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/place.tcl),$(@D)/logs/4_place.log)
@@ -148,28 +154,28 @@ late_scripts = $(addprefix flow/common/,setup.tcl figures.tcl $(2)) \
 
 # Clock tree, SRAM clocks and repair behind the tree
 $(BUILD)/%/5_cts.stamp: $(BUILD)/%/4_place.odb FORCE
-	$(call stamp,$(@D)/4_place.def $(SDC.$*) $(call late_scripts,$*,cts.tcl scan.tcl),$(CORNERS.$*) $(THREADS))
+	$(call stamp,$(@D)/4_place.def $(SDC.$*) $(call late_scripts,$*,cts.tcl scan.tcl),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/5_cts.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/cts.tcl),$(@D)/logs/5_cts.log)
 
 # Global route, with repair on its parasitics
 $(BUILD)/%/6_global_route.stamp: $(BUILD)/%/5_cts.odb FORCE
-	$(call stamp,$(@D)/5_cts.def $(SDC.$*) $(call late_scripts,$*,global_route.tcl),$(CORNERS.$*) $(THREADS))
+	$(call stamp,$(@D)/5_cts.def $(SDC.$*) $(call late_scripts,$*,global_route.tcl),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/6_global_route.odb: $(BUILD)/%/6_global_route.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/global_route.tcl),$(@D)/logs/6_global_route.log)
 
 # Detailed route
 $(BUILD)/%/7_route.stamp: $(BUILD)/%/6_global_route.odb FORCE
-	$(call stamp,$(@D)/6_global_route.def $(SDC.$*) $(call late_scripts,$*,detailed_route.tcl),$(CORNERS.$*) $(THREADS))
+	$(call stamp,$(@D)/6_global_route.def $(SDC.$*) $(call late_scripts,$*,detailed_route.tcl),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/detailed_route.tcl),$(@D)/logs/7_route.log)
 
 # Fill, then the final database, DEF and netlist
 $(BUILD)/%/8_final.stamp: $(BUILD)/%/7_route.odb FORCE
-	$(call stamp,$(@D)/7_route.def $(SDC.$*) $(call late_scripts,$*,final.tcl),$(CORNERS.$*) $(THREADS))
+	$(call stamp,$(@D)/7_route.def $(SDC.$*) $(call late_scripts,$*,final.tcl),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
 $(BUILD)/%/final.odb: $(BUILD)/%/8_final.stamp
 	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/final.tcl),$(@D)/logs/8_final.log)

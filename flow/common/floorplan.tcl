@@ -14,7 +14,7 @@ read_verilog $build_dir/1_synth.v
 link_design $level
 read_sdc $::env(SDC_FILE)
 set_kit_parasitics
-set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 run_hook floorplan
 
 # ----------------------------------------------------------------------

@@ -70,7 +70,7 @@ proc open_stage {stage sdc} {
         set_propagated_clock [all_clocks]
     }
     set_kit_parasitics
-    set_dont_use $::env(DONT_USE_CELLS)
+    set_dont_use $::env(LAYOUT_DONT_USE_CELLS)
 }
 
 # The DEF serves the open tools and sign-off, the netlist simulation and

@@ -64,7 +64,7 @@ $(BUILD)/pf_top/3_global_place.odb: $(BUILD)/pf_top/3_global_place.stamp
 # nets run on the upper layers, so that stage runs the level's script too.
 $(BUILD)/pf_top/4_place.stamp: $(BUILD)/pf_top/3_global_place.odb FORCE
 	$(call stamp,$(@D)/3_global_place.def $(TOP_SDC) flow/pf_top/place.tcl \
-	  $(addprefix flow/common/,setup.tcl figures.tcl) flow/pf_top/settings.tcl,$(CORNERS.pf_top) $(THREADS))
+	  $(addprefix flow/common/,setup.tcl figures.tcl) flow/pf_top/settings.tcl,$(LAYOUT_DONT_USE_CELLS) $(CORNERS.pf_top) $(THREADS))
 
 $(BUILD)/pf_top/4_place.odb: $(BUILD)/pf_top/4_place.stamp
 	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/place.tcl),$(@D)/logs/4_place.log)
@@ -73,7 +73,7 @@ $(BUILD)/pf_top/4_place.odb: $(BUILD)/pf_top/4_place.stamp
 # led by their own insertion delay, so it runs the level's script too.
 $(BUILD)/pf_top/5_cts.stamp: $(BUILD)/pf_top/4_place.odb FORCE
 	$(call stamp,$(@D)/4_place.def $(TOP_SDC) flow/pf_top/cts.tcl \
-	  $(call late_scripts,pf_top,scan.tcl),$(CORNERS.pf_top) $(THREADS))
+	  $(call late_scripts,pf_top,scan.tcl),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.pf_top) $(THREADS))
 
 $(BUILD)/pf_top/5_cts.odb: $(BUILD)/pf_top/5_cts.stamp
 	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/cts.tcl),$(@D)/logs/5_cts.log)
