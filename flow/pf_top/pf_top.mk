@@ -96,10 +96,54 @@ $(BUILD)/pf_top/final.gds: $(BUILD)/pf_top/final.odb flow/pf_top/gds.py $(SLICE_
 	  -rd block_gds="$(SLICE_GDS)" -rd black_boxes="fakeram_ d2d_phy" \
 	  -rd layer_map=$(PLATFORM)/KLayout/asap7.lyt -rd gds_file=$@,$(@D)/logs/8_gds.log)
 
-# Static IR drop of the placed top from the assumed bumps
+# Static IR drop of the placed top from the assumed bumps, an estimate
 $(BUILD)/pf_top/4_place.ir.rpt: $(BUILD)/pf_top/4_place.odb flow/pf_top/ir.tcl flow/pf_top/bumps.tcl flow/pf_top/settings.tcl
-	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/ir.tcl),$(@D)/logs/4_place.ir.log)
-	cp $(@D)/reports/ir.summary $@
+	$(call logged,$(call stage_env,pf_top) IR_STAGE=4_place $(call LAYOUT,flow/pf_top/ir.tcl),$(@D)/logs/4_place.ir.log)
+	cp $(@D)/reports/4_place.ir.summary $@
+
+# The same on the final top, with the slices' power from their sign-off
+# run, judged against the levels' shares of the drop
+IR_SLICE_REPORT ?= $(BUILD)/signoff/pf_slice/report.json
+IR_CHECK        := python3 scripts/check_ir.py --slice-report $(IR_SLICE_REPORT)
+
+$(BUILD)/pf_top/final.ir.rpt: $(BUILD)/pf_top/final.odb $(IR_SLICE_REPORT) flow/pf_top/ir.tcl \
+  flow/pf_top/bumps.tcl flow/pf_top/settings.tcl
+	$(call logged,$(call stage_env,pf_top) IR_STAGE=final IR_SLICE_WATTS=$$($(IR_CHECK) --slice-watts) \
+	  $(call LAYOUT,flow/pf_top/ir.tcl),$(@D)/logs/final.ir.log)
+	cp $(@D)/reports/final.ir.summary $@
+
+.PHONY: check-ir check-ir-selftest
+
+check-ir: $(BUILD)/pf_top/final.ir.rpt
+	$(IR_CHECK) --summary $< --top-limits signoff/pf_top.limits.toml --slice-limits signoff/pf_slice.limits.toml
+
+# Each case is a summary, a slice report or a limits file that must fail
+# with the line that the case names.
+IR_CASES := tests/cases/ir
+
+check-ir-selftest:
+	@passed=0; failed=0; \
+	for case in $(IR_CASES)/*.case; do \
+	  name=$$(basename $$case .case); \
+	  summary=$$(sed -n 's/^summary  *//p' $$case); \
+	  report=$$(sed -n 's/^report  *//p' $$case); \
+	  limits=$$(sed -n 's/^limits  *//p' $$case); \
+	  expected=$$(sed -n 's/^expect  *//p' $$case); \
+	  output=$$(python3 scripts/check_ir.py --summary $(IR_CASES)/$${summary:-clean.summary} \
+	    --slice-report $(IR_CASES)/$${report:-clean.json} \
+	    --top-limits $${limits:-signoff/pf_top.limits.toml} --slice-limits signoff/pf_slice.limits.toml 2>&1); \
+	  status=$$?; \
+	  if [ "$$name" = clean ]; then \
+	    if [ $$status -eq 0 ]; then echo "PASS  clean passes"; passed=$$((passed + 1)); \
+	    else echo "FAIL  clean: $$output"; failed=$$((failed + 1)); fi; \
+	  elif [ $$status -ne 0 ] && [ -n "$$expected" ] && echo "$$output" | grep -qF -- "$$expected"; then \
+	    echo "PASS  $$name: $$expected"; passed=$$((passed + 1)); \
+	  else \
+	    echo "FAIL  $$name: exit $$status"; echo "$$output" | sed 's/^/      /'; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "check-ir-selftest: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 1
 
 # ----------------------------------------------------------------------
 # Targets
