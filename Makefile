@@ -311,4 +311,5 @@ include tools/equivalence.mk
 include tools/scan_shift.mk
 include tools/four_state.mk
 include scripts/check_flow_results.mk
+include scripts/flat_timing.mk
 include ci.mk
