@@ -312,4 +312,5 @@ include tools/scan_shift.mk
 include tools/four_state.mk
 include scripts/check_flow_results.mk
 include scripts/flat_timing.mk
+include signoff.mk
 include ci.mk

@@ -45,12 +45,15 @@ ci-early: ci-flow
 	$(SIGNOFF) signoff/pf_top.toml --early $(BUILD)/pf_top/4_place.def --out $(CI_OUT)/pf_top.early -j $(THREADS)
 
 # ----------------------------------------------------------------------
-# Floorplan, scan and flow results
+# Floorplan, scan, flow results and the netlists' own checks
 # ----------------------------------------------------------------------
 
 ci-checks: ci-flow
 	$(MAKE) check-floorplan-selftest check-floorplan-pf_slice check-floorplan-pf_top
 	$(MAKE) check-flow-pf_slice check-flow-pf_top
+	$(MAKE) scan-shift-selftest scan-shift-pf_slice scan-shift-pf_top
+	$(MAKE) four-state-selftest four-state-pf_slice four-state-pf_top
+	$(MAKE) check-ir-selftest
 
 # ----------------------------------------------------------------------
 # Last netlist of the flow against the RTL
