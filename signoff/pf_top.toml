@@ -2,7 +2,7 @@
 # pf_top.toml    Top sign-off configuration
 # ----------------------------------------------------------------------
 
-include  = "signoff/pf_top.limits.toml"
+include  = ["signoff/pf_top.limits.toml", "signoff/pf_top.power.toml"]
 design   = "designs/pf_top.json"
 patience = 3
 
@@ -43,6 +43,22 @@ input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3
+
+# ----------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------
+
+# The PHY draws 150 mA and each remote-table SRAM 1.8 mA, at the typical
+# corner's 0.7 V. The supplies are fed under the assumed bumps, whose
+# points the floorplan stage writes.
+[power]
+workload                = "test=workload"
+macro_mw.d2d_phy        = 105
+macro_mw.fakeram_256x64 = 1.26
+
+[[rebuilt]]
+committed = "signoff/pf_top.power.toml"
+built     = "build/pf_top/reports/power_sources.toml"
 
 # ----------------------------------------------------------------------
 # Macros and hardened blocks
