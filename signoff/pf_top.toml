@@ -85,6 +85,28 @@ name  = "fakeram_256x64"
 model = ["models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------
+# Constant and unread ports
+# ----------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the registers answer OKAY or SLVERR only (interface specification, section 8), and both have bit 0 clear"
+
+[[allow]]
+what   = "unread_input"
+names  = [
+    "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
+    "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]",
+    "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]",
+    "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]",
+    "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]",
+    "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]",
+    "axi_wstrb[3]"
+]
+reason = "the writable bits are CONTROL 1:0 and ERROR 8:0, so no write reads a higher bit or its strobe (interface specification, section 8)"
+
+# ----------------------------------------------------------------------
 # Scan and test
 # ----------------------------------------------------------------------
 
