@@ -115,10 +115,12 @@ puts [format "cts: root point %.2f %.2f um" [to_microns $root_x] [to_microns $ro
 # A buffer at the root point feeds one buffer for each slice, halfway to
 # its clock pin, so that all four pins are the same distance from the
 # root. They are clocked before the top's registers, by the slices' own
-# insertion delay once the branches are balanced below.
+# insertion delay once the branches are balanced below. Each buffer's
+# output net takes a name of its own, since Verilog allows no net and
+# instance of the same name in one module.
 proc clock_buffer {master name input x y} {
     set buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create [block] $name]
+    set net [odb::dbNet_create [block] ${name}_net]
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $net
     $buffer setLocation $x $y
@@ -292,6 +294,12 @@ for {set round 0} {$round < $clock_delay_rounds} {incr round} {
         set step [expr {abs($lag - $previous) / $added}]
     }
     if {abs($lag - $lag_target) <= $slice_tolerance} break
+
+    # Delay cells only add latency, so an overshoot is corrected on the
+    # other side only when it is more than twice the tolerance.
+    if {$round && ($lag - $lag_target) * ($previous - $lag_target) < 0 &&
+        abs($lag - $lag_target) <= 2 * $slice_tolerance} break
+
     set added [expr {$step > 0 ? max(1, int(round(abs($lag_target - $lag) / $step))) : 1}]
     set previous $lag
     if {$lag < $lag_target} {

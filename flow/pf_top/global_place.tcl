@@ -188,6 +188,20 @@ foreach lower $slice_insts {
             }
             $cell setLocation [to_dbu $pin_x] [to_dbu $channel_y]
             $cell setPlacementStatus PLACED
+
+            # Both ends of the long wire keep their cells. Repair resized
+            # them by its estimate of the wire, and one run's drivers of
+            # BUFx4f and BUFx8 cost 40 to 60 ps on such nets.
+            if {[$iterm isOutputSignal]} {
+                set wire_ends [list $cell $port_buffer]
+            } else {
+                set wire_ends [list $port_buffer $cell]
+            }
+            lassign $wire_ends wire_driver wire_receiver
+            $wire_driver swapMaster $driver_master
+            $wire_receiver swapMaster $receiver_master
+            $wire_driver setDoNotTouch 1
+            $wire_receiver setDoNotTouch 1
             lappend channel_cells $cell
             dict set wanted $cell [list $pin_x $channel_y]
         }
