@@ -105,8 +105,11 @@ CORNERS.pf_slice  := slow fast
 COMMON_SCRIPTS := $(wildcard flow/common/*.tcl)
 level_scripts   = $(wildcard flow/$(1)/*.tcl) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
 
-# Scripts that each stage of level $(1) reads
-floorplan_scripts    = $(addprefix flow/common/,setup.tcl scan.tcl floorplan.tcl) $(call level_scripts,$(1))
+# Scripts that each stage of level $(1) reads. Those that run on the
+# routed layout or beside the flow leave the earlier stages alone.
+AFTER_ROUTE_SCRIPTS := eco.tcl flat_timing.tcl ir.tcl
+floorplan_scripts    = $(addprefix flow/common/,setup.tcl scan.tcl floorplan.tcl) \
+                       $(filter-out $(addprefix flow/$(1)/,$(AFTER_ROUTE_SCRIPTS)),$(call level_scripts,$(1)))
 global_place_scripts = $(addprefix flow/common/,setup.tcl scan.tcl global_place.tcl) \
                        $(wildcard flow/$(1)/settings.tcl flow/$(1)/global_place.tcl $(LAYOUT_HOOKS)/*.tcl)
 place_scripts        = $(addprefix flow/common/,setup.tcl figures.tcl place.tcl) \
@@ -177,8 +180,10 @@ $(BUILD)/%/7_route.odb: $(BUILD)/%/7_route.stamp
 $(BUILD)/%/8_final.stamp: $(BUILD)/%/7_route.odb FORCE
 	$(call stamp,$(@D)/7_route.def $(SDC.$*) $(call late_scripts,$*,final.tcl),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.$*) $(THREADS))
 
+# The stage before fill is the route, or a level's ECO stage after it.
 $(BUILD)/%/final.odb: $(BUILD)/%/8_final.stamp
-	$(call logged,$(call stage_env,$*) $(call LAYOUT,flow/common/final.tcl),$(@D)/logs/8_final.log)
+	$(call logged,$(call stage_env,$*) FINAL_FROM=$(or $(FINAL_FROM.$*),7_route) \
+	  $(call LAYOUT,flow/common/final.tcl),$(@D)/logs/8_final.log)
 
 # GDS, merged by KLayout from the final DEF and the cells' own layouts
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -5,7 +5,7 @@
 source flow/common/setup.tcl
 source flow/common/figures.tcl
 
-open_stage 7_route $::env(SDC_FILE)
+open_stage $::env(FINAL_FROM) $::env(SDC_FILE)
 run_hook final
 
 # Plain fillers only, because decap cells added after routing can break

@@ -78,6 +78,20 @@ $(BUILD)/pf_top/5_cts.stamp: $(BUILD)/pf_top/4_place.odb FORCE
 $(BUILD)/pf_top/5_cts.odb: $(BUILD)/pf_top/5_cts.stamp
 	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/cts.tcl),$(@D)/logs/5_cts.log)
 
+# Clock ECO on the routed top, which the fill stage then reads
+$(BUILD)/pf_top/7_eco.stamp: $(BUILD)/pf_top/7_route.odb FORCE
+	$(call stamp,$(@D)/7_route.def $(TOP_SDC) flow/pf_top/eco.tcl \
+	  $(call late_scripts,pf_top,),$(LAYOUT_DONT_USE_CELLS) $(CORNERS.pf_top) $(THREADS))
+
+$(BUILD)/pf_top/7_eco.odb: $(BUILD)/pf_top/7_eco.stamp
+	$(call logged,$(call stage_env,pf_top) $(call LAYOUT,flow/pf_top/eco.tcl),$(@D)/logs/7_eco.log)
+
+$(BUILD)/pf_top/8_final.stamp: $(BUILD)/pf_top/7_eco.odb FORCE
+	$(call stamp,$(@D)/7_eco.def $(TOP_SDC) $(call late_scripts,pf_top,final.tcl), \
+	  $(LAYOUT_DONT_USE_CELLS) $(CORNERS.pf_top) $(THREADS))
+
+FINAL_FROM.pf_top := 7_eco
+
 # Trial global route of the placed top, for overflow in the spine, the
 # channels and the north margin before the clock tree
 $(BUILD)/pf_top/5_trial_route.stamp: $(BUILD)/pf_top/4_place.odb FORCE
