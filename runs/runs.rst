@@ -43,6 +43,8 @@ S18  a336454, 1 bank    final      21.5      0        9.4      0         0      
 S19  6810178, 1 bank    GDS        21.5      0        9.4      0         0      12,221  ``pf_slice-sram-lead.rst``
 S19  6810178, 1 bank    sign-off   23.0      0        9.2      --        --     --      ``pf_slice-signoff-timing.rst``
 S20  6810178, 1 bank    final      19.7      0        8.4      0         0      12,213  ``pf_slice-sram-lead.rst``
+S21  f5f667b, 1 bank    final      4.8       0        8.0      0         0      12,367  ``pf_top_closure.rst``
+S22  f5f667b, 1 bank    final      13.4      0        10.7     --        0      --      ``pf_top_closure.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -76,6 +78,16 @@ T1   drawn by hand        placement  -128.3    --       --       --        --   
 T2   placed, 8 um margin  placement  -163.6    --       --       2,911     --     --      ``pf_top_first_placement.rst``
 T3   placed, 20 um        placement  -172.2    -17,720  -12.1    7         --     4,559   ``pf_top_first_placement.rst``
      margin
+R1   routed, ``73038fd``  route      +5.1      0        11.5     6         0      --      ``pf_top_route.rst``
+R2   routed, ``55fb91e``  route      -7.3      -38      8.6      1         0      --      ``pf_top_route.rst``
+R3   S18                  final      -18.5     -78      2.1      --        0      --      ``pf_top_closure.rst``
+R4   S21                  final      -54.1     -412     12.4     --        --     --      ``pf_top_closure.rst``
+R5   S21                  final      -9.4      -21      12.8     --        0      5,321   ``pf_top_closure.rst``
+R6   S21                  final      -70.8     -947     13.1     --        --     --      ``pf_top_closure.rst``
+R7   S22                  final      -9.3      -10      3.4      --        --     --      ``pf_top_closure.rst``
+R8   S21                  final      -32.8     -142     8.5      --        --     5,313   ``pf_top_closure.rst``
+R9   S21                  final      -26.6     -124     10.8     --        --     --      ``pf_top_closure.rst``
+R10  S21                  ECO        +0.4      0        12.8     --        0      5,322   ``pf_top_closure.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
@@ -83,4 +95,8 @@ the abstract of the placed slice, whose mesh pins were then on its inner
 edge, with 8 um and 20 um of margin at the top's north edge.  Hold is
 that before the clock tree.  The global route of T3 reached WNS
 -156.6 ps and TNS -22,314 ps, and its static IR analysis gave a drop of
-0.43% (VDD) and 0.62% (VSS) at the PHY's supply pins.
+0.43% (VDD) and 0.62% (VSS) at the PHY's supply pins.  From R1 on the
+slice view is that of the routed slice.  R3 to R10 change the slice's
+flop sizing, the long mesh nets' end cells, the clock lag of the slices
+and, in R10, a clock ECO after the route, as ``pf_top_closure.rst``
+describes.  Hold there is at FF in functional mode.
