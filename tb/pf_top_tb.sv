@@ -219,9 +219,17 @@ module pf_top_tb;
     .rresp      (rresp)
   );
 
-  // Arrivals the scoreboard has deferred, late in every cycle after the agents
+  // Agents and deferred arrivals
+  // The agents share the random generator and the transaction numbers, so one process
+  // runs them in a fixed order after the bench top has acted on the falling edge, and
+  // every simulator gives the same traffic. The scoreboard's deferred arrivals come last.
   always @(negedge clk) begin
     #(period_ns / 8.0);
+    g_port[0].u_port.cycle_step();
+    g_port[1].u_port.cycle_step();
+    g_port[2].u_port.cycle_step();
+    g_port[3].u_port.cycle_step();
+    u_partner.cycle_step();
     board.tick();
   end
 
@@ -1248,6 +1256,10 @@ module pf_top_tb;
     @(negedge clk);
     test_mode = 1'b1;
     start = cycle;
+
+    // Count from the next rising edge, once the partner has taken the flits that left
+    // before test_mode rose.
+    @(posedge clk);
     flits = int'(u_partner.flits_received);
     repeat (300) begin
       @(negedge clk);

@@ -57,6 +57,14 @@ module top_link_partner
   bit        stale_grant_valid;
   bit        send_stale;
 
+  // test_mode is judged as it was on the last rising edge, when the PHY took the flits
+  // that are read after the falling edge. The bench changes test_mode at a falling edge,
+  // so the port itself already shows the next cycle's value.
+  logic      test_mode_at_edge = 1'b0;
+
+  always @(posedge clk)
+    test_mode_at_edge <= test_mode;
+
   // ======================================================================
   // Link access through the PHY model's package
   // ======================================================================
@@ -134,7 +142,7 @@ module top_link_partner
     message_t m;
 
     flits_received++;
-    if (test_mode === 1'b1)
+    if (test_mode_at_edge === 1'b1)
       fail("flit sent while test_mode is high");
     if (!link_up) begin
       if (cycle - down_since > 4)
@@ -308,7 +316,7 @@ module top_link_partner
     requests_held     = 0;
   end
 
-  always @(negedge clk) begin : cycle_step
+  function automatic void cycle_step();
     bit [255:0] flit;
     int returned[2];
     credit_t c;
@@ -341,7 +349,7 @@ module top_link_partner
       end
     end
 
-    if (link_up && test_mode !== 1'b1) begin
+    if (link_up && test_mode_at_edge !== 1'b1) begin
       if (credit_returns.size() > 0 && credit_returns[0].due <= cycle) begin
         c = credit_returns.pop_front();
         // Two returns of one class due together go out in successive cycles.
@@ -364,6 +372,6 @@ module top_link_partner
       if (!send_responses())
         send_requests();
     end
-  end
+  endfunction
 
 endmodule

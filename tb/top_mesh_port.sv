@@ -120,7 +120,7 @@ module top_mesh_port
   // Every cycle, between clock edges
   // ======================================================================
 
-  always @(negedge clk) begin : cycle_step
+  function automatic void cycle_step();
     request_t r;
     bit       take_req, take_ack, take_probe, take_rsp, take_bank;
     probe_t   p;
@@ -228,6 +228,6 @@ module top_mesh_port
     last_bank_valid  = bank_valid;
     last_bank_data   = bank_data;
     last_bank_taken  = take_bank;
-  end
+  endfunction
 
 endmodule
