@@ -3,7 +3,7 @@
 .. ======================================================================
 
 ====================================================
-Runs S21, S22 and R3 to R10: setup of the routed top
+Runs S21, S22 and R3 to R12: setup of the routed top
 ====================================================
 
 1 Starting point
@@ -54,6 +54,10 @@ R8     R5, and BUFx24 drivers with a 15 ps tolerance   -32.8     -142    8.5
 R9     R5, and the slices 20 ps ahead, with the lag    -26.6     -124    10.8
        loop stopped on a small overshoot
 R10    R5, and the clock ECO of the lower slices       +0.4      0       12.8
+S23    S21, and M5 straps every 2.7 um                 +12.5     0       11.8
+R11    R10's scripts on S23                            -13.4     -28     11.6
+R12    R11, and three times the M7 spacing on the      -70.4     --      1.5
+       long nets
 =====  ==============================================  ========  ======  ========
 
 Run S21 cut the slice's mesh output arcs by about 30 ps (529 ps from the
@@ -97,15 +101,42 @@ After the ECO the worst path of the top is a PHY transmit path from
 touch.  Hold at FF stays at 7.6 ps in the flow's mode and 12.8 ps in
 functional mode, and the router reports no violation.
 
-4 Open and unchecked
+4 On the slice of the new grid
+==============================
+
+Run S23 gave the slice M5 straps every 2.7 um for its IR drop
+(``pf_slice-power-grid.rst``), and run R11 is the top of R10's scripts on
+that slice.  Its route missed setup by 26.6 ps, and the clock ECO left
+13.4 ps on the lower slices' mesh inputs and 4.9 ps on a mesh output.
+
+.. code-block:: text
+
+   mesh2_req_data[55] (in)                         941.23
+   input425/Y (BUFx12f, 75.42 fF)          24.64   965.86
+   u_slice2_mesh_req_data_55_receiver/Y   185.25  1151.12
+   u_slice2/mesh_req_data[55]                      1154.09
+   required                                        1140.65   slack -13.44
+
+The long nets of R11 run 283 to 300 um with no detour longer than 6.3 um,
+yet carry 75 fF where those of R5 carried 52 to 55 fF, so the difference
+is the coupling between neighbours, which the router packs differently
+from run to run.  Before the ECO the lower slices' inputs had about 17 ps
+and their outputs about -35 ps, so no clock advance covers both.  Run R12
+gave the long nets three times the M7 spacing by a non-default rule:
+the router then left the straight tracks, and setup fell to -102 ps after
+the route and -70.4 ps after the ECO.  R11 is the layout that stands.
+
+5 Open and unchecked
 ====================
 
-* The top meets setup by 0.4 ps in the flow's timing.  Sign-off extracts
-  the layout again, and its figure can differ by a few ps.
+* The top of R11 misses setup by 13.4 ps at SS, listed in
+  ``signoff/pending``.  Seven kinds of change have been tried (flop sizing
+  in the slice, held end cells, the slices' clock lead, a tighter slice
+  budget, stronger drivers, a wider spacing, and the clock ECO).
 * The slices' Liberty arcs are derated as one cell at the top, about
   26 ps on a 529 ps arc, and the top's registers lag the slices' clock
   pins by some 250 ps of tree that the two paths do not share, so OCV
   takes about 45 ps of every mesh path.  A shorter top tree would win
   that back, and was not tried.
-* Runs R4 and R6 to R9 were built in a folder of their own and are not
-  kept.
+* Runs R4, R6 to R9 and R12 were built in a folder of their own and are
+  not kept.
