@@ -976,46 +976,48 @@ found is a case of the slice testbench, M4 to M6 and P1 to P3 in its
 -----------------------------
 
 The checks that the sign-off command does not make are covered by the
-project's own scripts.  The first three exist and run in CI on the flow's
-results.  The others are written with the first full pass of the flow, and
-none of them has run yet.  They are listed below with their limits.
+project's own scripts, listed below with their limits.  Those marked CI
+run on every landing on the flow's results.  The others need a whole
+build and the slice's sign-off run, and ``make signoff`` runs them.
 
-========================  ====================================================  ==========================  ==========
-Check                     Content                                               Limit                       Status
-========================  ====================================================  ==========================  ==========
-floorplan and scan        slice utilization, outline and macro count, SRAM      62% within one point,       in CI
+========================  ====================================================  ==========================  ================
+Check                     Content                                               Limit                       Run by
+========================  ====================================================  ==========================  ================
+floorplan and scan        slice utilization, outline and macro count, SRAM      62% within one point,       CI
                           pin edges, pin sides of every interface, top          square within 1%,
                           outline, slices, channels and spine, PHY place,       channels at most 12 um,
                           keep-out and blockages, routing layers in the         keep-out 8 um, layers of
                           settings and in the layout, supply pins, scan         section 7.3, SLVT at most
                           chains and their ends, the scan enable, SLVT share    28%
-flow results              unconstrained endpoints, constraints that match       none, or listed in          in CI
+flow results              unconstrained endpoints, constraints that match       none, or listed in          CI
                           nothing, illegal macros, unconnected supply pins,     ``signoff/pending`` with
                           unrouted nets, router violations and negative         a figure no better than
                           slack at the last stage reached                       the one measured
-equivalence               the last netlist of each level's flow against its     proved equal                in CI
+equivalence               the last netlist of each level's flow against its     proved equal                CI
                           RTL, through the synthesized netlist
-flat timing               both levels read flat with extracted parasitics, at   no negative setup or hold   full pass
-                          SS and FF, every PHY path included                    slack
-scan shift simulation     a pattern shifted through every chain of the          every chain, and            full pass
-                          netlist                                               ``tx_valid`` and the PHY's
-                                                                                reset low throughout
-four-state check          a short simulation from unknown state                 no control output unknown   full pass
-                                                                                at the end of a 16-cycle
-                                                                                reset, or after it
-cross-level skew          mean clock arrival at the slices' port registers      30 ps at SS and FF          full pass
-                          against the top's registers, and the slice's
-                          insertion delay
-IR at the PHY             static drop at the PHY's supply pins at 150 mA        1.5%                        full pass
-========================  ====================================================  ==========================  ==========
+scan shift simulation     a walking one and a random word shifted through       every chain at its          CI
+                          every chain of the final netlists at once, at         reported length and
+                          100 MHz, against the chain reports                    parity, ``tx_valid`` and
+                                                                                the PHY's reset low
+four-state check          the final netlists from unknown state through a       no control output unknown   CI
+                          16-cycle reset and 400 cycles after it                after reset; valids and
+                                                                                readies low in reset
+flat timing               both levels read flat with extracted parasitics, at   no negative setup or hold   ``make signoff``
+                          SS and FF in both modes, every PHY path included      slack; every PHY pin that
+                                                                                is not constant timed
+cross-level skew          mean clock arrival at the slices' port registers      30 ps at SS and FF          ``make signoff``
+                          against the top's registers, in the flat runs
+IR at the PHY             static drop at the PHY's supply pins at 150 mA, in    1.5% at the PHY and in the  ``make signoff``
+                          the top and at the slices' pins, and through the      top, 2% through a slice
+                          slices with their own sign-off figure
+========================  ====================================================  ==========================  ================
 
-Each of the first three has a self-test of inputs that it must judge
-correctly: 59 failure cases for the floorplan and scan check, 27 failure
-and pass cases for the flow results, and a changed gate for the
-equivalence check.  Run under the four-state simulator, the slice
-testbench already fails on a valid, ready or status output that is unknown
-after reset, and the top testbench on an unknown ``irq_error``, but only
-on the RTL.
+Each check has a self-test of inputs that it must judge correctly: 61
+failure cases for the floorplan and scan check, 27 failure and pass cases
+for the flow results, a changed gate for the equivalence check, 15 cases
+and a moved scan input in each final netlist for the scan shift, 4 cases
+for the four-state check, 13 for flat timing and 10 for the IR check.
+The self-tests of all but flat timing run in CI.
 
 10.4 Sign-off
 -------------
@@ -1023,12 +1025,10 @@ on the RTL.
 Each level has its own sign-off configuration, ``signoff/pf_slice.toml``
 and ``signoff/pf_top.toml``, with the locked limits.  The slice is signed
 off first, and the top reads the slice's views.  The design is signed off
-when one run gives a pass at both levels and the scripts of section 10.3
-pass.  No whole sign-off run has been made yet.  Sign-off's timing checks
-alone were run on the routed two-bank slice of run S15, which met
-functional mode at SS, TT and FF and failed shift setup on the ``rst_n``
-budget that section 9.2 has since changed.  The flow's own timing of the
-routed one-bank slice (run S17) meets both modes.
+when one run of ``make signoff`` gives a pass at both levels and the
+checks of section 10.3 pass.  That has not happened yet.  The open items
+are listed in ``signoff/pending``, and the runs that measured them in
+``runs/``.
 
 11 Settled cases
 ================
