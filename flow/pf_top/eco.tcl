@@ -11,11 +11,11 @@ open_stage 7_route $::env(SDC_FILE)
 # Lower slices' clock branches
 # ----------------------------------------------------------------------
 
-# The lower slices' mesh outputs cross the upper slices on M7 and miss
-# setup by up to 10 ps after routing, while the inputs of those slices
-# keep 48 ps or more. Their branch buffers are taken off the slices'
-# common root buffer and driven from its input, so that those two slices
-# are clocked one buffer earlier than the upper ones.
+# The lower slices' mesh ports cross the upper slices on M7, and after
+# routing their outputs had less slack than their inputs (-9.4 against
+# +48 ps in run R5). Their branch buffers are taken off the slices' common
+# root buffer and driven from its input, so that those two slices are
+# clocked one buffer earlier than the upper ones.
 set slice_insts [lmap inst [[block] getInsts] {
     expr {[[$inst getMaster] getName] eq "pf_slice" ? $inst : [continue]}
 }]
