@@ -707,6 +707,12 @@ clocked about 280 ps later than the slice pins, and the 5% OCV on that
 extra latency costs about 28 ps of the top's paths to and from the slices
 (an estimate).
 
+After routing, a clock ECO stage clocks the two lower slices about 30 ps
+earlier than the upper ones.  Their mesh ports cross the upper slices on
+M7, and their outputs had less slack than their inputs.  The stage drives
+their branch buffers from the input of the slices' root buffer through one
+delay cell each (run R10).
+
 The slice repairs hold to a margin of 10 ps, because flat timing reads hold
 inside a block a few picoseconds worse than the block alone.  The SRAMs are
 clocked ahead of their input registers by useful skew, so that their 55 ps
