@@ -201,7 +201,9 @@ The point below is open at hand-off.
 9 Estimates
 ===========
 
-The outline, the cell counts, the clock insertion delay, the power and the
-IR drop are estimates until the first full pass of the flow.  The SRAM
-timing rests on a typical-only view, and the PHY's timing on views that
-the project wrote.
+The outline, cell counts, insertion delay, power and IR drop of the first
+full pass are in the run records.  The block is not signed off yet: the
+top misses setup by 13.4 ps at SS on the lower slices' mesh ports, as
+the pending list of the sign-off configuration says, so its views carry
+that miss.  The SRAM timing rests on a typical-only view, and the PHY's
+timing on views that the project wrote.
