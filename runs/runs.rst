@@ -46,6 +46,7 @@ S20  6810178, 1 bank    final      19.7      0        8.4      0         0      
 S21  f5f667b, 1 bank    final      4.8       0        8.0      0         0      12,367  ``pf_top_closure.rst``
 S22  f5f667b, 1 bank    final      13.4      0        10.7     --        0      --      ``pf_top_closure.rst``
 S23  f5f667b, 1 bank    final      12.5      0        11.8     --        0      --      ``pf_slice-power-grid.rst``
+S23  f5f667b, 1 bank    sign-off   12.8      0        10.5     --        0      12,049  ``pf_slice-signoff.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
