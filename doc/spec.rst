@@ -869,13 +869,16 @@ a leakage, and adding the stated figures to them is the conservative
 choice.  The PHY's views carry no power, so its 105 mW is its whole
 figure.  The logic's power comes from the workload run's activity.
 
-The slice is fed at its M6 supply pins.  The top is fed from bumps,
-modelled as feed points on M9 under each bump, at a pitch of 80 um over
-the die and 40 um over the PHY (an assumption of the project).  The PHY
-draws 150 mA on 140 by 70 um, about 10 W/mm2, so it is supplied from bump
-pairs directly over it.  Two rows of four bumps, VDD and VSS alternating,
-give each VDD bump over the PHY about 37.5 mA (an estimate).  The drop at
-the PHY's M8 supply pins is held to the top's 1.5% at 150 mA.
+The slice's grid has M5 straps every 2.7 um under its M6 supply pins,
+which are 5.4 um apart.  The top's M8 and M9 straps are 1.6 um wide every
+5.2 um for each net.  The slice is fed at its M6 supply pins.  The top is
+fed from bumps, modelled as feed points on M9 under each bump, at a pitch
+of 80 um over the die and 40 um over the PHY (an assumption of the
+project).  The PHY draws 150 mA on 140 by 70 um, about 10 W/mm2, so it is
+supplied from bump pairs directly over it.  Two rows of four bumps, VDD and
+VSS alternating, give each VDD bump over the PHY about 37.5 mA (an
+estimate).  The drop at the PHY's M8 supply pins is held to the top's 1.5%
+at 150 mA.
 
 9.6 Threshold voltage
 ---------------------

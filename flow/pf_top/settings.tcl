@@ -131,7 +131,9 @@ set scan_strip        20.0
 array set strap_m5 {width 0.120 spacing 0.072 pitch  5.4 offset 0.300}
 array set strap_m6 {width 0.288 spacing 0.096 pitch  5.4 offset 0.513}
 array set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.000}
-array set strap_m8 {width 1.600 spacing 3.400 pitch 10.0 offset 4.000}
+# M8 is as dense as M9. At a 10 um pitch the top dropped 1.61% at the
+# slices' supply pins once the slices drew the 161 mW of their own run.
+array set strap_m8 {width 1.600 spacing 1.000 pitch  5.2 offset 4.000}
 array set strap_m9 {width 1.600 spacing 1.000 pitch  5.2 offset 1.000}
 
 set cut_pitch_m6_m7     0.078
