@@ -9,7 +9,8 @@ ifndef SIMULATE
 include tools/tools.mk
 endif
 
-TB_TOP_BUILD   := build/tb_top
+BUILD          ?= build
+TB_TOP_BUILD   := $(BUILD)/tb_top
 TB_TOP_PERIOD  := 0.952
 TB_TOP_THREADS ?= 2
 

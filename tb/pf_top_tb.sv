@@ -450,6 +450,26 @@ module pf_top_tb;
     link_down  = 1'b0;
   endtask
 
+  // A core reset of one cycle. The synchronizers pass it on after rst_n has risen again,
+  // so the bench drops its view of the link and the traffic at the edge the ports go quiet.
+  task automatic core_reset_pulse();
+    @(negedge clk);
+    rst_n      = 1'b0;
+    core_fall  = cycle;
+    core_quiet = 1'b1;
+    link_down  = 1'b1;
+    core_resets++;
+    step(1);
+    rst_n     = 1'b1;
+    core_rise = cycle;
+    step(CORE_QUIET_EDGE - 1);
+    u_partner.drop_link();
+    board.core_reset();
+    flush_ports();
+    core_quiet = 1'b0;
+    link_down  = 1'b0;
+  endtask
+
   // Wait for the readies after a core reset: clearing takes 256 cycles.
   task automatic wait_ready(string where);
     longint start = cycle;
@@ -495,8 +515,8 @@ module pf_top_tb;
           (awready === 1'b1 || arready === 1'b1 || wready === 1'b1))
         fail("AXI interface accepting during the core reset");
     end
-    if (rst_n === 1'b1 && core_rise > 0 && cycle - core_rise < 256 &&
-        !core_ports_quiet(which))
+    if (rst_n === 1'b1 && core_rise > 0 && cycle + 1 - core_fall >= CORE_QUIET_EDGE &&
+        cycle - core_rise < 256 && !core_ports_quiet(which))
       fail($sformatf("%s not low %0d cycles after rst_n rose, before the arrays are clear", which,
                      cycle - core_rise));
     if (reset_acted && rst_n === 1'b1 && $isunknown(irq_error))
@@ -798,6 +818,107 @@ module pf_top_tb;
     traffic_off();
     wait_idle(3000, "remote traffic");
     check_registers("after remote traffic");
+
+    pass_waiting_request();
+    deep_tables();
+    check_registers("after the deep tables");
+  endtask
+
+  // Requests to other sets pass a waiting request (interface specification, section 5.8).
+  // A die holds a line of every slice and answers its probe late, so a second read of the
+  // line waits while a read of another set, sent after it, goes ahead.
+  task automatic pass_waiting_request();
+    bit [7:0]   second[4];
+    bit [7:0]   other[4];
+    top_request waiting;
+    top_request passing;
+    int         saved_delay  = ack_delay;
+    int         saved_jitter = ack_jitter;
+
+    for (int s = 0; s < 4; s++)
+      void'(remote_request(line_address(28'h015_0000, 9'd494, s), OP_READ_UNIQUE, 1));
+    wait_idle(1000, "a die takes a line of every slice");
+    ack_delay  = 300;
+    ack_jitter = 0;
+    for (int s = 0; s < 4; s++) begin
+      void'(mesh_request(s, line_address(28'h015_0000, 9'd494, s), OP_READ_SHARED, 1));
+      second[s] = mesh_request(s, line_address(28'h015_0000, 9'd494, s), OP_READ_SHARED, 2);
+      other[s]  = mesh_request(s, line_address(28'h015_0001, 9'd495, s), OP_READ_SHARED, 3);
+    end
+    wait_idle(2000, "a request passing a waiting one");
+    ack_delay  = saved_delay;
+    ack_jitter = saved_jitter;
+    for (int s = 0; s < 4; s++) begin
+      waiting = board.find(2, second[s]);
+      passing = board.find(3, other[s]);
+      if (waiting == null || passing == null || waiting.model == null || passing.model == null) begin
+        fail($sformatf("slice %0d: waiting or passing request not found", s));
+        continue;
+      end
+      check(passing.model.first_valid < waiting.model.first_valid,
+            $sformatf("slice %0d: read of another set answered at cycle %0d, after the waiting read's first output at %0d",
+                      s, passing.model.first_valid, waiting.model.first_valid));
+    end
+  endtask
+
+  // Acknowledgements held back long, so that the conflict buffers fill and reads wait for
+  // free entries (section 5.8), the remote request table fills and remote requests wait
+  // for it (section 9.3), and many probes to the dies are outstanding at once.
+  localparam int DEEP_LINES = 64;
+
+  bit deep_watch;
+  int deep_peak;
+
+  always @(negedge clk) begin : deep_sample
+    int open;
+    if (deep_watch && cycle % 16 == 0) begin
+      open      = board.outstanding();
+      deep_peak = (open > deep_peak) ? open : deep_peak;
+    end
+  end
+
+  task automatic deep_tables();
+    int saved_delay  = ack_delay;
+    int saved_jitter = ack_jitter;
+
+    // Cores take lines unique in every slice, then the dies read all of them at once.
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < DEEP_LINES; i++)
+        void'(mesh_request(s, line_address(28'h016_0000 + 28'(i), 9'(200 + i), s),
+                           OP_READ_UNIQUE, i % 8));
+    wait_idle(3000, "cores take the deep lines");
+    ack_delay  = 900;
+    ack_jitter = 0;
+    deep_peak  = 0;
+    deep_watch = 1'b1;
+    for (int i = 0; i < DEEP_LINES; i++)
+      for (int s = 0; s < 4; s++)
+        void'(remote_request(line_address(28'h016_0000 + 28'(i), 9'(200 + i), s),
+                             (i % 3 == 0) ? OP_READ_UNIQUE : OP_READ_SHARED, (i + s) % 4));
+    wait_idle(6000, "dies read the cores' lines");
+    note($sformatf("deep tables: at most %0d remote reads open at once", deep_peak));
+    deep_watch = 1'b0;
+
+    // Dies hold lines in every slice, then the cores read them with the dies' answers late.
+    ack_delay  = 2;
+    for (int i = 0; i < DEEP_LINES; i++)
+      for (int s = 0; s < 4; s++)
+        void'(remote_request(line_address(28'h017_0000 + 28'(i), 9'(300 + i), s),
+                             OP_READ_UNIQUE, (i + s) % 4));
+    wait_idle(3000, "dies take the deep lines");
+    ack_delay  = 600;
+    ack_jitter = 300;
+    deep_peak  = 0;
+    deep_watch = 1'b1;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < DEEP_LINES; i++)
+        void'(mesh_request(s, line_address(28'h017_0000 + 28'(i), 9'(300 + i), s),
+                           (i % 2) ? OP_READ_UNIQUE : OP_READ_SHARED, (i + 3) % 8));
+    wait_idle(6000, "cores read the dies' lines");
+    note($sformatf("deep tables: at most %0d mesh reads of remote lines open at once", deep_peak));
+    deep_watch = 1'b0;
+    ack_delay  = saved_delay;
+    ack_jitter = saved_jitter;
   endtask
 
   // ======================================================================
@@ -1220,6 +1341,19 @@ module pf_top_tb;
     wait_idle(3000, "after the AXI resets");
     check_registers("after the AXI resets");
 
+    // Errors left unread in every slice, which the core reset must clear from the
+    // counters and ERROR
+    flip_directory(230, 1, 2, (128'h1 << 3) | (128'h1 << 9));
+    flip_directory(232, 0, 1, 128'h1 << 40);
+    step(2);
+    for (int s = 0; s < 4; s++) begin
+      void'(mesh_request(s, line_address(28'h014_0000 + 28'(s), 9'd230, s), OP_READ_SHARED, s));
+      void'(mesh_request(s, line_address(28'h014_0010 + 28'(s), 9'd232, s), OP_READ_UNIQUE,
+                         s + 4));
+    end
+    wait_idle(1000, "errors before the core reset");
+    check(irq_error === 1'b1, "irq_error low after errors in every slice");
+
     // A core reset alone in mid-traffic: the AXI side keeps its clock and answers the
     // first access after the release, and the registers return to their reset values.
     traffic_on(50, 40);
@@ -1238,6 +1372,26 @@ module pf_top_tb;
     traffic_off();
     wait_idle(3000, "after the core reset");
     check_registers("after the core reset");
+
+    // A core reset of one cycle in mid-traffic still clears the arrays before the
+    // readies rise, and every mesh port offers a request in the first ready cycle.
+    traffic_on(50, 40);
+    step(200);
+    core_reset_pulse();
+    traffic_on(100, 40);
+    u_axi.read(REG_ID, 0, 0, r);
+    check(r.done && r.resp === RESP_OKAY && r.data === ID_VALUE,
+          $sformatf("first read after the one-cycle core reset: resp %0d data %h", r.resp,
+                    r.data));
+    wait_ready("one-cycle core reset");
+    check(req_valid[0] && req_valid[1] && req_valid[2] && req_valid[3],
+          "a mesh port offered no request in the first ready cycle after the one-cycle core reset");
+    wait_link("one-cycle core reset");
+    traffic_on(50, 40);
+    step(200);
+    traffic_off();
+    wait_idle(3000, "after the one-cycle core reset");
+    check_registers("after the one-cycle core reset");
   endtask
 
   // ======================================================================
@@ -1286,6 +1440,8 @@ module pf_top_tb;
   // Run: sustained workload
   // ======================================================================
 
+  localparam int WORKLOAD_GOAL = 900;
+
   task automatic run_workload();
     longint window = 10000;
     longint at_start[4][2];
@@ -1294,6 +1450,7 @@ module pf_top_tb;
     longint count;
     longint least;
     longint total = 0;
+    int     load = 100;
 
     // The conditions of the throughput goal: every source offers a request in every
     // cycle, lines are uniform over all sets with random tags, 75% of requests are
@@ -1316,7 +1473,9 @@ module pf_top_tb;
               g_port[2].u_port.cycles_empty + g_port[3].u_port.cycles_empty;
     refused = g_port[0].u_port.cycles_refused + g_port[1].u_port.cycles_refused +
               g_port[2].u_port.cycles_refused + g_port[3].u_port.cycles_refused;
-    traffic_on(100, 100);
+    // +load lowers the offered load below the goal's conditions, to see the floor fail.
+    void'($value$plusargs("load=%d", load));
+    traffic_on(load, load);
     step(int'(window));
     traffic_off();
     empty   = g_port[0].u_port.cycles_empty + g_port[1].u_port.cycles_empty +
@@ -1344,6 +1503,11 @@ module pf_top_tb;
     check(least * 2 <= window,
           $sformatf("workload: %0d operations per 1000 cycles exceed one bank's ceiling, so the filter has more than %0d lookup banks per slice",
                     (least * 2 * 1000) / window, BANKS_PER_SLICE));
+
+    // Throughput goal of the probe filter specification, section 4.8
+    check(least * 2 * 1000 >= WORKLOAD_GOAL * window,
+          $sformatf("workload: %0d operations per 1000 cycles in the least loaded bank, below the goal of %0d",
+                    (least * 2 * 1000) / window, WORKLOAD_GOAL));
     wait_idle(3000, "after the workload");
   endtask
 
