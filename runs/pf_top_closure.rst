@@ -3,7 +3,7 @@
 .. ======================================================================
 
 ====================================================
-Runs S21, S22 and R3 to R12: setup of the routed top
+Runs S21, S22 and R3 to R13: setup of the routed top
 ====================================================
 
 1 Starting point
@@ -58,6 +58,7 @@ S23    S21, and M5 straps every 2.7 um                 +12.5     0       11.8
 R11    R10's scripts on S23                            -13.4     -28     11.6
 R12    R11, and three times the M7 spacing on the      -70.4     --      1.5
        long nets
+R13    R11, and M8 straps every 5.2 um                 -4.5      -4      12.9
 =====  ==============================================  ========  ======  ========
 
 Run S21 cut the slice's mesh output arcs by about 30 ps (529 ps from the
@@ -124,15 +125,28 @@ from run to run.  Before the ECO the lower slices' inputs had about 17 ps
 and their outputs about -35 ps, so no clock advance covers both.  Run R12
 gave the long nets three times the M7 spacing by a non-default rule:
 the router then left the straight tracks, and setup fell to -102 ps after
-the route and -70.4 ps after the ECO.  R11 is the layout that stands.
+the route and -70.4 ps after the ECO.
+
+Run R13 doubled the top's M8 straps for the IR drop at the slices' pins
+(the own IR check read 1.61% there once the slices drew the 161 mW of
+their own run).  The new grid moved the placement, and after the route
+and the clock ECO the top misses setup by 4.5 ps on one endpoint.  R13 is
+the layout that stands.
+
+.. code-block:: text
+
+   R13 7_route   setup WNS -20.6 ps    ECO   setup WNS -4.5 ps, TNS -4 ps
+   IR, own check: VDD worst 1.22%, at the PHY 0.43%, at the slices 1.22%
+                  and 1.68% through a slice; VSS 1.17%, 0.58%, 0.82%, 1.28%
 
 5 Open and unchecked
 ====================
 
-* The top of R11 misses setup by 13.4 ps at SS, listed in
+* The top of R13 misses setup by 4.5 ps at SS, listed in
   ``signoff/pending``.  Seven kinds of change have been tried (flop sizing
   in the slice, held end cells, the slices' clock lead, a tighter slice
-  budget, stronger drivers, a wider spacing, and the clock ECO).
+  budget, stronger drivers, a wider spacing, and the clock ECO).  The
+  result moves by 10 to 20 ps with any change of the placement.
 * The slices' Liberty arcs are derated as one cell at the top, about
   26 ps on a 529 ps arc, and the top's registers lag the slices' clock
   pins by some 250 ps of tree that the two paths do not share, so OCV

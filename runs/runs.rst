@@ -92,6 +92,7 @@ R9   S21                  final      -26.6     -124     10.8     --        --   
 R10  S21                  ECO        +0.4      0        12.8     --        0      5,322   ``pf_top_closure.rst``
 R11  S23                  ECO        -13.4     -28      11.6     --        0      --      ``pf_top_closure.rst``
 R12  S23                  ECO        -70.4     --       1.5      --        0      --      ``pf_top_closure.rst``
+R13  S23                  ECO        -4.5      -4       12.9     --        0      --      ``pf_top_closure.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
@@ -100,7 +101,7 @@ edge, with 8 um and 20 um of margin at the top's north edge.  Hold is
 that before the clock tree.  The global route of T3 reached WNS
 -156.6 ps and TNS -22,314 ps, and its static IR analysis gave a drop of
 0.43% (VDD) and 0.62% (VSS) at the PHY's supply pins.  From R1 on the
-slice view is that of the routed slice.  R3 to R12 change the slice's
+slice view is that of the routed slice.  R3 to R13 change the slice's
 flop sizing, the long mesh nets' end cells, the clock lag of the slices
 and, from R10 on, a clock ECO after the route, as ``pf_top_closure.rst``
 describes.  Hold there is at FF in functional mode.
