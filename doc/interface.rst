@@ -495,7 +495,8 @@ registered on ``clk``.  The die's clock controller drives ``aclken`` high
 in every second ``clk`` cycle.  The AXI clock of the die rises on the
 ``clk`` edge that follows the edge on which ``aclken`` is sampled high.
 The filter's ``axi_clk`` rises on that same edge, so the AXI4-Lite ports
-are in phase with the master.  In test mode the gate passes every edge.
+are in phase with the master.  In test mode the gate passes every edge
+for scan shift, and register accesses are not defined.
 
 The AXI4-Lite ports are driven and sampled only by registers on
 ``axi_clk``.
