@@ -948,7 +948,9 @@ traffic, crowded    the same on four sets with 40 tags each, so that cache
 sets                and directory victims occur
 remote              remote requests from every die to every slice, cores
                     taking lines from the dies, and remote traffic alone and
-                    with the mesh
+                    with the mesh; a read of another set passing a held one,
+                    and 256-deep remote and core tables with acknowledgements
+                    600 to 900 cycles late
 probes              probes of all four slices through the agent with few
                     credits, round-robin order, and a stray probe
                     acknowledgement dropped and counted
@@ -959,7 +961,9 @@ errors              a correctable error counted once, two slices erring in
                     across events
 resets              each reset alone in mid-traffic, a read in flight when
                     the AXI reset comes, and an access in the first cycle
-                    after each reset
+                    after each reset; errors left unread across a core
+                    reset, and a one-cycle core reset with an AXI read after
+                    it
 link_reset          core resets in mid-traffic while the link partner is not
                     reset, a read placed at every distance from the fall of
                     ``rst_n``, and credits held back after the reset
@@ -967,7 +971,7 @@ test_mode           traffic while ``test_mode`` is high, with nothing sent on
                     the link and the PHY in reset, and a return through a
                     core reset
 workload            the throughput figure of section 4.8 across the four
-                    slices
+                    slices, which must reach 900
 ==================  ==========================================================
 
 The top testbench generates its AXI master's clock from ``aclken`` by the
