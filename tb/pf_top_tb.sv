@@ -435,6 +435,7 @@ module pf_top_tb;
     core_quiet  = 1'b1;
     link_down   = 1'b1;
     core_resets++;
+    u_partner.core_reset_fell(core_fall + CREDIT_QUIET_EDGE);
     step(3);
     u_partner.drop_link();
     step(1);
@@ -459,6 +460,7 @@ module pf_top_tb;
     core_quiet = 1'b1;
     link_down  = 1'b1;
     core_resets++;
+    u_partner.core_reset_fell(core_fall + CREDIT_QUIET_EDGE);
     step(1);
     rst_n     = 1'b1;
     core_rise = cycle;
@@ -498,6 +500,10 @@ module pf_top_tb;
   // Core reset checks, every cycle. rst_n changes between edges, the two synchronizer
   // stages take the next two edges, and the ports are low on the edge after that.
   localparam int CORE_QUIET_EDGE = 3;
+
+  // The PHY's reset is registered once more than the core's, so the PHY can still take a
+  // receive credit on the quiet edge that the top registered before its reset acted.
+  localparam int CREDIT_QUIET_EDGE = CORE_QUIET_EDGE + 1;
   longint quiet_edge;
 
   always @(negedge clk) begin : reset_checks
@@ -562,6 +568,7 @@ module pf_top_tb;
     core_quiet = 1'b1;
     link_down  = 1'b1;
     core_fall  = 0;
+    u_partner.core_reset_fell(core_fall + CREDIT_QUIET_EDGE);
     step(6);
     axi_reset_end();
     step(3);

@@ -43,6 +43,7 @@ module top_link_partner
   longint    top_strays_sent;
   int        requests_held;     // cycles to hold back remote requests after link-up
   longint    down_since;
+  longint    quiet_from;        // first edge of a core reset that may see no receive credit
 
   // The last probe and grant seen, kept across a link reset to play a partner that
   // forgets to drop them.
@@ -117,6 +118,10 @@ module top_link_partner
     down_since     = cycle;
     first_grant_cycle = 64'h7fff_ffff_ffff_ffff;
     link_flush();
+  endfunction
+
+  function automatic void core_reset_fell(longint quiet_edge);
+    quiet_from = quiet_edge;
   endfunction
 
   function automatic void send_top_stray(bit [7:0] probe, int delay);
@@ -327,7 +332,7 @@ module top_link_partner
     returned[0] = link_returned(0);
     returned[1] = link_returned(1);
     if (returned[0] + returned[1] > 0) begin
-      if (core_quiet && !link_up && cycle - down_since > 1)
+      if (core_quiet && !link_up && cycle >= quiet_from)
         fail("receive credit returned while the core is in reset");
       if (!link_down && !core_quiet) begin
         top_credits[0] += returned[0];
