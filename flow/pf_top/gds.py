@@ -46,6 +46,7 @@ if top is None:
 # block shares keep the top's copy.
 block_options = pya.LoadLayoutOptions()
 block_options.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+block_names = set()
 for path in block_gds.split():
     block = pya.Layout()
     block.read(path)
@@ -54,7 +55,24 @@ for path in block_gds.split():
         if placeholder is None or not placeholder.is_empty():
             raise RuntimeError(f"gds: the DEF has no empty cell {block_top.name} for {path}")
         placeholder.ghost_cell = True
+        block_names.add(block_top.name)
     layout.read(path, block_options)
+
+# The DEF reader placed each block while its cell was still empty, so a
+# mirrored block was turned about its DEF location instead of filling its
+# box from there. Each block instance is moved back onto the box whose
+# lower-left corner is that location.
+moved = 0
+for instance in list(top.each_inst()):
+    if layout.cell(instance.cell_index).name not in block_names:
+        continue
+    location = instance.dcplx_trans.disp
+    box = instance.dbbox()
+    shift = pya.DVector(location.x - box.left, location.y - box.bottom)
+    if shift.length() > 0:
+        instance.transform(pya.DTrans(shift))
+        moved += 1
+print(f"gds: {moved} mirrored block instances moved onto their DEF boxes")
 
 # Every placed master must now have a layout, or be a black box.
 allowed = tuple(black_boxes.split())
