@@ -93,6 +93,7 @@ R10  S21                  ECO        +0.4      0        12.8     --        0    
 R11  S23                  ECO        -13.4     -28      11.6     --        0      --      ``pf_top_closure.rst``
 R12  S23                  ECO        -70.4     --       1.5      --        0      --      ``pf_top_closure.rst``
 R13  S23                  ECO        -4.5      -4       12.9     --        0      --      ``pf_top_closure.rst``
+R13  S23                  sign-off   -85.0     --       --       --        --     --      ``pf_top-signoff.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
