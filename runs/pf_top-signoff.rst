@@ -25,7 +25,10 @@ DRC.  The results are listed below in the order they came.
    PASS  crossings  parasitics
    FAIL  electrical   7 of 13 items passed
    FAIL  slack        34 of 36 items passed
-   PASS  corners  exceptions  constrained  clocks  sdc
+   PASS  corners  exceptions  constrained  clocks  sdc  power
+   FAIL  ir           0 of 2 items passed
+         drop/VDD: 3.4364 % (at most 1.5), 24.1 mV at u_slice1 (475.74, 541.437)
+         drop/VSS: 3.9763 % (at most 1.5), 27.8 mV at u_slice0 (145.26, 541.053)
 
 2 Failures
 ==========
@@ -66,9 +69,14 @@ by hand; LVS has not run on it again.
 The mutant check is open with the bench of that commit (23 of 30, 8 of 20
 in control logic).  The later bench catches 25 and 10.
 
+The static drop fails at the upper slices, which draw 161 mW each through
+the top's M7 straps.  The own IR check of the same layout reads 1.22% in
+the top and 1.68% through a slice, about a third of sign-off's figure,
+and the cause of that difference is not found yet, so the own check's
+figures at the PHY (0.43% and 0.58%) are not relied on.
+
 3 Not reached
 =============
 
-The run was stopped before it ended: macros, power, IR, routing, DRC,
-levels and the goals are not judged by it.  The own IR check of the same
-layout reads 1.22% in the top and 1.68% through a slice.
+The run was stopped before it ended: macros, routing, DRC, levels and
+the goals are not judged by it.
