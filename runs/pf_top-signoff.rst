@@ -75,8 +75,22 @@ the top and 1.68% through a slice, about a third of sign-off's figure,
 and the cause of that difference is not found yet, so the own check's
 figures at the PHY (0.43% and 0.58%) are not relied on.
 
-3 Not reached
-=============
+3 End of the run
+================
 
-The run was stopped before it ended: macros, routing, DRC, levels and
-the goals are not judged by it.
+The run ended with a failure verdict.  Routing, macros, levels and the
+goals pass.  DRC fails on the same misplaced slices as LVS: 14,077
+ACTIVE.S.2A and 239 ACTIVE.S.2B markers where the right slices overlapped
+the left ones, and the cell check.  The record check has no figures of
+the top yet.
+
+.. code-block:: text
+
+   PASS  macros  routing  levels  goals
+   FAIL  drc          2 of 53 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL pf_top (not signed off): 22 passed; failed: gatesim, ir, drc, lvs, slack,
+         electrical, record; open: mutants; not applicable: lock, frozen, antenna, faults
+
+The lock check was not applicable because the run was made from a clone
+outside the project's usual folder.
