@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Clock ECO on the routed top for the lower slices
+# eco.tcl    ECO on the routed top: slice clocks, hold buffers
 # ----------------------------------------------------------------------
 
 source flow/common/setup.tcl
@@ -120,6 +120,97 @@ foreach net [lsort -unique $changed] {
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_eco.congestion.rpt
 detailed_route -output_drc $reports/7_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
+# ----------------------------------------------------------------------
+# Hold buffers on setup misses
+# ----------------------------------------------------------------------
+
+# Hold was repaired ahead of routing, on estimated wires. On the routed
+# top of run R17 some port paths into the slices carried four hold buffers
+# and missed setup at SS by up to 27 ps in sign-off, while holding 60 ps
+# of hold at FF. On each path under setup_keep the buffers that only it
+# passes are taken out, the slowest at SS first, while the FF hold slack
+# stays above hold_keep.
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+
+set buffer_masters [lsort -unique [lmap cell [get_lib_cells */BUF*] { get_name $cell }]]
+
+# Loads of a driver pin's net, ports included
+proc load_count {pin} {
+    set net [get_nets -of_objects $pin]
+    expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+
+# The choice is made for every miss first, and the netlist changed after,
+# so that no path in hand names a removed cell. A buffer qualifies only
+# behind the path's last fork, so that it delays this endpoint alone.
+set removed {}
+set setup_misses [find_timing_paths -path_delay max -corner slow -slack_max $setup_keep -group_path_count 200 -endpoint_path_count 1]
+foreach path $setup_misses {
+    set slack [get_property $path slack]
+    set hold_path [lindex [find_timing_paths -to [get_property $path endpoint] -path_delay min -corner fast] 0]
+    if {$hold_path eq ""} continue
+    set hold_slack [get_property $hold_path slack]
+
+    set candidates {}
+    set previous ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell ne "" && [get_property $pin direction] eq "output"} {
+            set name [get_full_name $cell]
+            if {[load_count $pin] > 1} {
+                set candidates {}
+            } elseif {[string match hold* $name] && [get_property $cell ref_name] in $buffer_masters} {
+                set inst [[block] findInst $name]
+                if {$inst eq "NULL"} {
+                    error "eco: no instance $name"
+                }
+                lappend candidates [list $inst [expr {[get_property $point arrival] - [get_property $previous arrival]}]]
+            }
+        }
+        set previous $point
+    }
+
+    foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+        if {$slack >= $setup_keep} break
+        lassign $candidate inst slow_delay
+        set fast_delay [expr {$slow_delay * $fast_share}]
+        if {$hold_slack - $fast_delay < $hold_keep || $inst in $removed} continue
+        lappend removed $inst
+        set slack [expr {$slack + $slow_delay}]
+        set hold_slack [expr {$hold_slack - $fast_delay}]
+    }
+}
+
+# Each buffer's loads move to its input net, which is routed again.
+set merged {}
+foreach inst $removed {
+    set input_net  [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    lappend merged $input_net
+}
+puts "eco: [llength $removed] hold buffers taken off [llength $setup_misses] paths under $setup_keep ps"
+
+if {[llength $merged]} {
+    global_route -start_incremental
+    foreach net [lsort -unique $merged] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_eco.trim_congestion.rpt
+    detailed_route -output_drc $reports/7_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
 save_stage 7_eco
 
 set violations [route_violations $reports/7_eco.drc.rpt]
@@ -130,7 +221,8 @@ set violations [route_violations $reports/7_eco.drc.rpt]
 
 extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 
-report_figures 7_eco [list route_violations $violations eco_moved_branches [llength $moved]]
+report_figures 7_eco [list route_violations $violations eco_moved_branches [llength $moved] \
+    eco_removed_hold_buffers [llength $removed]]
 report_clock_figures 7_eco
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
     -format full > $reports/7_eco.setup.rpt

@@ -92,11 +92,11 @@ if {$reset_cells == 0} {
 # ----------------------------------------------------------------------
 
 # A lower slice's mesh pins face the channel, and their ports lie on the
-# north edge straight above, so each net can run on M7 over the upper
-# slice, 300 um. Repair would instead buffer it through the spine, a
-# third longer. Each net therefore keeps its port buffer in the north
-# margin and gets a cell of its own in the channel beside the pin, and
-# the wire between the two is left whole.
+# north edge on M7 tracks of their own above them, so each net can run on
+# M7 over the upper slice, 300 um. Repair would instead buffer it through
+# the spine, a third longer. Each net therefore keeps its port buffer in
+# the north margin and gets a cell of its own in the channel, both under
+# its port's track, and the wire between the two is left whole.
 proc other_inst {net inst} {
     foreach iterm [$net getITerms] {
         if {[$iterm getInst] ne $inst} {
@@ -109,6 +109,42 @@ proc other_inst {net inst} {
 proc pin_centre_microns {iterm} {
     set box [$iterm getBBox]
     list [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_x {buffer} {
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            return [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+    }
+    error "mesh: [plain_name $buffer] drives no port"
+}
+
+# Cells in a row under neighbouring tracks would overlap, so the k-th cell
+# from the west goes into row k modulo the row count, counted from the
+# first row downward. A cell on a crossing net has that net's pin under
+# the track, so that the wire leaves the pin straight up; any other cell
+# is centred there.
+proc stagger {cells places first_y rows} {
+    global wanted row_height crossing_names
+    set order [lsort -real -index 1 [lmap cell $cells { list $cell [dict get $places $cell] }]]
+    set index 0
+    foreach entry $order {
+        lassign $entry cell x
+        set offset [expr {[to_microns [[$cell getMaster] getWidth]] / 2}]
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [dict exists $crossing_names [$net getName]]} {
+                set box [[$iterm getMTerm] getBBox]
+                set offset [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+            }
+        }
+        dict set wanted $cell [list [expr {$x - $offset}] [expr {$first_y - ($index % $rows) * $row_height}]]
+        incr index
+    }
 }
 
 proc add_box_region {name x0 y0 x1 y1 cells} {
@@ -125,11 +161,15 @@ set slice_insts [lmap inst [[block] getInsts] {
     expr {[[$inst getMaster] getName] eq "pf_slice" ? $inst : [continue]}
 }]
 set core_y1 [to_microns [[[block] getCoreArea] yMax]]
-set port_buffer_y [expr {$core_y1 - 2.0}]
+set port_buffer_y [expr {$core_y1 - 1.0}]
+set row_height [to_microns [[[lindex [[block] getRows] 0] getSite] getHeight]]
 set wanted {}
 set driver_master   [[ord::get_db] findMaster $mesh_driver_cell]
 set receiver_master [[ord::get_db] findMaster $mesh_receiver_cell]
 set long_nets 0
+set crossing_names {}
+set crossing_cells {}
+set crossing_ports {}
 foreach lower $slice_insts {
     set lower_box [$lower getBBox]
     set upper NULL
@@ -147,6 +187,9 @@ foreach lower $slice_insts {
 
     set channel_cells {}
     set port_buffers {}
+    set lower_buffers {}
+    set upper_buffers {}
+    set places {}
     set pin_x0 1e9
     set pin_x1 -1e9
     foreach iterm [$lower getITerms] {
@@ -155,10 +198,12 @@ foreach lower $slice_insts {
         set port_buffer [other_inst $net $lower]
         if {$port_buffer eq "NULL"} continue
         lassign [pin_centre_microns $iterm] pin_x
-        set pin_x0 [expr {min($pin_x0, $pin_x)}]
-        set pin_x1 [expr {max($pin_x1, $pin_x)}]
+        set track_x [port_x $port_buffer]
+        set pin_x0 [expr {min($pin_x0, $pin_x, $track_x)}]
+        set pin_x1 [expr {max($pin_x1, $pin_x, $track_x)}]
         lappend port_buffers $port_buffer
-        dict set wanted $port_buffer [list $pin_x $port_buffer_y]
+        lappend lower_buffers $port_buffer
+        dict set places $port_buffer $track_x
 
         # Each switching net gets a cell in the channel beside the pin: a
         # driver for an output, whose own driver is weak, and a receiver
@@ -186,7 +231,7 @@ foreach lower $slice_insts {
                 [$cell findITerm A] connect $net
                 [$cell findITerm Y] connect $short
             }
-            $cell setLocation [to_dbu $pin_x] [to_dbu $channel_y]
+            $cell setLocation [to_dbu $track_x] [to_dbu $channel_y]
             $cell setPlacementStatus PLACED
 
             # Both ends of the long wire keep their cells. Repair resized
@@ -203,9 +248,13 @@ foreach lower $slice_insts {
             $wire_driver setDoNotTouch 1
             $wire_receiver setDoNotTouch 1
             lappend channel_cells $cell
-            dict set wanted $cell [list $pin_x $channel_y]
+            dict set places $cell $track_x
+            dict set crossing_cells $cell 1
         }
         $net setDoNotTouch 1
+        dict set crossing_names [$net getName] 1
+        dict set crossing_cells $port_buffer 1
+        lappend crossing_ports $port_buffer
         incr long_nets
     }
 
@@ -218,8 +267,15 @@ foreach lower $slice_insts {
         if {$port_buffer eq "NULL"} continue
         lassign [pin_centre_microns $iterm] pin_x
         lappend port_buffers $port_buffer
-        dict set wanted $port_buffer [list $pin_x $port_buffer_y]
+        lappend upper_buffers $port_buffer
+        dict set places $port_buffer $pin_x
     }
+
+    # The lower slice's cells take the first rows of the margin and the
+    # middle of the channel, the upper slice's buffers the rows below.
+    stagger $lower_buffers $places $port_buffer_y $mesh_lower_rows
+    stagger $upper_buffers $places [expr {$port_buffer_y - $mesh_lower_rows * $row_height}] $mesh_upper_rows
+    stagger $channel_cells $places [expr {$channel_y + $mesh_lower_rows / 2 * $row_height}] $mesh_lower_rows
 
     set name [plain_name $lower]
     add_box_region ${name}_mesh_channel [expr {$pin_x0 - 2.0}] $channel_y0 [expr {$pin_x1 + 2.0}] $channel_y1 $channel_cells
@@ -229,18 +285,112 @@ foreach lower $slice_insts {
 if {$long_nets == 0} {
     error "mesh: no mesh net of a lower slice found"
 }
+
+# The floorplan put the ports clear of the M7 straps by their planned
+# places, which the drawn grid must bear out.
+set strap_layer [[[ord::get_db] getTech] findLayer $lower_mesh_layer]
+set clearance [to_dbu [expr {$wide_wire_spacing + [to_microns [$strap_layer getWidth]] / 2}]]
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach wire [[[block] findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [$box getTechLayer] eq $strap_layer} {
+                lappend straps [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}]]
+            }
+        }
+    }
+}
+foreach buffer $crossing_ports {
+    set x [to_dbu [port_x $buffer]]
+    foreach strap $straps {
+        if {$x > [lindex $strap 0] && $x < [lindex $strap 1]} {
+            error "mesh: the port of [plain_name $buffer] lies under an M7 strap"
+        }
+    }
+}
+puts "mesh: [llength $crossing_ports] ports clear of [llength $straps] M7 straps"
 puts "mesh: $long_nets nets over the upper slices left unbuffered"
 
 global_placement -timing_driven -density $place_density
 
 # The placer spreads the channel cells and port buffers of those nets along
 # their boxes, and the router then takes the spine when they come near
-# it. Each goes back over its slice pin, for detailed placement to make
-# legal, so that the wire between them runs straight on M7.
+# it. Each goes back under its port's track, so that the wire between them
+# runs straight on M7. The cells on crossing nets are placed legally and
+# fixed there, since detailed placement would shift and mirror them by up
+# to a few microns, and the router then took neighbouring tracks. The
+# upper slice's buffers are left for detailed placement to make legal.
+set row_spans {}
+foreach row [[block] getRows] {
+    lassign [$row getOrigin] row_x row_y
+    set site_width [[$row getSite] getWidth]
+    lappend row_spans [list $row_x $row_y [expr {$row_x + [$row getSiteCount] * $site_width}] $site_width $row]
+}
+set row_step [to_dbu $row_height]
+
+set taken {}
+foreach inst [[block] getInsts] {
+    if {[$inst getPlacementStatus] ne "FIRM" && ![$inst isFixed]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_at {y x0 x1} {
+    global taken
+    if {![dict exists $taken $y]} {
+        return 1
+    }
+    foreach span [dict get $taken $y] {
+        lassign $span a b
+        if {$x0 < $b && $x1 > $a} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# A cell that a tap or a neighbour blocks moves by up to three sites, or
+# else to the first free place in the rows below.
+proc fix_cell {inst x y} {
+    global row_spans row_step taken
+    set width [[$inst getMaster] getWidth]
+    for {set below 0} {$below <= 12} {incr below} {
+        set row_y_wanted [expr {$y - $below * $row_step}]
+        foreach span $row_spans {
+            lassign $span row_x row_y row_x1 site_width row
+            if {$row_y_wanted < $row_y || $row_y_wanted >= $row_y + $row_step} continue
+            if {$x < $row_x || $x + $width > $row_x1} continue
+            set site [expr {$row_x + int(round(double($x - $row_x) / $site_width)) * $site_width}]
+            foreach step {0 1 -1 2 -2 3 -3} {
+                set left [expr {$site + $step * $site_width}]
+                if {[free_at $row_y $left [expr {$left + $width}]]} {
+                    $inst setOrient [$row getOrient]
+                    $inst setLocation $left $row_y
+                    $inst setPlacementStatus FIRM
+                    dict lappend taken $row_y [list $left [expr {$left + $width}]]
+                    return $below
+                }
+            }
+        }
+    }
+    error "mesh: no free site for [plain_name $inst] near [to_microns $x] [to_microns $y]"
+}
+
+set fixed_cells 0
+set moved_down 0
 dict for {inst place} $wanted {
     lassign $place x y
-    $inst setLocation [to_dbu $x] [to_dbu $y]
+    if {[dict exists $crossing_cells $inst]} {
+        if {[fix_cell $inst [to_dbu $x] [to_dbu $y]]} {
+            incr moved_down
+        }
+        incr fixed_cells
+    } else {
+        $inst setLocation [to_dbu $x] [to_dbu $y]
+    }
 }
+puts "mesh: $fixed_cells cells fixed under their tracks, $moved_down of them in a lower row"
 
 # ----------------------------------------------------------------------
 # Scan chains

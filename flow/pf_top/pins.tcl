@@ -98,14 +98,76 @@ foreach number {0 1 2 3} {
 
 # A slice whose mesh pins lie on its north edge gets its group straight
 # above them. The upper slices' pins are then on M5, right over their
-# slice, and the lower slices' on M7 at the same places, so that their nets
-# run down on M7 over the upper slice to the lower slice's pins across the
-# channel, with no jog.
+# slice. The lower slices' nets run down on M7 over the upper slice to the
+# lower slice's pins across the channel, 300 um with no jog, so their
+# ports stand on M7 tracks of their own (see below).
 #
 # A slice whose mesh pins lie on its inner edge is reached down the spine.
 # Its group is left to the pin placer, on the north edge within
 # mesh_pin_span of the centre and beside the pins placed above, so that
 # each net takes the shortest way into the spine.
+
+# M7 tracks, and the straps' positions as pdngen will draw them
+set m7_layer  [[[ord::get_db] getTech] findLayer $lower_mesh_layer]
+set m7_grid   [$block findTrackGrid $m7_layer]
+set m7_tracks [lmap x [$m7_grid getGridX] { expr {double($x) / $dbu} }]
+set core_x0   [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set strap_step [expr {$strap_m7(width) + $strap_m7(spacing)}]
+set strap_clearance [expr {$strap_m7(width) / 2 + $wide_wire_spacing + [$m7_layer getWidth] / 2.0 / $dbu}]
+
+proc clear_of_straps {x} {
+    global core_x0 strap_m7 strap_step strap_clearance
+    foreach first [list $strap_m7(offset) [expr {$strap_m7(offset) + $strap_step}]] {
+        set phase [expr {fmod($x - $core_x0 - $first, $strap_m7(pitch))}]
+        if {$phase < 0} {
+            set phase [expr {$phase + $strap_m7(pitch)}]
+        }
+        if {$phase < $strap_clearance || $strap_m7(pitch) - $phase < $strap_clearance} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc nearest_track {x} {
+    global m7_tracks
+    set step [expr {[lindex $m7_tracks 1] - [lindex $m7_tracks 0]}]
+    expr {int(round(($x - [lindex $m7_tracks 0]) / $step))}
+}
+
+# A lower slice's nets cross the upper slice side by side. A neighbour on
+# the next track couples about 0.12 fF/um to a net, one two tracks away
+# 0.04 and one four tracks away 0.005, and sign-off's extraction puts that
+# load at the far end of the 3.8 kOhm wire. Each port therefore takes the
+# track nearest its slice pin, but at least mesh_track_pitch tracks from
+# the last port and clear of the M7 straps, working outward from the
+# spine.
+proc lower_mesh_tracks {ports places outward} {
+    global m7_tracks mesh_track_pitch
+    set order [lsort -real -index 1 [lmap port $ports { list $port [lindex [dict get $places $port] 0] }]]
+    if {$outward < 0} {
+        set order [lreverse $order]
+    }
+    set tracks {}
+    set last ""
+    foreach entry $order {
+        lassign $entry port x
+        set index [nearest_track $x]
+        if {$last ne "" && ($index - $last) * $outward < $mesh_track_pitch} {
+            set index [expr {$last + $outward * $mesh_track_pitch}]
+        }
+        while {![clear_of_straps [lindex $m7_tracks $index]]} {
+            incr index $outward
+        }
+        if {$index < 0 || $index >= [llength $m7_tracks]} {
+            error "pins: no M7 track left for $port"
+        }
+        dict set tracks $port [lindex $m7_tracks $index]
+        set last $index
+    }
+    return $tracks
+}
+
 set spine_groups {}
 foreach number {0 1 2 3} {
     set inst  [slice_of_number $number]
@@ -125,9 +187,22 @@ foreach number {0 1 2 3} {
         lappend spine_groups $ports
         continue
     }
+    if {$number >= 2} {
+        set slice_x [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $dbu}]
+        set outward [expr {$slice_x < $centre_x ? -1 : 1}]
+        set tracks [lower_mesh_tracks $ports $places $outward]
+    }
     foreach port $ports {
         lassign [dict get $places $port] x y
+        if {$number >= 2} {
+            set x [dict get $tracks $port]
+        }
         place_pin -pin_name $port -layer $layer -location [list $x $die_height] -force_to_die_boundary
+    }
+    if {$number >= 2} {
+        set shifts [lmap port $ports { expr {abs([dict get $tracks $port] - [lindex [dict get $places $port] 0])} }]
+        puts [format "pins: mesh%d ports on M7 tracks %d apart, up to %.2f um from their slice pins" \
+            $number $mesh_track_pitch [tcl::mathfunc::max {*}$shifts]]
     }
 }
 

@@ -47,6 +47,11 @@ set bank_pin_layer    M4
 set centre_pin_pitch  0.288
 set mesh_pin_span     160.0
 
+# Lower slices' mesh ports: tracks between neighbours, and the spacing
+# of M7 wires wider than the least
+set mesh_track_pitch  4
+set wide_wire_spacing 0.072
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
@@ -69,6 +74,11 @@ set clock_slew_estimate 40
 set mesh_driver_cell    BUFx12f_ASAP7_75t_SL
 set mesh_receiver_cell  BUFx4f_ASAP7_75t_SL
 set mesh_port_reach     60.0
+
+# Rows over which the cells under the crossing tracks are staggered, and
+# those of the upper slices' port buffers below them
+set mesh_lower_rows     6
+set mesh_upper_rows     4
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -97,6 +107,13 @@ set sram_tolerance     8
 
 set setup_margin       0
 set hold_margin        5
+
+# Hold buffers that the ECO may take off a setup miss: the setup slack it
+# aims at, the FF hold slack it keeps, and a buffer's delay at FF as a
+# share of that at SS
+set setup_keep         20
+set hold_keep          15
+set fast_share         0.5
 
 # ----------------------------------------------------------------------
 # Routing and fill
