@@ -121,6 +121,65 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 detailed_route -output_drc $reports/7_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # ----------------------------------------------------------------------
+# Crossing nets on neighbouring tracks
+# ----------------------------------------------------------------------
+
+# The router puts a crossing net onto the track beside another now and
+# then, where an end cell's pin access is crowded, and such a pair failed
+# the slew limit in sign-off (run R20). Each net of such a pair is routed
+# again with twice the M7 spacing. The M7 runs are read from the routed
+# stage's DEF, since the database gives its wires only as a stream.
+set track_pitch [[[[ord::get_db] getTech] findLayer $lower_mesh_layer] getPitch]
+set long_run [to_dbu $crossing_run]
+set runs {}
+set file [open $build_dir/7_route.def]
+set in_nets 0
+while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+        set in_nets [string match "NETS *" $line]
+        continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> net_name]} continue
+    if {[regexp "$lower_mesh_layer \\( (\\d+) (\\d+) \\) \\( \\* (\\d+) \\)" $line -> x y0 y1] && abs($y1 - $y0) > $long_run} {
+        lappend runs [list $x [expr {min($y0, $y1)}] [expr {max($y0, $y1)}] $net_name]
+    }
+}
+close $file
+
+set crowded {}
+set runs [lsort -integer -index 0 $runs]
+for {set i 0} {$i < [llength $runs]} {incr i} {
+    lassign [lindex $runs $i] x y0 y1 name
+    for {set j [expr {$i + 1}]} {$j < [llength $runs]} {incr j} {
+        lassign [lindex $runs $j] other_x other_y0 other_y1 other_name
+        if {$other_x - $x > $track_pitch} break
+        if {min($y1, $other_y1) - max($y0, $other_y0) > $long_run / 4} {
+            dict set crowded $name 1
+            dict set crowded $other_name 1
+        }
+    }
+}
+puts "eco: [llength $runs] M7 runs over [to_microns $long_run] um, [dict size $crowded] nets beside a neighbour"
+
+if {[dict size $crowded]} {
+    create_ndr -name crossing_spacing -spacing [list $lower_mesh_layer "*2"]
+    global_route -start_incremental
+    foreach name [dict keys $crowded] {
+        set net [[block] findNet [string map {\\ {}} $name]]
+        if {$net eq "NULL"} {
+            error "eco: no net $name"
+        }
+        assign_ndr -ndr crossing_spacing -net [$net getName]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental -allow_congestion -congestion_report_file $reports/7_eco.crossing_congestion.rpt
+    detailed_route -output_drc $reports/7_eco.drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
+
+# ----------------------------------------------------------------------
 # Hold buffers on setup misses
 # ----------------------------------------------------------------------
 

@@ -350,26 +350,29 @@ proc free_at {y x0 x1} {
     return 1
 }
 
-# A cell that a tap or a neighbour blocks moves by up to three sites, or
-# else to the first free place in the rows below.
+# A cell that a tap or a neighbour blocks goes to the first free place
+# under its track in the rows below, or else moves by up to three sites.
+# A cell off its track by three sites drew its net onto the next track.
 proc fix_cell {inst x y} {
     global row_spans row_step taken
     set width [[$inst getMaster] getWidth]
-    for {set below 0} {$below <= 12} {incr below} {
-        set row_y_wanted [expr {$y - $below * $row_step}]
-        foreach span $row_spans {
-            lassign $span row_x row_y row_x1 site_width row
-            if {$row_y_wanted < $row_y || $row_y_wanted >= $row_y + $row_step} continue
-            if {$x < $row_x || $x + $width > $row_x1} continue
-            set site [expr {$row_x + int(round(double($x - $row_x) / $site_width)) * $site_width}]
-            foreach step {0 1 -1 2 -2 3 -3} {
-                set left [expr {$site + $step * $site_width}]
-                if {[free_at $row_y $left [expr {$left + $width}]]} {
-                    $inst setOrient [$row getOrient]
-                    $inst setLocation $left $row_y
-                    $inst setPlacementStatus FIRM
-                    dict lappend taken $row_y [list $left [expr {$left + $width}]]
-                    return $below
+    foreach steps {{0} {1 -1 2 -2 3 -3}} {
+        for {set below 0} {$below <= 12} {incr below} {
+            set row_y_wanted [expr {$y - $below * $row_step}]
+            foreach span $row_spans {
+                lassign $span row_x row_y row_x1 site_width row
+                if {$row_y_wanted < $row_y || $row_y_wanted >= $row_y + $row_step} continue
+                if {$x < $row_x || $x + $width > $row_x1} continue
+                set site [expr {$row_x + int(round(double($x - $row_x) / $site_width)) * $site_width}]
+                foreach step $steps {
+                    set left [expr {$site + $step * $site_width}]
+                    if {[free_at $row_y $left [expr {$left + $width}]]} {
+                        $inst setOrient [$row getOrient]
+                        $inst setLocation $left $row_y
+                        $inst setPlacementStatus FIRM
+                        dict lappend taken $row_y [list $left [expr {$left + $width}]]
+                        return [expr {$below > 0 || $step != 0}]
+                    }
                 }
             }
         }
@@ -378,19 +381,19 @@ proc fix_cell {inst x y} {
 }
 
 set fixed_cells 0
-set moved_down 0
+set moved 0
 dict for {inst place} $wanted {
     lassign $place x y
     if {[dict exists $crossing_cells $inst]} {
         if {[fix_cell $inst [to_dbu $x] [to_dbu $y]]} {
-            incr moved_down
+            incr moved
         }
         incr fixed_cells
     } else {
         $inst setLocation [to_dbu $x] [to_dbu $y]
     }
 }
-puts "mesh: $fixed_cells cells fixed under their tracks, $moved_down of them in a lower row"
+puts "mesh: $fixed_cells cells fixed under their tracks, $moved of them off their first place"
 
 # ----------------------------------------------------------------------
 # Scan chains

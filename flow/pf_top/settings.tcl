@@ -52,6 +52,9 @@ set mesh_pin_span     160.0
 set mesh_track_pitch  4
 set wide_wire_spacing 0.072
 
+# Length of an M7 run that the ECO takes for a crossing net, in um
+set crossing_run      200.0
+
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
@@ -92,7 +95,14 @@ set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_7
 set clock_max_skew     30
 set clock_max_slew     60
 set slice_clock_buffer BUFx24_ASAP7_75t_SL
-set clock_delay_cell   BUFx12f_ASAP7_75t_R
+
+# The delay cells that make the top's registers lag are of the slices'
+# own clock buffer kind, so that the lag scales like the slices' trees.
+# RVT delay cells ran about twice as fast at FF as at SS, and the slices'
+# SLVT buffers about 1.4 times, which left the upper slices' registers
+# 43 ps behind the top's at FF (run R19).
+set clock_delay_cell   BUFx12f_ASAP7_75t_SL
+
 set clock_delay_rounds 6
 set latency_sample     4
 set slice_corner       slow
