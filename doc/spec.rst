@@ -653,9 +653,15 @@ spine holds the agent and the remote-request distribution in its lower
 half, the register block at its north end, and the pipeline stages on
 the slices' ``d2d`` channels.  The upper slices' probes and remote traffic
 cross in the spine.  The lower slices' mesh pins face the channel, and the
-top's mesh ports of a lower slice stand on the north edge straight above
-them, so each of those nets runs on M7 over the upper slice, from a cell in
-the channel beside the slice's pin to a buffer beside the top's port.  Taps
+top's mesh ports of a lower slice stand on the north edge above them, so
+each of those nets runs about 295 um on M7 over the upper slice, from a
+cell in the channel to a buffer beside the top's port.  Such a wire has
+3.8 kOhm, and a neighbour on the next track couples about 0.12 fF/um to
+it, which sign-off's extraction places at the wire's far end.  Each of
+these ports therefore stands on an M7 track of its own, at least four
+tracks from the next and clear of the M7 straps, and the cells at both
+ends of its net are fixed with the net's pin under that track (run R17).
+Taps
 in the 12 um channels are placed by the floorplan script, because automatic
 tap placement leaves rows that short beside a macro without them.
 
@@ -702,16 +708,25 @@ SRAM tree alone takes 220 to 228 ps at SS to reach the macros at the outer
 edge, so the planned insertion and the SRAMs' lead can't both be had, and
 the slice keeps the lead.  The top's tree delivers the slices' clock pins early
 by the latency that the slices' timing views give, so that the registers of
-both levels are clocked together.  The top's own registers are then
+both levels are clocked together.  The delay cells that hold the top's
+registers back are SLVT buffers like those of the slices' trees, so that
+the lag scales alike from SS to FF (run R20).  The top's own registers are then
 clocked about 280 ps later than the slice pins, and the 5% OCV on that
 extra latency costs about 28 ps of the top's paths to and from the slices
 (an estimate).
 
-After routing, a clock ECO stage clocks the two lower slices about 30 ps
+After routing, an ECO stage clocks the two lower slices about 30 ps
 earlier than the upper ones.  Their mesh ports cross the upper slices on
 M7, and their outputs had less slack than their inputs.  The stage drives
 their branch buffers from the input of the slices' root buffer through one
-delay cell each (run R10).
+delay cell each (run R10).  It then routes again, with twice the M7
+spacing, any crossing net that the router put beside another on the next
+track, and takes hold buffers off
+paths that have less than 20 ps of setup slack at SS, where the FF hold
+slack keeps at least 15 ps without them.  Hold is repaired ahead of
+routing, on estimated wires, and in run R17 port paths into the slices
+with up to four hold buffers missed setup by up to 27 ps in sign-off,
+while the flow read about 60 ps of hold slack at FF on them (run R19).
 
 The slice repairs hold to a margin of 10 ps, because flat timing reads hold
 inside a block a few picoseconds worse than the block alone.  The SRAMs are

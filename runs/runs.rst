@@ -94,6 +94,17 @@ R11  S23                  ECO        -13.4     -28      11.6     --        0    
 R12  S23                  ECO        -70.4     --       1.5      --        0      --      ``pf_top_closure.rst``
 R13  S23                  ECO        -4.5      -4       12.9     --        0      --      ``pf_top_closure.rst``
 R13  S23                  sign-off   -85.0     --       --       --        --     --      ``pf_top-signoff.rst``
+R14  S23                  ECO        -40.0     -173     9.3      --        0      --      ``pf_top_mesh_crossing.rst``
+R15  S23                  ECO        -209.9    -35,733  7.1      --        0      --      ``pf_top_mesh_crossing.rst``
+R16  S23                  ECO        -2.1      -4       7.5      --        0      --      ``pf_top_mesh_crossing.rst``
+R17  S23                  ECO        -12.9     -23      10.0     --        0      --      ``pf_top_mesh_crossing.rst``
+R18  S23                  final      -31.8     -661     10.0     --        0      --      ``pf_top_mesh_crossing.rst``
+R19  S23                  ECO        +1.1      0        10.0     --        0      --      ``pf_top_mesh_crossing.rst``
+R20  S23                  ECO        +8.8      0        12.3     --        0      --      ``pf_top_mesh_crossing.rst``
+R21  S23                  ECO        +6.9      0        12.2     --        0      --      ``pf_top_mesh_crossing.rst``
+R22  S23                  ECO        -18.2     -89      11.8     --        0      --      ``pf_top_mesh_crossing.rst``
+R23  S23                  ECO        -14.9     -28      9.3      --        0      --      ``pf_top_mesh_crossing.rst``
+R24  S23                  ECO        +6.9      0        12.2     --        0      5,355   ``pf_top_mesh_crossing.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
@@ -105,4 +116,8 @@ that before the clock tree.  The global route of T3 reached WNS
 slice view is that of the routed slice.  R3 to R13 change the slice's
 flop sizing, the long mesh nets' end cells, the clock lag of the slices
 and, from R10 on, a clock ECO after the route, as ``pf_top_closure.rst``
-describes.  Hold there is at FF in functional mode.
+describes.  Hold there is at FF in functional mode.  R14 to R24 place the
+lower slices' mesh ports on M7 tracks of their own, and from R19 on the
+ECO also takes hold buffers off paths short of setup, as
+``pf_top_mesh_crossing.rst`` describes.  Their hold is the worse of the
+flow's constraints and functional mode at FF.
