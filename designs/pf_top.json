@@ -78,6 +78,7 @@
       "+test=resets",
       "+test=link_reset",
       "+test=test_mode",
+      "+test=stalls",
       "+test=workload"
     ]
   },

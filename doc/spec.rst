@@ -972,19 +972,27 @@ probes              probes of all four slices through the agent with few
 same_addr           a mesh and a remote request to one line reaching their
                     slice in one cycle, and at each offset around it
 errors              a correctable error counted once, two slices erring in
-                    one cycle, uncorrectable errors, and counter clears swept
+                    one cycle, uncorrectable errors in every slice, each
+                    read back from its own counter, and counter clears swept
                     across events
 resets              each reset alone in mid-traffic, a read in flight when
                     the AXI reset comes, and an access in the first cycle
                     after each reset; errors left unread across a core
                     reset, and a one-cycle core reset with an AXI read after
-                    it
+                    it; STATUS reads swept across one-cycle core resets in
+                    both AXI clock phases, which must show no slice ready
+                    while the arrays clear
 link_reset          core resets in mid-traffic while the link partner is not
                     reset, a read placed at every distance from the fall of
                     ``rst_n``, and credits held back after the reset
 test_mode           traffic while ``test_mode`` is high, with nothing sent on
                     the link and the PHY in reset, and a return through a
                     core reset
+stalls              outputs refused for long stretches and probe credits
+                    held back, directory victims filling half of each
+                    conflict buffer while reads wait for free entries, and
+                    full request queues, in which reads of other sets must
+                    pass and reads of the same sets must wait
 workload            the throughput figure of section 4.8 across the four
                     slices, which must reach 900
 ==================  ==========================================================

@@ -26,7 +26,7 @@ TB_TOP_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_R
 # One entry per run, as the sign-off configuration lists them; commas separate plusargs.
 TB_TOP_RUNS := test=registers test=traffic test=traffic,sets=4,tags=40,seed=2 test=remote \
                test=probes test=same_addr test=errors test=resets test=link_reset \
-               test=test_mode test=workload
+               test=test_mode test=stalls test=workload
 
 .PHONY: tb-top tb-top-build tb-top-sim
 

@@ -425,6 +425,14 @@ module pf_top_tb;
     return 1;
   endfunction
 
+  // rst_n changes between edges, the two synchronizer stages take the next two edges,
+  // and the ports are low on the edge after that.
+  localparam int CORE_QUIET_EDGE = 3;
+
+  // The PHY's reset is registered once more than the core's, so the PHY can still take a
+  // receive credit on the quiet edge that the top registered before its reset acted.
+  localparam int CREDIT_QUIET_EDGE = CORE_QUIET_EDGE + 1;
+
   // Lower rst_n between edges. The requests stay valid past the edge at which the
   // ports must be quiet, and the partner sees the link drop only once the PHY has
   // gone into reset.
@@ -453,10 +461,14 @@ module pf_top_tb;
 
   // A core reset of one cycle. The synchronizers pass it on after rst_n has risen again,
   // so the bench drops its view of the link and the traffic at the edge the ports go quiet.
+  // The reset is over before the partner could see the link drop, and a flit or credit
+  // sent meanwhile would pass the PHY before its reset and reach the agent after the
+  // core's. The partner therefore sends nothing while the reset passes.
   task automatic core_reset_pulse();
     @(negedge clk);
     rst_n      = 1'b0;
     core_fall  = cycle;
+    u_partner.silent_until = core_fall + CORE_QUIET_EDGE;
     core_quiet = 1'b1;
     link_down  = 1'b1;
     core_resets++;
@@ -497,13 +509,7 @@ module pf_top_tb;
     end
   endtask
 
-  // Core reset checks, every cycle. rst_n changes between edges, the two synchronizer
-  // stages take the next two edges, and the ports are low on the edge after that.
-  localparam int CORE_QUIET_EDGE = 3;
-
-  // The PHY's reset is registered once more than the core's, so the PHY can still take a
-  // receive credit on the quiet edge that the top registered before its reset acted.
-  localparam int CREDIT_QUIET_EDGE = CORE_QUIET_EDGE + 1;
+  // Core reset checks, every cycle
   longint quiet_edge;
 
   always @(negedge clk) begin : reset_checks
@@ -1116,6 +1122,23 @@ module pf_top_tb;
     wait_idle(800, "uncorrectable error, remote read");
     check_registers("after directory errors");
 
+    // Errors in every slice, each counted in its own register
+    flip_directory(208, 0, 3, (128'h1 << 20) | (128'h1 << 33));
+    flip_directory(210, 1, 0, 128'h1 << 90);
+    step(2);
+    for (int s = 0; s < 4; s++) begin
+      void'(mesh_request(s, line_address(28'h012_0010 + 28'(s), 9'd208, s), OP_READ_UNIQUE, s));
+      void'(mesh_request(s, line_address(28'h012_0014 + 28'(s), 9'd208, s), OP_EVICT_CLEAN,
+                         s + 4));
+      void'(remote_request(line_address(28'h012_0018 + 28'(s), 9'd210, s), OP_READ_SHARED, s));
+    end
+    wait_idle(1500, "errors in every slice");
+    for (int s = 0; s < 4; s++)
+      check(board.registers.uncorrectable[s] == 2,
+            $sformatf("bench: slice %0d model counted %0d uncorrectable lookups, planned 2", s,
+                      board.registers.uncorrectable[s]));
+    check_registers("after errors in every slice");
+
     // One clear per read of SLICE_ERRORS_0: corrected errors swept across the read's
     // clearing cycle add up
     total = 0;
@@ -1399,6 +1422,50 @@ module pf_top_tb;
     traffic_off();
     wait_idle(3000, "after the one-cycle core reset");
     check_registers("after the one-cycle core reset");
+
+    status_across_pulse();
+    check_registers("after the STATUS reads across one-cycle resets");
+  endtask
+
+  // STATUS read across a one-cycle core reset
+  // Each round starts the read one cycle later, and the reset alternates between the two
+  // AXI phases. Read data are taken on the edge on which rvalid rises. A read taken after
+  // the reset has acted, and before the arrays can be clear, must show no slice ready
+  // (interface specification, sections 5.10 and 7.2).
+  task automatic status_across_pulse();
+    axi_result_t r;
+    longint      taken_edge;
+    int          after_reset = 0;
+
+    for (int offset = 0; offset < 8; offset++) begin
+      u_axi.to_sample_point();
+      fork
+        begin
+          step(offset % 2);
+          core_reset_pulse();
+        end
+        begin
+          step(offset);
+          u_axi.read(REG_STATUS, 0, 0, r);
+        end
+      join
+      taken_edge = r.response_valid_cycle;
+      check(r.done, $sformatf("STATUS read %0d across a one-cycle reset did not finish", offset));
+      if (r.done && r.resp === RESP_OKAY && taken_edge >= core_fall + CORE_QUIET_EDGE + 1 &&
+          taken_edge < core_rise + 256) begin
+        after_reset++;
+        check(r.data[3:0] === 4'h0,
+              $sformatf("STATUS %h read %0d edges after rst_n fell for one cycle: slice ready while clearing",
+                        r.data, taken_edge - core_fall));
+      end
+      if (verbose)
+        note($sformatf("STATUS across a one-cycle reset: %h, resp %0d, taken %0d edges after rst_n fell",
+                       r.data, r.resp, taken_edge - core_fall));
+      wait_ready($sformatf("one-cycle core reset %0d", offset));
+      wait_link($sformatf("one-cycle core reset %0d", offset));
+    end
+    check(after_reset >= 2, $sformatf("bench: only %0d STATUS reads taken after the reset acted",
+                                      after_reset));
   endtask
 
   // ======================================================================
@@ -1441,6 +1508,220 @@ module pf_top_tb;
     traffic_off();
     wait_idle(3000, "after test mode");
     check_registers("after test mode");
+  endtask
+
+  // ======================================================================
+  // Run: back-pressure, deep victims and a full request queue
+  // ======================================================================
+
+  task automatic run_stalls();
+    output_stalls();
+    check_registers("after the output stalls");
+    deep_victims();
+    check_registers("after the deep victims");
+    full_queue();
+    check_registers("after the full queues");
+  endtask
+
+  // Outputs refused for long stretches fill the slices' output queues, so lookups stop
+  // for room and the request queues fill behind them. Probe credits held back keep
+  // probes queued in the slices while responses flow.
+  task automatic output_stalls();
+    ready_percent = 90;
+    ack_delay     = 2;
+    ack_jitter    = 6;
+    traffic_on(80, 60);
+    for (int round = 0; round < 24; round++) begin
+      int s = round % 4;
+      hold_outputs[s] = 3'(1 + below(7));
+      hold_until[s]   = cycle + 30 + below(90);
+      if (round % 4 == 1)
+        u_partner.probe_hold_until = cycle + 40 + below(80);
+      step(35);
+    end
+    traffic_off();
+    wait_idle(3000, "output stalls");
+  endtask
+
+  // Three sets of every slice are filled and then evicted by new lines whose
+  // invalidations are answered late, so that victims take half of each conflict buffer
+  // and reads wait for free entries (interface specification, sections 5.4 and 5.8).
+  // The dies fill first and evict only in a set of their own. Mesh and remote requests
+  // to one set are kept apart in time because the agent's delay is not specified.
+  localparam int VICTIM_READS        = 36;
+  localparam int REMOTE_VICTIM_READS = 8;
+
+  task automatic deep_victims();
+    int saved_delay  = ack_delay;
+    int saved_jitter = ack_jitter;
+    bit [8:0] set;
+
+    ready_percent = 100;
+    ack_delay     = 2;
+    ack_jitter    = 4;
+    for (int k = 0; k < 3; k++)
+      for (int i = 5; i < 24; i += 6)
+        for (int s = 0; s < 4; s++)
+          void'(remote_request(line_address(28'h018_0000 + 28'(i), 9'(100 + 3 * k), s),
+                               (i % 12 == 5) ? OP_READ_UNIQUE : OP_READ_SHARED, (i + s) % 4));
+    wait_idle(2000, "dies take lines of three sets");
+    for (int k = 0; k < 3; k++)
+      for (int i = 0; i < 24; i++)
+        for (int s = 0; s < 4; s++)
+          if (i % 6 != 5)
+            void'(mesh_request(s, line_address(28'h018_0000 + 28'(i), 9'(100 + 3 * k), s),
+                               (i % 3 == 0) ? OP_READ_UNIQUE : OP_READ_SHARED, (i + s) % 8));
+    wait_idle(4000, "cores fill three sets");
+
+    // 32 evicting reads take all 64 entries, and the next read of each set waits for
+    // two. The second waiting read lands in the queue entry beside the first.
+    ack_delay  = 500;
+    ack_jitter = 200;
+    for (int i = 0; i < VICTIM_READS; i++) begin
+      if (i == 32)
+        step(300);
+      for (int s = 0; s < 4; s++) begin
+        set = 9'(100 + 3 * (i % 2));
+        void'(mesh_request(s, line_address(28'h019_0000 + 28'(i), set, s),
+                           (i % 3 == 1) ? OP_READ_UNIQUE : OP_READ_SHARED, (i + 2 * s) % 8));
+      end
+    end
+    step(20);
+    for (int i = 0; i < REMOTE_VICTIM_READS; i++)
+      for (int s = 0; s < 4; s++)
+        void'(remote_request(line_address(28'h019_0100 + 28'(i), 9'd106, s),
+                             (i % 2) ? OP_READ_UNIQUE : OP_READ_SHARED, (i + s) % 4));
+    wait_idle(6000, "new lines evict the full sets");
+    ack_delay  = saved_delay;
+    ack_jitter = saved_jitter;
+  endtask
+
+  // Held reads in a full request queue
+  // The mesh port fills the queue from one end and the remote port from the other. One
+  // port's reads wait on held lines while the other port sends requests to other sets,
+  // which must pass them, and requests to the same sets, which must wait behind them
+  // (interface specification, section 5.8). The followers take the sets in a rotated
+  // order, so that each one waits behind exactly one read of the other port.
+  localparam int HELD_LINES = 7;
+
+  task automatic full_queue();
+    int saved_delay  = ack_delay;
+    int saved_jitter = ack_jitter;
+
+    ready_percent = 100;
+    ack_jitter    = 0;
+    for (int round = 0; round < 2; round++) begin
+      waits_then_passes(1'b1, 9'(300 + 40 * round), 28'h01a_0000 + 28'(round * 64), 4 - round);
+      waits_then_passes(1'b0, 9'(320 + 40 * round), 28'h01b_0000 + 28'(round * 64), 4 + round);
+    end
+    ack_delay  = saved_delay;
+    ack_jitter = saved_jitter;
+  endtask
+
+  // Request through either port
+  function automatic bit [7:0] side_request(bit remote, int slice, bit [41:0] addr, bit [2:0] op,
+                                            int number, output int agent);
+    if (remote) begin
+      agent = 8 + (number + slice) % 4;
+      return remote_request(addr, op, agent - 8);
+    end
+    agent = (number + slice) % 8;
+    return mesh_request(slice, addr, op, agent);
+  endfunction
+
+  // One port takes the lines, the other reads them with the answers late, and the first
+  // port's second reads then wait.
+  task automatic waits_then_passes(bit remote_waits, bit [8:0] first_set, bit [27:0] tag_base,
+                                   int rotation);
+    bit [7:0]   waiting_txn[4][HELD_LINES];
+    int         waiting_agent[4][HELD_LINES];
+    bit [7:0]   passing_txn[4][HELD_LINES];
+    int         passing_agent[4][HELD_LINES];
+    int         agent;
+    top_request waiting[4][HELD_LINES];
+    top_request passing[4][HELD_LINES];
+    top_request w;
+    top_request p;
+    longint     first_waiting;
+    longint     start;
+    bit [8:0]   set;
+
+    ack_delay = 2;
+    for (int i = 0; i < HELD_LINES; i++)
+      for (int s = 0; s < 4; s++)
+        void'(side_request(remote_waits, s, line_address(tag_base + 28'(i), first_set + 9'(2 * i), s),
+                           OP_READ_UNIQUE, i, agent));
+    wait_idle(2000, "lines taken before they are held");
+
+    ack_delay = 400;
+    for (int i = 0; i < HELD_LINES; i++)
+      for (int s = 0; s < 4; s++)
+        void'(side_request(!remote_waits, s, line_address(tag_base + 28'(i), first_set + 9'(2 * i), s),
+                           OP_READ_SHARED, i + 1, agent));
+    step(80);
+
+    // Second reads of the held lines
+    for (int i = 0; i < HELD_LINES; i++)
+      for (int s = 0; s < 4; s++) begin
+        waiting_txn[s][i] = side_request(remote_waits, s,
+                                         line_address(tag_base + 28'(i), first_set + 9'(2 * i), s),
+                                         OP_READ_SHARED, i + 2, agent);
+        waiting_agent[s][i] = agent;
+      end
+    step(60);
+
+    // Reads of other sets, then one read of every waiting set with another tag
+    for (int i = 0; i < HELD_LINES; i++)
+      for (int s = 0; s < 4; s++) begin
+        passing_txn[s][i] = side_request(!remote_waits, s,
+                                         line_address(tag_base + 28'h20 + 28'(i),
+                                                      first_set + 9'(2 * i + 1), s),
+                                         OP_READ_SHARED, i + 3, agent);
+        passing_agent[s][i] = agent;
+      end
+    step(60);
+    for (int i = 0; i < HELD_LINES; i++) begin
+      set = first_set + 9'(2 * ((i + rotation) % HELD_LINES));
+      for (int s = 0; s < 4; s++)
+        void'(side_request(!remote_waits, s, line_address(tag_base + 28'h10 + 28'(i), set, s),
+                           OP_READ_SHARED, i + 4, agent));
+    end
+
+    // The scoreboard drops finished requests after a while, so the handles are taken now.
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < HELD_LINES; i++) begin
+        start = cycle;
+        do begin
+          waiting[s][i] = board.find(waiting_agent[s][i], waiting_txn[s][i]);
+          passing[s][i] = board.find(passing_agent[s][i], passing_txn[s][i]);
+          if (waiting[s][i] == null || passing[s][i] == null)
+            step(1);
+        end while ((waiting[s][i] == null || passing[s][i] == null) && cycle - start < 1000);
+      end
+    wait_idle(3000, "requests wait behind and pass held reads");
+
+    for (int s = 0; s < 4; s++) begin
+      first_waiting = -1;
+      for (int i = 0; i < HELD_LINES; i++) begin
+        w = waiting[s][i];
+        if (w == null || w.model == null) begin
+          fail($sformatf("slice %0d: waiting read %0d not found", s, i));
+          continue;
+        end
+        if (first_waiting < 0 || w.model.first_valid < first_waiting)
+          first_waiting = w.model.first_valid;
+      end
+      for (int i = 0; i < HELD_LINES; i++) begin
+        p = passing[s][i];
+        if (p == null || p.model == null) begin
+          fail($sformatf("slice %0d: passing read %0d not found", s, i));
+          continue;
+        end
+        check(p.model.first_valid < first_waiting,
+              $sformatf("slice %0d: read of another set answered at cycle %0d, after the first held read at %0d",
+                        s, p.model.first_valid, first_waiting));
+      end
+    end
   endtask
 
   // ======================================================================
@@ -1556,6 +1837,7 @@ module pf_top_tb;
       "link_reset": run_link_reset();
       "resets":     run_resets();
       "test_mode":  run_test_mode();
+      "stalls":     run_stalls();
       "workload":   run_workload();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase

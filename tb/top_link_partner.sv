@@ -28,6 +28,9 @@ module top_link_partner
 
   message_t  responses[$];      // acknowledgements to send, response class
   credit_t   credit_returns[$]; // transmit credits to give back to the filter
+  credit_t   held_credits[$];   // probe credits kept back until probe_hold_until
+  longint    probe_hold_until;
+  longint    silent_until;      // no flit or credit sent before this cycle
   bit        link_up;
   int        granted[2];        // transmit credits given since the link came up
   int        received[2];       // flits received against them
@@ -109,6 +112,7 @@ module top_link_partner
     link_up = 1'b0;
     responses.delete();
     credit_returns.delete();
+    held_credits.delete();
     granted[0]     = 0;
     granted[1]     = 0;
     received[0]    = 0;
@@ -180,7 +184,10 @@ module top_link_partner
                      received[cls - 1], granted[cls - 1]));
     c.bits = (cls == CLASS_PROBE) ? 2'b01 : 2'b10;
     c.due  = cycle + credit_delay;
-    credit_returns.push_back(c);
+    if (cls == CLASS_PROBE && cycle < probe_hold_until)
+      held_credits.push_back(c);
+    else
+      credit_returns.push_back(c);
 
     for (int i = 0; i < 2; i++) begin
       if (!slots[i].valid)
@@ -354,7 +361,14 @@ module top_link_partner
       end
     end
 
-    if (link_up && test_mode_at_edge !== 1'b1) begin
+    if (cycle >= probe_hold_until)
+      while (held_credits.size() > 0) begin
+        c     = held_credits.pop_front();
+        c.due = cycle;
+        credit_returns.push_back(c);
+      end
+
+    if (link_up && test_mode_at_edge !== 1'b1 && cycle >= silent_until) begin
       if (credit_returns.size() > 0 && credit_returns[0].due <= cycle) begin
         c = credit_returns.pop_front();
         // Two returns of one class due together go out in successive cycles.

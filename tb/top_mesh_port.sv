@@ -157,6 +157,11 @@ module top_mesh_port
     probe_ready   = chance(ready_percent);
     rsp_out_ready = chance(ready_percent);
     bank_ready    = chance(ready_percent);
+    if (cycle < hold_until[SLICE]) begin
+      probe_ready   &= !hold_outputs[SLICE][0];
+      rsp_out_ready &= !hold_outputs[SLICE][1];
+      bank_ready    &= !hold_outputs[SLICE][2];
+    end
 
     // Transfers at the coming edge
     take_req   = req_valid && (req_ready === 1'b1);

@@ -18,6 +18,11 @@ package top_traffic_pkg;
   int ack_jitter    = 0;     // extra random cycles on top of ack_delay
   int credit_delay  = 3;     // partner's delay in returning a transmit credit
 
+  // Outputs of a slice refused until hold_until (bit 0 probes, bit 1 responses, bit 2
+  // bank commands)
+  longint   hold_until[4];
+  bit [2:0] hold_outputs[4];
+
   // Address mix: sets from a list, tags from a small range, or random tags when the
   // range is 0.
   int        mix_sets[$];
