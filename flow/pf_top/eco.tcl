@@ -76,7 +76,7 @@ set before [[block] getInsts]
 foreach buffer $moved {
     set name eco_[plain_name $buffer]_delay
     set box [$buffer getBBox]
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [plain_name $buffer]/A] \
+    insert_buffer -buffer_cell $slice_advance_cell -load_pins [get_pins [plain_name $buffer]/A] \
         -location [list [to_microns [$box xMin]] [to_microns [$box yMin]]] -buffer_name $name -net_name $name
 }
 set added [lmap inst [[block] getInsts] { expr {$inst in $before ? [continue] : $inst} }]

@@ -103,6 +103,11 @@ set slice_clock_buffer BUFx24_ASAP7_75t_SL
 # 43 ps behind the top's at FF (run R19).
 set clock_delay_cell   BUFx12f_ASAP7_75t_SL
 
+# The ECO's delay cell on the lower slices' branches. With an SLVT cell
+# those slices came 6 ps earlier than with this RVT one, which their mesh
+# inputs could not spare (run R24).
+set slice_advance_cell BUFx12f_ASAP7_75t_R
+
 set clock_delay_rounds 6
 set latency_sample     4
 set slice_corner       slow
