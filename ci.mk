@@ -21,12 +21,13 @@ ci:
 ci-layout: ci-flow ci-checks ci-early ci-equivalence
 
 # ----------------------------------------------------------------------
-# Function: lock, design, bench and mutants of each level
+# Function: lock, design, bench, mutants and, since RTL freeze, coverage
+# of each level
 # ----------------------------------------------------------------------
 
 ci-function:
-	$(SIGNOFF) signoff/pf_slice.toml --only lock,design,bench,mutants --out $(CI_OUT)/pf_slice.function -j $(THREADS)
-	$(SIGNOFF) signoff/pf_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/pf_top.function -j $(THREADS)
+	$(SIGNOFF) signoff/pf_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/pf_slice.function -j $(THREADS)
+	$(SIGNOFF) signoff/pf_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/pf_top.function -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # Flow at full size, as far as each level goes
