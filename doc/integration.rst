@@ -202,8 +202,11 @@ The point below is open at hand-off.
 ===========
 
 The outline, cell counts, insertion delay, power and IR drop of the first
-full pass are in the run records.  The block is not signed off yet: the
-top misses setup by 13.4 ps at SS on the lower slices' mesh ports, as
-the pending list of the sign-off configuration says, so its views carry
-that miss.  The SRAM timing rests on a typical-only view, and the PHY's
-timing on views that the project wrote.
+full pass are in the run records.  The block is not signed off yet, as
+the pending list of the sign-off configuration says.  The top's timing
+meets in its whole sign-off run (run R25: setup +5.8 ps at SS, hold
++10.5 ps at FF), and its views are those of that layout.  Its static IR
+drop rests on the project's own check (1.22% in the top), because the
+sign-off command models each slice's current at one node.  The SRAM
+timing rests on a typical-only view, and the PHY's timing on views that
+the project wrote.

@@ -154,3 +154,7 @@ the layout that stands.
   that back, and was not tried.
 * Runs R4, R6 to R9 and R12 were built in a folder of their own and are
   not kept.
+
+The layouts that followed, R14 to R25, give the lower slices' mesh ports
+M7 tracks of their own and trim hold buffers in the ECO stage
+(``pf_top_mesh_crossing.rst``), and R25 meets timing in sign-off.

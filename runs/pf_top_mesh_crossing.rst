@@ -3,7 +3,7 @@
 .. ======================================================================
 
 =======================================================
-Runs R14 to R19: mesh nets of the lower slices on M7
+Runs R14 to R25: mesh nets of the lower slices on M7
 =======================================================
 
 1 Cause
@@ -80,8 +80,10 @@ R21    R20 with end cells kept on their tracks     +6.9        --          --   
 R22    R21 with twice the M7 spacing on every      -18.2       --          --           --
        crossing net
 R23    R21 with five tracks between ports          -14.9       --          --           --
-R24    R21 with the pairs on neighbouring tracks   +6.9        see below   see below    --
+R24    R21 with the pairs on neighbouring tracks   +6.9        -3.2        --           0
        rerouted by the ECO
+R25    R24 with an RVT delay cell again in the     +6.9        +5.8        +66.7        0
+       clock ECO
 =====  ==========================================  ==========  ==========  ===========  ======
 
 In R14 the end cells were placed over the tracks for detailed placement to
@@ -116,20 +118,28 @@ before it shifts it sideways, which still left one pair.  A spacing rule
 on all crossing nets (R22) and five tracks between ports (R23) made the
 routes longer.  R24 finds such pairs in the routed DEF in the ECO stage
 and routes those nets again with twice the M7 spacing, which left none.
+Its whole sign-off run met every timing check but one: setup at SS on
+``mesh3_req_valid`` by -3.2 ps (2 endpoints).  The clock ECO's delay cell
+had become SLVT with the register lag, which clocked the lower slices
+some 6 ps earlier, and R25 puts the RVT cell back there.
 
 3 Result
 ========
 
-R24 is the layout that stands (commit ``712a2ff``).
+R25 is the layout that stands (commit ``18ddd99``), and its whole sign-off
+run is recorded in ``pf_top-signoff.rst``.
 
 .. code-block:: text
 
-   R24 flow   final  func  slow  setup WNS   6.9 ps  hold WNS 47.1 ps
-              final  func  fast  setup WNS 127.2 ps  hold WNS 12.2 ps
-   R24 ECO    604 M7 runs over 200 um, 2 nets beside a neighbour, rerouted;
-              54 hold buffers taken off 74 paths under 20 ps
-   R24 flat   every PHY pin met; setup and skew met; hold -1.3 ps at FF on
-              irq_error, -7.7 ps at FF in shift mode on 39 AXI outputs
+   R25 flow      final  func  slow  setup WNS   6.9 ps  hold WNS 47.1 ps
+                 final  func  fast  setup WNS 127.2 ps  hold WNS 12.2 ps
+   R25 ECO       604 M7 runs over 200 um, 2 nets beside a neighbour, rerouted;
+                 53 hold buffers taken off 75 paths under 20 ps
+   R25 sign-off  setup +5.8 ps at SS (u_slice2/bank_cmd_ready), output setup
+                 +66.7 ps, hold +10.5 ps at FF, no pin over the slew limit
+   R25 flat      every PHY pin met; setup and skew met (17.4 ps at FF);
+                 hold -3.6 ps at FF on irq_error, -9.7 ps at FF in shift
+                 mode on 39 AXI outputs
 
 4 Not checked
 =============

@@ -105,6 +105,9 @@ R21  S23                  ECO        +6.9      0        12.2     --        0    
 R22  S23                  ECO        -18.2     -89      11.8     --        0      --      ``pf_top_mesh_crossing.rst``
 R23  S23                  ECO        -14.9     -28      9.3      --        0      --      ``pf_top_mesh_crossing.rst``
 R24  S23                  ECO        +6.9      0        12.2     --        0      5,355   ``pf_top_mesh_crossing.rst``
+R24  S23                  sign-off   -3.2      -4       --       --        --     --      ``pf_top_mesh_crossing.rst``
+R25  S23                  ECO        +6.9      0        12.2     --        0      5,355   ``pf_top_mesh_crossing.rst``
+R25  S23                  sign-off   +5.8      0        10.5     --        0      --      ``pf_top-signoff.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
@@ -119,5 +122,6 @@ and, from R10 on, a clock ECO after the route, as ``pf_top_closure.rst``
 describes.  Hold there is at FF in functional mode.  R14 to R24 place the
 lower slices' mesh ports on M7 tracks of their own, and from R19 on the
 ECO also takes hold buffers off paths short of setup, as
-``pf_top_mesh_crossing.rst`` describes.  Their hold is the worse of the
+``pf_top_mesh_crossing.rst`` describes.  The sign-off rows give the
+sign-off command's own timing, with hold the worst of SS, TT and FF.  Their hold is the worse of the
 flow's constraints and functional mode at FF.
