@@ -42,3 +42,13 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_bank_ops_per_kcycle"
 min    = 900
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Frozen with the RTL: the square die that 62% utilization gives.
+[[goal]]
+figure = "die_area_um2"
+min    = 77300
+max    = 78600
