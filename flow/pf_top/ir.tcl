@@ -2,56 +2,86 @@
 # ir.tcl    Static IR drop of the top grid from the bumps
 # ----------------------------------------------------------------------
 
-source flow/common/setup.tcl
+# The analysis reads the DEF of a stage, and draws each macro's current
+# at one point of each of its supply pin shapes, the point nearest the
+# shapes' centre, as sign-off's analysis does.
+set level pf_top
+source flow/pf_top/settings.tcl
+
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "4_place"}]
+set reports $::env(BUILD_DIR)/reports
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(BUILD_DIR)/$stage.def
+
+proc block {} {
+    ord::get_db_block
+}
+
+proc to_microns {value} {
+    expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}
+}
+
+proc plain_name {object} {
+    string map {\\ ""} [$object getName]
+}
+
 source flow/pf_top/bumps.tcl
 
-# The placed top for an estimate, the final database for the check
-set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "4_place"}]
-open_stage $stage $::env(SDC_FILE)
+# ----------------------------------------------------------------------
+# Resistances
+# ----------------------------------------------------------------------
 
-# The kit gives M8 and M9 no resistance, which stops the analysis, so
-# both take the figure that sign-off uses.
-set_layer_rc -layer M8 -resistance $supply_resistance_m8_m9
-set_layer_rc -layer M9 -resistance $supply_resistance_m8_m9
+# The kit's figures per square and per cut, which sign-off takes too
+foreach {layer ohms} $supply_sheet_ohms {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 
 # ----------------------------------------------------------------------
 # Loads at the typical corner
 # ----------------------------------------------------------------------
 
-# The macros' views carry no power, so each takes the current of the
-# requirements at the typical corner's supply. A slice takes its own
-# sign-off run's power when IR_SLICE_WATTS gives it, else the estimate.
+# The macros take the currents of the requirements at the typical
+# corner's supply, a slice its own sign-off run's power when
+# IR_SLICE_WATTS gives it. The top's own cells, about 3% of the power and
+# mostly in the spine, are left out.
 set analysed_volts 0.7
 if {[info exists ::env(IR_SLICE_WATTS)] && $::env(IR_SLICE_WATTS) ne ""} {
     dict set macro_watts pf_slice $::env(IR_SLICE_WATTS)
 }
+set scene [sta::cmd_scene]
 foreach inst [[block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[dict exists $macro_watts $master]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_watts $master]
-    }
+    set watts [expr {[dict exists $macro_watts $master] ? [dict get $macro_watts $master] : 0.0}]
+    psm::set_inst_power $inst $scene $watts
 }
 
 # ----------------------------------------------------------------------
-# Sources and analysis
+# Feed points and analysis
 # ----------------------------------------------------------------------
 
-set worst {}
+# The points under the bumps that sign-off is given, each a square of the
+# M9 strap's width
+set points [bump_feed_points [bump_sites]]
 foreach net_name {VDD VSS} {
     set volts [expr {$net_name eq "VDD" ? $analysed_volts : 0.0}]
     set sources $reports/$stage.ir.$net_name.sources
     set file [open $sources w]
-    foreach site [bump_sites] {
-        lassign $site net x y
-        if {$net eq $net_name} {
-            puts $file [format "%.3f, %.3f, %.1f, %.3f" $x $y $bump_pad $volts]
-        }
+    foreach point [dict get $points $net_name] {
+        puts $file [format "%.3f, %.3f, %.3f, %.3f" {*}$point $strap_m9(width) $volts]
     }
     close $file
     set_pdnsim_net_voltage -net $net_name -voltage $volts
     analyze_power_grid -net $net_name -vsrc $sources \
         -voltage_file $reports/$stage.ir.$net_name.voltages.csv -error_file $reports/$stage.ir.$net_name.errors
 }
+
+# ----------------------------------------------------------------------
+# Summary
+# ----------------------------------------------------------------------
 
 # Drops at the PHY's and the slices' supply pins, from the voltages of
 # the instance pins

@@ -45,8 +45,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # Macro grids
 # ----------------------------------------------------------------------
 
+# Sign-off's drop analysis draws a slice's whole current at the point of
+# each M6 supply pin nearest the pins' centre line, through the slice's
+# own thin pins (run R25). A VSS and a VDD strap therefore run on M7 either
+# side of each slice's centre line as well.
 define_pdn_grid -name slices -macro -cells pf_slice -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid slices -layer M7 -width $slice_centre_m7(width) -spacing $slice_centre_m7(spacing) \
+    -pitch $slice_centre_m7(pitch) -offset $slice_centre_m7(offset)
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid slices -layers {M7 M8}
 
 define_pdn_grid -name rams -macro -cells fakeram_256x64 -voltage_domains CORE -halo $ram_halo
 add_pdn_connect -grid rams -layers {M4 M5}

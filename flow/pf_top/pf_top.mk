@@ -112,7 +112,7 @@ $(BUILD)/pf_top/final.gds: $(BUILD)/pf_top/final.odb flow/pf_top/gds.py $(SLICE_
 
 # Static IR drop of the placed top from the assumed bumps, an estimate
 $(BUILD)/pf_top/4_place.ir.rpt: $(BUILD)/pf_top/4_place.odb flow/pf_top/ir.tcl flow/pf_top/bumps.tcl flow/pf_top/settings.tcl
-	$(call logged,$(call stage_env,pf_top) IR_STAGE=4_place $(call LAYOUT,flow/pf_top/ir.tcl),$(@D)/logs/4_place.ir.log)
+	$(call logged,$(call stage_env,pf_top) IR_STAGE=4_place $(call IR_ANALYSIS,flow/pf_top/ir.tcl),$(@D)/logs/4_place.ir.log)
 	cp $(@D)/reports/4_place.ir.summary $@
 
 # The same on the final top, with the slices' power from their sign-off
@@ -123,7 +123,7 @@ IR_CHECK        := python3 scripts/check_ir.py --slice-report $(IR_SLICE_REPORT)
 $(BUILD)/pf_top/final.ir.rpt: $(BUILD)/pf_top/final.odb $(IR_SLICE_REPORT) flow/pf_top/ir.tcl \
   flow/pf_top/bumps.tcl flow/pf_top/settings.tcl
 	$(call logged,$(call stage_env,pf_top) IR_STAGE=final IR_SLICE_WATTS=$$($(IR_CHECK) --slice-watts) \
-	  $(call LAYOUT,flow/pf_top/ir.tcl),$(@D)/logs/final.ir.log)
+	  $(call IR_ANALYSIS,flow/pf_top/ir.tcl),$(@D)/logs/final.ir.log)
 	cp $(@D)/reports/final.ir.summary $@
 
 .PHONY: check-ir check-ir-selftest

@@ -108,6 +108,13 @@ set clock_delay_cell   BUFx12f_ASAP7_75t_SL
 # inputs could not spare (run R24).
 set slice_advance_cell BUFx12f_ASAP7_75t_R
 
+# The ECO's delay cell on the clocks of reset synchronizers that lead the
+# mean register, and how far ahead of that mean they may stay at SS
+set sync_delay_cell    BUFx4_ASAP7_75t_SL
+set sync_patterns      {u_slice_reset* u_clock_reset.u_core_sync}
+set sync_lead_keep     20
+set sync_delay_limit   4
+
 set clock_delay_rounds 6
 set latency_sample     4
 set slice_corner       slow
@@ -168,20 +175,33 @@ array set strap_m7 {width 0.544 spacing 4.856 pitch 10.8 offset 2.000}
 array set strap_m8 {width 1.600 spacing 1.000 pitch  5.2 offset 4.000}
 array set strap_m9 {width 1.600 spacing 1.000 pitch  5.2 offset 1.000}
 
+# The slices' centre straps, VSS first, from a slice's outline to the
+# VSS strap's centre line: 280.152 / 2 - (0.544 + 0.096) / 2. The pitch
+# exceeds the slice, so each net has one strap over it.
+array set slice_centre_m7 {width 0.544 spacing 0.096 pitch 300.0 offset 139.756}
+
 set cut_pitch_m6_m7     0.078
 set cut_pitch_m8_m9     0.114
 
-# Bumps, assumed: VDD and VSS pairs, square pads
+# Bumps, assumed: VDD and VSS pairs, square pads. At an 80 um pitch the
+# slices' supply pins dropped 17 to 24 mV in sign-off's analysis (run
+# R25), so the whole die takes the PHY's 40 um pitch.
 set bump_pitch_phy     40.0
-set bump_pitch         80.0
+set bump_pitch         40.0
 set bump_pad           16.0
 
 # ----------------------------------------------------------------------
 # IR drop
 # ----------------------------------------------------------------------
 
-# Sheet figures of sign-off for M8 and M9, per um of a minimum-width wire
-set supply_resistance_m8_m9 0.01
+# The kit's resistances per square and per cut: its wire figures per um
+# times each layer's minimum width. The kit gives M8 and M9 none, and
+# they take M7's, as in sign-off.
+set supply_sheet_ohms {
+    M1 1.268  V1 17.2  M2 0.832  V2 17.2  M3 0.654  V3 17.2
+    M4 0.487  V4 11.8  M5 0.463  V5 11.8  M6 0.380  V6  8.2
+    M7 0.401  V7  8.2  M8 0.401  V8  6.3  M9 0.401
+}
 
 # Powers at the typical corner, in W: the PHY's 150 mA and the SRAMs' 3.0
 # and 1.8 mA at 0.7 V, and a slice's estimate from its SRAMs and cells.
