@@ -22,3 +22,14 @@ set_multicycle_path -hold  -start 9  -from $test_controls
 # which the registers behind the AXI clock gate lead, so their hold is
 # checked against it here too and repaired in the flow.
 set_output_delay {*}$core_side -min 0 -add_delay [get_ports -filter "direction == output" axi_*]
+
+# Flat timing counts the outputs from the mean clock arrival over the
+# registers of both levels, and there irq_error and the AXI4-Lite outputs
+# missed hold at FF by up to 9.7 ps (run R25), where the flow read them
+# some 20 ps clear against the top's own mean. They have over 700 ps of
+# setup room, so the flow holds them to a 40 ps hold requirement outside.
+set output_hold_margin 40
+set margin_outputs [get_ports -filter "direction == output" axi_*]
+set_output_delay {*}$axi_side  -min -$output_hold_margin $margin_outputs
+set_output_delay {*}$core_side -min -$output_hold_margin -add_delay $margin_outputs
+set_output_delay {*}$core_side -min -$output_hold_margin [get_ports irq_error]

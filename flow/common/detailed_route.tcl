@@ -21,7 +21,7 @@ set antennas [check_antennas -report_file $reports/7_route.antenna.rpt]
 # Reports
 # ----------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 
 report_figures 7_route [list route_violations $violations antenna_violations $antennas]
 report_clock_figures 7_route

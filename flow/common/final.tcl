@@ -20,7 +20,7 @@ save_stage final
 # Reports
 # ----------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 
 report_figures final
 report_clock_figures final

@@ -84,6 +84,59 @@ if {[llength $added] != [llength $moved]} {
     error "eco: [llength $added] delay cells added for [llength $moved] branches"
 }
 
+# ----------------------------------------------------------------------
+# Reset synchronizer clocks
+# ----------------------------------------------------------------------
+
+# The slices' reset synchronizers sit at the slices' reset pins, on leaves
+# that led the mean register by 48 ps at SS in sign-off (run R25), over
+# the 5% that registers on port paths may lie from it. A synchronizer
+# that leads by more than sync_lead_keep gets delay cells in front of its
+# flops' clock pins, on both flops alike, so the path between them keeps
+# its timing.
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+set register_mean [mean_latency [dict values [register_clock_pins]] slow]
+set synchronizers {}
+dict for {name pin} [register_clock_pins] {
+    foreach pattern $sync_patterns {
+        if {[regexp {^(.*)\.(meta|q)\$} $name -> prefix] && [string match $pattern $prefix]} {
+            dict lappend synchronizers $prefix $pin
+        }
+    }
+}
+if {[dict size $synchronizers] == 0} {
+    error "eco: no reset synchronizer matches $sync_patterns"
+}
+set before [[block] getInsts]
+dict for {prefix pins} $synchronizers {
+    if {[llength $pins] != 2} {
+        error "eco: synchronizer $prefix has [llength $pins] flops, 2 expected"
+    }
+    set count 0
+    while {$register_mean - [mean_latency $pins slow] > $sync_lead_keep} {
+        if {[incr count] > $sync_delay_limit} {
+            error "eco: $prefix still leads by [format %.1f [expr {$register_mean - [mean_latency $pins slow]}]] ps after $sync_delay_limit delay cells"
+        }
+
+        # Flops on two leaves get a cell each, so both move alike.
+        set leaves {}
+        foreach pin $pins {
+            dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        set leaf 0
+        dict for {net leaf_pins} $leaves {
+            set anchor [[[block] findInst [get_full_name [get_cells -of_objects [lindex $leaf_pins 0]]]] getBBox]
+            set name eco_[string map {. _} $prefix]_delay_${count}_[incr leaf]
+            insert_buffer -buffer_cell $sync_delay_cell -load_pins $leaf_pins \
+                -location [list [to_microns [$anchor xMin]] [to_microns [$anchor yMin]]] -buffer_name $name -net_name $name
+        }
+    }
+    puts [format "eco: %s clocked %.1f ps ahead of the mean register at SS after %d rounds of delay cells" \
+        $prefix [expr {$register_mean - [mean_latency $pins slow]}] $count]
+}
+set sync_cells [lmap inst [[block] getInsts] { expr {$inst in $before ? [continue] : $inst} }]
+set added [concat $added $sync_cells]
+
 # Only the new cells are legalized.
 set locked {}
 foreach inst [[block] getInsts] {
@@ -189,7 +242,7 @@ if {[dict size $crowded]} {
 # of hold at FF. On each path under setup_keep the buffers that only it
 # passes are taken out, the slowest at SS first, while the FF hold slack
 # stays above hold_keep.
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 
 set buffer_masters [lsort -unique [lmap cell [get_lib_cells */BUF*] { get_name $cell }]]
 
@@ -278,10 +331,10 @@ set violations [route_violations $reports/7_eco.drc.rpt]
 # Reports
 # ----------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 
 report_figures 7_eco [list route_violations $violations eco_moved_branches [llength $moved] \
-    eco_removed_hold_buffers [llength $removed]]
+    eco_sync_delay_cells [llength $sync_cells] eco_removed_hold_buffers [llength $removed]]
 report_clock_figures 7_eco
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} \
     -format full > $reports/7_eco.setup.rpt
