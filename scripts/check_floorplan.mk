@@ -9,10 +9,17 @@
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
 FLOORPLAN_CASES = tests/cases/floorplan
 
+# The placed layout by default, or the final one. The chains are stitched
+# again by clock leaf behind the tree, and later stages are read against
+# that report.
+FLOORPLAN_STAGE ?= 4_place
+
+chain_report = $(BUILD)/$(1)/reports/$(if $(filter-out 4_place,$(FLOORPLAN_STAGE)),5_cts.)scan_chains.txt
+
 # Inputs of level $(1), with the LEFs of its macros in $(2)
 floorplan_inputs = --level $(1) --settings flow/$(1)/settings.tcl \
-    --def $(BUILD)/$(1)/4_place.def --netlist $(BUILD)/$(1)/4_place.v \
-    --chains $(BUILD)/$(1)/reports/scan_chains.txt \
+    --def $(BUILD)/$(1)/$(FLOORPLAN_STAGE).def --netlist $(BUILD)/$(1)/$(FLOORPLAN_STAGE).v \
+    --chains $(call chain_report,$(1)) \
     $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(2))
 
 .PHONY: check-floorplan-pf_slice check-floorplan-pf_top check-floorplan-selftest

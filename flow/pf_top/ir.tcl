@@ -46,17 +46,20 @@ foreach {layer ohms} $supply_sheet_ohms {
 
 # The macros take the currents of the requirements at the typical
 # corner's supply, a slice its own sign-off run's power when
-# IR_SLICE_WATTS gives it. The top's own cells, about 3% of the power and
-# mostly in the spine, are left out.
+# IR_SLICE_WATTS gives it. No Liberty is read, so the top's own cells,
+# about 3% of the power and mostly in the spine, draw nothing.
 set analysed_volts 0.7
 if {[info exists ::env(IR_SLICE_WATTS)] && $::env(IR_SLICE_WATTS) ne ""} {
     dict set macro_watts pf_slice $::env(IR_SLICE_WATTS)
 }
 set scene [sta::cmd_scene]
 foreach inst [[block] getInsts] {
-    set master [[$inst getMaster] getName]
-    set watts [expr {[dict exists $macro_watts $master] ? [dict get $macro_watts $master] : 0.0}]
-    psm::set_inst_power $inst $scene $watts
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    if {![dict exists $macro_watts [$master getName]]} {
+        error "ir: no power given for macro [$master getName]"
+    }
+    psm::set_inst_power $inst $scene [dict get $macro_watts [$master getName]]
 }
 
 # ----------------------------------------------------------------------
