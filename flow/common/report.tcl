@@ -4,26 +4,17 @@
 
 source flow/common/setup.tcl
 source flow/common/figures.tcl
+source flow/common/stage_timing.tcl
 
 # The flow's own constraints or a sign-off mode's
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "4_place"}]
 set mode $::env(MODE)
 set sdc [expr {$mode eq "flow" ? $::env(SDC_FILE) : "constraints/$level.$mode.sdc"}]
-open_stage $stage $sdc
 
 # Ideal clock until the tree is built, with an estimated slew at the pins.
 # Wires are estimated from the placement or the global routes until they
 # are routed, and extracted after.
-if {!$::clock_tree_built} {
-    set_clock_transition $clock_slew_estimate [all_clocks]
-}
-if {[routed]} {
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
-} elseif {[globally_routed]} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
-}
+open_timed_stage $stage $sdc
 
 set prefix $reports/$stage.$mode
 report_checks -path_delay max -group_path_count 50 -endpoint_path_count 1 \
