@@ -204,23 +204,40 @@ corner_name.ss := slow
 corner_name.tt := typical
 corner_name.ff := fast
 
-views_of = $(addprefix $(BUILD)/$(1)/views/$(1),.lef .v .sdc \
+views_of = $(addprefix $(BUILD)/$(1)/views/$(1),.lef .v \
              $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
 
+# Constraints of every mode, the flow's own included, as the timer reads
+# them on the final layout
+mode_sdcs_of = $(foreach mode,$(MODES.$(1)),$(BUILD)/$(1)/views/$(1).$(mode).sdc)
+level_constraints = $(wildcard constraints/$(1).sdc constraints/$(1).*.sdc)
+
+# The view sessions keep to fewer threads than the stages. The value is
+# private, because the stamps of the stages behind the views hold THREADS
+# and would otherwise change.
+VIEW_THREADS := 4
+
 define level_views
-$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).sdc &: \
-  $(BUILD)/$(1)/final.odb flow/common/abstract.tcl
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v &: \
+  $(BUILD)/$(1)/final.odb flow/common/abstract.tcl $(call level_constraints,$(1))
 	$$(call logged,$$(call stage_env,$(1)) $$(call LAYOUT,flow/common/abstract.tcl),$(BUILD)/$(1)/logs/9_abstract.log)
 
+$(BUILD)/$(1)/views/$(1).%.sdc: $(BUILD)/$(1)/final.odb flow/common/abstract.tcl $(call level_constraints,$(1))
+	$$(call logged,$$(call stage_env,$(1)) CORNERS="slow typical fast" VIEW_MODE=$$* \
+	  $$(call LAYOUT,flow/common/abstract.tcl),$(BUILD)/$(1)/logs/9_sdc_$$*.log)
+
 $(BUILD)/$(1)/views/$(1)_%.lib $(BUILD)/$(1)/views/$(1)_%.spef: \
-  $(BUILD)/$(1)/final.odb flow/common/timing_view.tcl $(SDC.$(1))
+  $(BUILD)/$(1)/final.odb flow/common/timing_view.tcl $(call level_constraints,$(1))
 	$$(call logged,$$(call stage_env,$(1)) CORNERS=$$(corner_name.$$*) VIEW_CORNER=$$* \
 	  $$(call LAYOUT,flow/common/timing_view.tcl),$(BUILD)/$(1)/logs/9_view_$$*.log)
+
+$(call views_of,$(1)) $(call mode_sdcs_of,$(1)): private THREADS := $(VIEW_THREADS)
 endef
 
 # Timing of a stage in each mode, one session a mode. The stem is
 # LEVEL/STAGE, such as pf_slice/5_cts.
-$(BUILD)/%.timing.rpt: $(BUILD)/%.odb flow/common/report.tcl $$(wildcard constraints/$$(*D).*sdc)
+$(BUILD)/%.timing.rpt: $(BUILD)/%.odb flow/common/report.tcl flow/common/stage_timing.tcl \
+  $$(wildcard constraints/$$(*D).*sdc)
 	@for mode in $(MODES.$(*D)); do \
 	  echo "run: $(*F).$$mode"; \
 	  $(call stage_env,$(*D)) STAGE=$(*F) MODE=$$mode $(call LAYOUT,flow/common/report.tcl) \
@@ -299,6 +316,7 @@ FORCE:
 
 # The slice hands its views to the top, and the top its own to the die.
 HANDOFF_LEVELS ?= pf_slice pf_top
+HANDOFF        := $(BUILD)/handoff
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_views,$(level))))
 
@@ -306,7 +324,39 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_views,$(level))))
 
 $(HANDOFF_LEVELS:%=%.views): %.views: $$(call views_of,$$*)
 
-handoff: $(foreach level,$(HANDOFF_LEVELS),$(level).gds $(level).views)
+# The hand-off folder holds a copy of each view with a first line that
+# names its target and script, in the comment of its format. GDS has no
+# comment, so the manifest in the integration notes names its source.
+handoff_files = $(HANDOFF)/$(1)/$(1).gds \
+                $(patsubst $(BUILD)/$(1)/views/%,$(HANDOFF)/$(1)/%,$(call views_of,$(1)) $(call mode_sdcs_of,$(1)))
+
+hash := \#
+view_script  = $(if $(filter %.lib %.spef,$(1)),flow/common/timing_view.tcl,flow/common/abstract.tcl)
+view_note    = $(notdir $(1)), written by make handoff ($(call view_script,$(1))) from $(BUILD)/$(2)/final.odb
+comment_line = $(if $(filter %.lef %.sdc,$(1)),$(hash) $(2),$(if $(filter %.lib,$(1)),/* $(2) */,// $(2)))
+
+define level_handoff
+$(HANDOFF)/$(1)/$(1).gds: $(BUILD)/$(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
+$(HANDOFF)/$(1)/%: $(BUILD)/$(1)/views/%
+	@mkdir -p $$(@D)
+	{ echo '$$(call comment_line,$$@,$$(call view_note,$$@,$(1)))'; cat $$<; } > $$@.new
+	mv $$@.new $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call level_handoff,$(level))))
+
+HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(level)))
+
+$(HANDOFF)/sha256sums.txt: $(HANDOFF_FILES)
+	cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^) > $(@F)
+
+handoff: $(HANDOFF)/sha256sums.txt
+	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
+
+include scripts/check_views.mk
 
 # ----------------------------------------------------------------------
 # Checks and continuous integration
@@ -317,5 +367,6 @@ include tools/scan_shift.mk
 include tools/four_state.mk
 include scripts/check_flow_results.mk
 include scripts/flat_timing.mk
+include scripts/timing_correlation.mk
 include signoff.mk
 include ci.mk

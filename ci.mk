@@ -54,7 +54,7 @@ ci-checks: ci-flow
 	$(MAKE) check-flow-pf_slice check-flow-pf_top
 	$(MAKE) scan-shift-selftest scan-shift-pf_slice scan-shift-pf_top
 	$(MAKE) four-state-selftest four-state-pf_slice four-state-pf_top
-	$(MAKE) check-ir-selftest
+	$(MAKE) check-ir-selftest check-abstract-selftest check-timing-view-selftest timing-correlation-selftest
 
 # ----------------------------------------------------------------------
 # Last netlist of the flow against the RTL

@@ -13,9 +13,10 @@ set view_corner $::env(VIEW_CORNER)
 set views $build_dir/views
 file mkdir $views
 
-# The clock port's driving cell would be counted into every arc of the
-# model, so the constraints are read with set_driving_cell switched off,
-# in the files that they source as well.
+# A model writer can count the clock port's driving cell into every arc,
+# so the constraints are read with set_driving_cell switched off, in the
+# files that they source as well. The slice's view of run S23 at SS came
+# out the same with the driving cells left in.
 rename set_driving_cell set_driving_cell_of_kit
 proc set_driving_cell {args} {}
 open_stage final $::env(SDC_FILE)
