@@ -10,101 +10,170 @@ Probe filter integration
 ========
 
 The probe filter is handed to chip integration as one hardened block,
-``pf_top``, which contains its four slices and the die-to-die PHY.  It is
-placed eight times on a compute die.  The block has one supply, a core
-clock at 1.05 GHz, an AXI4-Lite register port on a divided clock, and its
-own scan chains.  Its ports and registers are given in the interface
-specification, and its structure, floorplan and budgets in the
-specification.
+``pf_top``, which contains its four slices (``pf_slice``, hardened on
+their own) and the die-to-die PHY.  It is placed eight times on a compute
+die.  The block has one supply pair, a core clock at 1.05 GHz, an
+AXI4-Lite register port on a divided clock, and 20 scan chains.  Its
+ports and registers are given in the interface specification, and its
+structure, floorplan and budgets in the specification.
+
+The layouts handed over are run S23 of the slice, which is signed off,
+and run R25 of the top, which is not.  The top's whole sign-off run of R25
+meets setup by 5.8 ps at SS and hold by 10.5 ps at FF.  It misses the port
+skew of one reset synchronizer register by 0.7 ps, and its static drop
+check fails on a one-node model of each slice, for which the project's
+own IR check stands in (section 8).  Figures below that name S23 or R25
+come from those runs and change with a new run.
 
 2 Hand-off views
 ================
 
-The views below are built by the Makefile from the routed databases of
-both levels.
+``make handoff`` builds every view below from the committed sources and
+the final layouts, into ``build/handoff``.  Nothing that it writes is
+committed.  The first line of each file names its make target, the
+script that wrote it and the layout that it came from, in the comment of
+its format.  GDS has no comment, so this table names its source.  The
+file ``build/handoff/sha256sums.txt`` lists the checksum of each file of
+one build.
 
-==================  ==========================================================
-View                Contents
-==================  ==========================================================
-GDS                 the top with the four slices merged in, the PHY left as
-                    a black box
-LEF                 abstract of the top, with its pins, its obstructions on
-                    M1 to M7 and its supply pins
-Liberty             timing of the top at SS, TT and FF, each written in a
-                    session of its own corner
-Netlist             the final netlists of the top and of the slice
-SPEF                parasitics of the top and of the slice, at each corner
-SDC                 the top's constraints for the ``func`` and ``shift``
-                    modes
-PHY views           the LEF and the Liberty of the PHY (section 6)
-Slice budgets       the port budgets of the slice, in the specification,
-                    section 9.2
-==================  ==========================================================
+The views are listed below.  SS is 0.63 V and 100 C, TT 0.7 V and 25 C,
+and FF 0.77 V and 0 C, the kit's corners.
+
+=====================================  ==============  ==============  ===========
+File                                   Make target     Corner or mode  Run
+=====================================  ==============  ==============  ===========
+``pf_top/pf_top.gds``                  ``handoff``     --              R25 on S23
+``pf_top/pf_top.lef``                  ``handoff``     --              R25
+``pf_top/pf_top_{ss,tt,ff}.lib``       ``handoff``     SS, TT, FF      R25 on S23
+``pf_top/pf_top.v``                    ``handoff``     --              R25
+``pf_top/pf_top_{ss,tt,ff}.spef``      ``handoff``     SS, TT, FF      R25
+``pf_top/pf_top.func.sdc``             ``handoff``     ``func``        R25
+``pf_top/pf_top.shift.sdc``            ``handoff``     ``shift``       R25
+``pf_top/pf_top.flow.sdc``             ``handoff``     flow            R25
+``pf_slice/pf_slice.gds``              ``handoff``     --              S23
+``pf_slice/pf_slice.lef``              ``handoff``     --              S23
+``pf_slice/pf_slice_{ss,tt,ff}.lib``   ``handoff``     SS, TT, FF      S23
+``pf_slice/pf_slice.v``                ``handoff``     --              S23
+``pf_slice/pf_slice_{ss,tt,ff}.spef``  ``handoff``     SS, TT, FF      S23
+``pf_slice/pf_slice.func.sdc``         ``handoff``     ``func``        S23
+``pf_slice/pf_slice.shift.sdc``        ``handoff``     ``shift``       S23
+``pf_slice/pf_slice.flow.sdc``         ``handoff``     flow            S23
+``views/d2d_phy.lef``                  committed       --              --
+``views/d2d_phy_{ss,tt,ff}.lib``       committed       SS, TT, FF      --
+``models/d2d_phy.sv``                  committed       --              --
+Slice budgets                          specification,  ``func``        R25 on S23
+                                       section 9.7
+=====================================  ==============  ==============  ===========
+
+The top's GDS contains the four slices' layout.  The SRAMs and the PHY
+stay empty cells of their own names, because the kit gives the SRAMs as
+abstracts only and the PHY's layout belongs to its team, so the die's GDS
+merge must fill all three.  The abstracts are written with every layer
+that the level uses blocked over its whole outline.  Each Liberty is
+written in a session that loads its one corner, from constraints without
+driving cells.  The top's Liberty, netlist and parasitics hold the top's
+own cells and wires, and time each slice by the slice's Liberty.  A flat
+analysis reads ``pf_slice.v`` for each copy and the slice's parasitics
+with ``read_spef -path u_slice0`` to ``u_slice3``.  The constraints of
+each mode are those that sign-off reads, written out with every port
+budget resolved against its reference register (section 6).  The flow
+mode is the implementation flow's own, with ``scan_en`` and
+``test_mode`` left free.
+
+``make check-views`` compares the views with the layouts that they came
+from, where sign-off does not.  Its results on the views above are listed
+below.
+
+=========================  ==============================================  ========
+Check                      Result                                          Status
+=========================  ==============================================  ========
+Top abstract against GDS   outline 621.216 x 697.680 um in both; 1,601     pass
+                           signal pins equal in name, layer and position;
+                           119 M9 straps of each supply on metal
+Slice abstract against     outline 280.152 x 280.260 um; 706 signal pins;  pass
+GDS                        52 M6 supply pins of each net equal
+Liberty against routed     72 arcs at SS, TT and FF, the setup and hold    pass
+timing                     of 3 inputs and the clock to output of 3
+                           outputs of each level; setup and hold equal,
+                           clock to output within -0.6 to +0.9 ps as the
+                           level above reads it, against 2 ps
+=========================  ==============================================  ========
 
 3 Placement in the die
 ======================
 
-The top's first placement (run T3 of the run table) is 630.720 um wide
-and 712.800 um tall, on an abstract of the placed slice.  The outline
-follows the slice's and is final only with the routed slices.  The edges
-of the top face the die as listed below.
+The top is 621.216 um wide and 697.680 um tall (run R25).  Its pins and
+the die partitions that its edges face are listed below.
 
-=======  ==================================================================
-Edge     Faces
-=======  ==================================================================
-North    the mesh, with the ``mesh*`` ports, and at its center ``clk``,
-         ``aclken``, the AXI4-Lite ports, the resets, scan and
-         ``irq_error``
-West     the data-bank partitions of slices 0 and 2 (``bank0``,
-         ``bank2``)
-East     the data-bank partitions of slices 1 and 3 (``bank1``,
-         ``bank3``)
-South    the PHY, centered, whose link side the PHY's own views describe
-=======  ==================================================================
+=====  ===========================================  =====  ===================================
+Edge   Pins                                         Layer  Position (um)
+=====  ===========================================  =====  ===================================
+North  ``mesh0*``, ``mesh1*``                       M5     x = 211.3 to 280.8 and 340.1 to
+                                                           409.6
+North  ``mesh2*``, ``mesh3*``, on tracks of their   M7     x = 187.8 to 280.8 and 340.1 to
+       own over the upper slices                           433.2
+North  ``clk`` (centre), ``aclken``, ``axi_*``,     M5     x = 288.1 to 331.9, ``clk`` at
+       ``rst_n``, ``rst_axi_n``, ``scan_*``,               310.6
+       ``test_mode``, ``irq_error``
+West   ``bank0*``, facing slice 0's data banks      M4     y = 521.9 to 531.9
+West   ``bank2*``, facing slice 2's data banks      M4     y = 230.3 to 240.3
+East   ``bank1*``, ``bank3*``                       M4     as on the west edge
+South  none; the PHY's link side                    --     --
+=====  ===========================================  =====  ===================================
 
-The top uses M1 to M7 for signals and M8 and M9 for power, so the die
-routes no signal over it.  The PHY needs an 8 um keep-out on every side.
-Inside the top that keep-out is kept clear.  Along the south edge the die
-must keep 8 um beyond the PHY free of cells and of wires below M8, unless
-that edge of the top lies on the die's edge.
+The layers of each level are listed below.  The top's abstract blocks
+M1 to M9 over its whole outline, so the die routes nothing over the
+block, and its supply reaches the block only through bumps on the block's
+M9 straps.
 
-4 Supplies and bumps
-====================
+=====  =============  ===========  =================================  ==================
+Level  Signals        Power        Abstract blocks                    Supply pins
+=====  =============  ===========  =================================  ==================
+Slice  M1 to M6       M1 to M6     M1 to M6 over the outline          52 per net on M6
+Top    M1 to M7       M1 to M9     M1 to M9 over the outline          119 per net on M9
+=====  =============  ===========  =================================  ==================
 
-The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at the
-SS corner).  The top's grid runs up to M9 and is fed from bumps placed
-over it, at the pitches below, which are assumptions of the project that
-the die's bump plan must meet or better.
+4 Clocks
+========
 
-================  ===========  ===================================================
-Area              Bump pitch   Arrangement
-================  ===========  ===================================================
-Over the PHY      40 um        two rows of four, VDD and VSS alternating, about
-                               37.5 mA per VDD bump (estimate)
-Rest of the top   80 um        VDD and VSS alternating
-================  ===========  ===================================================
-
-The static IR drop within the block is held to 2% per rail, 0.5% in the
-slice and 1.5% at the top, counted from the bumps.  The drop in the
-package and the bumps themselves is outside that figure.  The PHY draws
-150 mA through M8 straps, and the SRAMs draw 3.0 mA for each 256x128 and
-1.8 mA for each 256x64 macro.
-
-5 Clocks and resets
-===================
-
-The die must provide the clocks, resets and test controls below.
+The die must provide the clocks below.
 
 =============  ================================================================
 Input          Requirement
 =============  ================================================================
-``clk``        1.05 GHz (952 ps), into the center of the north edge.  The
+``clk``        1.05 GHz (952 ps), into the centre of the north edge.  The
                block builds its own tree, and its PHY's clock pin hangs
                from that tree.
 ``aclken``     high in every second ``clk`` cycle, within 500 ps of the
                ``clk`` edge.  The die's AXI clock rises on the ``clk`` edge
                after the edge on which ``aclken`` is sampled high, and the
                block's AXI4-Lite ports are in phase with that clock.
+Scan shift     ``clk`` at 100 MHz (10 ns) with ``scan_en`` and ``test_mode``
+               at 1.  The AXI clock gate then passes every ``clk`` edge.
+=============  ================================================================
+
+The block's mean clock arrival at its registers, counted from the edge
+at the ``clk`` pin, is listed below from the whole sign-off run of R25.
+It sets the port timing reference of section 6.
+
+=========================  ========  ========  ========
+Registers                  SS        TT        FF
+=========================  ========  ========  ========
+``clk``                    486.4 ps  392.3 ps  344.6 ps
+``axi_clk``                452.5 ps  362.5 ps  316.7 ps
+=========================  ========  ========  ========
+
+The slices' registers are clocked with the top's, 10.5 ps after them at
+SS and 8.5 ps after at FF in the flat timing of R25.
+
+5 Resets
+========
+
+The die must provide the resets and test controls below.
+
+=============  ================================================================
+Input          Requirement
+=============  ================================================================
 ``rst_n``      core reset, asynchronous, active low, held for at least
                three ``clk`` cycles.  It must be asserted only together
                with a reset of every cache that the filter tracks (the
@@ -118,78 +187,187 @@ Input          Requirement
 ``test_mode``  1 in test, 0 in functional operation
 =============  ================================================================
 
+A core reset clears the directory, which is correct only because every
+cache that the filter tracks is reset with it.  It runs in the order
+below.
+
+1. From the first ``clk`` edge after the synchronized reset asserts,
+   every valid and ready of the core domain's ports is low.
+2. The AXI interface stops accepting at its next ``axi_clk`` edge, and a
+   transaction that it holds is answered with SLVERR.
+3. The core logic, the PHY and each slice are held in reset.
+4. After release each slice writes every set as invalid, which takes 256
+   cycles, and only then do its readies rise.
+
 The core reset enters five two-flop synchronizers on ``clk``, one for the
 top's own logic and one beside each slice's reset pin, and the AXI reset
 enters one more.  The port is bounded at one ``clk`` period to the first
 stage of each.  Because each synchronizer resolves the asynchronous edge
-on its own, a slice can leave reset one cycle after another.  Each slice
-clears its arrays for 256 cycles after its own release before its readies
-rise, and the STATUS register shows each slice ready as it comes up.
+on its own, a slice can leave reset one cycle after another, and the
+STATUS register shows each slice ready as it comes up.  An AXI reset
+alone keeps the configuration, status and counters, and core traffic goes
+on.
 
-The AXI4-Lite budgets of 950 ps count against the AXI clock, and the other
-budgets against ``clk``, as the specification, section 9.1, lists.
+6 Port budgets
+==============
 
-6 PHY
+The external budgets of the block are listed below.  They are those of
+the specification, section 9.1, and the minimum delays are 0 ps.
+
+===========================  ===========  ===========  ============  ==============
+Ports                        Clock        Input delay  Output delay  Shift mode
+===========================  ===========  ===========  ============  ==============
+``mesh*``                    ``clk``      430 ps       430 ps        5,000 ps
+``bank*``                    ``clk``      380 ps       380 ps        5,000 ps
+``axi_*``                    ``axi_clk``  950 ps       950 ps        5,000 ps, clk
+``aclken``                   ``clk``      500 ps                     5,000 ps
+``scan_en``, ``test_mode``   ``clk``      500 ps                     1, static
+``scan_in``, ``scan_out``    ``clk``      100 ps       100 ps        5,000 ps
+``irq_error``                ``clk``                   500 ps        5,000 ps
+``rst_n``, ``rst_axi_n``     none         952 ps max                 5,000 ps
+===========================  ===========  ===========  ============  ==============
+
+A budget counts from the mean clock arrival at the block's registers of
+its clock (section 4), not from the edge at the ``clk`` pin.  The die
+must deliver an input at most the input delay after the edge reaches
+that mean, and hold it until that edge.  The block leaves the output
+delay of the period, before the next edge reaches that mean, for the
+die's path from an output, and holds the output until that edge.  The
+die's registers at these ports must therefore be clocked with the
+block's, and the die's tree must lead the block's ``clk`` pin by the
+block's insertion delay.
+
+The constraints of each mode name one register of each clock as the
+reference for its budgets.  In ``func`` these are
+``u_agent.u_transmit.u_response_queue.g_entry[1].stored[10]`` for ``clk``
+and ``u_axi_slave.read_error`` for ``axi_clk``, whose arrivals lie within
+0.1 ps of the mean at SS, TT and FF in the sign-off run of R25.  The
+resets are asynchronous.  Their delay to the first synchronizer stage is
+bounded at one ``clk`` period, with no hold check.  ``scan_en`` and
+``test_mode`` change only between tests, under the shift clock.
+
+The slice's own budgets are derived, and compared with the top of R25,
+in the specification, section 9.7.
+
+7 PHY
 =====
 
 The PHY belongs to another team and is a black box in the block.  Its
-views are written by the project from the figures below, and the PHY's own
-views must be checked against them when they arrive.
+views are written by the project (the specification, section 9.3), and
+the PHY's own views must be checked against them when they arrive.  Its
+placement and supply are listed below.
 
 ==========================  ====================================================
 Figure                      Value
 ==========================  ====================================================
-Outline                     140 x 70 um, centered on the block's south edge
-Signal pins                 on M5 along its north side (the interface
-                            specification, section 9.1)
-Supply pins                 on M8
-Obstruction                 M1 to M7 over the whole outline
-Keep-out                    8 um on every side
-Receive data                valid 620 ps after the PHY's clock edge, earliest
-                            change 100 ps after it
-Transmit data               due 620 ps before the next edge, held 50 ps after
-                            it
-Timing corners              SS, TT and FF, with equal figures
+Outline                     140 x 70 um, orientation N, lower left corner at
+                            (240.204, 1.080) um, 0.4 um west of the block's
+                            centre line (run R25)
+Signal pins                 520 on M5 along its north side, facing the block
+Supply pins                 8 VDD and 8 VSS straps on M8, fed from the block's
+                            M9 straps above them
+Keep-out                    8 um on every side, free of cells and of wires
+                            below M8
+Bumps over it               21 (11 VDD, 10 VSS) in three rows of seven at
+                            20 um, the nets alternating, so each net's bumps
+                            are 40 um apart (an assumption of the project)
 Current                     150 mA
 Reset                       ``rx_valid`` and ``tx_credit`` low while in reset
 ==========================  ====================================================
 
-The earliest receive change and the transmit hold are assumptions of the
-project.  Equal figures at every corner are derated by 10% in sign-off, as
-for a typical-only view.
+The PHY stands 1.08 um above the block's south edge, so its keep-out
+reaches 6.92 um beyond that edge, from x = 232.204 to 388.204 um.  The
+die must keep that strip free of cells and of wires below M8, unless the
+block's south edge lies on the die's edge.  Inside the block the keep-out
+is kept clear, and no wire of the block below M8 passes over the PHY.
 
-7 Scan
+8 Power
+=======
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at
+the SS corner).  Its grid runs up to M9 and is fed from bumps on the M9
+straps, 115 of them at a pitch of 80 um (VDD and VSS alternating 40 um
+apart along a row) and the 21 over the PHY.  The bumps are assumptions
+of the project that the die's bump plan must meet or better.
+
+The loads that the analyses used at 0.7 V are listed below.  VDD and VSS
+each carry the whole current.
+
+============================  =====  ====================  ==========  ===============
+Load                          Count  Each                  Total       Source
+============================  =====  ====================  ==========  ===============
+Slice, on the workload        4      161.4 mW (230.6 mA)   645.4 mW    slice sign-off,
+                                                                       S23
+PHY                           1      150 mA (105 mW)       105.0 mW    requirements
+Top's own cells and SRAMs     --     --                    27.6 mW     top sign-off,
+                                                                       R25
+Block                         --     --                    778.0 mW,   top sign-off,
+                                                           1.11 A      R25
+============================  =====  ====================  ==========  ===============
+
+Each 256x128 SRAM adds 3.0 mA and each 256x64 SRAM 1.8 mA to its Liberty
+power, 96 and 20 of them in the block.  The static IR drop within the
+block is held to 2% per rail, shared as 0.5% in the slice and 1.5% in
+the top because their drops add.  The drop in the package and the bumps
+is outside that figure.  The measured drops are listed below.
+
+=====================  =====  ===================  ===================  ===========
+Where                  Limit  VDD                  VSS                  Run
+=====================  =====  ===================  ===================  ===========
+Within a slice         0.5%   0.46% (3.2 mV)       0.45% (3.2 mV)       S23
+Within the top         1.5%   1.22% (8.5 mV)       1.19% (8.3 mV)       R25
+At the PHY's pins      1.5%   0.43% (3.0 mV)       0.59% (4.2 mV)       R25
+Through a slice        2%     1.68%                1.28%                R25 on S23
+=====================  =====  ===================  ===================  ===========
+
+The top's figures come from the project's own IR check, because the
+sign-off command's check models each slice's current at one node and
+reads 3.4% and 4.0% there.  All of them rest on the assumed bumps and are
+estimates.
+
+9 Scan
 ======
 
-The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``.
-Chains 0 to 15 run through the slices, four in each, and chains 16 to 19
-through the top's own registers.  Shift runs at 100 MHz with ``scan_en``
-and ``test_mode`` at 1.  In test mode ``tx_valid`` is held low, the PHY is
-held in reset, and the AXI clock gate passes every ``clk`` edge.  The
-chain lengths are given by the scan report of each level's clock tree
-stage.
+The block has 20 scan chains on ``scan_in[19:0]`` and ``scan_out[19:0]``,
+listed below.  Shift runs at 100 MHz with ``scan_en`` and ``test_mode``
+at 1.  In test mode ``tx_valid`` is held low, the PHY is held in reset,
+and the AXI clock gate passes every ``clk`` edge.
 
-The scan budgets at the block's ports are listed below.  In functional
-mode the scan pins carry no data, and their small budget leaves the top's
-route to a lower slice's scan pins its time.
+==========  =============================================  =========================
+Chains      Registers                                      Length
+==========  =============================================  =========================
+0 to 15     slice N holds chains 4N to 4N+3                3,653, 3,654, 3,653 and
+                                                           3,654 in each slice (S23)
+16 to 19    the top's own registers                        1,588, 1,588, 1,588 and
+                                                           1,589 (R25)
+==========  =============================================  =========================
 
-===========================  ====================  ====================
-Ports                        Functional mode       Shift mode
-===========================  ====================  ====================
-``scan_in``, ``scan_out``    100 ps                5,000 ps
-``scan_en``, ``test_mode``   0, static             1, static
-===========================  ====================  ====================
+In functional mode the scan pins carry no data, and their small budget
+leaves the block's route to a lower slice's scan pins its time.
+``scan_en`` and ``test_mode`` are held constant in both sign-off modes,
+and the block's own flow times their paths over ten ``clk`` periods.
 
-``scan_en`` and ``test_mode`` change only between tests, under the shift
-clock.  The block's own flow times their paths over ten ``clk`` periods.
+10 Estimates
+============
 
-The slices' own scan pins are budgeted at 400 ps inside the block (the
-specification, section 9.2).
+The figures below rest on assumptions or on views that are not the
+final ones, and are estimates.
 
-8 Open points
-=============
+* Every timing figure of a path through an SRAM, whose Liberty is a
+  typical view only and is derated by 10%.
+* Every timing figure of a PHY path, including its +6.9 ps of flat setup
+  and +15.2 ps of hold in R25, because the PHY's views are the
+  project's.
+* The IR drops and the current at each bump, which rest on the assumed
+  bumps, on the currents of the requirements for the SRAMs and the PHY,
+  and on the workload's activity for the logic.
+* The power of the block, whose activity comes from a run without cell
+  delays.
 
-The point below is open at hand-off.
+11 Open points
+==============
+
+The points below are open at hand-off.
 
 * The data-bank commands and the mesh probes of a remote requester (agent
   8 to 11) carry in their txn field the index of the agent's remote
@@ -197,16 +375,5 @@ The point below is open at hand-off.
   the agent sends over the link carry the die's txn.  The die's data path
   must map such an index back to the remote die's transaction through the
   agent before it returns data, and the block has no port for that yet.
-
-9 Estimates
-===========
-
-The outline, cell counts, insertion delay, power and IR drop of the first
-full pass are in the run records.  The block is not signed off yet, as
-the pending list of the sign-off configuration says.  The top's timing
-meets in its whole sign-off run (run R25: setup +5.8 ps at SS, hold
-+10.5 ps at FF), and its views are those of that layout.  Its static IR
-drop rests on the project's own check (1.22% in the top), because the
-sign-off command models each slice's current at one node.  The SRAM
-timing rests on a typical-only view, and the PHY's timing on views that
-the project wrote.
+* The top is not signed off.  Its open items, with their figures, are
+  listed in ``signoff/pending``.

@@ -777,6 +777,16 @@ gates' test enables stay timed.
 In shift mode every port is timed against ``clk`` at half the 10 ns
 period.
 
+Every port budget of a level counts from the mean clock arrival over the
+registers of the design under analysis, as sign-off defines it.  For the
+top alone these are its own registers.  Flat timing of both levels counts
+the top's ports from the mean over every register of the top and the four
+slices, which came 8 ps later than the top's own at FF (run R25).  The
+implementation flow therefore holds ``irq_error`` and the AXI4-Lite
+outputs to a hold requirement of 40 ps outside the top, which their
+setup room of over 700 ps allows, so that their hold is met against
+either reference.
+
 9.2 Slice ports
 ---------------
 
@@ -820,31 +830,109 @@ In shift mode every slice port has half the 10 ns period, except
 which leaves its path through the reset gating to an output 3,500 ps.  Run
 S15 failed shift setup by 212.9 ps at SS when ``rst_n`` had 5,000 ps.
 
-9.3 PHY paths
--------------
+9.3 PHY views and paths
+-----------------------
 
-The project writes the PHY's timing views for the SS, TT and FF corners
-with the figures of the requirements.  Sign-off derates a view that is the
-same at every corner by 10%, as for a typical-only view.  The PHY paths are
-budgeted below.
+The PHY belongs to another team, which keeps its layout.  The project
+writes the three views that the flow, sign-off and the testbenches read,
+and keeps them as sources: the abstract ``views/d2d_phy.lef``, the timing
+views ``views/d2d_phy_ss.lib``, ``d2d_phy_tt.lib`` and ``d2d_phy_ff.lib``,
+and the behavioural model ``models/d2d_phy.sv``.  The requirements fix the
+outline, the pin side, the 620 ps in each direction, the 150 mA, the M8
+supply and the keep-out.  Every other figure below is an assumption of
+the project, and each must be compared with the PHY team's own views when
+they arrive.
 
-=============  =================================  ===========  ===================================
-Path           PHY view                           Derated      Left for the top
-=============  =================================  ===========  ===================================
-Receive        data valid 620 ps after the        682 ps       240 ps for wire, capture setup and
-               PHY's clock edge                                skew to the PHY's clock pin
-Transmit       data due 620 ps before the next    620 ps       302 ps for skew, launch flop and
-               edge                                            wire
-Receive hold   earliest change 100 ps after the   90 ps        capture hold and skew at FF
-               edge
-Transmit hold  data held 50 ps after the edge     55 ps        launch flop and wire at FF
-=============  =================================  ===========  ===================================
+The figures of the abstract are derived below.
 
-The figures left for the top are after the 30 ps of uncertainty.  The
-earliest receive change and the transmit hold are assumptions of the
-project, stated in the views.  If sign-off also derates the transmit setup
-check, the transmit side keeps 240 ps like the receive side, and the port
-registers are placed to meet that smaller figure.
+=====================  ==========================  ==============================================
+Figure                 Value                       Derivation
+=====================  ==========================  ==============================================
+Outline                140 x 70 um, class BLOCK    the requirements
+Signal pins            520 on M5 on the north      24 nm is the M5 width, and the pitch is five
+                       edge, 24 nm wide and        of its 48 nm tracks; 520 pins take 124.6 um,
+                       0.24 um deep, every         centred on the 140 um edge from x = 7.716 um;
+                       0.24 um                     the depth is an assumption of the project
+Pin order, west to     ``tx_data``, ``tx_valid``,  assumption of the project: inputs west of
+east                   ``rx_credit``, ``rst_n``,   ``clk`` and outputs east of it, ``clk`` at
+                       ``clk``, ``tx_credit``,     the centre
+                       ``rx_valid``, ``rx_data``
+Supply pins            8 VDD and 8 VSS straps on   the top's M8 strap width of section 9.5; VDD at
+                       M8, 1.6 um wide across the  y = 4.2 + 8k um and VSS 4 um above, so that
+                       full width, 4 um apart      each VDD strap carries about 150 / 8 =
+                                                   18.75 mA
+Obstructions           M1 to M7 over the outline   nothing of the top below M8 over the PHY
+=====================  ==========================  ==============================================
+
+The top's M9 straps cross the PHY's M8 straps and feed them through M8 to
+M9 vias.  The top draws no M8 of its own over the PHY.
+
+The figures of the timing views are derived below.  The three views
+differ only in their operating conditions (0.63 V and 100 C, 0.7 V and
+25 C, 0.77 V and 0 C).  Their tables use the kit's indices of 5 to 320 ps
+and 0.72 to 46.08 fF.
+
+=========================  ===============  =========================================
+Figure                     Value            Derivation
+=========================  ===============  =========================================
+Receive data valid         620 ps after     the requirements, 65% of the 952 ps
+                           ``clk``          period
+Receive earliest change    100 ps           assumption of the project
+Output load slope          0.6 ps/fF, 12.9  assumption of the project; at the
+                           ps transition    largest load the arcs grow by 27.2 ps
+                           at 0.72 fF, 1.3
+                           ps/fF
+Maximum output load        46.08 fF         the last index of the tables
+Transmit data due          620 ps before    the requirements, 65% of the period
+                           the next edge
+Transmit hold              50 ps            assumption of the project
+``rst_n``                  620 ps setup,    timed as a transmit input
+                           50 ps hold
+Input capacitance          0.6 fF, 2.0 fF   assumption of the project
+                           at ``clk``
+Area                       9,800 um2        140 x 70 um
+=========================  ===============  =========================================
+
+Every output has two arcs from ``clk``, the latest change for setup and
+the earliest for hold.  The earliest carries the condition ``rst_n``,
+because the timer keeps only one of two unconditioned arcs between the
+same pins, and the outputs do not change while the PHY is in reset.  The
+views carry no power, so the PHY's 105 mW of section 9.5 is its whole
+figure.
+
+The model registers ``rx_valid``, ``rx_data`` and ``tx_credit`` on
+``clk`` and drives all three low whenever ``rst_n`` is not 1.  It takes
+each flit with ``tx_valid`` and returns the partner's credits one pulse a
+cycle, through a package with which a testbench acts as the link
+partner.  It has no delays, so it checks the protocol of the pins and
+not their timing.
+
+Sign-off derates a view that is equal at every corner by 10%, as for a
+typical-only view, and the top's constraints name the PHY with the SRAMs
+for that.  The derate applies to the clock-to-output arcs and not to the
+setup and hold checks, as the sign-off reports of run R25 show (the
+library setup and hold times of ``u_phy`` read 620 ps and 50 ps).  The
+PHY paths are budgeted below.
+
+=============  ==========  =======  =======================================
+Path           PHY view    As read  Left for the top
+=============  ==========  =======  =======================================
+Receive        620 ps      682 ps   952 - 682 - 30 = 240 ps for the wire,
+                                    the capture flop's setup and the skew
+                                    to the PHY's clock pin
+Transmit       620 ps      620 ps   952 - 620 - 30 = 302 ps for the skew,
+                                    the launch flop and the wire
+Receive hold   100 ps      90 ps    the capture flop's hold and the skew
+                                    at FF
+Transmit hold  50 ps       50 ps    the launch flop and the wire at FF
+=============  ==========  =======  =======================================
+
+Run R25 meets every timed PHY pin, in flat timing by +6.9 ps of setup at
+SS (``tx_data[55]``) and +15.2 ps of hold at FF, and in the top's own
+sign-off by +9.2 ps and +11.1 ps.  These slacks rest on the views above
+and are estimates.  So are all timing figures of paths through an SRAM,
+whose view is a typical one only (section 9.4), and the IR drop at the
+PHY's supply pins, which rests on the 150 mA and the assumed bumps.
 
 9.4 SRAM paths
 --------------
@@ -886,19 +974,126 @@ figure.  The logic's power comes from the workload run's activity.
 
 The slice's grid has M5 straps every 2.7 um under its M6 supply pins,
 which are 5.4 um apart.  The top's M8 and M9 straps are 1.6 um wide every
-5.2 um for each net.  The slice is fed at its M6 supply pins.  The top is
-fed from bumps, modelled as feed points on M9 under each bump, at a pitch
-of 80 um over the die and 40 um over the PHY (an assumption of the
-project).  The PHY draws 150 mA on 140 by 70 um, about 10 W/mm2, so it is
-supplied from bump pairs directly over it.  Two rows of four bumps, VDD and
-VSS alternating, give each VDD bump over the PHY about 37.5 mA (an
-estimate).  The drop at the PHY's M8 supply pins is held to the top's 1.5%
-at 150 mA.
+5.2 um for each net, the densest pattern that the kit's spacing rules
+allow for wires wider than 1 um.  The top's M7 straps are 0.544 um wide
+every 10.8 um for each net, and a VSS and a VDD strap run over each
+slice's centre line as well, one each side of it, 0.096 um apart.  The
+slice is fed at its M6 supply pins.
+
+Sign-off's drop analysis draws a macro's whole current at the point of
+each supply pin shape nearest the shapes' centre, so a slice's current
+reaches its cells, in that model, through its M6 straps from the top
+strap nearest the slice's centre line.  The straps over the centre line
+keep that stretch to 0.32 um (``runs/pf_top_ir.rst``).
+
+The top is fed from bumps, modelled as feed points on M9 under each bump
+(an assumption of the project).  VDD and VSS bumps alternate 20 um apart
+in rows 40 um apart over the whole die, with 16 um pads.  At an 80 um
+pitch the slices' supply pins dropped up to 3.4% in the top.  The PHY
+draws 150 mA on 140 by 70 um, about 10 W/mm2, and is supplied from the
+bump pairs directly over it, 21 bumps in rows 20 um apart, so that each
+of its 11 VDD bumps carries about 13.6 mA (an estimate).  The drop at the
+PHY's M8 supply pins is held to the top's 1.5% at 150 mA.
 
 9.6 Threshold voltage
 ---------------------
 
 SLVT cells are at most 28% of the cells of each level.
+
+9.7 Slice budgets at hand-off
+-----------------------------
+
+The slice is signed off against the port budgets of section 9.2 (run
+S23), which its own constraints hold unchanged.  The budgets that it hands
+over are compared here with the top's timing of run R25, read flat with
+the four slices and their extracted parasitics, at SS in functional mode
+and with hold at FF.  Every budget counts against ``clk``, from the mean
+clock arrival at the slice's own registers.
+
+The time used outside a slice is the worst over its four copies.  For an
+input it is the arrival at the first cell inside, less the copy's mean
+register clock arrival, and for an output it is what the cycle leaves
+after the last cell inside.  The top's share is what remains of it after
+the top's own port budget of section 9.1 (430 ps for ``mesh*``, 380 ps
+for ``bank*`` and 100 ps for ``scan_*``), or all of it where the path
+ends at a register of the top.  No path across a slice edge passes
+through an SRAM or the PHY, so none of these figures rests on their
+views.
+
+The port groups of the slice are listed below, in ps.
+
+====================  ===  ======  =======  ==========  ====  ==========  =========
+Ports                 Dir  Budget  Outside  Worst copy  Top   Setup, SS   Hold, FF
+====================  ===  ======  =======  ==========  ====  ==========  =========
+``mesh_*``            in   600     623.1    0           193   +17.2       +43.9
+``mesh_*``            out  600     577.4    3           147   +37.7       +47.1
+``bank_*``            in   480     598.3    2           218   +2.0        +51.8
+``bank_*``            out  480     452.7    0           73    +135.7      +41.2
+``d2d_*``             in   500     470.6    1           471   +147.0      +62.6
+``d2d_*``             out  500     434.1    1           434   +144.4      +22.6
+``config_broadcast``  in   500     347.5    3           348   +292.5      +107.6
+``status_*``          out  500     521.7    0           522   +204.8      +94.5
+``rst_n``             in   150     162.0    3           162   +87.7       +25.0
+``scan_in``           in   400     564.2    3           464   +125.5      +45.6
+``scan_out``          out  400     312.9    2           213   +186.2      +85.5
+====================  ===  ======  =======  ==========  ====  ==========  =========
+
+``scan_en`` is held by case analysis in both sign-off modes and has no
+timed path.  The slacks are those of the whole path across the slice
+edge, the worst copy's.  In shift mode every slice port but ``rst_n`` has
+half of 10 ns, and the flat run meets each group by more than 4 ns of
+setup and by 22.6 ps of hold or more.
+
+Five groups use more time outside than their budget in R25: the mesh
+inputs by 23.1 ps, the data-bank inputs by 118.3 ps, the status outputs
+by 21.7 ps, ``rst_n`` by 12.0 ps, and the scan inputs in functional mode,
+where they carry no data, by 164.2 ps.  Each meets in flat timing,
+because the slice's own path behind those pins is shorter than its budget
+allows.  The worst is the data-bank ready into slice 2, which crosses
+169.8 ps of port buffer, hold buffers and wire in the top and meets by
++5.8 ps in the top's sign-off and by +2.0 ps flat.  Note that these
+slacks hold for this pair of layouts only.  A slice layout that used its
+whole budget on one of these groups would miss flat timing by the excess,
+and the slice's own sign-off would not show it, so flat timing must be
+run again with every new slice.
+
+The slice's clock latency, and what the top's clock tree assumes of it,
+are listed below, in ps.
+
+=========================================  ===========  =====  ===========  ==================
+Figure                                     SS           TT     FF           Source
+=========================================  ===========  =====  ===========  ==================
+Mean register clock arrival after the      283.9        224.6  195.0        slice sign-off,
+slice's clock pin                                                           S23
+Least and greatest clock tree path of the  207.8 and    170.4  151.4 and    slice views, S23
+slice's view, at 0 ps slew                 295.1        and    206.9
+                                                        235.5
+Insertion that the top's tree takes, the   260.9        --     185.4        top clock tree
+mean of the two at the pin's slew                                           stage, R25
+Lag from the slices' clock pins to the     249.6        --     168.9        top clock tree
+top's registers, as built                                                   stage, R25
+Insertion of each copy in the top          274.3 to     --     190.5 to     flat timing, R25
+                                           275.1               191.1
+Slice port registers less the top's        -10.7 to     --     -7.3 to      flat timing, R25
+registers on the same paths                +12.7               +17.4
+=========================================  ===========  =====  ===========  ==================
+
+The mean of the least and greatest tree path falls below the registers'
+mean, because the least path is the SRAMs' branch, which leads by the
+useful skew of section 8.  The top therefore delivers the slices' clock
+pins later than the slices' own figure asks, and the slices' registers
+are clocked 10.5 ps after the top's at SS and 8.5 ps after at FF (489.3
+against 478.8 ps, and 346.4 against 337.9 ps).  The skew across the
+levels stays within the 30 ps of section 10.3.
+
+The slice's share of the static drop is 0.5% of the 2% per rail, and its
+sign-off in run S23 read 0.46% (3.2 mV at 0.7 V).  The top's own IR check
+of run R25 reads 1.22% on VDD and 1.19% on VSS within the top against
+its 1.5%, and 1.68% and 1.28% through a slice with the slice's 0.46%
+added, against the 2%.  The top's check draws 161.4 mW in each slice,
+the power of the slice's own sign-off run on the workload's activity.
+These drops rest on the assumed bumps and on the currents of section 9.5,
+and are estimates.
 
 10 Verification
 ===============
