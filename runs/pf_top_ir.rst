@@ -2,9 +2,9 @@
 .. pf_top_ir.rst    Static IR drop of the top against sign-off's
 .. ======================================================================
 
-==========================================================
-Runs R25 to R28: static IR drop at the slices' supply pins
-==========================================================
+=====================================================================
+Runs R25 to R28: static IR drop, reset synchronizers and output hold
+=====================================================================
 
 1 Cause
 =======
@@ -104,7 +104,35 @@ PHY's supply pin, 9.8 mV (1.40%), unchanged by both changes, since the PHY
 is fed by its own bumps.  With the slice's own 0.46% (run S23) the drop
 at a slice's cells comes to at most 1.64% of VDD against the 2%.
 
-3 Not checked
+3 Reset synchronizers and output hold
+=====================================
+
+In the whole sign-off run of R25, ``u_slice_reset1.q`` was clocked 48.3 ps
+ahead of the mean register at SS, against 47.6 ps for registers on port
+paths.  The slices' reset synchronizers sit at the slices' reset pins,
+away from the register lag in the spine, and their leaves came early.
+The ECO stage now measures each synchronizer on the routed tree and, where
+it leads the mean by more than 20 ps, puts a delay cell in front of both
+of its flops' clocks, so that the path between them keeps its timing
+(``flow/pf_top/eco.tcl``).  In R27 it added one cell to ``u_slice_reset0``
+and two to ``u_slice_reset1``, which then led by 17.6 and 2.7 ps.  R28
+needed none: its synchronizers led by 19.4 ps at most, and the flow's
+spread of all registers about the mean fell from 46.4 ps (R25) to 20.9 ps
+at SS.  Sign-off's clock check of R28 (``--only slack,clocks``) puts the
+farthest of the 13 port registers, ``u_slice_reset0.q``, 18.4 ps from the
+mean at SS and 12.8 ps at FF, against 47.6 ps.
+
+Flat timing of R25 missed hold at FF on ``irq_error`` (-3.6 ps) and on 39
+AXI4-Lite outputs in shift mode (-9.7 ps), against the mean over both
+levels' registers, which came 8 ps later than the top's own.  The flow had
+read the same outputs about 20 ps clear.  The flow's constraints now hold
+these outputs to a 40 ps hold requirement outside the top, and their
+setup room of over 700 ps is untouched.  Flat timing of R27 and R28
+passes in both modes at both corners.  R28 meets setup by 14.0 ps at SS
+and hold by 9.3 ps at FF, and every PHY pin meets, the worst by 14.0 ps
+(setup into ``tx_data[185]`` at SS).
+
+4 Not checked
 =============
 
 The figures of R26 and R28 come from the own check, not from sign-off,

@@ -108,6 +108,10 @@ R24  S23                  ECO        +6.9      0        12.2     --        0    
 R24  S23                  sign-off   -3.2      -4       --       --        --     --      ``pf_top_mesh_crossing.rst``
 R25  S23                  ECO        +6.9      0        12.2     --        0      5,355   ``pf_top_mesh_crossing.rst``
 R25  S23                  sign-off   +5.8      0        10.5     --        0      --      ``pf_top-signoff.rst``
+R26  S23                  ECO        +12.8     0        6.2      --        --     --      ``pf_top_ir.rst``
+R27  S23                  ECO        +5.5      0        9.7      --        --     --      ``pf_top_ir.rst``
+R28  S23                  ECO        +1.2      0        9.3      --        0      --      ``pf_top_ir.rst``
+R28  S23                  sign-off   +19.2     0        9.5      --        --     --      ``pf_top_ir.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
@@ -122,6 +126,11 @@ and, from R10 on, a clock ECO after the route, as ``pf_top_closure.rst``
 describes.  Hold there is at FF in functional mode.  R14 to R24 place the
 lower slices' mesh ports on M7 tracks of their own, and from R19 on the
 ECO also takes hold buffers off paths short of setup, as
-``pf_top_mesh_crossing.rst`` describes.  The sign-off rows give the
+``pf_top_mesh_crossing.rst`` describes.  R26 adds the M7 straps over the
+slices' centre lines, R27 the reset synchronizers' clock ECO and the
+outputs' hold margin, and R28 both, with the bumps at 40 um, as
+``pf_top_ir.rst`` describes; their flow figures come from the timing report
+of the time, before the report of ``flow_signoff_correlation.rst``, which
+reads R28 at -21.2 ps.  The sign-off rows give the
 sign-off command's own timing, with hold the worst of SS, TT and FF.  Their hold is the worse of the
 flow's constraints and functional mode at FF.
