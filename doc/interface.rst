@@ -513,10 +513,11 @@ the filter tracks: the local cores, the data banks and the lines that the
 remote dies hold from this die.  The filter does not invalidate them.
 
 On the first ``clk`` edge after the synchronized reset asserts, every
-valid and ready of the core ports is low.  The AXI interface stops
-accepting at its next ``axi_clk`` edge, and an AXI transaction it holds
-is answered with SLVERR.  After release the slices clear their arrays
-(section 5.10) and the top's readies rise with the slices'.
+valid and ready of the core ports is low.  The AXI interface's readies
+fall at its next ``axi_clk`` edge, and a transaction that it holds then,
+one accepted on that edge included, is answered with SLVERR.  After
+release the slices clear their arrays (section 5.10) and the top's
+readies rise with the slices'.
 
 A core reset is a link reset.  The PHY is held in reset with the core.
 The transmit credits restart at zero and are granted again by the link
@@ -525,11 +526,44 @@ partner.  Receive credits are returned only after the top leaves reset.
 7.3 AXI reset
 -------------
 
-``rst_axi_n`` resets only the AXI4-Lite interface.  The configuration,
-status and counters are in the core domain and keep their values, and
-core traffic continues.  While the AXI reset is active every AXI valid and
-ready is low.  The first AXI transfer can take place on the first
-``axi_clk`` edge after ``axi_*ready`` rises.
+``rst_axi_n`` resets only the AXI4-Lite interface, and can be asserted
+alone at any time.  The configuration, status and counters are in the
+core domain and keep their values, and core traffic continues.  While the
+AXI reset is active every AXI valid and ready is low.  The first AXI
+transfer can take place on the first ``axi_clk`` edge after ``axi_*ready``
+rises.
+
+7.4 Reset width
+---------------
+
+Each reset is held low for at least five ``clk`` cycles.  Both enter
+two-flop synchronizers that have no asynchronous reset, so a synchronizer
+can miss the first ``clk`` edge of a reset.
+
+The core reset must hold for four ``clk`` edges once it has acted.  The
+AXI interface samples it only on ``axi_clk`` edges and can accept one more
+transaction on its first such edge (section 7.2).  It answers that
+transaction with SLVERR at its next ``axi_clk`` edge only if the core is
+still in reset then, and that edge can be the fourth ``clk`` edge of the
+reset.
+Five cycles give every synchronizer four edges, even when it misses the
+first.  The link needs two of those edges, because the PHY's reset is
+registered once more than the core's, and a flit or credit that the PHY
+passed on before its own reset must reach the agent while the agent is
+still in reset.
+
+The AXI reset reaches the interface's registers on an ``axi_clk`` edge up
+to four ``clk`` edges after its synchronizer first samples it, through the
+two stages, a register that holds it until an ``axi_clk`` edge, and that
+edge.  It must reach them no later than the first ``axi_clk`` edge after
+``rst_axi_n`` rises, because a master may raise a valid from that edge on.
+A transfer on the next edge would otherwise meet a ready left from before
+the reset, and be dropped when the reset acts.  The wire from the port to
+the synchronizer is bounded at one ``clk`` period, so the synchronizer
+samples the reset by the third ``clk`` edge after its fall, and the reset
+reaches the registers by the seventh.  The first ``axi_clk`` edge after a
+reset of five cycles is the sixth or the seventh, and the reset reaches
+the registers on an ``axi_clk`` edge, so it has done so by then.
 
 8 Registers
 ===========
@@ -631,18 +665,32 @@ completion ack, received      addr 42, kind 2 (1), die 2, entry 6
 ---------
 
 The agent sends each received remote request to slice A[1:0] on its
-``d2d_req`` port, with agent 8 plus the die number, and with the txn field
-replaced by the index of a remote request table entry.  The entry holds
-the die and the original txn.  A remote request that finds the table full
-waits, and the agent stops returning request credits until it is placed.
+``d2d_req`` port, with agent 8 plus the die number, and with the index of
+a free remote request table entry in place of the txn.  The entry holds
+the die and the die's own txn.  A remote request that finds the table
+full waits, and the agent stops returning request credits until it is
+placed.
+
+The slice knows a remote request by that index alone, so every message
+that it sends for the request carries the index as txn: the data-bank
+commands on ``bankN_cmd``, the probes on ``meshN_probe`` and
+``d2d_probe``, and the response.  The agent puts the die's own txn, read
+from the entry, back into the probe and response flits that it sends over
+the link, and only those carry it.  The index is used because the
+response, and any victim probe that follows it, then names its entry
+directly, so the agent frees the entry and finds the die and its txn with
+one read of the table's SRAM and no search.
 
 A directory victim's probe carries the index of the entry whose lookup
 evicted it, and can reach the agent after that lookup's response.  An
-entry is therefore freed only after its response has been sent and the
+entry is therefore freed only after its response has been sent and every
 slice has since shown no waiting ``d2d_probe``, or the agent has since
 taken 12 of that slice's probes.  That count covers the two probes that
 the top's pipeline stage behind each slice holds, and a slice that queues
-at most nine probes for ``d2d_probe``.
+at most nine probes for ``d2d_probe``.  The agent gathers returned
+entries in two groups that alternate, and frees the older group once
+every slice has met that condition since the group closed, so an entry is
+held for one to two such periods after its response.
 
 The agent arbitrates the four slices' ``d2d_probe`` round-robin.  Each
 probe takes an outstanding probe table entry, which holds the slice, the
@@ -651,9 +699,7 @@ probe acknowledgement is sent to its slice's ``d2d_rsp_in`` with the
 original entry, and the table entry is freed with its last
 acknowledgement.  A probe acknowledgement that names an entry that is not
 valid is dropped and counted.  A completion acknowledgement goes straight
-to its slice.  A probe whose requester is on another die (agent 8 to 11)
-carries that requester's remote request table index as its txn, and the
-agent sends the die's own txn, read from the table entry, in its place.
+to its slice.
 
 Each class has its own transmit queue and credits, so responses never
 wait behind probes.  A response is sent ahead of a probe when both are
@@ -662,6 +708,36 @@ remote request and one probe every two cycles.  The port of the remote
 request table serves a placement first, then a response, then the read
 for a probe of a remote requester, so such a probe waits while responses
 are returned.
+
+The occupancy of the remote request table was measured in the top
+testbench's remote run (``test=remote``), in two phases in which every
+mesh port and the link partner offer a read in every cycle, every core
+and die answers 12 cycles after a message, and every output is ready.  In
+the first, broadcast is on, so every read sends a probe to the dies and
+the probe path is saturated.  In the second, the reads go to lines that
+cores and dies share, in sets with more lines than directory entries, so
+directed probes and 38 probes of directory victims with a remote
+requester load the agent.  The agent takes free entries from index 0 up,
+so the highest index that a data-bank command or mesh probe carried gives
+the number of entries held at once.  The results are listed below.
+
+============  ======  =============  ===============  ===============  =======
+Phase         Cycles  Probes to the  Remote requests  Remote requests  Highest
+                      dies per 1000  served per 1000  open, mean and   index
+                      cycles         cycles           peak
+============  ======  =============  ===============  ===============  =======
+Broadcast     3,000   180            57               48 and 59        77
+Shared lines  2,500   263            362              22 and 35        136
+============  ======  =============  ===============  ===============  =======
+
+With the probe path saturated, the slices' lookups wait for room for
+their probes, so remote requests are served at the rate of the probes and
+about 80 entries are held.  The shared lines hold about 140, because
+remote requests are served six times faster while each entry still waits
+for the slices' probes.  No remote request waited for a free entry in
+either phase.  The figures are those of the run as the sign-off command
+makes it.  In the four-state simulator the traffic drifts from it by a few
+cycles, and the highest indices are 75 and 159.
 
 10 Memory layout and error injection
 ====================================

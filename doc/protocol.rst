@@ -9,12 +9,12 @@ Protocol models
 1 Models
 ========
 
-The coherence protocol of a slice and the pipeline of its lookup bank are
-each checked by a small Murphi model, at the smallest size at which
+The coherence protocol of a slice and the pipeline of its one lookup bank
+are each checked by a small Murphi model, at the smallest size at which
 requests collide.  The message model (``protocol/pf_messages.m``) contains
 one home slice and its agents, which exchange the messages of the
 interface specification, sections 3 and 5.  The pipeline model
-(``protocol/pf_pipeline.m``) steps one lookup bank cycle by cycle through
+(``protocol/pf_pipeline.m``) steps that lookup bank cycle by cycle through
 the stages of the specification, section 4.2.  In both, a message or a
 state that the model does not expect is an error.
 
@@ -136,14 +136,14 @@ specification (section 6).
 3.1 Contents
 ------------
 
-The model contains one lookup bank with two sets, two tags in each set
-and one directory entry in each set, so a read miss in a valid set evicts.
-The request queue has two entries.  Each step is one clock cycle, in which
-the mesh port, the remote port, both or neither deliver a read or an
-eviction of any of the four lines.  Acknowledgements release held
-addresses between clock edges, at any time.  The conflict buffer is kept
-as a held bit for each line and a count, with six entries in the main run
-and three in the second.
+The model contains the slice's lookup bank with two sets, two tags in each
+set and one directory entry in each set, so a read miss in a valid set
+evicts.  The request queue has two entries.  Each step is one clock cycle,
+in which the mesh port, the remote port, both or neither deliver a read or
+an eviction of any of the four lines.  Acknowledgements release held
+addresses between clock edges, at any time.  The conflict buffer is kept as
+a held bit for each line and a count, with six entries in the main run and
+three in the second.
 
 The stages of a request are listed below, with the cycles of the
 specification, section 4.2.
@@ -203,15 +203,15 @@ coverage            a wait for a pending update, a request that passes a
 3.3 Left out
 ------------
 
-The model has one bank.  The second bank shares the queue and the
-conflict buffer, so the reservation count of section 3.1 must include the
-requests chosen for both banks.  The cache ways, the replacement word and
-the entries' state and presence are not modelled, and every lookup that
-reaches s4 writes.  A lookup whose words are all unchanged releases its
-slot in the specification, section 4.3, but the model keeps every slot.
-The output queues always have room, because the specification, section
-4.2, chooses a request only while they do.  Error correction, clearing and
-the choice among 24 entries are left out.
+A slice has one lookup bank, so the model's bank, queue and conflict buffer
+are the whole slice's, at the sizes of section 3.1, and every request that
+the slice has chosen counts in the reservations.  The cache ways, the
+replacement word and the entries' state and presence are not modelled, and
+every lookup that reaches s4 writes.  A lookup whose words are all
+unchanged releases its slot in the specification, section 4.3, but the
+model keeps every slot.  The output queues always have room, because the
+specification, section 4.2, chooses a request only while they do.  Error
+correction, clearing and the choice among 24 entries are left out.
 
 3.4 Decisions
 -------------

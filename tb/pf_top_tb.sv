@@ -459,27 +459,32 @@ module pf_top_tb;
     link_down  = 1'b0;
   endtask
 
-  // A core reset of one cycle. The synchronizers pass it on after rst_n has risen again,
-  // so the bench drops its view of the link and the traffic at the edge the ports go quiet.
-  // The reset is over before the partner could see the link drop, and a flit or credit
-  // sent meanwhile would pass the PHY before its reset and reach the agent after the
-  // core's. The partner therefore sends nothing while the reset passes.
-  task automatic core_reset_pulse();
+  // Shortest resets (interface specification, section 7.4). A reset held between edges
+  // reaches every synchronizer as exactly its width. In the die a reset of the minimum
+  // width can be sampled one edge late, and rst_axi_n can reach its synchronizer up to
+  // a period late against the AXI master, so the bench also runs the shortest reset
+  // that the logic can then see.
+  localparam int RESET_MIN_CYCLES = 5;
+  localparam int CORE_RESET_SEEN  = RESET_MIN_CYCLES - 1;
+  localparam int AXI_RESET_SEEN   = RESET_MIN_CYCLES - 2;
+
+  // rst_n low for exactly a number of cycles, at least CORE_QUIET_EDGE. The bench drops
+  // its view of the link and the traffic at the edge the ports go quiet.
+  task automatic core_reset_cycles(int width);
     @(negedge clk);
     rst_n      = 1'b0;
     core_fall  = cycle;
-    u_partner.silent_until = core_fall + CORE_QUIET_EDGE;
     core_quiet = 1'b1;
     link_down  = 1'b1;
     core_resets++;
     u_partner.core_reset_fell(core_fall + CREDIT_QUIET_EDGE);
-    step(1);
-    rst_n     = 1'b1;
-    core_rise = cycle;
-    step(CORE_QUIET_EDGE - 1);
+    step(CORE_QUIET_EDGE);
     u_partner.drop_link();
     board.core_reset();
     flush_ports();
+    step(width - CORE_QUIET_EDGE);
+    rst_n      = 1'b1;
+    core_rise  = cycle;
     core_quiet = 1'b0;
     link_down  = 1'b0;
   endtask
@@ -537,19 +542,22 @@ module pf_top_tb;
 
   // AXI reset checks, every cycle. The specification gives no edge for the AXI reset,
   // so the bound allows the two synchronizer stages, the AXI phase and one AXI-clock
-  // reset register.
+  // reset register. A reset shorter than the bound has risen again by then, and its
+  // interface must still be quiet at that edge.
   localparam int AXI_RESET_EDGES = 7;
   longint axi_quiet_edge;
 
   always @(negedge clk) begin : axi_reset_checks
     bit quiet;
     quiet = {awready, wready, bvalid, arready, rvalid} === 5'b0;
-    if (rst_axi_n === 1'b0 && cycle > axi_fall && axi_quiet_edge <= axi_fall && quiet) begin
+    if (cycle > axi_fall && axi_quiet_edge <= axi_fall && quiet &&
+        (rst_axi_n === 1'b0 || cycle + 1 - axi_fall <= AXI_RESET_EDGES)) begin
       axi_quiet_edge = cycle + 1;
       note($sformatf("AXI ports quiet from edge %0d after rst_axi_n fell",
                      axi_quiet_edge - axi_fall));
     end
-    if (rst_axi_n === 1'b0 && cycle + 1 - axi_fall >= AXI_RESET_EDGES && !quiet)
+    if ((rst_axi_n === 1'b0 || cycle + 1 - axi_fall == AXI_RESET_EDGES) &&
+        cycle + 1 - axi_fall >= AXI_RESET_EDGES && !quiet)
       fail($sformatf("AXI ready or valid high %0d edges after rst_axi_n fell",
                      cycle + 1 - axi_fall));
   end
@@ -835,6 +843,8 @@ module pf_top_tb;
     pass_waiting_request();
     deep_tables();
     check_registers("after the deep tables");
+    table_under_probe_load();
+    check_registers("after the probe load");
   endtask
 
   // Requests to other sets pass a waiting request (interface specification, section 5.8).
@@ -932,6 +942,85 @@ module pf_top_tb;
     deep_watch = 1'b0;
     ack_delay  = saved_delay;
     ack_jitter = saved_jitter;
+  endtask
+
+  // Remote request table under a full probe load
+  // A returned table entry is held until every slice has shown no waiting probe, or has
+  // passed 12 probes, since its return (interface specification, section 9.3). Every
+  // source offers a read in every cycle. In the first phase broadcast is on, so every
+  // read sends a probe to the dies and the probe path is saturated. In the second the
+  // lines are shared by cores and dies in sets with more lines than directory entries,
+  // so directed probes and victim probes of remote requesters load the agent. The agent
+  // takes the lowest free entry, so the highest index that a data-bank command or mesh
+  // probe carries gives the entries held at once.
+  task automatic table_under_probe_load();
+    int saved_delay  = ack_delay;
+    int saved_jitter = ack_jitter;
+    int saved_credit = credit_delay;
+    int saved_tags   = mix_tags;
+    int saved_shared = mix_read_shared;
+    int saved_unique = mix_read_unique;
+    int saved_evict  = mix_evict_clean;
+
+    ready_percent   = 100;
+    ack_delay       = 12;
+    ack_jitter      = 0;
+    credit_delay    = 1;
+    mix_read_shared = 60;
+    mix_read_unique = 40;
+    mix_evict_clean = 0;
+    use_sets(32, 24, 7);
+
+    mix_tags = 8;
+    write_control(2'b01);
+    step(8);
+    table_phase("broadcast", 3000, 0);
+    write_control(2'b00);
+
+    mix_tags = 32;
+    table_phase("shared lines", 2500, 1);
+
+    ack_delay       = saved_delay;
+    ack_jitter      = saved_jitter;
+    credit_delay    = saved_credit;
+    mix_tags        = saved_tags;
+    mix_read_shared = saved_shared;
+    mix_read_unique = saved_unique;
+    mix_evict_clean = saved_evict;
+  endtask
+
+  task automatic table_phase(string name, int window, bit victims_expected);
+    longint served;
+    longint probes;
+    longint victims;
+    longint open_sum = 0;
+    int     open_peak = 0;
+    int     open;
+
+    traffic_on(100, 100);
+    step(300);
+    served  = board.served_d2d;
+    probes  = u_partner.probe_order.size();
+    victims = u_partner.remote_victim_probes;
+    board.table_highest = -1;
+    for (int i = 0; i < window; i++) begin
+      open      = int'(u_partner.requests_sent - board.served_d2d);
+      open_sum += open;
+      open_peak = (open > open_peak) ? open : open_peak;
+      step(1);
+    end
+    served  = board.served_d2d - served;
+    probes  = u_partner.probe_order.size() - probes;
+    victims = u_partner.remote_victim_probes - victims;
+    traffic_off();
+    note($sformatf("remote table, %s: %0d remote requests and %0d probes to the dies per 1000 cycles, %0d victim probes of remote requesters; remote requests open %0d on average and %0d at most; highest table entry %0d of 255",
+                   name, served * 1000 / window, probes * 1000 / window, victims,
+                   open_sum / window, open_peak, board.table_highest));
+    check(board.table_highest >= 0, $sformatf("bench: no table entry seen in the %s phase", name));
+    if (victims_expected)
+      check(victims > 0, $sformatf("bench: no victim probe of a remote requester in the %s phase",
+                                   name));
+    wait_idle(4000, $sformatf("after the %s phase", name));
   endtask
 
   // ======================================================================
@@ -1328,9 +1417,10 @@ module pf_top_tb;
 
   task automatic run_resets();
     axi_result_t r;
-    bit [31:0]   data;
-    bit [1:0]    resp;
-    longint      start;
+    axi_result_t in_flight;
+    int          width;
+    int          axi_widths[5] = '{12, RESET_MIN_CYCLES, RESET_MIN_CYCLES, AXI_RESET_SEEN,
+                                   AXI_RESET_SEEN};
 
     ready_percent = 80;
     write_control(2'b10);
@@ -1341,29 +1431,31 @@ module pf_top_tb;
     check(irq_error === 1'b1, "irq_error low before the AXI reset");
     traffic_on(50, 40);
 
-    for (int round = 0; round < 2; round++) begin
-      step(300);
-      // A read in flight when the reset comes, on alternate clk phases
+    // A long AXI reset, then two of the minimum width and two of the shortest that the
+    // interface can see from one, the clk phase alternating from round to round
+    for (int round = 0; round < 5; round++) begin
+      step(150);
+      width = axi_widths[round];
+
+      // A read in flight when the reset comes
       fork
-        u_axi.read(REG_ID, 0, 4, r);
-        begin
-          step(3 + round);
-          axi_reset_start();
-        end
-      join
-      repeat (10 + round) begin
+        u_axi.read(REG_ID, 0, 4, in_flight);
+      join_none
+      step(3 + round);
+      axi_reset_start();
+      repeat (width - 1) begin
         @(negedge clk);
         check(irq_error === 1'b1, "irq_error changed during the AXI reset");
       end
       axi_reset_end();
 
       // First access right after the reset
-      start = cycle;
       u_axi.read(REG_ID, 0, 0, r);
       check(r.done && r.resp === RESP_OKAY && r.data === ID_VALUE,
-            $sformatf("first read after the AXI reset: resp %0d data %h", r.resp, r.data));
-      note($sformatf("AXI reset %0d: first read answered %0d cycles after rst_axi_n rose", round,
-                     r.response_cycle - axi_rise));
+            $sformatf("first read after an AXI reset of %0d cycles: resp %0d data %h", width,
+                      r.resp, r.data));
+      note($sformatf("AXI reset of %0d cycles: first read answered %0d cycles after rst_axi_n rose",
+                     width, r.response_cycle - axi_rise));
     end
 
     step(200);
@@ -1403,69 +1495,87 @@ module pf_top_tb;
     wait_idle(3000, "after the core reset");
     check_registers("after the core reset");
 
-    // A core reset of one cycle in mid-traffic still clears the arrays before the
-    // readies rise, and every mesh port offers a request in the first ready cycle.
+    // A core reset of the minimum width in mid-traffic still clears the arrays before
+    // the readies rise. Every mesh port offers a request, and a register read starts, in
+    // the first cycle after it.
     traffic_on(50, 40);
     step(200);
-    core_reset_pulse();
+    core_reset_cycles(RESET_MIN_CYCLES);
     traffic_on(100, 40);
-    u_axi.read(REG_ID, 0, 0, r);
-    check(r.done && r.resp === RESP_OKAY && r.data === ID_VALUE,
-          $sformatf("first read after the one-cycle core reset: resp %0d data %h", r.resp,
+    u_axi.read(REG_STATUS, 0, 0, r);
+    check(r.done && r.resp === RESP_OKAY && r.data[3:0] === 4'h0,
+          $sformatf("first read after the shortest core reset: resp %0d STATUS %h", r.resp,
                     r.data));
-    wait_ready("one-cycle core reset");
+    note($sformatf("core reset of %0d cycles: first read answered %0d cycles after rst_n rose",
+                   RESET_MIN_CYCLES, r.response_cycle - core_rise));
+    wait_ready("core reset of the minimum width");
     check(req_valid[0] && req_valid[1] && req_valid[2] && req_valid[3],
-          "a mesh port offered no request in the first ready cycle after the one-cycle core reset");
-    wait_link("one-cycle core reset");
+          "a mesh port offered no request in the first ready cycle after the shortest core reset");
+    wait_link("core reset of the minimum width");
     traffic_on(50, 40);
     step(200);
     traffic_off();
-    wait_idle(3000, "after the one-cycle core reset");
-    check_registers("after the one-cycle core reset");
+    wait_idle(3000, "after the shortest core reset");
+    check_registers("after the shortest core reset");
 
-    status_across_pulse();
-    check_registers("after the STATUS reads across one-cycle resets");
+    accesses_across_short_resets();
+    write_control(2'b10);
+    check_registers("after the register accesses across the shortest core resets");
   endtask
 
-  // STATUS read across a one-cycle core reset
-  // Each round starts the read one cycle later, and the reset alternates between the two
-  // AXI phases. Read data are taken on the edge on which rvalid rises. A read taken after
-  // the reset has acted, and before the arrays can be clear, must show no slice ready
-  // (interface specification, sections 5.10 and 7.2).
-  task automatic status_across_pulse();
+  // Register accesses across the shortest core resets
+  // The reset alternates between the two AXI phases and, in pairs of rounds, between the
+  // minimum width and the shortest that the synchronizers can pass on. The access starts
+  // up to three cycles after the reset. An access held when the reset acts is answered
+  // SLVERR, and a STATUS read taken after the reset has acted, and before the arrays can
+  // be clear, shows no slice ready (interface specification, sections 5.10 and 7.2).
+  task automatic accesses_across_short_resets();
     axi_result_t r;
-    longint      taken_edge;
+    int          width;
+    bit          is_write;
     int          after_reset = 0;
+    int          held_before = held_slverr;
 
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int round = 0; round < 16; round++) begin
+      width    = (round % 4 < 2) ? RESET_MIN_CYCLES : CORE_RESET_SEEN;
+      is_write = (round % 3 == 2);
       u_axi.to_sample_point();
       fork
         begin
-          step(offset % 2);
-          core_reset_pulse();
+          step(round % 2);
+          core_reset_cycles(width);
         end
         begin
-          step(offset);
-          u_axi.read(REG_STATUS, 0, 0, r);
+          step(round / 4);
+          if (is_write) begin
+            u_axi.write(REG_CONTROL, 32'h2, 4'hf, 0, 0, 0, r);
+            judge_access(REG_CONTROL, 1'b0, r);
+          end else begin
+            u_axi.read(REG_STATUS, 0, 0, r);
+            judge_access(REG_STATUS, 1'b1, r);
+          end
         end
       join
-      taken_edge = r.response_valid_cycle;
-      check(r.done, $sformatf("STATUS read %0d across a one-cycle reset did not finish", offset));
-      if (r.done && r.resp === RESP_OKAY && taken_edge >= core_fall + CORE_QUIET_EDGE + 1 &&
-          taken_edge < core_rise + 256) begin
+      check(r.done, $sformatf("access %0d across a core reset of %0d cycles did not finish",
+                              round, width));
+      if (!is_write && r.done && r.resp === RESP_OKAY &&
+          r.response_valid_cycle >= core_fall + CORE_QUIET_EDGE + 1 &&
+          r.response_valid_cycle < core_rise + 256) begin
         after_reset++;
         check(r.data[3:0] === 4'h0,
-              $sformatf("STATUS %h read %0d edges after rst_n fell for one cycle: slice ready while clearing",
-                        r.data, taken_edge - core_fall));
+              $sformatf("STATUS %h read %0d edges after rst_n fell for %0d cycles: slice ready while clearing",
+                        r.data, r.response_valid_cycle - core_fall, width));
       end
       if (verbose)
-        note($sformatf("STATUS across a one-cycle reset: %h, resp %0d, taken %0d edges after rst_n fell",
-                       r.data, r.resp, taken_edge - core_fall));
-      wait_ready($sformatf("one-cycle core reset %0d", offset));
-      wait_link($sformatf("one-cycle core reset %0d", offset));
+        note($sformatf("%s across a core reset of %0d cycles: resp %0d, address at edge %0d, response at edge %0d after rst_n fell",
+                       is_write ? "write" : "read", width, r.resp,
+                       r.address_cycle + 1 - core_fall, r.response_valid_cycle + 1 - core_fall));
+      wait_ready($sformatf("core reset of %0d cycles, round %0d", width, round));
+      wait_link($sformatf("core reset of %0d cycles, round %0d", width, round));
     end
     check(after_reset >= 2, $sformatf("bench: only %0d STATUS reads taken after the reset acted",
                                       after_reset));
+    check(held_slverr > held_before, "bench: no register access held through a short core reset");
   endtask
 
   // ======================================================================

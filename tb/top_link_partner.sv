@@ -30,7 +30,6 @@ module top_link_partner
   credit_t   credit_returns[$]; // transmit credits to give back to the filter
   credit_t   held_credits[$];   // probe credits kept back until probe_hold_until
   longint    probe_hold_until;
-  longint    silent_until;      // no flit or credit sent before this cycle
   bit        link_up;
   int        granted[2];        // transmit credits given since the link came up
   int        received[2];       // flits received against them
@@ -43,6 +42,7 @@ module top_link_partner
   longint    flits_received;
   longint    flits_sent;
   longint    requests_sent;
+  longint    remote_victim_probes; // probes of directory victims whose requester is a die
   longint    top_strays_sent;
   int        requests_held;     // cycles to hold back remote requests after link-up
   longint    down_since;
@@ -195,6 +195,8 @@ module top_link_partner
       board.d2d_slot(slots[i], cycle);
       if (slots[i].cls == CLASS_PROBE) begin
         probe_order.push_back(slots[i].slice);
+        if (slots[i].victim && slots[i].agent >= 8)
+          remote_victim_probes++;
         for (int die = 0; die < 4; die++)
           if (slots[i].mask[die]) begin
             m.slot  = pack_probe_ack(slots[i].slice, slots[i].addr, 2'(die), slots[i].probe);
@@ -368,7 +370,7 @@ module top_link_partner
         credit_returns.push_back(c);
       end
 
-    if (link_up && test_mode_at_edge !== 1'b1 && cycle >= silent_until) begin
+    if (link_up && test_mode_at_edge !== 1'b1) begin
       if (credit_returns.size() > 0 && credit_returns[0].due <= cycle) begin
         c = credit_returns.pop_front();
         // Two returns of one class due together go out in successive cycles.

@@ -281,6 +281,18 @@ package top_scoreboard_pkg;
     endfunction
 
     // --------------------------------------------------------------------
+    // Remote request table entries seen on the ports
+    // --------------------------------------------------------------------
+
+    // A remote request's commands and mesh probes carry its table entry as txn.
+    int table_highest = -1;
+
+    function void table_index_seen(bit [7:0] index);
+      if (int'(index) > table_highest)
+        table_highest = int'(index);
+    endfunction
+
+    // --------------------------------------------------------------------
     // Data-bank commands
     // --------------------------------------------------------------------
 
@@ -288,10 +300,11 @@ package top_scoreboard_pkg;
     // txn. The next command of a set is known once the set's requests are looked up in
     // order, so the bench puts the request's own txn back before the model compares it.
     function void bank_beat(int slice, bit [31:0] beat, longint first_valid);
-      slice_ref_t  m = model[slice];
-      ref_output_t next;
-      bit [8:0]    set = beat[11:3];
-      bit          first_beat = beat[2:0] <= 3 || beat[2:0] == 6;
+      slice_ref_t   m = model[slice];
+      ref_output_t  next;
+      ref_request_t requester;
+      bit [8:0]     set = beat[11:3];
+      bit           first_beat = beat[2:0] <= 3 || beat[2:0] == 6;
 
       last_progress = cycle;
       if (verbose)
@@ -299,10 +312,23 @@ package top_scoreboard_pkg;
       if (!m.command_pending() && first_beat) begin
         next = next_command(m, set, first_valid);
         if (next != null)
-          if (next.request.port == PORT_D2D)
-            beat[27:20] = 8'(next.request.txn);
+          requester = next.request;
+        else if (choice_open(m, set))
+          requester = m.undecided[set].request;
+        if (requester != null)
+          if (requester.port == PORT_D2D) begin
+            table_index_seen(beat[27:20]);
+            beat[27:20] = 8'(requester.txn);
+          end
       end
       m.take_command(beat, first_valid, cycle);
+    endfunction
+
+    // A victim choice still open before its first command: that command settles it.
+    static function bit choice_open(slice_ref_t m, bit [8:0] set);
+      if (m.undecided[set] == null)
+        return 1'b0;
+      return !m.undecided[set].own_command_sent;
     endfunction
 
     static function ref_output_t first_command(slice_ref_t m, bit [8:0] set);
@@ -312,10 +338,15 @@ package top_scoreboard_pkg;
       return null;
     endfunction
 
+    // The advance stops at an open victim choice, whose command may be the one seen.
+    // Looking up the next request of the set would force the choice before that command
+    // has settled it.
     function ref_output_t next_command(slice_ref_t m, bit [8:0] set, longint first_valid);
       ref_output_t next = first_command(m, set);
       while (m.set_queue[set].size() > 0) begin
         if (next != null)
+          break;
+        if (choice_open(m, set))
           break;
         m.advance_to(set, m.set_queue[set][0], first_valid, cycle);
         next = first_command(m, set);
@@ -336,8 +367,10 @@ package top_scoreboard_pkg;
         $display("[%0d] slice %0d mesh probe %h", cycle, slice, data);
       expected = expected_probe(model[slice], PORT_MESH, data[41:0], first_valid);
       if (expected != null)
-        if (expected.request.port == PORT_D2D)
+        if (expected.request.port == PORT_D2D) begin
+          table_index_seen(data[74:67]);
           data[74:67] = 8'(expected.request.txn);
+        end
       model[slice].take_probe(PORT_MESH, data, first_valid, cycle);
     endfunction
 
