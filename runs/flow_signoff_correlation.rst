@@ -308,8 +308,8 @@ Endpoint                                                                        
   to 100 um in the spine, to which sign-off gives 9 to 16% more
   capacitance to ground.  Nets of that kind fail the top's shift mode at
   ``u_slice3/scan_in[0]`` (+13.2 ps).
-* The coupling factor and the early depth were fitted on these two layouts
-  alone.
+* The early depth was fitted on S23 and R25 alone, and the coupling
+  factor on those and R28 (section 7).
 * The layout estimates of the placement and global-route stages were not
   compared.  The kit's ``setRC.tcl`` prices M7 at 0.147 fF/um, where
   sign-off's extraction of single-layer M7 nets on the top gives
@@ -317,3 +317,42 @@ Endpoint                                                                        
 * The slice's timing views, which the top and its sign-off read, are still
   written on the flow's own wires with the constraints read first.
 * TT was not compared.
+
+7 Run R28
+=========
+
+The closing ``make signoff`` run of commit ``22c9d7c`` ran the check on
+the slice (run S23 again) and the top's new layout, run R28, with the
+coupling factor of 1.75.  The slice passed as before.  The top failed at
+SS: three of sign-off's 50 worst setup endpoints read 2.0 to 3.9 ps better
+in the flow, two of them inputs that cross the upper slices on M7.
+
+.. code-block:: text
+
+   pf_top func SS setup: 50 endpoints, worst optimism +3.9 ps at u_slice3/mesh_req_data[38], mean difference -4.2 ps, 3 over 2.0 ps: FAIL
+   pf_top func FF hold: 50 endpoints, worst optimism +0.3 ps at g_spine[0].u_rsp_stage.skid_data[12]$_SDFF_PP0_/SI, mean difference -0.2 ps, 0 over 2.0 ps: pass
+
+The factor was raised to 2 and the check run again on the same layouts
+and the same sign-off outputs.  The crossing nets then read slower than in
+sign-off, and one endpoint, a PHY input that runs over no long wire, stays
+0.4 ps over the bar.  It is listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   pf_top func SS setup: 50 endpoints, worst optimism +2.4 ps at u_phy/tx_data[45], mean difference -5.1 ps, 1 over 2.0 ps: FAIL
+
+==========  =========  ===========  ================  ===============
+Level       Check      Factor       Worst optimism    Over 2 ps
+==========  =========  ===========  ================  ===============
+pf_slice    SS setup   1.75 and 2   -1.5 ps           0
+pf_slice    FF hold    1.75 and 2   +1.3 ps           0
+pf_top      SS setup   1.75         +3.9 ps           3
+pf_top      SS setup   2            +2.4 ps           1
+pf_top      FF hold    1.75 and 2   +0.3 ps           0
+==========  =========  ===========  ================  ===============
+
+With the factor of 2 the flow reads the top's final setup at -28.4 ps, on
+the crossing output ``mesh2_probe_data[60]``, where sign-off reads
++33.3 ps.  The flow captures that output at an early reference clock
+arrival of 425.7 ps, where the mean register arrival is about 479 ps at
+SS, and the difference to sign-off was not traced further.  Both figures stand in ``signoff/pending`` for the flow check.

@@ -9,10 +9,10 @@
 # its coupling at the far end, where the flow's cuts the wire into pieces
 # of 50 Ohm and spreads the coupling along it. Paths over the top's 295 um
 # crossing nets on M7 read up to 27 ps faster than sign-off (run R25), so
-# late wires count the coupling of every net with such a run 1.75 times.
-# A factor of 1.5 left 7.5 ps of that, and 2 read the worst 12 ps slow.
+# late wires count the coupling of every net with such a run twice. On
+# R25 a factor of 1.5 left 7.5 ps of that, and on R28 1.75 left 3.9 ps.
 set long_run_length     100     ;# um of one straight wire
-set long_run_coupling   1.75    ;# late factor on the coupling of such nets
+set long_run_coupling   2.0     ;# late factor on the coupling of such nets
 
 # At the rules' full depth of surroundings the flow reads nets under 10 fF
 # 7 to 18% over sign-off's capacitance, which made hold at FF up to 4 ps
