@@ -2,9 +2,9 @@
 .. pf_top-signoff.rst    Whole sign-off run of the top
 .. ======================================================================
 
-===========================================
-Runs R13 and R25: whole sign-off of the top
-==========================================
+==================================================
+Runs R13, R25 and R28: whole sign-off of the top
+==================================================
 
 1 Run
 =====
@@ -156,3 +156,60 @@ found nothing that it judges.  LVS traced every pin of the top and its
 macros, and the gate-level runs passed on the final netlist.  The record
 check wrote the top's 14 figures to ``runs/signoff.csv``, which are
 committed, and compares them from the next run on.
+
+5 Run R28, both levels
+======================
+
+The closing run was ``make signoff SIGNOFF_OPTIONS=--record
+SIGNOFF_JOBS=6`` from a clean clone of commit ``22c9d7c`` beside the
+project's folder, with an empty build folder.  It synthesized and laid out
+both levels, wrote their GDS and views, ran the sign-off command on the
+slice and then the top, and then the project's own checks.  The slice came
+out as run S23 again and the top as run R28, byte for byte the layout of
+the trial runs in ``pf_top_ir.rst``.  The whole run took 168 minutes, the
+slice's sign-off about 40 of them and the top's about 100.  Both levels give SIGNOFF PASS.
+
+.. code-block:: text
+
+   SIGNOFF PASS pf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+         port_skew/func/SS/clk: 0.018363 ns (at most 0.0476), u_slice_reset0.q$_DFF_P_/CLK
+         at 0.4542, mean 0.4726; 0 of 13 port registers over
+   PASS  drc          3 of 3 items passed
+         note: the deck ran on 882 of the die's 4410 windows; --seed draws others
+   PASS  ir           2 of 2 items passed
+         drop/VDD: 1.4017 % (at most 1.5), 9.81 mV at u_phy (310.204, 34.08)
+         drop/VSS: 1.067 % (at most 1.5), 7.47 mV at u_slice3 (475.74, 249.453)
+   PASS  mutants      2 of 2 items passed (27 of 30 and 16 of 20 caught)
+   SIGNOFF PASS pf_top: 30 passed; not applicable: frozen, antenna, faults, record
+
+The top meets setup by 19.2 ps at SS (``mesh3_req_valid`` into slice 3)
+and hold by 9.5 ps at FF, and its worst output by 33.3 ps at SS.  No pin is
+over a slew or capacitance limit, the worst slew being 0.308 ns against
+0.32 ns at the input of an output buffer.  The static drop is 1.40% of VDD
+at the PHY's supply pin and 1.07% of VSS at slice 3, against 1.5%.  The
+top draws 777.8 mW at TT on the workload run, 767.4 mW of it in the
+macros.  LVS, the gate-level runs (24 of 24), coverage (99.2% of lines,
+98.0% of branches) and the routing checks pass.  The slice repeats S23's
+figures: setup +12.8 ps at SS, hold +10.5 ps at FF, drop 0.46% (VDD) and
+0.45% (VSS), 161.4 mW.
+
+The project's own checks of the final layouts gave the results below.
+
+=============================  ==========================================================
+Check                          Result
+=============================  ==========================================================
+Floorplan and keep-out         slice 20 of 20, top 27 of 27 checks pass
+Scan shift                     4 slice and 20 top chains shift
+Four-state                     no control output unknown after reset (13 and 33 outputs)
+Flat timing                    pass in both modes at SS and FF: setup +14.0 ps at SS,
+                               hold +9.3 ps at FF, every PHY pin met
+IR at the PHY, 150 mA          1.40% VDD and 0.85% VSS at the PHY's pins; 1.64% and 1.53%
+                               through a slice with its own drop
+Flow against sign-off          XCORR
+=============================  ==========================================================
+
+The record check wrote the figures of both levels to ``runs/signoff.csv``.
+The slice's were those of S23 and left the file unchanged.  DRC ran on a
+fifth of the windows of each level, as the command draws them.

@@ -13,16 +13,16 @@ pf_slice,synth_cells,62034
 pf_slice,timed_endpoints,66400
 pf_slice,wire_length_um,1.51799e+06
 pf_top,bench_bank_ops_per_kcycle,999
-pf_top,cell_area_um2,4749.99
+pf_top,cell_area_um2,4726.75
 pf_top,core_area_um2,430566
 pf_top,die_area_um2,433410
 pf_top,excepted_endpoints,12
 pf_top,exceptions,7
-pf_top,hold_slack_ns,0.010511
+pf_top,hold_slack_ns,0.00949
 pf_top,max_delays_ns,0.952
 pf_top,period_ns,0.952
-pf_top,power_mw,778.02
-pf_top,setup_slack_ns,0.005766
+pf_top,power_mw,777.787
+pf_top,setup_slack_ns,0.01922
 pf_top,synth_cells,23585
 pf_top,timed_endpoints,28642
-pf_top,wire_length_um,607858
+pf_top,wire_length_um,607204
