@@ -15,14 +15,18 @@ their own) and the die-to-die PHY.  It is placed eight times on a compute
 die.  The block has one supply pair, a core clock at 1.05 GHz, an
 AXI4-Lite register port on a divided clock, and 20 scan chains.  Its
 ports and registers are given in the interface specification, and its
-structure, floorplan and budgets in the specification.
+structure, floorplan and budgets in the specification.  The layouts
+handed over are run S23 of the slice and run R28 of the top, and the
+whole sign-off run of each passes.
 
-The layouts handed over are run S23 of the slice, which is signed off,
-and run R25 of the top, which is not.  The top's whole sign-off run of R25
-meets setup by 5.8 ps at SS and hold by 10.5 ps at FF.  It misses the port
-skew of one reset synchronizer register by 0.7 ps, and its static drop
-check fails on a one-node model of each slice, for which the project's
-own IR check stands in (section 8).  Figures below that name S23 or R25
+The whole sign-off runs pass the slice's 28 checks and the top's 30.  The
+top meets setup by 19.2 ps at SS and hold by 9.5 ps at FF, holds every
+port register within 18.4 ps of the mean clock arrival against a limit
+of 47.6 ps, and reads a static drop of 1.40% on VDD and 1.07% on VSS
+against 1.5%.  The same run of ``make signoff`` adds the project's own
+checks, and all of them pass except the comparison of the flow's timing
+with sign-off's on the top (section 11).  That check judges the flow's
+own timing report, not the layout.  Figures below that name S23 or R28
 come from those runs and change with a new run.
 
 2 Hand-off views
@@ -42,14 +46,14 @@ and FF 0.77 V and 0 C, the kit's corners.
 =====================================  ==============  ==============  ===========
 File                                   Make target     Corner or mode  Run
 =====================================  ==============  ==============  ===========
-``pf_top/pf_top.gds``                  ``handoff``     --              R25 on S23
-``pf_top/pf_top.lef``                  ``handoff``     --              R25
-``pf_top/pf_top_{ss,tt,ff}.lib``       ``handoff``     SS, TT, FF      R25 on S23
-``pf_top/pf_top.v``                    ``handoff``     --              R25
-``pf_top/pf_top_{ss,tt,ff}.spef``      ``handoff``     SS, TT, FF      R25
-``pf_top/pf_top.func.sdc``             ``handoff``     ``func``        R25
-``pf_top/pf_top.shift.sdc``            ``handoff``     ``shift``       R25
-``pf_top/pf_top.flow.sdc``             ``handoff``     flow            R25
+``pf_top/pf_top.gds``                  ``handoff``     --              R28 on S23
+``pf_top/pf_top.lef``                  ``handoff``     --              R28
+``pf_top/pf_top_{ss,tt,ff}.lib``       ``handoff``     SS, TT, FF      R28 on S23
+``pf_top/pf_top.v``                    ``handoff``     --              R28
+``pf_top/pf_top_{ss,tt,ff}.spef``      ``handoff``     SS, TT, FF      R28
+``pf_top/pf_top.func.sdc``             ``handoff``     ``func``        R28
+``pf_top/pf_top.shift.sdc``            ``handoff``     ``shift``       R28
+``pf_top/pf_top.flow.sdc``             ``handoff``     flow            R28
 ``pf_slice/pf_slice.gds``              ``handoff``     --              S23
 ``pf_slice/pf_slice.lef``              ``handoff``     --              S23
 ``pf_slice/pf_slice_{ss,tt,ff}.lib``   ``handoff``     SS, TT, FF      S23
@@ -61,7 +65,7 @@ File                                   Make target     Corner or mode  Run
 ``views/d2d_phy.lef``                  committed       --              --
 ``views/d2d_phy_{ss,tt,ff}.lib``       committed       SS, TT, FF      --
 ``models/d2d_phy.sv``                  committed       --              --
-Slice budgets                          specification,  ``func``        R25 on S23
+Slice budgets                          specification,  ``func``        R28 on S23
                                        section 9.7
 =====================================  ==============  ==============  ===========
 
@@ -81,28 +85,31 @@ mode is the implementation flow's own, with ``scan_en`` and
 ``test_mode`` left free.
 
 ``make check-views`` compares the views with the layouts that they came
-from, where sign-off does not.  Its results on the views above are listed
-below.
+from, where sign-off does not.  Its results are listed below with the
+runs whose views they read.  The top's abstract check of R28 was run on
+the LEF and GDS from which ``make handoff`` copies its files.
 
 =========================  ==============================================  ========
 Check                      Result                                          Status
 =========================  ==============================================  ========
-Top abstract against GDS   outline 621.216 x 697.680 um in both; 1,601     pass
-                           signal pins equal in name, layer and position;
-                           119 M9 straps of each supply on metal
-Slice abstract against     outline 280.152 x 280.260 um; 706 signal pins;  pass
-GDS                        52 M6 supply pins of each net equal
-Liberty against routed     72 arcs at SS, TT and FF, the setup and hold    pass
-timing                     of 3 inputs and the clock to output of 3
-                           outputs of each level; setup and hold equal,
-                           clock to output within -0.6 to +0.9 ps as the
-                           level above reads it, against 2 ps
+Top abstract against GDS   R28: outline 621.216 x 697.680 um in both;      pass
+                           1,601 signal pins equal in name, layer and
+                           position; 119 M9 straps of each supply on
+                           metal
+Slice abstract against     S23: outline 280.152 x 280.260 um; 706 signal   pass
+GDS                        pins; 52 M6 supply pins of each net equal
+Liberty against routed     R28 on S23: 72 arcs at SS, TT and FF, the       pass
+timing                     setup and hold of 3 inputs and the clock to
+                           output of 3 outputs of each level, matched
+                           with setup and hold equal and clock to output
+                           within -0.6 to +0.9 ps as the level above
+                           reads it, against 2 ps
 =========================  ==============================================  ========
 
 3 Placement in the die
 ======================
 
-The top is 621.216 um wide and 697.680 um tall (run R25).  Its pins and
+The top is 621.216 um wide and 697.680 um tall (run R28).  Its pins and
 the die partitions that its edges face are listed below.
 
 =====  ===========================================  =====  ===================================
@@ -153,18 +160,18 @@ Scan shift     ``clk`` at 100 MHz (10 ns) with ``scan_en`` and ``test_mode``
 =============  ================================================================
 
 The block's mean clock arrival at its registers, counted from the edge
-at the ``clk`` pin, is listed below from the whole sign-off run of R25.
+at the ``clk`` pin, is listed below from the whole sign-off run of R28.
 It sets the port timing reference of section 6.
 
 =========================  ========  ========  ========
 Registers                  SS        TT        FF
 =========================  ========  ========  ========
-``clk``                    486.4 ps  392.3 ps  344.6 ps
-``axi_clk``                452.5 ps  362.5 ps  316.7 ps
+``clk``                    472.6 ps  375.6 ps  326.0 ps
+``axi_clk``                461.1 ps  366.1 ps  317.9 ps
 =========================  ========  ========  ========
 
-The slices' registers are clocked with the top's, 10.5 ps after them at
-SS and 8.5 ps after at FF in the flat timing of R25.
+The slices' registers are clocked with the top's, 16.1 ps after them at
+SS and 18.4 ps after at FF in the flat timing of R28.
 
 5 Resets
 ========
@@ -174,15 +181,17 @@ The die must provide the resets and test controls below.
 =============  ================================================================
 Input          Requirement
 =============  ================================================================
-``rst_n``      core reset, asynchronous, active low, held for at least
-               three ``clk`` cycles.  It must be asserted only together
-               with a reset of every cache that the filter tracks (the
-               local cores, the data banks, and the lines that remote dies
-               hold from this die).  It also resets the link, and the link
-               partner must drop its credits and outstanding messages.
-``rst_axi_n``  AXI reset, asynchronous, active low, held for at least three
-               ``clk`` cycles.  It can be asserted alone, and resets only
-               the AXI4-Lite interface.
+``rst_n``      core reset, asynchronous, active low, held for at least five
+               ``clk`` cycles (the interface specification, section 7.4).  It
+               must be asserted only together with a reset of every cache
+               that the filter tracks (the local cores, the data banks, and
+               the lines that remote dies hold from this die).  It also
+               resets the link, and the link partner must drop its credits
+               and outstanding messages.
+``rst_axi_n``  AXI reset, asynchronous, active low, held for at least five
+               ``clk`` cycles (the interface specification, section 7.4).  It
+               can be asserted alone at any time, and resets only the
+               AXI4-Lite interface.
 ``scan_en``    scan shift enable, 0 in functional operation
 ``test_mode``  1 in test, 0 in functional operation
 =============  ================================================================
@@ -202,9 +211,12 @@ below.
 The core reset enters five two-flop synchronizers on ``clk``, one for the
 top's own logic and one beside each slice's reset pin, and the AXI reset
 enters one more.  The port is bounded at one ``clk`` period to the first
-stage of each.  Because each synchronizer resolves the asynchronous edge
-on its own, a slice can leave reset one cycle after another, and the
-STATUS register shows each slice ready as it comes up.  An AXI reset
+stage of each.  The synchronizers have no asynchronous reset, so each one
+can miss the first ``clk`` edge of a reset, and a slice can enter or leave
+reset one cycle after another.  The minimum of five cycles still gives
+every synchronizer four edges of a core reset, and lets an AXI reset reach
+the interface's registers by the first ``axi_clk`` edge after it ends.
+The STATUS register shows each slice ready as it comes up.  An AXI reset
 alone keeps the configuration, status and counters, and core traffic goes
 on.
 
@@ -239,14 +251,14 @@ block's insertion delay.
 
 The constraints of each mode name one register of each clock as the
 reference for its budgets.  In ``func`` these are
-``u_agent.u_transmit.u_response_queue.g_entry[1].stored[10]`` for ``clk``
-and ``u_axi_slave.read_error`` for ``axi_clk``, whose arrivals lie within
-0.1 ps of the mean at SS, TT and FF in the sign-off run of R25.  The
+``u_agent.u_transmit.u_probe_queue.g_entry[0].stored[16]`` for ``clk``
+and ``u_axi_slave.read_held`` for ``axi_clk``, whose arrivals lie within
+0.21 ps of the mean at SS, TT and FF in the whole sign-off run of R28.  The
 resets are asynchronous.  Their delay to the first synchronizer stage is
 bounded at one ``clk`` period, with no hold check.  ``scan_en`` and
 ``test_mode`` change only between tests, under the shift clock.
 
-The slice's own budgets are derived, and compared with the top of R25,
+The slice's own budgets are derived, and compared with the top of R28,
 in the specification, section 9.7.
 
 7 PHY
@@ -262,7 +274,7 @@ Figure                      Value
 ==========================  ====================================================
 Outline                     140 x 70 um, orientation N, lower left corner at
                             (240.204, 1.080) um, 0.4 um west of the block's
-                            centre line (run R25)
+                            centre line (run R28)
 Signal pins                 520 on M5 along its north side, facing the block
 Supply pins                 8 VDD and 8 VSS straps on M8, fed from the block's
                             M9 straps above them
@@ -286,24 +298,25 @@ is kept clear, and no wire of the block below M8 passes over the PHY.
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at
 the SS corner).  Its grid runs up to M9 and is fed from bumps on the M9
-straps, 115 of them at a pitch of 80 um (VDD and VSS alternating 40 um
-apart along a row) and the 21 over the PHY.  The bumps are assumptions
-of the project that the die's bump plan must meet or better.
+straps, 509 of them at a pitch of 40 um (VDD and VSS alternating 20 um
+apart along a row) and the 21 over the PHY, 266 VDD and 264 VSS bumps in
+all.  The bumps are assumptions of the project that the die's bump plan
+must meet or better.
 
 The loads that the analyses used at 0.7 V are listed below.  VDD and VSS
 each carry the whole current.
 
-============================  =====  ====================  ==========  ===============
-Load                          Count  Each                  Total       Source
-============================  =====  ====================  ==========  ===============
-Slice, on the workload        4      161.4 mW (230.6 mA)   645.4 mW    slice sign-off,
-                                                                       S23
-PHY                           1      150 mA (105 mW)       105.0 mW    requirements
-Top's own cells and SRAMs     --     --                    27.6 mW     top sign-off,
-                                                                       R25
-Block                         --     --                    778.0 mW,   top sign-off,
-                                                           1.11 A      R25
-============================  =====  ====================  ==========  ===============
+============================  =====  ====================  =======================  ===============
+Load                          Count  Each                  Total                    Source
+============================  =====  ====================  =======================  ===============
+Slice, on the workload        4      161.4 mW (230.6 mA)   645.4 mW                 slice sign-off,
+                                                                                    S23
+PHY                           1      150 mA (105 mW)       105.0 mW                 requirements
+Top's own cells and SRAMs     --     --                    27.3 mW                  top sign-off,
+                                                                                    R28
+Block                         --     --                    777.8 mW, 1.11 A         top sign-off,
+                                                                                    R28
+============================  =====  ====================  =======================  ===============
 
 Each 256x128 SRAM adds 3.0 mA and each 256x64 SRAM 1.8 mA to its Liberty
 power, 96 and 20 of them in the block.  The static IR drop within the
@@ -315,15 +328,22 @@ is outside that figure.  The measured drops are listed below.
 Where                  Limit  VDD                  VSS                  Run
 =====================  =====  ===================  ===================  ===========
 Within a slice         0.5%   0.46% (3.2 mV)       0.45% (3.2 mV)       S23
-Within the top         1.5%   1.22% (8.5 mV)       1.19% (8.3 mV)       R25
-At the PHY's pins      1.5%   0.43% (3.0 mV)       0.59% (4.2 mV)       R25
-Through a slice        2%     1.68%                1.28%                R25 on S23
+Within the top         1.5%   1.40% (9.8 mV)       1.07% (7.5 mV)       R28
+At the slices' pins    1.5%   1.18% (8.2 mV)       1.07% (7.5 mV)       R28
+At the PHY's pins      1.5%   1.40% (9.8 mV)       0.85% (5.9 mV)       R28
+Through a slice        2%     1.64%                1.53%                R28 on S23
 =====================  =====  ===================  ===================  ===========
 
-The top's figures come from the project's own IR check, because the
-sign-off command's check models each slice's current at one node and
-reads 3.4% and 4.0% there.  All of them rest on the assumed bumps and are
-estimates.
+The top's figures come from the project's own IR check.  It runs in
+OpenROAD, the solver that sign-off uses, from sign-off's feed points on
+the M9 straps under each bump, and draws each slice's and the PHY's
+current at their supply pins as sign-off does.  It leaves out the top's
+own cells, about 3% of the block's power.  Sign-off's own drop check,
+in the whole sign-off run of R28, reads 1.40% (9.81 mV at the PHY) on VDD
+and 1.07% (7.47 mV at slice 3) on VSS, within 0.01 mV of the project's
+check.  On VDD the drop is worst at the PHY's supply pins, which only the
+bumps over the PHY feed.  All of these figures rest on the assumed bumps
+and are estimates.
 
 9 Scan
 ======
@@ -339,7 +359,7 @@ Chains      Registers                                      Length
 0 to 15     slice N holds chains 4N to 4N+3                3,653, 3,654, 3,653 and
                                                            3,654 in each slice (S23)
 16 to 19    the top's own registers                        1,588, 1,588, 1,588 and
-                                                           1,589 (R25)
+                                                           1,589 (R28)
 ==========  =============================================  =========================
 
 In functional mode the scan pins carry no data, and their small budget
@@ -355,8 +375,8 @@ final ones, and are estimates.
 
 * Every timing figure of a path through an SRAM, whose Liberty is a
   typical view only and is derated by 10%.
-* Every timing figure of a PHY path, including its +6.9 ps of flat setup
-  and +15.2 ps of hold in R25, because the PHY's views are the
+* Every timing figure of a PHY path, including its +14.0 ps of flat
+  setup and +19.5 ps of hold in R28, because the PHY's views are the
   project's.
 * The IR drops and the current at each bump, which rest on the assumed
   bumps, on the currents of the requirements for the SRAMs and the PHY,
@@ -370,10 +390,15 @@ final ones, and are estimates.
 The points below are open at hand-off.
 
 * The data-bank commands and the mesh probes of a remote requester (agent
-  8 to 11) carry in their txn field the index of the agent's remote
-  request table entry, not the die's own txn.  Only the probe flits that
-  the agent sends over the link carry the die's txn.  The die's data path
-  must map such an index back to the remote die's transaction through the
-  agent before it returns data, and the block has no port for that yet.
-* The top is not signed off.  Its open items, with their figures, are
-  listed in ``signoff/pending``.
+  8 to 11) carry the index of the agent's remote request table entry as
+  their txn, as the interface specification (section 9.3) states.  The
+  die's data path must map such an index back to the remote die's
+  transaction through the agent before it returns data, and the block has
+  no port for that yet.
+* The flow's own timing report of the top does not yet agree with
+  sign-off's.  On R28 it reads -28.4 ps at SS on ``mesh2_probe_data[60]``,
+  where sign-off reads +33.3 ps, and at ``u_phy/tx_data[45]`` it reads
+  2.4 ps more setup slack than sign-off, against the 2 ps that
+  ``make signoff`` allows.  Both items are listed in ``signoff/pending``.
+  The layout is judged by sign-off's figures, which are those given
+  above.

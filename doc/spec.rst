@@ -781,7 +781,8 @@ Every port budget of a level counts from the mean clock arrival over the
 registers of the design under analysis, as sign-off defines it.  For the
 top alone these are its own registers.  Flat timing of both levels counts
 the top's ports from the mean over every register of the top and the four
-slices, which came 8 ps later than the top's own at FF (run R25).  The
+slices, which came 8 ps later than the top's own at FF in run R25 and
+16.6 ps later in run R28.  The
 implementation flow therefore holds ``irq_error`` and the AXI4-Lite
 outputs to a hold requirement of 40 ps outside the top, which their
 setup room of over 700 ps allows, so that their hold is met against
@@ -910,9 +911,10 @@ not their timing.
 Sign-off derates a view that is equal at every corner by 10%, as for a
 typical-only view, and the top's constraints name the PHY with the SRAMs
 for that.  The derate applies to the clock-to-output arcs and not to the
-setup and hold checks, as the sign-off reports of run R25 show (the
-library setup and hold times of ``u_phy`` read 620 ps and 50 ps).  The
-PHY paths are budgeted below.
+setup and hold checks.  The library setup time of ``u_phy`` reads 620 ps
+in sign-off's setup report of run R28, and its hold time 50 ps in the
+flat hold report of R28, since sign-off's hold report of R28 lists no
+PHY path.  The PHY paths are budgeted below.
 
 =============  ==========  =======  =======================================
 Path           PHY view    As read  Left for the top
@@ -927,12 +929,13 @@ Receive hold   100 ps      90 ps    the capture flop's hold and the skew
 Transmit hold  50 ps       50 ps    the launch flop and the wire at FF
 =============  ==========  =======  =======================================
 
-Run R25 meets every timed PHY pin, in flat timing by +6.9 ps of setup at
-SS (``tx_data[55]``) and +15.2 ps of hold at FF, and in the top's own
-sign-off by +9.2 ps and +11.1 ps.  These slacks rest on the views above
-and are estimates.  So are all timing figures of paths through an SRAM,
-whose view is a typical one only (section 9.4), and the IR drop at the
-PHY's supply pins, which rests on the 150 mA and the assumed bumps.
+Run R28 meets every timed PHY pin, in flat timing by +14.0 ps of setup
+at SS (``tx_data[185]``) and +19.5 ps of hold at FF (``tx_data[60]``),
+and in the top's own sign-off by +19.5 ps of setup (``tx_data[17]``)
+and +18.0 ps of hold (``tx_data[60]``).  These slacks rest on the views
+above and are estimates.  So are all timing figures of paths through an
+SRAM, whose view is a typical one only (section 9.4), and the IR drop at
+the PHY's supply pins, which rests on the 150 mA and the assumed bumps.
 
 9.4 SRAM paths
 --------------
@@ -1005,7 +1008,7 @@ SLVT cells are at most 28% of the cells of each level.
 
 The slice is signed off against the port budgets of section 9.2 (run
 S23), which its own constraints hold unchanged.  The budgets that it hands
-over are compared here with the top's timing of run R25, read flat with
+over are compared here with the top's timing of run R28, read flat with
 the four slices and their extracted parasitics, at SS in functional mode
 and with hold at FF.  Every budget counts against ``clk``, from the mean
 clock arrival at the slice's own registers.
@@ -1025,35 +1028,37 @@ The port groups of the slice are listed below, in ps.
 ====================  ===  ======  =======  ==========  ====  ==========  =========
 Ports                 Dir  Budget  Outside  Worst copy  Top   Setup, SS   Hold, FF
 ====================  ===  ======  =======  ==========  ====  ==========  =========
-``mesh_*``            in   600     623.1    0           193   +17.2       +43.9
-``mesh_*``            out  600     577.4    3           147   +37.7       +47.1
-``bank_*``            in   480     598.3    2           218   +2.0        +51.8
-``bank_*``            out  480     452.7    0           73    +135.7      +41.2
-``d2d_*``             in   500     470.6    1           471   +147.0      +62.6
-``d2d_*``             out  500     434.1    1           434   +144.4      +22.6
-``config_broadcast``  in   500     347.5    3           348   +292.5      +107.6
-``status_*``          out  500     521.7    0           522   +204.8      +94.5
-``rst_n``             in   150     162.0    3           162   +87.7       +25.0
-``scan_in``           in   400     564.2    3           464   +125.5      +45.6
-``scan_out``          out  400     312.9    2           213   +186.2      +85.5
+``mesh_*``            in   600     634.0    1           204   +24.9       +36.6
+``mesh_*``            out  600     586.5    3           157   +28.5       +52.5
+``bank_*``            in   480     554.4    3           174   +45.8       +40.8
+``bank_*``            out  480     448.6    0           69    +141.6      +47.1
+``d2d_*``             in   500     466.5    1           467   +130.9      +49.4
+``d2d_*``             out  500     531.4    0           531   +110.4      +40.0
+``config_broadcast``  in   500     422.0    3           422   +218.5      +158.9
+``status_*``          out  500     508.4    0           508   +217.6      +79.6
+``rst_n``             in   150     136.1    0           136   +110.9      +38.0
+``scan_in``           in   400     547.0    2           447   +143.1      +37.1
+``scan_out``          out  400     383.3    3           283   +159.8      +76.4
 ====================  ===  ======  =======  ==========  ====  ==========  =========
 
 ``scan_en`` is held by case analysis in both sign-off modes and has no
 timed path.  The slacks are those of the whole path across the slice
-edge, the worst copy's.  In shift mode every slice port but ``rst_n`` has
-half of 10 ns, and the flat run meets each group by more than 4 ns of
-setup and by 22.6 ps of hold or more.
+edge, the least over the four copies.  In shift mode every slice port but
+``rst_n`` has half of 10 ns, and the flat run meets each group by more
+than 4 ns of setup and by 36.2 ps of hold or more.
 
-Five groups use more time outside than their budget in R25: the mesh
-inputs by 23.1 ps, the data-bank inputs by 118.3 ps, the status outputs
-by 21.7 ps, ``rst_n`` by 12.0 ps, and the scan inputs in functional mode,
-where they carry no data, by 164.2 ps.  Each meets in flat timing,
-because the slice's own path behind those pins is shorter than its budget
-allows.  The worst is the data-bank ready into slice 2, which crosses
-169.8 ps of port buffer, hold buffers and wire in the top and meets by
-+5.8 ps in the top's sign-off and by +2.0 ps flat.  Note that these
-slacks hold for this pair of layouts only.  A slice layout that used its
-whole budget on one of these groups would miss flat timing by the excess,
+Five groups use more time outside than their budget in R28: the mesh
+inputs by 34.0 ps, the data-bank inputs by 74.4 ps, the ``d2d`` outputs
+by 31.4 ps, the status outputs by 8.4 ps, and the scan inputs in
+functional mode, where they carry no data, by 147.0 ps.  Each meets in
+flat timing, because the slice's own path behind those pins is shorter
+than its budget allows.  The least slack is on the mesh inputs.  Flat,
+``mesh1_req_data[43]`` into slice 1 crosses 173.7 ps of input buffer,
+hold buffer and wire in the top and meets by +24.9 ps.  In the top's
+sign-off the worst is ``mesh3_req_valid`` into slice 3, which crosses
+151.4 ps in the top and meets by +19.2 ps.  Note that these slacks hold
+for this pair of layouts only.  A slice layout that used its whole
+budget on one of these groups would miss flat timing by the excess,
 and the slice's own sign-off would not show it, so flat timing must be
 run again with every new slice.
 
@@ -1068,32 +1073,36 @@ slice's clock pin                                                           S23
 Least and greatest clock tree path of the  207.8 and    170.4  151.4 and    slice views, S23
 slice's view, at 0 ps slew                 295.1        and    206.9
                                                         235.5
-Insertion that the top's tree takes, the   260.9        --     185.4        top clock tree
-mean of the two at the pin's slew                                           stage, R25
-Lag from the slices' clock pins to the     249.6        --     168.9        top clock tree
-top's registers, as built                                                   stage, R25
-Insertion of each copy in the top          274.3 to     --     190.5 to     flat timing, R25
-                                           275.1               191.1
-Slice port registers less the top's        -10.7 to     --     -7.3 to      flat timing, R25
-registers on the same paths                +12.7               +17.4
+Insertion that the top's tree takes, the   261.0        --     185.5        top clock tree
+mean of the two at the pin's slew                                           stage, R28
+Lag from the slices' clock pins to the     260.6        --     174.7        top clock tree
+top's registers, as built                                                   stage, R28
+Insertion of each copy in the top          274.2 to     --     190.5 to     flat timing, R28
+                                           275.2               191.1
+Slice port registers less the top's        +2.4 to      --     +9.7 to      flat timing, R28
+registers on the same paths                +12.7               +22.5
 =========================================  ===========  =====  ===========  ==================
 
 The mean of the least and greatest tree path falls below the registers'
 mean, because the least path is the SRAMs' branch, which leads by the
 useful skew of section 8.  The top therefore delivers the slices' clock
 pins later than the slices' own figure asks, and the slices' registers
-are clocked 10.5 ps after the top's at SS and 8.5 ps after at FF (489.3
-against 478.8 ps, and 346.4 against 337.9 ps).  The skew across the
+are clocked 16.1 ps after the top's at SS and 18.4 ps after at FF (479.3
+against 463.2 ps, and 336.8 against 318.4 ps).  The skew across the
 levels stays within the 30 ps of section 10.3.
 
 The slice's share of the static drop is 0.5% of the 2% per rail, and its
-sign-off in run S23 read 0.46% (3.2 mV at 0.7 V).  The top's own IR check
-of run R25 reads 1.22% on VDD and 1.19% on VSS within the top against
-its 1.5%, and 1.68% and 1.28% through a slice with the slice's 0.46%
-added, against the 2%.  The top's check draws 161.4 mW in each slice,
-the power of the slice's own sign-off run on the workload's activity.
-These drops rest on the assumed bumps and on the currents of section 9.5,
-and are estimates.
+sign-off in run S23 read 0.46% on VDD and 0.45% on VSS (3.2 mV at
+0.7 V).  The top's own IR check of run R28 runs in OpenROAD from
+sign-off's feed points and draws each slice's current at its supply pins
+as sign-off does.  At the slices' supply pins it reads 1.18% on VDD and
+1.07% on VSS against the top's 1.5%, and 1.64% and 1.53% through a slice
+with the slice's worst drop of 0.46% added, against the 2%.  The top's
+check draws 161.4 mW in each slice, the power of the slice's own sign-off
+run on the workload's activity.  Sign-off's own drop check of R28 reads
+1.40% on VDD, at the PHY, and 1.07% on VSS, at slice 3, and passes.
+These drops rest on the assumed bumps and on the currents of section
+9.5, and are estimates.
 
 10 Verification
 ===============
@@ -1159,8 +1168,10 @@ sets                and directory victims occur
 remote              remote requests from every die to every slice, cores
                     taking lines from the dies, and remote traffic alone and
                     with the mesh; a read of another set passing a held one,
-                    and 256-deep remote and core tables with acknowledgements
-                    600 to 900 cycles late
+                    256-deep remote and core tables with acknowledgements
+                    600 to 900 cycles late, and every source reading in every
+                    cycle with broadcast on and then on shared lines, which
+                    reports the remote request table's occupancy
 probes              probes of all four slices through the agent with few
                     credits, round-robin order, and a stray probe
                     acknowledgement dropped and counted
@@ -1172,11 +1183,14 @@ errors              a correctable error counted once, two slices erring in
                     across events
 resets              each reset alone in mid-traffic, a read in flight when
                     the AXI reset comes, and an access in the first cycle
-                    after each reset; errors left unread across a core
-                    reset, and a one-cycle core reset with an AXI read after
-                    it; STATUS reads swept across one-cycle core resets in
-                    both AXI clock phases, which must show no slice ready
-                    while the arrays clear
+                    after each reset; AXI resets of the minimum width of five
+                    cycles and of three; errors left unread across a core
+                    reset, and a core reset of the minimum width with a
+                    request on every mesh port and an AXI read in the first
+                    cycle after it; STATUS reads and CONTROL writes swept
+                    across core resets of five and four cycles in both AXI
+                    clock phases, held ones answered SLVERR, and no slice
+                    ready while the arrays clear
 link_reset          core resets in mid-traffic while the link partner is not
                     reset, a read placed at every distance from the fall of
                     ``rst_n``, and credits held back after the reset
@@ -1257,7 +1271,10 @@ Each level has its own sign-off configuration, ``signoff/pf_slice.toml``
 and ``signoff/pf_top.toml``, with the locked limits.  The slice is signed
 off first, and the top reads the slice's views.  The design is signed off
 when one run of ``make signoff`` gives a pass at both levels and the
-checks of section 10.3 pass.  That has not happened yet.  The open items
+checks of section 10.3 pass.  The run of commit ``22c9d7c`` gave a pass
+at both levels (slice S23, top R28), and every check of section 10.3
+passed but the comparison of the flow's final timing with sign-off's,
+which reads one endpoint of the top 2.4 ps optimistic.  The open items
 are listed in ``signoff/pending``, and the runs that measured them in
 ``runs/``.
 

@@ -207,7 +207,9 @@ Flat timing                    pass in both modes at SS and FF: setup +14.0 ps a
                                hold +9.3 ps at FF, every PHY pin met
 IR at the PHY, 150 mA          1.40% VDD and 0.85% VSS at the PHY's pins; 1.64% and 1.53%
                                through a slice with its own drop
-Flow against sign-off          XCORR
+Flow against sign-off          slice passes; top at most 3.9 ps optimistic at SS setup, 3
+                               endpoints over 2 ps (fails; 2.4 ps and 1 endpoint with the
+                               factor of 2, ``flow_signoff_correlation.rst``)
 =============================  ==========================================================
 
 The record check wrote the figures of both levels to ``runs/signoff.csv``.
