@@ -215,3 +215,8 @@ Flow against sign-off          slice passes; top at most 3.9 ps optimistic at SS
 The record check wrote the figures of both levels to ``runs/signoff.csv``.
 The slice's were those of S23 and left the file unchanged.  DRC ran on a
 fifth of the windows of each level, as the command draws them.
+
+The slice was then judged again with ``signoff run signoff/pf_slice.toml
+--release -j 6`` on the same databases, with an output folder of its own.
+It gave SIGNOFF PASS with 29 checks, its record check comparing all 15
+figures with ``runs/signoff.csv``.  The top's release run was not made.
