@@ -34,7 +34,7 @@ if {!$::clock_tree_built} {
     error "abstract: the final database of $level has no clock tree"
 }
 set_kit_parasitics
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
+extract_parasitics {*}$::env(EXTRACT_OPTIONS) -ext_model_file $::env(PLATFORM)/rcx_patterns.rules
 
 read_sdc $sdc
 set_propagated_clock [all_clocks]
