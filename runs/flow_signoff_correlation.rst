@@ -157,8 +157,9 @@ Setting                          Value
 Order                            wires, constraints, the same wires again
 Late wires                       kit rules, full depth (``read_spef -max``)
 Long runs                        nets with one straight wire of 100 um or more, their
-                                 coupling counted 1.75 times on the late side
-                                 (``read_spef -max -coupling_reduction_factor 1.75``)
+                                 coupling counted twice on the late side
+                                 (``read_spef -max -coupling_reduction_factor 2``;
+                                 1.75 up to the closing run of R28, section 7)
 Early wires                      kit rules, ``extract_parasitics -context_depth 1``
                                  (``read_spef -min``)
 Derates, via resistance          unchanged, already as sign-off's
@@ -356,3 +357,60 @@ the crossing output ``mesh2_probe_data[60]``, where sign-off reads
 +33.3 ps.  The flow captures that output at an early reference clock
 arrival of 425.7 ps, where the mean register arrival is about 479 ps at
 SS, and the difference to sign-off was not traced further.  Both figures stand in ``signoff/pending`` for the flow check.
+
+8 The last endpoint
+===================
+
+The path into ``u_phy/tx_data[45]`` was compared stage by stage on R28, in
+a session of the flow's timer opened as the endpoint table opens it and
+in OpenROAD on sign-off's own netlist, SPEF and constraints, which gave
+sign-off's 33.1 ps again.  Clocks, the reconvergence credit, the PHY's
+620 ps setup figure, the uncertainty and the derates agree.  The
+difference lies in the wire ``net4310`` from ``rebuffer4310`` to
+``hold5886``, which runs 64.6 um on M7 and 28.0 um on M6 beside the edge
+of slice 2 and over the PHY's keep-out.  Its longest straight wire is
+22 um, so the long-run factor does not reach it.
+
+.. code-block:: text
+
+   flow      16.8873  111.0684   61.7187  681.6504 ^ rebuffer4310/Y (BUFx2_ASAP7_75t_L)
+                      115.4005   12.4961  694.1465 ^ hold5886/A (BUFx2_ASAP7_75t_R)
+   sign-off  18.1343  119.5141   63.7017  689.5588 ^ rebuffer4310/Y (BUFx2_ASAP7_75t_L)
+                      124.7926   14.2854  703.8442 ^ hold5886/A (BUFx2_ASAP7_75t_R)
+
+The flow's extraction reads the net at 16.38 fF and sign-off's at
+17.63 fF, almost all of the 1.25 fF on the two 22 um runs on M7.  The weak
+driver meets about 94 um of wire, so each fF costs about 4.6 ps.  The
+flow's timer was then given sign-off's wires, and its slack at each step
+is listed below.
+
+==================================================  ==========
+Wires in the flow's timer                           Slack (ps)
+==================================================  ==========
+The flow's own, as the check reads them             35.4
+The flow's, with ``net4310`` from sign-off's SPEF   29.7
+The flow's, with the path's four data nets from     32.3
+sign-off's SPEF
+Sign-off's SPEF for every net                       33.0
+Sign-off's own timing                               33.1
+==================================================  ==========
+
+The timer is therefore not the cause.  The net's ratio of flow to
+sign-off capacitance, 0.93, lies within the spread of the top's nets of 10
+to 30 fF, whose tenth and ninetieth percentiles are 0.95 and 1.10.  Over
+the top the flow reads 6% more capacitance than sign-off, with 21% more to
+ground and 19% less coupling.  Extraction settings written out in full
+(coupling threshold, model and depth) and an exact extraction gave the
+same 16.38 fF.  No change to the report follows from this without fitting
+a factor to one net, so the endpoint stays listed in
+``signoff/pending``.  A report that reads its wires from sign-off's
+extractor was not tried.
+
+The same sessions showed a warning of the flow's timer on the kit's fast
+RVT library, which sign-off loads from the same file.  Its XOR2 and XNOR2
+cells have a second group of arcs from A to Y that the slow library, to
+which the cells are linked, lacks.  With both corners in one session the
+timer passes that group by, on 216 cells of the top and 1,929 of the
+slice.  Whether the flow then times those cells' A to Y arcs at FF was not
+checked.  Sign-off times each corner alone and passes hold at FF on both
+levels.

@@ -5,12 +5,13 @@
 # The values below serve the reports alone. They stay out of the levels'
 # settings, which every layout stage hashes.
 
-# Sign-off's extraction keeps a straight wire as one resistor with all of
-# its coupling at the far end, where the flow's cuts the wire into pieces
-# of 50 Ohm and spreads the coupling along it. Paths over the top's 295 um
+# The flow's extraction reads about a fifth less coupling than sign-off's
+# over the top (run R28). Paths over the top's 295 um
 # crossing nets on M7 read up to 27 ps faster than sign-off (run R25), so
 # late wires count the coupling of every net with such a run twice. On
 # R25 a factor of 1.5 left 7.5 ps of that, and on R28 1.75 left 3.9 ps.
+# EXTRACT_OPTIONS is not used here, because its -for_timing leaves the
+# written SPEF without coupling, and the factor would then do nothing.
 set long_run_length     100     ;# um of one straight wire
 set long_run_coupling   2.0     ;# late factor on the coupling of such nets
 
