@@ -15,11 +15,12 @@ their own) and the die-to-die PHY.  It is placed eight times on a compute
 die.  The block has one supply pair, a core clock at 1.05 GHz, an
 AXI4-Lite register port on a divided clock, and 20 scan chains.  Its
 ports and registers are given in the interface specification, and its
-structure, floorplan and budgets in the specification.  The layouts
-handed over are run S23 of the slice and run R28 of the top, and the
-whole sign-off run of each passes.
+structure, floorplan and budgets in the specification.  The hand-off is
+release 1.0 (commit ``9e67431``), whose layouts are run S23 of the slice
+and run R28 of the top, and the release run of each level passes.
 
-The whole sign-off runs pass the slice's 28 checks and the top's 30.  The
+The release runs pass the slice's 29 checks and the top's 31 under the
+release bars, with every recorded figure unchanged.  The
 top meets setup by 19.2 ps at SS and hold by 9.5 ps at FF, holds every
 port register within 18.4 ps of the mean clock arrival against a limit
 of 47.6 ps, and reads a static drop of 1.40% on VDD and 1.07% on VSS

@@ -1271,10 +1271,11 @@ Each level has its own sign-off configuration, ``signoff/pf_slice.toml``
 and ``signoff/pf_top.toml``, with the locked limits.  The slice is signed
 off first, and the top reads the slice's views.  The design is signed off
 when one run of ``make signoff`` gives a pass at both levels and the
-checks of section 10.3 pass.  The run of commit ``22c9d7c`` gave a pass
-at both levels (slice S23, top R28), and every check of section 10.3
-passed but the comparison of the flow's final timing with sign-off's,
-which reads one endpoint of the top 2.4 ps optimistic.  The open items
+checks of section 10.3 pass.  The release run of commit ``9e67431``
+(release 1.0) gave a pass at both levels under the release bars (slice
+S23, top R28), and every check of section 10.3 passed but the comparison
+of the flow's final timing with sign-off's, which reads one endpoint of
+the top 2.4 ps optimistic.  The open items
 are listed in ``signoff/pending``, and the runs that measured them in
 ``runs/``.
 

@@ -219,4 +219,5 @@ fifth of the windows of each level, as the command draws them.
 The slice was then judged again with ``signoff run signoff/pf_slice.toml
 --release -j 6`` on the same databases, with an output folder of its own.
 It gave SIGNOFF PASS with 29 checks, its record check comparing all 15
-figures with ``runs/signoff.csv``.  The top's release run was not made.
+figures with ``runs/signoff.csv``.  The release runs of both levels were
+made later, on commit ``9e67431`` (``release-1.0.rst``).

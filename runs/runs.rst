@@ -47,6 +47,7 @@ S21  f5f667b, 1 bank    final      4.8       0        8.0      0         0      
 S22  f5f667b, 1 bank    final      13.4      0        10.7     --        0      --      ``pf_top_closure.rst``
 S23  f5f667b, 1 bank    final      12.5      0        11.8     --        0      --      ``pf_slice-power-grid.rst``
 S23  f5f667b, 1 bank    sign-off   12.8      0        10.5     --        0      12,049  ``pf_slice-signoff.rst``
+S23  f5f667b, 1 bank    release    12.8      0        10.5     --        0      12,049  ``release-1.0.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -57,7 +58,8 @@ tree trials and S13 the first route.  S14 and S15 run the flow through GDS
 and views on two banks, and S16 and S17 on the one-bank RTL, S17 with the
 present pin order.  S18 and S19 have the 278 um core.  S19 repeats S18 on
 six threads and is the layout of the hand-off views, and S20 tries a
-smaller SRAM lead on its placement.
+smaller SRAM lead on its placement.  The release row is the slice of release 1.0,
+the same layout as S23.
 
 The second rows of S15, S17 and S19 give the sign-off command's own timing
 of those layouts, with hold the worst of SS, TT and FF.  The shift mode of
@@ -112,6 +114,7 @@ R26  S23                  ECO        +12.8     0        6.2      --        --   
 R27  S23                  ECO        +5.5      0        9.7      --        --     --      ``pf_top_ir.rst``
 R28  S23                  ECO        +1.2      0        9.3      --        0      --      ``pf_top_ir.rst``
 R28  S23                  sign-off   +19.2     0        9.5      --        --     --      ``pf_top_ir.rst``
+R28  S23                  release    +19.2     0        9.5      --        --     --      ``release-1.0.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
@@ -132,5 +135,7 @@ outputs' hold margin, and R28 both, with the bumps at 40 um, as
 ``pf_top_ir.rst`` describes; their flow figures come from the timing report
 of the time, before the report of ``flow_signoff_correlation.rst``, which
 reads R28 at -21.2 ps.  The sign-off rows give the
-sign-off command's own timing, with hold the worst of SS, TT and FF.  Their hold is the worse of the
+sign-off command's own timing, with hold the worst of SS, TT and FF.  The
+release rows are the release run of commit ``9e67431`` (release 1.0),
+whose layouts are those of S23 and R28 byte for byte.  Their hold is the worse of the
 flow's constraints and functional mode at FF.
