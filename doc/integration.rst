@@ -20,7 +20,7 @@ release 1.0 (commit ``9e67431``), whose layouts are run S23 of the slice
 and run R28 of the top, and the release run of each level passes.
 
 The release runs pass the slice's 29 checks and the top's 31 under the
-release bars, with every recorded figure unchanged.  The
+release bars, with every recorded figure as before.  The
 top meets setup by 19.2 ps at SS and hold by 9.5 ps at FF, holds every
 port register within 18.4 ps of the mean clock arrival against a limit
 of 47.6 ps, and reads a static drop of 1.40% on VDD and 1.07% on VSS
