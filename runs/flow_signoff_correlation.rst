@@ -408,9 +408,12 @@ extractor was not tried.
 
 The same sessions showed a warning of the flow's timer on the kit's fast
 RVT library, which sign-off loads from the same file.  Its XOR2 and XNOR2
-cells have a second group of arcs from A to Y that the slow library, to
+cells have a third group of arcs from A to Y that the slow library, to
 which the cells are linked, lacks.  With both corners in one session the
 timer passes that group by, on 216 cells of the top and 1,929 of the
-slice.  Whether the flow then times those cells' A to Y arcs at FF was not
-checked.  Sign-off times each corner alone and passes hold at FF on both
-levels.
+slice.  A session on the top's final database of the release run shows
+the two other groups timed at FF with the fast library's delays: on one
+XOR2 (``_26536_``) the A to Y edges read 22.3 to 28.7 ps at FF and 49.1 to
+60.6 ps at SS, and the hold path through it reads 21.6 ps there.  Only
+the third group is left out.  Sign-off times each corner alone and passes
+hold at FF on both levels.

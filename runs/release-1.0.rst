@@ -159,6 +159,7 @@ The items below stay open at release 1.0, each listed in
 * DRC ran on a fifth of each level's windows, as the command draws them.
 * Four of the top's 30 mutants and four of its 20 control mutants
   survive (section 2).
-* The flow's timer, with both corners loaded, passes by a second group of
-  A to Y arcs of the fast library's XOR2 and XNOR2 cells
-  (``flow_signoff_correlation.rst``, section 8).
+* The flow's timer, with both corners loaded, leaves out a third group of
+  A to Y arcs that the fast library gives its XOR2 and XNOR2 cells.  The
+  other two groups are timed at FF (``flow_signoff_correlation.rst``,
+  section 8).
