@@ -342,7 +342,8 @@ eligible when its line address is not held (section 5.7) and its word had
 no uncorrectable error in this lookup.  Among the eligible entries the
 first one, in entry order 0 to 23, whose not-recently-used bit is 0 is
 chosen; if none has a 0 bit, the first eligible entry is chosen.  If no
-entry is eligible, the request waits and is looked up again later.
+entry is eligible, the request waits for a victim (section 5.8) and is
+then looked up again.
 
 The new entry replaces the victim in place.  The slice sends an
 invalidate probe for the victim's line, with the victim bit set, to every
@@ -420,9 +421,35 @@ Requests are looked up in the order below.
 * A read waits while the conflict buffer has fewer than two entries that
   are neither taken nor reserved.  A chosen read reserves two entries
   until its lookup has decided, and then keeps the ones it uses.
+* A read whose set is full with no eligible victim waits for a victim,
+  as below.
 * Requests to other sets pass a waiting request.
 * A mesh request and a d2d request that arrive in the same cycle are
   ordered mesh first.
+
+A directory entry can become an eligible victim only when a conflict
+buffer entry that holds it is freed: the entry of a victim, or that of a
+read which hit or allocated a directory entry.  A read that finds no
+eligible victim therefore waits until such an entry is freed, in any set.
+While it waits it holds no conflict buffer entry and no reservation and
+is never chosen, so reads and evictions to other sets pass it.  The
+entries that it reserved are given back when its lookup decides to wait,
+and that return does not end the wait.  When such an entry is freed
+after the lookup has read the holds and before it decides, the decision
+can't see the release, so the read does not wait and is looked up again
+at once.
+
+The acknowledgement that frees such an entry is transferred in cycle a.
+A waiting read can be chosen again from cycle a + 3, and it is chosen in
+that cycle when it is the oldest request that may be chosen and a lookup
+slot, a place in every output queue and two conflict buffer entries are
+free.
+
+Release 1.0 of the slice ends the wait with the return of the read's own
+reservation as well, so its waiting read is looked up about every seven
+cycles.  With exactly two conflict buffer entries free, each of those
+lookups reserves both, and reads to other sets wait until some entry is
+freed.  Release 1.1 keeps to the rule above.
 
 Acknowledgements never wait behind requests.  ``mesh_rsp_in_ready`` and
 ``d2d_rsp_in_ready`` are high whenever ``status_ready`` is high.

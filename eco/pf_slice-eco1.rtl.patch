@@ -1,0 +1,108 @@
+--- a/rtl/slice/pf_conflict_buffer.sv
++++ b/rtl/slice/pf_conflict_buffer.sv
+@@ -44,7 +44,8 @@
+   output logic                     late_remote,
+   input  logic                     late_accept,
+ 
+-  output logic [CB_ENTRIES-1:0]    released_late
++  output logic [CB_ENTRIES-1:0]    released_late,
++  output logic                     freed_late
+ );
+ 
+   // ----------------------------------------------------------------------
+@@ -207,12 +208,16 @@
+ 
+   assign released = finishing | read_release;
+ 
+-  // Waiting requests learn of a release one cycle later
++  // Waiting requests learn of a release one cycle later. Only an entry
++  // that holds a directory entry can make a victim eligible when it is
++  // freed; a read's entry given back by its retried lookup holds none.
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       released_late <= '0;
++      freed_late <= 1'b0;
+     end else begin
+       released_late <= released;
++      freed_late <= ((finishing & dir_valid) != '0);
+     end
+   end
+ 
+--- a/rtl/slice/pf_req_queue.sv
++++ b/rtl/slice/pf_req_queue.sv
+@@ -42,7 +42,8 @@
+   input  logic [INDEX_BITS-1:0]    finish_index,
+   input  logic                     finish_retry,
+ 
+-  input  logic [CB_ENTRIES-1:0]    released
++  input  logic [CB_ENTRIES-1:0]    released,
++  input  logic                     freed
+ );
+ 
+   // ----------------------------------------------------------------------
+@@ -57,9 +58,6 @@
+   logic [DEPTH-1:0]         older [DEPTH];
+ 
+   logic [3:0]               release_history;
+-  logic                     any_release;
+-
+-  assign any_release = (released != '0);
+ 
+   // ----------------------------------------------------------------------
+   // Arrival
+@@ -255,11 +253,13 @@
+           valid[i] <= 1'b0;
+           issued[i] <= 1'b0;
+         end
+-        // A release since the lookup sampled its holds may have freed a victim
++        // A read with no eligible victim waits for the release of an entry
++        // that holds a directory entry. One since the lookup sampled its
++        // holds may already have freed a victim.
+         if (finish_here & finish_retry) begin
+           issued[i] <= 1'b0;
+-          wait_full[i] <= ~any_release & (release_history == 4'd0);
+-        end else if (any_release) begin
++          wait_full[i] <= ~freed & (release_history == 4'd0);
++        end else if (freed) begin
+           wait_full[i] <= 1'b0;
+         end
+       end
+@@ -291,7 +291,7 @@
+     if (!rst_n) begin
+       release_history <= '0;
+     end else begin
+-      release_history <= {release_history[2:0], any_release};
++      release_history <= {release_history[2:0], freed};
+     end
+   end
+ 
+--- a/rtl/slice/pf_slice.sv
++++ b/rtl/slice/pf_slice.sv
+@@ -125,6 +125,7 @@
+   logic [INDEX_BITS-1:0]    finish_index;
+   logic                     finish_retry;
+   logic [CB_ENTRIES-1:0]    released;
++  logic                     freed;
+ 
+   pf_req_queue #(
+     .DEPTH        (QUEUE_DEPTH),
+@@ -154,7 +155,8 @@
+     .finish_valid     (finish_valid),
+     .finish_index     (finish_index),
+     .finish_retry     (finish_retry),
+-    .released         (released)
++    .released         (released),
++    .freed            (freed)
+   );
+ 
+   // ----------------------------------------------------------------------
+@@ -317,7 +319,8 @@
+     .late_data        (late_data),
+     .late_remote      (late_remote),
+     .late_accept      (late_accept),
+-    .released_late    (released)
++    .released_late    (released),
++    .freed_late       (freed)
+   );
+ 
+   // ----------------------------------------------------------------------
