@@ -6,28 +6,32 @@
  
 -  output logic [CB_ENTRIES-1:0]    released_late
 +  output logic [CB_ENTRIES-1:0]    released_late,
-+  output logic                     freed_late
++  output logic                     freed
  );
  
    // ----------------------------------------------------------------------
-@@ -207,12 +208,16 @@
- 
-   assign released = finishing | read_release;
- 
--  // Waiting requests learn of a release one cycle later
-+  // Waiting requests learn of a release one cycle later. Only an entry
-+  // that holds a directory entry can make a victim eligible when it is
-+  // freed; a read's entry given back by its retried lookup holds none.
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       released_late <= '0;
-+      freed_late <= 1'b0;
-     end else begin
-       released_late <= released;
-+      freed_late <= ((finishing & dir_valid) != '0);
-     end
+@@ -423,9 +424,18 @@
+     d2d_entry_late <= d2d_entry;
    end
  
+-  assign ack_returns = {1'b0, mesh_hit_late & released_late[mesh_entry_late]} +
+-                       {1'b0, d2d_hit_late & released_late[d2d_entry_late] &
+-                              ~(mesh_hit_late & (mesh_entry_late == d2d_entry_late))};
++  logic                     mesh_freed;
++  logic                     d2d_freed;
++
++  assign mesh_freed = mesh_hit_late & released_late[mesh_entry_late];
++  assign d2d_freed = d2d_hit_late & released_late[d2d_entry_late];
++  assign ack_returns = {1'b0, mesh_freed} +
++                       {1'b0, d2d_freed & ~(mesh_hit_late & (mesh_entry_late == d2d_entry_late))};
++
++  // Only an entry freed by an acknowledgement can have held a directory
++  // entry, so only such a release can make a waiting read's victim eligible.
++  // A read's entry given back by its retried lookup holds none.
++  assign freed = mesh_freed | d2d_freed;
+ 
+   // Returns count late, which only understates what is free. The entries
+   // taken by the last issue are subtracted at the compare.
 --- a/rtl/slice/pf_req_queue.sv
 +++ b/rtl/slice/pf_req_queue.sv
 @@ -42,7 +42,8 @@
@@ -55,9 +59,9 @@
            issued[i] <= 1'b0;
          end
 -        // A release since the lookup sampled its holds may have freed a victim
-+        // A read with no eligible victim waits for the release of an entry
-+        // that holds a directory entry. One since the lookup sampled its
-+        // holds may already have freed a victim.
++        // A read with no eligible victim waits for an entry freed by an
++        // acknowledgement. One freed since the lookup sampled its holds may
++        // already have freed a victim.
          if (finish_here & finish_retry) begin
            issued[i] <= 1'b0;
 -          wait_full[i] <= ~any_release & (release_history == 4'd0);
@@ -102,7 +106,7 @@
      .late_accept      (late_accept),
 -    .released_late    (released)
 +    .released_late    (released),
-+    .freed_late       (freed)
++    .freed            (freed)
    );
  
    // ----------------------------------------------------------------------

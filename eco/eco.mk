@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------
+# eco.mk    Release 1.1: functional ECO of the routed slice
+# ----------------------------------------------------------------------
+
+# The slice of release 1.0 is built as before. Its RTL is copied and
+# patched, the copy synthesized, and the gates that the routed 1.0
+# database lacks are placed and routed into a copy of it.
+ECO1         := pf_slice_eco1
+ECO1_DIR     := $(BUILD)/$(ECO1)
+ECO1_PATCH   := eco/pf_slice-eco1.rtl.patch
+ECO1_START   := $(BUILD)/pf_slice/7_route
+ECO1_LIBERTY := $(LIBERTY_SS)
+
+# Patched copy of the slice's RTL, with its file list
+$(ECO1_DIR)/src.stamp: FORCE
+	$(call stamp,$(ECO1_PATCH) rtl/slice.f $(call rtl_files,rtl/slice.f),)
+
+$(ECO1_DIR)/src/slice.f: $(ECO1_DIR)/src.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/rtl
+	cd $(@D) && patch -s -p1 < $(CURDIR)/$(ECO1_PATCH)
+	sed -e 's:^rtl/:$(@D)/rtl/:' rtl/slice.f > $@
+
+# Synthesis of the patched RTL, with the slice's script and settings
+$(ECO1_DIR)/1_synth.stamp: $(ECO1_DIR)/src/slice.f $(LIBERTY_SS) FORCE
+	$(call stamp,$(ECO1_PATCH) $(SDC.pf_slice) tools/synth.tcl $(filter-out FORCE,$^) \
+	  $(call rtl_files,$(ECO1_DIR)/src/slice.f),$(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
+
+$(ECO1_DIR)/1_synth.v: $(ECO1_DIR)/1_synth.stamp
+	$(call logged,LEVEL=pf_slice SYNTH_OUTPUT=$@ RTL_LIST=$(ECO1_DIR)/src/slice.f SDC_FILE=$(SDC.pf_slice) \
+	  SYNTH_LIBERTY="$(LIBERTY_SS)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(call SYNTHESIZE,$(@D)/1_synth.run.json),$(@D)/logs/1_synth.log)
+
+# Gates of the new netlist that the routed database lacks
+$(ECO1_DIR)/patch.tcl: $(ECO1_DIR)/1_synth.v $(ECO1_START).odb eco/netlist_patch.py
+	@mkdir -p $(@D)/reports
+	$(call logged,python3 eco/netlist_patch.py --old $(ECO1_START).v --new $< \
+	  --liberty $(ECO1_LIBERTY) --hold scan_en=0 --tcl $@ --report $(@D)/reports/patch.rpt,$(@D)/logs/patch.log)
+
+# ECO stage on the routed database, then fill and the final database
+eco1_env = $(call stage_env,pf_slice) BUILD_DIR=$(ECO1_DIR)
+
+$(ECO1_DIR)/7_eco1.odb: $(ECO1_DIR)/patch.tcl eco/pf_slice-eco1.tcl $(ECO1_START).odb
+	@mkdir -p $(@D)/reports
+	$(call logged,$(eco1_env) ECO_START=$(ECO1_START).odb ECO_PATCH=$< \
+	  $(call LAYOUT,eco/pf_slice-eco1.tcl),$(@D)/logs/7_eco1.log)
+
+$(ECO1_DIR)/final.odb: $(ECO1_DIR)/7_eco1.odb flow/common/final.tcl
+	$(call logged,$(eco1_env) FINAL_FROM=7_eco1 $(call LAYOUT,flow/common/final.tcl),$(@D)/logs/8_final.log)
+
+$(ECO1_DIR)/final.gds: $(ECO1_DIR)/final.odb flow/common/gds.py
+	$(call logged,klayout -zz -r flow/common/gds.py -rd design=pf_slice -rd def_file=$(@D)/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd layer_map=$(PLATFORM)/KLayout/asap7.lyt -rd gds_file=$@,$(@D)/logs/8_gds.log)
+
+# Views of the ECO slice, as the level's own are written
+ECO1_VIEWS := $(addprefix $(ECO1_DIR)/views/pf_slice,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+$(ECO1_DIR)/views/pf_slice.lef $(ECO1_DIR)/views/pf_slice.v &: $(ECO1_DIR)/final.odb flow/common/abstract.tcl
+	$(call logged,$(eco1_env) $(call LAYOUT,flow/common/abstract.tcl),$(ECO1_DIR)/logs/9_abstract.log)
+
+$(ECO1_DIR)/views/pf_slice.%.sdc: $(ECO1_DIR)/final.odb flow/common/abstract.tcl
+	$(call logged,$(eco1_env) CORNERS="slow typical fast" VIEW_MODE=$* \
+	  $(call LAYOUT,flow/common/abstract.tcl),$(ECO1_DIR)/logs/9_sdc_$*.log)
+
+$(ECO1_DIR)/views/pf_slice_%.lib $(ECO1_DIR)/views/pf_slice_%.spef: $(ECO1_DIR)/final.odb flow/common/timing_view.tcl
+	$(call logged,$(eco1_env) CORNERS=$(corner_name.$*) VIEW_CORNER=$* \
+	  $(call LAYOUT,flow/common/timing_view.tcl),$(ECO1_DIR)/logs/9_view_$*.log)
+
+$(ECO1_VIEWS) $(foreach mode,$(MODES.pf_slice),$(ECO1_DIR)/views/pf_slice.$(mode).sdc): private THREADS := $(VIEW_THREADS)
+
+# Timing of the ECO's final database in each mode
+$(ECO1_DIR)/final.timing.rpt: $(ECO1_DIR)/final.odb flow/common/report.tcl flow/common/stage_timing.tcl
+	@for mode in $(MODES.pf_slice); do \
+	  echo "run: final.$$mode"; \
+	  $(eco1_env) STAGE=final MODE=$$mode $(call LAYOUT,flow/common/report.tcl) \
+	    > $(@D)/logs/final.$$mode.log 2>&1 || { tail -25 $(@D)/logs/final.$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(MODES.pf_slice),$(@D)/reports/final.$(mode).summary) > $@
+
+.PHONY: $(ECO1) $(ECO1).synth $(ECO1).final $(ECO1).gds $(ECO1).views
+
+$(ECO1).synth: $(ECO1_DIR)/1_synth.v
+$(ECO1).final: $(ECO1_DIR)/final.timing.rpt
+$(ECO1).gds:   $(ECO1_DIR)/final.gds
+$(ECO1).views: $(ECO1_VIEWS)
+$(ECO1):       $(ECO1).final $(ECO1).gds $(ECO1).views
+
+# ----------------------------------------------------------------------
+# Equivalence of the ECO netlist with the patched RTL
+# ----------------------------------------------------------------------
+
+.PHONY: equivalence-$(ECO1) equivalence-selftest-$(ECO1)
+
+equivalence_eco1 = --level pf_slice --rtl-list $(ECO1_DIR)/src/slice.f --synthesis $(ECO1_DIR)/1_synth.v \
+    --stamp $(ECO1_DIR)/1_synth.stamp --liberty $(LIBERTY_SS) --remove-port scan_out \
+    --threads $(EQUIVALENCE_THREADS) --netlist $(ECO1_DIR)/final.v
+
+equivalence-$(ECO1): $(ECO1_DIR)/final.timing.rpt
+	$(PROVE_EQUIVALENCE) $(equivalence_eco1) --work $(BUILD)/equivalence/$(ECO1)
+
+# One gate of the ECO netlist is changed, and the proof must fail.
+equivalence-selftest-$(ECO1): $(ECO1_DIR)/final.timing.rpt
+	$(PROVE_EQUIVALENCE) $(equivalence_eco1) --work $(BUILD)/equivalence/$(ECO1).selftest --change-gate layout
