@@ -428,18 +428,18 @@ Requests are looked up in the order below.
   ordered mesh first.
 
 A directory entry can become an eligible victim only when a conflict
-buffer entry that holds it is freed: the entry of a victim, or that of a
-read which hit or allocated a directory entry.  A read that finds no
-eligible victim therefore waits until such an entry is freed, in any set.
-While it waits it holds no conflict buffer entry and no reservation and
-is never chosen, so reads and evictions to other sets pass it.  The
-entries that it reserved are given back when its lookup decides to wait,
-and that return does not end the wait.  When such an entry is freed
-after the lookup has read the holds and before it decides, the decision
-can't see the release, so the read does not wait and is looked up again
-at once.
+buffer entry that holds it is freed, and such entries are freed by
+acknowledgements alone (section 5.7).  A read that finds no eligible
+victim therefore waits until an acknowledgement frees a conflict buffer
+entry, in any set.  While it waits it holds no conflict buffer entry and
+no reservation and is never chosen, so reads and evictions to other sets
+pass it.  The entries that it reserved are given back when its lookup
+decides to wait, and that return does not end the wait.  When an
+acknowledgement frees an entry after the lookup has read the holds and
+before it decides, the decision can't see the release, so the read does
+not wait and is looked up again at once.
 
-The acknowledgement that frees such an entry is transferred in cycle a.
+The acknowledgement that frees the entry is transferred in cycle a.
 A waiting read can be chosen again from cycle a + 3, and it is chosen in
 that cycle when it is the oldest request that may be chosen and a lookup
 slot, a place in every output queue and two conflict buffer entries are
