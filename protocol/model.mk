@@ -12,6 +12,14 @@ RUMUR          ?= rumur
 MODEL_MESSAGES := $(MODEL_SOURCE)/pf_messages.m
 MODEL_PIPELINE := $(MODEL_SOURCE)/pf_pipeline.m
 
+# Verifier options of each model. The pipeline's clock rule is always
+# enabled, and once its acknowledgements stop a state may only repeat
+# itself, so it is checked for states with no rule enabled, not for
+# repeating ones; while acknowledgements arrive, its liveness property
+# rules those out.
+MODEL_FLAGS_pf_messages :=
+MODEL_FLAGS_pf_pipeline := --deadlock-detection stuck
+
 .PHONY: model model-faults model-rumur
 
 model-rumur:
@@ -23,16 +31,16 @@ model-rumur:
 # Generate, compile and run one verifier
 # ----------------------------------------------------------------------
 
-# $(1) model source, $(2) run name
+# $(1) model source, $(2) run name, $(3) verifier options
 define model_build
-	@$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$(2).c $(1) > $(MODEL_DIR)/$(2).rumur.log 2>&1 || \
+	@$(RUMUR) --threads $(MODEL_THREADS) $(3) --output $(MODEL_DIR)/$(2).c $(1) > $(MODEL_DIR)/$(2).rumur.log 2>&1 || \
 	  { cat $(MODEL_DIR)/$(2).rumur.log; echo "model $(2): rumur failed"; exit 1; }
 	@cc $(MODEL_CFLAGS) -o $(MODEL_DIR)/$(2) $(MODEL_DIR)/$(2).c -lpthread
 endef
 
-# $(1) model source, $(2) run name
+# $(1) model source, $(2) run name, $(3) verifier options
 define model_pass
-	$(call model_build,$(1),$(2))
+	$(call model_build,$(1),$(2),$(3))
 	@status=0; \
 	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(2) > $(MODEL_DIR)/$(2).log 2>&1 || status=$$?; \
 	if [ $$status -eq 124 ]; then \
@@ -51,7 +59,7 @@ define model_fault
 	@sed -e 's/^\(  $(2) *: \)true;/\1false;/' $(4) $(MODEL_SOURCE)/$(1).m > $(MODEL_DIR)/$(1)_$(2).m
 	@grep -q '^  $(2) *: false;' $(MODEL_DIR)/$(1)_$(2).m || \
 	  { echo "fault $(1)_$(2): switch not found"; exit 1; }
-	$(call model_build,$(MODEL_DIR)/$(1)_$(2).m,$(1)_$(2))
+	$(call model_build,$(MODEL_DIR)/$(1)_$(2).m,$(1)_$(2),$(MODEL_FLAGS_$(1)))
 	@status=0; \
 	timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$(1)_$(2) > $(MODEL_DIR)/$(1)_$(2).log 2>&1 || status=$$?; \
 	if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then \
@@ -71,13 +79,19 @@ endef
 # request, and three let its reservation rule bind and an overflow happen.
 MODEL_CB_SMALL := -e 's/^\(  CB_ENTRIES *: \)6;/\13;/'
 
+# With release 1.0's wake no read stays waiting, so the two cover
+# statements of a waiting read are taken out of its fault run, which
+# ends in the liveness property that they would otherwise stop.
+MODEL_WAIT_COVERS := -e '/cover "request chosen while a read waits/d' \
+                     -e '/cover "waiting read woken by a freed entry"/d'
+
 model: model-rumur
-	$(call model_pass,$(MODEL_MESSAGES),messages)
-	$(call model_pass,$(MODEL_PIPELINE),pipeline)
+	$(call model_pass,$(MODEL_MESSAGES),messages,$(MODEL_FLAGS_pf_messages))
+	$(call model_pass,$(MODEL_PIPELINE),pipeline,$(MODEL_FLAGS_pf_pipeline))
 	@sed $(MODEL_CB_SMALL) $(MODEL_PIPELINE) > $(MODEL_DIR)/pipeline_cb3.m
 	@grep -q '^  CB_ENTRIES *: 3;' $(MODEL_DIR)/pipeline_cb3.m || \
 	  { echo "model pipeline_cb3: CB_ENTRIES not found in $(MODEL_PIPELINE)"; exit 1; }
-	$(call model_pass,$(MODEL_DIR)/pipeline_cb3.m,pipeline_cb3)
+	$(call model_pass,$(MODEL_DIR)/pipeline_cb3.m,pipeline_cb3,$(MODEL_FLAGS_pf_pipeline))
 
 # Each rule switch, set false, must bring back its counterexample.
 model-faults: model-rumur
@@ -92,3 +106,6 @@ model-faults: model-rumur
 	$(call model_fault,pf_pipeline,CB_COUNTS_CHOSEN,conflict buffer overflow,$(MODEL_CB_SMALL))
 	$(call model_fault,pf_pipeline,VICTIM_NOT_HELD,victim is an address in flight)
 	$(call model_fault,pf_pipeline,MESH_FIRST,remote request served before the mesh request of its cycle)
+	$(call model_fault,pf_pipeline,WAKE_ONLY_ON_FREEING,requests to other sets pass a waiting read,$(MODEL_CB_SMALL) $(MODEL_WAIT_COVERS))
+	$(call model_fault,pf_pipeline,WINDOW_RELEASE_WAKES,a read waits only while its set has no eligible victim)
+	$(call model_fault,pf_pipeline,WAIT_GIVES_BACK,a waiting read holds no reservation and no entry)

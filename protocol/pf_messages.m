@@ -54,6 +54,7 @@ type
     forwarded : boolean;
     dirty     : boolean;
     current   : boolean;
+    waiting   : boolean;
   end;
 
   CbEntry : record
@@ -175,6 +176,21 @@ begin
   cb[c].busy := false;
 end;
 
+-- Every entry holds a directory entry, a victim's or that of a read,
+-- which always hits or allocates one, so each freed entry ends a wait.
+procedure FreeEntry(c : CbIndex);
+begin
+  ClearEntry(c);
+  for i : QueueIndex do
+    if i < queueCount then
+      if queue[i].kind = REQUEST then
+        cover "waiting read woken by a freed entry" queue[i].waiting;
+        queue[i].waiting := false;
+      endif;
+    endif;
+  end;
+end;
+
 procedure ClearDir(d : DirIndex);
 begin
   undefine dir[d];
@@ -230,7 +246,7 @@ begin
     undefine cb[c].dirty;
     undefine cb[c].current;
   else
-    ClearEntry(c);
+    FreeEntry(c);
   endif;
 end;
 
@@ -293,7 +309,7 @@ begin
 
   if IsEmpty(cb[c].acksDue) then
     if cb[c].victim then
-      ClearEntry(c);
+      FreeEntry(c);
     else
       Grant(c);
     endif;
@@ -308,7 +324,7 @@ begin
   if cb[c].requester != a | !cb[c].granted then
     error "completion acknowledgement from the wrong agent or before the grant";
   endif;
-  ClearEntry(c);
+  FreeEntry(c);
 end;
 
 -- ======================================================================
@@ -483,9 +499,15 @@ begin
   return queueCount > 0 & queue[0].kind = REQUEST;
 end;
 
+-- A waiting read is not looked up until an entry is freed.
 function HeadCanGo() : boolean;
 begin
-  return HeadIsRequest() & !Held(queue[0].line) & FreeCbCount() >= 2;
+  return HeadIsRequest() & !queue[0].waiting & !Held(queue[0].line) & FreeCbCount() >= 2;
+end;
+
+function NoEligibleVictim() : boolean;
+begin
+  return forall d : DirIndex do dir[d].state != DIR_INVALID & Held(dir[d].line) end;
 end;
 
 procedure LookUpHead();
@@ -506,6 +528,18 @@ rule "slice looks up the oldest request"
 ==>
 begin
   LookUpHead();
+end;
+
+-- A read whose set is full with no eligible victim waits. Its lookup is
+-- one step, so no entry can be freed between its reading of the holds
+-- and its decision, and it holds no entry while it waits.
+rule "slice looks up the oldest request and finds no victim"
+  HeadCanGo() &
+  IsRead(queue[0].op) & !Hits(queue[0].line) & VICTIM_NOT_HELD & NoEligibleVictim()
+==>
+begin
+  cover "read waits for a victim" true;
+  queue[0].waiting := true;
 end;
 
 ruleset d : DirIndex do
@@ -609,6 +643,7 @@ begin
   item.agent := a;
   item.line := l;
   item.op := op;
+  item.waiting := false;
   Enqueue(item);
   pending[a].valid := true;
   pending[a].op := op;
@@ -852,6 +887,15 @@ invariant "a unique entry names one agent"
       exists a : Agent do
         dir[d].presence[a] & forall b : Agent do b = a | !dir[d].presence[b] end
       end
+  end;
+
+-- A wait ends with every freed entry, so a read waits only while every
+-- directory entry is valid and held. The queue is served in arrival
+-- order, so nothing changes the directory while the head waits.
+invariant "a read waits only while its set has no eligible victim"
+  forall i : QueueIndex do
+    (i < queueCount & queue[i].kind = REQUEST) ->
+      (queue[i].waiting -> (i = 0 & !Hits(queue[i].line) & NoEligibleVictim()))
   end;
 
 -- Reaching a state with no request outstanding from every state also

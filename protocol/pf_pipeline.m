@@ -20,6 +20,9 @@ const
   CB_COUNTS_CHOSEN     : true;
   VICTIM_NOT_HELD      : true;
   MESH_FIRST           : true;
+  WAKE_ONLY_ON_FREEING : true;
+  WINDOW_RELEASE_WAKES : true;
+  WAIT_GIVES_BACK      : true;
 
 type
   SetId      : scalarset(SET_COUNT);
@@ -28,6 +31,7 @@ type
   QueueIndex : 0..QUEUE_DEPTH-1;
   QueueCount : 0..QUEUE_DEPTH;
   CbCount    : 0..CB_ENTRIES;
+  Reserve    : 0..2*(STAGES+QUEUE_DEPTH);
 
   Op   : enum { READ, EVICT };
   Port : enum { MESH, D2D };
@@ -43,11 +47,12 @@ type
   end;
 
   Request : record
-    valid : boolean;
-    line  : Line;
-    op    : Op;
-    port  : Port;
-    twin  : boolean;
+    valid   : boolean;
+    line    : Line;
+    op      : Op;
+    port    : Port;
+    twin    : boolean;
+    waiting : boolean;
   end;
 
   StageReg : record
@@ -57,6 +62,10 @@ type
     victim    : boolean;
     victimTag : Tag;
     update    : DirEntry;
+    -- from the read of s2 to the victim choice of s4: the victim's hold
+    -- as the lookup read it, and whether an entry was freed since
+    heldRead  : boolean;
+    freed     : boolean;
   end;
 
 var
@@ -67,6 +76,8 @@ var
   stage    : array [StageIndex] of StageReg;
   held     : array [SetId] of array [Tag] of boolean;
   busy     : CbCount;
+  cbReserved  : Reserve;
+  acksStopped : boolean;
 
 -- ======================================================================
 -- Helpers
@@ -97,7 +108,8 @@ begin
   return CB_ENTRIES - busy;
 end;
 
--- Every request chosen and not yet decided keeps two entries reserved.
+-- Every request chosen and not yet decided keeps two entries reserved,
+-- counted in cbReserved.
 function Undecided() : 0..STAGES;
 var count : 0..STAGES;
 begin
@@ -143,7 +155,7 @@ end;
 function CbRoom() : boolean;
 begin
   if CB_COUNTS_CHOSEN then
-    return FreeCb() >= 2 + 2 * Undecided();
+    return FreeCb() >= 2 + cbReserved;
   else
     return FreeCb() >= 2;
   endif;
@@ -152,6 +164,9 @@ end;
 function Eligible(i : QueueIndex) : boolean;
 begin
   if i >= queued then
+    return false;
+  endif;
+  if queue[i].waiting then
     return false;
   endif;
   if Held(queue[i].line) | SetPending(queue[i].line.set) then
@@ -163,6 +178,51 @@ begin
     endif;
   end;
   return true;
+end;
+
+-- A read whose set is full and whose victim is held has no eligible
+-- victim. Each set has one entry, so this is the entry's hold.
+function NoVictim(r : Request) : boolean;
+begin
+  return r.op = READ & dir[r.line.set].valid &
+         dir[r.line.set].tag != r.line.tag &
+         held[r.line.set][dir[r.line.set].tag];
+end;
+
+-- What may keep a queued request from being chosen for good once no
+-- entry is freed: its hold, an older request of its set, fewer than two
+-- free entries, or, for a read, a set with no eligible victim. A waiting
+-- read of another set is not among them.
+function HeldBack(i : QueueIndex) : boolean;
+begin
+  if Held(queue[i].line) | NoVictim(queue[i]) | FreeCb() < 2 then
+    return true;
+  endif;
+  return exists j : QueueIndex do
+    j < i & queue[j].line.set = queue[i].line.set
+  end;
+end;
+
+function Waiting() : boolean;
+begin
+  return exists i : QueueIndex do i < queued & queue[i].waiting end;
+end;
+
+-- A freed entry that held a directory entry ends every wait. With the
+-- rule switch false, waiting reads kept their reservation and give it
+-- back only now.
+procedure WakeWaiting();
+begin
+  for i : QueueIndex do
+    if i < queued then
+      if queue[i].waiting then
+        queue[i].waiting := false;
+        if !WAIT_GIVES_BACK then
+          cbReserved := cbReserved - 2;
+        endif;
+      endif;
+    endif;
+  end;
 end;
 
 procedure ClearStage(s : StageIndex);
@@ -205,6 +265,26 @@ begin
   endif;
   queue[0] := r;
   queued := queued + 1;
+end;
+
+-- A read with no eligible victim goes back to the queue. It waits
+-- unless an entry was freed after its holds were read. Release 1.0 also
+-- ended the wait of every read, this one included, when the read gave
+-- back its reservation.
+procedure ReturnRead(reg : StageReg);
+var r : Request;
+begin
+  r := reg.request;
+  r.waiting := !(WINDOW_RELEASE_WAKES & reg.freed);
+  cover "read waits for a victim" r.waiting;
+  if !WAKE_ONLY_ON_FREEING then
+    WakeWaiting();
+    r.waiting := false;
+  endif;
+  if WAIT_GIVES_BACK | !r.waiting then
+    cbReserved := cbReserved - 2;
+  endif;
+  ReturnToHead(r);
 end;
 
 -- ======================================================================
@@ -292,6 +372,7 @@ begin
 
   if chosen then
     cover "request passes a waiting one" position > 0;
+    cover "request chosen while a read waits for a victim" Waiting();
     cover "request chosen while another is in the pipeline"
       exists s : StageIndex do stage[s].valid end;
     for j : QueueIndex do
@@ -319,14 +400,24 @@ begin
     next[1].request.twin := false;
     RemoveFromQueue(position);
     reserved := reserved + 1;
+    cbReserved := cbReserved + 2;
   endif;
 
   next[2] := stage[1];
 
-  -- cycle 3: read data
+  -- cycle 3: read data, and the victim's hold as read with them
   next[3] := stage[2];
   if stage[2].valid then
     next[3].snapshot := dir[stage[2].request.line.set];
+    next[3].heldRead := false;
+    if next[3].snapshot.valid then
+      victim.set := stage[2].request.line.set;
+      victim.tag := next[3].snapshot.tag;
+      next[3].heldRead := next[3].request.op = READ &
+                          victim.tag != next[3].request.line.tag &
+                          Held(victim);
+    endif;
+    next[3].freed := false;
   endif;
 
   -- cycle 4: compares and victim choice
@@ -337,9 +428,13 @@ begin
     if reg.victim then
       victim.set := reg.request.line.set;
       victim.tag := reg.victimTag;
-      if VICTIM_NOT_HELD & Held(victim) then
+      if VICTIM_NOT_HELD & reg.heldRead then
+        -- No eligible victim. The read gives back its reservation and
+        -- waits for an entry to be freed, unless one was freed since its
+        -- holds were read, which the choice could not see.
         cover "request replayed for want of a victim" true;
-        ReturnToHead(reg.request);
+        cover "entry freed between the read of the holds and the victim choice" reg.freed;
+        ReturnRead(reg);
       else
         if Held(victim) | InFlight(victim, 3) then
           error "victim is an address in flight";
@@ -350,12 +445,17 @@ begin
     else
       next[4] := reg;
     endif;
+    if next[4].valid then
+      undefine next[4].heldRead;
+      undefine next[4].freed;
+    endif;
   endif;
 
   -- cycle 5: decision, conflict buffer entries
   if stage[4].valid then
     reg := stage[4];
     Decide(reg);
+    cbReserved := cbReserved - 2;
     if reg.request.op = READ then
       Allocate(reg.request.line);
     endif;
@@ -433,6 +533,7 @@ begin
   r.op := op;
   r.port := port;
   r.twin := false;
+  r.waiting := false;
   return r;
 end;
 
@@ -470,15 +571,32 @@ ruleset meshSet : SetId; meshTag : Tag; meshOp : Op;
   end;
 end;
 
--- Acknowledgements release entries between clock edges.
+-- Acknowledgements release entries between clock edges. Every entry in
+-- the model holds a directory entry, a read's or a victim's, so each
+-- freed entry ends the wait of every waiting read. A lookup in s3 has
+-- read the holds and not yet chosen its victim, so it can't see this.
 ruleset set : SetId; tag : Tag do
   rule "entry released"
-    held[set][tag]
+    held[set][tag] & !acksStopped
   ==>
   begin
     held[set][tag] := false;
     busy := busy - 1;
+    cover "waiting read woken by a freed entry" Waiting();
+    WakeWaiting();
+    if stage[3].valid & stage[3].heldRead then
+      stage[3].freed := true;
+    endif;
   end;
+end;
+
+-- From any state on, no acknowledgement may arrive again. The liveness
+-- properties below then ask what can still be looked up.
+rule "acknowledgements stop"
+  !acksStopped
+==>
+begin
+  acksStopped := true;
 end;
 
 -- ======================================================================
@@ -506,6 +624,8 @@ begin
     end;
   end;
   busy := 0;
+  cbReserved := 0;
+  acksStopped := false;
 end;
 
 -- ======================================================================
@@ -515,5 +635,31 @@ end;
 invariant "queue within its depth"
   queued + reserved <= QUEUE_DEPTH;
 
+-- Reservations belong to the lookups in s1 to s4 alone, two each, and a
+-- waiting read is in the queue, with no conflict buffer entry for its
+-- line and no lookup of its line in a stage.
+invariant "a waiting read holds no reservation and no entry"
+  cbReserved = 2 * Undecided() &
+  forall i : QueueIndex do
+    (i < queued & queue[i].waiting) ->
+      (queue[i].op = READ & !Held(queue[i].line) &
+       !exists s : StageIndex do
+          stage[s].valid & SameLine(stage[s].request.line, queue[i].line)
+        end)
+  end;
+
+-- A wait ends with every freed entry, so a read waits only while its
+-- victim is still held.
+invariant "a read waits only while its set has no eligible victim"
+  forall i : QueueIndex do
+    (i < queued & queue[i].waiting) -> NoVictim(queue[i])
+  end;
+
 liveness "every request is looked up"
-  queued = 0 & reserved = 0;
+  acksStopped | (queued = 0 & reserved = 0);
+
+-- Once no entry is freed any more, every request that nothing of its own
+-- holds back is still looked up: a waiting read doesn't stop a request
+-- to another set.
+liveness "requests to other sets pass a waiting read"
+  forall i : QueueIndex do i >= queued | HeldBack(i) end;
