@@ -281,8 +281,8 @@ victim choice in s4 and gives its reservations back there, where the slice
 decides in cycle 5 and counts the returned entries two cycles later.  The
 window of the race is therefore the one interval between clock edges in
 which the lookup is in s3.  Reads served by broadcast, whose entries hold no
-directory entry and whose freeing ends no wait, are not modelled, so every
-freed entry ends every wait.  A returning read goes to the head of the
+directory entry, are not modelled.  In the slice their freeing also ends
+a wait, and the woken read is only looked up once more.  A returning read goes to the head of the
 queue, ahead of older requests of other sets that it passed when it was
 chosen.  The model reserves two entries for evictions too, so the request
 that release 1.0's waiting read holds back in P6 (section 5) may be an
@@ -440,8 +440,8 @@ ends its wait, so it is chosen again every four cycles and each time
 reserves both free entries, and while no entry is freed the read of set 0
 is never chosen.  The trace of the fault run reaches such a state by a
 longer way, with an eviction of set 0, which in the slice needs no entry,
-in place of the read.  A wait now ends only when an entry that holds a
-directory entry is freed.
+in place of the read.  A wait now ends only when an acknowledgement frees an
+entry.
 
 P7.  A read of set 1 allocates its entry.  A read of the other tag of set 1
 reads the holds while that entry is held, and the entry is freed before

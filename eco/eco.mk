@@ -8,18 +8,19 @@
 ECO1         := pf_slice_eco1
 ECO1_DIR     := $(BUILD)/$(ECO1)
 ECO1_PATCH   := eco/pf_slice-eco1.rtl.patch
+ECO1_PATCHES := $(ECO1_PATCH)
 ECO1_START   := $(BUILD)/pf_slice/7_route
 ECO1_LIBERTY := $(LIBERTY_SS)
 
-# Patched copy of the slice's RTL, with its file list
+# Patched copy of the slice's RTL and bench, with the RTL's file list
 $(ECO1_DIR)/src.stamp: FORCE
-	$(call stamp,$(ECO1_PATCH) rtl/slice.f $(call rtl_files,rtl/slice.f),)
+	$(call stamp,$(ECO1_PATCHES) rtl/slice.f $(call rtl_files,rtl/slice.f) $(shell find tb -type f | sort),)
 
 $(ECO1_DIR)/src/slice.f: $(ECO1_DIR)/src.stamp
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r rtl $(@D)/rtl
-	cd $(@D) && patch -s -p1 < $(CURDIR)/$(ECO1_PATCH)
+	cp -r rtl tb $(@D)/
+	cd $(@D) && for patch in $(ECO1_PATCHES); do patch -s -p1 < $(CURDIR)/$$patch || exit 1; done
 	sed -e 's:^rtl/:$(@D)/rtl/:' rtl/slice.f > $@
 
 # Synthesis of the patched RTL, with the slice's script and settings
@@ -103,3 +104,20 @@ equivalence-$(ECO1): $(ECO1_DIR)/final.timing.rpt
 # One gate of the ECO netlist is changed, and the proof must fail.
 equivalence-selftest-$(ECO1): $(ECO1_DIR)/final.timing.rpt
 	$(PROVE_EQUIVALENCE) $(equivalence_eco1) --work $(BUILD)/equivalence/$(ECO1).selftest --change-gate layout
+
+# ----------------------------------------------------------------------
+# Top of release 1.1
+# ----------------------------------------------------------------------
+
+# The routed top of 1.0 stays as it is, and its GDS is merged again with
+# the ECO slice's layout.
+TOP_ECO1_DIR := $(BUILD)/pf_top_eco1
+
+$(TOP_ECO1_DIR)/final.gds: $(BUILD)/pf_top/final.odb flow/pf_top/gds.py $(ECO1_DIR)/final.gds
+	$(call logged,klayout -zz -r flow/pf_top/gds.py -rd design=pf_top -rd def_file=$(BUILD)/pf_top/final.def \
+	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
+	  -rd block_gds="$(ECO1_DIR)/final.gds" -rd black_boxes="fakeram_ d2d_phy" \
+	  -rd layer_map=$(PLATFORM)/KLayout/asap7.lyt -rd gds_file=$@,$(TOP_ECO1_DIR)/logs/8_gds.log)
+
+.PHONY: pf_top_eco1.gds
+pf_top_eco1.gds: $(TOP_ECO1_DIR)/final.gds
