@@ -113,6 +113,8 @@ equivalence-selftest-$(ECO1): $(ECO1_DIR)/final.timing.rpt
 # the ECO slice's layout.
 TOP_ECO1_DIR := $(BUILD)/pf_top_eco1
 
+$(TOP_ECO1_DIR)/%: MACRO_LEFS := $(MACRO_LEFS) $(ECO1_DIR)/views/pf_slice.lef $(PHY_LEF)
+
 $(TOP_ECO1_DIR)/final.gds: $(BUILD)/pf_top/final.odb flow/pf_top/gds.py $(ECO1_DIR)/final.gds
 	$(call logged,klayout -zz -r flow/pf_top/gds.py -rd design=pf_top -rd def_file=$(BUILD)/pf_top/final.def \
 	  -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" -rd cell_gds="$(CELL_GDS)" \
@@ -121,3 +123,65 @@ $(TOP_ECO1_DIR)/final.gds: $(BUILD)/pf_top/final.odb flow/pf_top/gds.py $(ECO1_D
 
 .PHONY: pf_top_eco1.gds
 pf_top_eco1.gds: $(TOP_ECO1_DIR)/final.gds
+
+# ----------------------------------------------------------------------
+# Own checks of release 1.1
+# ----------------------------------------------------------------------
+
+# The checks of release 1.0, pointed at the ECO slice and at the 1.0 top
+# that holds it. The slice's scan chains are those of 1.0, since the ECO
+# leaves every register and its chain alone.
+ECO1_CHECKS := $(BUILD)/checks_eco1
+ECO1_CHAINS := $(BUILD)/pf_slice/reports/5_cts.scan_chains.txt
+
+.PHONY: check-floorplan-$(ECO1) scan-shift-$(ECO1) four-state-$(ECO1) flat-timing-$(ECO1) \
+        check-ir-$(ECO1) timing-correlation-$(ECO1) timing-correlation-pf_top_eco1 checks-$(ECO1)
+
+check-floorplan-$(ECO1):
+	$(FLOORPLAN_CHECK) --level pf_slice --settings flow/pf_slice/settings.tcl \
+	  --def $(ECO1_DIR)/final.def --netlist $(ECO1_DIR)/final.v --chains $(ECO1_CHAINS) \
+	  $(addprefix --lef ,$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS))
+	$(MAKE) check-floorplan-pf_top FLOORPLAN_STAGE=final SLICE_LEF=$(ECO1_DIR)/views/pf_slice.lef
+
+scan-shift-$(ECO1):
+	$(MAKE) scan-shift-pf_slice scan-shift-pf_top SCAN_NETLIST.pf_slice=$(ECO1_DIR)/final.v \
+	  SCAN_CHAINS.pf_slice=$(ECO1_CHAINS) SCAN_SLICE_VIEW=$(ECO1_DIR)/views/pf_slice.v SCAN_OUT=$(ECO1_CHECKS)/scan
+
+four-state-$(ECO1):
+	$(MAKE) four-state-pf_slice four-state-pf_top FOUR_STATE_NETLIST.pf_slice=$(ECO1_DIR)/final.v \
+	  FOUR_STATE_SLICE_NETLIST=$(ECO1_DIR)/views/pf_slice.v FOUR_STATE_DIR=$(ECO1_CHECKS)/four_state
+
+flat-timing-$(ECO1):
+	$(MAKE) flat-timing FLAT_SLICE_VIEWS=$(ECO1_DIR)/views FLAT_OUT=$(ECO1_CHECKS)/flat_timing
+
+# IR drop of the 1.0 top with the slices' power from the ECO slice's
+# sign-off
+ECO1_SLICE_REPORT := $(BUILD)/signoff/pf_slice-eco1/report.json
+ECO1_IR_CHECK     := python3 scripts/check_ir.py --slice-report $(ECO1_SLICE_REPORT)
+
+$(TOP_ECO1_DIR)/final.ir.rpt: $(BUILD)/pf_top/final.odb $(ECO1_SLICE_REPORT) flow/pf_top/ir.tcl \
+  flow/pf_top/bumps.tcl flow/pf_top/settings.tcl
+	@mkdir -p $(@D)/reports
+	ln -sfn $(CURDIR)/$(BUILD)/pf_top/final.def $(@D)/final.def
+	$(call logged,$(call stage_env,pf_top) BUILD_DIR=$(TOP_ECO1_DIR) IR_STAGE=final \
+	  IR_SLICE_WATTS=$$($(ECO1_IR_CHECK) --slice-watts) \
+	  $(call IR_ANALYSIS,flow/pf_top/ir.tcl),$(@D)/logs/final.ir.log)
+	cp $(@D)/reports/final.ir.summary $@
+
+check-ir-$(ECO1): $(TOP_ECO1_DIR)/final.ir.rpt
+	$(ECO1_IR_CHECK) --summary $< --top-limits signoff/pf_top.limits.toml --slice-limits signoff/pf_slice.limits.toml
+
+# Flow against sign-off: the ECO slice's own, and the unchanged top's
+# flow against its sign-off with the ECO slice
+$(ECO1_DIR)/reports/final.%.endpoint_slack: $(ECO1_DIR)/final.def flow/common/endpoint_slack.tcl \
+  flow/common/stage_timing.tcl $(wildcard constraints/pf_slice.*sdc)
+	$(call logged,$(eco1_env) STAGE=final MODE=$* $(call LAYOUT,flow/common/endpoint_slack.tcl),$(ECO1_DIR)/logs/final.$*.endpoint_slack.log)
+
+timing-correlation-$(ECO1): $(foreach mode,$(CORRELATION_MODES),$(ECO1_DIR)/reports/final.$(mode).endpoint_slack)
+	$(CORRELATION) --level $(ECO1) --signoff $(SIGNOFF_OUT)/pf_slice-eco1 --flow $(ECO1_DIR) \
+	  --modes $(CORRELATION_MODES) --report $(ECO1_DIR)/reports/final.correlation.rpt
+
+timing-correlation-pf_top_eco1: $(foreach mode,$(CORRELATION_MODES),$(BUILD)/pf_top/reports/final.$(mode).endpoint_slack)
+	@mkdir -p $(TOP_ECO1_DIR)/reports
+	$(CORRELATION) --level pf_top --signoff $(SIGNOFF_OUT)/pf_top-eco1 --flow $(BUILD)/pf_top \
+	  --modes $(CORRELATION_MODES) --report $(TOP_ECO1_DIR)/reports/final.correlation.rpt

@@ -22,15 +22,17 @@ FLAT_CASES   := tests/cases/flat_timing
 # ----------------------------------------------------------------------
 
 # Netlists and parasitics of both levels are their hand-off views. Each
-# can be pointed elsewhere on make's command line: FLAT_TOP_SPEF.CORNER,
-# SLICE_SPEF.COPY for a slice copy, FLAT_SDC.MODE for the constraints.
+# can be pointed elsewhere on make's command line: FLAT_SLICE_VIEWS for
+# another slice, FLAT_TOP_SPEF.CORNER, SLICE_SPEF.COPY for a slice copy,
+# FLAT_SDC.MODE for the constraints.
+FLAT_SLICE_VIEWS   ?= $(FLAT_INPUT)/pf_slice/views
 FLAT_TOP_NETLIST   ?= $(FLAT_INPUT)/pf_top/views/pf_top.v
-FLAT_SLICE_NETLIST ?= $(FLAT_INPUT)/pf_slice/views/pf_slice.v
+FLAT_SLICE_NETLIST ?= $(FLAT_SLICE_VIEWS)/pf_slice.v
 SLICE_COPIES       := u_slice0 u_slice1 u_slice2 u_slice3
 
 # $(1): corner, $(2): slice copy, or mode for the constraints
 flat_top_spef    = $(or $(FLAT_TOP_SPEF.$(1)),$(FLAT_INPUT)/pf_top/views/pf_top_$(1).spef)
-flat_slice_spef  = $(or $(SLICE_SPEF.$(2)),$(FLAT_INPUT)/pf_slice/views/pf_slice_$(1).spef)
+flat_slice_spef  = $(or $(SLICE_SPEF.$(2)),$(FLAT_SLICE_VIEWS)/pf_slice_$(1).spef)
 flat_slice_spefs = $(foreach copy,$(SLICE_COPIES),$(copy) $(call flat_slice_spef,$(1),$(copy)))
 flat_sdc         = $(or $(FLAT_SDC.$(1)),constraints/pf_top.$(1).sdc)
 
