@@ -436,14 +436,21 @@ no reservation and is never chosen, so reads and evictions to other sets
 pass it.  The entries that it reserved are given back when its lookup
 decides to wait, and that return does not end the wait.  When an
 acknowledgement frees an entry after the lookup has read the holds and
-before it decides, the decision can't see the release, so the read does
-not wait and is looked up again at once.
+before it decides, the decision cannot see the release, so the read does
+not wait and is looked up again at once.  The slice may count such an
+acknowledgement up to two cycles before the holds are read as well,
+which costs at most one more lookup.
 
 The acknowledgement that frees the entry is transferred in cycle a.
 A waiting read can be chosen again from cycle a + 3, and it is chosen in
 that cycle when it is the oldest request that may be chosen and a lookup
 slot, a place in every output queue and two conflict buffer entries are
-free.
+free.  Entries given back by a lookup's decision count as free two cycles
+after that decision.
+
+A waiting read is woken by a freed entry of any set, so while other sets'
+entries are freed often it is looked up about once for each freeing.
+Each such lookup finds its set as before and waits again.
 
 Release 1.0 of the slice ends the wait with the return of the read's own
 reservation as well, so its waiting read is looked up about every seven
