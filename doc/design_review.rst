@@ -403,3 +403,97 @@ showed.
        of the set (the interface specification, section 5.6).
      - slice ``directed`` and ``errors``
      - now
+
+4 Review of the release 1.1 ECO
+===============================
+
+The waiting rule of release 1.1 (the interface specification, section
+5.8) and its RTL change were reviewed against the requirements, the
+changed sections and the patch, by cases worked through the patched RTL
+and short simulations of it.  The first row is the fault of release 1.0
+that the ECO corrects.  The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - E1
+     - A read with no eligible victim was woken by the return of its own
+       reservation, and was looked up about every seven cycles.  With
+       exactly two conflict buffer entries free, each of its lookups
+       reserved both, and reads to other sets waited until an entry was
+       freed.
+     - high
+     - Release 1.1 wakes a waiting read only when an acknowledgement
+       frees an entry, and the read holds no reservation while it waits.
+     - slice ``waiting`` (fails on 1.0), pipeline model fault run P6
+     - now
+   * - E2
+     - The wake is not tied to the waiting read's set.  While entries of
+       other sets are freed often, the read is looked up once for each
+       freeing, and each lookup takes an issue cycle and two reserved
+       entries until it decides.
+     - medium
+     - None in 1.1.  A wake by set needs the set number of every freed
+       entry, selected from the 64 entries, and a compare in each of the
+       16 queue entries, which is beyond a metal-and-cell change.  Each
+       freeing also frees an entry, so other sets are not held off.  The
+       rate is stated in section 5.8.
+     - review simulation only (39 lookups beside 120 reads to other
+       sets)
+     - open
+   * - E3
+     - No run of the slice testbench told release 1.1 from 1.0.  The
+       random runs never fill a set, so no read waited.
+     - medium
+     - Directed cases of the waiting rule in the ECO's testbench change.
+     - slice ``waiting``
+     - now
+   * - E4
+     - The pipeline model replayed a read with no eligible victim at once,
+       and had no waiting state.
+     - medium
+     - The model's read waits with no reservation, wakes on a freed entry
+       and does not wait after a freeing inside its lookup.
+     - pipeline model, fault runs P6 to P8
+     - now
+   * - E5
+     - The slice counts a freeing up to two cycles before the lookup reads
+       the holds, which section 5.8 did not allow.
+     - low
+     - Section 5.8 says so.  It costs at most one more lookup.
+     - reasoning only
+     - now
+   * - E6
+     - With an acknowledgement in the cycle before the read decides to
+       wait, the read was chosen in cycle a + 4, not a + 3, because
+       entries given back by a decision count as free two cycles late.
+     - low
+     - Section 5.8 says when returned entries count.
+     - slice ``waiting`` (the bound with entries free)
+     - now
+   * - E7
+     - Victim eligibility in the RTL ignores line addresses held by reads
+       served by broadcast, whose entries hold no directory entry, while
+       section 5.4 speaks of held line addresses.  It matters only after a
+       transient uncorrectable error.  It was so in release 1.0.
+     - low
+     - None in 1.1, since it is unrelated to the waiting rule.
+     - reasoning only
+     - open
+   * - E8
+     - A lookup that decides to wait keeps its update slot although it
+       writes nothing, where the specification, section 4.3, says that a
+       lookup whose words are unchanged releases its slot.  It was so in
+       release 1.0.
+     - low
+     - None in 1.1.  The slot is lost once for each lookup of a waiting
+       read.
+     - reasoning only
+     - open
