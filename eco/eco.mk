@@ -114,6 +114,9 @@ equivalence-selftest-$(ECO1): $(ECO1_DIR)/final.timing.rpt
 TOP_ECO1_DIR := $(BUILD)/pf_top_eco1
 
 $(TOP_ECO1_DIR)/%: MACRO_LEFS := $(MACRO_LEFS) $(ECO1_DIR)/views/pf_slice.lef $(PHY_LEF)
+$(TOP_ECO1_DIR)/%: LIBERTY_SS := $(LIBERTY_SS) $(ECO1_DIR)/views/pf_slice_ss.lib $(PHY_LIB_SS)
+$(TOP_ECO1_DIR)/%: LIBERTY_TT := $(LIBERTY_TT) $(ECO1_DIR)/views/pf_slice_tt.lib $(PHY_LIB_TT)
+$(TOP_ECO1_DIR)/%: LIBERTY_FF := $(LIBERTY_FF) $(ECO1_DIR)/views/pf_slice_ff.lib $(PHY_LIB_FF)
 
 $(TOP_ECO1_DIR)/final.gds: $(BUILD)/pf_top/final.odb flow/pf_top/gds.py $(ECO1_DIR)/final.gds
 	$(call logged,klayout -zz -r flow/pf_top/gds.py -rd design=pf_top -rd def_file=$(BUILD)/pf_top/final.def \
@@ -121,8 +124,69 @@ $(TOP_ECO1_DIR)/final.gds: $(BUILD)/pf_top/final.odb flow/pf_top/gds.py $(ECO1_D
 	  -rd block_gds="$(ECO1_DIR)/final.gds" -rd black_boxes="fakeram_ d2d_phy" \
 	  -rd layer_map=$(PLATFORM)/KLayout/asap7.lyt -rd gds_file=$@,$(TOP_ECO1_DIR)/logs/8_gds.log)
 
-.PHONY: pf_top_eco1.gds
-pf_top_eco1.gds: $(TOP_ECO1_DIR)/final.gds
+# The top's views of 1.1 come from its 1.0 database, timed with the ECO
+# slice's Liberty.
+top_eco1_env = $(call stage_env,pf_top) BUILD_DIR=$(TOP_ECO1_DIR)
+TOP_ECO1_VIEWS := $(addprefix $(TOP_ECO1_DIR)/views/pf_top,.lef .v $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef))
+
+$(TOP_ECO1_DIR)/final.odb: $(BUILD)/pf_top/final.odb
+	@mkdir -p $(@D)
+	ln -sfn $(CURDIR)/$< $@
+
+$(TOP_ECO1_DIR)/views/pf_top.lef $(TOP_ECO1_DIR)/views/pf_top.v &: $(TOP_ECO1_DIR)/final.odb flow/common/abstract.tcl \
+  $(ECO1_VIEWS)
+	$(call logged,$(top_eco1_env) $(call LAYOUT,flow/common/abstract.tcl),$(TOP_ECO1_DIR)/logs/9_abstract.log)
+
+$(TOP_ECO1_DIR)/views/pf_top.%.sdc: $(TOP_ECO1_DIR)/final.odb flow/common/abstract.tcl $(ECO1_VIEWS)
+	$(call logged,$(top_eco1_env) CORNERS="slow typical fast" VIEW_MODE=$* \
+	  $(call LAYOUT,flow/common/abstract.tcl),$(TOP_ECO1_DIR)/logs/9_sdc_$*.log)
+
+$(TOP_ECO1_DIR)/views/pf_top_%.lib $(TOP_ECO1_DIR)/views/pf_top_%.spef: $(TOP_ECO1_DIR)/final.odb \
+  flow/common/timing_view.tcl $(ECO1_VIEWS)
+	$(call logged,$(top_eco1_env) CORNERS=$(corner_name.$*) VIEW_CORNER=$* \
+	  $(call LAYOUT,flow/common/timing_view.tcl),$(TOP_ECO1_DIR)/logs/9_view_$*.log)
+
+$(TOP_ECO1_VIEWS) $(foreach mode,$(MODES.pf_top),$(TOP_ECO1_DIR)/views/pf_top.$(mode).sdc): private THREADS := $(VIEW_THREADS)
+
+.PHONY: pf_top_eco1.gds pf_top_eco1.views
+pf_top_eco1.gds:   $(TOP_ECO1_DIR)/final.gds
+pf_top_eco1.views: $(TOP_ECO1_VIEWS)
+
+# ----------------------------------------------------------------------
+# Hand-off of release 1.1
+# ----------------------------------------------------------------------
+
+# The views of both levels of 1.1 sit beside those of 1.0, under
+# release-1.1, each with the same first line naming its source.
+HANDOFF_ECO1 := $(HANDOFF)/release-1.1
+
+eco1_handoff_views = $(patsubst $(2)/views/%,$(HANDOFF_ECO1)/$(1)/%,$(filter $(2)/views/%,$(3)) \
+                       $(foreach mode,$(MODES.$(1)),$(2)/views/$(1).$(mode).sdc))
+ECO1_HANDOFF_FILES := $(HANDOFF_ECO1)/pf_slice/pf_slice.gds $(HANDOFF_ECO1)/pf_top/pf_top.gds \
+                      $(call eco1_handoff_views,pf_slice,$(ECO1_DIR),$(ECO1_VIEWS)) \
+                      $(call eco1_handoff_views,pf_top,$(TOP_ECO1_DIR),$(TOP_ECO1_VIEWS))
+
+eco1_view_note = $(notdir $(1)), written by make handoff ($(call view_script,$(1))) from $(2)/final.odb
+
+$(HANDOFF_ECO1)/pf_slice/pf_slice.gds: $(ECO1_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_ECO1)/pf_top/pf_top.gds: $(TOP_ECO1_DIR)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_ECO1)/pf_slice/%: $(ECO1_DIR)/views/%
+	@mkdir -p $(@D)
+	{ echo '$(call comment_line,$@,$(call eco1_view_note,$@,$(ECO1_DIR)))'; cat $<; } > $@.new
+	mv $@.new $@
+
+$(HANDOFF_ECO1)/pf_top/%: $(TOP_ECO1_DIR)/views/%
+	@mkdir -p $(@D)
+	{ echo '$(call comment_line,$@,$(call eco1_view_note,$@,$(TOP_ECO1_DIR)))'; cat $<; } > $@.new
+	mv $@.new $@
+
+$(HANDOFF)/sha256sums.txt: $(ECO1_HANDOFF_FILES)
 
 # ----------------------------------------------------------------------
 # Own checks of release 1.1
