@@ -1062,6 +1062,33 @@ budget on one of these groups would miss flat timing by the excess,
 and the slice's own sign-off would not show it, so flat timing must be
 run again with every new slice.
 
+The ECO slice of release 1.1 (run S24) was read flat in the same top
+(run R29), and its groups are listed below in the same form, in ps.
+
+====================  ===  ======  =======  ==========  ====  ==========  =========
+Ports                 Dir  Budget  Outside  Worst copy  Top   Setup, SS   Hold, FF
+====================  ===  ======  =======  ==========  ====  ==========  =========
+``mesh_*``            in   600     632.7    1           203   +26.2       +36.5
+``mesh_*``            out  600     603.1    2           173   +17.2       +52.5
+``bank_*``            in   480     553.1    3           173   +47.2       +40.8
+``bank_*``            out  480     447.3    0           67    +143.0      +47.1
+``d2d_*``             in   500     466.5    1           467   +130.9      +49.4
+``d2d_*``             out  500     531.4    0           531   +110.4      +40.0
+``config_broadcast``  in   500     422.0    3           422   +218.5      +158.9
+``status_*``          out  500     508.4    0           508   +217.6      +79.6
+``rst_n``             in   150     136.1    0           136   +110.9      +38.0
+``scan_in``           in   400     545.7    2           446   +144.3      +37.1
+``scan_out``          out  400     381.9    3           282   +161.2      +76.4
+====================  ===  ======  =======  ==========  ====  ==========  =========
+
+Most groups gain about 1.3 ps.  The mesh outputs now use 3.1 ps more
+than their budget, and their least slack falls from +28.5 to +17.2 ps,
+at ``mesh2_probe_data[60]``, whose data path is the same to 0.01 ps in
+both runs.  The top's output constraint counts from the register clock
+pin nearest the mean arrival.  With the ECO slice that pin lies in
+slice 1 instead of slice 2, so the path to the output of slice 2 loses
+29.7 ps of common clock path that it was credited with before.
+
 The slice's clock latency, and what the top's clock tree assumes of it,
 are listed below, in ps.
 

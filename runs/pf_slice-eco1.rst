@@ -1,0 +1,104 @@
+.. ======================================================================
+.. pf_slice-eco1.rst    Release 1.1: functional ECO of the slice
+.. ======================================================================
+
+==========================================
+Release 1.1: functional ECO of the slice
+==========================================
+
+1 Change
+========
+
+In release 1.0 a read whose directory set is full with no eligible
+victim sets its queue entry's wait, and any release of a conflict buffer
+entry clears it.  The return of the read's own two reserved entries, when
+its lookup decides to wait, is such a release, so the read is looked up
+again about every seven cycles.  With exactly two entries free each of
+those lookups reserves both, and reads to other sets wait until some entry
+is freed.  The interface specification, section 5.8, now states the
+waiting rule of release 1.1: the wait ends when an acknowledgement frees
+an entry, in any set, and the read holds no reservation while it waits.
+
+The RTL change, ``eco/pf_slice-eco1.rtl.patch``, touches three files.
+The conflict buffer gives the request queue ``freed``, the OR of its two
+acknowledgement ports' releases of last cycle, which it already formed
+for its count of free entries.  The queue's wait flags and its release
+history take ``freed`` in place of the OR of all 64 released entries.
+The frozen RTL of release 1.0 stays in ``rtl/``, and make applies the
+patch to a copy in ``build/pf_slice_eco1/src``.
+
+2 ECO stage
+===========
+
+The copy is synthesized with the slice's own script and settings.
+``eco/netlist_patch.py`` then simulates the routed 1.0 netlist and the new
+one on 6,144 patterns, in six blocks with different chances of a 1 on
+each register and input, and compares every register's next state.  In
+run S24 it found the 17 changed registers expected: the 16 wait flags and
+the first bit of the release history.  It then searched their fan-in in
+the 1.0 netlist for one net whose new function gives all 17 their new
+next state, and found ``_043222_``, the inverse of the OR of all
+releases, which feeds only those registers.  Its loads move to the
+inverse of ``freed``, built from 17 cells of the new netlist whose inputs
+are nets that the 1.0 layout already has.  The 20 gates of the old OR are
+left without a load and removed.
+
+The stage ``eco/pf_slice-eco1.tcl`` works on the 1.0 slice's routed
+database.  It places each new cell at the mean of its neighbours, and
+legalizes the new cells alone, with every other cell locked.  It routes
+the nets whose pins changed, 132 in the stage's count, by incremental
+global and detailed routing, and adds fill.  A first try that copied the
+changed registers' whole cones from the new netlist added 73 cells and
+missed setup by 39 ps at SS on ``mesh_req_valid`` to the wait flags,
+because the new netlist placed the request's write term earlier in the
+cone.  The single rectified net keeps the 1.0 structure of those paths.
+
+The ECO netlist is proved equal to the patched RTL
+(``make equivalence-pf_slice_eco1``): the RTL against the new synthesized
+netlist in 11 s, and that netlist against the ECO netlist, register by
+register, in 3 s.
+
+3 Sign-off of the ECO slice
+===========================
+
+Sign-off of ``signoff/pf_slice-eco1.toml``, whose ``[frozen]`` table holds
+ports, clock tree, placement, pins, pin order and outline to the 1.0
+final database with the 20 removed gates listed, passed every check of
+run S24 but ``record``, which needs the configuration's first run with
+``--record``.  The figures of release 1.0 (run S23) and of the ECO are
+shown below, both from whole sign-off runs.
+
+==============================  ==================  ==================
+Figure                          1.0 (S23)           1.1 (S24)
+==============================  ==================  ==================
+Setup slack, SS                 +12.8 ps            +12.8 ps
+Hold slack, FF                  +10.5 ps            +10.5 ps
+Power at TT, workload           161.36 mW           161.36 mW
+IR drop, VDD and VSS            0.46%, 0.45%        0.46%, 0.45%
+Cells placed, with taps         75,854              75,851
+Cells added, removed            --                  17, 20
+Cells resized, moved            --                  0, 0
+Nets rerouted                   --                  158
+DRC and LVS                     pass                pass
+Mutants, all and control        96.7%, 90.0%        96.7%, 90.0%
+Coverage, lines and branches    99.4%, 99.1%        99.4%, 99.1%
+==============================  ==================  ==================
+
+The goals of the ECO's configuration bound the change: at most 20 cells
+added, 24 removed, none resized or moved, and 190 nets rerouted.  The
+slice's abstract is unchanged, and its Liberty views differ from those of
+1.0 by less than 0.2 ps in a few table entries.
+
+The project's own checks of the ECO slice pass: the floorplan and
+keep-out check (20 of 20 at the slice, 27 of 27 at the top with the ECO
+slice's abstract), and the scan shift through the slice's four chains,
+whose registers the ECO leaves alone.
+
+4 Not run or open
+=================
+
+* The sign-off run above used the bench of release 1.0 on the patched
+  RTL.  The ECO's own bench cases of the waiting rule were not yet part of
+  it.
+* The new cells are not sized by the stage's repair, which found no
+  violating path through them on the routed wires.
