@@ -48,6 +48,8 @@ S22  f5f667b, 1 bank    final      13.4      0        10.7     --        0      
 S23  f5f667b, 1 bank    final      12.5      0        11.8     --        0      --      ``pf_slice-power-grid.rst``
 S23  f5f667b, 1 bank    sign-off   12.8      0        10.5     --        0      12,049  ``pf_slice-signoff.rst``
 S23  f5f667b, 1 bank    release    12.8      0        10.5     --        0      12,049  ``release-1.0.rst``
+S24  S23 and ECO 1.1    ECO        12.5      0        11.8     --        0      --      ``pf_slice-eco1.rst``
+S24  S23 and ECO 1.1    sign-off   12.8      0        10.5     --        0      12,049  ``pf_slice-eco1.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -59,7 +61,8 @@ and views on two banks, and S16 and S17 on the one-bank RTL, S17 with the
 present pin order.  S18 and S19 have the 278 um core.  S19 repeats S18 on
 six threads and is the layout of the hand-off views, and S20 tries a
 smaller SRAM lead on its placement.  The release row is the slice of release 1.0,
-the same layout as S23.
+the same layout as S23.  S24 is the functional ECO of release 1.1 on the
+routed database of S23, with the patched RTL.
 
 The second rows of S15, S17 and S19 give the sign-off command's own timing
 of those layouts, with hold the worst of SS, TT and FF.  The shift mode of
