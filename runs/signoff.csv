@@ -12,6 +12,19 @@ pf_slice,setup_slack_ns,0.012811
 pf_slice,synth_cells,62034
 pf_slice,timed_endpoints,66400
 pf_slice,wire_length_um,1.51799e+06
+pf_slice-eco1,bench_bank_ops_per_kcycle,999
+pf_slice-eco1,cell_area_um2,12049.2
+pf_slice-eco1,core_area_um2,77309.6
+pf_slice-eco1,die_area_um2,78515.4
+pf_slice-eco1,excepted_endpoints,0
+pf_slice-eco1,exceptions,2
+pf_slice-eco1,hold_slack_ns,0.010489
+pf_slice-eco1,period_ns,0.952
+pf_slice-eco1,power_mw,161.364
+pf_slice-eco1,setup_slack_ns,0.012797
+pf_slice-eco1,synth_cells,61144
+pf_slice-eco1,timed_endpoints,66400
+pf_slice-eco1,wire_length_um,1.51805e+06
 pf_top,bench_bank_ops_per_kcycle,999
 pf_top,cell_area_um2,4726.75
 pf_top,core_area_um2,430566
