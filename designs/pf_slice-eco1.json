@@ -51,7 +51,8 @@
       "+test=errors +seed=16",
       "+test=errors +seed=19",
       "+test=broadcast +seed=17",
-      "+test=workload +seed=18"
+      "+test=workload +seed=18",
+      "+test=waiting +seed=20"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1174,6 +1174,16 @@ errors (16, 19)     correctable, check-bit, stuck-bit and uncorrectable
                     errors injected under traffic, each kind at least once
 broadcast (17)      reads in broadcast mode
 workload (18)       the throughput figure of section 4.8
+waiting (20)        a read of a full directory set whose 24 entries are all
+                    held (the interface specification, section 5.8), with
+                    reads and an eviction of other sets beside it, the
+                    completion of a read of another set and that of a read
+                    of its own set; a freeing completion at every offset
+                    from 6 cycles before to 12 after a read's transfer;
+                    the completion of a broadcast read, which holds no
+                    directory entry, and the acknowledgement of a directory
+                    victim; and a reset while a read waits, with a read of
+                    its line in the first cycle after clearing
 ==================  ==========================================================
 
 An assertion in every run of the slice testbench checks that the first

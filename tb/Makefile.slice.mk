@@ -19,7 +19,7 @@ SLICE_SOURCES  := $(SLICE_MODELS) $(shell cat rtl/slice.f tb/slice.f)
 
 # Runs as test:seed, each one bench run with its plusargs
 SLICE_RUNS := directed:1 protocol:2 random:11 random:12 hotset:13 backpressure:14 \
-              reset:15 errors:16 errors:19 broadcast:17 workload:18
+              reset:15 errors:16 errors:19 broadcast:17 workload:18 waiting:20
 
 .PHONY: sim-slice sim-slice-tool
 

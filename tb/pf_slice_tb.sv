@@ -179,6 +179,13 @@ module pf_slice_tb;
   bit             duplicate_probe_ack;
   int             entry_completion_extra [int];
 
+  // port observations of the waiting run: the last request taken on each
+  // port, the cycle of the last acknowledgement of each kind taken for each
+  // conflict buffer entry, and the cycles of the status_ce pulses
+  ref_request     last_request [2];
+  longint         ack_edge [2][64];
+  longint         ce_edges [$];
+
   // ----------------------------------------------------------------------
   // Failure reporting
   // ----------------------------------------------------------------------
@@ -416,6 +423,8 @@ module pf_slice_tb;
           bench_fail($sformatf("%s_rsp_in_ready is low while status_ready is high",
                                p ? "d2d" : "mesh"));
     seen_ce    += s_status_ce === 1'b1;
+    if (s_status_ce === 1'b1)
+      ce_edges.push_back(cycle);
     seen_ue    += s_status_ue === 1'b1;
     seen_stray += s_status_stray === 1'b1;
   endfunction
@@ -425,6 +434,7 @@ module pf_slice_tb;
       if (req_valid[p] && s_req_ready[p] === 1'b1) begin
         ref_request r = model.accept_request(p, req_data[p], cycle);
         outstanding.push_back(r);
+        last_request[p] = r;
         req_valid[p] = 1'b0;
         last_accept_edge[p] = cycle;
         last_progress = cycle;
@@ -435,6 +445,8 @@ module pf_slice_tb;
       end
       if (ack_valid[p] && s_ack_ready[p] === 1'b1) begin
         void'(model.take_ack(p, ack_data[p], cycle));
+        if (ack_data[p][1:0] <= ACK_COMPLETION)
+          ack_edge[ack_data[p][0]][ack_data[p][7:2]] = cycle;
         ack_valid[p] = 1'b0;
         last_progress = cycle;
       end
@@ -1884,6 +1896,403 @@ module pf_slice_tb;
   endtask
 
   // ----------------------------------------------------------------------
+  // Waiting run: reads whose set has no eligible victim (the interface
+  // specification, section 5.8)
+  // ----------------------------------------------------------------------
+
+  // Completions are withheld by a due cycle far beyond any run, and sent
+  // one at a time in a chosen cycle.
+  localparam int PARKED = 100_000_000;
+
+  task automatic park_completions();
+    settings.completion_extra[PORT_MESH] = PARKED;
+    settings.completion_extra[PORT_D2D]  = PARKED;
+  endtask
+
+  function automatic bit parked(ack_item item);
+    return item.due > cycle + PARKED / 2;
+  endfunction
+
+  // Every withheld acknowledgement is sent, one per port and cycle.
+  task automatic unpark_all();
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    for (int p = 0; p < 2; p++)
+      foreach (acks[p].items[i])
+        if (parked(acks[p].items[i]))
+          acks[p].items[i].due = cycle + 1;
+  endtask
+
+  // Conflict buffer entry of the read that holds a line, from its grant.
+  function automatic int entry_of_line(bit [41:0] addr);
+    foreach (model.holds[i])
+      if (!model.holds[i].victim && model.holds[i].addr == addr)
+        return model.holds[i].entry;
+    return -1;
+  endfunction
+
+  // The withheld completion of the read that holds a line is due in cycle
+  // `at`, so that it is transferred then if its port is free. Returns the
+  // conflict buffer entry that it frees.
+  function automatic int schedule_completion(int port, bit [41:0] addr, longint at);
+    int entry = entry_of_line(addr);
+    if (entry >= 0)
+      foreach (acks[port].items[i])
+        if (parked(acks[port].items[i]) && acks[port].items[i].word[1:0] == ACK_COMPLETION &&
+            acks[port].items[i].word[7:2] == entry) begin
+          acks[port].items[i].due = at;
+          return entry;
+        end
+    bench_fail($sformatf("no withheld completion for line %h (entry %0d)", addr, entry));
+    return -1;
+  endfunction
+
+  // The one withheld probe acknowledgement on a port is due in cycle `at`.
+  // Returns the conflict buffer entry that it names.
+  function automatic int schedule_probe_ack(int port, longint at);
+    int found = -1;
+    foreach (acks[port].items[i])
+      if (parked(acks[port].items[i]) && acks[port].items[i].word[1:0] == ACK_PROBE) begin
+        if (found >= 0)
+          bench_fail("more than one withheld probe acknowledgement");
+        found = i;
+      end
+    if (found < 0) begin
+      bench_fail("no withheld probe acknowledgement");
+      return -1;
+    end
+    acks[port].items[found].due = at;
+    return acks[port].items[found].word[7:2];
+  endfunction
+
+  // Cycle in which the completion for `entry` was transferred, at or after
+  // cycle `from`.
+  task automatic wait_completion(int entry, longint from, output longint sent);
+    wait_ack(ACK_COMPLETION, entry, from, sent);
+  endtask
+
+  task automatic wait_ack(int kind, int entry, longint from, output longint sent);
+    longint limit = from + 40;
+    sent = -1;
+    if (entry < 0)
+      return;
+    while (ack_edge[kind][entry] < from) begin
+      if (cycle > limit) begin
+        bench_fail($sformatf("the acknowledgement of kind %0d for entry %0d was not transferred",
+                             kind, entry));
+        return;
+      end
+      step();
+    end
+    sent = ack_edge[kind][entry];
+  endtask
+
+  // Sends one request and returns the model's record of it once the slice
+  // has taken it.
+  task automatic send_caught(int port, bit [41:0] addr, int op, int agent, int delay,
+                             output ref_request r);
+    int     first_id = model.next_id;
+    longint limit = cycle + delay + 400;
+    r = null;
+    send(port, addr, op, agent, -1, delay);
+    while (r == null) begin
+      if (cycle > limit) begin
+        bench_fail($sformatf("request %h on port %0d was never taken", addr, port));
+        return;
+      end
+      step();
+      if (last_request[port] != null && last_request[port].id >= first_id &&
+          last_request[port].addr == addr && last_request[port].agent == agent)
+        r = last_request[port];
+    end
+  endtask
+
+  // Waits until every output of a request has been seen.
+  task automatic wait_answer(ref_request r, int limit, string what);
+    longint start = cycle;
+    if (r == null)
+      return;
+    while (!(r.looked_up && r.outputs_due == 0)) begin
+      if (cycle - start > limit) begin
+        bench_fail($sformatf("%s: not answered in %0d cycles;%s", what, limit, model.open_items()));
+        return;
+      end
+      step();
+    end
+  endtask
+
+  // First output of a request, as the latency rule of section 5.9 counts
+  // it: its data-bank command or first probe, or an eviction's response.
+  function automatic longint first_output(ref_request r);
+    return r.op >= OP_EVICT_CLEAN ? r.response_valid : r.first_valid;
+  endfunction
+
+  function automatic int ce_pulses(longint from, longint to);
+    int count = 0;
+    foreach (ce_edges[i])
+      if (ce_edges[i] >= from && ce_edges[i] <= to)
+        count++;
+    return count;
+  endfunction
+
+  // A request of another set that passes a waiting read.
+  task automatic await_passing(ref_request r, string what);
+    wait_answer(r, 100, {what, ": not answered beside the waiting read"});
+    if (r == null || !r.looked_up)
+      return;
+    $display("waiting: %s: first output %0d and response %0d cycles after the transfer", what,
+             first_output(r) - r.accepted, r.response_valid - r.accepted);
+  endtask
+
+  // The read that ended its wait, released by a completion in cycle a.
+  task automatic check_release(ref_request w, longint a, string what);
+    if (w == null || !w.looked_up)
+      return;
+    $display("waiting: %s: first output in cycle a + %0d, response in cycle a + %0d", what,
+             first_output(w) - a, w.response_valid - a);
+  endtask
+
+  // A read of a full set whose 24 entries are all held by reads with
+  // withheld completions waits, and a read, an eviction and a second read
+  // of other sets pass it. `others` reads of other sets hold entries too,
+  // so that 64 - 24 - others entries are free. A stuck bit in the set makes
+  // each lookup of it pulse status_ce. The completion of the first read of
+  // another set frees an entry that holds a directory entry, so the waiting
+  // read is looked up again and waits again; the completion of a read of
+  // the full set ends the wait.
+  task automatic case_wait_passing(int set, int others, string what);
+    bit [27:0]  base = 28'h0a40000 + 28'(others << 12);
+    bit [41:0]  full_lines[$];
+    ref_request w;
+    ref_request r1;
+    ref_request e1;
+    ref_request r2;
+    longint     c1;
+    longint     a;
+    int         entry;
+    park_completions();
+    for (int i = 0; i < ENTRIES; i++) begin
+      full_lines.push_back(line(set, base + 28'(i)));
+      send(PORT_MESH, full_lines[i], OP_READ_SHARED, mesh_agent(i), -1, 2 * i);
+    end
+    hold_other_lines(others, set + 1, base + 28'h100);
+    wait_granted($sformatf("%s: 24 entries of set %0d and %0d other lines held", what, set, others),
+                 1000);
+    if (model.holds.size() != ENTRIES + others)
+      bench_fail($sformatf("%s: %0d conflict buffer entries in use, expected %0d", what,
+                           model.holds.size(), ENTRIES + others));
+    stick_data(set, 0, 0, 128'h1 << 28, 128'h0);
+    step(4);
+    model.ce_max += 1000;
+
+    send_caught(PORT_MESH, line(set, base + 28'h200), OP_READ_SHARED, 5, 0, w);
+    step(40);
+    if (w != null && w.looked_up)
+      bench_fail($sformatf("%s: the read was answered while every entry of its set was held", what));
+
+    send_caught(PORT_D2D, line(set + 60, base + 28'h300), OP_READ_SHARED, 9, 0, r1);
+    await_passing(r1, {what, ", read of another set"});
+    send_caught(PORT_MESH, line(set + 61, base + 28'h301), OP_EVICT_CLEAN, 2, 0, e1);
+    await_passing(e1, {what, ", eviction of another set"});
+    step(20);
+
+    // an entry of another set freed: the read is looked up and waits again
+    entry = schedule_completion(PORT_D2D, r1.addr, cycle + 2);
+    wait_completion(entry, cycle, c1);
+    step(40);
+    if (w != null && w.looked_up)
+      bench_fail($sformatf("%s: the read was answered after an entry of another set was freed",
+                           what));
+    send_caught(PORT_MESH, line(set + 62, base + 28'h302), OP_READ_UNIQUE, 3, 0, r2);
+    await_passing(r2, {what, ", second read of another set"});
+    step(20);
+
+    // an entry of the full set freed: the read ends its wait
+    entry = schedule_completion(PORT_MESH, full_lines[7], cycle + 2);
+    wait_completion(entry, cycle, a);
+    wait_answer(w, 200, {what, ": the waiting read after an entry of its set was freed"});
+    check_release(w, a, what);
+
+    unstick_data(set, 0, 0);
+    unpark_all();
+    wait_quiet(what, 4000);
+  endtask
+
+  // A completion that frees an entry of a read's full set, at every offset
+  // from -6 to 12 cycles from the read's transfer: before its lookup reads
+  // the holds, between that and its decision, and after it. The read is
+  // answered in every case without a further release, and it takes the
+  // freed entry. Its own completion is withheld, so the set stays held.
+  task automatic case_wait_race(int set);
+    bit [27:0] base = 28'h0a50000;
+    bit [41:0] held_lines[$];
+    park_completions();
+    for (int i = 0; i < ENTRIES; i++) begin
+      held_lines.push_back(line(set, base + 28'(i)));
+      send(PORT_MESH, held_lines[i], OP_READ_SHARED, mesh_agent(i), -1, 2 * i);
+    end
+    wait_granted("race set held", 1000);
+    for (int d = -6; d <= 12; d++) begin
+      bit [41:0]  x = line(set, base + 28'h100 + 28'(d + 6));
+      bit [41:0]  freed = held_lines.pop_front();
+      longint     at = cycle + 12;
+      longint     a;
+      int         entry;
+      ref_request w;
+      entry = schedule_completion(PORT_MESH, freed, at + d);
+      send_caught(PORT_MESH, x, OP_READ_SHARED, mesh_agent(d + 9), int'(at - cycle - 1), w);
+      wait_answer(w, 60 + (d > 0 ? d : 0),
+                  $sformatf("read with a release %0d cycles from its transfer", d));
+      wait_completion(entry, at + d, a);
+      if (w != null && w.accepted != at)
+        bench_fail($sformatf("race read taken in cycle %0d, planned for %0d", w.accepted, at));
+      if (a != at + d)
+        bench_fail($sformatf("race completion transferred in cycle %0d, planned for %0d", a,
+                             at + d));
+      if (w != null && w.looked_up)
+        check_race(w, a, d);
+      held_lines.push_back(x);
+      step(30);
+    end
+    unpark_all();
+    wait_quiet("reads with a release at every offset from their transfer", 4000);
+  endtask
+
+  task automatic check_race(ref_request w, longint a, int d);
+    string note = "";
+    if (w.uncontended)
+      note = " (uncontended: also checked by the latency assertion)";
+    $display("waiting: release %0d cycles after the transfer: first output in cycle %0d, response in cycle %0d%s",
+             d, first_output(w) - w.accepted, w.response_valid - w.accepted,
+             note);
+  endtask
+
+  // A reset while a read waits for a victim. The slice forgets the read,
+  // and a read of the same line offered in the first cycle after clearing
+  // is served as in an empty slice, in cycle 7.
+  task automatic case_wait_reset(int set);
+    bit [27:0]  base = 28'h0a60000;
+    ref_request w;
+    longint     checks = model.latency_checks;
+    int         first = first_cycle_checks;
+    park_completions();
+    for (int i = 0; i < ENTRIES; i++)
+      send(PORT_MESH, line(set, base + 28'(i)), OP_READ_SHARED, mesh_agent(i), -1, 2 * i);
+    wait_granted("set held before the reset", 1000);
+    send_caught(PORT_MESH, line(set, base + 28'h100), OP_READ_SHARED, 5, 0, w);
+    step(30);
+    if (w != null && w.looked_up)
+      bench_fail("the read before the reset was answered while every entry of its set was held");
+    want_reset = 1'b1;
+    step(5);
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    send(PORT_MESH, line(set, base + 28'h100), OP_READ_SHARED, 5);
+    want_reset = 1'b0;
+    wait_ready();
+    wait_quiet("read of the waiting read's line in the first cycle after clearing");
+    step(18);
+    if (first_cycle_checks != first + 1)
+      bench_fail("the read after the reset was not offered in the first cycle after clearing");
+    if (model.latency_checks != checks + 1)
+      bench_fail("the read after the reset was not checked as uncontended");
+    alone(PORT_D2D, line(set, base), OP_READ_UNIQUE, 9, "read of the cleared set");
+  endtask
+
+  // What ends a wait. A read of a full set whose entries are all held
+  // waits; then the completion of a read of another set that was served by
+  // broadcast, because its set's word is uncorrectable, frees an entry that
+  // holds no directory entry, and the probe acknowledgement of a directory
+  // victim of a third set frees one that does. Only the second can make a
+  // victim eligible, so only it wakes the read, which finds none and waits
+  // again. A completion of a read of the full set then ends the wait.
+  task automatic case_wait_wakes(int set);
+    bit [27:0]  base = 28'h0a70000;
+    int         broken = set + 1;
+    int         other = set + 2;
+    bit [41:0]  full_lines[$];
+    ref_request w;
+    ref_request u;
+    ref_request v;
+    longint     cu;
+    longint     cv;
+    longint     a;
+    int         entry;
+
+    // a full set that nothing holds, and a line in the set to be broken
+    for (int i = 0; i < ENTRIES; i++)
+      send(PORT_MESH, line(other, base + 28'h100 + 28'(i)), OP_READ_SHARED, mesh_agent(i), -1, 2 * i);
+    send(PORT_D2D, line(broken, base + 28'h200), OP_READ_SHARED, 10);
+    wait_quiet("sets for the waking case");
+
+    park_completions();
+    for (int i = 0; i < ENTRIES; i++) begin
+      full_lines.push_back(line(set, base + 28'(i)));
+      send(PORT_MESH, full_lines[i], OP_READ_SHARED, mesh_agent(i), -1, 2 * i);
+    end
+    wait_granted("24 entries of the waking set held", 1000);
+    stick_data(set, 0, 0, 128'h1 << 28, 128'h0);
+    flip_data(broken, 0, 0, (128'h1 << 1) | (128'h1 << 2));
+    step(4);
+    model.ce_max += 1000;
+
+    send_caught(PORT_MESH, line(set, base + 28'h300), OP_READ_SHARED, 5, 0, w);
+    step(40);
+
+    // a broadcast read of the broken set, answered with the error flag
+    send_caught(PORT_MESH, line(broken, base + 28'h301), OP_READ_SHARED, 4, 0, u);
+    wait_answer(u, 200, "broadcast read beside the waiting read");
+    step(20);
+    entry = schedule_completion(PORT_MESH, u.addr, cycle + 2);
+    wait_completion(entry, cycle, cu);
+    step(40);
+    if (w != null && w.looked_up)
+      bench_fail("the waiting read was answered after a broadcast read's entry was freed");
+
+    // a read of the third set evicts a victim whose acknowledgement is held
+    set_latency(PARKED, PARKED, PARKED, PARKED);
+    send_caught(PORT_MESH, line(other, base + 28'h302), OP_READ_SHARED, 6, 0, v);
+    wait_answer(v, 100, "read that evicts a victim beside the waiting read");
+    set_latency(3, 6, 5, 9);
+    step(20);
+    entry = schedule_probe_ack(PORT_MESH, cycle + 2);
+    wait_ack(ACK_PROBE, entry, cycle, cv);
+    step(40);
+    if (w != null && w.looked_up)
+      bench_fail("the waiting read was answered after a victim of another set was freed");
+
+    // an entry of the full set freed
+    entry = schedule_completion(PORT_MESH, full_lines[11], cycle + 2);
+    wait_completion(entry, cycle, a);
+    wait_answer(w, 200, "the waiting read after an entry of its set was freed");
+    check_release(w, a, "waking case");
+    check_wakes(w, cu, cv, a);
+
+    unstick_data(set, 0, 0);
+    unpark_all();
+    wait_quiet("what ends a wait", 4000);
+  endtask
+
+  task automatic check_wakes(ref_request w, longint cu, longint cv, longint a);
+    if (w == null)
+      return;
+    step(20);
+    $display("waiting: lookups of the waiting read's set after cycles %0d (broadcast read freed) %0d (victim freed) %0d (entry of the set freed): %0d, %0d, %0d",
+             cu, cv, a, ce_pulses(cu, cv - 1), ce_pulses(cv, a - 1), ce_pulses(a, cycle));
+  endtask
+
+  task automatic run_waiting();
+    settings.ack_any_order = 1'b0;
+    set_latency(3, 6, 5, 9);
+    start_up();
+    case_wait_passing(100, 10, "read waiting beside 30 free entries");
+    case_wait_race(300);
+    case_wait_wakes(320);
+    case_wait_reset(310);
+    $display("waiting: %0d uncontended latency checks", model.latency_checks);
+  endtask
+
+  // ----------------------------------------------------------------------
   // Random runs
   // ----------------------------------------------------------------------
 
@@ -2096,7 +2505,11 @@ module pf_slice_tb;
     stray_after_grant_agent = -1;
     duplicate_probe_ack     = 1'b0;
     entry_completion_extra.delete();
+    ce_edges.delete();
     for (int p = 0; p < 2; p++) begin
+      last_request[p]         = null;
+      for (int e = 0; e < 64; e++)
+        ack_edge[p][e]        = -1;
       req_valid[p]            = 1'b0;
       ack_valid[p]            = 1'b0;
       last_accept_edge[p]     = -1;
@@ -2147,6 +2560,7 @@ module pf_slice_tb;
       "errors":       run_errors();
       "broadcast":    run_broadcast();
       "workload":     run_workload();
+      "waiting":      run_waiting();
       default:        bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
