@@ -8,7 +8,7 @@
 ECO1         := pf_slice_eco1
 ECO1_DIR     := $(BUILD)/$(ECO1)
 ECO1_PATCH   := eco/pf_slice-eco1.rtl.patch
-ECO1_PATCHES := $(ECO1_PATCH)
+ECO1_PATCHES := $(ECO1_PATCH) eco/pf_slice-eco1.bench.patch
 ECO1_START   := $(BUILD)/pf_slice/7_route
 ECO1_LIBERTY := $(LIBERTY_SS)
 

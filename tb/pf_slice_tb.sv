@@ -2057,9 +2057,8 @@ module pf_slice_tb;
   // of other sets pass it. `others` reads of other sets hold entries too,
   // so that 64 - 24 - others entries are free. A stuck bit in the set makes
   // each lookup of it pulse status_ce. The completion of the first read of
-  // another set frees an entry that holds a directory entry, so the waiting
-  // read is looked up again and waits again; the completion of a read of
-  // the full set ends the wait.
+  // another set frees an entry, so the waiting read is looked up again and
+  // waits again. The completion of a read of the full set ends the wait.
   task automatic case_wait_passing(int set, int others, string what);
     bit [27:0]  base = 28'h0a40000 + 28'(others << 12);
     bit [41:0]  full_lines[$];
@@ -2203,9 +2202,9 @@ module pf_slice_tb;
   // waits; then the completion of a read of another set that was served by
   // broadcast, because its set's word is uncorrectable, frees an entry that
   // holds no directory entry, and the probe acknowledgement of a directory
-  // victim of a third set frees one that does. Only the second can make a
-  // victim eligible, so only it wakes the read, which finds none and waits
-  // again. A completion of a read of the full set then ends the wait.
+  // victim of a third set frees one that does. Each of them wakes the read,
+  // which finds no eligible victim and waits again. A completion of a read
+  // of the full set then ends the wait.
   task automatic case_wait_wakes(int set);
     bit [27:0]  base = 28'h0a70000;
     int         broken = set + 1;
