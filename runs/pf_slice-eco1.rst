@@ -94,11 +94,54 @@ keep-out check (20 of 20 at the slice, 27 of 27 at the top with the ECO
 slice's abstract), and the scan shift through the slice's four chains,
 whose registers the ECO leaves alone.
 
-4 Not run or open
+4 The failing case
+==================
+
+The slice testbench's run ``waiting`` (seed 20) sets up the case of
+section 5.8.  The completions of 24 reads of one set and of 38 reads of
+other sets are withheld, which leaves exactly two conflict buffer entries
+free, and a read of the full set then waits while reads and an eviction
+of other sets arrive.  The run's checks that release 1.0 also meets are
+in ``tb/``, and all 12 slice runs pass with them on the 1.0 RTL.  The
+checks of the 1.1 rule are in ``eco/pf_slice-eco1.bench.patch``, which
+make applies with the RTL patch.  The outcomes below are from Verilator
+runs of the bench with and without that patch.
+
+==========================  ==================================  ===========
+Bench, RTL                  Result                              Runs passed
+==========================  ==================================  ===========
+1.0 bench, 1.0 RTL          pass                                12 of 12
+1.1 bench, 1.0 RTL          fail                                10 of 12
+1.1 bench, 1.1 RTL          pass                                12 of 12
+==========================  ==================================  ===========
+
+The first failure of each failing run on the 1.0 RTL is shown below.
+
+.. code-block:: text
+
+   FAIL  waiting seed 20: BENCH FAIL read waiting beside exactly two free
+         entries, read of another set: not answered in cycle 7 after its
+         transfer beside a read that waits for a victim (first output -1,
+         response -1) (cycle 484, test waiting)
+   FAIL  protocol seed 2: BENCH FAIL 61 conflict buffer entries in use
+         beside the waiting read, expected 63 (cycle 6583, test protocol)
+
+With the failure limit raised, the waiting run finds 32 failures on 1.0:
+the starved read of another set, the woken read's output in a + 8 or
+a + 10 instead of a + 9, and up to 52 lookups of the waiting read where
+three are expected.  On 1.1 the reads and the eviction of other sets
+answer in cycle 7, the woken read in a + 9, and the waiting read is looked
+up once for each freeing acknowledgement.
+
+The protocol models find the same fault (``doc/protocol.rst``, fault run
+P6): with three conflict buffer entries and the 1.0 wake, a read of
+another set is never chosen once acknowledgements stop.
+
+5 Not run or open
 =================
 
-* The sign-off run above used the bench of release 1.0 on the patched
-  RTL.  The ECO's own bench cases of the waiting rule were not yet part of
-  it.
-* The new cells are not sized by the stage's repair, which found no
-  violating path through them on the routed wires.
+* The sign-off run S24 above used the bench of release 1.0 on the
+  patched RTL.  The ECO's own bench cases of the waiting rule were not yet
+  part of it.
+* The stage's timing repair, limited to the new cells and the nets that
+  they drive, changed none of them.
