@@ -1208,7 +1208,13 @@ remote              remote requests from every die to every slice, cores
                     256-deep remote and core tables with acknowledgements
                     600 to 900 cycles late, and every source reading in every
                     cycle with broadcast on and then on shared lines, which
-                    reports the remote request table's occupancy
+                    reports the remote request table's occupancy; then remote
+                    reads waiting for the cores' late answers hold the
+                    table's lowest 184 entries while remote and mesh reads
+                    of new lines evict the dies' lines from four full sets
+                    of every slice, so that the entries above are reused
+                    while victim probes wait for the link, each probe flit
+                    naming the read that evicted its victim
 probes              probes of all four slices through the agent with few
                     credits, round-robin order, and a stray probe
                     acknowledgement dropped and counted
@@ -1217,7 +1223,10 @@ same_addr           a mesh and a remote request to one line reaching their
 errors              a correctable error counted once, two slices erring in
                     one cycle, uncorrectable errors in every slice, each
                     read back from its own counter, and counter clears swept
-                    across events
+                    across events; with ``+saturate``, outside the sign-off
+                    runs (``tb-top-saturate`` of the make fragment), over
+                    65,535 correctable lookups in every slice from a stuck
+                    check bit, each count reading all ones
 resets              each reset alone in mid-traffic, a read in flight when
                     the AXI reset comes, and an access in the first cycle
                     after each reset; AXI resets of the minimum width of five
@@ -1233,12 +1242,19 @@ link_reset          core resets in mid-traffic while the link partner is not
                     ``rst_n``, and credits held back after the reset
 test_mode           traffic while ``test_mode`` is high, with nothing sent on
                     the link and the PHY in reset, and a return through a
-                    core reset
+                    core reset; core resets in test mode in both ``aclken``
+                    phases, the AXI readies low from the edge at which the
+                    core ports go quiet, since the AXI clock then has every
+                    edge
 stalls              outputs refused for long stretches and probe credits
                     held back, directory victims filling half of each
                     conflict buffer while reads wait for free entries, and
                     full request queues, in which reads of other sets must
-                    pass and reads of the same sets must wait
+                    pass and reads of the same sets must wait; a held remote
+                    read in every slice while the cores send requests to
+                    other sets in every cycle, each slice serving at least
+                    450 per 1000 cycles, since a waiting request takes no
+                    lookups
 workload            the throughput figure of section 4.8 across the four
                     slices, which must reach 900
 ==================  ==========================================================

@@ -28,7 +28,7 @@ TB_TOP_RUNS := test=registers test=traffic test=traffic,sets=4,tags=40,seed=2 te
                test=probes test=same_addr test=errors test=resets test=link_reset \
                test=test_mode test=stalls test=workload
 
-.PHONY: tb-top tb-top-build tb-top-sim
+.PHONY: tb-top tb-top-build tb-top-sim tb-top-saturate
 
 # ----------------------------------------------------------------------
 # Verilator
@@ -63,6 +63,18 @@ tb-top: $(TB_TOP_BUILD)/obj/Vpf_top_tb
 	done; \
 	echo "tb-top: $$pass passed, $$fail failed"; \
 	test $$fail -eq 0
+
+# The errors run with the error counters filled to saturation: some 131,000 cycles,
+# too long for the sign-off runs, so it is run on its own.
+tb-top-saturate: $(TB_TOP_BUILD)/obj/Vpf_top_tb
+	@$< +test=errors +saturate +period_ns=$(TB_TOP_PERIOD) > $(TB_TOP_BUILD)/test_errors_saturate.log 2>&1; \
+	last=$$(grep -v '^- ' $(TB_TOP_BUILD)/test_errors_saturate.log | tail -1); \
+	grep -h '^NOTE.*saturation' $(TB_TOP_BUILD)/test_errors_saturate.log; \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(TB_TOP_BUILD)/test_errors_saturate.log; then \
+	  echo "tb-top-saturate: pass"; \
+	else \
+	  echo "tb-top-saturate: FAIL"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------
 # Four-state simulator

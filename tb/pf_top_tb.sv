@@ -845,6 +845,101 @@ module pf_top_tb;
     check_registers("after the deep tables");
     table_under_probe_load();
     check_registers("after the probe load");
+    table_reuse_under_victims();
+    check_registers("after the table reuse");
+  endtask
+
+  // Remote request table entries reused under victim probes
+  // A directory victim's probe carries the table index of the remote read whose lookup
+  // evicted it, and can reach the agent after that read's response. The agent reads the
+  // die and txn for the probe flit from the entry, so an entry is freed only after its
+  // response has been sent and every slice has since shown no waiting probe or passed 12
+  // probes, one to two such periods after the response (interface specification,
+  // section 9.3), and the flit always names the read that evicted the victim. Here
+  // remote reads that wait for the cores' late answers hold the table's lowest 184
+  // entries, so that every new remote request takes one of the entries above them, the
+  // lowest ones again and again. The dies fill four sets of every slice, and remote and
+  // mesh reads of new lines in those sets then evict the dies' lines, so that victim
+  // probes of remote and of mesh requesters wait in line for the link together.
+  localparam int PARKED_PER_SLICE = 46;
+  localparam int REUSE_SETS       = 4;
+  localparam int REUSE_WINDOW     = 3000;
+
+  task automatic table_reuse_under_victims();
+    int     saved_delay  = ack_delay;
+    int     saved_jitter = ack_jitter;
+    int     saved_credit = credit_delay;
+    int     saved_tags   = mix_tags;
+    int     saved_shared = mix_read_shared;
+    int     saved_unique = mix_read_unique;
+    int     saved_evict  = mix_evict_clean;
+    longint victims;
+    longint sent;
+    longint probes;
+
+    ready_percent = 100;
+    ack_delay     = 2;
+    ack_jitter    = 0;
+    credit_delay  = 1;
+    acks_by_due   = 1'b1;
+
+    // The dies fill four sets of every slice, and the cores take the lines that the
+    // parked reads will ask for, one in each of 46 sets.
+    for (int i = 0; i < 24; i++)
+      for (int k = 0; k < REUSE_SETS; k++)
+        for (int s = 0; s < 4; s++)
+          void'(remote_request(line_address(28'h01e_0000 + 28'(i), 9'(420 + 5 * k), s),
+                               OP_READ_SHARED, (i + k + s) % 4));
+    for (int i = 0; i < PARKED_PER_SLICE; i++)
+      for (int s = 0; s < 4; s++)
+        void'(mesh_request(s, line_address(28'h01f_0000 + 28'(i), 9'(100 + i), s),
+                           OP_READ_UNIQUE, i % 8));
+    wait_idle(6000, "dies fill four sets of every slice, cores take lines");
+
+    // Remote reads of the cores' lines, answered late by the cores: an answer's time is
+    // set as its probe arrives, and the cores answer in the order of those times.
+    ack_delay = REUSE_WINDOW + 1200;
+    for (int i = 0; i < PARKED_PER_SLICE; i++)
+      for (int s = 0; s < 4; s++)
+        void'(remote_request(line_address(28'h01f_0000 + 28'(i), 9'(100 + i), s),
+                             OP_READ_SHARED, (i + s) % 4));
+    step(700);
+    ack_delay = 12;
+
+    // Remote reads in every cycle and mesh reads in 30% of cycles, of new lines in the
+    // full sets
+    victims         = u_partner.remote_victim_probes;
+    sent            = u_partner.requests_sent;
+    probes          = u_partner.probe_order.size();
+    mix_tags        = 0;
+    mix_read_shared = 100;
+    mix_read_unique = 0;
+    mix_evict_clean = 0;
+    mix_sets.delete();
+    for (int k = 0; k < REUSE_SETS; k++)
+      mix_sets.push_back(420 + 5 * k);
+    board.table_highest = -1;
+    traffic_on(30, 100);
+    step(REUSE_WINDOW);
+    traffic_off();
+    victims = u_partner.remote_victim_probes - victims;
+    note($sformatf("table reuse: %0d remote reads, %0d probes to the dies, %0d of them victim probes of remote requesters, in %0d cycles; highest table entry %0d",
+                   u_partner.requests_sent - sent, u_partner.probe_order.size() - probes, victims,
+                   REUSE_WINDOW, board.table_highest));
+    check(victims >= 100, $sformatf("bench: only %0d victim probes of remote requesters", victims));
+    check(board.table_highest >= 4 * PARKED_PER_SLICE,
+          $sformatf("bench: highest table entry %0d, below the parked reads", board.table_highest));
+    wait_idle(6000, "after the table reuse");
+
+    acks_by_due     = 1'b0;
+    ack_delay       = saved_delay;
+    ack_jitter      = saved_jitter;
+    credit_delay    = saved_credit;
+    mix_tags        = saved_tags;
+    mix_read_shared = saved_shared;
+    mix_read_unique = saved_unique;
+    mix_evict_clean = saved_evict;
+    use_sets(32, 24, 7);
   endtask
 
   // Requests to other sets pass a waiting request (interface specification, section 5.8).
@@ -1259,6 +1354,86 @@ module pf_top_tb;
     board.registers.correctable_maybe = '0;
     step(4);
     check_registers("after clearing ERROR");
+
+    if ($test$plusargs("saturate")) begin
+      counters_saturate();
+      check_registers("after the saturated counters");
+    end
+  endtask
+
+  // Correctable counts saturate at all ones (interface specification, section 8)
+  // A check bit held at 1 in the check word of sets whose directory groups are all zero
+  // gives a correctable error at every lookup of those sets (section 5.6), and the
+  // write-back cannot correct it. Every slice takes clean evictions of lines that no
+  // agent holds in those sets, one lookup and one write-back each, until more than
+  // 65,535 lookups have erred, so that every SLICE_ERRORS_N must read all ones in its
+  // correctable count, and zero when read again. The evictions go around the model, and
+  // a core reset then clears the arrays and the registers.
+  // Each erring lookup takes a lookup and an update cycle, so this takes 131,000 cycles,
+  // about 26 s of simulation: more than a sign-off run may take. It runs only with
+  // +saturate, outside the sign-off runs (make -f tb/Makefile.top.mk tb-top-saturate).
+  localparam int SATURATION_LOOKUPS = 65536 + 64;
+
+  task automatic counters_saturate();
+    bit [31:0] data;
+    bit [1:0]  resp;
+    longint    start;
+    longint    least;
+
+    wait_idle(1000, "before the counters saturate");
+    bulk_sets.delete();
+    for (int word = 240; word < 248; word++)
+      for (int half = 0; half < 2; half++) begin
+        pf_sram_fault_pkg::stick($sformatf("g_bank0u_banku_dir_chk_1_h%0d", half), word,
+                                 128'h1 << 63, 128'h1 << 63);
+        bulk_sets.push_back(2 * word + half);
+      end
+    foreach (bulk_answered[s])
+      bulk_answered[s] = 0;
+    step(2);
+    bulk_evicts = 1'b1;
+    start = cycle;
+    do begin
+      step(256);
+      least = bulk_answered[0];
+      foreach (bulk_answered[s])
+        least = (bulk_answered[s] < least) ? bulk_answered[s] : least;
+    end while (least < SATURATION_LOOKUPS && cycle - start < 3 * SATURATION_LOOKUPS &&
+               failures == 0);
+    bulk_evicts = 1'b0;
+    while (g_port[0].u_port.bulk_active() || g_port[1].u_port.bulk_active() ||
+           g_port[2].u_port.bulk_active() || g_port[3].u_port.bulk_active()) begin
+      if (cycle - start > 3 * SATURATION_LOOKUPS + 200) begin
+        fail("bulk evictions not answered");
+        break;
+      end
+      step(1);
+    end
+    note($sformatf("counter saturation: %0d, %0d, %0d and %0d erring lookups in %0d cycles",
+                   bulk_answered[0], bulk_answered[1], bulk_answered[2], bulk_answered[3],
+                   cycle - start));
+    check(least >= SATURATION_LOOKUPS,
+          $sformatf("counter saturation: only %0d lookups in the least busy slice", least));
+    step(8);
+    for (int s = 0; s < 4; s++) begin
+      reg_read(slice_errors_address(s), data, resp);
+      check(resp === RESP_OKAY && data === 32'h0000_ffff,
+            $sformatf("SLICE_ERRORS_%0d after %0d correctable lookups: %h (resp %0d), expected 0000ffff",
+                      s, bulk_answered[s], data, resp));
+      reg_read(slice_errors_address(s), data, resp);
+      check(resp === RESP_OKAY && data === 32'h0,
+            $sformatf("SLICE_ERRORS_%0d read again after saturation: %h (resp %0d)", s, data,
+                      resp));
+    end
+    reg_read(REG_ERROR, data, resp);
+    check(resp === RESP_OKAY && data === 32'h0000_000f,
+          $sformatf("ERROR after correctable errors in every slice: %h", data));
+    pf_sram_fault_pkg::unstick("g_bank0u_banku_dir_chk_1_h0");
+    pf_sram_fault_pkg::unstick("g_bank0u_banku_dir_chk_1_h1");
+    core_reset_cycles(8);
+    wait_ready("after the saturated counters");
+    wait_link("after the saturated counters");
+    step(8);
   endtask
 
   // ======================================================================
@@ -1618,6 +1793,53 @@ module pf_top_tb;
     traffic_off();
     wait_idle(3000, "after test mode");
     check_registers("after test mode");
+    test_mode_axi_readies();
+    check_registers("after the core resets in test mode");
+  endtask
+
+  // AXI readies in test mode
+  // In test mode the AXI clock gate passes every clk edge (interface specification,
+  // section 7.1), and the AXI interface's readies fall at its next axi_clk edge after the
+  // synchronized core reset asserts (section 7.2). So in test mode they are low from the
+  // edge at which the core ports go quiet, in both aclken phases, where in functional
+  // mode one phase takes one edge more. The master makes no access in test mode, where
+  // register accesses are not defined; the readies of the idle interface are high before
+  // the reset. Each round leaves test mode during its reset.
+  task automatic test_mode_axi_readies();
+    for (int round = 0; round < 4; round++) begin
+      wait (!u_axi.busy);
+      @(negedge clk);
+      test_mode = 1'b1;
+      step(6);
+      u_axi.to_sample_point();
+      step(round % 2);
+      check({awready, wready, arready} === 3'b111,
+            $sformatf("test mode, round %0d: idle AXI readies %b before the core reset", round,
+                      {awready, wready, arready}));
+      rst_n      = 1'b0;
+      core_fall  = cycle;
+      core_quiet = 1'b1;
+      link_down  = 1'b1;
+      core_resets++;
+      u_partner.core_reset_fell(core_fall + CREDIT_QUIET_EDGE);
+      step(CORE_QUIET_EDGE);
+      check({awready, wready, arready} === 3'b000,
+            $sformatf("test mode, round %0d: AXI readies %b %0d edges after rst_n fell, in %s phase",
+                      round, {awready, wready, arready}, cycle - core_fall,
+                      (round % 2) ? string'("the other") : string'("the AXI edge's")));
+      u_partner.drop_link();
+      board.core_reset();
+      flush_ports();
+      step(1);
+      test_mode = 1'b0;
+      step(4 + round);
+      rst_n      = 1'b1;
+      core_rise  = cycle;
+      core_quiet = 1'b0;
+      link_down  = 1'b0;
+      wait_ready($sformatf("core reset %0d in test mode", round));
+      wait_link($sformatf("core reset %0d in test mode", round));
+    end
   endtask
 
   // ======================================================================
@@ -1631,6 +1853,91 @@ module pf_top_tb;
     check_registers("after the deep victims");
     full_queue();
     check_registers("after the full queues");
+    held_reads_wait();
+    check_registers("after the held remote reads");
+  endtask
+
+  // A held read takes no lookups while it waits
+  // A request whose line is held waits until the line is released, and requests to other
+  // sets pass it (interface specification, section 5.8). The bank takes one lookup or one
+  // update in each cycle (probe filter specification, section 4.3), so a waiting request
+  // that was looked up again and again would take lookups from the requests that pass
+  // it. A die holds a line of every slice, a core's read of it waits 2,000 cycles for
+  // the die's answer, and a remote read of the line lands in the slice's empty queue and
+  // waits behind it. Every core then sends requests to other sets in every cycle, and
+  // each slice must serve them at no less than 90% of the bank's 500 requests per 1000
+  // cycles.
+  localparam int HELD_WINDOW = 1500;
+  localparam int HELD_FLOOR  = 450;
+
+  task automatic held_reads_wait();
+    int       saved_delay  = ack_delay;
+    int       saved_jitter = ack_jitter;
+    int       saved_credit = credit_delay;
+    int       saved_tags   = mix_tags;
+    int       saved_shared = mix_read_shared;
+    int       saved_unique = mix_read_unique;
+    int       saved_evict  = mix_evict_clean;
+    bit [7:0] waiting_txn[4];
+    longint   at_start[4];
+    longint   count;
+    top_request t;
+
+    ready_percent = 100;
+    ack_delay     = 2;
+    ack_jitter    = 0;
+    for (int s = 0; s < 4; s++)
+      void'(remote_request(line_address(28'h01c_0000, 9'd511, s), OP_READ_UNIQUE, 1));
+    wait_idle(1000, "a die takes a line of every slice");
+
+    // The die answers the cores' probes late: the answer's time is set as the probe
+    // arrives.
+    ack_delay = 2000;
+    for (int s = 0; s < 4; s++)
+      void'(mesh_request(s, line_address(28'h01c_0000, 9'd511, s), OP_READ_SHARED, 2));
+    step(60);
+    ack_delay = 12;
+    for (int s = 0; s < 4; s++)
+      waiting_txn[s] = remote_request(line_address(28'h01c_0000, 9'd511, s), OP_READ_SHARED, 2);
+    step(60);
+
+    // The workload's mix on every other set, from the cores alone
+    credit_delay    = 1;
+    mix_tags        = 0;
+    mix_read_shared = 50;
+    mix_read_unique = 25;
+    mix_evict_clean = 15;
+    use_sets(384, 127, 1);
+    traffic_on(100, 0);
+    step(200);
+    foreach (at_start[s])
+      at_start[s] = board.served_bank[s][0];
+    step(HELD_WINDOW);
+    for (int s = 0; s < 4; s++) begin
+      t = board.find(10, waiting_txn[s]);
+      if (t == null)
+        fail($sformatf("bench: slice %0d's held remote read not found", s));
+      else if (t.model != null)
+        check(!t.model.looked_up,
+              $sformatf("bench: slice %0d's held remote read looked up in the window", s));
+      count = board.served_bank[s][0] - at_start[s];
+      note($sformatf("slice %0d: %0d requests per 1000 cycles served past a held remote read",
+                     s, count * 1000 / HELD_WINDOW));
+      check(count * 1000 >= HELD_FLOOR * HELD_WINDOW,
+            $sformatf("slice %0d: %0d requests per 1000 cycles served while a held read waits, below %0d",
+                      s, count * 1000 / HELD_WINDOW, HELD_FLOOR));
+    end
+    traffic_off();
+    wait_idle(3000, "after the held remote reads");
+
+    ack_delay       = saved_delay;
+    ack_jitter      = saved_jitter;
+    credit_delay    = saved_credit;
+    mix_tags        = saved_tags;
+    mix_read_shared = saved_shared;
+    mix_read_unique = saved_unique;
+    mix_evict_clean = saved_evict;
+    use_sets(32, 24, 7);
   endtask
 
   // Outputs refused for long stretches fill the slices' output queues, so lookups stop
@@ -1987,6 +2294,9 @@ module pf_top_tb;
 
   // Watchdog, and an early end once something has failed
   initial begin
+    // The errors run with +saturate fills the error counters.
+    if ($test$plusargs("saturate"))
+      watchdog_cycles = 180000;
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
     forever begin
       step(64);

@@ -78,6 +78,15 @@ module top_mesh_port
     a.data  = pack_ack(kind, entry, agent, addr);
     a.due   = cycle + delay;
     a.stray = stray;
+    if (acks_by_due) begin
+      for (int i = acks.size() - 1; i >= 0; i--)
+        if (acks[i].due <= a.due) begin
+          acks.insert(i + 1, a);
+          return;
+        end
+      acks.push_front(a);
+      return;
+    end
     acks.push_back(a);
   endfunction
 
@@ -117,6 +126,62 @@ module top_mesh_port
   endfunction
 
   // ======================================================================
+  // Bulk evictions, around the scoreboard
+  // ======================================================================
+
+  bit        bulk_offered;      // a bulk request is on the port until its transfer
+  bit [95:0] bulk_request;
+  int        bulk_open;         // bulk requests taken and not yet answered
+
+  function automatic bit bulk_active();
+    return bulk_evicts || bulk_offered || bulk_open > 0;
+  endfunction
+
+  function automatic void bulk_step();
+    request_t  r;
+    response_t rsp;
+
+    if (!bulk_offered && bulk_evicts && bulk_sets.size() > 0) begin
+      r.addr  = line_address(28'h0c0_0000 | 28'(below(28'h10_0000)),
+                             9'(bulk_sets[below(bulk_sets.size())]), SLICE);
+      r.op    = OP_EVICT_CLEAN;
+      r.agent = 4'(below(8));
+      r.txn   = 8'(below(256));
+      bulk_request = pack_request(r);
+      bulk_offered = 1'b1;
+    end
+    req_valid     = bulk_offered;
+    req_data      = bulk_offered ? bulk_request : '0;
+    rsp_in_valid  = 1'b0;
+    rsp_in_data   = '0;
+    probe_ready   = 1'b1;
+    rsp_out_ready = 1'b1;
+    bank_ready    = 1'b1;
+
+    if (bulk_offered && req_ready === 1'b1) begin
+      bulk_offered = 1'b0;
+      bulk_open++;
+    end
+    if (probe_valid === 1'b1)
+      fail($sformatf("slice %0d: probe %h for a bulk eviction of a line that no agent holds",
+                     SLICE, probe_data));
+    if (bank_valid === 1'b1)
+      fail($sformatf("slice %0d: data-bank command %h for a bulk clean eviction", SLICE,
+                     bank_data));
+    if (rsp_out_valid === 1'b1) begin
+      rsp = unpack_response(rsp_out_data);
+      if (bulk_open == 0 || rsp.kind != RSP_EVICT_DONE || rsp.error)
+        fail($sformatf("slice %0d: response %h to a bulk clean eviction (%0d open)", SLICE,
+                       rsp_out_data, bulk_open));
+      bulk_open--;
+      bulk_answered[SLICE]++;
+    end
+    last_probe_valid = 1'b0;
+    last_rsp_valid   = 1'b0;
+    last_bank_valid  = 1'b0;
+  endfunction
+
+  // ======================================================================
   // Every cycle, between clock edges
   // ======================================================================
 
@@ -126,6 +191,11 @@ module top_mesh_port
     probe_t   p;
     response_t rsp;
     directed_t d;
+
+    if (bulk_active() && !core_quiet && pending == null && acks.size() == 0) begin
+      bulk_step();
+      return;
+    end
 
     // Request source. The handle test stands alone: Verilator 5.046 gets a null test
     // joined with && wrong in this block.

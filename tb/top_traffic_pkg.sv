@@ -17,6 +17,8 @@ package top_traffic_pkg;
   int ack_delay     = 2;     // cycles from a probe or grant to its first acknowledgement
   int ack_jitter    = 0;     // extra random cycles on top of ack_delay
   int credit_delay  = 3;     // partner's delay in returning a transmit credit
+  bit acks_by_due;           // cores answer in the order of their due cycles, not of the
+                             // probes and grants, so that a late answer holds back no other
 
   // Outputs of a slice refused until hold_until (bit 0 probes, bit 1 responses, bit 2
   // bank commands)
@@ -42,6 +44,16 @@ package top_traffic_pkg;
 
   directed_t mesh_directed[4][$];
   directed_t remote_directed[$];
+
+  // Bulk evictions
+  // While bulk_evicts is set, every mesh port offers a clean eviction in every cycle, of
+  // a random tag in one of bulk_sets, which no agent holds. These go around the
+  // scoreboard: each must be answered evict done with no probe and no data-bank command
+  // (interface specification, section 5.3), and the ports count the answers. They serve
+  // runs that need many lookups and no model, such as counter saturation.
+  bit     bulk_evicts;
+  int     bulk_sets[$];
+  longint bulk_answered[4];
 
   // Reset state, written by the bench top
   bit core_quiet;            // from the core reset's start until its release
