@@ -1182,8 +1182,11 @@ waiting (20)        a read of a full directory set whose 24 entries are all
                     from 6 cycles before to 12 after a read's transfer;
                     the completion of a broadcast read, which holds no
                     directory entry, and the acknowledgement of a directory
-                    victim; and a reset while a read waits, with a read of
-                    its line in the first cycle after clearing
+                    victim; a reset while a read waits, with a read of
+                    its line in the first cycle after clearing; and a read
+                    that waits in each of the 16 request queue entries in
+                    turn, placed there by evictions that wait for a held
+                    line of another set
 ==================  ==========================================================
 
 An assertion in every run of the slice testbench checks that the first

@@ -21,6 +21,10 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
   each offset gives 7 (seen), d + 9 (waited) or one further cycle that
   is the same for every offset (looked up again at once), and the three
   outcomes follow in that order as d rises.
+* The same lookups, one on arrival, one after a freeing in another set
+  and the last after one in its own set, with the waiting read in each of
+  the 16 request queue entries in turn, placed there by evictions that
+  wait for a held line of another set.
 * The protocol run's returned-reservation case: 63 entries in use, not
   61 or 63, because the waiting read holds no reservation.
 
@@ -53,7 +57,7 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
                             model.holds.size()));
      wait_quiet($sformatf("reads behind the reservation of entries %0d and %0d", pair, pair + 1), 4000);
    endtask
-@@ -2035,8 +2038,17 @@
+@@ -2037,8 +2040,17 @@
      return count;
    endfunction
  
@@ -72,7 +76,7 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
      wait_answer(r, 100, {what, ": not answered beside the waiting read"});
      if (r == null || !r.looked_up)
        return;
-@@ -2044,10 +2056,15 @@
+@@ -2046,10 +2058,15 @@
               first_output(r) - r.accepted, r.response_valid - r.accepted);
    endtask
  
@@ -89,7 +93,7 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
      $display("waiting: %s: first output in cycle a + %0d, response in cycle a + %0d", what,
               first_output(w) - a, w.response_valid - a);
    endtask
-@@ -2082,7 +2099,9 @@
+@@ -2084,7 +2101,9 @@
                             model.holds.size(), ENTRIES + others));
      stick_data(set, 0, 0, 128'h1 << 28, 128'h0);
      step(4);
@@ -100,7 +104,7 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
  
      send_caught(PORT_MESH, line(set, base + 28'h200), OP_READ_SHARED, 5, 0, w);
      step(40);
-@@ -2111,12 +2130,48 @@
+@@ -2113,12 +2132,48 @@
      wait_completion(entry, cycle, a);
      wait_answer(w, 200, {what, ": the waiting read after an entry of its set was freed"});
      check_release(w, a, what);
@@ -149,7 +153,7 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
    // A completion that frees an entry of a read's full set, at every offset
    // from -6 to 12 cycles from the read's transfer: before its lookup reads
    // the holds, between that and its decision, and after it. The read is
-@@ -2131,6 +2186,9 @@
+@@ -2133,6 +2188,9 @@
        send(PORT_MESH, held_lines[i], OP_READ_SHARED, mesh_agent(i), -1, 2 * i);
      end
      wait_granted("race set held", 1000);
@@ -159,7 +163,7 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
      for (int d = -6; d <= 12; d++) begin
        bit [41:0]  x = line(set, base + 28'h100 + 28'(d + 6));
        bit [41:0]  freed = held_lines.pop_front();
-@@ -2157,13 +2215,57 @@
+@@ -2159,13 +2217,57 @@
      wait_quiet("reads with a release at every offset from their transfer", 4000);
    endtask
  
@@ -218,7 +222,26 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
    endtask
  
    // A reset while a read waits for a victim. The slice forgets the read,
-@@ -2233,7 +2335,9 @@
+@@ -2247,7 +2349,9 @@
+                     port == PORT_MESH ? mesh_agent(i) : d2d_agent(i), 0, r);
+         occupants.push_back(r);
+       end
+-      model.ce_max += 1000;
++      // the model sees only the lookup that ends the wait; two lookups wait
++      model.ce_min += 2;
++      model.ce_max += 2;
+ 
+       send_caught(port, line(set, base + 28'h300 + 28'(k)), OP_READ_SHARED,
+                   port == PORT_MESH ? 5 : 9, 0, w);
+@@ -2270,6 +2374,7 @@
+       wait_completion(entry, cycle, a);
+       wait_answer(w, 200, {what, ": after an entry of its set was freed"});
+       check_release(w, a, what);
++      check_lookups(w, c1, a, what);
+ 
+       // the parked evictions follow the release of their line
+       entry = schedule_completion(holder_port, held, cycle + 2);
+@@ -2319,7 +2424,9 @@
      stick_data(set, 0, 0, 128'h1 << 28, 128'h0);
      flip_data(broken, 0, 0, (128'h1 << 1) | (128'h1 << 2));
      step(4);
@@ -229,7 +252,7 @@ fails. Apply with patch -p1 on top of the 1.0-compatible waiting run
  
      send_caught(PORT_MESH, line(set, base + 28'h300), OP_READ_SHARED, 5, 0, w);
      step(40);
-@@ -2272,18 +2376,43 @@
+@@ -2358,18 +2465,43 @@
      wait_quiet("what ends a wait", 4000);
    endtask
  

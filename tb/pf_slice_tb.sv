@@ -1904,6 +1904,8 @@ module pf_slice_tb;
   // one at a time in a chosen cycle.
   localparam int PARKED = 100_000_000;
 
+  localparam int QUEUE_ENTRIES = 16;
+
   task automatic park_completions();
     settings.completion_extra[PORT_MESH] = PARKED;
     settings.completion_extra[PORT_D2D]  = PARKED;
@@ -2198,6 +2200,90 @@ module pf_slice_tb;
     alone(PORT_D2D, line(set, base), OP_READ_UNIQUE, 9, "read of the cleared set");
   endtask
 
+  // A read that waits for a victim, placed in each request queue entry in
+  // turn. Mesh requests take the lowest free entries and d2d requests the
+  // highest, so the entries on one side of entry k are filled first by
+  // evictions of a held line of another set. Evictions take no conflict
+  // buffer entry, so every freeing in a round is one that the round makes.
+  // The waiting read keeps the entry freed in its set, so the set stays
+  // full for the next round.
+  task automatic case_wait_queue_entries(int set);
+    bit [27:0]  base = 28'h0a80000;
+    int         parked_set = set + 40;
+    bit [41:0]  full_lines[$];
+    bit [41:0]  other_lines[$];
+
+    park_completions();
+    for (int i = 0; i < ENTRIES; i++) begin
+      full_lines.push_back(line(set, base + 28'(i)));
+      send(PORT_MESH, full_lines[i], OP_READ_SHARED, mesh_agent(i), -1, 2 * i);
+    end
+    for (int i = 0; i < QUEUE_ENTRIES; i++)
+      other_lines.push_back(line(set + 1 + i, base + 28'h100 + 28'(i)));
+    hold_other_lines(QUEUE_ENTRIES, set + 1, base + 28'h100);
+    wait_granted("queue entry case: full set and other lines held", 1000);
+    stick_data(set, 0, 0, 128'h1 << 28, 128'h0);
+    step(4);
+
+    for (int k = 0; k < QUEUE_ENTRIES; k++) begin
+      string      what = $sformatf("read waiting in queue entry %0d", k);
+      int         port = k < QUEUE_ENTRIES / 2 ? PORT_MESH : PORT_D2D;
+      int         holder_port = port == PORT_MESH ? PORT_D2D : PORT_MESH;
+      int         occupied = port == PORT_MESH ? k : QUEUE_ENTRIES - 1 - k;
+      int         holder = holder_port == PORT_MESH ? mesh_agent(k) : d2d_agent(k);
+      bit [41:0]  held = line(parked_set, base + 28'h200 + 28'(k));
+      ref_request occupants[$];
+      ref_request w;
+      longint     c1;
+      longint     a;
+      int         entry;
+
+      // queue entries taken behind a held line
+      send(holder_port, held, OP_READ_SHARED, holder);
+      wait_granted({what, ": parked line held"}, 200);
+      for (int i = 0; i < occupied; i++) begin
+        ref_request r;
+        send_caught(port, held, OP_EVICT_CLEAN,
+                    port == PORT_MESH ? mesh_agent(i) : d2d_agent(i), 0, r);
+        occupants.push_back(r);
+      end
+      model.ce_max += 1000;
+
+      send_caught(port, line(set, base + 28'h300 + 28'(k)), OP_READ_SHARED,
+                  port == PORT_MESH ? 5 : 9, 0, w);
+      step(40);
+      if (w != null && w.looked_up)
+        bench_fail($sformatf("%s: answered while every entry of its set was held", what));
+      foreach (occupants[i])
+        if (occupants[i] != null && occupants[i].looked_up)
+          bench_fail($sformatf("%s: eviction %0d answered while its line was held", what, i));
+
+      // an entry of another set freed
+      entry = schedule_completion(PORT_MESH, other_lines[k], cycle + 2);
+      wait_completion(entry, cycle, c1);
+      step(40);
+      if (w != null && w.looked_up)
+        bench_fail($sformatf("%s: answered after an entry of another set was freed", what));
+
+      // an entry of the full set freed
+      entry = schedule_completion(PORT_MESH, full_lines[k], cycle + 2);
+      wait_completion(entry, cycle, a);
+      wait_answer(w, 200, {what, ": after an entry of its set was freed"});
+      check_release(w, a, what);
+
+      // the parked evictions follow the release of their line
+      entry = schedule_completion(holder_port, held, cycle + 2);
+      foreach (occupants[i])
+        wait_answer(occupants[i], 200,
+                    $sformatf("%s: eviction %0d after its line was freed", what, i));
+      step(10);
+    end
+
+    unstick_data(set, 0, 0);
+    unpark_all();
+    wait_quiet("reads waiting in every queue entry", 4000);
+  endtask
+
   // What ends a wait. A read of a full set whose entries are all held
   // waits; then the completion of a read of another set that was served by
   // broadcast, because its set's word is uncorrectable, frees an entry that
@@ -2288,6 +2374,7 @@ module pf_slice_tb;
     case_wait_race(300);
     case_wait_wakes(320);
     case_wait_reset(310);
+    case_wait_queue_entries(400);
     $display("waiting: %0d uncontended latency checks", model.latency_checks);
   endtask
 
