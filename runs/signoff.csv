@@ -39,3 +39,17 @@ pf_top,setup_slack_ns,0.01922
 pf_top,synth_cells,23585
 pf_top,timed_endpoints,28642
 pf_top,wire_length_um,607204
+pf_top-eco1,bench_bank_ops_per_kcycle,999
+pf_top-eco1,cell_area_um2,4726.75
+pf_top-eco1,core_area_um2,430566
+pf_top-eco1,die_area_um2,433410
+pf_top-eco1,excepted_endpoints,12
+pf_top-eco1,exceptions,7
+pf_top-eco1,hold_slack_ns,0.00949
+pf_top-eco1,max_delays_ns,0.952
+pf_top-eco1,period_ns,0.952
+pf_top-eco1,power_mw,777.804
+pf_top-eco1,setup_slack_ns,0.01922
+pf_top-eco1,synth_cells,23585
+pf_top-eco1,timed_endpoints,28642
+pf_top-eco1,wire_length_um,607204

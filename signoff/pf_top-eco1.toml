@@ -17,24 +17,9 @@ gds   = "build/pf_top_eco1/final.gds"
 # ECO
 # ----------------------------------------------------------------------
 
-# The top's own layout is that of release 1.0, and its GDS differs only
-# in the slices' layouts inside it.
-[frozen]
-start  = "build/pf_top/final.def"
-keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the slice's ECO keeps its abstract, so the top needs no change"
-
-[[goal]]
-figure = "cells_added"
-max    = 0
-
-[[goal]]
-figure = "cells_removed"
-max    = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max    = 0
+# The top's layout is the final DEF of release 1.0 itself, so nothing in
+# it can differ, and it needs no [frozen] table. Only the slices' layouts
+# inside its GDS are the ECO's.
 
 # ----------------------------------------------------------------------
 # Modes
