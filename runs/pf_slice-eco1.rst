@@ -53,6 +53,12 @@ missed setup by 39 ps at SS on ``mesh_req_valid`` to the wait flags,
 because the new netlist placed the request's write term earlier in the
 cone.  The single rectified net keeps the 1.0 structure of those paths.
 
+The stage repeats exactly: CI's build of commit ``d98f376``, from a clean
+checkout, gave the same final DEF of the ECO slice (SHA-256 beginning
+``afb3332d``) as the build of S24, and the 1.0 DEFs of both levels as
+release 1.0 (``3d8321ac`` and ``2a69ea4a``).  That CI run passed every
+step in 23 minutes.
+
 The ECO netlist is proved equal to the patched RTL
 (``make equivalence-pf_slice_eco1``): the RTL against the new synthesized
 netlist in 11 s, and that netlist against the ECO netlist, register by
@@ -137,7 +143,51 @@ The protocol models find the same fault (``doc/protocol.rst``, fault run
 P6): with three conflict buffer entries and the 1.0 wake, a read of
 another set is never chosen once acknowledgements stop.
 
-5 Not run or open
+5 Mutant survivors
+==================
+
+The sign-off command's mutant check of the ECO slice, run alone with the
+ECO's testbench change on commit ``d98f376`` (``--only bench,mutants``),
+catches 30 of 30 mutants and 19 of 20 in control logic.  Survivors 2 and
+99 of the 1.0 bench, in the request queue's wait flag and eligibility of
+one queue entry, are caught once the run ``waiting`` places the waiting
+read in each of the 16 queue entries in turn, behind evictions that wait
+on a held line.  Each makes the read that should wait be looked up again
+at once, and the lookup count finds it.
+
+Survivor 103 inverts a write term of the age matrix's diagonal bit
+``older[i][i]``, and no test can see it.  A request port is ready only
+while at least two queue entries are free, so the mesh and the remote
+request written in one cycle never take the same entry, and the entry
+written is free, so each write of entry i clears the bit.  The bit is
+read only through the choice of entry i, which needs the entry valid,
+which needs such a write since reset, and the same-set order skips it.
+
+The top's mutant check, run alone on the 1.0 RTL with the testbench of
+commit ``11db5e3``, catches 28 of 30 and 17 of 20.  Its survivors, and why
+no test of the specification catches them, are listed below.
+
+====  ==================================  ===========================================
+No.   Mutant                              Reason
+====  ==================================  ===========================================
+7     the slice's ``open`` loses its      it is high one cycle more only while both
+      reset                               of its readers are still held in reset,
+                                          which a core reset of the minimum width
+                                          of section 7.4 always covers
+17    the transmit data gate is always    the data differ only while ``tx_valid``
+      enabled                             is low, when the PHY does not take them
+90    a release leaves one pending        every reader of the bit also needs
+      acknowledgement bit of an entry     ``configured``, which is cleared with it
+                                          and set again only with a new value
+96    a waiting read's flag clears only   on 1.0 only the timing of a repeated
+      in cycles without a release         lookup moves, which release 1.0 does not
+                                          specify
+109   an error counter's saturation flag  it needs 131,072 cycles, beyond the
+      stuck at 0                          sign-off runs' time; the opt-in run
+                                          ``tb-top-saturate`` catches it
+====  ==================================  ===========================================
+
+6 Not run or open
 =================
 
 * The sign-off run S24 above used the bench of release 1.0 on the
