@@ -241,11 +241,13 @@ $(ECO1_DIR)/reports/final.%.endpoint_slack: $(ECO1_DIR)/final.def flow/common/en
   flow/common/stage_timing.tcl $(wildcard constraints/pf_slice.*sdc)
 	$(call logged,$(eco1_env) STAGE=final MODE=$* $(call LAYOUT,flow/common/endpoint_slack.tcl),$(ECO1_DIR)/logs/final.$*.endpoint_slack.log)
 
-timing-correlation-$(ECO1): $(foreach mode,$(CORRELATION_MODES),$(ECO1_DIR)/reports/final.$(mode).endpoint_slack)
+# The modes are read at the second expansion, since the correlation's
+# own make fragment is included after this one.
+timing-correlation-$(ECO1): $$(foreach mode,$$(CORRELATION_MODES),$(ECO1_DIR)/reports/final.$$(mode).endpoint_slack)
 	$(CORRELATION) --level $(ECO1) --signoff $(SIGNOFF_OUT)/pf_slice-eco1 --flow $(ECO1_DIR) \
 	  --modes $(CORRELATION_MODES) --report $(ECO1_DIR)/reports/final.correlation.rpt
 
-timing-correlation-pf_top_eco1: $(foreach mode,$(CORRELATION_MODES),$(BUILD)/pf_top/reports/final.$(mode).endpoint_slack)
+timing-correlation-pf_top_eco1: $$(foreach mode,$$(CORRELATION_MODES),$(BUILD)/pf_top/reports/final.$$(mode).endpoint_slack)
 	@mkdir -p $(TOP_ECO1_DIR)/reports
 	$(CORRELATION) --level pf_top --signoff $(SIGNOFF_OUT)/pf_top-eco1 --flow $(BUILD)/pf_top \
 	  --modes $(CORRELATION_MODES) --report $(TOP_ECO1_DIR)/reports/final.correlation.rpt
