@@ -95,10 +95,30 @@ added, 24 removed, none resized or moved, and 190 nets rerouted.  The
 slice's abstract is unchanged, and its Liberty views differ from those of
 1.0 by less than 0.2 ps in a few table entries.
 
-The project's own checks of the ECO slice pass: the floorplan and
-keep-out check (20 of 20 at the slice, 27 of 27 at the top with the ECO
-slice's abstract), and the scan shift through the slice's four chains,
-whose registers the ECO leaves alone.
+The project's own checks of release 1.1 pass, each run on its own with
+the targets of ``eco/eco.mk``.  Their results are listed below.
+
+===========================  =================================================
+Check                        Result
+===========================  =================================================
+Floorplan and keep-out       20 of 20 at the slice, 27 of 27 at the top with
+                             the ECO slice's abstract
+Scan shift                   the slice's 4 chains and the top's 20, lengths as
+                             in 1.0, since the ECO leaves every register alone
+Four-state                   no unknown control output after reset at either
+                             level
+Flat timing                  +14.0 ps setup at SS, +9.3 ps hold at FF, every
+                             PHY path met, skew across the levels 22.5 ps at
+                             FF, as with the 1.0 slice
+IR at the PHY and through    1.40% VDD and 0.85% VSS at the PHY, 1.64% and
+the slices                   1.53% through a slice, with the ECO slice's power
+Flow against sign-off,       setup -1.5 ps and hold +1.3 ps at worst over
+slice                        sign-off's 50 worst endpoints (at most 2 ps)
+===========================  =================================================
+
+Only the slice budgets changed, as the specification's section 9.7
+describes.  The comparison of the top's flow with its sign-off on the ECO
+slice was not run.
 
 4 The failing case
 ==================
