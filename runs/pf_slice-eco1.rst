@@ -120,6 +120,22 @@ Only the slice budgets changed, as the specification's section 9.7
 describes.  The comparison of the top's flow with its sign-off on the ECO
 slice was not run.
 
+The top with the ECO slice, run R29, is the routed top of release 1.0
+with the ECO slice's views, GDS and RTL (``signoff/pf_top-eco1.toml``).
+Its sign-off passed 29 checks, among them levels on the slice's run S24,
+slack (+19.2 ps setup at SS, +9.5 ps hold at FF, as in 1.0), DRC, LVS,
+IR and the top's bench and mutants.  It failed two checks of its first
+configuration, whose ``[frozen]`` table named the 1.0 final DEF as start:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 67 s
+           error run: frozen.start is the final layout itself
+   ERROR goals        1 of 4 items passed
+
+The top's DEF is the 1.0 one itself, so the table was removed, and a run
+without it was started.
+
 4 The failing case
 ==================
 

@@ -118,7 +118,13 @@ R27  S23                  ECO        +5.5      0        9.7      --        --   
 R28  S23                  ECO        +1.2      0        9.3      --        0      --      ``pf_top_ir.rst``
 R28  S23                  sign-off   +19.2     0        9.5      --        --     --      ``pf_top_ir.rst``
 R28  S23                  release    +19.2     0        9.5      --        --     --      ``release-1.0.rst``
+R29  S24                  sign-off   +19.2     0        9.5      --        --     --      ``pf_slice-eco1.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
+
+R29 is the routed top of R28, unchanged, signed off with the views and
+GDS of the ECO slice S24 of release 1.1.  Its row counts it as signed
+off by timing, and its record gives the two checks that its first
+configuration failed.
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
 the abstract of the placed slice, whose mesh pins were then on its inner
