@@ -122,9 +122,9 @@ R29  S24                  sign-off   +19.2     0        9.5      --        --   
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 R29 is the routed top of R28, unchanged, signed off with the views and
-GDS of the ECO slice S24 of release 1.1.  Its row counts it as signed
-off by timing, and its record gives the two checks that its first
-configuration failed.
+GDS of the ECO slice S24 of release 1.1.  Its row gives the timing of
+that sign-off run, and its record gives the two checks that the run's
+first configuration failed.
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
 the abstract of the placed slice, whose mesh pins were then on its inner
