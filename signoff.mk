@@ -7,7 +7,8 @@
 # the two slices side by side and then the tops, and the project's own
 # checks run on the final netlists and layouts of both releases:
 # floorplan and keep-out, scan shift, four-state, flat timing, the IR drop
-# at the PHY, and the flow's final timing against sign-off's. Each step
+# at the PHY, and the flow's final timing against sign-off's. Release
+# 1.1's top and checks come first. Each step
 # runs even when one before it failed, and the target fails if any did.
 # SIGNOFF_OPTIONS=--record records the sign-off runs. SIGNOFF_TOPS_TOGETHER
 # set to 1 runs the two tops side by side too, where memory allows.
@@ -19,21 +20,21 @@ SIGNOFF_LOGS          := $(BUILD)/signoff_logs
 signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS)
 
 SIGNOFF_ROUND_SLICES := "$(call signoff_run,pf_slice)" "$(call signoff_run,pf_slice-eco1)"
-SIGNOFF_ROUND_TOPS   := "$(call signoff_run,pf_top)" "$(call signoff_run,pf_top-eco1)"
+SIGNOFF_ROUND_TOPS   := "$(call signoff_run,pf_top-eco1)" "$(call signoff_run,pf_top)"
 
 SIGNOFF_CHECKS := \
-    "$(MAKE) check-floorplan-pf_slice check-floorplan-pf_top FLOORPLAN_STAGE=final" \
-    "$(MAKE) scan-shift-pf_slice scan-shift-pf_top" \
-    "$(MAKE) four-state-pf_slice four-state-pf_top" \
-    "$(MAKE) flat-timing" \
-    "$(MAKE) check-ir" \
-    "$(MAKE) timing-correlation-pf_slice timing-correlation-pf_top" \
     "$(MAKE) check-floorplan-$(ECO1)" \
     "$(MAKE) scan-shift-$(ECO1)" \
     "$(MAKE) four-state-$(ECO1)" \
     "$(MAKE) flat-timing-$(ECO1)" \
     "$(MAKE) check-ir-$(ECO1)" \
-    "$(MAKE) timing-correlation-$(ECO1) timing-correlation-pf_top_eco1"
+    "$(MAKE) timing-correlation-$(ECO1) timing-correlation-pf_top_eco1" \
+    "$(MAKE) check-floorplan-pf_slice check-floorplan-pf_top FLOORPLAN_STAGE=final" \
+    "$(MAKE) scan-shift-pf_slice scan-shift-pf_top" \
+    "$(MAKE) four-state-pf_slice four-state-pf_top" \
+    "$(MAKE) flat-timing" \
+    "$(MAKE) check-ir" \
+    "$(MAKE) timing-correlation-pf_slice timing-correlation-pf_top"
 
 .PHONY: signoff signoff-build
 
