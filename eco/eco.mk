@@ -251,3 +251,50 @@ timing-correlation-pf_top_eco1: $$(foreach mode,$$(CORRELATION_MODES),$(BUILD)/p
 	@mkdir -p $(TOP_ECO1_DIR)/reports
 	$(CORRELATION) --level pf_top --signoff $(SIGNOFF_OUT)/pf_top-eco1 --flow $(BUILD)/pf_top \
 	  --modes $(CORRELATION_MODES) --report $(TOP_ECO1_DIR)/reports/final.correlation.rpt
+
+# ----------------------------------------------------------------------
+# Hand-off views of release 1.1 against their layouts
+# ----------------------------------------------------------------------
+
+# The checks of the 1.0 views, on the copies under release-1.1: each
+# abstract against its GDS, and each Liberty against the routed port
+# timing of its layout, the ECO slice's and that of the 1.0 top timed
+# with the ECO slice's Liberty.
+ECO1_VIEW_LEVELS := pf_slice pf_top
+eco1_level_dir    = $(if $(filter pf_slice,$(1)),$(ECO1_DIR),$(TOP_ECO1_DIR))
+eco1_level_env    = $(if $(filter pf_slice,$(1)),$(eco1_env),$(top_eco1_env))
+eco1_port_figures = $(foreach corner,$(VIEW_CORNERS),$(call eco1_level_dir,$(1))/reports/$(1)_$(corner).ports)
+
+.PHONY: check-abstract-$(ECO1) check-timing-view-$(ECO1) check-views-$(ECO1)
+
+check-abstract-$(ECO1): $(foreach level,$(ECO1_VIEW_LEVELS),$(HANDOFF_ECO1)/$(level)/$(level).lef \
+  $(HANDOFF_ECO1)/$(level)/$(level).gds)
+	@failed=0; \
+	for level in $(ECO1_VIEW_LEVELS); do \
+	  $(ABSTRACT_CHECK) --cell $$level --lef $(HANDOFF_ECO1)/$$level/$$level.lef \
+	    --gds $(HANDOFF_ECO1)/$$level/$$level.gds --layer-map $(LAYER_MAP) || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+define eco1_port_timing
+$(call eco1_level_dir,$(1))/reports/$(1)_%.ports: $(call eco1_level_dir,$(1))/final.odb \
+  $(HANDOFF_ECO1)/$(1)/$(1)_%.spef scripts/port_timing.tcl $(call level_constraints,$(1))
+	@mkdir -p $$(@D)
+	$$(call logged,$$(call eco1_level_env,$(1)) CORNERS=$$(corner_name.$$*) \
+	  PORT_SPEF=$(HANDOFF_ECO1)/$(1)/$(1)_$$*.spef \
+	  PORT_INPUTS="$(PORT_INPUTS.$(1))" PORT_OUTPUTS="$(PORT_OUTPUTS.$(1))" PORT_FIGURES=$$@ \
+	  $$(call LAYOUT,scripts/port_timing.tcl),$(call eco1_level_dir,$(1))/logs/9_ports_$$*.log)
+
+$(call eco1_port_figures,$(1)): private THREADS := $(VIEW_THREADS)
+endef
+
+$(foreach level,$(ECO1_VIEW_LEVELS),$(eval $(call eco1_port_timing,$(level))))
+
+eco1_timing_view_pairs = $(foreach level,$(ECO1_VIEW_LEVELS),$(foreach corner,$(VIEW_CORNERS), \
+    --pair $(HANDOFF_ECO1)/$(level)/$(level)_$(corner).lib $(call eco1_level_dir,$(level))/reports/$(level)_$(corner).ports))
+
+check-timing-view-$(ECO1): $(foreach level,$(ECO1_VIEW_LEVELS),$(call eco1_port_figures,$(level)) \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_ECO1)/$(level)/$(level)_$(corner).lib))
+	$(TIMING_VIEW_CHECK) $(eco1_timing_view_pairs) $(TIMING_VIEW_LIMITS) --report $(VIEWS_OUT)/timing_view_$(ECO1).rpt
+
+check-views-$(ECO1): check-abstract-$(ECO1) check-timing-view-$(ECO1)
