@@ -987,7 +987,7 @@ Sign-off's drop analysis draws a macro's whole current at the point of
 each supply pin shape nearest the shapes' centre, so a slice's current
 reaches its cells, in that model, through its M6 straps from the top
 strap nearest the slice's centre line.  The straps over the centre line
-keep that stretch to 0.32 um (``runs/pf_top_ir.rst``).
+keep that stretch to 0.32 um (*Runs R25 to R28: static IR drop, reset synchronizers and output hold*).
 
 The top is fed from bumps, modelled as feed points on M9 under each bump
 (an assumption of the project).  VDD and VSS bumps alternate 20 um apart

@@ -166,7 +166,7 @@ project's folder, with an empty build folder.  It synthesized and laid out
 both levels, wrote their GDS and views, ran the sign-off command on the
 slice and then the top, and then the project's own checks.  The slice came
 out as run S23 again and the top as run R28, byte for byte the layout of
-the trial runs in ``pf_top_ir.rst``.  The whole run took 168 minutes, the
+the trial runs in *Runs R25 to R28: static IR drop, reset synchronizers and output hold*.  The whole run took 168 minutes, the
 slice's sign-off about 40 of them and the top's about 100.  Both levels give SIGNOFF PASS.
 
 .. code-block:: text
@@ -209,7 +209,7 @@ IR at the PHY, 150 mA          1.40% VDD and 0.85% VSS at the PHY's pins; 1.64% 
                                through a slice with its own drop
 Flow against sign-off          slice passes; top at most 3.9 ps optimistic at SS setup, 3
                                endpoints over 2 ps (fails; 2.4 ps and 1 endpoint with the
-                               factor of 2, ``flow_signoff_correlation.rst``)
+                               factor of 2, in the correlation record of S23 and R25)
 =============================  ==========================================================
 
 The record check wrote the figures of both levels to ``runs/signoff.csv``.
@@ -220,4 +220,4 @@ The slice was then judged again with ``signoff run signoff/pf_slice.toml
 --release -j 6`` on the same databases, with an output folder of its own.
 It gave SIGNOFF PASS with 29 checks, its record check comparing all 15
 figures with ``runs/signoff.csv``.  The release runs of both levels were
-made later, on commit ``9e67431`` (``release-1.0.rst``).
+made later, on commit ``9e67431`` (*Release 1.0: sign-off of commit 9e67431*).

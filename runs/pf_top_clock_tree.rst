@@ -64,7 +64,7 @@ on the placement estimate, the slices then led by 365 ps on the global
 route that the repairs read, and the paths into the slices lost 80 ps.
 
 Run C2 is on the placement of run T4, and runs C3 and C4 on a floorplan
-with a larger north margin (``pf_top_route.rst``), which moved the worst
+with a larger north margin (*Runs R1 and R2: first top routes*), which moved the worst
 paths.  Their figures at the tree stage are on the global route's
 estimate, which reads the M7 wires over the upper slices about 40 ps
 slower than extraction does after routing.

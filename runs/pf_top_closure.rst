@@ -106,7 +106,7 @@ functional mode, and the router reports no violation.
 ==============================
 
 Run S23 gave the slice M5 straps every 2.7 um for its IR drop
-(``pf_slice-power-grid.rst``), and run R11 is the top of R10's scripts on
+(*Runs S21 and S23: the slice's static IR drop*), and run R11 is the top of R10's scripts on
 that slice.  Its route missed setup by 26.6 ps, and the clock ECO left
 13.4 ps on the lower slices' mesh inputs and 4.9 ps on a mesh output.
 
@@ -157,4 +157,4 @@ the layout that stands.
 
 The layouts that followed, R14 to R25, give the lower slices' mesh ports
 M7 tracks of their own and trim hold buffers in the ECO stage
-(``pf_top_mesh_crossing.rst``), and R25 meets timing in sign-off.
+(*Runs R14 to R25: mesh nets of the lower slices on M7*), and R25 meets timing in sign-off.

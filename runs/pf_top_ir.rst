@@ -136,7 +136,7 @@ and hold by 9.3 ps at FF, and every PHY pin meets, the worst by 14.0 ps
 =============
 
 The figures of R26 and R28 come from the own check, not from sign-off,
-whose whole run of the final layout confirms them (``pf_top-signoff.rst``).
+whose whole run of the final layout confirms them (*Runs R13, R25 and R28: whole sign-off of the top*).
 The top's own cells were left out of the own check's loads.  The M8 and M9
 straps were left as they were: at 1.6 um they already stand at the
 densest pattern that the kit's spacing rules allow for wires wider than

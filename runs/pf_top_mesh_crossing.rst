@@ -61,7 +61,8 @@ sign-off parasitics.
 
 =====  ==========================================  ==========  ==========  ===========  ======
 Run    Change                                      Flow WNS    Sign-off    Sign-off     Slews
-                                                   (ps)        inputs (ps) outputs (ps) over
+                                                   (ps)        inputs      outputs      over
+                                                               (ps)        (ps)
 =====  ==========================================  ==========  ==========  ===========  ======
 R13    (before)                                    -4.5        -85.0       -50.9        83
 R14    ports three tracks apart, end cells left    -40.0       --          --           51
@@ -127,7 +128,7 @@ some 6 ps earlier, and R25 puts the RVT cell back there.
 ========
 
 R25 is the layout that stands (commit ``18ddd99``), and its whole sign-off
-run is recorded in ``pf_top-signoff.rst``.
+run is recorded in *Runs R13, R25 and R28: whole sign-off of the top*.
 
 .. code-block:: text
 

@@ -83,7 +83,7 @@ T7   T6 with M7 alone at twice the width         -162.1       -3,599
 
 In run T2 the channel driver and the port buffer of the worst net stood
 3 um from the spine, and the router took M3 and M4 down the spine rather
-than M7.  Run T6 is the placement of the routed run R2 (``pf_top_route.rst``).
+than M7.  Run T6 is the placement of the routed run R2 (*Runs R1 and R2: first top routes*).
 Hold before the tree is -5.2 ps at SS and -8.0 ps at FF, and is judged
 after the tree.
 

@@ -58,7 +58,7 @@ Router violations                   0               0
 Antenna violations                  0               0
 Cells, without fill                 30,694          30,802
 SLVT share                          9.8%            7.0%
-Die                                 630.720 x 706.320 um
+Die (um)                            630.7 x 706.3   630.7 x 706.3
 ==================================  ==============  ==============
 
 Unconstrained endpoints and unmatched constraints are none in every

@@ -147,7 +147,7 @@ The items below stay open at release 1.0, each listed in
 
 * The flow's final timing reads ``u_phy/tx_data[45]`` 2.4 ps better than
   sign-off, against 2 ps allowed.  The difference is one net's
-  extraction (``flow_signoff_correlation.rst``, section 8).
+  extraction (*Runs S23 and R25: the flow's final timing against sign-off's*, section 8).
 * The flow's own final report reads the top at -28.4 ps on
   ``mesh2_probe_data[60]``, where sign-off reads +33.3 ps.
 * The per-group skew across the levels of the slices' control and reset
@@ -161,5 +161,5 @@ The items below stay open at release 1.0, each listed in
   survive (section 2).
 * The flow's timer, with both corners loaded, leaves out a third group of
   A to Y arcs that the fast library gives its XOR2 and XNOR2 cells.  The
-  other two groups are timed at FF (``flow_signoff_correlation.rst``,
+  other two groups are timed at FF (*Runs S23 and R25: the flow's final timing against sign-off's*,
   section 8).
