@@ -76,9 +76,9 @@ from the ECO slice (run S24).  Its top views come from the same top
 database as those of 1.0 and are timed with the ECO slice's Liberty, and
 its top GDS holds the ECO slice's layout (run R29 on S24).  The slice's
 abstract and pins are those of 1.0, and its Liberty differs from that of
-1.0 by less than 0.2 ps in a few table entries.  The views of 1.1 were
-written from the ECO's layouts, but neither a run of ``make handoff`` nor
-``make check-views`` has read them yet.
+1.0 by less than 0.2 ps in a few table entries.  ``make
+check-views-pf_slice_eco1`` checks the views of 1.1 as ``make check-views``
+checks those of 1.0, and both passed in the release run of 1.1.
 
 The top's GDS contains the four slices' layout.  The SRAMs and the PHY
 stay empty cells of their own names, because the kit gives the SRAMs as

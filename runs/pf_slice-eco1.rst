@@ -133,8 +133,13 @@ configuration, whose ``[frozen]`` table named the 1.0 final DEF as start:
            error run: frozen.start is the final layout itself
    ERROR goals        1 of 4 items passed
 
-The top's DEF is the 1.0 one itself, so the table was removed, and a run
-without it was started.
+The top's DEF is the 1.0 one itself, so the table was removed.
+
+Both configurations were then signed off under the release bars in the
+release run of commit ``c73b9cc``, from a clean checkout, with the ECO's
+testbench in the slice's bench, mutant and gate-level checks.  The ECO
+slice passed 30 checks and the top with it 31, with every recorded
+figure as above (*Release 1.1: sign-off of commit c73b9cc*).
 
 4 The failing case
 ==================
@@ -175,7 +180,7 @@ three are expected.  On 1.1 the reads and the eviction of other sets
 answer in cycle 7, the woken read in a + 9, and the waiting read is looked
 up once for each freeing acknowledgement.
 
-The protocol models find the same fault (``doc/protocol.rst``, fault run
+The protocol models find the same fault (*Protocol models*, fault run
 P6): with three conflict buffer entries and the 1.0 wake, a read of
 another set is never chosen once acknowledgements stop.
 
@@ -200,8 +205,10 @@ read only through the choice of entry i, which needs the entry valid,
 which needs such a write since reset, and the same-set order skips it.
 
 The top's mutant check, run alone on the 1.0 RTL with the testbench of
-commit ``11db5e3``, catches 28 of 30 and 17 of 20.  Its survivors, and why
-no test of the specification catches them, are listed below.
+commit ``11db5e3``, catches 28 of 30 and 17 of 20.  In the release run the
+top with the ECO slice catches the same numbers, and its survivors are the
+same five.  They are listed below with the reason why no test of the
+specification catches them.
 
 ====  ==================================  ===========================================
 No.   Mutant                              Reason
@@ -216,8 +223,13 @@ No.   Mutant                              Reason
       acknowledgement bit of an entry     ``configured``, which is cleared with it
                                           and set again only with a new value
 96    a waiting read's flag clears only   on 1.0 only the timing of a repeated
-      in cycles without a release         lookup moves, which release 1.0 does not
-                                          specify
+      in cycles without a release (1.0)   lookup moves, which release 1.0 does not
+      or without a freeing (1.1)          specify; on 1.1 the read is looked up
+                                          again in cycles without a freeing, which
+                                          the top's ports show only as lookup slots
+                                          lost to other sets, and the top bench
+                                          counts no lookups, where the slice
+                                          bench's run ``waiting`` does
 109   an error counter's saturation flag  it needs 131,072 cycles, beyond the
       stuck at 0                          sign-off runs' time; the opt-in run
                                           ``tb-top-saturate`` catches it
@@ -226,8 +238,7 @@ No.   Mutant                              Reason
 6 Not run or open
 =================
 
-* The sign-off run S24 above used the bench of release 1.0 on the
-  patched RTL.  The ECO's own bench cases of the waiting rule were not yet
-  part of it.
+* The recorded run S24 used the bench of release 1.0 on the patched RTL.
+  The release run used the ECO's bench.
 * The stage's timing repair, limited to the new cells and the nets that
   they drive, changed none of them.

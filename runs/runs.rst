@@ -50,6 +50,7 @@ S23  f5f667b, 1 bank    sign-off   12.8      0        10.5     --        0      
 S23  f5f667b, 1 bank    release    12.8      0        10.5     --        0      12,049  ``release-1.0.rst``
 S24  S23 and ECO 1.1    ECO        12.5      0        11.8     --        0      --      ``pf_slice-eco1.rst``
 S24  S23 and ECO 1.1    sign-off   12.8      0        10.5     --        0      12,049  ``pf_slice-eco1.rst``
+S24  S23 and ECO 1.1    release    12.8      0        10.5     --        0      12,049  ``release-1.1.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -62,7 +63,9 @@ present pin order.  S18 and S19 have the 278 um core.  S19 repeats S18 on
 six threads and is the layout of the hand-off views, and S20 tries a
 smaller SRAM lead on its placement.  The release row is the slice of release 1.0,
 the same layout as S23.  S24 is the functional ECO of release 1.1 on the
-routed database of S23, with the patched RTL.
+routed database of S23, with the patched RTL, and its release row is the
+release run of commit ``c73b9cc`` (release 1.1), which signed off S23
+again beside it.
 
 The second rows of S15, S17 and S19 give the sign-off command's own timing
 of those layouts, with hold the worst of SS, TT and FF.  The shift mode of
@@ -119,12 +122,14 @@ R28  S23                  ECO        +1.2      0        9.3      --        0    
 R28  S23                  sign-off   +19.2     0        9.5      --        --     --      ``pf_top_ir.rst``
 R28  S23                  release    +19.2     0        9.5      --        --     --      ``release-1.0.rst``
 R29  S24                  sign-off   +19.2     0        9.5      --        --     --      ``pf_slice-eco1.rst``
+R29  S24                  release    +19.2     0        9.5      --        --     --      ``release-1.1.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 R29 is the routed top of R28, unchanged, signed off with the views and
 GDS of the ECO slice S24 of release 1.1.  Its row gives the timing of
 that sign-off run, and its record gives the two checks that the run's
-first configuration failed.
+first configuration failed.  Its release row is the release run of
+commit ``c73b9cc``, which signed off R28 again after it.
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
 the abstract of the placed slice, whose mesh pins were then on its inner
@@ -134,15 +139,15 @@ that before the clock tree.  The global route of T3 reached WNS
 0.43% (VDD) and 0.62% (VSS) at the PHY's supply pins.  From R1 on the
 slice view is that of the routed slice.  R3 to R13 change the slice's
 flop sizing, the long mesh nets' end cells, the clock lag of the slices
-and, from R10 on, a clock ECO after the route, as ``pf_top_closure.rst``
+and, from R10 on, a clock ECO after the route, as *Runs S21, S22 and R3 to R13: setup of the routed top*
 describes.  Hold there is at FF in functional mode.  R14 to R24 place the
 lower slices' mesh ports on M7 tracks of their own, and from R19 on the
 ECO also takes hold buffers off paths short of setup, as
-``pf_top_mesh_crossing.rst`` describes.  R26 adds the M7 straps over the
+*Runs R14 to R25: mesh nets of the lower slices on M7* describes.  R26 adds the M7 straps over the
 slices' centre lines, R27 the reset synchronizers' clock ECO and the
 outputs' hold margin, and R28 both, with the bumps at 40 um, as
-``pf_top_ir.rst`` describes; their flow figures come from the timing report
-of the time, before the report of ``flow_signoff_correlation.rst``, which
+*Runs R25 to R28: static IR drop, reset synchronizers and output hold* describes; their flow figures come from the timing report
+of the time, before the report of *Runs S23 and R25: the flow's final timing against sign-off's*, which
 reads R28 at -21.2 ps.  The sign-off rows give the
 sign-off command's own timing, with hold the worst of SS, TT and FF.  The
 release rows are the release run of commit ``9e67431`` (release 1.0),
