@@ -44,7 +44,8 @@ module pf_conflict_buffer
   output logic                     late_remote,
   input  logic                     late_accept,
 
-  output logic [CB_ENTRIES-1:0]    released_late
+  output logic [CB_ENTRIES-1:0]    released_late,
+  output logic                     freed
 );
 
   // ----------------------------------------------------------------------
@@ -423,9 +424,18 @@ module pf_conflict_buffer
     d2d_entry_late <= d2d_entry;
   end
 
-  assign ack_returns = {1'b0, mesh_hit_late & released_late[mesh_entry_late]} +
-                       {1'b0, d2d_hit_late & released_late[d2d_entry_late] &
-                              ~(mesh_hit_late & (mesh_entry_late == d2d_entry_late))};
+  logic                     mesh_freed;
+  logic                     d2d_freed;
+
+  assign mesh_freed = mesh_hit_late & released_late[mesh_entry_late];
+  assign d2d_freed = d2d_hit_late & released_late[d2d_entry_late];
+  assign ack_returns = {1'b0, mesh_freed} +
+                       {1'b0, d2d_freed & ~(mesh_hit_late & (mesh_entry_late == d2d_entry_late))};
+
+  // Only an entry freed by an acknowledgement can have held a directory
+  // entry, so only such a release can make a waiting read's victim eligible.
+  // A read's entry given back by its retried lookup holds none.
+  assign freed = mesh_freed | d2d_freed;
 
   // Returns count late, which only understates what is free. The entries
   // taken by the last issue are subtracted at the compare.

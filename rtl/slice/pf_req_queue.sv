@@ -42,7 +42,8 @@ module pf_req_queue
   input  logic [INDEX_BITS-1:0]    finish_index,
   input  logic                     finish_retry,
 
-  input  logic [CB_ENTRIES-1:0]    released
+  input  logic [CB_ENTRIES-1:0]    released,
+  input  logic                     freed
 );
 
   // ----------------------------------------------------------------------
@@ -57,9 +58,6 @@ module pf_req_queue
   logic [DEPTH-1:0]         older [DEPTH];
 
   logic [3:0]               release_history;
-  logic                     any_release;
-
-  assign any_release = (released != '0);
 
   // ----------------------------------------------------------------------
   // Arrival
@@ -255,11 +253,13 @@ module pf_req_queue
           valid[i] <= 1'b0;
           issued[i] <= 1'b0;
         end
-        // A release since the lookup sampled its holds may have freed a victim
+        // A read with no eligible victim waits for an entry freed by an
+        // acknowledgement. One freed since the lookup sampled its holds may
+        // already have freed a victim.
         if (finish_here & finish_retry) begin
           issued[i] <= 1'b0;
-          wait_full[i] <= ~any_release & (release_history == 4'd0);
-        end else if (any_release) begin
+          wait_full[i] <= ~freed & (release_history == 4'd0);
+        end else if (freed) begin
           wait_full[i] <= 1'b0;
         end
       end
@@ -291,7 +291,7 @@ module pf_req_queue
     if (!rst_n) begin
       release_history <= '0;
     end else begin
-      release_history <= {release_history[2:0], any_release};
+      release_history <= {release_history[2:0], freed};
     end
   end
 

@@ -125,6 +125,7 @@ module pf_slice
   logic [INDEX_BITS-1:0]    finish_index;
   logic                     finish_retry;
   logic [CB_ENTRIES-1:0]    released;
+  logic                     freed;
 
   pf_req_queue #(
     .DEPTH        (QUEUE_DEPTH),
@@ -154,7 +155,8 @@ module pf_slice
     .finish_valid     (finish_valid),
     .finish_index     (finish_index),
     .finish_retry     (finish_retry),
-    .released         (released)
+    .released         (released),
+    .freed            (freed)
   );
 
   // ----------------------------------------------------------------------
@@ -317,7 +319,8 @@ module pf_slice
     .late_data        (late_data),
     .late_remote      (late_remote),
     .late_accept      (late_accept),
-    .released_late    (released)
+    .released_late    (released),
+    .freed            (freed)
   );
 
   // ----------------------------------------------------------------------
