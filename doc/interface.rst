@@ -228,7 +228,8 @@ d2d_probe              out    96     probes to remote dies, to the agent
 d2d_rsp_in             in     64     acknowledgements from remote dies
 d2d_rsp_out            out    64     responses to remote requesters
 bank_cmd               out    32     data-bank commands
-config_broadcast       in     1      serve every request by broadcast
+config_broadcast       in     1      send every read's probes to every
+                                     agent
 status_ready           out    1      clearing done, ports open
 status_ce              out    1      one-cycle pulse: correctable error
 status_ue              out    1      one-cycle pulse: uncorrectable error
@@ -237,7 +238,8 @@ status_stray           out    1      one-cycle pulse: stray
 =====================  =====  =====  =====================================
 
 ``config_broadcast`` is static while traffic runs; software changes it
-only while the filter is idle.
+only while the filter is idle.  The directory names exactly the holders
+in either setting, so a change takes effect with no other action.
 
 5 Slice operation
 =================
@@ -339,7 +341,11 @@ have arrived.
 When a read misses in the directory and all 24 entries are valid, the
 slice chooses a victim entry among those that are eligible.  An entry is
 eligible when its line address is not held (section 5.7) and its word had
-no uncorrectable error in this lookup.  Among the eligible entries the
+no uncorrectable error in this lookup.  An entry whose previous line is
+still held as a victim is eligible when the line that it holds now is not
+held.  A read served for an uncorrectable error (section 5.6) holds its
+line without a directory entry, so while that line is held no entry of its
+set is eligible.  Among the eligible entries the
 first one, in entry order 0 to 23, whose not-recently-used bit is 0 is
 chosen; if none has a 0 bit, the first eligible entry is chosen.  If no
 entry is eligible, the request waits for a victim (section 5.8) and is
@@ -386,18 +392,28 @@ also corrects a check-bit error of any word of that way.  ``status_ce`` pulses o
 correctable groups.
 
 An uncorrectable error (two bits in a group) leaves the whole directory
-set unusable for that request.  The request is served by broadcast: a
-read sends a probe of its kind (downgrade for read shared, invalidate for
-read unique) to every agent but the requester, with the bcast bit set, on
-both probe ports; the data command and the cache update are as in
-section 5.3 and 5.5; the response carries the error flag and is sent
-once every acknowledgement has arrived.  An eviction sends no probe and
-is answered with the error flag.  The directory is not updated, and a
-word with an uncorrectable group is never rewritten.  ``status_ue`` pulses
-once for each such lookup.
+set unusable for that request.  A read is then served by broadcast: it
+sends an invalidate probe to every agent but the requester, with the bcast
+bit set, on both probe ports, sends a read or fill (section 5.5), and is
+granted unique with the error flag once every acknowledgement has arrived.
+The invalidations move a modified line to the requester, which then holds
+the only copy, so no owner is left holding data that the cache lacks.  An
+eviction sends no probe and is answered with the error flag.  A dirty
+eviction writes its data as in section 5.3, because without the directory
+the slice cannot tell a stale eviction, and the error flag marks its
+response.  The directory is not updated, and a word with an uncorrectable
+group is never rewritten.  ``status_ue`` pulses once for each such lookup.
 
-With ``config_broadcast`` at 1, every read is served by broadcast and
-the directory is not read for the decision, but no error is flagged.
+With ``config_broadcast`` at 1 the directory is looked up, checked and
+updated exactly as with 0 (sections 5.3 to 5.5), and only a read's probes
+change.  Every read sends a probe of its kind (downgrade for read shared,
+invalidate for read unique) to every agent but the requester, with the
+bcast bit set, on both probe ports, and its response is sent once every
+acknowledgement has arrived.  The new entry, the data command and the
+response's kind are those of section 5.3.  A read that evicts a directory
+victim sends the victim's probe of section 5.4 first and then its own, so
+a probe port can carry two probes of one lookup.  Evictions are as in
+section 5.3.
 
 5.7 Conflict buffer and holds
 -----------------------------
