@@ -280,7 +280,7 @@ from cycle a + 3 of the acknowledgement.  The read decides to wait at its
 victim choice in s4 and gives its reservations back there, where the slice
 decides in cycle 5 and counts the returned entries two cycles later.  The
 window of the race is therefore the one interval between clock edges in
-which the lookup is in s3.  Reads served by broadcast, whose entries hold no
+which the lookup is in s3.  Reads served for an uncorrectable error, whose entries hold no
 directory entry, are not modelled.  In the slice their freeing also ends
 a wait, and the woken read is only looked up once more.  A returning read goes to the head of the
 queue, ahead of older requests of other sets that it passed when it was

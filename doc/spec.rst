@@ -314,8 +314,9 @@ stays as stored and is corrected again, and written back, by a later
 lookup of the set (the interface specification, section 5.6).  A bit
 stuck at a fixed value therefore causes no replay.
 
-An uncorrectable error is counted and raised on ``irq_error``, and the
-request is served by a broadcast probe with no directory update.  A word
+An uncorrectable error is counted and raised on ``irq_error``, and a
+read is served by a broadcast invalidation and granted unique, with no
+directory update.  A word
 with an uncorrectable group is never rewritten with fresh check codes, and
 its entries are never chosen as victims.  The error counters are kept per
 slice and saturate, and an event wins over a clear in the same cycle.  The
