@@ -357,7 +357,6 @@ handoff: $(HANDOFF)/sha256sums.txt
 	@echo "handoff: $(words $(HANDOFF_FILES)) files in $(HANDOFF)"
 
 include scripts/check_views.mk
-include eco/eco.mk
 
 # ----------------------------------------------------------------------
 # Checks and continuous integration

@@ -6,8 +6,7 @@ CI_OUT  := $(BUILD)/ci
 SIGNOFF := signoff run
 
 # Last flow stage that CI runs at each level: through detailed routing and
-# the final database once a level has routed, else as far as it goes. The
-# ECO of release 1.1 runs on the slice's routed database after it.
+# the final database once a level has routed, else as far as it goes
 CI_STAGE.pf_slice ?= final
 CI_STAGE.pf_top   ?= final
 
@@ -29,8 +28,6 @@ ci-layout: ci-flow ci-checks ci-early ci-equivalence
 ci-function:
 	$(SIGNOFF) signoff/pf_slice.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/pf_slice.function -j $(THREADS)
 	$(SIGNOFF) signoff/pf_top.toml --only lock,design,bench,mutants,coverage --out $(CI_OUT)/pf_top.function -j $(THREADS)
-	$(MAKE) $(ECO1_DIR)/src/slice.f
-	$(SIGNOFF) signoff/pf_slice-eco1.toml --only lock,design,bench --out $(CI_OUT)/$(ECO1).function -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # Flow at full size, as far as each level goes
@@ -39,7 +36,6 @@ ci-function:
 ci-flow:
 	$(MAKE) pf_slice.timing pf_slice.$(CI_STAGE.pf_slice) pf_slice.views
 	$(MAKE) pf_top.timing pf_top.$(CI_STAGE.pf_top)
-	$(MAKE) $(ECO1).final
 
 # ----------------------------------------------------------------------
 # Constraints and taps before routing, in every mode and corner
@@ -48,7 +44,6 @@ ci-flow:
 ci-early: ci-flow
 	$(SIGNOFF) signoff/pf_slice.toml --early $(BUILD)/pf_slice/4_place.def --out $(CI_OUT)/pf_slice.early -j $(THREADS)
 	$(SIGNOFF) signoff/pf_top.toml --early $(BUILD)/pf_top/4_place.def --out $(CI_OUT)/pf_top.early -j $(THREADS)
-	$(SIGNOFF) signoff/pf_slice-eco1.toml --early $(ECO1_DIR)/7_eco1.def --out $(CI_OUT)/$(ECO1).early -j $(THREADS)
 
 # ----------------------------------------------------------------------
 # Floorplan, scan, flow results and the netlists' own checks
@@ -59,11 +54,12 @@ ci-checks: ci-flow
 	$(MAKE) check-flow-pf_slice check-flow-pf_top
 	$(MAKE) scan-shift-selftest scan-shift-pf_slice scan-shift-pf_top
 	$(MAKE) four-state-selftest four-state-pf_slice four-state-pf_top
-	$(MAKE) check-ir-selftest check-abstract-selftest check-timing-view-selftest timing-correlation-selftest
+	$(MAKE) check-ir-selftest check-abstract-selftest check-timing-view-selftest timing-correlation-selftest \
+	  flat-timing-selftest
 
 # ----------------------------------------------------------------------
 # Last netlist of the flow against the RTL
 # ----------------------------------------------------------------------
 
 ci-equivalence: ci-flow
-	$(MAKE) equivalence-pf_slice equivalence-pf_top equivalence-$(ECO1)
+	$(MAKE) equivalence-pf_slice equivalence-pf_top

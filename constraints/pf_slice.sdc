@@ -39,21 +39,29 @@ set_max_transition 80 [all_outputs]
 # Port budgets
 # ----------------------------------------------------------------------
 
+# The flat timing check reads each -max budget from the line that sets it
+# on $GROUP_inputs or $GROUP_outputs, so every budget keeps that form.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Mesh ports at the north end of the inner edge
 set mesh_inputs  [get_ports -filter "direction == input"  mesh_*]
 set mesh_outputs [get_ports -filter "direction == output" mesh_*]
-set_input_delay  {*}$outside -max 600 $mesh_inputs
+set_input_delay  {*}$outside -max 650 $mesh_inputs
 set_input_delay  {*}$outside -min 0   $mesh_inputs
-set_output_delay {*}$outside -max 600 $mesh_outputs
+set_output_delay {*}$outside -max 620 $mesh_outputs
 set_output_delay {*}$outside -min 0   $mesh_outputs
+
+# The request valid enters the queue's write logic without a register,
+# through eight to eleven cells to the age matrix, so it keeps a smaller
+# budget. This delay replaces the one set above for the port.
+set mesh_request_valid_inputs [get_ports mesh_req_valid]
+set_input_delay  {*}$outside -max 620 $mesh_request_valid_inputs
 
 # Data-bank command on the outer edge
 set bank_inputs  [get_ports -filter "direction == input"  bank_*]
 set bank_outputs [get_ports -filter "direction == output" bank_*]
-set_input_delay  {*}$outside -max 480 $bank_inputs
+set_input_delay  {*}$outside -max 570 $bank_inputs
 set_input_delay  {*}$outside -min 0   $bank_inputs
 set_output_delay {*}$outside -max 480 $bank_outputs
 set_output_delay {*}$outside -min 0   $bank_outputs
@@ -63,28 +71,32 @@ set d2d_inputs  [get_ports -filter "direction == input"  d2d_*]
 set d2d_outputs [get_ports -filter "direction == output" d2d_*]
 set_input_delay  {*}$outside -max 500 $d2d_inputs
 set_input_delay  {*}$outside -min 0   $d2d_inputs
-set_output_delay {*}$outside -max 500 $d2d_outputs
+set_output_delay {*}$outside -max 550 $d2d_outputs
 set_output_delay {*}$outside -min 0   $d2d_outputs
 
 # Configuration and status
+set control_inputs  [get_ports config_broadcast]
 set control_outputs [get_ports status_*]
-set_input_delay  {*}$outside -max 500 [get_ports config_broadcast]
-set_input_delay  {*}$outside -min 0   [get_ports config_broadcast]
-set_output_delay {*}$outside -max 500 $control_outputs
+set_input_delay  {*}$outside -max 500 $control_inputs
+set_input_delay  {*}$outside -min 0   $control_inputs
+set_output_delay {*}$outside -max 520 $control_outputs
 set_output_delay {*}$outside -min 0   $control_outputs
 
 # Reset. The readies and valids are forced low in the cycle that rst_n
 # falls, so rst_n reaches the port outputs through one gate. The top
 # drives each slice's rst_n from a register beside the pin, which leaves
 # the small budget below.
-set_input_delay  {*}$outside -max 150 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0   [get_ports rst_n]
+set reset_inputs [get_ports rst_n]
+set_input_delay  {*}$outside -max 150 $reset_inputs
+set_input_delay  {*}$outside -min 0   $reset_inputs
 
 # Scan
-set scan_outputs [get_ports scan_out*]
-set_input_delay  {*}$outside -max 500 [get_ports scan_en]
-set_input_delay  {*}$outside -min 0   [get_ports scan_en]
-set_input_delay  {*}$outside -max 400 [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0   [get_ports scan_in*]
+set scan_enable_inputs [get_ports scan_en]
+set scan_inputs        [get_ports scan_in*]
+set scan_outputs       [get_ports scan_out*]
+set_input_delay  {*}$outside -max 500 $scan_enable_inputs
+set_input_delay  {*}$outside -min 0   $scan_enable_inputs
+set_input_delay  {*}$outside -max 560 $scan_inputs
+set_input_delay  {*}$outside -min 0   $scan_inputs
 set_output_delay {*}$outside -max 400 $scan_outputs
 set_output_delay {*}$outside -min 0   $scan_outputs

@@ -70,15 +70,16 @@ Slice budgets                          specification,  ``func``        R28 on S2
                                        section 9.7
 =====================================  ==============  ==============  ===========
 
-The views of release 1.1 are written beside these, under
-``build/handoff/release-1.1``, with the same names.  Its slice views come
-from the ECO slice (run S24).  Its top views come from the same top
-database as those of 1.0 and are timed with the ECO slice's Liberty, and
-its top GDS holds the ECO slice's layout (run R29 on S24).  The slice's
-abstract and pins are those of 1.0, and its Liberty differs from that of
-1.0 by less than 0.2 ps in a few table entries.  ``make
-check-views-pf_slice_eco1`` checks the views of 1.1 as ``make check-views``
-checks those of 1.0, and both passed in the release run of 1.1.
+The views of release 1.1 were written beside these, under
+``build/handoff/release-1.1``, with the same names, by the build of
+commit ``c73b9cc``.  Its slice views come from the ECO slice (run S24).
+Its top views come from the same top database as those of 1.0 and are
+timed with the ECO slice's Liberty, and its top GDS holds the ECO slice's
+layout (run R29 on S24).  The slice's abstract and pins are those of
+1.0, and its Liberty differs from that of 1.0 by less than 0.2 ps in a
+few table entries.  At that commit ``make check-views-pf_slice_eco1``
+checks the views of 1.1 as ``make check-views`` checks those of 1.0, and
+both passed in the release run of 1.1.
 
 The top's GDS contains the four slices' layout.  The SRAMs and the PHY
 stay empty cells of their own names, because the kit gives the SRAMs as
@@ -269,8 +270,8 @@ resets are asynchronous.  Their delay to the first synchronizer stage is
 bounded at one ``clk`` period, with no hold check.  ``scan_en`` and
 ``test_mode`` change only between tests, under the shift clock.
 
-The slice's own budgets are derived, and compared with the top of R28,
-in the specification, section 9.7.
+The slice's own budgets are derived in the specification, section 9.2,
+and compared with the top of R28 in section 9.7.
 
 7 PHY
 =====

@@ -792,40 +792,79 @@ either reference.
 9.2 Slice ports
 ---------------
 
-The slice's port budgets are derived from the top's routes to the
-worst-placed copy, and are listed below.  The minimum delays are 0 ps.
-Budgets count from the mean clock arrival at the slice's registers, which
-the clock tree of section 8 aligns with the top's.
+The slice's port budgets cover the time that the top uses outside each
+slice, as flat timing measures it (section 9.7), with a margin for the
+next layout of the top.  That layout places the slices by the same pins,
+so its routes stay close to those of run R28.  Each budget is the larger
+of the figures of R28 and of run R29, the ECO slice of release 1.1 in the
+same top, plus at least 10 ps, rounded up to 10 ps.  A group whose
+earlier budget already left that margin keeps it.  The minimum delays
+are 0 ps.  Budgets count from the mean clock arrival at the slice's
+registers, which the clock tree of section 8 aligns with the top's.
+
+The budgets are listed below with the time used outside that each
+covers.
 
 ==============================  ======  ======  =============================================
 Ports                           Input   Output  Derivation
 ==============================  ======  ======  =============================================
-``mesh_*``                      600 ps  600 ps  430 ps outside the top and about 170 ps for
-                                                the top's route of about 300 um on M7 over
-                                                the upper slice to a lower slice's pins
-                                                (estimate)
-``bank_*``                      480 ps  480 ps  380 ps outside the top and up to about 100 ps
-                                                from the slice's outer edge to the top's edge
-``d2d_*``                       500 ps  500 ps  from and to a pipeline register in the spine
-``config_broadcast``,           500 ps  500 ps  from and to registers in the spine
-``status_*``
+``mesh_req_valid``              620 ps          about 610 ps in R28 (estimate), with less
+                                                margin, because the slice bounds it
+``mesh_*``, the other ports     650 ps  620 ps  430 ps outside the top and the top's route
+                                                over the upper slice to a lower slice's
+                                                pins, 634.0 ps in (R28) and 603.1 ps out
+                                                (R29)
+``bank_*``                      570 ps  480 ps  380 ps outside the top and the top's route
+                                                to the slice's outer edge, 554.4 ps in and
+                                                448.6 ps out (R28)
+``d2d_*``                       500 ps  550 ps  from and to a pipeline register in the
+                                                spine, 466.5 ps in and 531.4 ps out (R28)
+``config_broadcast``            500 ps          from registers in the spine, 422.0 ps (R28)
+``status_*``                            520 ps  to registers in the spine, 508.4 ps (R28)
 ``rst_n``                       150 ps          from a synchronizer of the slice's own
-                                                beside the pin, because the readies and
-                                                valids are forced low through one gate in
-                                                the cycle that ``rst_n`` falls
-``scan_en``                     500 ps          from the top's scan port
-``scan_in``, ``scan_out``       400 ps  400 ps  100 ps outside the top and up to about
-                                                300 ps for the top's route
+                                                beside the pin, 136.1 ps (R28)
+``scan_en``                     500 ps          from the top's scan port, and held
+                                                constant in both sign-off modes
+``scan_in``                     560 ps          100 ps outside the top and the top's route,
+                                                547.0 ps (R28)
+``scan_out``                            400 ps  100 ps outside the top and the top's route,
+                                                383.3 ps (R28)
 ==============================  ======  ======  =============================================
 
-After the 30 ps of uncertainty, the slice keeps 322 ps for a mesh port
-path, 442 ps for the data-bank port and 422 ps for the others.  A port
-register beside its pin meets each of them.  The path from ``rst_n``
-through the reset gating to a mesh ready or valid keeps 952 - 150 - 600 -
-30 = 172 ps, and to a ``d2d`` ready or valid 272 ps.  The derates of the
-clock latency at launch and capture take that to about 125 ps for a mesh
-output (run S16), so the mesh valids and readies stand at the inner corner
-of the mesh pin row, nearest ``rst_n``, which run S17 met by 13.8 ps.
+The mesh outputs take the figure of R29, which lies 16.6 ps above that of
+R28 because the top's output constraint counts from the register clock
+pin nearest the mean arrival.  With the ECO slice that pin lay in another
+slice, and the path to the outputs of slice 2 lost 29.7 ps of common
+clock path.  Their budget keeps 16.9 ps above R29 for such a move.
+
+After the 30 ps of uncertainty, the slice keeps 272 ps behind a mesh
+input, 302 ps behind ``mesh_req_valid`` and 302 ps before a mesh output.
+It keeps 352 and 442 ps at the data-bank inputs and outputs, 422 and
+372 ps at the ``d2d`` ports, 422 and 402 ps at the configuration and
+status ports, and 362 and 522 ps at the scan ports.  A port register
+beside its pin meets each of them.
+
+``mesh_req_valid`` sets the limit of the mesh inputs.  It is not
+registered at the pin, but reaches the request queue's age matrix, entry
+valids, wait flags and entry requests through eight to eleven cells, and
+the clock tree clocks those registers up to 50 ps ahead of the mean
+arrival.  In four layouts of the RTL of release 1.1 against mesh input
+budgets of 620 to 650 ps (runs S25 to S28), the slice met that path at
+596 to 641 ps in the flow's final timing at SS, and the other mesh inputs
+at 612 to 660 ps, the worst of them being data into the same queue.  The
+figure moves by some 40 ps from one layout to the next.
+``mesh_req_valid`` therefore has a budget of its own, 30 ps below the
+other mesh inputs.  Its use in R28 was not measured on its own.  In the
+top's sign-off of R28 it crosses 151.4 ps in the top, 22 ps less than the
+worst mesh data input crosses in flat timing, which puts it near 610 ps.
+
+The path from ``rst_n`` through the reset gating to a mesh ready or valid
+keeps 952 - 150 - 620 - 30 = 152 ps, and to a ``d2d`` ready or valid
+952 - 150 - 550 - 30 = 222 ps.  The derates of the clock latency at
+launch and capture take about 47 ps of that for a mesh output (run S16),
+so the mesh valids and readies stand at the inner corner of the mesh pin
+row, nearest ``rst_n``.  Runs S25, S26 and S28 met that path by 3.4 to
+9.0 ps at SS, and S27 missed it by 21.3 ps.
 
 In shift mode every slice port has half the 10 ns period, except
 ``rst_n``.  It has 1,500 ps, its functional budget scaled with the period,
@@ -1007,12 +1046,13 @@ SLVT cells are at most 28% of the cells of each level.
 9.7 Slice budgets at hand-off
 -----------------------------
 
-The slice is signed off against the port budgets of section 9.2 (run
-S23), which its own constraints hold unchanged.  The budgets that it hands
-over are compared here with the top's timing of run R28, read flat with
-the four slices and their extracted parasitics, at SS in functional mode
-and with hold at FF.  Every budget counts against ``clk``, from the mean
-clock arrival at the slice's own registers.
+The slice is signed off against the port budgets of section 9.2, which
+its own constraints hold, and each budget covers the time that the top
+uses outside the slice.  Flat timing of the top with its four slices
+(section 10.3) measures that time for every port group at SS in
+functional mode, and fails where a group uses more than its budget, which
+it reads from the slice's constraints.  Every budget counts against
+``clk``, from the mean clock arrival at the slice's own registers.
 
 The time used outside a slice is the worst over its four copies.  For an
 input it is the arrival at the first cell inside, less the copy's mean
@@ -1024,71 +1064,39 @@ ends at a register of the top.  No path across a slice edge passes
 through an SRAM or the PHY, so none of these figures rests on their
 views.
 
-The port groups of the slice are listed below, in ps.
+The port groups of the slice are listed below with their budgets, in ps.
+The other figures are those of run R28, the 1.0 top with the slice of
+run S23, read flat with the four slices' extracted parasitics, with hold
+at FF.  R28 counted ``mesh_req_valid`` among the mesh inputs, so that it
+has no figures of its own.
 
-====================  ===  ======  =======  ==========  ====  ==========  =========
-Ports                 Dir  Budget  Outside  Worst copy  Top   Setup, SS   Hold, FF
-====================  ===  ======  =======  ==========  ====  ==========  =========
-``mesh_*``            in   600     634.0    1           204   +24.9       +36.6
-``mesh_*``            out  600     586.5    3           157   +28.5       +52.5
-``bank_*``            in   480     554.4    3           174   +45.8       +40.8
-``bank_*``            out  480     448.6    0           69    +141.6      +47.1
-``d2d_*``             in   500     466.5    1           467   +130.9      +49.4
-``d2d_*``             out  500     531.4    0           531   +110.4      +40.0
-``config_broadcast``  in   500     422.0    3           422   +218.5      +158.9
-``status_*``          out  500     508.4    0           508   +217.6      +79.6
-``rst_n``             in   150     136.1    0           136   +110.9      +38.0
-``scan_in``           in   400     547.0    2           447   +143.1      +37.1
-``scan_out``          out  400     383.3    3           283   +159.8      +76.4
-====================  ===  ======  =======  ==========  ====  ==========  =========
+======================  ===  ======  =======  ==========  ====  ==========  =========
+Ports                   Dir  Budget  Outside  Worst copy  Top   Setup, SS   Hold, FF
+======================  ===  ======  =======  ==========  ====  ==========  =========
+``mesh_req_valid``      in   620     --       --          --    --          --
+``mesh_*``              in   650     634.0    1           204   +24.9       +36.6
+``mesh_*``              out  620     586.5    3           157   +28.5       +52.5
+``bank_*``              in   570     554.4    3           174   +45.8       +40.8
+``bank_*``              out  480     448.6    0           69    +141.6      +47.1
+``d2d_*``               in   500     466.5    1           467   +130.9      +49.4
+``d2d_*``               out  550     531.4    0           531   +110.4      +40.0
+``config_broadcast``    in   500     422.0    3           422   +218.5      +158.9
+``status_*``            out  520     508.4    0           508   +217.6      +79.6
+``rst_n``               in   150     136.1    0           136   +110.9      +38.0
+``scan_in``             in   560     547.0    2           447   +143.1      +37.1
+``scan_out``            out  400     383.3    3           283   +159.8      +76.4
+======================  ===  ======  =======  ==========  ====  ==========  =========
 
 ``scan_en`` is held by case analysis in both sign-off modes and has no
 timed path.  The slacks are those of the whole path across the slice
 edge, the least over the four copies.  In shift mode every slice port but
 ``rst_n`` has half of 10 ns, and the flat run meets each group by more
-than 4 ns of setup and by 36.2 ps of hold or more.
-
-Five groups use more time outside than their budget in R28: the mesh
-inputs by 34.0 ps, the data-bank inputs by 74.4 ps, the ``d2d`` outputs
-by 31.4 ps, the status outputs by 8.4 ps, and the scan inputs in
-functional mode, where they carry no data, by 147.0 ps.  Each meets in
-flat timing, because the slice's own path behind those pins is shorter
-than its budget allows.  The least slack is on the mesh inputs.  Flat,
-``mesh1_req_data[43]`` into slice 1 crosses 173.7 ps of input buffer,
-hold buffer and wire in the top and meets by +24.9 ps.  In the top's
-sign-off the worst is ``mesh3_req_valid`` into slice 3, which crosses
-151.4 ps in the top and meets by +19.2 ps.  Note that these slacks hold
-for this pair of layouts only.  A slice layout that used its whole
-budget on one of these groups would miss flat timing by the excess,
-and the slice's own sign-off would not show it, so flat timing must be
-run again with every new slice.
-
-The ECO slice of release 1.1 (run S24) was read flat in the same top
-(run R29), and its groups are listed below in the same form, in ps.
-
-====================  ===  ======  =======  ==========  ====  ==========  =========
-Ports                 Dir  Budget  Outside  Worst copy  Top   Setup, SS   Hold, FF
-====================  ===  ======  =======  ==========  ====  ==========  =========
-``mesh_*``            in   600     632.7    1           203   +26.2       +36.5
-``mesh_*``            out  600     603.1    2           173   +17.2       +52.5
-``bank_*``            in   480     553.1    3           173   +47.2       +40.8
-``bank_*``            out  480     447.3    0           67    +143.0      +47.1
-``d2d_*``             in   500     466.5    1           467   +130.9      +49.4
-``d2d_*``             out  500     531.4    0           531   +110.4      +40.0
-``config_broadcast``  in   500     422.0    3           422   +218.5      +158.9
-``status_*``          out  500     508.4    0           508   +217.6      +79.6
-``rst_n``             in   150     136.1    0           136   +110.9      +38.0
-``scan_in``           in   400     545.7    2           446   +144.3      +37.1
-``scan_out``          out  400     381.9    3           282   +161.2      +76.4
-====================  ===  ======  =======  ==========  ====  ==========  =========
-
-Most groups gain about 1.3 ps.  The mesh outputs now use 3.1 ps more
-than their budget, and their least slack falls from +28.5 to +17.2 ps,
-at ``mesh2_probe_data[60]``, whose data path is the same to 0.01 ps in
-both runs.  The top's output constraint counts from the register clock
-pin nearest the mean arrival.  With the ECO slice that pin lies in
-slice 1 instead of slice 2, so the path to the output of slice 2 loses
-29.7 ps of common clock path that it was credited with before.
+than 4 ns of setup and by 36.2 ps of hold or more.  The least setup slack
+is on the mesh inputs, where ``mesh1_req_data[43]`` into slice 1 crosses
+173.7 ps of input buffer, hold buffer and wire in the top.  With the ECO
+slice of release 1.1 in the same top (run R29), every group used within
+1.4 ps of these figures but the mesh outputs, which used 603.1 ps
+(section 9.2).
 
 The slice's clock latency, and what the top's clock tree assumes of it,
 are listed below, in ps.
@@ -1305,8 +1313,10 @@ four-state check          the final netlists from unknown state through a       
                           16-cycle reset and 400 cycles after it                after reset; valids and
                                                                                 readies low in reset
 flat timing               both levels read flat with extracted parasitics, at   no negative setup or hold   ``make signoff``
-                          SS and FF in both modes, every PHY path included      slack; every PHY pin that
-                                                                                is not constant timed
+                          SS and FF in both modes, every PHY path included,     slack; every PHY pin that
+                          and the time used outside each slice port group       is not constant timed; no
+                                                                                group over its budget of
+                                                                                section 9.2
 cross-level skew          mean clock arrival at the slices' port registers      30 ps at SS and FF          ``make signoff``
                           against the top's registers, in the flat runs
 IR at the PHY             static drop at the PHY's supply pins at 150 mA, in    1.5% at the PHY and in the  ``make signoff``
@@ -1318,8 +1328,11 @@ Each check has a self-test of inputs that it must judge correctly: 61
 failure cases for the floorplan and scan check, 27 failure and pass cases
 for the flow results, a changed gate for the equivalence check, 15 cases
 and a moved scan input in each final netlist for the scan shift, 4 cases
-for the four-state check, 13 for flat timing and 10 for the IR check.
-The self-tests of all but flat timing run in CI.
+for the four-state check, 19 for flat timing and 10 for the IR check.
+CI runs the self-tests of every check but the flow results and
+equivalence.  Of the flat timing cases it runs the 15 that judge a
+summary, and the 4 that time the whole design run by ``make
+flat-timing-selftest-runs`` on the hand-off views.
 
 10.4 Sign-off
 -------------

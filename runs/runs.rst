@@ -51,6 +51,11 @@ S23  f5f667b, 1 bank    release    12.8      0        10.5     --        0      
 S24  S23 and ECO 1.1    ECO        12.5      0        11.8     --        0      --      ``pf_slice-eco1.rst``
 S24  S23 and ECO 1.1    sign-off   12.8      0        10.5     --        0      12,049  ``pf_slice-eco1.rst``
 S24  S23 and ECO 1.1    release    12.8      0        10.5     --        0      12,049  ``release-1.1.rst``
+S25  03ba38c, 1.1       final      -9.1      -529     9.8      --        --     12,040  ``pf_slice-budgets.rst``
+S26  03ba38c, 1.1       final      -2.5      -21      10.2     --        --     12,097  ``pf_slice-budgets.rst``
+S27  03ba38c, 1.1       final      -38.5     -11,850  6.0      --        --     12,475  ``pf_slice-budgets.rst``
+S28  03ba38c, 1.1       final      -10.9     -633     1.0      --        0      12,067  ``pf_slice-budgets.rst``
+S28  03ba38c, 1.1       sign-off   -0.1      -0.1     8.0      --        --     --      ``pf_slice-budgets.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -65,7 +70,9 @@ smaller SRAM lead on its placement.  The release row is the slice of release 1.0
 the same layout as S23.  S24 is the functional ECO of release 1.1 on the
 routed database of S23, with the patched RTL, and its release row is the
 release run of commit ``c73b9cc`` (release 1.1), which signed off S23
-again beside it.
+again beside it.  S25 to S28 lay out the RTL of release 1.1 against the
+slice budgets of release 1.2, with four settings of the mesh input
+budgets, and their sign-off row gives four timing checks only.
 
 The second rows of S15, S17 and S19 give the sign-off command's own timing
 of those layouts, with hold the worst of SS, TT and FF.  The shift mode of

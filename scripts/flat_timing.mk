@@ -17,6 +17,10 @@ FLAT_SCRIPT  := flow/pf_top/flat_timing.tcl
 FLAT_SUMMARY := python3 scripts/flat_timing_summary.py
 FLAT_CASES   := tests/cases/flat_timing
 
+# The time that the top uses outside each slice group is judged against
+# the -max budgets of the slice's own constraints.
+FLAT_BUDGETS ?= $(SDC.pf_slice)
+
 # ----------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------
@@ -65,15 +69,21 @@ $(FLAT_OUT)/%.summary: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SCRIPT) 
 # Targets
 # ----------------------------------------------------------------------
 
-.PHONY: flat-timing flat-timing-selftest
+.PHONY: flat-timing flat-timing-selftest flat-timing-selftest-runs
 
 # Fails on a negative slack, a path group without a path, a cross-level
-# skew over its limit, or a run or summary that can't be read.
-flat-timing: $(FLAT_RUNS:%=$(FLAT_OUT)/%.summary)
-	$(FLAT_SUMMARY) --runs $(FLAT_RUNS) --report $(FLAT_OUT)/flat_timing.rpt $^
+# skew over its limit, a slice group that uses more time outside than its
+# budget, or a run, summary or budget that can't be read.
+flat-timing: $(FLAT_RUNS:%=$(FLAT_OUT)/%.summary) $(FLAT_BUDGETS)
+	$(FLAT_SUMMARY) --runs $(FLAT_RUNS) --budgets $(FLAT_BUDGETS) --report $(FLAT_OUT)/flat_timing.rpt \
+	  $(filter %.summary,$^)
 
-# Bad inputs that must fail: summaries alone, and runs of the full design
-# with one input changed, which take a session each.
+# Bad inputs that must fail. The summary cases need no design and run in
+# CI. The run cases time the full design with one input changed, a
+# session each, on the hand-off views.
 flat-timing-selftest:
-	$(FLAT_SUMMARY) --selftest $(FLAT_CASES) --scratch $(FLAT_OUT)/cases --make "$(MAKE) -f $(firstword $(MAKEFILE_LIST))" \
-	  FLAT_INPUT=$(FLAT_INPUT)
+	$(FLAT_SUMMARY) --selftest $(FLAT_CASES) --kind summary --budgets $(FLAT_BUDGETS) --scratch $(FLAT_OUT)/cases
+
+flat-timing-selftest-runs:
+	$(FLAT_SUMMARY) --selftest $(FLAT_CASES) --kind run --budgets $(FLAT_BUDGETS) --scratch $(FLAT_OUT)/cases \
+	  --make "$(MAKE) -f $(firstword $(MAKEFILE_LIST))" FLAT_INPUT=$(FLAT_INPUT)

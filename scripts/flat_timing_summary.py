@@ -15,7 +15,8 @@ import sys
 
 SLICE_COPIES = ["u_slice0", "u_slice1", "u_slice2", "u_slice3"]
 SKEW_LIMIT = 30.0               # ps, slice port registers against the top's
-EXPECTED_GROUPS = ["mesh", "bank", "d2d"]
+EXPECTED_BOUNDARIES = [("mesh_request_valid", "in"), ("mesh", "in"), ("mesh", "out"),
+                       ("bank", "in"), ("bank", "out"), ("d2d", "in"), ("d2d", "out")]
 PHY_GROUPS = {
     "in": ["tx_data", "tx_valid", "rx_credit", "rst_n"],
     "out": ["rx_data", "rx_valid", "tx_credit"],
@@ -37,7 +38,7 @@ RECORDS = {
     "block": rf"block {NAME} (setup|hold) (?:slack {NUMBER} {PATH_ENDS}|none)",
     "insertion": rf"insertion {NAME} pin {NUMBER} registers {NUMBER} count (\d+) delay {NUMBER}",
     "boundary": rf"boundary {NAME} {NAME} (in|out) (setup|hold) "
-                rf"(?:slack {NUMBER} paths (\d+)(?: crossing {NUMBER} outside {NUMBER} budget (\d+))? {PATH_ENDS}"
+                rf"(?:slack {NUMBER} paths (\d+)(?: crossing {NUMBER} outside {NUMBER})? {PATH_ENDS}"
                 rf"|none (constant|untimed))",
     "skew": rf"skew {NAME} {NAME} (?:slice {NUMBER} top {NUMBER} skew {NUMBER} registers (\d+) (\d+)|none)",
     "reference": rf"reference top {NUMBER} count (\d+) slices {NUMBER} count (\d+) all {NUMBER}",
@@ -92,10 +93,44 @@ def number(text):
 
 
 # ----------------------------------------------------------------------
+# Slice budgets
+# ----------------------------------------------------------------------
+
+# A budget line of the slice's constraints, on a port set named after its
+# group: set_input_delay {*}$outside -max 650 $mesh_inputs
+BUDGET = re.compile(r"set_(input|output)_delay\s+\{\*\}\$outside\s+-max\s+(\d+(?:\.\d+)?)\s+\$(\w+)_(inputs|outputs)$")
+
+
+def read_budgets(path):
+    budgets = {}
+    problems = []
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return budgets, [f"budgets can't be read from {path} ({error.strerror})"]
+    for number, line in enumerate(lines, 1):
+        match = BUDGET.match(line.strip())
+        if not match:
+            continue
+        kind, value, group, ports = match.groups()
+        way = "in" if kind == "input" else "out"
+        if ports != PORTS[way]:
+            problems.append(f"{path} line {number}: {kind} delay on ${group}_{ports}")
+        elif (group, way) in budgets:
+            problems.append(f"{path} line {number}: a second budget for {group} {ports}")
+        else:
+            budgets[(group, way)] = float(value)
+    if not budgets and not problems:
+        problems.append(f"no port budget in {path}")
+    return budgets, problems
+
+
+# ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
 
-def judge(run):
+def judge(run, budgets, budgets_path):
     if run.failures and not run.records["end"]:
         return
 
@@ -131,19 +166,29 @@ def judge(run):
 
     # Slice boundaries
     boundaries = {}
-    for copy, group, way, check, slack, paths, crossing, outside, budget, start, end, reason in run.records["boundary"]:
+    for copy, group, way, check, slack, paths, crossing, outside, start, end, reason in run.records["boundary"]:
         boundaries[(copy, group, way, check)] = (slack, reason)
         if slack is not None and float(slack) < 0:
             run.fail(f"{check} slack {float(slack):.1f} ps through {copy} {group} {PORTS[way]}, {start} to {end}")
         if reason == "untimed":
             run.fail(f"no {check} path through {copy} {group} {PORTS[way]}, which are not constant")
+
+        # Time outside the slice against its budget, functional setup only
+        if run.mode != "func" or check != "setup" or slack is None:
+            continue
+        if outside is None:
+            run.fail(f"no time outside for {copy} {group} {PORTS[way]}")
+        elif (group, way) not in budgets:
+            run.fail(f"no budget for {group} {PORTS[way]} in {budgets_path}")
+        elif float(outside) > budgets[(group, way)]:
+            run.fail(f"{copy} {group} {PORTS[way]} use {float(outside):.1f} ps outside the slice, "
+                     f"over their budget of {budgets[(group, way)]:g} ps")
     for copy in SLICE_COPIES:
-        for group in EXPECTED_GROUPS:
-            for way in ("in", "out"):
-                for check in CHECKS:
-                    slack, reason = boundaries.get((copy, group, way, check), (None, "missing"))
-                    if slack is None and reason != "untimed":
-                        run.fail(f"no {check} path through {copy} {group} {PORTS[way]} ({reason})")
+        for group, way in EXPECTED_BOUNDARIES:
+            for check in CHECKS:
+                slack, reason = boundaries.get((copy, group, way, check), (None, "missing"))
+                if slack is None and reason != "untimed":
+                    run.fail(f"no {check} path through {copy} {group} {PORTS[way]} ({reason})")
 
     # Cross-level skew
     skews = {copy: record for copy, group, *record in run.records["skew"] if group == "all"}
@@ -185,7 +230,7 @@ def figure(value, width=8):
     return f"{float(value):{width}.1f}" if value is not None else f"{'-':>{width}}"
 
 
-def report(run):
+def report(run, budgets):
     lines = [f"Run {run.corner or '?'} {run.mode or '?'} ({run.path})", ""]
     for check, wns, tns, count in run.records["check"]:
         lines.append(f"  {check:5} WNS {float(wns):8.1f} ps  TNS {float(tns):10.1f} ps  violating endpoints {count}")
@@ -205,18 +250,19 @@ def report(run):
     lines.append("")
     lines.append(f"  {'boundary':24} {'setup':>8} {'hold':>8} {'outside':>8} {'budget':>7}")
     by_group = {}
-    for copy, group, way, check, slack, paths, crossing, outside, budget, start, end, reason in run.records["boundary"]:
+    for copy, group, way, check, slack, paths, crossing, outside, start, end, reason in run.records["boundary"]:
         entry = by_group.setdefault((copy, group, way), {})
-        entry[check] = slack if slack is not None else None
+        entry[check] = slack
         if check == "setup":
-            entry["outside"], entry["budget"] = outside, budget
+            entry["outside"] = outside
     for (copy, group, way), entry in by_group.items():
         label = f"{copy} {group} {way}"
+        budget = budgets.get((group, way))
         over = ""
-        if entry.get("outside") is not None and float(entry["outside"]) > float(entry["budget"]):
+        if entry.get("outside") is not None and budget is not None and float(entry["outside"]) > budget:
             over = "  over budget"
         lines.append(f"  {label:24} {figure(entry.get('setup'))} {figure(entry.get('hold'))} "
-                     f"{figure(entry.get('outside'))} {entry.get('budget') or '-':>7}{over}")
+                     f"{figure(entry.get('outside'))} {figure(budget, 7)}{over}")
     lines.append("")
     for phy, arrival, registers, count, skew in run.records["phy_clock"]:
         lines.append(f"  PHY clock pin {float(arrival):.1f} ps, its {count} port registers {float(registers):.1f} ps "
@@ -246,20 +292,25 @@ def main():
     parser.add_argument("inputs", nargs="*",
                         help="summary files, one a corner and mode, or with --selftest make settings of the runs")
     parser.add_argument("--runs", nargs="*", default=[], help="corner.mode pairs that must all be present")
+    parser.add_argument("--budgets", help="the slice's constraints, whose -max delays are the budgets of its ports")
     parser.add_argument("--report", help="write the verdict here as well")
     parser.add_argument("--selftest", metavar="CASES", help="run the failure cases in this folder")
     parser.add_argument("--make", default="make", help="make command for cases that run the timing")
     parser.add_argument("--scratch", default="build/flat_timing/cases", help="output folder of the cases")
+    parser.add_argument("--kind", choices=["summary", "run"], help="with --selftest, only the cases of this kind")
     options = parser.parse_args()
+    if not options.budgets:
+        parser.error("no --budgets given")
     if options.selftest:
-        return selftest(options.selftest, options.make, options.scratch, options.inputs)
+        return selftest(options.selftest, options.make, options.scratch, options.inputs, options.budgets, options.kind)
     if not options.inputs:
         parser.error("no summary given")
 
+    budgets, failures = read_budgets(options.budgets)
     runs = [read_run(path) for path in options.inputs]
     for run in runs:
-        judge(run)
-    failures = [text for run in runs for text in run.failures]
+        judge(run, budgets, options.budgets)
+    failures += [text for run in runs for text in run.failures]
     present = {f"{run.corner}.{run.mode}" for run in runs}
     for wanted in options.runs:
         if wanted not in present:
@@ -267,7 +318,7 @@ def main():
 
     lines = []
     for run in runs:
-        lines.extend(report(run))
+        lines.extend(report(run, budgets))
     lines.extend(f"FAIL {text}" for text in failures)
     lines.append(f"flat timing: {'FAIL, ' + str(len(failures)) + ' problems' if failures else 'pass'}"
                  f" ({len(runs)} runs)")
@@ -283,8 +334,9 @@ def main():
 # ----------------------------------------------------------------------
 
 # A case either edits a summary and judges it, or runs the timing of one
-# corner and mode with make settings changed. Each must end as it expects,
-# a failure by default, and say what it names.
+# corner and mode with make settings changed. Either may name other
+# budgets. Each must end as it expects, a failure by default, and say what
+# it names.
 def read_case(path):
     case = {"set": [], "expect": "fail"}
     with open(path) as handle:
@@ -318,8 +370,10 @@ def edited_summary(folder, case, scratch, stem):
     return path
 
 
-def selftest(folder, make, scratch, extra):
+def selftest(folder, make, scratch, extra, budgets, kind):
     cases = sorted(name for name in os.listdir(folder) if name.endswith(".case"))
+    if kind:
+        cases = [name for name in cases if ("summary" in read_case(os.path.join(folder, name))) == (kind == "summary")]
     if not cases:
         print(f"selftest: no cases in {folder}")
         return 1
@@ -328,13 +382,14 @@ def selftest(folder, make, scratch, extra):
     for name in cases:
         stem = name[:-len(".case")]
         case = read_case(os.path.join(folder, name))
+        judge_command = [sys.executable, __file__, "--budgets", case.get("budgets", budgets)]
         if "summary" in case:
             summary = edited_summary(folder, case, scratch, stem)
             if summary is None:
                 failed += 1
                 print(f"selftest: {stem} names a line that {case['summary']} lacks: {case['from']}")
                 continue
-            runs = [[sys.executable, __file__, summary]]
+            runs = [judge_command + [summary]]
         else:
             corner, mode = case["run"].split()
             out = os.path.join(scratch, stem)
@@ -342,7 +397,7 @@ def selftest(folder, make, scratch, extra):
             if os.path.exists(summary):
                 os.remove(summary)
             runs = [make.split() + ["--no-print-directory", summary, f"FLAT_OUT={out}"] + extra + case["set"],
-                    [sys.executable, __file__, summary]]
+                    judge_command + [summary]]
 
         # The judge runs only on a summary that the run wrote.
         output = ""

@@ -42,23 +42,40 @@ output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3
 
+# The request valid has a smaller budget than the other mesh ports, and
+# its entry, ahead of theirs, binds it.
+[[timing.port]]
+name      = "mesh_req_valid"
+modes     = ["func"]
+input_ns  = [0.0, 0.62]
+
 [[timing.port]]
 name      = "mesh_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.6]
-output_ns = [0.0, 0.6]
+input_ns  = [0.0, 0.65]
+output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name      = "bank_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.48]
+input_ns  = [0.0, 0.57]
 output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name      = "d2d_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name      = "status_*"
+modes     = ["func"]
+output_ns = [0.0, 0.52]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.56]
 
 # ----------------------------------------------------------------------
 # Macros

@@ -292,19 +292,21 @@ puts $summary [format "reference top %.1f count %d slices %.1f count %d all %.1f
 # Slice boundaries
 # ----------------------------------------------------------------------
 
-# Functional port budgets of the slice's own constraints, in ps from the
-# mean clock arrival at its registers, and its setup uncertainty. Shift
-# gives the slice and the top the same half period, so it is not split.
-set slice_budgets {mesh 600 bank 480 d2d 500 control 500 reset 150 scan 400 scan_enable 500}
+# Port groups of the slice, named as in its constraints, and its setup
+# uncertainty. A pin belongs to the first group that names it. The time
+# outside is measured in functional mode only, since shift gives the
+# slice and the top the same half period. The summary judges it against
+# the budgets of the slice's constraints.
 set slice_uncertainty 30.0
 set boundary_groups {
-    mesh        {mesh_*}
-    bank        {bank_*}
-    d2d         {d2d_*}
-    control     {config_broadcast status_*}
-    reset       {rst_n}
-    scan        {scan_in* scan_out*}
-    scan_enable {scan_en}
+    mesh_request_valid {mesh_req_valid}
+    mesh               {mesh_*}
+    bank               {bank_*}
+    d2d                {d2d_*}
+    control            {config_broadcast status_*}
+    reset              {rst_n}
+    scan               {scan_in* scan_out*}
+    scan_enable        {scan_en}
 }
 
 # For a path into the slice the time outside is its arrival at the first
@@ -334,12 +336,17 @@ foreach copy $copies {
 
     set slice_side {}
     set top_side {}
+    set grouped {}
     foreach {group patterns} $boundary_groups {
-        set budget [dict get $slice_budgets $group]
         foreach direction {input output} way {in out} {
             set pins {}
             foreach pattern $patterns {
-                lappend pins {*}[get_pins -quiet -filter "direction == $direction" $copy/$pattern]
+                foreach pin [get_pins -quiet -filter "direction == $direction" $copy/$pattern] {
+                    if {![dict exists $grouped [get_full_name $pin]]} {
+                        dict set grouped [get_full_name $pin] $group
+                        lappend pins $pin
+                    }
+                }
             }
             if {![llength $pins]} continue
             set constant 1
@@ -388,7 +395,7 @@ foreach copy $copies {
                     } else {
                         set outside [expr {$period + $copy_mean - $slice_uncertainty - $crossing - $slack}]
                     }
-                    append line [format " crossing %.1f outside %.1f budget %d" $crossing $outside $budget]
+                    append line [format " crossing %.1f outside %.1f" $crossing $outside]
                 }
                 puts $summary "$line $ends"
 
