@@ -1181,21 +1181,38 @@ reset (15)          resets in mid-traffic and during clearing, and requests
                     in the first cycle after each clearing
 errors (16, 19)     correctable, check-bit, stuck-bit and uncorrectable
                     errors injected under traffic, each kind at least once
-broadcast (17)      reads in broadcast mode
+broadcast (17)      a modified owner downgraded by a broadcast read shared,
+                    whose data a later reader must receive from the data
+                    bank; the setting changed on an idle slice in both
+                    directions, after a sharer and after a dirty eviction;
+                    a dirty eviction that arrives after a remote read took
+                    the line from the writeback buffer; a line held by a
+                    broadcast read, which victim choice must pass; then
+                    reads and evictions in broadcast mode over four sets of
+                    32 tags, so that directory victims occur.  The lines of
+                    the directed cases carry data versions, and every reader
+                    must receive the last version written
 workload (18)       the throughput figure of section 4.8
-waiting (20)        a read of a full directory set whose 24 entries are all
+waiting (20)        victim choice by held line address (the interface
+                    specification, section 5.4): an entry whose old line is
+                    still held as a victim, evicted at once with its probe in
+                    cycle 7, and chosen as the first eligible entry when
+                    both eligible entries are marked as used; a read of a
+                    full set that waits while a read served for an
+                    uncorrectable error holds a line of the set; then a
+                    read of a full directory set whose 24 entries are all
                     held (the interface specification, section 5.8), with
                     reads and an eviction of other sets beside it, the
                     completion of a read of another set and that of a read
                     of its own set; a freeing completion at every offset
                     from 6 cycles before to 12 after a read's transfer;
-                    the completion of a broadcast read, which holds no
-                    directory entry, and the acknowledgement of a directory
-                    victim; a reset while a read waits, with a read of
-                    its line in the first cycle after clearing; and a read
-                    that waits in each of the 16 request queue entries in
-                    turn, placed there by evictions that wait for a held
-                    line of another set
+                    the completion of a read served for an uncorrectable
+                    error, which holds no directory entry, and the
+                    acknowledgement of a directory victim; a reset while a
+                    read waits, with a read of its line in the first cycle
+                    after clearing; and a read that waits in each of the
+                    16 request queue entries in turn, placed there by
+                    evictions that wait for a held line of another set
 ==================  ==========================================================
 
 An assertion in every run of the slice testbench checks that the first

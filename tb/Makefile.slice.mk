@@ -3,8 +3,10 @@
 # ----------------------------------------------------------------------
 
 # Run from the root of the checkout, alone or included by the Makefile:
-#   make -f tb/Makefile.slice.mk sim-slice         Verilator
-#   make -f tb/Makefile.slice.mk sim-slice-tool    the team's simulator
+#   make -f tb/Makefile.slice.mk sim-slice              Verilator
+#   make -f tb/Makefile.slice.mk sim-slice-banks2       Verilator, two lookup banks
+#   make -f tb/Makefile.slice.mk sim-slice-waiting-20   one run (test-seed)
+#   make -f tb/Makefile.slice.mk sim-slice-tool         the team's simulator
 
 ifndef SIMULATE
 include tools/tools.mk
@@ -21,7 +23,10 @@ SLICE_SOURCES  := $(SLICE_MODELS) $(shell cat rtl/slice.f tb/slice.f)
 SLICE_RUNS := directed:1 protocol:2 random:11 random:12 hotset:13 backpressure:14 \
               reset:15 errors:16 errors:19 broadcast:17 workload:18 waiting:20
 
-.PHONY: sim-slice sim-slice-tool
+# Added to every run, for example +max_failures=20 or +case=NAME
+SLICE_PLUSARGS ?=
+
+.PHONY: sim-slice sim-slice-banks2 sim-slice-tool
 
 # ----------------------------------------------------------------------
 # File list
@@ -36,20 +41,24 @@ $(SLICE_TB_DIR)/slice_all.f: rtl/slice.f tb/slice.f
 # Verilator
 # ----------------------------------------------------------------------
 
-$(SLICE_TB_DIR)/verilator/pf_slice_tb: $(SLICE_TB_DIR)/slice_all.f $(SLICE_SOURCES)
+# $(1): file list, $(2): output folder
+define slice_verilate
 	verilator --binary --timing -j $(SLICE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	    -Wno-TIMESCALEMOD -Wno-ZERODLY --top-module pf_slice_tb \
-	    -f $(SLICE_TB_DIR)/slice_all.f -Mdir $(SLICE_TB_DIR)/verilator -o pf_slice_tb \
-	    > $(SLICE_TB_DIR)/verilator.log 2>&1 || (tail -30 $(SLICE_TB_DIR)/verilator.log; false)
+	    -f $(1) -Mdir $(2) -o pf_slice_tb \
+	    > $(2).log 2>&1 || (tail -30 $(2).log; false)
+endef
 
 # Every run is kept; a run passes when its last line is BENCH PASS.
-sim-slice: $(SLICE_TB_DIR)/verilator/pf_slice_tb
-	@mkdir -p $(SLICE_TB_DIR)/logs
+# $(1): bench, $(2): runs, $(3): log folder, $(4): plusargs
+define slice_runs
+	@mkdir -p $(3)
 	@failed=0; \
-	for run in $(SLICE_RUNS); do \
+	for run in $(2); do \
 	    test=$${run%%:*}; seed=$${run##*:}; \
-	    log=$(SLICE_TB_DIR)/logs/$$test-$$seed.log; \
-	    $< +test=$$test +seed=$$seed +period_ns=$(SLICE_PERIOD) > $$log 2>&1; \
+	    log=$(3)/$$test-$$seed.log; \
+	    $(1) +test=$$test +seed=$$seed $(4) $(SLICE_PLUSARGS) +period_ns=$(SLICE_PERIOD) \
+	        > $$log 2>&1; \
 	    if [ "$$(grep -v '^- ' $$log | tail -1)" = "BENCH PASS" ]; then \
 	        echo "pass  $$test seed $$seed"; \
 	    else \
@@ -58,6 +67,41 @@ sim-slice: $(SLICE_TB_DIR)/verilator/pf_slice_tb
 	    grep '^FIGURE' $$log || true; \
 	done; \
 	exit $$failed
+endef
+
+$(SLICE_TB_DIR)/verilator/pf_slice_tb: $(SLICE_TB_DIR)/slice_all.f $(SLICE_SOURCES)
+	$(call slice_verilate,$<,$(SLICE_TB_DIR)/verilator)
+
+sim-slice: $(SLICE_TB_DIR)/verilator/pf_slice_tb
+	$(call slice_runs,$<,$(SLICE_RUNS),$(SLICE_TB_DIR)/logs,)
+
+sim-slice-%: $(SLICE_TB_DIR)/verilator/pf_slice_tb
+	$(call slice_runs,$<,$(subst -,:,$*),$(SLICE_TB_DIR)/logs,)
+
+# ----------------------------------------------------------------------
+# Two lookup banks
+# ----------------------------------------------------------------------
+
+# The bench instantiates the slice without a parameter, so two banks are
+# built from a copy of the RTL whose only change is the default of
+# LOOKUP_BANKS; +lookup_banks tells the bench.
+SLICE_BANKS2_DIR  := $(SLICE_TB_DIR)/banks2
+SLICE_BANKS2_RUNS ?= $(SLICE_RUNS)
+
+$(SLICE_BANKS2_DIR)/pf_slice.sv: rtl/slice/pf_slice.sv
+	@mkdir -p $(@D)
+	sed 's/^\(  parameter int LOOKUP_BANKS = \)1$$/\12/' $< > $@
+	grep -q '^  parameter int LOOKUP_BANKS = 2$$' $@
+
+$(SLICE_BANKS2_DIR)/slice_all.f: $(SLICE_TB_DIR)/slice_all.f $(SLICE_BANKS2_DIR)/pf_slice.sv
+	sed 's|^rtl/slice/pf_slice.sv$$|$(SLICE_BANKS2_DIR)/pf_slice.sv|' $< > $@
+	grep -q '^$(SLICE_BANKS2_DIR)/pf_slice.sv$$' $@
+
+$(SLICE_BANKS2_DIR)/verilator/pf_slice_tb: $(SLICE_BANKS2_DIR)/slice_all.f $(SLICE_SOURCES)
+	$(call slice_verilate,$<,$(SLICE_BANKS2_DIR)/verilator)
+
+sim-slice-banks2: $(SLICE_BANKS2_DIR)/verilator/pf_slice_tb
+	$(call slice_runs,$<,$(SLICE_BANKS2_RUNS),$(SLICE_BANKS2_DIR)/logs,+lookup_banks=2)
 
 # ----------------------------------------------------------------------
 # Four-state simulator

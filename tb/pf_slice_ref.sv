@@ -173,6 +173,7 @@ package pf_slice_ref_pkg;
     bit [11:0]  acks_taken;
     bit         completion_due;
     bit         grant_sent;
+    bit         error_read;
     ref_request request;
   endclass
 
@@ -266,6 +267,10 @@ package pf_slice_ref_pkg;
     ref_hold    holds[$];
     int         held_count  [bit [36:0]];
     longint     released_at [bit [36:0]];
+
+    // lines held by reads served for an uncorrectable error, per set
+    int         error_holds       [SETS];
+    longint     error_released_at [SETS];
     ref_victim_choice undecided [SETS];
 
     // expected outputs
@@ -345,8 +350,10 @@ package pf_slice_ref_pkg;
           end
         end
         set_queue[s].delete();
-        undecided[s]       = null;
-        set_lookup_time[s] = -1000;
+        undecided[s]         = null;
+        set_lookup_time[s]   = -1000;
+        error_holds[s]       = 0;
+        error_released_at[s] = -1000;
       end
       malformed_queue.delete();
       holds.delete();
@@ -429,11 +436,16 @@ package pf_slice_ref_pkg;
       return count;
     endfunction
 
-    // A read that misses in a full set whose entries are all held waits
-    // for a release, however quiet the slice is.
+    // A read that misses in a full set with no eligible entry waits for a
+    // release, however quiet the slice is.
     function bit set_blocked(int set);
       for (int e = 0; e < ENTRIES; e++)
-        if (entry_state[set][e] == STATE_INVALID || !held({entry_tag[set][e], set[8:0], 5'h0}))
+        if (entry_state[set][e] == STATE_INVALID)
+          return 1'b0;
+      if (error_holds[set] > 0)
+        return 1'b1;
+      for (int e = 0; e < ENTRIES; e++)
+        if (!held({entry_tag[set][e], set[8:0], 5'h0}))
           return 1'b0;
       return 1'b1;
     endfunction
@@ -582,6 +594,10 @@ package pf_slice_ref_pkg;
       if (--held_count[line_key(h.addr)] == 0)
         held_count.delete(line_key(h.addr));
       released_at[line_key(h.addr)] = now;
+      if (h.error_read) begin
+        error_holds[h.addr[13:5]]--;
+        error_released_at[h.addr[13:5]] = now;
+      end
       releases++;
     endfunction
 
@@ -961,6 +977,11 @@ package pf_slice_ref_pkg;
       int               candidates[$];
       bit               definite = 1'b0;
       ref_victim_choice choice;
+      if (error_holds[set] > 0 || error_released_at[set] > t_high) begin
+        fail($sformatf("%s evicted a directory entry while a read served for an uncorrectable error held a line of set %0d",
+                       describe(r), set));
+        return;
+      end
       for (int e = 0; e < ENTRIES; e++) begin
         bit [36:0] key = {entry_tag[set][e], set[8:0]};
         if (held_count.exists(key))
@@ -1121,22 +1142,17 @@ package pf_slice_ref_pkg;
                        describe(r)));
 
       // stored-word errors
-      ce       = 1'b0;
-      ce_maybe = 1'b0;
-      ue       = 1'b0;
-      if (!broadcast) begin
-        count_errors(set, ce, ce_maybe, ue, word_status);
-        if (ue)
-          ue_count++;
-        if (ce) begin
-          ce_min++;
-          ce_max++;
-        end else if (ce_maybe) begin
-          ce_max++;
-        end
-        if (!ue)
-          write_back_first(set, word_status);
+      count_errors(set, ce, ce_maybe, ue, word_status);
+      if (ue)
+        ue_count++;
+      if (ce) begin
+        ce_min++;
+        ce_max++;
+      end else if (ce_maybe) begin
+        ce_max++;
       end
+      if (!ue)
+        write_back_first(set, word_status);
       for (int e = 0; e < ENTRIES; e++)
         stored[e] = {entry_presence[set][e], entry_state[set][e], entry_tag[set][e]};
 
@@ -1144,13 +1160,13 @@ package pf_slice_ref_pkg;
       for (int w = 0; w < WAYS; w++)
         if (way_valid[set][w] && way_tag[set][w] == tag)
           hit_way = w;
-      if (!broadcast && !ue)
+      if (!ue)
         for (int e = 0; e < ENTRIES; e++)
           if (entry_state[set][e] != STATE_INVALID && entry_tag[set][e] == tag)
             hit_entry = e;
 
-      if (is_read && (broadcast || ue))
-        broadcast_read(r, hit_way, ue);
+      if (is_read && ue)
+        error_read(r, hit_way);
       else if (is_read)
         directed_read(r, hit_way, hit_entry, t_high);
       else
@@ -1163,13 +1179,17 @@ package pf_slice_ref_pkg;
         way_recent[set] = mark_way(way_recent[set], hit_way);
     endfunction
 
-    function void broadcast_read(ref_request r, int hit_way, bit error);
+    // With no usable directory every other agent is invalidated, so the
+    // requester is left with the only copy. While the read holds its line
+    // no entry of the set is eligible as a victim.
+    function void error_read(ref_request r, int hit_way);
       bit [11:0] targets = ~agent_bit(r.agent);
-      int        kind = r.op == OP_READ_SHARED ? PROBE_DOWNGRADE : PROBE_INVALIDATE;
       ref_hold   h = new_hold(r, r.addr, targets, 1'b0);
-      expect_probes(r, h, r.addr, kind, targets, 1'b1, 1'b0);
+      h.error_read = 1'b1;
+      error_holds[r.addr[13:5]]++;
+      expect_probes(r, h, r.addr, PROBE_INVALIDATE, targets, 1'b1, 1'b0);
       read_or_fill(r, hit_way);
-      expect_response(r, h, r.op == OP_READ_SHARED ? RSP_GRANT_SHARED : RSP_GRANT_UNIQUE, error);
+      expect_response(r, h, RSP_GRANT_UNIQUE, 1'b1);
     endfunction
 
     function void directed_read(ref_request r, int hit_way, int hit_entry, longint t_high);
@@ -1219,8 +1239,14 @@ package pf_slice_ref_pkg;
         grant        = RSP_GRANT_UNIQUE;
       end
 
+      // broadcast mode changes only the read's own probes
+      if (broadcast) begin
+        targets = ~self;
+        kind    = r.op == OP_READ_SHARED ? PROBE_DOWNGRADE : PROBE_INVALIDATE;
+      end
+
       h = new_hold(r, r.addr, targets, 1'b0);
-      expect_probes(r, h, r.addr, kind, targets, 1'b0, 1'b0);
+      expect_probes(r, h, r.addr, kind, targets, broadcast, 1'b0);
       expect_response(r, h, grant, 1'b0);
 
       // A downgraded owner's data are written into the cache, so that later
@@ -1267,7 +1293,7 @@ package pf_slice_ref_pkg;
       int        set = r.addr[13:5];
       bit [11:0] self = agent_bit(r.agent);
       bit        dirty = r.op == OP_EVICT_DIRTY;
-      if (error || broadcast) begin
+      if (error) begin
         if (dirty)
           write_or_allocate(r, hit_way, r.agent);
       end else if (hit_entry >= 0 && (entry_presence[set][hit_entry] & self) != 0) begin
@@ -1283,7 +1309,7 @@ package pf_slice_ref_pkg;
       end else if (dirty) begin
         missed_dirty_evictions++;
       end
-      if (!error && !broadcast && hit_entry >= 0)
+      if (!error && hit_entry >= 0)
         entry_recent[set] = mark_entry(entry_recent[set], hit_entry);
       expect_response(r, null, RSP_EVICT_DONE, error);
     endfunction
@@ -1403,6 +1429,28 @@ package pf_slice_ref_pkg;
       return -1;
     endfunction
 
+    // A read that evicts a victim sends the victim's probe on a port ahead
+    // of its own. An open choice whose every candidate has a target on the
+    // port should have been settled by that probe.
+    function void check_victim_first(int port, ref_output own);
+      int               set = own.set;
+      bit [11:0]        side = port == PORT_MESH ? MESH_AGENTS : D2D_AGENTS;
+      ref_victim_choice choice = undecided[set];
+      bit               every = 1'b1;
+      foreach (probes[port][i])
+        if (probes[port][i].is_victim && probes[port][i].request == own.request)
+          fail($sformatf("%s probe of %s comes ahead of its directory victim's probe %h",
+                         port == PORT_MESH ? "mesh" : "d2d", describe(own.request),
+                         probes[port][i].word));
+      if (choice == null || choice.request != own.request)
+        return;
+      foreach (choice.candidates[i])
+        every &= (entry_presence[set][choice.candidates[i]] & side) != 0;
+      if (every)
+        fail($sformatf("%s probe of %s comes ahead of its directory victim's probe",
+                       port == PORT_MESH ? "mesh" : "d2d", describe(own.request)));
+    endfunction
+
     function void take_probe(int port, bit [95:0] word, longint t_valid, longint now);
       bit [41:0] addr = word[41:0];
       int        set = addr[13:5];
@@ -1425,6 +1473,8 @@ package pf_slice_ref_pkg;
 
       o = probes[port][index];
       probes[port].delete(index);
+      if (!o.is_victim)
+        check_victim_first(port, o);
       if ((word & o.compare) != (o.word & o.compare))
         fail($sformatf("%s probe %h for %s%s, expected %h under mask %h",
                        port == PORT_MESH ? "mesh" : "d2d", word,

@@ -9,9 +9,10 @@ module pf_slice_tb;
   import pf_slice_ref_pkg::*;
   import slice_bench_pkg::*;
 
-  // The bench cannot read LOOKUP_BANKS and takes its default of one bank,
-  // which serves every request.
-  localparam int BANKS = 1;
+  // Lookup banks of the slice, from +lookup_banks: the bench leaves
+  // LOOKUP_BANKS at its default of one, and the make fragment builds two
+  // from a copy of the RTL.
+  int             banks;
 
   // ----------------------------------------------------------------------
   // Slice ports
@@ -110,6 +111,7 @@ module pf_slice_tb;
   localparam int OUTPUTS   = 5;
 
   string          test_name;
+  string          only_case;
   longint         seed;
   real            period_ns;
   real            quarter_ns;
@@ -119,6 +121,7 @@ module pf_slice_tb;
   int             failure_count;
 
   pf_slice_ref    model;
+  data_tracker    tracker;
   traffic_config  settings;
   bench_random    random;
   traffic_source  source;
@@ -186,6 +189,17 @@ module pf_slice_tb;
   longint         ack_edge [2][64];
   longint         ce_edges [$];
 
+  // probes and first command beats taken, for the checks of single cases
+  typedef struct {
+    longint    cycle;
+    int        port;
+    bit [95:0] word;
+  } seen_output;
+  seen_output     probe_log[$];
+  seen_output     command_log[$];
+  bit             command_first = 1'b1;
+  int             command_left;
+
   // ----------------------------------------------------------------------
   // Failure reporting
   // ----------------------------------------------------------------------
@@ -202,6 +216,8 @@ module pf_slice_tb;
   function automatic void take_model_failures();
     while (model.failures.size() > 0)
       bench_fail(model.failures.pop_front());
+    while (tracker.failures.size() > 0)
+      bench_fail(tracker.failures.pop_front());
   endfunction
 
   // ----------------------------------------------------------------------
@@ -267,6 +283,8 @@ module pf_slice_tb;
     outstanding.delete();
     txns.clear();
     model.reset();
+    tracker.clear();
+    command_first = 1'b1;
   endfunction
 
   function automatic void reset_edge();
@@ -310,12 +328,16 @@ module pf_slice_tb;
     case (channel)
       OUT_BANK: begin
         model.take_command(data[31:0], t_valid, cycle);
+        tracker.take_beat(data[31:0]);
+        log_command(data[31:0]);
       end
       OUT_PROBE, OUT_PROBE + 1: begin
         bit [11:0] side;
         port = channel - OUT_PROBE;
         side = port == PORT_MESH ? MESH_AGENTS : D2D_AGENTS;
         model.take_probe(port, data, t_valid, cycle);
+        tracker.take_probe(data, side);
+        probe_log.push_back('{t_valid, port, data});
         for (int a = 0; a < 12; a++)
           if (data[44 + a] && side[a]) begin
             bit [63:0] word = ack_word(ACK_PROBE, data[61:56], a, data[41:0]);
@@ -332,6 +354,7 @@ module pf_slice_tb;
         bit [63:0] word = data[63:0];
         port = channel - OUT_RSP;
         model.take_response(port, word, t_valid, cycle);
+        tracker.take_response(word);
         responses_seen[port]++;
         if (word[1:0] == RSP_GRANT_SHARED || word[1:0] == RSP_GRANT_UNIQUE) begin
           int        extra = entry_completion_extra.exists(int'(word[7:2])) ?
@@ -351,6 +374,17 @@ module pf_slice_tb;
         end
       end
     endcase
+  endfunction
+
+  // First beats only: the beats that follow are counted off.
+  function automatic void log_command(bit [31:0] beat);
+    if (command_first) begin
+      command_log.push_back('{cycle, 0, {64'h0, beat}});
+      command_left = beat[2:0] <= CMD_WRITE ? 0 : (beat[2:0] == CMD_MEMORY_WRITE ? 1 : 1 + beat[28]);
+    end else begin
+      command_left--;
+    end
+    command_first = command_left == 0;
   endfunction
 
   function automatic void watch_output(int channel);
@@ -433,6 +467,7 @@ module pf_slice_tb;
     for (int p = 0; p < 2; p++) begin
       if (req_valid[p] && s_req_ready[p] === 1'b1) begin
         ref_request r = model.accept_request(p, req_data[p], cycle);
+        tracker.take_request(req_data[p]);
         outstanding.push_back(r);
         last_request[p] = r;
         req_valid[p] = 1'b0;
@@ -645,6 +680,15 @@ module pf_slice_tb;
   // Scenario helpers
   // ----------------------------------------------------------------------
 
+  // +case=NAME runs one named case of a run after start-up, alone.
+  function automatic bit chosen(string name);
+    if (only_case == "" || only_case == name) begin
+      $display("case %s from cycle %0d", name, cycle);
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   bit [4:0] slice_bits;
 
   function automatic bit [41:0] line(int set, bit [27:0] tag);
@@ -701,6 +745,8 @@ module pf_slice_tb;
     end
     step(24);
     check_counts(what);
+    tracker.check_delivered();
+    take_model_failures();
   endtask
 
   // Sends one request alone, so that its latency is checked.
@@ -761,6 +807,7 @@ module pf_slice_tb;
     $display("run %s: %0d downgrade writes, %0d downgrade allocations, %0d stale and %0d missed dirty evictions",
              test_name, model.downgrade_writes, model.downgrade_allocations,
              model.stale_evictions, model.missed_dirty_evictions);
+    $display("run %s: data of %0d reads checked", test_name, tracker.reads_checked);
     if (failure_count > 0)
       $display("BENCH FAIL %0d failures", failure_count);
     else
@@ -1428,7 +1475,10 @@ module pf_slice_tb;
     longint    writes = model.downgrade_writes;
     longint    allocations = model.downgrade_allocations;
     longint    beats;
+    tracker.track(x);
+    tracker.track(y);
     alone(PORT_MESH, x, OP_READ_UNIQUE, 2, "read unique by the future owner");
+    tracker.write(2, x);
     alone(PORT_MESH, x, OP_READ_SHARED, 5, "downgrade of a modified owner, cache hit");
     alone(PORT_D2D,  x, OP_READ_SHARED, 9, "remote read after a downgrade");
     if (model.downgrade_writes != writes + 1)
@@ -1436,6 +1486,7 @@ module pf_slice_tb;
 
     // the owner's line leaves the cache, and every way is dirty
     alone(PORT_D2D, y, OP_READ_UNIQUE, 10, "remote read unique by the future owner");
+    tracker.write(10, y);
     for (int i = 0; i < WAYS; i++)
       send(PORT_MESH, line(set, 28'h0d10000 + i), OP_READ_UNIQUE, mesh_agent(i), -1, 2 * i);
     wait_quiet("fourteen owners in the downgrade set");
@@ -1452,9 +1503,12 @@ module pf_slice_tb;
 
     // a reader right behind the downgrade is served after the owner's write
     alone(PORT_MESH, x, OP_READ_UNIQUE, 6, "second owner of the first line");
+    expect_version(6, x, 1, "second owner of the first line, after its way was evicted");
+    tracker.write(6, x);
     send(PORT_MESH, x, OP_READ_SHARED, 7);
     send(PORT_D2D,  x, OP_READ_SHARED, 8, -1, 1);
     wait_quiet("reader right behind a downgrade");
+    expect_version(8, x, 2, "reader right behind a downgrade");
   endtask
 
   // M6: a dirty eviction whose requester lost the line to a probe before its
@@ -1465,24 +1519,33 @@ module pf_slice_tb;
     bit [41:0] y = line(set, 28'h0c00002);
     longint    stale = model.stale_evictions;
     longint    missed = model.missed_dirty_evictions;
+    tracker.track(x);
+    tracker.track(y);
     alone(PORT_MESH, x, OP_READ_UNIQUE, 1, "read unique by the first owner");
+    tracker.write(1, x);
     send(PORT_MESH, x, OP_READ_UNIQUE, 0);
     send(PORT_MESH, x, OP_EVICT_DIRTY, 1, -1, 1);
     wait_quiet("dirty eviction after a probe took the line");
+    expect_version(0, x, 1, "owner after a stale eviction");
 
     // the mesh read of the same cycle goes first, so the die's eviction is stale
     alone(PORT_D2D, y, OP_READ_UNIQUE, 8, "read unique by a remote owner");
+    tracker.write(8, y);
     send(PORT_MESH, y, OP_READ_UNIQUE, 3);
     send(PORT_D2D,  y, OP_EVICT_DIRTY, 8);
     wait_quiet("remote dirty eviction behind a mesh read of the same cycle");
+    expect_version(3, y, 1, "owner after a stale remote eviction");
     if (model.stale_evictions != stale + 2)
       bench_fail($sformatf("%0d stale dirty evictions, expected 2", model.stale_evictions - stale));
 
     // the new owner's own eviction writes, and a repeat misses
+    tracker.write(0, x);
     alone(PORT_MESH, x, OP_EVICT_DIRTY, 0, "dirty eviction by the new owner");
     alone(PORT_MESH, x, OP_EVICT_DIRTY, 0, "dirty eviction of a line no longer held");
     if (model.missed_dirty_evictions != missed + 1)
       bench_fail("the repeated dirty eviction did not miss");
+    alone(PORT_MESH, x, OP_READ_SHARED, 5, "read after the new owner's write-back");
+    expect_version(5, x, 2, "read after the new owner's write-back");
   endtask
 
   // P1: lookups of one set in consecutive cycles, each of which must see the
@@ -2497,16 +2560,181 @@ module pf_slice_tb;
                            a + 3, a));
   endtask
 
+  // ----------------------------------------------------------------------
+  // Victim eligibility by held line address (the interface specification,
+  // section 5.4)
+  // ----------------------------------------------------------------------
+
+  // A read that finds an eligible victim at once, with nothing else in
+  // the slice but held lines, has its first output valid in cycle 7.
+  task automatic expect_cycle_seven(ref_request r, string what);
+    if (r == null)
+      return;
+    while (cycle <= r.accepted + 9 && first_output(r) < 0)
+      step();
+    if (first_output(r) != r.accepted + 7)
+      bench_fail($sformatf("%s: first output %s, expected in cycle 7 after the transfer", what,
+                           first_output(r) < 0 ? "not valid by cycle 9" :
+                           $sformatf("valid in cycle %0d", first_output(r) - r.accepted)));
+  endtask
+
+  // The first mesh probe from cycle `start` must be the victim
+  // invalidation of line `victim`.
+  function automatic void expect_victim_probe(longint start, bit [41:0] victim, string what);
+    foreach (probe_log[i])
+      if (probe_log[i].cycle >= start && probe_log[i].port == PORT_MESH) begin
+        if (!probe_log[i].word[75] || probe_log[i].word[41:14] != victim[41:14])
+          bench_fail($sformatf("%s: first mesh probe %h, expected the victim invalidation of %h",
+                               what, probe_log[i].word, victim));
+        return;
+      end
+    bench_fail($sformatf("%s: no mesh probe", what));
+  endfunction
+
+  // Frees the entry of the read that holds a line, by its withheld
+  // completion, and waits past the slack of the model's release times.
+  task automatic free_line(bit [41:0] addr);
+    longint sent;
+    int     entry = schedule_completion(PORT_MESH, addr, cycle + 2);
+    wait_completion(entry, cycle, sent);
+    step(12);
+  endtask
+
+  // A read of a new line evicts the only entry that is not held, and the
+  // victim's invalidation is left unanswered. The read's own completion
+  // follows its grant, so its line is not held.
+  task automatic replace_entry(bit [41:0] addr, int agent, string what);
+    ref_request r;
+    set_latency(PARKED, PARKED, PARKED, PARKED);
+    send_caught(PORT_MESH, addr, OP_READ_SHARED, agent, 0, r);
+    wait_answer(r, 200, what);
+    set_latency(3, 6, 5, 9);
+    free_line(addr);
+  endtask
+
+  // Cores 0 to 5 hold 24 lines of a set, and the completion of line X in
+  // entry k is sent. A read of N by core 6 replaces X, whose victim
+  // invalidation stays unanswered, and N's completion follows. Entry k now
+  // holds N, which is not held, so a read of M by core 5 evicts N at once.
+  task automatic case_victim_line_held(int set);
+    bit [27:0]  base = 28'h0b60000;
+    int         k = 9;
+    bit [41:0]  held_lines[$];
+    bit [41:0]  n = line(set, base + 28'h100);
+    ref_request m;
+    park_completions();
+    for (int i = 0; i < ENTRIES; i++) begin
+      held_lines.push_back(line(set, base + 28'(i)));
+      send(PORT_MESH, held_lines[i], OP_READ_SHARED, i % 6, -1, 2 * i);
+    end
+    wait_granted("victim line held: 24 lines of the set held", 1000);
+    free_line(held_lines[k]);
+    replace_entry(n, 6, "victim line held: read of N");
+    if (model.entry_tag[set][k] != n[41:14] || !model.held(held_lines[k]) || model.held(n))
+      bench_fail("victim line held: set-up did not leave N in entry k, not held, with X held as a victim");
+
+    send_caught(PORT_MESH, line(set, base + 28'h101), OP_READ_SHARED, 5, 0, m);
+    expect_cycle_seven(m, "victim line held: read of M, whose victim N is not held while X is");
+    wait_answer(m, 200, "victim line held: read of M");
+    expect_victim_probe(m.accepted, n, "victim line held: read of M");
+    void'(schedule_probe_ack(PORT_MESH, cycle + 2));
+    unpark_all();
+    wait_quiet("victim line held: lines released", 4000);
+  endtask
+
+  // Entries 6 and 13 are the eligible ones and both are marked as recently
+  // used, so the first eligible entry is chosen: entry 6, whose previous
+  // line is still held as a victim.
+  task automatic case_first_eligible(int set);
+    bit [27:0]  base = 28'h0b70000;
+    bit [41:0]  n = line(set, base + 28'h100);
+    ref_request m;
+    bit         ready_set = 1'b1;
+    fill_directory_set(set, base);
+    park_completions();
+    hold_directory_set(set);
+    wait_granted("first eligible: every line of the set held", 1000);
+    free_line(line(set, base + 28'h6));
+    replace_entry(n, 3, "first eligible: read of N into entry 6");
+    free_line(line(set, base + 28'hd));
+    mark_entry_by_eviction(set, 13);
+    wait_granted("first eligible: entry 13 marked as used", 200);
+    step(12);
+    for (int e = 0; e < ENTRIES; e++) begin
+      bit [41:0] current = line(set, model.entry_tag[set][e]);
+      if ((e == 6 || e == 13) == model.held(current))
+        ready_set = 1'b0;
+      if ((e == 6 || e == 13) && !model.entry_recent[set][e])
+        ready_set = 1'b0;
+    end
+    if (!ready_set || model.entry_tag[set][6] != n[41:14] || !model.held(line(set, base + 28'h6)))
+      bench_fail("first eligible: set-up did not leave entries 6 and 13 alone eligible, both recently used, with entry 6's old line held");
+
+    send_caught(PORT_MESH, line(set, base + 28'h101), OP_READ_SHARED, 4, 0, m);
+    expect_cycle_seven(m, "first eligible: read of M");
+    wait_answer(m, 200, "first eligible: read of M");
+    expect_victim_probe(m.accepted, n, "first eligible: read of M, expected to evict entry 6");
+    void'(schedule_probe_ack(PORT_MESH, cycle + 2));
+    unpark_all();
+    wait_quiet("first eligible: lines released", 4000);
+  endtask
+
+  // A read served for an uncorrectable error holds its line without a
+  // directory entry, so while it is held a read of the same full set has
+  // no eligible victim and waits. The word is then restored by flipping
+  // its two bits back: it was never rewritten while it was uncorrectable.
+  task automatic case_error_read_holds_set(int set);
+    bit [27:0]  base = 28'h0b80000;
+    bit [127:0] pair = (128'h1 << 1) | (128'h1 << 2);
+    bit [41:0]  x = line(set, base + 28'h100);
+    ref_request u;
+    ref_request w;
+    longint     a;
+    int         entry;
+    fill_directory_set(set, base);
+    flip_data(set, 0, 0, pair);
+    step(2);
+    park_completions();
+    send_caught(PORT_MESH, x, OP_READ_SHARED, 3, 0, u);
+    wait_answer(u, 200, "error hold: read served for an uncorrectable error");
+    post_flip(set, "u_dir_ram_0_0", pair);
+    model.clear_word(set, 0, 0);
+    step(2);
+
+    send_caught(PORT_MESH, line(set, base + 28'h101), OP_READ_SHARED, 4, 0, w);
+    step(40);
+    if (w != null && w.looked_up)
+      bench_fail("error hold: a read of the full set was answered while a read served for an uncorrectable error held a line of the set");
+    entry = schedule_completion(PORT_MESH, x, cycle + 2);
+    wait_completion(entry, cycle, a);
+    wait_answer(w, 200, "error hold: read of the full set after the line was freed");
+    check_release(w, a, "error hold");
+    unpark_all();
+    wait_quiet("error hold: lines released", 4000);
+  endtask
+
   task automatic run_waiting();
     settings.ack_any_order = 1'b0;
     set_latency(3, 6, 5, 9);
     start_up();
-    case_wait_passing(200, 38, "read waiting beside exactly two free entries");
-    case_wait_passing(100, 10, "read waiting beside 30 free entries");
-    case_wait_race(300);
-    case_wait_wakes(320);
-    case_wait_reset(310);
-    case_wait_queue_entries(400);
+    if (chosen("victim_line_held"))
+      case_victim_line_held(470);
+    if (chosen("first_eligible"))
+      case_first_eligible(473);
+    if (chosen("error_read_holds_set"))
+      case_error_read_holds_set(474);
+    if (chosen("wait_passing_two"))
+      case_wait_passing(200, 38, "read waiting beside exactly two free entries");
+    if (chosen("wait_passing_thirty"))
+      case_wait_passing(100, 10, "read waiting beside 30 free entries");
+    if (chosen("wait_race"))
+      case_wait_race(300);
+    if (chosen("wait_wakes"))
+      case_wait_wakes(320);
+    if (chosen("wait_reset"))
+      case_wait_reset(310);
+    if (chosen("wait_queue_entries"))
+      case_wait_queue_entries(400);
     $display("waiting: %0d uncontended latency checks", model.latency_checks);
   endtask
 
@@ -2657,16 +2885,231 @@ module pf_slice_tb;
                            seen_ce, seen_ue));
   endtask
 
-  // Reads only, in broadcast mode.
+  // ----------------------------------------------------------------------
+  // Broadcast run: directed cases of broadcast mode and of changes of the
+  // setting, then random traffic in broadcast mode
+  // ----------------------------------------------------------------------
+
+  // The setting changes only while the filter is idle.
+  task automatic set_broadcast(bit on);
+    if (failure_count == 0 && !bench_quiet())
+      bench_fail("config_broadcast would change while the slice is not idle");
+    config_broadcast = on;
+    model.broadcast  = on;
+    step(4);
+  endtask
+
+  // One request alone, as alone() sends it, with the wait taken from the
+  // request's response and the acknowledgements. After a failure the model
+  // may wait for outputs that never come, so the case then goes on to its
+  // data checks (with +max_failures above 1).
+  task automatic served(int port, bit [41:0] addr, int op, int agent, string what);
+    longint seen = responses_seen[port];
+    longint checks = model.latency_checks;
+    longint start = cycle;
+    send(port, addr, op, agent);
+    step();
+    while (responses_seen[port] == seen || planned[port].size() > 0 || req_valid[port] ||
+           acks[0].size() + acks[1].size() > 0 || ack_valid[0] || ack_valid[1]) begin
+      if (cycle - start > 2000) begin
+        bench_fail($sformatf("%s: no response in 2000 cycles", what));
+        return;
+      end
+      step();
+    end
+    step(24);
+    take_model_failures();
+    if (failure_count > 0)
+      return;
+    wait_quiet(what);
+    step(18);
+    if (model.latency_checks == checks)
+      bench_fail($sformatf("%s: the request was not checked as uncontended", what));
+  endtask
+
+  function automatic void expect_version(int agent, bit [41:0] addr, int version, string what);
+    int held = tracker.version_of(agent, addr);
+    if (held != version)
+      bench_fail($sformatf("%s: agent %0d holds %s, expected version %0d", what, agent,
+                           held == NO_DATA ? "no data" : $sformatf("version %0d", held), version));
+  endfunction
+
+  function automatic int commands_from(longint start, int agent);
+    int count = 0;
+    foreach (command_log[i])
+      if (command_log[i].cycle >= start && command_log[i].word[19:16] == agent)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int writes_from(longint start, int agent);
+    int count = 0;
+    foreach (command_log[i])
+      if (command_log[i].cycle >= start && command_log[i].word[19:16] == agent &&
+          (command_log[i].word[2:0] == CMD_WRITE || command_log[i].word[2:0] == CMD_WRITE_ALLOC))
+        count++;
+    return count;
+  endfunction
+
+  function automatic int probes_of(longint start, bit [41:0] addr, int agent);
+    int count = 0;
+    foreach (probe_log[i])
+      if (probe_log[i].cycle >= start && probe_log[i].word[41:5] == addr[41:5] &&
+          probe_log[i].word[44 + agent])
+        count++;
+    return count;
+  endfunction
+
+  // A modified owner downgraded by a broadcast read shared: its data are
+  // written into the line's way, so the next reader, which the data bank
+  // serves, receives them.
+  task automatic case_broadcast_downgrade();
+    bit [41:0] x = line(350, 28'h00000a1);
+    longint    start;
+    set_broadcast(1'b1);
+    tracker.track(x);
+    served(PORT_MESH, x, OP_READ_UNIQUE, 1, "broadcast downgrade: read unique by the owner");
+    tracker.write(1, x);
+    start = cycle;
+    served(PORT_MESH, x, OP_READ_SHARED, 2, "broadcast downgrade: read shared of the modified line");
+    if (writes_from(start, 1) != 1)
+      bench_fail($sformatf("broadcast downgrade: %0d writes of the owner's data into the line's way, expected 1",
+                           writes_from(start, 1)));
+    expect_version(2, x, 1, "broadcast downgrade: reader served by the owner");
+    served(PORT_MESH, x, OP_READ_SHARED, 3, "broadcast downgrade: read shared after the downgrade");
+    expect_version(3, x, 1, "broadcast downgrade: reader served by the data bank");
+  endtask
+
+  // The directory names the holders in either setting, so a sharer from
+  // broadcast mode is invalidated by a directed read unique.
+  task automatic case_mode_change_sharer();
+    bit [41:0] x = line(351, 28'h00000b1);
+    longint    start;
+    set_broadcast(1'b1);
+    tracker.track(x);
+    served(PORT_MESH, x, OP_READ_SHARED, 1, "mode change: broadcast read shared");
+    set_broadcast(1'b0);
+    start = cycle;
+    served(PORT_MESH, x, OP_READ_UNIQUE, 2, "mode change: directed read unique of the line");
+    if (probes_of(start, x, 1) != 1 || tracker.copy_state(1, x) != COPY_INVALID)
+      bench_fail("mode change: the sharer from broadcast mode was not invalidated before the directed read unique's grant");
+  endtask
+
+  // A line evicted in broadcast mode has no holder, so a directed read
+  // shared is served from its way with no probe.
+  task automatic case_mode_change_eviction();
+    bit [41:0] y = line(352, 28'h00000c1);
+    longint    start;
+    set_broadcast(1'b0);
+    tracker.track(y);
+    served(PORT_MESH, y, OP_READ_UNIQUE, 1, "mode change: directed read unique by the owner");
+    tracker.write(1, y);
+    set_broadcast(1'b1);
+    tracker.start_eviction(1, y);
+    served(PORT_MESH, y, OP_EVICT_DIRTY, 1, "mode change: dirty eviction in broadcast mode");
+    set_broadcast(1'b0);
+    start = cycle;
+    served(PORT_MESH, y, OP_READ_SHARED, 2, "mode change: directed read shared of the evicted line");
+    if (probes_of(start, y, 1) != 0 || commands_from(start, 1) != 0)
+      bench_fail("mode change: the directed read probed, or took data from, an agent that had evicted the line in broadcast mode");
+    expect_version(2, y, 1, "mode change: reader of the line evicted in broadcast mode");
+  endtask
+
+  // A dirty eviction that reaches the slice after a remote read took the
+  // line from the evicting agent's writeback buffer is stale, in broadcast
+  // mode as in directed mode, and must not overwrite the newer data.
+  task automatic case_stale_broadcast_eviction();
+    bit [41:0] x = line(353, 28'h00000d1);
+    longint    start;
+    set_broadcast(1'b1);
+    tracker.track(x);
+    served(PORT_MESH, x, OP_READ_UNIQUE, 1, "stale eviction: read unique by the first owner");
+    tracker.write(1, x);
+    tracker.start_eviction(1, x);
+    served(PORT_D2D, x, OP_READ_UNIQUE, 9,
+          "stale eviction: remote read unique while the owner's eviction is still in the mesh");
+    expect_version(9, x, 1, "stale eviction: remote reader served by the writeback buffer");
+    tracker.write(9, x);
+    tracker.start_eviction(9, x);
+    served(PORT_D2D, x, OP_EVICT_DIRTY, 9, "stale eviction: dirty eviction by the remote owner");
+    start = cycle;
+    served(PORT_MESH, x, OP_EVICT_DIRTY, 1, "stale eviction: the first owner's eviction arrives");
+    if (commands_from(start, 1) != 0)
+      bench_fail("stale eviction: the stale dirty eviction sent a data-bank command");
+    served(PORT_MESH, x, OP_READ_SHARED, 3, "stale eviction: read shared after both evictions");
+    expect_version(3, x, 2, "stale eviction: reader after both evictions");
+  endtask
+
+  // A line held by a read in broadcast mode keeps its entry. Entry 0 holds
+  // it and is the first entry whose not-recently-used bit is 0, so a read
+  // of a new line must evict entry 1, with the victim's probe ahead of the
+  // read's own on the mesh port.
+  task automatic case_broadcast_held_victim();
+    int         set = 354;
+    bit [27:0]  base = 28'h0b50000;
+    bit [41:0]  held_line = line(set, base);
+    bit [41:0]  victim_line = line(set, base + 28'h1);
+    ref_request r;
+    longint     start;
+    bit         seen_victim = 1'b0;
+    set_broadcast(1'b1);
+    fill_directory_set(set, base);
+
+    // entry 0 held by a broadcast read, then its bit cleared by wrapping
+    park_completions();
+    send(PORT_MESH, held_line, OP_READ_SHARED, 7);
+    wait_granted("broadcast victim: entry 0's line held by a broadcast read", 400);
+    settings.completion_extra[PORT_MESH] = 0;
+    settings.completion_extra[PORT_D2D]  = 0;
+    for (int e = 1; e < ENTRIES - 1; e++)
+      mark_entry_by_eviction(set, e);
+    wait_granted("broadcast victim: replacement bits wrapped", 400);
+    if (model.entry_recent[set][0] || model.entry_recent[set][1] ||
+        model.entry_tag[set][0] != base || !model.held(held_line))
+      bench_fail("broadcast victim: set-up did not leave entry 0 held with entries 0 and 1 not recently used");
+    step(12);
+
+    start = cycle;
+    send_caught(PORT_MESH, line(set, base + 28'h100), OP_READ_SHARED, 2, 0, r);
+    wait_answer(r, 200, "broadcast victim: read of a new line of the full set");
+    foreach (probe_log[i])
+      if (probe_log[i].cycle >= start && probe_log[i].port == PORT_MESH && !seen_victim) begin
+        seen_victim = 1'b1;
+        if (!probe_log[i].word[75] || probe_log[i].word[41:14] != victim_line[41:14])
+          bench_fail($sformatf("broadcast victim: first mesh probe %h, expected the victim invalidation of entry 1's line %h",
+                               probe_log[i].word, victim_line));
+      end
+    if (!seen_victim)
+      bench_fail("broadcast victim: no mesh probe for the read of a new line");
+    unpark_all();
+    wait_quiet("broadcast victim: held line released", 3000);
+  endtask
+
+  // Reads and evictions in broadcast mode, over few sets so that the
+  // directory sets overflow.
   task automatic run_broadcast();
-    choose_pool(8, 16);
-    settings.percent_offer       = '{40, 40};
-    settings.percent_read_shared = 55;
-    settings.percent_read_unique = 45;
     set_latency(1, 15, 1, 20);
     config_broadcast = 1'b1;
     model.broadcast  = 1'b1;
     start_up();
+    if (chosen("broadcast_downgrade"))
+      case_broadcast_downgrade();
+    if (chosen("mode_change_sharer"))
+      case_mode_change_sharer();
+    if (chosen("mode_change_eviction"))
+      case_mode_change_eviction();
+    if (chosen("stale_broadcast_eviction"))
+      case_stale_broadcast_eviction();
+    if (chosen("broadcast_held_victim"))
+      case_broadcast_held_victim();
+    if (!chosen("random"))
+      return;
+    set_broadcast(1'b1);
+    choose_pool(4, 32);
+    settings.percent_offer       = '{40, 40};
+    settings.percent_read_shared = 45;
+    settings.percent_read_unique = 35;
+    settings.percent_evict_clean = 10;
     random_traffic(2500);
   endtask
 
@@ -2697,10 +3140,10 @@ module pf_slice_tb;
     served = model.lookups - first_lookups;
     traffic_on = 1'b0;
     $display("workload: %0d requests served in %0d cycles by %0d lookup banks", served,
-             WORKLOAD_CYCLES, BANKS);
+             WORKLOAD_CYCLES, banks);
     $display("workload: requests refused in %0d mesh and %0d d2d cycles", refused_cycles[0],
              refused_cycles[1]);
-    $display("FIGURE bank_ops_per_kcycle %0d", served * 2 * 1000 / (WORKLOAD_CYCLES * BANKS));
+    $display("FIGURE bank_ops_per_kcycle %0d", served * 2 * 1000 / (WORKLOAD_CYCLES * banks));
   endtask
 
   // Gate-level runs start every variable at random, so all state is set here.
@@ -2724,6 +3167,10 @@ module pf_slice_tb;
     duplicate_probe_ack     = 1'b0;
     entry_completion_extra.delete();
     ce_edges.delete();
+    probe_log.delete();
+    command_log.delete();
+    command_first           = 1'b1;
+    command_left            = 0;
     for (int p = 0; p < 2; p++) begin
       last_request[p]         = null;
       for (int e = 0; e < 64; e++)
@@ -2755,11 +3202,16 @@ module pf_slice_tb;
       seed = 1;
     if (!$value$plusargs("max_failures=%d", max_failures))
       max_failures = 1;
+    if (!$value$plusargs("lookup_banks=%d", banks))
+      banks = 1;
+    if (!$value$plusargs("case=%s", only_case))
+      only_case = "";
     max_cycles = 150000;
     clear_bench_state();
     random     = new(seed);
     settings   = new;
     model      = new("slice");
+    tracker    = new;
     txns       = new;
     acks[0]    = new;
     acks[1]    = new;

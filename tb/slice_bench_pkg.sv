@@ -175,6 +175,332 @@ package slice_bench_pkg;
   endclass
 
   // ----------------------------------------------------------------------
+  // Line data
+  // ----------------------------------------------------------------------
+
+  // Data are a version number per line: 0 from memory, and each write by
+  // an agent makes the next. NO_DATA marks a write whose supplier held
+  // nothing to send.
+  localparam int NO_DATA = -1;
+
+  localparam int COPY_INVALID = 0;
+  localparam int COPY_SHARED  = 1;
+  localparam int COPY_UNIQUE  = 2;
+
+  // One agent's copy of a line, and its writeback buffer once it has
+  // decided to evict. The buffer answers probes until its eviction is done.
+  class agent_copy;
+    int state;
+    int version;
+    bit buffered;
+    bit buffer_owner;
+    int buffer_version;
+    int evict_txn = -1;
+  endclass
+
+  // A read of a tracked line, with the data that reached its requester.
+  class line_read;
+    bit [36:0] key;
+    int        agent;
+    int        txn;
+    int        owner_version = NO_DATA;
+    bit        from_owner;
+    int        bank_version = NO_DATA;
+    bit        from_bank;
+    bit        granted;
+    bit        unique_grant;
+    bit        checked;
+  endclass
+
+  // Follows the data of chosen lines through the slice's outputs: the data
+  // bank executes the commands in channel order, and the agents answer
+  // probes as the interface specification says. A reader must receive the
+  // last version written, and a grant must leave one writer or only
+  // readers.
+  class data_tracker;
+    int        latest    [bit [36:0]];
+    int        memory    [bit [36:0]];
+    bit [27:0] way_tag   [int];
+    int        way_data  [int];
+    agent_copy copies    [bit [40:0]];
+    int        answers   [bit [48:0]];
+    line_read  reads     [bit [11:0]];
+    bit [31:0] beats[$];
+    longint    reads_checked;
+    string     failures[$];
+
+    function void clear();
+      latest.delete();
+      memory.delete();
+      way_tag.delete();
+      way_data.delete();
+      copies.delete();
+      answers.delete();
+      reads.delete();
+      beats.delete();
+    endfunction
+
+    function bit [36:0] key_of(bit [41:0] addr);
+      return addr[41:5];
+    endfunction
+
+    function bit tracked(bit [36:0] key);
+      return latest.exists(key);
+    endfunction
+
+    function void track(bit [41:0] addr);
+      if (!tracked(key_of(addr)))
+        latest[key_of(addr)] = 0;
+    endfunction
+
+    function agent_copy copy_of(int agent, bit [36:0] key);
+      bit [40:0] index = {agent[3:0], key};
+      if (!copies.exists(index))
+        copies[index] = new;
+      return copies[index];
+    endfunction
+
+    function string name(bit [36:0] key);
+      return $sformatf("line tag %h set %0d", key[36:9], key[8:0]);
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Agents
+    // ------------------------------------------------------------------
+
+    function void write(int agent, bit [41:0] addr);
+      bit [36:0] key = key_of(addr);
+      agent_copy c = copy_of(agent, key);
+      if (c.state != COPY_UNIQUE) begin
+        failures.push_back($sformatf("data: agent %0d writes %s without holding it unique", agent,
+                                     name(key)));
+        return;
+      end
+      latest[key]++;
+      c.version = latest[key];
+    endfunction
+
+    // The line moves to the writeback buffer; the request follows later.
+    function void start_eviction(int agent, bit [41:0] addr);
+      agent_copy c = copy_of(agent, key_of(addr));
+      c.buffered       = 1'b1;
+      c.buffer_owner   = c.state == COPY_UNIQUE;
+      c.buffer_version = c.version;
+      c.evict_txn      = -1;
+      c.state          = COPY_INVALID;
+    endfunction
+
+    function void take_request(bit [95:0] word);
+      bit [36:0] key = key_of(word[41:0]);
+      int        op = word[44:42];
+      int        agent = word[48:45];
+      int        txn = word[56:49];
+      if (!tracked(key) || op > 3 || agent > 11)
+        return;
+      if (op <= 1) begin
+        line_read r = new;
+        r.key   = key;
+        r.agent = agent;
+        r.txn   = txn;
+        reads[{agent[3:0], txn[7:0]}] = r;
+      end else begin
+        agent_copy c = copy_of(agent, key);
+        if (!c.buffered)
+          start_eviction(agent, word[41:0]);
+        c.evict_txn = txn;
+      end
+    endfunction
+
+    // A target that holds the line unique, in its cache or its buffer,
+    // sends its data to the requester, or to the data bank for a victim.
+    function void take_probe(bit [95:0] word, bit [11:0] side);
+      bit [36:0] key = key_of(word[41:0]);
+      int        kind = word[43:42];
+      int        requester = word[66:63];
+      int        txn = word[74:67];
+      bit        victim = word[75];
+      if (!tracked(key))
+        return;
+      for (int a = 0; a < 12; a++)
+        if (word[44 + a] && side[a]) begin
+          agent_copy c = copy_of(a, key);
+          bit        owner = c.state == COPY_UNIQUE || (c.buffered && c.buffer_owner);
+          int        version = c.state != COPY_INVALID ? c.version : c.buffer_version;
+          if (owner) begin
+            answers[{a[3:0], key, txn[7:0]}] = version;
+            if (!victim && reads.exists({requester[3:0], txn[7:0]})) begin
+              reads[{requester[3:0], txn[7:0]}].owner_version = version;
+              reads[{requester[3:0], txn[7:0]}].from_owner    = 1'b1;
+            end
+          end
+          c.buffer_owner = 1'b0;
+          if (kind == 1 && !victim && c.state == COPY_UNIQUE)
+            c.state = COPY_SHARED;
+          else if (kind == 0 || victim)
+            c.state = COPY_INVALID;
+        end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Data bank
+    // ------------------------------------------------------------------
+
+    // Data of a write: the eviction's buffer, the copy that the agent still
+    // holds, or the answer that it gave to the lookup's probe.
+    function int supplied(int agent, bit [36:0] key, int txn);
+      agent_copy c;
+      if (!tracked(key))
+        return 0;
+      c = copy_of(agent, key);
+      if (c.buffered && c.evict_txn == txn)
+        return c.buffer_version;
+      if (c.state != COPY_INVALID)
+        return c.version;
+      if (answers.exists({agent[3:0], key, txn[7:0]}))
+        return answers[{agent[3:0], key, txn[7:0]}];
+      return NO_DATA;
+    endfunction
+
+    function int memory_data(bit [36:0] key);
+      return memory.exists(key) ? memory[key] : 0;
+    endfunction
+
+    function void bank_data(int agent, int txn, int version);
+      if (reads.exists({agent[3:0], txn[7:0]})) begin
+        line_read r = reads[{agent[3:0], txn[7:0]}];
+        r.bank_version = version;
+        r.from_bank    = 1'b1;
+        if (r.granted)
+          check_read(r);
+      end
+    endfunction
+
+    function void take_beat(bit [31:0] beat);
+      int op;
+      int need;
+      beats.push_back(beat);
+      op   = beats[0][2:0];
+      need = op <= 1 ? 1 : (op == 6 ? 2 : 2 + beats[0][28]);
+      if (beats.size() < need)
+        return;
+      execute();
+      beats.delete();
+    endfunction
+
+    function void execute();
+      bit [31:0] first = beats[0];
+      int        op = first[2:0];
+      int        set = first[11:3];
+      int        way = 16 * set + first[15:12];
+      int        agent = first[19:16];
+      int        txn = first[27:20];
+      bit [36:0] key;
+      if (op == 2 || op == 3) begin
+        if (first[28])
+          memory[{beats[2][30:3], set[8:0]}] = way_data.exists(way) ? way_data[way] : 0;
+        key          = {beats[1][30:3], set[8:0]};
+        way_tag[way] = beats[1][30:3];
+        if (op == 2) begin
+          way_data[way] = memory_data(key);
+          bank_data(agent, txn, way_data[way]);
+        end else begin
+          way_data[way] = supplied(agent, key, txn);
+        end
+      end else if (op == 6) begin
+        key         = {beats[1][30:3], set[8:0]};
+        memory[key] = supplied(agent, key, txn);
+      end else if (way_tag.exists(way)) begin
+        key = {way_tag[way], set[8:0]};
+        if (op == 0)
+          bank_data(agent, txn, way_data[way]);
+        else
+          way_data[way] = supplied(agent, key, txn);
+      end
+    endfunction
+
+    // ------------------------------------------------------------------
+    // Responses
+    // ------------------------------------------------------------------
+
+    function void take_response(bit [63:0] word);
+      int        kind = word[1:0];
+      int        agent = word[11:8];
+      int        txn = word[19:12];
+      bit [36:0] key = key_of(word[61:20]);
+      if (!tracked(key))
+        return;
+      if (kind == 2) begin
+        agent_copy c = copy_of(agent, key);
+        if (c.evict_txn == txn) begin
+          c.buffered     = 1'b0;
+          c.buffer_owner = 1'b0;
+          c.evict_txn    = -1;
+        end
+        return;
+      end
+      if (!reads.exists({agent[3:0], txn[7:0]}))
+        return;
+      begin
+        line_read  r = reads[{agent[3:0], txn[7:0]}];
+        agent_copy mine;
+        r.granted      = 1'b1;
+        r.unique_grant = kind == 1;
+        for (int a = 0; a < 12; a++) begin
+          agent_copy other = copy_of(a, key);
+          if (a == agent)
+            continue;
+          if (r.unique_grant && other.state != COPY_INVALID)
+            failures.push_back($sformatf("data: agent %0d granted %s unique while agent %0d still holds it %s",
+                                         agent, name(key), a,
+                                         other.state == COPY_UNIQUE ? "unique" : "shared"));
+          else if (!r.unique_grant && other.state == COPY_UNIQUE)
+            failures.push_back($sformatf("data: agent %0d granted %s shared while agent %0d still holds it unique",
+                                         agent, name(key), a));
+        end
+        mine         = copy_of(agent, key);
+        mine.state   = r.unique_grant ? COPY_UNIQUE : COPY_SHARED;
+        mine.version = NO_DATA;
+        if (r.from_owner || r.from_bank)
+          check_read(r);
+      end
+    endfunction
+
+    // Data from an owner are newer than the bank's, so they win.
+    function void check_read(line_read r);
+      agent_copy c = copy_of(r.agent, r.key);
+      int        version = r.from_owner ? r.owner_version : r.bank_version;
+      if (r.checked)
+        return;
+      r.checked = 1'b1;
+      reads_checked++;
+      if (version != latest[r.key])
+        failures.push_back($sformatf("data: agent %0d read %s (txn %0d) and received %s from %s, but the last version written is %0d",
+                                     r.agent, name(r.key), r.txn,
+                                     version == NO_DATA ? "no data" : $sformatf("version %0d", version),
+                                     r.from_owner ? "the owner" : "the data bank", latest[r.key]));
+      c.version = version;
+      reads.delete({r.agent[3:0], r.txn[7:0]});
+    endfunction
+
+    // Granted reads still waiting for data, for the end of a case.
+    function void check_delivered();
+      foreach (reads[i])
+        if (reads[i].granted)
+          failures.push_back($sformatf("data: agent %0d was granted %s (txn %0d) but received no data",
+                                       reads[i].agent, name(reads[i].key), reads[i].txn));
+    endfunction
+
+    function int version_of(int agent, bit [41:0] addr);
+      agent_copy c = copy_of(agent, key_of(addr));
+      return c.state == COPY_INVALID ? NO_DATA : c.version;
+    endfunction
+
+    function int copy_state(int agent, bit [41:0] addr);
+      return copy_of(agent, key_of(addr)).state;
+    endfunction
+  endclass
+
+  // ----------------------------------------------------------------------
   // Random requests
   // ----------------------------------------------------------------------
 
