@@ -56,6 +56,7 @@ module pf_conflict_buffer
   logic [CB_ENTRIES-1:0]    rsp_pending;
   logic [CB_ENTRIES-1:0]    granted;
   logic [CB_ENTRIES-1:0]    dir_valid;
+  logic [CB_ENTRIES-1:0]    set_held;
   logic [AGENTS-1:0]        ack_pending [CB_ENTRIES];
   logic [ADDR_BITS-1:0]     entry_addr [CB_ENTRIES];
   logic [3:0]               entry_agent [CB_ENTRIES];
@@ -159,6 +160,7 @@ module pf_conflict_buffer
   // ----------------------------------------------------------------------
   logic [CB_ENTRIES-1:0]    address_match;
   logic [CB_ENTRIES-1:0]    set_match;
+  logic [CB_ENTRIES-1:0]    whole_set_match;
   logic [CB_ENTRIES-1:0]    read_release;
   logic                     held;
   logic                     allocate;
@@ -170,11 +172,14 @@ module pf_conflict_buffer
       address_match[e] = valid[e] & same_set &
                          (entry_addr[e][ADDR_BITS-1:14] == check_request.addr[ADDR_BITS-1:14]);
       set_match[e] = valid[e] & dir_valid[e] & same_set;
+      whole_set_match[e] = valid[e] & set_held[e] & same_set;
     end
   end
 
+  // A read served without the directory holds a line that no entry names,
+  // so while it is held every entry of its set counts as held.
   always_comb begin
-    check_held_mask = '0;
+    check_held_mask = {ENTRIES{whole_set_match != '0}};
     for (int e = 0; e < CB_ENTRIES; e++) begin
       for (int i = 0; i < ENTRIES; i++) begin
         check_held_mask[i] = check_held_mask[i] | (set_match[e] & (entry_dir_index[e] == 5'(i)));
@@ -194,11 +199,25 @@ module pf_conflict_buffer
   logic                     free_read;
   logic                     allocate_victim;
   logic [ADDR_BITS-1:0]     victim_addr;
+  logic                     allocate_dir;
+  logic [CB_ENTRIES-1:0]    dir_replaced;
 
   assign configure = decision.valid & decision.completed & decision.read_held;
   assign free_read = decision.valid & ~decision.completed & decision.read_held;
   assign allocate_victim = decision.valid & decision.completed & decision.victim_valid;
   assign victim_addr = {decision.victim_tag, decision.request.addr[13:0]};
+  assign allocate_dir = decision.valid & decision.completed & decision.dir_alloc;
+
+  // A directory entry that takes a new line is no longer marked by the
+  // holders of its old one. The decision's own read entry is configured
+  // with the new mark in the same edge.
+  always_comb begin
+    for (int e = 0; e < CB_ENTRIES; e++) begin
+      dir_replaced[e] = allocate_dir & dir_valid[e] &
+                        (entry_addr[e][13:5] == decision.request.addr[13:5]) &
+                        (entry_dir_index[e] == decision.dir_index);
+    end
+  end
 
   always_comb begin
     for (int e = 0; e < CB_ENTRIES; e++) begin
@@ -359,29 +378,36 @@ module pf_conflict_buffer
         rsp_pending[e] <= 1'b0;
         granted[e] <= 1'b0;
         dir_valid[e] <= 1'b0;
+        set_held[e] <= 1'b0;
         ack_pending[e] <= '0;
       end else if (take_victim) begin
         configured[e] <= 1'b1;
         rsp_pending[e] <= 1'b0;
         granted[e] <= 1'b0;
-        dir_valid[e] <= 1'b1;
-        ack_pending[e] <= decision.probe_targets;
+        dir_valid[e] <= 1'b0;
+        set_held[e] <= 1'b0;
+        ack_pending[e] <= decision.victim_targets;
       end else if (take_config) begin
         configured[e] <= 1'b1;
         rsp_pending[e] <= decision.rsp_deferred;
         granted[e] <= decision.rsp_now;
         dir_valid[e] <= decision.dir_valid;
+        set_held[e] <= decision.set_held;
         ack_pending[e] <= decision.rsp_deferred ? decision.probe_targets : '0;
       end else if (released[e]) begin
         configured[e] <= 1'b0;
         granted[e] <= 1'b0;
         dir_valid[e] <= 1'b0;
+        set_held[e] <= 1'b0;
         ack_pending[e] <= '0;
       end else begin
         ack_pending[e] <= ack_next[e];
         granted[e] <= granted_next[e] | take_answer;
         if (take_answer) begin
           rsp_pending[e] <= 1'b0;
+        end
+        if (dir_replaced[e]) begin
+          dir_valid[e] <= 1'b0;
         end
       end
     end

@@ -538,6 +538,7 @@ module pf_lookup_bank
     logic [63:0]              p4_chk;
     logic                     p4_ce;
     logic                     p4_ue;
+    logic                     p4_dir_used;
     logic [7:0]               p4_word_repair;
     logic [WORD_BITS-1:0]     p4_dir_repair;
     logic [63:0]              p4_chk_repair;
@@ -577,8 +578,11 @@ module pf_lookup_bank
       p4_slot_target <= slot_target;
       p4_dir <= dir_selected;
       p4_chk <= chk_selected;
-      p4_ce <= (group_ce != '0);
-      p4_ue <= (group_ue != '0);
+      // Errors and the use of the directory are settled here, ahead of the
+      // decision
+      p4_ce <= (group_ce != '0) & ~p3_malformed;
+      p4_ue <= (group_ue != '0) & ~p3_malformed;
+      p4_dir_used <= (group_ue == '0) & ~p3_malformed & ~p3_request.op[1];
       p4_word_repair <= word_repair;
       p4_dir_repair <= dir_repair;
       p4_chk_repair <= chk_repair;
@@ -587,10 +591,9 @@ module pf_lookup_bank
     // ------------------------------------------------------------------
     // Cycle 5: decision
     // ------------------------------------------------------------------
-    // With broadcast configured the directory is neither used nor checked.
-    logic                     ce_seen;
-    logic                     ue_seen;
-    logic                     broadcast;
+    // An uncorrectable word leaves the set's directory unusable for the
+    // request. With broadcast configured the directory is used as usual and
+    // only a read's own probes change.
     logic                     is_read;
     logic                     is_evict;
     logic                     wants_unique;
@@ -605,15 +608,11 @@ module pf_lookup_bank
     logic                     owned_by_requester;
     logic                     retry_full;
     logic                     completed;
-    logic                     directed;
     logic                     dir_alloc;
     logic                     victim;
     logic                     victim_owned;
     logic [3:0]               owner;
 
-    assign ce_seen = p4_ce & ~config_broadcast & ~p4_malformed;
-    assign ue_seen = p4_ue & ~config_broadcast & ~p4_malformed;
-    assign broadcast = config_broadcast | ue_seen;
     assign is_read = ~p4_malformed & ~p4_request.op[1];
     assign is_evict = ~p4_malformed & p4_request.op[1];
     assign wants_unique = p4_request.op[0];
@@ -642,10 +641,9 @@ module pf_lookup_bank
     assign owner = agent_number(entry_old.presence);
 
     // A read that finds every entry of a full set held waits and looks up again
-    assign retry_full = is_read & ~broadcast & ~p4_entry_hit & p4_set_full & p4_none_eligible;
+    assign retry_full = p4_dir_used & ~p4_entry_hit & p4_set_full & p4_none_eligible;
     assign completed = ~retry_full;
-    assign directed = is_read & ~broadcast;
-    assign dir_alloc = directed & ~p4_entry_hit;
+    assign dir_alloc = p4_dir_used & ~p4_entry_hit;
     assign victim = dir_alloc & p4_set_full & (entry_old.presence != '0);
     assign victim_owned = victim & (entry_old.state == STATE_UNIQUE);
 
@@ -659,35 +657,35 @@ module pf_lookup_bank
     logic                     case_evict_present;
 
     assign case_miss = dir_alloc;
-    assign case_keep = directed & owned_by_requester;
-    assign case_share = directed & ~wants_unique & hit_shared;
-    assign case_downgrade = directed & ~wants_unique & hit_unique & ~requester_present;
-    assign case_take = directed & wants_unique & hit_shared;
-    assign case_steal = directed & wants_unique & hit_unique & ~requester_present;
-    assign case_evict_present = is_evict & ~broadcast & p4_entry_hit & requester_present;
+    assign case_keep = p4_dir_used & owned_by_requester;
+    assign case_share = p4_dir_used & ~wants_unique & hit_shared;
+    assign case_downgrade = p4_dir_used & ~wants_unique & hit_unique & ~requester_present;
+    assign case_take = p4_dir_used & wants_unique & hit_shared;
+    assign case_steal = p4_dir_used & wants_unique & hit_unique & ~requester_present;
+    assign case_evict_present = is_evict & ~p4_ue & p4_entry_hit & requester_present;
 
-    // Responses and probes
+    // Responses and the request's own probes. A read served without the
+    // directory invalidates every other agent and is granted unique.
     logic                     rsp_now;
     logic                     rsp_deferred;
     logic [1:0]               rsp_kind;
     logic                     rsp_error;
-    logic                     probe_valid;
     logic                     probe_kind;
     logic                     probe_bcast;
     logic [AGENTS-1:0]        probe_targets;
     logic                     take_probes;
 
     assign take_probes = case_take & (others != '0);
-    assign rsp_deferred = (is_read & broadcast) | case_downgrade | case_steal | take_probes;
-    assign rsp_now = p4_malformed | is_evict | (directed & ~case_downgrade & ~case_steal & ~take_probes);
-    assign rsp_kind = ~is_read                      ? RSP_EVICT_DONE :
-                      (wants_unique | case_keep)    ? RSP_GRANT_UNIQUE :
-                                                      RSP_GRANT_SHARED;
-    assign rsp_error = p4_malformed | ue_seen;
+    assign probe_bcast = is_read & (config_broadcast | p4_ue);
+    assign rsp_deferred = probe_bcast | case_downgrade | case_steal | take_probes;
+    assign rsp_now = p4_malformed | is_evict | (is_read & ~rsp_deferred);
+    assign rsp_kind = ~is_read                           ? RSP_EVICT_DONE :
+                      (wants_unique | case_keep | p4_ue) ? RSP_GRANT_UNIQUE :
+                                                           RSP_GRANT_SHARED;
+    assign rsp_error = p4_malformed | p4_ue;
 
-    assign probe_bcast = is_read & broadcast;
-    assign probe_valid = probe_bcast | victim | case_downgrade | case_steal | take_probes;
-    assign probe_kind = ((probe_bcast & ~wants_unique) | case_downgrade) ? PROBE_DOWNGRADE : PROBE_INVALIDATE;
+    assign probe_kind = ((probe_bcast & ~wants_unique & ~p4_ue) | case_downgrade) ? PROBE_DOWNGRADE :
+                                                                                    PROBE_INVALIDATE;
     assign probe_targets = probe_bcast ? ~requester :
                            take_probes ? others :
                                          entry_old.presence;
@@ -710,7 +708,7 @@ module pf_lookup_bank
                           case_evict_present                     ? others :
                                                                    entry_old.presence;
     assign entry_new = '{presence: new_presence, state: new_state, tag: new_tag};
-    assign entry_changed = ~broadcast & (entry_new != entry_old);
+    assign entry_changed = (entry_new != entry_old);
 
     // Data-bank commands. A unique victim's data are written into the way
     // that holds its line, or to memory, ahead of the request's own command.
@@ -734,8 +732,8 @@ module pf_lookup_bank
     assign victim_cmd_memory = (victim_way_hit == '0);
     assign victim_cmd_way = 4'(one_hot_index(64'(victim_way_hit)));
 
-    assign own_read = (is_read & broadcast) | case_miss | case_keep | case_share | case_take;
-    assign own_write = (p4_request.op[0] & is_evict & (broadcast | case_evict_present)) | case_downgrade;
+    assign own_read = (is_read & p4_ue) | case_miss | case_keep | case_share | case_take;
+    assign own_write = (p4_request.op[0] & is_evict & (p4_ue | case_evict_present)) | case_downgrade;
     assign own_valid = (own_read | own_write) & completed;
     assign own_op = p4_way_hit ? (own_read ? CMD_READ : CMD_WRITE) :
                                  (own_read ? CMD_FILL : CMD_WRITE_ALLOC);
@@ -769,7 +767,7 @@ module pf_lookup_bank
     logic [REPL_BITS-1:0]     repl_new;
 
     assign way_mark = p4_way_target & {WAYS{~p4_malformed & (p4_way_hit | own_valid)}};
-    assign entry_mark = p4_entry_target & {ENTRIES{~p4_malformed & ~broadcast & (p4_entry_hit | dir_alloc)}};
+    assign entry_mark = p4_entry_target & {ENTRIES{~p4_malformed & ~p4_ue & (p4_entry_hit | dir_alloc)}};
     assign way_used = p4_repl[WAYS-1:0] | way_mark;
     assign entry_used = p4_repl[REPL_BITS-1:WAYS] | entry_mark;
     assign repl_new = {(&entry_used) ? entry_mark : entry_used,
@@ -816,8 +814,8 @@ module pf_lookup_bank
     assign tag_write[1] = write_any & (way_touched[7:4] != '0);
     assign tag_write[2] = write_any & (way_touched[11:8] != '0);
     assign tag_write[3] = write_any;
-    assign dir_write = {8{write_any & ~broadcast}} & ((p4_word_target & {8{entry_changed}}) |
-                                                      ({8{ce_seen}} & p4_word_repair));
+    assign dir_write = {8{write_any & ~p4_ue}} & ((p4_word_target & {8{entry_changed}}) |
+                                                  ({8{p4_ce}} & p4_word_repair));
     assign chk_write[0] = |dir_write[3:0];
     assign chk_write[1] = |dir_write[7:4];
 
@@ -837,13 +835,16 @@ module pf_lookup_bank
       rsp_kind:          rsp_kind,
       rsp_error:         rsp_error,
       rsp_deferred:      rsp_deferred & completed,
-      dir_valid:         directed,
+      dir_valid:         p4_dir_used,
+      dir_alloc:         dir_alloc,
+      set_held:          is_read & p4_ue,
       dir_index:         dir_index,
-      probe_valid:       probe_valid & completed,
+      probe_valid:       rsp_deferred & completed,
       probe_kind:        probe_kind,
       probe_bcast:       probe_bcast,
       probe_targets:     probe_targets,
       victim_valid:      victim & completed,
+      victim_targets:    entry_old.presence,
       victim_tag:        entry_old.tag,
       victim_cmd_valid:  victim_cmd_valid,
       victim_cmd_memory: victim_cmd_memory,
@@ -888,8 +889,8 @@ module pf_lookup_bank
         upd_dir_we <= dir_write;
         upd_chk_we <= chk_write;
         decision_valid <= outcome.valid;
-        ce_pulse <= p4_valid & ce_seen;
-        ue_pulse <= p4_valid & ue_seen & completed;
+        ce_pulse <= p4_valid & p4_ce;
+        ue_pulse <= p4_valid & p4_ue & completed;
       end
     end
 

@@ -42,31 +42,47 @@ module pf_probe_gen
   localparam int MESH_WIDTH   = COMMON_WIDTH + 8;
   localparam int D2D_WIDTH    = COMMON_WIDTH + 4;
 
-  common_t                  common;
+  common_t                  victim_common;
+  common_t                  own_common;
   common_t                  mesh_common;
   common_t                  d2d_common;
   logic [7:0]               mesh_targets;
   logic [3:0]               d2d_targets;
-  logic                     mesh_write;
-  logic                     d2d_write;
+  logic                     mesh_victim_write;
+  logic                     mesh_own_write;
+  logic                     d2d_victim_write;
+  logic                     d2d_own_write;
   logic [MESH_WIDTH-1:0]    mesh_out;
   logic [D2D_WIDTH-1:0]     d2d_out;
 
   // A victim probe carries the victim's line in the requester's set and
   // slice, and the requester of the lookup that evicted it.
-  assign common = '{
-    victim: decision.victim_valid,
+  assign victim_common = '{
+    victim: 1'b1,
+    txn:    decision.request.txn,
+    agent:  decision.request.agent,
+    bcast:  1'b0,
+    entry:  victim_entry,
+    kind:   PROBE_INVALIDATE,
+    addr:   {decision.victim_tag, decision.request.addr[13:0]}
+  };
+
+  assign own_common = '{
+    victim: 1'b0,
     txn:    decision.request.txn,
     agent:  decision.request.agent,
     bcast:  decision.probe_bcast,
-    entry:  decision.victim_valid ? victim_entry : decision.read_entry,
+    entry:  decision.read_entry,
     kind:   decision.probe_kind,
-    addr:   decision.victim_valid ? {decision.victim_tag, decision.request.addr[13:0]} :
-                                    decision.request.addr
+    addr:   decision.request.addr
   };
 
-  assign mesh_write = decision.valid & decision.probe_valid & (decision.probe_targets[7:0] != 8'd0);
-  assign d2d_write = decision.valid & decision.probe_valid & (decision.probe_targets[11:8] != 4'd0);
+  // The victim's probe takes the first write port, so that it leaves ahead
+  // of a broadcast read's own probe of the same lookup.
+  assign mesh_victim_write = decision.valid & decision.victim_valid & (decision.victim_targets[7:0] != 8'd0);
+  assign mesh_own_write = decision.valid & decision.probe_valid & (decision.probe_targets[7:0] != 8'd0);
+  assign d2d_victim_write = decision.valid & decision.victim_valid & (decision.victim_targets[11:8] != 4'd0);
+  assign d2d_own_write = decision.valid & decision.probe_valid & (decision.probe_targets[11:8] != 4'd0);
 
   // Mesh side
   pf_out_fifo #(
@@ -76,10 +92,10 @@ module pf_probe_gen
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .write0_valid (mesh_write),
-    .write0_data  ({decision.probe_targets[7:0], common}),
-    .write1_valid (1'b0),
-    .write1_data  ('0),
+    .write0_valid (mesh_victim_write),
+    .write0_data  ({decision.victim_targets[7:0], victim_common}),
+    .write1_valid (mesh_own_write),
+    .write1_data  ({decision.probe_targets[7:0], own_common}),
     .out_valid    (mesh_probe_valid),
     .out_ready    (mesh_probe_ready),
     .out_data     (mesh_out),
@@ -100,10 +116,10 @@ module pf_probe_gen
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .write0_valid (d2d_write),
-    .write0_data  ({decision.probe_targets[11:8], common}),
-    .write1_valid (1'b0),
-    .write1_data  ('0),
+    .write0_valid (d2d_victim_write),
+    .write0_data  ({decision.victim_targets[11:8], victim_common}),
+    .write1_valid (d2d_own_write),
+    .write1_data  ({decision.probe_targets[11:8], own_common}),
     .out_valid    (d2d_probe_valid),
     .out_ready    (d2d_probe_ready),
     .out_data     (d2d_out),

@@ -328,32 +328,40 @@ module pf_slice
   // ----------------------------------------------------------------------
   // Every lookup between issue and decision holds one place in each output
   // queue, since its decision cannot wait. A queue holds its ring, its skid
-  // register and its port register.
+  // register and its port register. With broadcast configured a read can
+  // send a victim's probe and its own on one port, so every lookup then
+  // holds two places in each probe queue.
   logic [3:0]               in_flight;
+  logic [3:0]               in_flight_next;
+  logic [4:0]               probe_places;
   logic [COUNT_BITS-1:0]    cmd_occupancy;
   logic [COUNT_BITS-1:0]    mesh_probe_occupancy;
   logic [COUNT_BITS-1:0]    d2d_probe_occupancy;
   logic [COUNT_BITS-1:0]    mesh_rsp_occupancy;
   logic [COUNT_BITS-1:0]    d2d_rsp_occupancy;
 
+  assign in_flight_next = in_flight + 4'(issue_valid) - 4'(kill_valid) - 4'(decision.valid);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_flight <= 4'd0;
+      probe_places <= 5'd0;
     end else begin
-      in_flight <= in_flight + 4'(issue_valid) - 4'(kill_valid) - 4'(decision.valid);
+      in_flight <= in_flight_next;
+      probe_places <= broadcast ? {in_flight_next, 1'b0} : {1'b0, in_flight_next};
     end
   end
 
-  function automatic logic room(logic [COUNT_BITS-1:0] occupancy, logic [3:0] lookups, logic [4:0] spare);
-    return (5'(occupancy) + 5'(lookups) + spare) <= 5'(OUT_RING);
+  function automatic logic room(logic [COUNT_BITS-1:0] occupancy, logic [4:0] places, logic [4:0] spare);
+    return (5'(occupancy) + places + spare) <= 5'(OUT_RING);
   endfunction
 
   // Grants released by acknowledgements keep one place of their own
-  assign outputs_free = room(cmd_occupancy, in_flight, 5'd0) &
-                        room(mesh_probe_occupancy, in_flight, 5'd0) &
-                        room(d2d_probe_occupancy, in_flight, 5'd0) &
-                        room(mesh_rsp_occupancy, in_flight, 5'd1) &
-                        room(d2d_rsp_occupancy, in_flight, 5'd1);
+  assign outputs_free = room(cmd_occupancy, 5'(in_flight), 5'd0) &
+                        room(mesh_probe_occupancy, probe_places, 5'd0) &
+                        room(d2d_probe_occupancy, probe_places, 5'd0) &
+                        room(mesh_rsp_occupancy, 5'(in_flight), 5'd1) &
+                        room(d2d_rsp_occupancy, 5'(in_flight), 5'd1);
 
   // ----------------------------------------------------------------------
   // Output units

@@ -72,8 +72,8 @@ package pf_slice_pkg;
   } entry_t;
 
   // Lookup result handed from a bank to the shared output units. A lookup
-  // sends at most two data-bank commands: the directory victim's write and
-  // the request's own command, in that order.
+  // sends at most two data-bank commands and two probes on each probe port:
+  // the directory victim's, then the request's own.
   typedef struct packed {
     logic                     valid;
     logic                     completed;
@@ -85,12 +85,15 @@ package pf_slice_pkg;
     logic                     rsp_error;
     logic                     rsp_deferred;
     logic                     dir_valid;
+    logic                     dir_alloc;
+    logic                     set_held;
     logic [4:0]               dir_index;
     logic                     probe_valid;
     logic                     probe_kind;
     logic                     probe_bcast;
     logic [AGENTS-1:0]        probe_targets;
     logic                     victim_valid;
+    logic [AGENTS-1:0]        victim_targets;
     logic [TAG_BITS-1:0]      victim_tag;
     logic                     victim_cmd_valid;
     logic                     victim_cmd_memory;
