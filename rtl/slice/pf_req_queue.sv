@@ -64,8 +64,9 @@ module pf_req_queue
   // ----------------------------------------------------------------------
   logic [DEPTH-1:0]         mesh_slot;
   logic [DEPTH-1:0]         d2d_slot;
-  logic [DEPTH-1:0]         mesh_write;
-  logic [DEPTH-1:0]         d2d_write;
+  logic [DEPTH-1:0]         mesh_take;
+  logic [DEPTH-1:0]         d2d_take;
+  logic [DEPTH-1:0]         take;
   request_t                 mesh_request;
   request_t                 d2d_request;
 
@@ -85,8 +86,13 @@ module pf_req_queue
 
   assign highest_reversed = DEPTH'(first_one(64'(free_reversed)));
 
-  assign mesh_write = mesh_slot & {DEPTH{mesh_req_valid & mesh_req_ready}};
-  assign d2d_write = d2d_slot & {DEPTH{d2d_req_valid & d2d_req_ready}};
+  // A ready port's slot loads the port data whether or not the valid is
+  // high, and only the entry valid bits see the valid. Nothing of a free
+  // entry but its valid bit is read, so the request registers, their clock
+  // gates, the age matrix and the entry flags stay off the valid's path.
+  assign mesh_take = mesh_slot & {DEPTH{mesh_req_ready}};
+  assign d2d_take = d2d_slot & {DEPTH{d2d_req_ready}};
+  assign take = mesh_take | d2d_take;
 
   assign mesh_request = '{addr: mesh_req_data[41:0], op: mesh_req_data[44:42],
                           agent: mesh_req_data[48:45], txn: mesh_req_data[56:49], remote: 1'b0};
@@ -210,31 +216,38 @@ module pf_req_queue
     request_t entry_request;
     logic kill_here;
     logic finish_here;
+    logic valid_kept;
 
     assign kill_here = kill_valid & (kill_index == INDEX_BITS'(i));
     assign finish_here = finish_valid & (finish_index == INDEX_BITS'(i));
 
     pf_clock_gate u_gate (
       .clk         (clk),
-      .enable      (mesh_write[i] | d2d_write[i] | ~rst_n),
+      .enable      (take[i] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_request <= mesh_write[i] ? mesh_request : d2d_request;
+      entry_request <= mesh_take[i] ? mesh_request : d2d_request;
     end
 
     assign request[i] = entry_request;
 
+    // Entry valid, with the port valids in its last gate. The takes carry
+    // rst_n through the readies.
+    assign valid_kept = rst_n & valid[i] & ~(finish_here & ~finish_retry);
+
+    always_ff @(posedge clk) begin
+      valid[i] <= valid_kept | (mesh_take[i] & mesh_req_valid) | (d2d_take[i] & d2d_req_valid);
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        valid[i] <= 1'b0;
         issued[i] <= 1'b0;
         wait_held[i] <= 1'b0;
         wait_full[i] <= 1'b0;
-      end else if (mesh_write[i] | d2d_write[i]) begin
-        valid[i] <= 1'b1;
+      end else if (take[i]) begin
         issued[i] <= 1'b0;
         wait_held[i] <= 1'b0;
         wait_full[i] <= 1'b0;
@@ -250,7 +263,6 @@ module pf_req_queue
           wait_held[i] <= 1'b0;
         end
         if (finish_here & ~finish_retry) begin
-          valid[i] <= 1'b0;
           issued[i] <= 1'b0;
         end
         // A read with no eligible victim waits for an entry freed by an
@@ -272,12 +284,14 @@ module pf_req_queue
     end
 
     // A new entry is younger than every valid one, and a mesh request is
-    // older than a remote request written in the same cycle.
+    // older than a remote request written in the same cycle. A row or
+    // column counts only while both its entries are valid, so a slot taken
+    // without a valid rewrites only bits that are not read.
     for (genvar j = 0; j < DEPTH; j++) begin : g_age
       always_ff @(posedge clk) begin
-        if (mesh_write[i] | d2d_write[i]) begin
+        if (take[i]) begin
           older[i][j] <= valid[j] | (d2d_slot[i] & mesh_slot[j]);
-        end else if (mesh_write[j] | d2d_write[j]) begin
+        end else if (take[j]) begin
           older[i][j] <= 1'b0;
         end
       end
