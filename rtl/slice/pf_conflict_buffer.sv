@@ -199,25 +199,11 @@ module pf_conflict_buffer
   logic                     free_read;
   logic                     allocate_victim;
   logic [ADDR_BITS-1:0]     victim_addr;
-  logic                     allocate_dir;
-  logic [CB_ENTRIES-1:0]    dir_replaced;
 
   assign configure = decision.valid & decision.completed & decision.read_held;
   assign free_read = decision.valid & ~decision.completed & decision.read_held;
   assign allocate_victim = decision.valid & decision.completed & decision.victim_valid;
   assign victim_addr = {decision.victim_tag, decision.request.addr[13:0]};
-  assign allocate_dir = decision.valid & decision.completed & decision.dir_alloc;
-
-  // A directory entry that takes a new line is no longer marked by the
-  // holders of its old one. The decision's own read entry is configured
-  // with the new mark in the same edge.
-  always_comb begin
-    for (int e = 0; e < CB_ENTRIES; e++) begin
-      dir_replaced[e] = allocate_dir & dir_valid[e] &
-                        (entry_addr[e][13:5] == decision.request.addr[13:5]) &
-                        (entry_dir_index[e] == decision.dir_index);
-    end
-  end
 
   always_comb begin
     for (int e = 0; e < CB_ENTRIES; e++) begin
@@ -405,9 +391,6 @@ module pf_conflict_buffer
         granted[e] <= granted_next[e] | take_answer;
         if (take_answer) begin
           rsp_pending[e] <= 1'b0;
-        end
-        if (dir_replaced[e]) begin
-          dir_valid[e] <= 1'b0;
         end
       end
     end

@@ -836,7 +836,6 @@ module pf_lookup_bank
       rsp_error:         rsp_error,
       rsp_deferred:      rsp_deferred & completed,
       dir_valid:         p4_dir_used,
-      dir_alloc:         dir_alloc,
       set_held:          is_read & p4_ue,
       dir_index:         dir_index,
       probe_valid:       rsp_deferred & completed,

@@ -85,7 +85,6 @@ package pf_slice_pkg;
     logic                     rsp_error;
     logic                     rsp_deferred;
     logic                     dir_valid;
-    logic                     dir_alloc;
     logic                     set_held;
     logic [4:0]               dir_index;
     logic                     probe_valid;
