@@ -170,7 +170,8 @@ report_clock_figures 5_cts.tree
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [[block] getInsts]]
 
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps the setup margin too, so that routing has it to spend.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set hold_cells [expr {[llength [[block] getInsts]] - $before_hold}]
 puts "figure: 5_cts hold_cells $hold_cells"
 

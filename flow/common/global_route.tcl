@@ -27,7 +27,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [llength [[block] getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+# Hold repair keeps the setup margin too, so that routing has it to spend.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set hold_cells [expr {[llength [[block] getInsts]] - $before_hold}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_global_route.congestion.rpt

@@ -8,6 +8,39 @@ source flow/common/figures.tcl
 open_stage 3_global_place $::env(SDC_FILE)
 run_hook place
 
+# Input port buffers
+# Each input's own buffer is kept as inserted and fixed beside its pin, so
+# that the level above drives a small pin load over its long routes. Left
+# to repair, they were upsized and drawn towards their loads, which gave a
+# mesh pin 15 fF.
+set core [[block] getCoreArea]
+set kept_buffers {}
+foreach port [get_ports -filter "direction == input"] {
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[llength $loads] != 1} {
+        continue
+    }
+    set cell [get_cells -of_objects $loads]
+    if {![string match BUF* [get_property $cell ref_name]]} {
+        continue
+    }
+    set inst [[block] findInst [get_full_name $cell]]
+    set master [$inst getMaster]
+    set box [[[block] findBTerm [get_full_name $port]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    set_dont_touch $cell
+    lappend kept_buffers $inst
+}
+detailed_placement
+foreach inst $kept_buffers {
+    $inst setPlacementStatus FIRM
+}
+puts "figure: 4_place kept_input_buffers [llength $kept_buffers]"
+
 # Ideal clock until the tree is built, with an estimated slew at the pins.
 set_clock_transition $clock_slew_estimate [all_clocks]
 

@@ -85,7 +85,7 @@ set sram_delay_limit   6
 # Repair behind the tree
 # ----------------------------------------------------------------------
 
-set setup_margin       0        ;# ps
+set setup_margin       15       ;# ps, since the port budgets leave the slice little room
 set hold_margin        10       ;# ps, since flat timing reads hold a little worse
 
 # ----------------------------------------------------------------------
