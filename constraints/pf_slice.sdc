@@ -47,21 +47,22 @@ set outside [at_mean_arrival clk]
 # Mesh ports at the north end of the inner edge
 set mesh_inputs  [get_ports -filter "direction == input"  mesh_*]
 set mesh_outputs [get_ports -filter "direction == output" mesh_*]
-set_input_delay  {*}$outside -max 650 $mesh_inputs
+set_input_delay  {*}$outside -max 630 $mesh_inputs
 set_input_delay  {*}$outside -min 0   $mesh_inputs
 set_output_delay {*}$outside -max 620 $mesh_outputs
 set_output_delay {*}$outside -min 0   $mesh_outputs
 
-# The request valid enters the queue's write logic without a register,
-# through eight to eleven cells to the age matrix, so it keeps a smaller
-# budget. This delay replaces the one set above for the port.
+# The request valid reaches only the request queue's entry valid bits. It
+# is a group of its own, so that flat timing measures its use apart, and
+# its budget covers that use as the others do. This delay replaces the one
+# set above for the port.
 set mesh_request_valid_inputs [get_ports mesh_req_valid]
 set_input_delay  {*}$outside -max 620 $mesh_request_valid_inputs
 
 # Data-bank command on the outer edge
 set bank_inputs  [get_ports -filter "direction == input"  bank_*]
 set bank_outputs [get_ports -filter "direction == output" bank_*]
-set_input_delay  {*}$outside -max 570 $bank_inputs
+set_input_delay  {*}$outside -max 510 $bank_inputs
 set_input_delay  {*}$outside -min 0   $bank_inputs
 set_output_delay {*}$outside -max 480 $bank_outputs
 set_output_delay {*}$outside -min 0   $bank_outputs
@@ -71,15 +72,15 @@ set d2d_inputs  [get_ports -filter "direction == input"  d2d_*]
 set d2d_outputs [get_ports -filter "direction == output" d2d_*]
 set_input_delay  {*}$outside -max 500 $d2d_inputs
 set_input_delay  {*}$outside -min 0   $d2d_inputs
-set_output_delay {*}$outside -max 550 $d2d_outputs
+set_output_delay {*}$outside -max 500 $d2d_outputs
 set_output_delay {*}$outside -min 0   $d2d_outputs
 
 # Configuration and status
 set control_inputs  [get_ports config_broadcast]
 set control_outputs [get_ports status_*]
-set_input_delay  {*}$outside -max 500 $control_inputs
+set_input_delay  {*}$outside -max 510 $control_inputs
 set_input_delay  {*}$outside -min 0   $control_inputs
-set_output_delay {*}$outside -max 520 $control_outputs
+set_output_delay {*}$outside -max 500 $control_outputs
 set_output_delay {*}$outside -min 0   $control_outputs
 
 # Reset. The readies and valids are forced low in the cycle that rst_n

@@ -614,6 +614,12 @@ readies take the inner corner, nearest ``rst_n``, because they pass the
 reset gating within the cycle.  The slice's signals, grid and supply pins
 stay on M1 to M6, with its supply pins on M6.
 
+Every input port drives one buffer of its own, which the placement fixes
+at the nearest legal site to its pin and no repair resizes or removes.
+The top then drives a pin load of about 2 fF.  Left to repair, such a
+buffer was upsized and drawn towards its loads, and a mesh data pin
+loaded the top's route with 15.5 fF.
+
 7.2 Top
 -------
 
@@ -794,77 +800,63 @@ either reference.
 
 The slice's port budgets cover the time that the top uses outside each
 slice, as flat timing measures it (section 9.7), with a margin for the
-next layout of the top.  That layout places the slices by the same pins,
-so its routes stay close to those of run R28.  Each budget is the larger
-of the figures of R28 and of run R29, the ECO slice of release 1.1 in the
-same top, plus at least 10 ps, rounded up to 10 ps.  A group whose
-earlier budget already left that margin keeps it.  The minimum delays
-are 0 ps.  Budgets count from the mean clock arrival at the slice's
-registers, which the clock tree of section 8 aligns with the top's.
+next layout of the top.  Each input has a buffer of its own fixed beside
+its pin (section 7), so the top drives a pin load of about 2 fF whatever
+the slice's logic behind it, and its routes stay close from one layout to
+the next.  Each budget is the figure of run R30, the top laid out on the
+slice of run S29 with those buffers, plus at least 10 ps, rounded up to
+10 ps.  A group whose budget of release 1.1 already left that margin keeps
+it.  The minimum delays are 0 ps.  Budgets count from the mean clock
+arrival at the slice's registers, which the clock tree of section 8
+aligns with the top's.
 
 The budgets are listed below with the time used outside that each
-covers.
+covers in R30, the worst of the four copies.
 
 ==============================  ======  ======  =============================================
 Ports                           Input   Output  Derivation
 ==============================  ======  ======  =============================================
-``mesh_req_valid``              620 ps          about 610 ps in R28 (estimate), with less
-                                                margin, because the slice bounds it
-``mesh_*``, the other ports     650 ps  620 ps  430 ps outside the top and the top's route
+``mesh_req_valid``              620 ps          430 ps outside the top and the top's
+                                                route, 603.8 ps
+``mesh_*``, the other ports     630 ps  620 ps  430 ps outside the top and the top's route
                                                 over the upper slice to a lower slice's
-                                                pins, 634.0 ps in (R28) and 603.1 ps out
-                                                (R29)
-``bank_*``                      570 ps  480 ps  380 ps outside the top and the top's route
-                                                to the slice's outer edge, 554.4 ps in and
-                                                448.6 ps out (R28)
-``d2d_*``                       500 ps  550 ps  from and to a pipeline register in the
-                                                spine, 466.5 ps in and 531.4 ps out (R28)
-``config_broadcast``            500 ps          from registers in the spine, 422.0 ps (R28)
-``status_*``                            520 ps  to registers in the spine, 508.4 ps (R28)
+                                                pins, 611.5 ps in and 604.2 ps out
+``bank_*``                      510 ps  480 ps  380 ps outside the top and the top's route
+                                                to the slice's outer edge, 492.2 ps in and
+                                                449.9 ps out
+``d2d_*``                       500 ps  500 ps  from and to a pipeline register in the
+                                                spine, 480.3 ps in and 439.2 ps out
+``config_broadcast``            510 ps          from registers in the spine, 495.2 ps
+``status_*``                            500 ps  to registers in the spine, 310.5 ps
 ``rst_n``                       150 ps          from a synchronizer of the slice's own
-                                                beside the pin, 136.1 ps (R28)
+                                                beside the pin, 132.6 ps
 ``scan_en``                     500 ps          from the top's scan port, and held
                                                 constant in both sign-off modes
 ``scan_in``                     560 ps          100 ps outside the top and the top's route,
-                                                547.0 ps (R28)
+                                                546.9 ps
 ``scan_out``                            400 ps  100 ps outside the top and the top's route,
-                                                383.3 ps (R28)
+                                                383.1 ps
 ==============================  ======  ======  =============================================
 
-The mesh outputs take the figure of R29, which lies 16.6 ps above that of
-R28 because the top's output constraint counts from the register clock
-pin nearest the mean arrival.  With the ECO slice that pin lay in another
-slice, and the path to the outputs of slice 2 lost 29.7 ps of common
-clock path.  Their budget keeps 16.9 ps above R29 for such a move.
-
-After the 30 ps of uncertainty, the slice keeps 272 ps behind a mesh
+After the 30 ps of uncertainty, the slice keeps 292 ps behind a mesh
 input, 302 ps behind ``mesh_req_valid`` and 302 ps before a mesh output.
-It keeps 352 and 442 ps at the data-bank inputs and outputs, 422 and
-372 ps at the ``d2d`` ports, 422 and 402 ps at the configuration and
-status ports, and 362 and 522 ps at the scan ports.  A port register
-beside its pin meets each of them.
+It keeps 412 and 442 ps at the data-bank inputs and outputs, 422 ps at
+the ``d2d`` ports, 412 and 422 ps at the configuration and status ports,
+and 362 and 522 ps at the scan ports.
 
-``mesh_req_valid`` sets the limit of the mesh inputs.  It is not
-registered at the pin, but reaches the request queue's age matrix, entry
-valids, wait flags and entry requests through eight to eleven cells, and
-the clock tree clocks those registers up to 50 ps ahead of the mean
-arrival.  In four layouts of the RTL of release 1.1 against mesh input
-budgets of 620 to 650 ps (runs S25 to S28), the slice met that path at
-596 to 641 ps in the flow's final timing at SS, and the other mesh inputs
-at 612 to 660 ps, the worst of them being data into the same queue.  The
-figure moves by some 40 ps from one layout to the next.
-``mesh_req_valid`` therefore has a budget of its own, 30 ps below the
-other mesh inputs.  Its use in R28 was not measured on its own.  In the
-top's sign-off of R28 it crosses 151.4 ps in the top, 22 ps less than the
-worst mesh data input crosses in flat timing, which puts it near 610 ps.
+``mesh_req_valid`` is the one mesh input that is not registered at the
+pin.  It reaches only the request queue's entry valid bits, through
+three cells, and it is a group of its own so that flat timing measures
+its use apart.  The mesh data inputs each load a request register in
+every entry of the queue, and their fan-out takes most of what the
+budget leaves.
 
 The path from ``rst_n`` through the reset gating to a mesh ready or valid
 keeps 952 - 150 - 620 - 30 = 152 ps, and to a ``d2d`` ready or valid
-952 - 150 - 550 - 30 = 222 ps.  The derates of the clock latency at
+952 - 150 - 500 - 30 = 272 ps.  The derates of the clock latency at
 launch and capture take about 47 ps of that for a mesh output (run S16),
 so the mesh valids and readies stand at the inner corner of the mesh pin
-row, nearest ``rst_n``.  Runs S25, S26 and S28 met that path by 3.4 to
-9.0 ps at SS, and S27 missed it by 21.3 ps.
+row, nearest ``rst_n``.
 
 In shift mode every slice port has half the 10 ns period, except
 ``rst_n``.  It has 1,500 ps, its functional budget scaled with the period,
@@ -1073,7 +1065,7 @@ has no figures of its own.
 ======================  ===  ======  =======  ==========  ====  ==========  =========
 Ports                   Dir  Budget  Outside  Worst copy  Top   Setup, SS   Hold, FF
 ======================  ===  ======  =======  ==========  ====  ==========  =========
-``mesh_req_valid``      in   620     --       --          --    --          --
+``mesh_req_valid``      in   630     --       --          --    --          --
 ``mesh_*``              in   650     634.0    1           204   +24.9       +36.6
 ``mesh_*``              out  620     586.5    3           157   +28.5       +52.5
 ``bank_*``              in   570     554.4    3           174   +45.8       +40.8

@@ -79,10 +79,11 @@ flat-timing: $(FLAT_RUNS:%=$(FLAT_OUT)/%.summary) $(FLAT_BUDGETS)
 	  $(filter %.summary,$^)
 
 # Bad inputs that must fail. The summary cases need no design and run in
-# CI. The run cases time the full design with one input changed, a
-# session each, on the hand-off views.
+# CI, against budgets of their own so that a change of the slice's budgets
+# leaves them as written. The run cases time the full design with one
+# input changed, a session each, on the hand-off views.
 flat-timing-selftest:
-	$(FLAT_SUMMARY) --selftest $(FLAT_CASES) --kind summary --budgets $(FLAT_BUDGETS) --scratch $(FLAT_OUT)/cases
+	$(FLAT_SUMMARY) --selftest $(FLAT_CASES) --kind summary --budgets $(FLAT_CASES)/budgets.sdc --scratch $(FLAT_OUT)/cases
 
 flat-timing-selftest-runs:
 	$(FLAT_SUMMARY) --selftest $(FLAT_CASES) --kind run --budgets $(FLAT_BUDGETS) --scratch $(FLAT_OUT)/cases \

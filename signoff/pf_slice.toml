@@ -42,8 +42,7 @@ output_ns = [0.0, 5.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 3
 
-# The request valid has a smaller budget than the other mesh ports, and
-# its entry, ahead of theirs, binds it.
+# The request valid is a group of its own in flat timing.
 [[timing.port]]
 name      = "mesh_req_valid"
 modes     = ["func"]
@@ -52,25 +51,30 @@ input_ns  = [0.0, 0.62]
 [[timing.port]]
 name      = "mesh_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.65]
+input_ns  = [0.0, 0.63]
 output_ns = [0.0, 0.62]
 
 [[timing.port]]
 name      = "bank_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.57]
+input_ns  = [0.0, 0.51]
 output_ns = [0.0, 0.48]
 
 [[timing.port]]
 name      = "d2d_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.5]
-output_ns = [0.0, 0.55]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "config_broadcast"
+modes     = ["func"]
+input_ns  = [0.0, 0.51]
 
 [[timing.port]]
 name      = "status_*"
 modes     = ["func"]
-output_ns = [0.0, 0.52]
+output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name      = "scan_in*"
