@@ -484,9 +484,9 @@ that the ECO corrects.  The findings are listed below in the same form.
        section 5.4 speaks of held line addresses.  It matters only after a
        transient uncorrectable error.  It was so in release 1.0.
      - low
-     - None in 1.1, since it is unrelated to the waiting rule.
-     - reasoning only
-     - open
+     - Closed by F4 below.
+     - slice ``broadcast`` and ``waiting``
+     - now
    * - E8
      - A lookup that decides to wait keeps its update slot although it
        writes nothing, where the specification, section 4.3, says that a
@@ -497,3 +497,89 @@ that the ECO corrects.  The findings are listed below in the same form.
        read.
      - reasoning only
      - open
+
+5 Slice repairs after release 1.1
+=================================
+
+The faults below were found in release 1.1 by cases at the slice's
+ports, each checked against the interface specification.  Each is covered
+by a case of the slice testbench that fails on the RTL of release 1.1 and
+passes on the repaired RTL, with one and with two lookup banks, as
+*Slice repairs: broadcast mode, victim eligibility and port budgets*
+records.  The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 20 8
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - F1
+     - With ``config_broadcast`` at 1 a read shared of a line that a
+       modified owner holds sent only a read of the line's way, so the
+       owner's data never reached the cache, and a later reader served by
+       the data bank got the old data.
+     - high
+     - The directory is looked up and updated in broadcast mode as in
+       directed mode, and only a read's own probes change (the interface
+       specification, section 5.6).  The downgrade writes the owner's data.
+     - slice ``broadcast`` (downgrade of a modified owner)
+     - now
+   * - F2
+     - Broadcast mode left the directory unchanged, so after software
+       turned it off on an idle filter, a holder from broadcast mode was
+       never invalidated, and an eviction in broadcast mode left its entry
+       naming an agent that held nothing.
+     - high
+     - As F1, so the directory names exactly the holders in either
+       setting (section 4).
+     - slice ``broadcast`` (both mode changes)
+     - now
+   * - F3
+     - A dirty eviction in broadcast mode always wrote its data, so an
+       eviction that had lost its line to another agent overwrote the
+       newer data (the race of counterexample M6).
+     - high
+     - As F1.  The eviction finds the requester out of the presence vector
+       and sends no data command.
+     - slice ``broadcast`` (stale dirty eviction)
+     - now
+   * - F4
+     - A directory entry counted as held while its previous line's victim
+       invalidations were out, whatever line it held, so a read waited
+       that section 5.4 lets evict, and a later eligible entry could be
+       chosen over the first.  Lines held by reads in broadcast mode were
+       not seen at all (E7).
+     - medium
+     - A victim's conflict buffer entry marks no directory entry, reads in
+       broadcast mode mark theirs, and a read served for an uncorrectable
+       error makes its set's entries ineligible while it is held (section
+       5.4).
+     - slice ``waiting`` (victim entry, first eligible entry, error read's
+       set) and ``broadcast`` (a broadcast read's held line)
+     - now
+   * - F5
+     - A read served for an uncorrectable error of a line that a modified
+       owner held sent downgrades and was granted shared, so the owner's
+       data were never written back.
+     - medium
+     - Such a read invalidates every other agent and is granted unique
+       (section 5.6).  A dirty eviction in such a set still writes its
+       data, since the slice cannot tell a stale one without the directory.
+     - slice ``directed``, ``errors`` and ``waiting``
+     - now
+   * - F6
+     - The slice was signed off against port budgets that the top's layout
+       exceeded on five groups, and every path met only because the slice
+       left slack behind those pins.
+     - high
+     - The budgets cover the top's use of a layout whose slice inputs have
+       fixed buffers at their pins, and the top's flow times the paths
+       into a slice against them (the specification, sections 9.2 and
+       9.7).
+     - flat timing, which fails a group over its budget
+     - now

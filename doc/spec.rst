@@ -1056,39 +1056,46 @@ ends at a register of the top.  No path across a slice edge passes
 through an SRAM or the PHY, so none of these figures rests on their
 views.
 
-The port groups of the slice are listed below with their budgets, in ps.
-The other figures are those of run R28, the 1.0 top with the slice of
-run S23, read flat with the four slices' extracted parasitics, with hold
-at FF.  R28 counted ``mesh_req_valid`` among the mesh inputs, so that it
-has no figures of its own.
+The top's flow times each path across a slice edge at SS against the
+budget, not against the slice's own timing.  It reads a copy of the
+slice's SS view in which the setup constraint of every budgeted input is
+raised to at least T - U - I - B and the clock-to-output delay of every
+budgeted output to at least I + T - U - B, with T the period, U the
+uncertainty, I the slice's register clock insertion and B the budget.
+Timed against the slice's own views, the top spent whatever slack the
+slice left behind a pin, and used 649.5 ps on the mesh inputs and
+571.5 ps on the data-bank inputs (run R31).  Sign-off and flat timing read
+the slice's own views.
 
-======================  ===  ======  =======  ==========  ====  ==========  =========
-Ports                   Dir  Budget  Outside  Worst copy  Top   Setup, SS   Hold, FF
-======================  ===  ======  =======  ==========  ====  ==========  =========
-``mesh_req_valid``      in   630     --       --          --    --          --
-``mesh_*``              in   650     634.0    1           204   +24.9       +36.6
-``mesh_*``              out  620     586.5    3           157   +28.5       +52.5
-``bank_*``              in   570     554.4    3           174   +45.8       +40.8
-``bank_*``              out  480     448.6    0           69    +141.6      +47.1
-``d2d_*``               in   500     466.5    1           467   +130.9      +49.4
-``d2d_*``               out  550     531.4    0           531   +110.4      +40.0
-``config_broadcast``    in   500     422.0    3           422   +218.5      +158.9
-``status_*``            out  520     508.4    0           508   +217.6      +79.6
-``rst_n``               in   150     136.1    0           136   +110.9      +38.0
-``scan_in``             in   560     547.0    2           447   +143.1      +37.1
-``scan_out``            out  400     383.3    3           283   +159.8      +76.4
-======================  ===  ======  =======  ==========  ====  ==========  =========
+The port groups of the slice are listed below with their budgets, in ps.
+The other figures are those of run R33, the top laid out against the
+budgets on the slice of run S30, read flat with the four slices'
+extracted parasitics, with hold at FF.
+
+======================  ===  ======  =======  ==========  ==========  =========
+Ports                   Dir  Budget  Outside  Worst copy  Setup, SS   Hold, FF
+======================  ===  ======  =======  ==========  ==========  =========
+``mesh_req_valid``      in   620     603.1    2           +73.2       +133.3
+``mesh_*``              in   630     615.6    2           +42.8       +73.8
+``mesh_*``              out  620     585.0    3           +57.2       +115.7
+``bank_*``              in   510     524.4    2           +117.0      +95.6
+``bank_*``              out  480     430.8    0           +170.4      +95.2
+``d2d_*``               in   500     368.2    0           +207.0      +142.9
+``d2d_*``               out  500     355.4    0           +189.3      +112.0
+``config_broadcast``    in   510     375.2    3           +305.7      +254.6
+``status_*``            out  500     320.7    0           +367.0      +195.9
+``rst_n``               in   150     141.8    3           +123.5      +115.7
+``scan_in``             in   560     410.6    2           +238.8      +145.0
+``scan_out``            out  400     323.1    2           +167.0      +281.9
+======================  ===  ======  =======  ==========  ==========  =========
 
 ``scan_en`` is held by case analysis in both sign-off modes and has no
 timed path.  The slacks are those of the whole path across the slice
-edge, the least over the four copies.  In shift mode every slice port but
-``rst_n`` has half of 10 ns, and the flat run meets each group by more
-than 4 ns of setup and by 36.2 ps of hold or more.  The least setup slack
-is on the mesh inputs, where ``mesh1_req_data[43]`` into slice 1 crosses
-173.7 ps of input buffer, hold buffer and wire in the top.  With the ECO
-slice of release 1.1 in the same top (run R29), every group used within
-1.4 ps of these figures but the mesh outputs, which used 603.1 ps
-(section 9.2).
+edge, the least over the four copies.  Every group keeps its budget but
+the data-bank inputs of the two lower slices, which use 524.4 and
+517.3 ps of their 510 ps.  Their route from the bank ports to the lower
+slices' outer edges is the top's longest, and the top's flow misses the
+budget there by 18.6 and 10.5 ps.  ``signoff/pending`` lists it.
 
 The slice's clock latency, and what the top's clock tree assumes of it,
 are listed below, in ps.

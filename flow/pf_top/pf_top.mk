@@ -31,13 +31,26 @@ PHY_LIB_SS   ?= views/d2d_phy_ss.lib
 PHY_LIB_TT   ?= views/d2d_phy_tt.lib
 PHY_LIB_FF   ?= views/d2d_phy_ff.lib
 
-TOP_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF) \
+# The top's flow times the paths into a slice at SS against the slice's
+# input budgets, by a copy of its view whose setup constraints are raised
+# to what each budget implies. Without it the top spent whatever slack the
+# slice left behind a pin (649.5 ps outside on the mesh inputs, budget
+# 630, run R31). Sign-off and flat timing read the slice's own views.
+SLICE_CLOCK         ?= $(BUILD)/pf_slice/reports/final.clock
+SLICE_BUDGET_LIB_SS := $(BUILD)/pf_top/budget/pf_slice_ss.lib
+
+$(SLICE_BUDGET_LIB_SS): $(SLICE_LIB_SS) $(SLICE_CLOCK) $(SDC.pf_slice) scripts/budget_view.py scripts/flat_timing_summary.py
+	@mkdir -p $(@D)
+	python3 scripts/budget_view.py --liberty $(SLICE_LIB_SS) --budgets $(SDC.pf_slice) --clock $(SLICE_CLOCK) \
+	  --period 952 --uncertainty 30 --output $@
+
+TOP_VIEWS := $(SLICE_LEF) $(SLICE_BUDGET_LIB_SS) $(SLICE_LIB_TT) $(SLICE_LIB_FF) \
              $(PHY_LEF) $(PHY_LIB_SS) $(PHY_LIB_TT) $(PHY_LIB_FF)
 
 # Liberty and LEF of the black boxes join the kit's for every top stage.
 # The values are expanded here, once, because a target's value passes to
 # its prerequisites, where an append would add the views again.
-$(BUILD)/pf_top/%: LIBERTY_SS := $(LIBERTY_SS) $(SLICE_LIB_SS) $(PHY_LIB_SS)
+$(BUILD)/pf_top/%: LIBERTY_SS := $(LIBERTY_SS) $(SLICE_BUDGET_LIB_SS) $(PHY_LIB_SS)
 $(BUILD)/pf_top/%: LIBERTY_TT := $(LIBERTY_TT) $(SLICE_LIB_TT) $(PHY_LIB_TT)
 $(BUILD)/pf_top/%: LIBERTY_FF := $(LIBERTY_FF) $(SLICE_LIB_FF) $(PHY_LIB_FF)
 $(BUILD)/pf_top/%: MACRO_LEFS := $(MACRO_LEFS) $(SLICE_LEF) $(PHY_LEF)
@@ -47,7 +60,7 @@ $(BUILD)/pf_top/%: MACRO_LEFS := $(MACRO_LEFS) $(SLICE_LEF) $(PHY_LEF)
 # the top's own hash all the flow's constraint files.
 TOP_SDC := $(SDC.pf_top) constraints/pf_top.common.sdc constraints/pf_top.constants.sdc
 
-$(BUILD)/pf_top/1_synth.stamp:     $(BUILD)/pf_top/rtl.f $(SLICE_LIB_SS) $(PHY_LIB_SS) $(TOP_SDC)
+$(BUILD)/pf_top/1_synth.stamp:     $(BUILD)/pf_top/rtl.f $(SLICE_BUDGET_LIB_SS) $(PHY_LIB_SS) $(TOP_SDC)
 $(BUILD)/pf_top/2_floorplan.stamp: $(TOP_VIEWS) $(TOP_SDC)
 
 # ----------------------------------------------------------------------
