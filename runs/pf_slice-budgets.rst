@@ -109,17 +109,14 @@ the configuration, and the hand-off constraints of S28 carry 620 ps on
 ``mesh_req_valid`` and 650 ps on the other mesh inputs.  The four checks
 took 21 minutes.
 
-4 Decision
-==========
+4 Outcome
+=========
 
-The budgets of the specification, section 9.2, stand, with
-``mesh_req_valid`` at 620 ps and the other mesh inputs at 650 ps.  No
-layout of the RTL of release 1.1 has met them yet at SS.  S28, the
-layout of the present constraints, misses sign-off by 0.1 ps on
-``mesh_req_valid`` and lacks the port buffer of ``mesh_probe_ready``.
-The next layout of the slice must close the request queue's write path
-and the reset gating to the mesh outputs, in the flow or in the RTL,
-before the budgets can be kept with margin at both ends.
+No layout of the RTL of release 1.1 met these budgets at SS.  The next
+layouts change the request queue's write path and fix the slice's input
+buffers at its pins, and take the budgets from a top laid out on such a
+slice (*Slice repairs: broadcast mode, victim eligibility and port
+budgets*).
 
 5 Not checked
 =============

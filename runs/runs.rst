@@ -56,6 +56,8 @@ S26  03ba38c, 1.1       final      -2.5      -21      10.2     --        --     
 S27  03ba38c, 1.1       final      -38.5     -11,850  6.0      --        --     12,475  ``pf_slice-budgets.rst``
 S28  03ba38c, 1.1       final      -10.9     -633     1.0      --        0      12,067  ``pf_slice-budgets.rst``
 S28  03ba38c, 1.1       sign-off   -0.1      -0.1     8.0      --        --     --      ``pf_slice-budgets.rst``
+S29  7d14ad5, 1.2       final      -13.8     -46      9.9      --        --     --      ``pf_slice-repairs.rst``
+S30  7d14ad5, 1.2       final      13.0      0        4.0      --        0      --      ``pf_slice-repairs.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -72,7 +74,9 @@ routed database of S23, with the patched RTL, and its release row is the
 release run of commit ``c73b9cc`` (release 1.1), which signed off S23
 again beside it.  S25 to S28 lay out the RTL of release 1.1 against the
 slice budgets of release 1.2, with four settings of the mesh input
-budgets, and their sign-off row gives four timing checks only.
+budgets, and their sign-off row gives four timing checks only.  S29 and
+S30 lay out the repaired RTL with the input buffers fixed at the pins,
+S30 against the budgets taken from R30.
 
 The second rows of S15, S17 and S19 give the sign-off command's own timing
 of those layouts, with hold the worst of SS, TT and FF.  The shift mode of
@@ -130,6 +134,10 @@ R28  S23                  sign-off   +19.2     0        9.5      --        --   
 R28  S23                  release    +19.2     0        9.5      --        --     --      ``release-1.0.rst``
 R29  S24                  sign-off   +19.2     0        9.5      --        --     --      ``pf_slice-eco1.rst``
 R29  S24                  release    +19.2     0        9.5      --        --     --      ``release-1.1.rst``
+R30  S29                  final      -9.8      -10      -8.2     --        --     --      ``pf_slice-repairs.rst``
+R31  S30                  final      -14.0     -25      2.9      --        --     --      ``pf_slice-repairs.rst``
+R32  S30                  final      -20.9     -287     -12.1    --        --     --      ``pf_slice-repairs.rst``
+R33  S30                  final      -75.3     -16,083  -5.7     --        0      --      ``pf_slice-repairs.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 R29 is the routed top of R28, unchanged, signed off with the views and
@@ -137,6 +145,12 @@ GDS of the ECO slice S24 of release 1.1.  Its row gives the timing of
 that sign-off run, and its record gives the two checks that the run's
 first configuration failed.  Its release row is the release run of
 commit ``c73b9cc``, which signed off R28 again after it.
+
+R30 to R33 are the flow's final reports of tops on the repaired slice.
+R32 times the paths into a slice against the slice's budgets, and R33
+the paths out of it as well, so their setup is read against the budgets
+and not against the slices' own views (*Slice repairs: broadcast mode,
+victim eligibility and port budgets*).
 
 T1 is the last run on the hand-drawn abstract, and T2 and T3 use
 the abstract of the placed slice, whose mesh pins were then on its inner

@@ -1,0 +1,161 @@
+.. ======================================================================
+.. pf_slice-repairs.rst    Slice repairs and budgets of release 1.2
+.. ======================================================================
+
+===================================================================
+Slice repairs: broadcast mode, victim eligibility and port budgets
+===================================================================
+
+1 Cause
+=======
+
+Release 1.1 broke the coherence rules of the interface specification in
+broadcast mode, chose directory victims by conflict buffer entry index
+where section 5.4 speaks of held line addresses, and was signed off
+against port budgets that its own top exceeded on five groups.  The
+faults are F1 to F6 of the design review record, section 5.  The RTL now
+keeps the directory in broadcast mode and changes only a read's own
+probes, a read served for an uncorrectable error invalidates every other
+agent and is granted unique, and a conflict buffer entry marks a
+directory entry only while its line is the one in that entry (the
+interface specification, sections 5.4 and 5.6).  The budgets now come
+from a top whose slices have fixed input buffers at their pins, and the
+top's flow times the paths across a slice edge against them (the
+specification, sections 9.2 and 9.7).
+
+2 Cases before and after
+========================
+
+Each case below is a directed step of the slice testbench, and runs
+alone with ``+case=NAME``.  It was run on the RTL of release 1.1 (commit
+``03ba38c``) and on the repaired RTL (commit ``7d14ad5``), with one
+lookup bank (``make sim-slice``) and with two (``make
+sim-slice-banks2``).  The first message on release 1.1 is quoted.  Each
+case passes on the repaired RTL with either bank count.
+
+==================================  ==========  ==============================================
+Case                                Run         Release 1.1
+==================================  ==========  ==============================================
+``case_broadcast_downgrade``        broadcast   a read, not agent 1's write, on ``bank_cmd``;
+(a modified owner downgraded)                   agent 3 received version 0, the last written
+                                                is 1
+``case_mode_change_sharer``         broadcast   response sent while the acknowledgement of
+(broadcast off, read unique)                    agent 1 is due; agent 2 granted unique while
+                                                agent 1 still holds the line
+``case_mode_change_eviction``       broadcast   downgrade to agent 1 and a write from agent 1,
+(eviction in broadcast mode)                    which holds nothing
+``case_stale_broadcast_eviction``   broadcast   the stale dirty eviction sent a data-bank
+(the race of M6)                                command; agent 3 received version 1, the last
+                                                written is 2
+``case_broadcast_held_victim``      broadcast   no victim probe ahead of the read's own probe
+``case_victim_line_held``           waiting     the read of M not valid by cycle 9, expected
+                                                in cycle 7
+``case_first_eligible``             waiting     victim probe for entry 13's line, where entry
+                                                6 is the first eligible
+``case_error_read_holds_set``       waiting     a read with an uncorrectable word sent
+                                                downgrades; with that rule set aside, a
+                                                directory entry of set 474 was evicted while
+                                                the error read held a line of it
+==================================  ==========  ==============================================
+
+On release 1.1 the ``directed`` and ``errors`` runs also fail, on the
+changed rule of section 5.6 alone, and the other runs pass.  On the
+repaired RTL all 12 slice runs pass with both bank counts, and the
+workload figure is 999 operations per 1000 cycles.  A data tracker in the
+testbench follows the lines of the directed cases as versions through
+the data bank, the probes and the owners, so the cases that lose data fail
+on a data check as well.  The random traffic carries no versions.
+
+Each mend was also taken out again, one at a time, in a scratch copy of
+the RTL run against a scratch testbench outside the project, whose cases
+resemble those above.  Each removal was caught by one of its cases.  A
+clearing of older marks on a directory allocation was caught by none and
+never acted, since a marked entry's line is held and so cannot be
+replaced, and it was removed (commit ``7d14ad5``).  The second place that
+a lookup holds in each probe queue in broadcast mode was caught only with
+two lookup banks, by a case that stalls both probe ports, and no case of
+the project's testbench stalls them so.
+
+The request queue was changed in the same release to take the port
+valids off its age matrix, entry flags and clock gates (commit
+``1f47cc9``).  All 12 runs give the same figures before and after, and a
+proof of the old queue against the new one, with a finish assumed to name
+a valid entry, holds at depth 16.
+
+3 Layouts and budgets
+=====================
+
+Each layout below was built in one build folder by ``make pf_slice.final
+pf_slice.views pf_top.final`` with the default threads, and flat timing
+by ``make flat-timing``.
+
+=====  ===========================================================================
+Run    Change
+=====  ===========================================================================
+S29    RTL ``7d14ad5``; input buffers fixed at the pins; setup repair aimed at
+       15 ps; budgets of run S28
+R30    top on S29's own views
+S30    hold repair keeps the 15 ps of setup margin; budgets from R30 (commit
+       ``e45ed00``)
+R31    top on S30's own views
+R32    top on S30, inputs timed against the budgets
+R33    top on S30, inputs and outputs timed against the budgets (commit
+       ``d805def``)
+=====  ===========================================================================
+
+The budgets of the specification, section 9.2, are R30's use plus at
+least 10 ps.  The flow's final timing of the slices and the flat timing
+of each top are listed below, in ps.
+
+==============================  ========  ========  ========  ========  ========
+Figure                          S29, R30  S30, R31  S30, R32  S30, R33  Budget
+==============================  ========  ========  ========  ========  ========
+Slice setup, SS (flow)          -13.8     +13.0     +13.0     +13.0     --
+Slice hold, FF (flow)           +9.9      +4.0      +4.0      +4.0      --
+Flat setup, SS                  +15.8     -0.1      +17.9     +14.0     --
+Flat hold, FF                   +41.4     +40.6     +37.1     +40.6     --
+Mesh inputs, outside            611.5     649.5     610.2     615.6     630
+Request valid, outside          603.8     --        610.5     603.1     620
+Mesh outputs, outside           604.2     --        578.2     585.0     620
+Bank inputs, outside            492.2     571.5     495.1     524.4     510
+``d2d`` inputs, outside         480.3     509.7     345.3     368.2     500
+``d2d`` outputs, outside        439.2     --        535.2     355.4     500
+Skew across the levels, SS      17.3      26.6      33.4      17.0      30
+==============================  ========  ========  ========  ========  ========
+
+R30 and R31 show the cause.  On the same pins, and with the slice's
+budgets unchanged, the top's flow on the slices' own views spent what
+the slice left behind each pin, so its use of a group rose wherever the
+new slice had more slack there.  Timed against the budgets, R33 keeps
+every group but the bank inputs of the two lower slices, 524.4 and
+517.3 ps, whose route from the bank ports is the top's longest.  R32,
+with the outputs still on the slice's own view, used 535.2 ps on the
+``d2d`` outputs of slice 0 and built its clock tree 16 ps short of the
+slices' insertion, which took the skew across the levels to 33.4 ps.
+R33's tree came within the 30 ps.  R31's one flat setup miss, -0.1 ps,
+was at an SRAM address of the top's remote table.
+
+S29 lost 13.8 ps at SS on mesh data paths that carried three hold
+buffers each, put in ahead of routing while the paths still met.  With
+hold repair held to the setup margin (S30) the same paths meet, and the
+slice's least hold slack at FF, 4.0 ps, is on a scan input.
+
+4 Sign-off
+==========
+
+Sign-off of the slice S30 ran with ``--record`` (run
+``signoff run signoff/pf_slice.toml --record -j 8``).  The top's
+sign-off did not run on R33.  The flow's final report of R33 reads
+-75.3 ps at SS on a lower slice's mesh output, timed against the budget
+view, and -5.7 ps of hold at FF on an AXI input, where the ECO stage's
+extraction reads +8.9 ps.  Both stand in ``signoff/pending`` until the
+top's sign-off judges the layout.
+
+5 Not checked
+=============
+
+No ``make signoff`` run was made of these commits, and the top's
+sign-off, the IR checks, the flow-against-sign-off comparison and the
+hand-off views' checks did not run on S30 and R33.  The top testbench's
+cases of these rules are recorded with the top testbench.  Each layout
+was built once, and no other placer seed was tried.
