@@ -1285,6 +1285,20 @@ stalls              outputs refused for long stretches and probe credits
                     lookups
 workload            the throughput figure of section 4.8 across the four
                     slices, which must reach 900
+eligibility         one set of a slice filled by 24 reads whose completions
+                    are held back, one line freed and evicted by a new read
+                    whose victim invalidation stays unanswered, and a read
+                    of a third new line, whose victim probe must follow its
+                    transfer as soon as the probe of an uncontended read
+                    (the interface specification, sections 5.4 and 5.9)
+broadcast           with CONTROL bit 0 set, a modified owner downgraded by a
+                    reader and then a third reader, a holder from broadcast
+                    mode invalidated by a read unique once the mode is off,
+                    a dirty eviction in broadcast mode before a directed
+                    read, and a dirty eviction that a die made stale.  The
+                    data version that each reader receives is followed from
+                    the mesh probes and data-bank commands, because the
+                    filter carries no data.
 ==================  ==========================================================
 
 The top testbench generates its AXI master's clock from ``aclken`` by the

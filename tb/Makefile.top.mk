@@ -23,10 +23,12 @@ TB_TOP_FILES   := $(TB_TOP_MODELS) $(addprefix -f ,$(TB_TOP_LISTS))
 # The clock gate wrapper instantiates a kit cell; its model comes from the kit as a library.
 TB_TOP_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# One entry per run, as the sign-off configuration lists them; commas separate plusargs.
+# One entry per run; commas separate plusargs. The first twelve are the
+# runs that the sign-off configuration lists, which allows no more. The
+# last two run here only.
 TB_TOP_RUNS := test=registers test=traffic test=traffic,sets=4,tags=40,seed=2 test=remote \
                test=probes test=same_addr test=errors test=resets test=link_reset \
-               test=test_mode test=stalls test=workload
+               test=test_mode test=stalls test=workload test=eligibility test=broadcast
 
 .PHONY: tb-top tb-top-build tb-top-sim tb-top-saturate
 

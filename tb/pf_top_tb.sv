@@ -246,6 +246,33 @@ module pf_top_tb;
     endcase
   endfunction
 
+  function automatic int held_answers(int slice, bit [1:0] kind, bit [41:0] addr);
+    case (slice)
+      0: return g_port[0].u_port.count_held(kind, addr);
+      1: return g_port[1].u_port.count_held(kind, addr);
+      2: return g_port[2].u_port.count_held(kind, addr);
+      default: return g_port[3].u_port.count_held(kind, addr);
+    endcase
+  endfunction
+
+  function automatic int release_answers(int slice, bit [1:0] kind, bit [41:0] addr);
+    case (slice)
+      0: return g_port[0].u_port.release_answers(kind, addr);
+      1: return g_port[1].u_port.release_answers(kind, addr);
+      2: return g_port[2].u_port.release_answers(kind, addr);
+      default: return g_port[3].u_port.release_answers(kind, addr);
+    endcase
+  endfunction
+
+  function automatic void release_all_answers(int slice);
+    case (slice)
+      0: g_port[0].u_port.release_all_answers();
+      1: g_port[1].u_port.release_all_answers();
+      2: g_port[2].u_port.release_all_answers();
+      default: g_port[3].u_port.release_all_answers();
+    endcase
+  endfunction
+
   function automatic int port_acks_pending();
     return g_port[0].u_port.acks.size() + g_port[1].u_port.acks.size() +
            g_port[2].u_port.acks.size() + g_port[3].u_port.acks.size();
@@ -2217,6 +2244,483 @@ module pf_top_tb;
   endtask
 
   // ======================================================================
+  // Run: victim eligibility by held line address
+  // ======================================================================
+
+  // Outputs logged at a slice's mesh port
+  function automatic int find_probe(int slice, bit [41:0] addr, bit victim, longint after);
+    foreach (output_log[slice][i]) begin
+      taken_output_t o = output_log[slice][i];
+      if (o.channel == OUTPUT_PROBE && o.first_valid >= after &&
+          o.data[41:5] == addr[41:5] && o.data[75] == victim)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int find_command(int slice, bit [41:0] addr, int agent, longint after);
+    foreach (output_log[slice][i]) begin
+      taken_output_t o = output_log[slice][i];
+      if (o.channel == OUTPUT_BANK && o.first_valid >= after && o.data[2:0] <= BANK_WRITE_ALLOC &&
+          o.data[11:3] == addr[13:5] && o.data[19:16] == agent)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  // Cycles from a request's transfer at the top to the first valid cycle of a logged
+  // output, or -1.
+  function automatic int output_delay(int slice, int agent, bit [7:0] txn, int channel,
+                                      bit [41:0] addr, bit victim);
+    top_request t = board.find(agent, txn);
+    int         index;
+    if (t == null || t.model == null)
+      return -1;
+    if (channel == OUTPUT_PROBE)
+      index = find_probe(slice, addr, victim, t.model.accepted);
+    else
+      index = find_command(slice, addr, agent, t.model.accepted);
+    if (index < 0)
+      return -1;
+    return int'(output_log[slice][index].first_valid - t.model.accepted);
+  endfunction
+
+  // An entry whose previous line is still held as a victim is eligible once its own line
+  // is free (interface specification, section 5.4). Reads of 24 lines fill one set and
+  // keep their completions back. One completion frees line X, a read of N evicts X and
+  // its victim invalidation is left unanswered, and N's completion goes at once. A read of
+  // M must then evict N without waiting for X, so its first probe, N's victim
+  // invalidation, follows the transfer as soon as that of an uncontended read
+  // (section 5.9), the top's port stages included.
+  localparam int ELIGIBLE_SLICE = 1;
+  localparam int ELIGIBLE_SET   = 377;
+  localparam int ELIGIBLE_WAIT  = 300;
+
+  task automatic run_eligibility();
+    int        slice = ELIGIBLE_SLICE;
+    bit [41:0] other = line_address(28'h021_1000, 9'(ELIGIBLE_SET + 1), slice);
+    bit [41:0] lines[24];
+    bit [41:0] freed;
+    bit [41:0] newest;
+    bit [41:0] last;
+    bit [7:0]  txn;
+    int        bank_delay;
+    int        probe_delay;
+    int        delay;
+    int        granted;
+    longint    start;
+
+    ready_percent = 100;
+    ack_delay     = 2;
+    ack_jitter    = 0;
+    log_outputs[slice] = 1'b1;
+
+    // Path latency from uncontended reads of another set
+    txn = mesh_request(slice, other, OP_READ_SHARED, 7);
+    wait_idle(500, "eligibility: uncontended fill");
+    bank_delay = output_delay(slice, 7, txn, OUTPUT_BANK, other, 1'b0);
+    txn = mesh_request(slice, other, OP_READ_UNIQUE, 0);
+    wait_idle(500, "eligibility: uncontended invalidation");
+    probe_delay = output_delay(slice, 0, txn, OUTPUT_PROBE, other, 1'b0);
+    note($sformatf("eligibility: uncontended read, fill %0d and probe %0d cycles after the transfer at the top",
+                   bank_delay, probe_delay));
+    check(bank_delay > 0 && probe_delay > 0, "eligibility: no output of an uncontended read seen");
+
+    // A full set of held lines
+    hold_answers[slice] = 1'b1;
+    for (int i = 0; i < 24; i++) begin
+      lines[i] = line_address(28'h021_0000 + 28'(i), 9'(ELIGIBLE_SET), slice);
+      void'(mesh_request(slice, lines[i], OP_READ_SHARED, i % 6));
+    end
+    start = cycle;
+    do begin
+      step(1);
+      granted = 0;
+      foreach (lines[i])
+        granted += held_answers(slice, ACK_COMPLETION, lines[i]);
+    end while (granted < 24 && cycle - start < 1000);
+    check(granted == 24, $sformatf("eligibility: %0d of 24 reads of the set granted", granted));
+
+    // X is freed, N takes its entry and N's completion follows at once
+    freed = lines[9];
+    check(release_answers(slice, ACK_COMPLETION, freed) == 1,
+          "eligibility: completion of line X not held by the cores");
+    step(40);
+    newest = line_address(28'h021_0100, 9'(ELIGIBLE_SET), slice);
+    void'(mesh_request(slice, newest, OP_READ_SHARED, 6));
+    start = cycle;
+    while (release_answers(slice, ACK_COMPLETION, newest) == 0 && cycle - start < 500)
+      step(1);
+    check(find_probe(slice, freed, 1'b1, 0) >= 0,
+          "eligibility: read of N sent no victim invalidation of X");
+    step(40);
+
+    // M may evict N at once
+    last = line_address(28'h021_0101, 9'(ELIGIBLE_SET), slice);
+    txn  = mesh_request(slice, last, OP_READ_SHARED, 7);
+    start = cycle;
+    while (find_probe(slice, newest, 1'b1, start) < 0 && cycle - start < ELIGIBLE_WAIT)
+      step(1);
+    delay = output_delay(slice, 7, txn, OUTPUT_PROBE, newest, 1'b1);
+    if (delay < 0) begin
+      fail($sformatf("eligibility: read of M sent no victim invalidation of N within %0d cycles while X's victim invalidation was unanswered",
+                     ELIGIBLE_WAIT));
+    end else begin
+      note($sformatf("eligibility: read of M, victim invalidation of N %0d cycles after the transfer",
+                     delay));
+      check(delay <= probe_delay,
+            $sformatf("eligibility: read of M sent the victim invalidation of N %0d cycles after its transfer, later than the %0d of an uncontended read",
+                      delay, probe_delay));
+    end
+
+    // X's victim invalidation answered first, then every other answer
+    void'(release_answers(slice, ACK_PROBE, freed));
+    step(40);
+    if (delay < 0)
+      note($sformatf("eligibility: read of M, victim invalidation of N %0d cycles after the transfer, once X's victim invalidation was answered",
+                     output_delay(slice, 7, txn, OUTPUT_PROBE, newest, 1'b1)));
+    hold_answers[slice] = 1'b0;
+    release_all_answers(slice);
+    wait_idle(3000, "eligibility: every answer released");
+    log_outputs[slice] = 1'b0;
+    check_registers("after the eligibility cases");
+  endtask
+
+  // ======================================================================
+  // Run: broadcast mode keeps the directory
+  // ======================================================================
+
+  // Line versions at one slice
+  // The filter carries no data, so the version that an agent receives is followed from
+  // the ports. A probed unique holder sends its copy to the requester, and the data bank
+  // moves versions between agents, its ways and memory as its commands say. Only mesh
+  // probes are logged, so no die holds a tracked line when it is probed. A copy lost to
+  // an invalidation or an eviction may still supply data in the same step, and is gone
+  // from the next one.
+  localparam int COPY_NONE     = 0;
+  localparam int COPY_SHARED   = 1;
+  localparam int COPY_UNIQUE   = 2;
+  localparam int COPY_MODIFIED = 3;
+
+  string     version_case;
+  int        tracked_slice;
+  int        replayed;
+  int        copy_state     [12][bit [36:0]];
+  int        copy_version   [12][bit [36:0]];
+  bit        copy_lost      [12][bit [36:0]];
+  int        received       [12][bit [36:0]];
+  int        deliveries     [12][bit [36:0]];
+  int        memory_version [bit [36:0]];
+  int        way_version    [bit [12:0]];
+  bit [36:0] way_line       [bit [12:0]];
+  bit [31:0] command_beats[$];
+  response_t grants[$];
+
+  function automatic string line_text(bit [36:0] line);
+    return $sformatf("%h", {line, FILTER_INDEX, 2'(tracked_slice)});
+  endfunction
+
+  function automatic int state_of(int agent, bit [36:0] line);
+    return copy_state[agent].exists(line) ? copy_state[agent][line] : COPY_NONE;
+  endfunction
+
+  function automatic bit lost(int agent, bit [36:0] line);
+    return copy_lost[agent].exists(line) && copy_lost[agent][line];
+  endfunction
+
+  function automatic void deliver(int agent, bit [36:0] line, int version);
+    int count = deliveries[agent].exists(line) ? deliveries[agent][line] : 0;
+    if (count > 0)
+      fail($sformatf("%s: agent %0d receives line %s from two sources", version_case, agent,
+                     line_text(line)));
+    deliveries[agent][line] = count + 1;
+    received[agent][line]   = version;
+  endfunction
+
+  function automatic int supply(int agent, bit [36:0] line, string command);
+    if (state_of(agent, line) == COPY_NONE) begin
+      fail($sformatf("%s: %s from agent %0d, which holds no copy of line %s", version_case,
+                     command, agent, line_text(line)));
+      return -1;
+    end
+    return copy_version[agent][line];
+  endfunction
+
+  function automatic void grant_copy(int agent, bit [36:0] line, bit exclusive);
+    for (int other = 0; other < 12; other++) begin
+      int state = state_of(other, line);
+      if (other == agent || state == COPY_NONE || lost(other, line))
+        continue;
+      if (exclusive)
+        fail($sformatf("%s: line %s granted unique to agent %0d while agent %0d holds it",
+                       version_case, line_text(line), agent, other));
+      else if (state >= COPY_UNIQUE)
+        fail($sformatf("%s: line %s granted shared to agent %0d while agent %0d holds it unique",
+                       version_case, line_text(line), agent, other));
+    end
+    if (!deliveries[agent].exists(line)) begin
+      fail($sformatf("%s: line %s granted to agent %0d, which received no data", version_case,
+                     line_text(line), agent));
+      received[agent][line] = -1;
+    end
+    copy_state[agent][line]   = exclusive ? COPY_UNIQUE : COPY_SHARED;
+    copy_version[agent][line] = received[agent][line];
+    copy_lost[agent][line]    = 1'b0;
+  endfunction
+
+  function automatic void drop_copy(int agent, bit [36:0] line);
+    if (state_of(agent, line) != COPY_NONE)
+      copy_lost[agent][line] = 1'b1;
+  endfunction
+
+  function automatic void replay_probe(bit [95:0] data);
+    bit [36:0] line      = data[41:5];
+    bit        bcast     = data[62];
+    int        requester = int'(data[66:63]);
+    bit        victim    = data[75];
+    for (int agent = 0; agent < 8; agent++) begin
+      int state = state_of(agent, line);
+      if (!data[44 + agent])
+        continue;
+      if (!bcast && (state == COPY_NONE || lost(agent, line)))
+        fail($sformatf("%s: probe of line %s to agent %0d, which holds no copy", version_case,
+                       line_text(line), agent));
+      if (state == COPY_NONE || lost(agent, line))
+        continue;
+      if (state >= COPY_UNIQUE && !victim)
+        deliver(requester, line, copy_version[agent][line]);
+      if (data[43:42] == PROBE_INVALIDATE)
+        copy_lost[agent][line] = 1'b1;
+      else
+        copy_state[agent][line] = COPY_SHARED;
+    end
+  endfunction
+
+  function automatic void replay_response(bit [63:0] data);
+    response_t r = unpack_response(data);
+    if (r.kind == RSP_GRANT_SHARED || r.kind == RSP_GRANT_UNIQUE)
+      grants.push_back(r);
+    else
+      drop_copy(r.agent, r.addr[41:5]);
+  endfunction
+
+  function automatic void replay_command();
+    bit [31:0] first = command_beats[0];
+    bit [2:0]  op    = first[2:0];
+    bit [12:0] slot  = {first[11:3], first[15:12]};
+    int        agent = int'(first[19:16]);
+    bit        known = way_line.exists(slot);
+    bit [36:0] line;
+
+    if ((op == BANK_READ || op == BANK_WRITE || first[28]) && !known) begin
+      fail($sformatf("%s: data-bank command %h names way %0d of set %0d, which holds no line",
+                     version_case, first, slot[3:0], slot[12:4]));
+      return;
+    end
+    if (command_beats.size() > 1)
+      line = {command_beats[1][30:3], first[11:3]};
+    case (op)
+      BANK_READ:
+        deliver(agent, way_line[slot], way_version[slot]);
+      BANK_WRITE:
+        way_version[slot] = supply(agent, way_line[slot], "write");
+      BANK_FILL, BANK_WRITE_ALLOC: begin
+        if (first[28])
+          memory_version[way_line[slot]] = way_version[slot];
+        way_line[slot] = line;
+        if (op == BANK_FILL) begin
+          way_version[slot] = memory_version.exists(line) ? memory_version[line] : 0;
+          deliver(agent, line, way_version[slot]);
+        end else begin
+          way_version[slot] = supply(agent, line, "write-allocate");
+        end
+      end
+      default:
+        memory_version[line] = supply(agent, line, "memory write");
+    endcase
+  endfunction
+
+  function automatic void replay_beat(bit [31:0] beat);
+    bit [2:0] op;
+    int       length;
+    command_beats.push_back(beat);
+    op     = command_beats[0][2:0];
+    length = (op == BANK_READ || op == BANK_WRITE) ? 1 :
+             (op == 3'd6 || !command_beats[0][28]) ? 2 : 3;
+    if (command_beats.size() < length)
+      return;
+    replay_command();
+    command_beats.delete();
+  endfunction
+
+  function automatic void replay_outputs();
+    while (replayed < output_log[tracked_slice].size()) begin
+      taken_output_t o = output_log[tracked_slice][replayed];
+      replayed++;
+      if (o.channel == OUTPUT_PROBE)
+        replay_probe(o.data);
+      else if (o.channel == OUTPUT_RESPONSE)
+        replay_response(o.data[63:0]);
+      else
+        replay_beat(o.data[31:0]);
+    end
+  endfunction
+
+  // End of a step. A grant and the read that serves it can leave in one cycle, so grants
+  // are judged once the step's data have been seen. Lost copies are then gone.
+  function automatic void end_step();
+    foreach (grants[i])
+      grant_copy(grants[i].agent, grants[i].addr[41:5], grants[i].kind == RSP_GRANT_UNIQUE);
+    grants.delete();
+    for (int agent = 0; agent < 12; agent++) begin
+      bit [36:0] line;
+      if (copy_lost[agent].first(line))
+        do
+          if (copy_lost[agent][line]) begin
+            copy_state[agent][line] = COPY_NONE;
+            copy_lost[agent][line]  = 1'b0;
+          end
+        while (copy_lost[agent].next(line));
+      deliveries[agent].delete();
+    end
+  endfunction
+
+  task automatic version_step(string where);
+    wait_idle(1000, {version_case, ": ", where});
+    replay_outputs();
+    end_step();
+  endtask
+
+  function automatic void core_write(int agent, bit [41:0] addr, int version);
+    bit [36:0] line = addr[41:5];
+    if (state_of(agent, line) < COPY_UNIQUE) begin
+      fail($sformatf("bench: %s: agent %0d writes line %s, which it does not hold unique",
+                     version_case, agent, line_text(line)));
+      return;
+    end
+    copy_state[agent][line]   = COPY_MODIFIED;
+    copy_version[agent][line] = version;
+  endfunction
+
+  function automatic void expect_version(int agent, bit [41:0] addr, int version, string what);
+    bit [36:0] line = addr[41:5];
+    int        seen = received[agent].exists(line) ? received[agent][line] : -1;
+    check(seen == version, $sformatf("%s: %s: agent %0d received version %0d of line %s, expected %0d",
+                                     version_case, what, agent, seen, line_text(line), version));
+  endfunction
+
+  // With CONTROL bit 0 set, every read probes every agent but the requester, and the
+  // directory is still looked up and updated as in directed mode (interface
+  // specification, sections 4 and 5.6). Every step below waits for an idle filter.
+  localparam int BROADCAST_SLICE = 2;
+
+  task automatic run_broadcast();
+    ready_percent = 100;
+    ack_delay     = 2;
+    ack_jitter    = 0;
+    tracked_slice = BROADCAST_SLICE;
+    log_outputs[BROADCAST_SLICE] = 1'b1;
+
+    broadcast_downgrade();
+    mode_change_holder();
+    mode_change_eviction();
+    broadcast_stale_eviction();
+
+    log_outputs[BROADCAST_SLICE] = 1'b0;
+    check_registers("after the broadcast cases");
+  endtask
+
+  // A downgraded modified owner's data are written into the cache, so a third reader
+  // served by the data bank sees them.
+  task automatic broadcast_downgrade();
+    bit [41:0] line = line_address(28'h022_0000, 9'd390, BROADCAST_SLICE);
+    version_case = "broadcast downgrade";
+    write_control(2'b01);
+    step(8);
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_UNIQUE, 1));
+    version_step("agent 1 reads unique");
+    core_write(1, line, 1);
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_SHARED, 2));
+    version_step("agent 2 reads shared");
+    expect_version(2, line, 1, "reader of the modified line");
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_SHARED, 3));
+    version_step("agent 3 reads shared");
+    expect_version(3, line, 1, "third reader");
+    write_control(2'b00);
+    step(8);
+  endtask
+
+  // A holder from broadcast mode is invalidated by a read unique after the mode is
+  // turned off.
+  task automatic mode_change_holder();
+    bit [41:0] line = line_address(28'h022_0001, 9'd392, BROADCAST_SLICE);
+    version_case = "mode change, holder";
+    write_control(2'b01);
+    step(8);
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_SHARED, 1));
+    version_step("agent 1 reads shared in broadcast mode");
+    write_control(2'b00);
+    step(8);
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_UNIQUE, 2));
+    version_step("agent 2 reads unique in directed mode");
+    check(state_of(1, line[41:5]) == COPY_NONE,
+          $sformatf("%s: agent 1 still holds line %h after agent 2's unique grant", version_case,
+                    line));
+  endtask
+
+  // An eviction in broadcast mode leaves no holder in the directory, so a later directed
+  // read probes nobody and reads the written way.
+  task automatic mode_change_eviction();
+    bit [41:0] line = line_address(28'h022_0002, 9'd394, BROADCAST_SLICE);
+    version_case = "mode change, eviction";
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_UNIQUE, 1));
+    version_step("agent 1 reads unique in directed mode");
+    core_write(1, line, 1);
+    write_control(2'b01);
+    step(8);
+    void'(mesh_request(BROADCAST_SLICE, line, OP_EVICT_DIRTY, 1));
+    version_step("agent 1 evicts dirty in broadcast mode");
+    write_control(2'b00);
+    step(8);
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_SHARED, 2));
+    version_step("agent 2 reads shared in directed mode");
+    expect_version(2, line, 1, "reader after the eviction");
+  endtask
+
+  // A dirty eviction that lost its line to a die before its lookup is stale and writes
+  // nothing (section 5.3). Agent 1's eviction is sent only after die 1 has taken the line
+  // from its writeback buffer, written it and evicted it.
+  task automatic broadcast_stale_eviction();
+    bit [41:0] line = line_address(28'h022_0003, 9'd396, BROADCAST_SLICE);
+    version_case = "broadcast stale eviction";
+    write_control(2'b01);
+    step(8);
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_UNIQUE, 1));
+    version_step("agent 1 reads unique");
+    core_write(1, line, 1);
+
+    void'(remote_request(line, OP_READ_UNIQUE, 1));
+    wait_idle(1000, {version_case, ": die 1 reads unique"});
+    replay_outputs();
+    grant_copy(9, line[41:5], 1'b1);
+    end_step();
+    core_write(9, line, 2);
+    void'(remote_request(line, OP_EVICT_DIRTY, 1));
+    wait_idle(1000, {version_case, ": die 1 evicts dirty"});
+    replay_outputs();
+    drop_copy(9, line[41:5]);
+    end_step();
+
+    void'(mesh_request(BROADCAST_SLICE, line, OP_EVICT_DIRTY, 1));
+    version_step("agent 1's late eviction");
+    void'(mesh_request(BROADCAST_SLICE, line, OP_READ_SHARED, 3));
+    version_step("agent 3 reads shared");
+    expect_version(3, line, 2, "reader after the die's eviction");
+    write_control(2'b00);
+    step(8);
+  endtask
+
+  // ======================================================================
   // Main
   // ======================================================================
 
@@ -2256,6 +2760,8 @@ module pf_top_tb;
       "test_mode":  run_test_mode();
       "stalls":     run_stalls();
       "workload":   run_workload();
+      "eligibility": run_eligibility();
+      "broadcast":  run_broadcast();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -40,12 +40,16 @@ module top_mesh_port
     bit [63:0] data;
     longint    due;
     bit        stray;
+    bit        held;
   } ack_t;
+
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
 
   top_request pending;
   bit         free;
   int        pending_delay;
   ack_t      acks[$];
+  int        held_acks;
   longint    requests_sent;
   longint    beats_seen;
   longint    cycles_empty;      // no request offered
@@ -78,7 +82,18 @@ module top_mesh_port
     a.data  = pack_ack(kind, entry, agent, addr);
     a.due   = cycle + delay;
     a.stray = stray;
-    if (acks_by_due) begin
+    a.held  = hold_answers[SLICE] && !stray;
+    if (a.held) begin
+      a.due = NEVER;
+      held_acks++;
+    end
+    insert_ack(a);
+  endfunction
+
+  // Held answers wait at the back, so the queue is kept in order of due cycles while any
+  // is held.
+  function automatic void insert_ack(ack_t a);
+    if (acks_by_due || held_acks > 0) begin
       for (int i = acks.size() - 1; i >= 0; i--)
         if (acks[i].due <= a.due) begin
           acks.insert(i + 1, a);
@@ -88,6 +103,52 @@ module top_mesh_port
       return;
     end
     acks.push_back(a);
+  endfunction
+
+  // ======================================================================
+  // Held answers
+  // ======================================================================
+
+  // A victim's probe carries no slice bits, so lines are compared from A[5] up.
+  function automatic bit answer_matches(ack_t a, bit [1:0] kind, bit [41:0] addr);
+    return a.held && a.data[1:0] == kind && a.data[53:17] == addr[41:5];
+  endfunction
+
+  function automatic int count_held(bit [1:0] kind, bit [41:0] addr);
+    int count = 0;
+    foreach (acks[i])
+      count += answer_matches(acks[i], kind, addr);
+    return count;
+  endfunction
+
+  // The held answers of one kind for a line become due now; returns how many.
+  function automatic int release_answers(bit [1:0] kind, bit [41:0] addr);
+    ack_t released[$];
+    for (int i = acks.size() - 1; i >= 0; i--)
+      if (answer_matches(acks[i], kind, addr)) begin
+        released.push_front(acks[i]);
+        acks.delete(i);
+      end
+    foreach (released[i]) begin
+      released[i].held = 1'b0;
+      released[i].due  = cycle;
+      insert_ack(released[i]);
+      held_acks--;
+    end
+    return released.size();
+  endfunction
+
+  function automatic void release_all_answers();
+    ack_t queued[$] = acks;
+    acks.delete();
+    foreach (queued[i]) begin
+      if (queued[i].held) begin
+        queued[i].held = 1'b0;
+        queued[i].due  = cycle;
+      end
+      insert_ack(queued[i]);
+    end
+    held_acks = 0;
   endfunction
 
   // A stray acknowledgement: an entry that no request holds when the bench sends it.
@@ -108,8 +169,20 @@ module top_mesh_port
   function automatic void flush();
     pending = null;
     acks.delete();
+    held_acks = 0;
     req_valid    = 1'b0;
     rsp_in_valid = 1'b0;
+  endfunction
+
+  function automatic void log_output(int channel, bit [95:0] data, longint first_valid);
+    taken_output_t o;
+    if (!log_outputs[SLICE])
+      return;
+    o.channel     = channel;
+    o.data        = data;
+    o.first_valid = first_valid;
+    o.taken       = cycle;
+    output_log[SLICE].push_back(o);
   endfunction
 
   function automatic void output_rules(string name, logic valid, logic [95:0] data,
@@ -274,6 +347,7 @@ module top_mesh_port
       end
 
       if (take_probe) begin
+        log_output(OUTPUT_PROBE, probe_data, probe_first_valid);
         board.mesh_probe(SLICE, probe_data, probe_first_valid);
         p = unpack_probe(probe_data);
         for (int agent = 0; agent < 8; agent++)
@@ -282,6 +356,7 @@ module top_mesh_port
       end
 
       if (take_rsp) begin
+        log_output(OUTPUT_RESPONSE, {32'h0, rsp_out_data}, rsp_first_valid);
         board.mesh_response(SLICE, rsp_out_data, rsp_first_valid);
         rsp = unpack_response(rsp_out_data);
         if (rsp.kind == RSP_GRANT_SHARED || rsp.kind == RSP_GRANT_UNIQUE)
@@ -289,6 +364,7 @@ module top_mesh_port
       end
 
       if (take_bank) begin
+        log_output(OUTPUT_BANK, {64'h0, bank_data}, bank_first_valid);
         board.bank_beat(SLICE, bank_data, bank_first_valid);
         beats_seen++;
       end

@@ -25,6 +25,9 @@ package top_traffic_pkg;
   longint   hold_until[4];
   bit [2:0] hold_outputs[4];
 
+  // Cores of a slice keep every answer back until the bench releases it by line
+  bit hold_answers[4];
+
   // Address mix: sets from a list, tags from a small range, or random tags when the
   // range is 0.
   int        mix_sets[$];
@@ -44,6 +47,21 @@ package top_traffic_pkg;
 
   directed_t mesh_directed[4][$];
   directed_t remote_directed[$];
+
+  // Mesh port outputs in the order taken, kept for the slices named in log_outputs
+  localparam int OUTPUT_PROBE    = 0;
+  localparam int OUTPUT_RESPONSE = 1;
+  localparam int OUTPUT_BANK     = 2;
+
+  typedef struct {
+    int        channel;
+    bit [95:0] data;
+    longint    first_valid;
+    longint    taken;
+  } taken_output_t;
+
+  bit            log_outputs[4];
+  taken_output_t output_log[4][$];
 
   // Bulk evictions
   // While bulk_evicts is set, every mesh port offers a clean eviction in every cycle, of
