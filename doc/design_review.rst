@@ -582,4 +582,5 @@ records.  The findings are listed below in the same form.
        into a slice against them (the specification, sections 9.2 and
        9.7).
      - flat timing, which fails a group over its budget
-     - now
+     - open: the lower slices' bank inputs use 524.4 and 517.3 ps of
+       510 ps (run R33)

@@ -76,6 +76,24 @@ a lookup holds in each probe queue in broadcast mode was caught only with
 two lookup banks, by a case that stalls both probe ports, and no case of
 the project's testbench stalls them so.
 
+The top testbench has two runs of its own for these rules, which make
+``tb-top`` runs after its twelve others.  Sign-off's bench allows twelve
+runs, so it does not run them.  Both fail on release 1.1 and pass on the
+repaired RTL, and the twelve others pass on both.
+
+==============  =================================================================
+Run             Release 1.1
+==============  =================================================================
+eligibility     read of M sent no victim invalidation of N within 300 cycles
+                while X's victim invalidation was unanswered; it came 309
+                cycles after the transfer, about 9 after X's answer
+broadcast       12 failures, among them: the third reader received version 0,
+                expected 1; a line granted unique to agent 2 while agent 1
+                holds it; a probe of and a write from agent 1, which holds no
+                copy; the reader after the die's eviction did not receive
+                version 2
+==============  =================================================================
+
 The request queue was changed in the same release to take the port
 valids off its age matrix, entry flags and clock gates (commit
 ``1f47cc9``).  All 12 runs give the same figures before and after, and a
@@ -143,13 +161,35 @@ slice's least hold slack at FF, 4.0 ps, is on a scan input.
 4 Sign-off
 ==========
 
-Sign-off of the slice S30 ran with ``--record`` (run
-``signoff run signoff/pf_slice.toml --record -j 8``).  The top's
-sign-off did not run on R33.  The flow's final report of R33 reads
--75.3 ps at SS on a lower slice's mesh output, timed against the budget
-view, and -5.7 ps of hold at FF on an AXI input, where the ECO stage's
-extraction reads +8.9 ps.  Both stand in ``signoff/pending`` until the
-top's sign-off judges the layout.
+Sign-off of the slice S30 ran once, by the command below, in 39 minutes.
+
+.. code-block:: text
+
+   signoff run signoff/pf_slice.toml --record -j 8
+
+It fails two of its checks and passes the other 26:
+
+.. code-block:: text
+
+   FAIL  ir           1 of 2 items passed, 1520 s
+           fail drop/VSS: 0.59414 % (at most 0.5), 4.16 mV at buf19101 (278.262, 139.32)
+   FAIL  clocks       8 of 10 items passed, 1949 s
+           fail slew/func/TT: 79.048 ps (at most 60), u_queue.g_entry[14].entry_request[22]$_DFF_P_/CLK; 27 of 14697 pins over
+   SIGNOFF FAIL pf_slice (not signed off): 26 passed; failed: ir, clocks
+
+``buf19101`` is the slice's clock root buffer, beside the clock pin on
+the inner edge.  Release 1.1's layout S23 read 0.45% on VSS.  The 27
+pins are registers of one request queue entry behind its clock gate.
+The cause of neither was traced.  Setup reads +22.3 ps at SS and hold
++4.5 ps at FF, and the mutants, coverage, equivalence, gate simulation,
+DRC and LVS pass.  Since the run failed, the figures that it wrote to
+``runs/signoff.csv`` were not kept.
+
+The top's sign-off did not run on R33.  The flow's final report of R33
+reads -75.3 ps at SS on a lower slice's mesh output, timed against the
+budget view, and -5.7 ps of hold at FF on an AXI input, where the ECO
+stage's extraction reads +8.9 ps.  Both stand in ``signoff/pending``
+until the top's sign-off judges the layout.
 
 5 Not checked
 =============

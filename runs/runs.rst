@@ -58,6 +58,7 @@ S28  03ba38c, 1.1       final      -10.9     -633     1.0      --        0      
 S28  03ba38c, 1.1       sign-off   -0.1      -0.1     8.0      --        --     --      ``pf_slice-budgets.rst``
 S29  7d14ad5, 1.2       final      -13.8     -46      9.9      --        --     --      ``pf_slice-repairs.rst``
 S30  7d14ad5, 1.2       final      13.0      0        4.0      --        0      --      ``pf_slice-repairs.rst``
+S30  7d14ad5, 1.2       sign-off   22.3      0        4.5      --        --     12,092  ``pf_slice-repairs.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
