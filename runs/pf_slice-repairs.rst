@@ -177,12 +177,20 @@ It fails two of its checks and passes the other 26:
            fail slew/func/TT: 79.048 ps (at most 60), u_queue.g_entry[14].entry_request[22]$_DFF_P_/CLK; 27 of 14697 pins over
    SIGNOFF FAIL pf_slice (not signed off): 26 passed; failed: ir, clocks
 
-``buf19101`` is the slice's clock root buffer, beside the clock pin on
-the inner edge.  Release 1.1's layout S23 read 0.45% on VSS.  The 27
-pins are registers of one request queue entry behind its clock gate.
-The cause of neither was traced.  Setup reads +22.3 ps at SS and hold
-+4.5 ps at FF, and the mutants, coverage, equivalence, gate simulation,
-DRC and LVS pass.  Since the run failed, the figures that it wrote to
+``buf19101`` stands beside the clock pin on the inner edge.  It is the
+last of three BUFx24 delay cells that the clock tree stage put in series
+after the register tree's root, in one spot, to bring the SRAMs' lead to
+the plan of the specification, section 8.  S30's tree came out with the
+SRAMs 23.6 ps behind the registers at SS, where the tree of S23, rebuilt
+for the comparison, had them 0.3 ps ahead and took two cells; S23 read
+0.45% on VSS.  The 27 pins of the clock slew miss are registers of one
+request queue entry behind its clock gate, whose branch has the same
+structure as the other entries'.  Its cause was not traced.  Setup reads +22.3 ps at SS and hold
++4.5 ps at FF, and the mutants (93.3% of all, 100% of the control
+mutants), coverage, equivalence, gate simulation, DRC and LVS pass.  The
+top's function checks ran alone on the final testbenches (``signoff run
+signoff/pf_top.toml --only lock,design,bench`` and ``--only
+mutants,coverage``) and pass, with 93.3% and 85.0% of the mutants caught.  Since the run failed, the figures that it wrote to
 ``runs/signoff.csv`` were not kept.
 
 The top's sign-off did not run on R33.  The flow's final report of R33
