@@ -203,7 +203,11 @@ Input          Requirement
 ``rst_axi_n``  AXI reset, asynchronous, active low, held for at least five
                ``clk`` cycles (the interface specification, section 7.4).  It
                can be asserted alone at any time, and resets only the
-               AXI4-Lite interface.
+               AXI4-Lite interface.  It must be asserted at power-on with
+               ``rst_n``, because the AXI interface's handshake and response
+               registers are reset by it alone.  With ``rst_n`` alone the
+               port can start by answering a write that was never sent, or
+               refuse its first access.
 ``scan_en``    scan shift enable, 0 in functional operation
 ``test_mode``  1 in test, 0 in functional operation
 =============  ================================================================

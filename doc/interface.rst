@@ -125,7 +125,9 @@ Bits      Field    Meaning
 
 An acknowledgement whose entry is not waiting for that kind of
 acknowledgement from that agent is dropped and counted as stray
-(section 6).
+(section 8).  Every dropped acknowledgement gives one pulse on
+``status_stray``, at most one a cycle.  Up to 15 pulses wait, and strays
+beyond those are not counted.
 
 3.4 Response out of the slice (64 bits)
 ---------------------------------------
@@ -317,8 +319,8 @@ and clean, and sends a fill.  "Write or write-alloc" is a write of the hit
 way, which becomes dirty, or on a miss a write-allocate into a chosen way,
 which becomes valid and dirty.
 
-A directory miss that must allocate (every read) takes an invalid entry
-if one exists, else evicts one (section 5.4).
+A directory miss that must allocate (every read) takes the first invalid
+entry in entry order 0 to 23 if one exists, else evicts one (section 5.4).
 
 A mesh probe carries the targets among agents 0 to 7 and a d2d probe
 those among agents 8 to 11.  A request whose probes reach both sides
@@ -354,8 +356,10 @@ then looked up again.
 The new entry replaces the victim in place.  The slice sends an
 invalidate probe for the victim's line, with the victim bit set, to every
 agent in the victim's presence vector, with a conflict buffer entry of
-its own.  No response is sent for the victim.  The victim's line address
-stays held until all its acknowledgements have arrived.
+its own.  The probe's address is the victim's tag and set with A[4:0] of
+the request that evicted it.  No response is sent for the victim.  The
+victim's line address stays held until all its acknowledgements have
+arrived.
 
 A unique victim's owner may hold the line modified, so its data are
 saved.  If the victim's tag hits a cache way of the set, the slice sends
@@ -487,11 +491,14 @@ for an eviction, its response is valid at the slice outputs in cycle 7.
 5.10 Reset and clearing
 -----------------------
 
-While ``rst_n`` is low, every valid and every ready of the slice is low.
+While ``rst_n`` is low, every valid and every ready of the slice's
+channels is low, from the cycle in which it falls.  ``status_ready`` is a
+register and falls on the first ``clk`` edge that samples ``rst_n`` low.
 After ``rst_n`` rises, each lookup bank writes every set as invalid, with
 correct check codes and a cleared replacement word, in 256 cycles.
-``status_ready`` and the readies then rise, and the slice accepts a
-request in the first cycle that they are high.
+``status_ready`` and the readies rise on the 256th ``clk`` edge that
+samples ``rst_n`` high, and the slice accepts a request in the first cycle
+that they are high.
 
 6 Top ports (``pf_top``)
 ========================
@@ -566,8 +573,12 @@ On the first ``clk`` edge after the synchronized reset asserts, every
 valid and ready of the core ports is low.  The AXI interface's readies
 fall at its next ``axi_clk`` edge, and a transaction that it holds then,
 one accepted on that edge included, is answered with SLVERR.  After
-release the slices clear their arrays (section 5.10) and the top's
-readies rise with the slices'.
+release the slices clear their arrays (section 5.10), and the top's mesh
+readies rise with the slices', on the 258th ``clk`` edge that samples the
+top's ``rst_n`` high, or the 259th where a synchronizer misses the first
+edge.  The AXI4-Lite readies rise on the first ``axi_clk`` edge after the
+synchronized core reset ends, while the slices still clear, and STATUS
+bits 3:0 show each slice ready as it comes up.
 
 A core reset is a link reset.  The PHY is held in reset with the core.
 The transmit credits restart at zero and are granted again by the link
@@ -577,11 +588,14 @@ partner.  Receive credits are returned only after the top leaves reset.
 -------------
 
 ``rst_axi_n`` resets only the AXI4-Lite interface, and can be asserted
-alone at any time.  The configuration, status and counters are in the
-core domain and keep their values, and core traffic continues.  While the
-AXI reset is active every AXI valid and ready is low.  The first AXI
-transfer can take place on the first ``axi_clk`` edge after ``axi_*ready``
-rises.
+alone at any time.  Both resets are asserted at power-on.  The AXI
+interface's handshake and response registers are reset by ``rst_axi_n``
+alone, so with ``rst_n`` alone the port can start by answering a write
+that was never sent, or refuse its first access.  The configuration,
+status and counters are in the core domain and keep their values, and core
+traffic continues.  While the AXI reset is active every AXI valid and
+ready is low.  The first AXI transfer can take place on the first
+``axi_clk`` edge after ``axi_*ready`` rises.
 
 7.4 Reset width
 ---------------
@@ -644,11 +658,17 @@ Address   Name             Access  Fields
                                    top's tables
 ========  ===============  ======  =========================================
 
-W1C bits are cleared by writing 1.  RC registers are cleared by a read.
-Counters saturate at all ones.  An event in the same cycle as a clear
-wins: a W1C bit that is set and cleared together stays set, and a counter
-cleared by a read in the cycle of an event reads its old value and then
-holds 1.
+W1C bits are cleared by writing 1.  Writes to RO and RC registers are
+answered OKAY and have no effect.  An RC register is cleared on the
+``axi_clk`` edge that loads its read data, so an AXI reset before the read
+data are transferred loses that count.  Counters saturate at all ones.
+An event in the same cycle as a clear wins: a W1C bit that is set and
+cleared together stays set, and a counter cleared by a read in the cycle
+of an event reads its old value and then holds 1.
+
+ERROR bit 8 is set by a probe acknowledgement that the top's outstanding
+probe table drops, the event that STRAY bits 31:16 count.  Strays dropped
+by the slices set no ERROR bit.
 
 ``irq_error`` is high while the interrupt enable is 1 and any bit of
 ERROR is 1.
@@ -737,10 +757,17 @@ entry is therefore freed only after its response has been sent and every
 slice has since shown no waiting ``d2d_probe``, or the agent has since
 taken 12 of that slice's probes.  That count covers the two probes that
 the top's pipeline stage behind each slice holds, and a slice that queues
-at most nine probes for ``d2d_probe``.  The agent gathers returned
-entries in two groups that alternate, and frees the older group once
-every slice has met that condition since the group closed, so an entry is
-held for one to two such periods after its response.
+at most nine probes for ``d2d_probe`` in directed mode.  In broadcast mode
+ten can wait, because a read that evicts an entry held by a die writes the
+victim's probe and its own into that queue in one cycle, and the slice
+reserves two places for each lookup in flight but none for the one that it
+issues.  The release stays safe in that mode, because a read's own probe
+goes to every other die behind its victim's probe, and its response waits
+for that probe's acknowledgements, so no victim probe can follow its
+read's response.  The agent gathers returned entries in two groups that
+alternate, and frees the older group once every slice has met that
+condition since the group closed, so an entry is held for one to two such
+periods after its response.
 
 The agent arbitrates the four slices' ``d2d_probe`` round-robin.  Each
 probe takes an outstanding probe table entry, which holds the slice, the

@@ -262,30 +262,33 @@ Holder              Events (cycle)                                         Held
 ==================  =====================================================  =====
 Read, no probe      response out (7), completion acknowledgement in        20
                     (19), entry freed (20)
-Read with probes    probes out (7), acknowledgements in (19), response     35
-                    out (22), completion acknowledgement in (34), entry
-                    freed (35)
+Read with probes    probes out (7), acknowledgements in (19), response     37
+                    out (24), completion acknowledgement in (36), entry
+                    freed (37)
 Directory victim    invalidations out (7), acknowledgements in (19),       20
                     entry freed (20)
 ==================  =====================================================  =====
 
 The acknowledgement takes one cycle into the port register and one into
-the buffer, and a response after the last acknowledgement takes two.  The
-entries in use are the lookup rate times the hold time, plus the
-reservations.  One bank at full rate gives one lookup every two cycles
-(section 4.3), and at most four reads lie between selection and decision,
-which reserve 8 entries.  If every lookup were a read that probes and also
-evicts a victim, 0.5 x (35 + 20) + 8 = 36 entries would be in use.  In the
-workload, reads make up at least 75% of lookups and seldom probe, because
-the addresses are random, but most of them evict a victim once the
-directory is full.  That gives about 0.5 x (0.75 x 20 + 0.75 x 20) + 8 =
-23 entries.  The 64 entries therefore cover one bank at full rate with
-margin, and two banks at full rate, at 35 + 20 + 8 = 63, just fit.
-Probes to remote dies add the agent's and the PHY's latency (about 10
-cycles, an estimate), but the agent carries at most one probe every two
-cycles for all four slices (section 5).  The entry number in the messages
-is 6 bits wide, so 64 is also the largest buffer that the message formats
-allow.
+the buffer.  The buffer registers the entries that are complete before it
+chooses one, so a grant is valid five cycles after the last
+acknowledgement's transfer.  The entries in use are the lookup rate times
+the hold time, plus the reservations.  One bank at full rate gives one
+lookup every two cycles (section 4.3), and at most four reads lie between
+selection and decision, which reserve 8 entries.  If every lookup were a
+read that probes and also evicts a victim, 0.5 x (37 + 20) + 8 = 36.5
+entries would be in use.  In the workload, reads make up at least 75% of
+lookups and seldom probe, because the addresses are random, but most of
+them evict a victim once the directory is full.  That gives about 0.5 x
+(0.75 x 20 + 0.75 x 20) + 8 = 23 entries.  The 64 entries therefore cover
+one bank at full rate with margin.  Two banks at full rate come to 37 +
+20 + 8 = 65, one more than the 64 entries, so in that case reads wait for
+entries.  On the workload, ``bank_cmd`` holds each of two banks to about
+667 operations per 1000 cycles (section 4.8).  Probes to remote dies add
+the agent's and the PHY's latency (about 10 cycles, an estimate), but the
+agent carries at most one probe every two cycles for all four slices
+(section 5).  The entry number in the messages is 6 bits wide, so 64 is
+also the largest buffer that the message formats allow.
 
 4.6 Directory eviction
 ----------------------
@@ -327,11 +330,14 @@ outcomes at the ports are given in the interface specification, section
 --------------
 
 The throughput goal is 900 lookups and updates per 1000 cycles in each
-lookup bank, against the bank's ceiling of 1000.  Only operations that
-serve requests are counted.  Clearing and looking up a waiting request
-again are not.  Each request served counts as one lookup and one update,
-so with one bank the figure is twice the requests that the slice serves
-per 1000 cycles, and 900 means 450 requests.
+lookup bank, against the bank's ceiling of 1000, and applies at
+``LOOKUP_BANKS`` = 1.  Only operations that serve requests are counted.
+Clearing and looking up a waiting request again are not.  Each request
+served counts as one lookup and one update, so with one bank the figure is
+twice the requests that the slice serves per 1000 cycles, and 900 means
+450 requests.  With two banks, ``bank_cmd`` carries one beat a cycle and
+the fill of every read takes two, so on the workload below it bounds the
+slice at about 1,330 operations per 1000 cycles.
 
 The workload run of each testbench measures the figure under the
 conditions below.

@@ -144,7 +144,12 @@ module pf_remote_table (
   // bucket is freed once every slice has shown no probe, or passed
   // PROBES_HELD probes, since it closed. Probes are counted a cycle after
   // they are taken, so that covers a slice that queues up to 9 probes,
-  // with the two of its spine stage.
+  // with the two of its spine stage. A slice queues at most 9 in directed
+  // mode. In broadcast mode a read that evicts a die's directory entry
+  // queues the victim's probe and its own in one cycle, so 10 can wait,
+  // but there the read's own probe goes to every other die behind its
+  // victim's probe, and the response waits for its acknowledgements, so
+  // no victim probe follows its read's response.
   assign release_bucket = (drained == 4'b1111);
 
   always_ff @(posedge clk) begin
