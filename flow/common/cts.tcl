@@ -50,8 +50,13 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off for the build"
 # Tree
 # ----------------------------------------------------------------------
 
+# Leaves are clustered by count and span. Unclustered, a gate's branch of
+# 58 registers over 30 by 38 um was driven from one buffer, and its routed
+# net reached some registers with 79 ps of slew at TT.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-    -max_skew $clock_max_skew -max_slew $clock_max_slew
+    -max_skew $clock_max_skew -max_slew $clock_max_slew \
+    -sink_clustering_enable -sink_clustering_size $clock_leaf_size \
+    -sink_clustering_max_diameter $clock_leaf_span
 
 report_cts -out_file $reports/5_cts.tree.rpt
 
@@ -106,7 +111,9 @@ clock_tree_synthesis -clk_nets $sram_nets -root_buf $clock_root_buffer -buf_list
 
 # A delay cell goes after the SRAM roots while the SRAMs lead by too much,
 # or after the register tree's root while they lead by too little, until
-# the lead is within the tolerance of the plan at its corner.
+# the lead is within the tolerance of the plan at its corner. Each new cell
+# stands a step further from the root towards the core's centre, since
+# three in one spot beside the clock pin drew 0.59% of VSS drop there.
 set register_roots {}
 foreach root $sram_roots {
     foreach iterm [[[$root findITerm $buffer_input] getNet] getITerms] {
@@ -120,6 +127,18 @@ foreach root $sram_roots {
 
 if {![llength $register_roots]} {
     error "cts: no root of the register tree beside the SRAM roots"
+}
+
+# Location of the root's n-th delay cell, in microns
+proc delay_cell_location {root n} {
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set core [[block] getCoreArea]
+    lassign [$root getLocation] x y
+    set dx [expr {[$core xCenter] - $x}]
+    set dy [expr {[$core yCenter] - $y}]
+    set length [expr {max(hypot($dx, $dy), 1.0)}]
+    set step [expr {$n * $::delay_cell_step * $dbu / $length}]
+    list [expr {($x + $dx * $step) / $dbu}] [expr {($y + $dy * $step) / $dbu}]
 }
 
 proc output_net {inst} {
@@ -140,7 +159,8 @@ while 1 {
     if {abs($lead - $sram_advance) <= $sram_tolerance || $delays >= $sram_delay_limit} break
     set roots [expr {$lead > $sram_advance ? $sram_roots : $register_roots}]
     foreach root $roots {
-        insert_buffer -net [output_net $root] -buffer_cell $sram_delay_cell
+        insert_buffer -net [output_net $root] -buffer_cell $sram_delay_cell \
+            -location [delay_cell_location $root [expr {$delays + 1}]]
     }
     incr delays [llength $roots]
     estimate_parasitics -placement

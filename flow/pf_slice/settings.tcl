@@ -73,6 +73,8 @@ set clock_root_buffer  BUFx24_ASAP7_75t_SL
 set clock_buffers      {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_max_skew     30       ;# ps
 set clock_max_slew     60       ;# ps at the register pins
+set clock_leaf_size    20       ;# registers under one leaf buffer at most
+set clock_leaf_span    20       ;# um across a leaf cluster at most
 set sram_clock_pin     clk
 set sram_max_skew      10       ;# ps among the SRAMs
 set sram_advance       40       ;# ps that the SRAMs lead the mean register
@@ -80,6 +82,7 @@ set sram_corner        slow     ;# corner of that lead
 set sram_tolerance     8        ;# ps
 set sram_delay_cell    BUFx24_ASAP7_75t_SL
 set sram_delay_limit   6
+set delay_cell_step    6.0      ;# um between delay cells, away from the root
 
 # ----------------------------------------------------------------------
 # Repair behind the tree
