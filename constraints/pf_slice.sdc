@@ -62,7 +62,7 @@ set_input_delay  {*}$outside -max 620 $mesh_request_valid_inputs
 # Data-bank command on the outer edge
 set bank_inputs  [get_ports -filter "direction == input"  bank_*]
 set bank_outputs [get_ports -filter "direction == output" bank_*]
-set_input_delay  {*}$outside -max 510 $bank_inputs
+set_input_delay  {*}$outside -max 540 $bank_inputs
 set_input_delay  {*}$outside -min 0   $bank_inputs
 set_output_delay {*}$outside -max 480 $bank_outputs
 set_output_delay {*}$outside -min 0   $bank_outputs

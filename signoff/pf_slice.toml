@@ -57,7 +57,7 @@ output_ns = [0.0, 0.62]
 [[timing.port]]
 name      = "bank_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.51]
+input_ns  = [0.0, 0.54]
 output_ns = [0.0, 0.48]
 
 [[timing.port]]
