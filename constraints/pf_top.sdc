@@ -33,3 +33,10 @@ set margin_outputs [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$axi_side  -min -$output_hold_margin $margin_outputs
 set_output_delay {*}$core_side -min -$output_hold_margin -add_delay $margin_outputs
 set_output_delay {*}$core_side -min -$output_hold_margin [get_ports irq_error]
+
+# The flow's final report read hold on an AXI4-Lite input 14.6 ps below
+# what the ECO stage's own extraction read for the same path (-5.7 against
+# +8.9 ps at FF, run R33). Those paths have half an axi_clk period of
+# setup room, so the flow repairs their hold 15 ps beyond the requirement.
+set input_hold_margin 15
+set_input_delay {*}$axi_side -min -$input_hold_margin $axi_inputs
