@@ -255,9 +255,12 @@ proc load_count {pin} {
 
 # The choice is made for every miss first, and the netlist changed after,
 # so that no path in hand names a removed cell. A buffer qualifies only
-# behind the path's last fork, so that it delays this endpoint alone.
+# behind the path's last fork, so that it delays this endpoint alone. The
+# paths across the slice edges, timed against the budget views, take some
+# 600 endpoints under setup_keep, so the count reaches well past them (with
+# 200, the PHY's inputs were never reached in run R34).
 set removed {}
-set setup_misses [find_timing_paths -path_delay max -corner slow -slack_max $setup_keep -group_path_count 200 -endpoint_path_count 1]
+set setup_misses [find_timing_paths -path_delay max -corner slow -slack_max $setup_keep -group_path_count 5000 -endpoint_path_count 1]
 foreach path $setup_misses {
     set slack [get_property $path slack]
     set hold_path [lindex [find_timing_paths -to [get_property $path endpoint] -path_delay min -corner fast] 0]
