@@ -582,5 +582,5 @@ records.  The findings are listed below in the same form.
        into a slice against them (the specification, sections 9.2 and
        9.7).
      - flat timing, which fails a group over its budget
-     - open: the lower slices' bank inputs use 524.4 and 517.3 ps of
-       510 ps (run R33)
+     - now: every group within its budget (run R35, data-bank inputs
+       508.2 of 540 ps)

@@ -16,19 +16,17 @@ die.  The block has one supply pair, a core clock at 1.05 GHz, an
 AXI4-Lite register port on a divided clock, and 20 scan chains.  Its
 ports and registers are given in the interface specification, and its
 structure, floorplan and budgets in the specification.  The hand-off is
-release 1.0 (commit ``9e67431``), whose layouts are run S23 of the slice
-and run R28 of the top, and the release run of each level passes.
+release 1.2, whose layouts are run S31 of the slice and run R35 of the
+top, built and signed off by one ``make signoff`` run of commit
+``81cdebd`` from a clean clone.
 
-The release runs pass the slice's 29 checks and the top's 31 under the
-release bars, with every recorded figure as before.  The
-top meets setup by 19.2 ps at SS and hold by 9.5 ps at FF, holds every
-port register within 18.4 ps of the mean clock arrival against a limit
-of 47.6 ps, and reads a static drop of 1.40% on VDD and 1.07% on VSS
-against 1.5%.  The same run of ``make signoff`` adds the project's own
-checks, and all of them pass except the comparison of the flow's timing
-with sign-off's on the top (section 11).  That check judges the flow's
-own timing report, not the layout.  Figures below that name S23 or R28
-come from those runs and change with a new run.
+That run passes the slice's 28 checks and the top's 30.  The top meets
+setup by 8.5 ps at SS and hold by 10.7 ps at FF, holds every port
+register within 32.4 ps of the mean clock arrival against a limit of
+47.6 ps, and reads a static drop of 1.40% on VDD and 1.09% on VSS against
+1.5%.  The same run adds the project's own checks, whose results are
+given in the sections below.  Figures below that name S31 or R35 come
+from those runs and change with a new run.
 
 2 Hand-off views
 ================
@@ -47,39 +45,31 @@ and FF 0.77 V and 0 C, the kit's corners.
 =====================================  ==============  ==============  ===========
 File                                   Make target     Corner or mode  Run
 =====================================  ==============  ==============  ===========
-``pf_top/pf_top.gds``                  ``handoff``     --              R28 on S23
-``pf_top/pf_top.lef``                  ``handoff``     --              R28
-``pf_top/pf_top_{ss,tt,ff}.lib``       ``handoff``     SS, TT, FF      R28 on S23
-``pf_top/pf_top.v``                    ``handoff``     --              R28
-``pf_top/pf_top_{ss,tt,ff}.spef``      ``handoff``     SS, TT, FF      R28
-``pf_top/pf_top.func.sdc``             ``handoff``     ``func``        R28
-``pf_top/pf_top.shift.sdc``            ``handoff``     ``shift``       R28
-``pf_top/pf_top.flow.sdc``             ``handoff``     flow            R28
-``pf_slice/pf_slice.gds``              ``handoff``     --              S23
-``pf_slice/pf_slice.lef``              ``handoff``     --              S23
-``pf_slice/pf_slice_{ss,tt,ff}.lib``   ``handoff``     SS, TT, FF      S23
-``pf_slice/pf_slice.v``                ``handoff``     --              S23
-``pf_slice/pf_slice_{ss,tt,ff}.spef``  ``handoff``     SS, TT, FF      S23
-``pf_slice/pf_slice.func.sdc``         ``handoff``     ``func``        S23
-``pf_slice/pf_slice.shift.sdc``        ``handoff``     ``shift``       S23
-``pf_slice/pf_slice.flow.sdc``         ``handoff``     flow            S23
+``pf_top/pf_top.gds``                  ``handoff``     --              R35 on S31
+``pf_top/pf_top.lef``                  ``handoff``     --              R35
+``pf_top/pf_top_{ss,tt,ff}.lib``       ``handoff``     SS, TT, FF      R35 on S31
+``pf_top/pf_top.v``                    ``handoff``     --              R35
+``pf_top/pf_top_{ss,tt,ff}.spef``      ``handoff``     SS, TT, FF      R35
+``pf_top/pf_top.func.sdc``             ``handoff``     ``func``        R35
+``pf_top/pf_top.shift.sdc``            ``handoff``     ``shift``       R35
+``pf_top/pf_top.flow.sdc``             ``handoff``     flow            R35
+``pf_slice/pf_slice.gds``              ``handoff``     --              S31
+``pf_slice/pf_slice.lef``              ``handoff``     --              S31
+``pf_slice/pf_slice_{ss,tt,ff}.lib``   ``handoff``     SS, TT, FF      S31
+``pf_slice/pf_slice.v``                ``handoff``     --              S31
+``pf_slice/pf_slice_{ss,tt,ff}.spef``  ``handoff``     SS, TT, FF      S31
+``pf_slice/pf_slice.func.sdc``         ``handoff``     ``func``        S31
+``pf_slice/pf_slice.shift.sdc``        ``handoff``     ``shift``       S31
+``pf_slice/pf_slice.flow.sdc``         ``handoff``     flow            S31
 ``views/d2d_phy.lef``                  committed       --              --
 ``views/d2d_phy_{ss,tt,ff}.lib``       committed       SS, TT, FF      --
 ``models/d2d_phy.sv``                  committed       --              --
-Slice budgets                          specification,  ``func``        R28 on S23
+Slice budgets                          specification,  ``func``        R35 on S31
                                        section 9.7
 =====================================  ==============  ==============  ===========
 
-The views of release 1.1 were written beside these, under
-``build/handoff/release-1.1``, with the same names, by the build of
-commit ``c73b9cc``.  Its slice views come from the ECO slice (run S24).
-Its top views come from the same top database as those of 1.0 and are
-timed with the ECO slice's Liberty, and its top GDS holds the ECO slice's
-layout (run R29 on S24).  The slice's abstract and pins are those of
-1.0, and its Liberty differs from that of 1.0 by less than 0.2 ps in a
-few table entries.  At that commit ``make check-views-pf_slice_eco1``
-checks the views of 1.1 as ``make check-views`` checks those of 1.0, and
-both passed in the release run of 1.1.
+The views of releases 1.0 and 1.1 are built in the same way by ``make
+handoff`` at their commits, ``9e67431`` and ``c73b9cc``.
 
 The top's GDS contains the four slices' layout.  The SRAMs and the PHY
 stay empty cells of their own names, because the kit gives the SRAMs as
@@ -98,30 +88,29 @@ mode is the implementation flow's own, with ``scan_en`` and
 
 ``make check-views`` compares the views with the layouts that they came
 from, where sign-off does not.  Its results are listed below with the
-runs whose views they read.  The top's abstract check of R28 was run on
-the LEF and GDS from which ``make handoff`` copies its files.
+runs whose views they read, from the copies that ``make handoff`` wrote.
 
 =========================  ==============================================  ========
 Check                      Result                                          Status
 =========================  ==============================================  ========
-Top abstract against GDS   R28: outline 621.216 x 697.680 um in both;      pass
+Top abstract against GDS   R35: outline 621.216 x 697.680 um in both;      pass
                            1,601 signal pins equal in name, layer and
                            position; 119 M9 straps of each supply on
                            metal
-Slice abstract against     S23: outline 280.152 x 280.260 um; 706 signal   pass
+Slice abstract against     S31: outline 280.152 x 280.260 um; 706 signal   pass
 GDS                        pins; 52 M6 supply pins of each net equal
-Liberty against routed     R28 on S23: 72 arcs at SS, TT and FF, the       pass
+Liberty against routed     R35 on S31: 72 arcs at SS, TT and FF, the       pass
 timing                     setup and hold of 3 inputs and the clock to
                            output of 3 outputs of each level, matched
                            with setup and hold equal and clock to output
-                           within -0.6 to +0.9 ps as the level above
+                           within -0.6 to +0.8 ps as the level above
                            reads it, against 2 ps
 =========================  ==============================================  ========
 
 3 Placement in the die
 ======================
 
-The top is 621.216 um wide and 697.680 um tall (run R28).  Its pins and
+The top is 621.216 um wide and 697.680 um tall (run R35).  Its pins and
 the die partitions that its edges face are listed below.
 
 =====  ===========================================  =====  ===================================
@@ -172,18 +161,18 @@ Scan shift     ``clk`` at 100 MHz (10 ns) with ``scan_en`` and ``test_mode``
 =============  ================================================================
 
 The block's mean clock arrival at its registers, counted from the edge
-at the ``clk`` pin, is listed below from the whole sign-off run of R28.
+at the ``clk`` pin, is listed below from the whole sign-off run of R35.
 It sets the port timing reference of section 6.
 
 =========================  ========  ========  ========
 Registers                  SS        TT        FF
 =========================  ========  ========  ========
-``clk``                    472.6 ps  375.6 ps  326.0 ps
-``axi_clk``                461.1 ps  366.1 ps  317.9 ps
+``clk``                    487.9 ps  394.4 ps  347.2 ps
+``axi_clk``                455.3 ps  364.2 ps  317.4 ps
 =========================  ========  ========  ========
 
-The slices' registers are clocked with the top's, 16.1 ps after them at
-SS and 18.4 ps after at FF in the flat timing of R28.
+The slices' registers are clocked with the top's, 15.6 ps after them at
+SS and 10.5 ps after at FF in the flat timing of R35.
 
 5 Resets
 ========
@@ -267,15 +256,15 @@ block's insertion delay.
 
 The constraints of each mode name one register of each clock as the
 reference for its budgets.  In ``func`` these are
-``u_agent.u_transmit.u_probe_queue.g_entry[0].stored[16]`` for ``clk``
-and ``u_axi_slave.read_held`` for ``axi_clk``, whose arrivals lie within
-0.21 ps of the mean at SS, TT and FF in the whole sign-off run of R28.  The
+``u_agent.u_probe_table.stage_data[14]`` for ``clk`` and
+``u_axi_slave.axi_rdata[16]`` for ``axi_clk`` (run R35), whose arrivals
+lie nearest the mean of their clock's registers on the routed tree.  The
 resets are asynchronous.  Their delay to the first synchronizer stage is
 bounded at one ``clk`` period, with no hold check.  ``scan_en`` and
 ``test_mode`` change only between tests, under the shift clock.
 
 The slice's own budgets are derived in the specification, section 9.2,
-and compared with the top of R28 in section 9.7.
+and compared with the top of R35 in section 9.7.
 
 7 PHY
 =====
@@ -290,7 +279,7 @@ Figure                      Value
 ==========================  ====================================================
 Outline                     140 x 70 um, orientation N, lower left corner at
                             (240.204, 1.080) um, 0.4 um west of the block's
-                            centre line (run R28)
+                            centre line (run R35)
 Signal pins                 520 on M5 along its north side, facing the block
 Supply pins                 8 VDD and 8 VSS straps on M8, fed from the block's
                             M9 straps above them
@@ -325,13 +314,13 @@ each carry the whole current.
 ============================  =====  ====================  =======================  ===============
 Load                          Count  Each                  Total                    Source
 ============================  =====  ====================  =======================  ===============
-Slice, on the workload        4      161.4 mW (230.6 mA)   645.4 mW                 slice sign-off,
-                                                                                    S23
+Slice, on the workload        4      164.9 mW (235.6 mA)   659.6 mW                 slice sign-off,
+                                                                                    S31
 PHY                           1      150 mA (105 mW)       105.0 mW                 requirements
-Top's own cells and SRAMs     --     --                    27.3 mW                  top sign-off,
-                                                                                    R28
-Block                         --     --                    777.8 mW, 1.11 A         top sign-off,
-                                                                                    R28
+Top's own cells and SRAMs     --     --                    28.4 mW                  top sign-off,
+                                                                                    R35
+Block                         --     --                    793.0 mW, 1.13 A         top sign-off,
+                                                                                    R35
 ============================  =====  ====================  =======================  ===============
 
 Each 256x128 SRAM adds 3.0 mA and each 256x64 SRAM 1.8 mA to its Liberty
@@ -343,23 +332,22 @@ is outside that figure.  The measured drops are listed below.
 =====================  =====  ===================  ===================  ===========
 Where                  Limit  VDD                  VSS                  Run
 =====================  =====  ===================  ===================  ===========
-Within a slice         0.5%   0.46% (3.2 mV)       0.45% (3.2 mV)       S23
-Within the top         1.5%   1.40% (9.8 mV)       1.07% (7.5 mV)       R28
-At the slices' pins    1.5%   1.18% (8.2 mV)       1.07% (7.5 mV)       R28
-At the PHY's pins      1.5%   1.40% (9.8 mV)       0.85% (5.9 mV)       R28
-Through a slice        2%     1.64%                1.53%                R28 on S23
+Within a slice         0.5%   0.44% (3.1 mV)       0.49% (3.4 mV)       S31
+Within the top         1.5%   1.40% (9.8 mV)       1.09% (7.6 mV)       R35
+At the slices' pins    1.5%   1.20%                1.09%                R35
+At the PHY's pins      1.5%   1.40%                0.85%                R35
+Through a slice        2%     1.69%                1.58%                R35 on S31
 =====================  =====  ===================  ===================  ===========
 
-The top's figures come from the project's own IR check.  It runs in
-OpenROAD, the solver that sign-off uses, from sign-off's feed points on
-the M9 straps under each bump, and draws each slice's and the PHY's
-current at their supply pins as sign-off does.  It leaves out the top's
-own cells, about 3% of the block's power.  Sign-off's own drop check,
-in the whole sign-off run of R28, reads 1.40% (9.81 mV at the PHY) on VDD
-and 1.07% (7.47 mV at slice 3) on VSS, within 0.01 mV of the project's
-check.  On VDD the drop is worst at the PHY's supply pins, which only the
-bumps over the PHY feed.  All of these figures rest on the assumed bumps
-and are estimates.
+The top's figures at the pins come from the project's own IR check.  It
+runs in OpenROAD, the solver that sign-off uses, from sign-off's feed
+points on the M9 straps under each bump, and draws each slice's and the
+PHY's current at their supply pins as sign-off does.  It leaves out the
+top's own cells, about 4% of the block's power.  Sign-off's own drop
+check, in the whole sign-off run of R35, reads 1.40% (9.81 mV at the
+PHY) on VDD and 1.09% (7.63 mV at slice 3) on VSS.  On VDD the drop is
+worst at the PHY's supply pins, which only the bumps over the PHY feed.
+All of these figures rest on the assumed bumps and are estimates.
 
 9 Scan
 ======
@@ -372,10 +360,10 @@ and the AXI clock gate passes every ``clk`` edge.
 ==========  =============================================  =========================
 Chains      Registers                                      Length
 ==========  =============================================  =========================
-0 to 15     slice N holds chains 4N to 4N+3                3,653, 3,654, 3,653 and
-                                                           3,654 in each slice (S23)
+0 to 15     slice N holds chains 4N to 4N+3                3,674, 3,674, 3,674 and
+                                                           3,675 in each slice (S31)
 16 to 19    the top's own registers                        1,588, 1,588, 1,588 and
-                                                           1,589 (R28)
+                                                           1,589 (R35)
 ==========  =============================================  =========================
 
 In functional mode the scan pins carry no data, and their small budget
@@ -391,9 +379,9 @@ final ones, and are estimates.
 
 * Every timing figure of a path through an SRAM, whose Liberty is a
   typical view only and is derated by 10%.
-* Every timing figure of a PHY path, including its +14.0 ps of flat
-  setup and +19.5 ps of hold in R28, because the PHY's views are the
-  project's.
+* Every timing figure of a PHY path, including its +7.8 ps of flat setup
+  at SS and +19.3 ps of hold at FF in R35, because the PHY's views are
+  the project's.
 * The IR drops and the current at each bump, which rest on the assumed
   bumps, on the currents of the requirements for the SRAMs and the PHY,
   and on the workload's activity for the logic.
@@ -411,10 +399,11 @@ The points below are open at hand-off.
   die's data path must map such an index back to the remote die's
   transaction through the agent before it returns data, and the block has
   no port for that yet.
-* The flow's own timing report of the top does not yet agree with
-  sign-off's.  On R28 it reads -28.4 ps at SS on ``mesh2_probe_data[60]``,
-  where sign-off reads +33.3 ps, and at ``u_phy/tx_data[45]`` it reads
-  2.4 ps more setup slack than sign-off, against the 2 ps that
+* The flow's own timing report of the top does not agree with
+  sign-off's.  On R35 it reads -76.2 ps at SS on
+  ``mesh3_probe_data[28]``, where it times the path against the slice's
+  budget and sign-off reads +78.0 ps, and at ``u_phy/tx_data[36]`` it
+  reads 3.0 ps more setup slack than sign-off, against the 2 ps that
   ``make signoff`` allows.  Both items are listed in ``signoff/pending``.
   The layout is judged by sign-off's figures, which are those given
   above.

@@ -811,13 +811,15 @@ its pin (section 7), so the top drives a pin load of about 2 fF whatever
 the slice's logic behind it, and its routes stay close from one layout to
 the next.  Each budget is the figure of run R30, the top laid out on the
 slice of run S29 with those buffers, plus at least 10 ps, rounded up to
-10 ps.  A group whose budget of release 1.1 already left that margin keeps
-it.  The minimum delays are 0 ps.  Budgets count from the mean clock
+10 ps.  The data-bank inputs' budget comes from run R33 in the same way,
+since the top timed against the budgets there used 524.4 ps.  A group
+whose budget of release 1.1 already left that margin keeps it.  The minimum delays are 0 ps.  Budgets count from the mean clock
 arrival at the slice's registers, which the clock tree of section 8
 aligns with the top's.
 
 The budgets are listed below with the time used outside that each
-covers in R30, the worst of the four copies.
+covers in R30, or R33 for the data-bank inputs, the worst of the four
+copies.
 
 ==============================  ======  ======  =============================================
 Ports                           Input   Output  Derivation
@@ -827,8 +829,8 @@ Ports                           Input   Output  Derivation
 ``mesh_*``, the other ports     630 ps  620 ps  430 ps outside the top and the top's route
                                                 over the upper slice to a lower slice's
                                                 pins, 611.5 ps in and 604.2 ps out
-``bank_*``                      510 ps  480 ps  380 ps outside the top and the top's route
-                                                to the slice's outer edge, 492.2 ps in and
+``bank_*``                      540 ps  480 ps  380 ps outside the top and the top's route
+                                                to the slice's outer edge, 524.4 ps in and
                                                 449.9 ps out
 ``d2d_*``                       500 ps  500 ps  from and to a pipeline register in the
                                                 spine, 480.3 ps in and 439.2 ps out
@@ -846,7 +848,7 @@ Ports                           Input   Output  Derivation
 
 After the 30 ps of uncertainty, the slice keeps 292 ps behind a mesh
 input, 302 ps behind ``mesh_req_valid`` and 302 ps before a mesh output.
-It keeps 412 and 442 ps at the data-bank inputs and outputs, 422 ps at
+It keeps 382 and 442 ps at the data-bank inputs and outputs, 422 ps at
 the ``d2d`` ports, 412 and 422 ps at the configuration and status ports,
 and 362 and 522 ps at the scan ports.
 
@@ -1074,34 +1076,30 @@ slice left behind a pin, and used 649.5 ps on the mesh inputs and
 the slice's own views.
 
 The port groups of the slice are listed below with their budgets, in ps.
-The other figures are those of run R33, the top laid out against the
-budgets on the slice of run S30, read flat with the four slices'
+The other figures are those of run R35, the top laid out against the
+budgets on the slice of run S31, read flat with the four slices'
 extracted parasitics, with hold at FF.
 
 ======================  ===  ======  =======  ==========  ==========  =========
 Ports                   Dir  Budget  Outside  Worst copy  Setup, SS   Hold, FF
 ======================  ===  ======  =======  ==========  ==========  =========
-``mesh_req_valid``      in   620     603.1    2           +73.2       +133.3
-``mesh_*``              in   630     615.6    2           +42.8       +73.8
-``mesh_*``              out  620     585.0    3           +57.2       +115.7
-``bank_*``              in   510     524.4    2           +117.0      +95.6
-``bank_*``              out  480     430.8    0           +170.4      +95.2
-``d2d_*``               in   500     368.2    0           +207.0      +142.9
-``d2d_*``               out  500     355.4    0           +189.3      +112.0
-``config_broadcast``    in   510     375.2    3           +305.7      +254.6
-``status_*``            out  500     320.7    0           +367.0      +195.9
-``rst_n``               in   150     141.8    3           +123.5      +115.7
-``scan_in``             in   560     410.6    2           +238.8      +145.0
-``scan_out``            out  400     323.1    2           +167.0      +281.9
+``mesh_req_valid``      in   620     609.9    2           +117.9      +38.8
+``mesh_*``              in   630     610.7    2           +53.7       +27.4
+``mesh_*``              out  620     573.2    3           +62.3       +60.5
+``bank_*``              in   540     508.2    1           +107.1      +23.4
+``bank_*``              out  480     430.8    0           +177.6      +24.6
+``d2d_*``               in   500     358.7    0           +233.9      +53.1
+``d2d_*``               out  500     364.3    1           +190.3      +34.7
+``config_broadcast``    in   510     372.8    3           +356.7      +70.3
+``status_*``            out  500     323.2    2           +348.5      +96.9
+``rst_n``               in   150     133.1    0           +131.9      +35.6
+``scan_in``             in   560     428.6    2           +263.1      +22.0
+``scan_out``            out  400     302.1    2           +237.7      +95.1
 ======================  ===  ======  =======  ==========  ==========  =========
 
 ``scan_en`` is held by case analysis in both sign-off modes and has no
 timed path.  The slacks are those of the whole path across the slice
-edge, the least over the four copies.  Every group keeps its budget but
-the data-bank inputs of the two lower slices, which use 524.4 and
-517.3 ps of their 510 ps.  Their route from the bank ports to the lower
-slices' outer edges is the top's longest, and the top's flow misses the
-budget there by 18.6 and 10.5 ps.  ``signoff/pending`` lists it.
+edge, the least over the four copies.  Every group keeps its budget.
 
 The slice's clock latency, and what the top's clock tree assumes of it,
 are listed below, in ps.
@@ -1109,39 +1107,39 @@ are listed below, in ps.
 =========================================  ===========  =====  ===========  ==================
 Figure                                     SS           TT     FF           Source
 =========================================  ===========  =====  ===========  ==================
-Mean register clock arrival after the      283.9        224.6  195.0        slice sign-off,
-slice's clock pin                                                           S23
-Least and greatest clock tree path of the  207.8 and    170.4  151.4 and    slice views, S23
-slice's view, at 0 ps slew                 295.1        and    206.9
-                                                        235.5
-Insertion that the top's tree takes, the   261.0        --     185.5        top clock tree
-mean of the two at the pin's slew                                           stage, R28
-Lag from the slices' clock pins to the     260.6        --     174.7        top clock tree
-top's registers, as built                                                   stage, R28
-Insertion of each copy in the top          274.2 to     --     190.5 to     flat timing, R28
-                                           275.2               191.1
-Slice port registers less the top's        +2.4 to      --     +9.7 to      flat timing, R28
-registers on the same paths                +12.7               +22.5
+Mean register clock arrival after the      282.7        223.2  193.6        slice sign-off,
+slice's clock pin                                                           S31
+Least and greatest clock tree path of the  210.5 and    174.0  155.3 and    slice views, S31
+slice's view, at 0 ps slew                 291.4        and    202.1
+                                                        230.8
+Insertion that the top's tree takes, the   260.4        --     185.0        top clock tree
+mean of the two at the pin's slew                                           stage, R35
+Lag from the slices' clock pins to the     244.2        --     165.8        top clock tree
+top's registers, as built                                                   stage, R35
+Insertion of each copy in the top          271.3 to     --     187.3 to     flat timing, R35
+                                           272.0               187.6
+Slice port registers less the top's        -4.5 to      --     -7.1 to      flat timing, R35
+registers on the same paths                +26.3               +24.2
 =========================================  ===========  =====  ===========  ==================
 
 The mean of the least and greatest tree path falls below the registers'
 mean, because the least path is the SRAMs' branch, which leads by the
 useful skew of section 8.  The top therefore delivers the slices' clock
 pins later than the slices' own figure asks, and the slices' registers
-are clocked 16.1 ps after the top's at SS and 18.4 ps after at FF (479.3
-against 463.2 ps, and 336.8 against 318.4 ps).  The skew across the
+are clocked 15.6 ps after the top's at SS and 10.5 ps after at FF (486.2
+against 470.6 ps, and 342.4 against 331.9 ps).  The skew across the
 levels stays within the 30 ps of section 10.3.
 
 The slice's share of the static drop is 0.5% of the 2% per rail, and its
-sign-off in run S23 read 0.46% on VDD and 0.45% on VSS (3.2 mV at
-0.7 V).  The top's own IR check of run R28 runs in OpenROAD from
+sign-off in run S31 read 0.44% on VDD and 0.49% on VSS (3.4 mV at
+0.7 V).  The top's own IR check of run R35 runs in OpenROAD from
 sign-off's feed points and draws each slice's current at its supply pins
-as sign-off does.  At the slices' supply pins it reads 1.18% on VDD and
-1.07% on VSS against the top's 1.5%, and 1.64% and 1.53% through a slice
-with the slice's worst drop of 0.46% added, against the 2%.  The top's
-check draws 161.4 mW in each slice, the power of the slice's own sign-off
-run on the workload's activity.  Sign-off's own drop check of R28 reads
-1.40% on VDD, at the PHY, and 1.07% on VSS, at slice 3, and passes.
+as sign-off does.  At the slices' supply pins it reads 1.20% on VDD and
+1.09% on VSS against the top's 1.5%, and 1.69% and 1.58% through a slice
+with the slice's worst drop of 0.49% added, against the 2%.  The top's
+check draws 164.9 mW in each slice, the power of the slice's own sign-off
+run on the workload's activity.  Sign-off's own drop check of R35 reads
+1.40% on VDD, at the PHY, and 1.09% on VSS, at slice 3, and passes.
 These drops rest on the assumed bumps and on the currents of section
 9.5, and are estimates.
 

@@ -59,6 +59,8 @@ S28  03ba38c, 1.1       sign-off   -0.1      -0.1     8.0      --        --     
 S29  7d14ad5, 1.2       final      -13.8     -46      9.9      --        --     --      ``pf_slice-repairs.rst``
 S30  7d14ad5, 1.2       final      13.0      0        4.0      --        0      --      ``pf_slice-repairs.rst``
 S30  7d14ad5, 1.2       sign-off   22.3      0        4.5      --        --     12,092  ``pf_slice-repairs.rst``
+S31  7d14ad5, 1.2       final      14.2      0        7.5      --        0      --      ``pf_slice-repairs.rst``
+S31  7d14ad5, 1.2       sign-off   17.2      0        6.7      --        --     12,481  ``pf_slice-repairs.rst``
 ===  =================  =========  ========  =======  =======  ========  =====  ======  =================================
 
 S2 changes only the default of ``LOOKUP_BANKS`` in a copy of the RTL.  S3
@@ -77,7 +79,8 @@ again beside it.  S25 to S28 lay out the RTL of release 1.1 against the
 slice budgets of release 1.2, with four settings of the mesh input
 budgets, and their sign-off row gives four timing checks only.  S29 and
 S30 lay out the repaired RTL with the input buffers fixed at the pins,
-S30 against the budgets taken from R30.
+S30 against the budgets taken from R30.  S31 has the same RTL, with the
+clock tree's leaves clustered (commit ``5aadbb8``).
 
 The second rows of S15, S17 and S19 give the sign-off command's own timing
 of those layouts, with hold the worst of SS, TT and FF.  The shift mode of
@@ -139,6 +142,9 @@ R30  S29                  final      -9.8      -10      -8.2     --        --   
 R31  S30                  final      -14.0     -25      2.9      --        --     --      ``pf_slice-repairs.rst``
 R32  S30                  final      -20.9     -287     -12.1    --        --     --      ``pf_slice-repairs.rst``
 R33  S30                  final      -75.3     -16,083  -5.7     --        0      --      ``pf_slice-repairs.rst``
+R34  S31                  final      -76.2     -11,855  4.7      --        0      --      ``pf_slice-repairs.rst``
+R35  S31                  final      -76.2     -11,831  4.7      --        0      --      ``pf_slice-repairs.rst``
+R35  S31                  sign-off   +8.5      0        10.7     --        --     4,713   ``pf_slice-repairs.rst``
 ===  ===================  =========  ========  =======  =======  ========  =====  ======  ===================================
 
 R29 is the routed top of R28, unchanged, signed off with the views and
@@ -147,9 +153,9 @@ that sign-off run, and its record gives the two checks that the run's
 first configuration failed.  Its release row is the release run of
 commit ``c73b9cc``, which signed off R28 again after it.
 
-R30 to R33 are the flow's final reports of tops on the repaired slice.
+R30 to R35 are the flow's final reports of tops on the repaired slice.
 R32 times the paths into a slice against the slice's budgets, and R33
-the paths out of it as well, so their setup is read against the budgets
+to R35 the paths out of it as well, so their setup is read against the budgets
 and not against the slices' own views (*Slice repairs: broadcast mode,
 victim eligibility and port budgets*).
 
